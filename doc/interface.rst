@@ -89,17 +89,17 @@ one credit is returned for one VC in one cycle.
 The link controllers and the local fabric must keep the following timing,
 and the testbench's partner models keep it exactly.
 
-- A partner that captures a flit from ``tx{p}`` in cycle n returns its
-  credit on ``tx{p}_credit`` in cycle n+1 or later.
-- A partner that captures a credit from ``rx{p}_credit`` in cycle n may
-  send a flit that uses it in cycle n+1 or later.
+- A partner that receives a flit driven on ``tx{p}`` in cycle n returns
+  its credit on ``tx{p}_credit`` in cycle n+1 or later.
+- A partner that receives a credit driven on ``rx{p}_credit`` in cycle n
+  may drive a flit that uses it in cycle n+1 or later.
 - A partner sends on ``rx{p}`` only when it holds a credit for that VC. Its
   counters start at DEPTH.
 
 With these partners the credit loop of one output VC is five cycles, so one
 VC carries at most DEPTH/5 flits per cycle (0.8 at DEPTH = 4). Full rate on a
-link needs flits of two VCs in flight. An input's loop is four cycles, so an
-input VC alone can take one flit per cycle.
+link needs flits of two VCs in flight. An input's loop is four cycles for a
+body flit, so at DEPTH = 4 an input VC alone can take one flit per cycle.
 
 3.3 Dropped flits
 -----------------
@@ -148,7 +148,8 @@ when i is a dimension port (0 to 6) whose own PORT_ENABLE bit is 0. The
 second rule lets packets already in the router drain out of links that are
 being remapped (section 6).
 
-Each head makes one request in each cycle, chosen as follows.
+Each head makes one request in each cycle, chosen by the first row of the
+following table that matches.
 
 =============================== ================================================
 Head                            Request
@@ -167,16 +168,16 @@ port
 A packet that once takes VC 0 stays on VC 0 in every later router, because
 it arrives there on VC 0. A head requests nothing while its chosen output is
 not open or its chosen VC is not allocatable, and chooses again in the next
-cycle. Output 7 is open to every head whose destination is this node only
-while PORT_ENABLE[7] is 1.
+cycle. The second open rule does not apply to output 7. While PORT_ENABLE[7]
+is 0 no head is granted output 7, and only configuration responses use it.
 
 4.3 Allocation
 --------------
 
 VC allocation is separable and input-first. Each head makes the one request
 of section 4.2. Each output VC grants one requester by a round-robin arbiter
-over the 24 input VCs and the configuration response (section 5.3). The
-arbiter's pointer moves past the winner only in a cycle in which it grants.
+over the 24 input VCs, and at output 7 the configuration response as well
+(section 5.3). The arbiter's pointer moves past the winner only in a cycle in which it grants.
 
 Switch allocation is separable and input-first. Each input picks one of its
 VCs that holds a flit that is ready to leave and whose output VC has a credit,
@@ -195,8 +196,9 @@ output VC, or within 9 grants of that output.
 4.4 Latency
 -----------
 
-A head flit on ``rx{p}`` in cycle 0 that meets no contention, with its output
-VC allocatable and holding a credit, leaves on ``tx`` in cycle 6. A body flit
+A head flit driven on ``rx{p}`` in cycle 0 that meets no contention and no
+pending configuration access (section 5.3), with its output VC allocatable
+and holding a credit, is driven on ``tx`` in cycle 6. A body flit
 leaves no earlier than one cycle after the flit ahead of it on the same VC.
 The limit at the pins is seven cycles for a head without contention.
 
@@ -266,7 +268,9 @@ Address Register          Width Reset      Function
 
 A write that sets a PORT_ENABLE bit from 0 to 1 reloads the three credit
 counters of that output from CREDIT_LIMIT[p]. A write of CREDIT_LIMIT alone
-changes no counter. DIM_MAP must map the dimensions in use onto distinct
+changes no counter, so CREDIT_LIMIT[p] must be written only while
+PORT_ENABLE[p] is 0. Until the bit is set again, PORT_IDLE compares the
+counters with the new limit. DIM_MAP must map the dimensions in use onto distinct
 ports from 0 to 6. The router does not check this.
 
 5.3 Order of accesses
@@ -286,13 +290,13 @@ competing meanwhile.
 A read after a write to the same register returns the written value. Two
 accesses to one register are made in their order of arrival.
 
-From the cycle after a flit is captured on VC 0 of input 7 until that VC is
-empty, no access is outstanding and every route has been recomputed, no head
-is granted an output VC. The configuration response is not held. As a result, every head
-that arrives in the same cycle as a write or later is routed with the
-written NODE_ID and DIM_MAP. A head that arrived earlier and had not yet been
-granted an output VC is routed with the new values too. A head that was
-granted before is not rerouted.
+Let a flit be driven on VC 0 of ``rx7`` in cycle n. From cycle n+2 until
+that VC is empty, no access is outstanding and every route has been
+recomputed, no head is granted an output VC. The configuration response is
+not held. As a result, every head driven on its rx pins in cycle n or later
+is routed with the NODE_ID and DIM_MAP that the access wrote. A head that
+arrived earlier and had not yet been granted an output VC is routed with the
+new values too. A head that was granted before is not rerouted.
 
 A configuration response and packets from inputs compete for the VCs of
 output 7 in VC allocation and for output 7 in switch allocation. A response

@@ -1,0 +1,546 @@
+.. ===========================================================================
+.. specification.rst   banff-rtr design, floorplan, clocks and budgets
+.. ===========================================================================
+
+=====================================
+banff-rtr specification
+=====================================
+
+1. Design
+=========
+
+banff-rtr is the adaptive hypercube router of one accelerator node, for pods
+of up to 128 nodes. It has eight credit-based flit links. Ports 0 to 6 are the
+optical dimension ports and port 7 is the local port to the node's fabric.
+Each link carries a 512-bit flit, a 24-bit sideband and three credit wires in
+each direction, and moves one flit per cycle at 1.25 GHz (640 Gb/s of
+payload). The pins, registers and ordering rules are given in banff-rtr
+interface and are not repeated here.
+
+1.1 Virtual channels and routing
+--------------------------------
+
+A link has three virtual channels (VCs). VC 0 is the escape VC and routes
+in e-cube order, lowest profitable dimension first. VC 1 and VC 2 are
+adaptive and take the profitable port that shows the most downstream credits.
+Logical dimensions are translated to physical ports by the seven-entry map
+DIM_MAP, which is rewritten when the optical switch remaps links.
+
+A head on VC 1 or VC 2 that finds no open profitable port with an allocatable
+adaptive VC requests VC 0 of its e-cube port instead. From then on the packet
+stays on VC 0 to its destination. The escape VC alone is free of deadlock, and
+any head on an adaptive VC can fall back to it, so the adaptive VCs cannot
+deadlock the network. An adaptive VC is allocatable only when no packet owns
+it and all its credits are back. A packet on an adaptive VC therefore never
+waits behind another packet in the next router's buffer, and the deadlock
+argument for the fallback relies on this. VC 0 is allocatable as soon as no
+packet owns it. The request rules are given in banff-rtr interface, section
+4.2.
+
+1.2 Tiles and strip
+-------------------
+
+The data path is cut into eight identical slice tiles. Tile k holds bits 64k
+to 64k+63 of every port's input stages and VC buffers, of the 9-to-8 crossbar
+and of the output registers. The control strip between tile 3 and tile 4
+holds route computation, VC and switch allocation, credit accounting and
+configuration. The strip sees no payload except the configuration bytes
+(section 4).
+
+The design has two levels. ``banff_tile`` is hardened once and placed eight
+times. ``banff_rtr`` is the top and holds the strip logic, the tiles, the root
+clock multiplexer and the port buffers. Level names, clock names, mode names
+and port prefixes are fixed, because the sign-off limits use them. The
+instances at the top are listed in the following table.
+
+=================== ================= ==========================================
+Instance            Module            Function
+=================== ================= ==========================================
+u_tile0 to u_tile7  banff_tile        slice tile k holds flit bits 64k to 64k+63
+u_ctrl              banff_ctrl        control strip
+u_clock_mux         banff_clock_mux   root multiplexer of clk and scan_clk
+=================== ================= ==========================================
+
+Bits 64k to 64k+63 of ``rx{p}_flit`` connect to bits 64p to 64p+63 of
+``u_tile{k}.rx_flit``, and ``tx{p}_flit`` is connected in the same way.
+
+The tile pins are listed in the following table. A buffer entry is indexed by
+e = VC x DEPTH + slot.
+
+=========== ===== ===== ========================================================
+Pin         Dir   Width Function
+=========== ===== ===== ========================================================
+clk         in    1     tile clock from the top's tree
+scan_en     in    1     shift enable of scan flops and clock gates
+scan_in     in    4     one bit for each of the tile's chains
+scan_out    out   4     one bit for each of the tile's chains
+rx_flit     in    512   the tile's slice of the eight received flits, bits 64p
+                        to 64p+63 for port p
+tx_flit     out   512   the tile's slice of the eight transmitted flits, bits
+                        64p to 64p+63 for port p
+wr_ctrl     in    40    for input p, bits 5p+3 to 5p entry index and bit 5p+4
+                        write valid
+rd_ctrl     in    32    for input p, bits 4p+3 to 4p entry index to read
+xbar_ctrl   in    40    for output p, bits 5p+3 to 5p source (0 to 7 input,
+                        8 configuration) and bit 5p+4 valid
+cfg_req     out   8     low byte of the tile's slice of input 7's read data
+cfg_rsp     in    8     low byte of the tile's slice of the configuration
+                        response
+=========== ===== ===== ========================================================
+
+2. Pipeline
+===========
+
+2.1 Head and body flits
+-----------------------
+
+A head flit that meets no contention passes through the stages of the
+following table. Cycle 0 is the cycle in which the head is driven on
+``rx{p}``, counted as in banff-rtr interface, section 1. Each row names the
+work done in that cycle, whose result is captured at the edge that ends it.
+The head is on ``tx`` in cycle 6, one cycle inside the limit of seven.
+
+===== ======================================== ===============================
+Cycle Strip                                    Tile
+===== ======================================== ===============================
+0     sideband captured at the north edge      flit slice captured in input
+                                               stage 1
+1     write entry chosen (VC and write         input stage 2
+      pointer), route computed
+2     write entry broadcast, VC allocation     wr_ctrl registered, input
+                                               stage 3
+3     switch allocation, output credit taken,  entry written from stage 3
+      input credit registered
+4     grant broadcast, input credit on         rd_ctrl and xbar_ctrl
+      ``rx{p}_credit``                         registered
+5     output sideband registered               entry read, crossbar, output
+                                               register
+6     sideband on ``tx{p}_sb``                 flit on ``tx{p}_flit``
+===== ======================================== ===============================
+
+A signal from the strip to a tile leaves a strip register and is captured
+by a tile register one cycle later (the broadcasts of cycles 2 and 4). That
+cycle carries only the wire, up to about 300 um, and its repeaters.
+
+The route of a head is first computed in cycle 1. It is computed again in
+every later cycle from the current NODE_ID, DIM_MAP and credit counters until
+the head is granted an output VC, and a head that is not granted in cycle 2
+requests again in each following cycle.
+
+A body flit is ready for switch allocation in cycle 2, because its entry is
+written in cycle 3 and read in cycle 4. It is still allocated no earlier than
+one cycle after the flit ahead of it on the same VC. The credit of a body flit
+allocated in cycle 2 is on ``rx{p}_credit`` in cycle 3, and a partner with the
+timing of banff-rtr interface, section 3.2, can send into the freed slot in
+cycle 4. The credit loop of an input VC is therefore four cycles, and an input
+VC can take one flit per cycle at DEPTH = 4.
+
+2.2 Output credit loop
+----------------------
+
+The credit loop of one output VC is five cycles, as listed in the following
+table, where c is the cycle of switch allocation.
+
+====== ==========================================================
+Cycle  Event
+====== ==========================================================
+c      switch allocation takes the credit
+c+1    grant broadcast
+c+2    entry read, crossbar, output register
+c+3    flit on ``tx{p}``
+c+4    partner's credit on ``tx{p}_credit``
+c+5    credit used again in switch allocation
+====== ==========================================================
+
+The loop is four cycles in this router plus the partner's one cycle from a
+flit on the pins to its credit on the pins. One VC therefore carries at most
+DEPTH/5 flits per cycle, which is 0.8 at DEPTH = 4. Full rate on a link needs
+flits of two VCs in flight at DEPTH 3 or 4, three VCs at DEPTH 2 and one at
+DEPTH 5.
+
+An adaptive VC is handed to a new packet only when all its credits are back,
+so an adaptive VC stays idle for several cycles after each tail. The
+power-virus run therefore interleaves packets on all three VCs of each
+dimension link, and on VC 1 and VC 2 of the local port, whose VC 0 carries
+configuration only.
+
+2.3 Performance figures
+-----------------------
+
+The top testbench prints one line ``FIGURE name N`` for each figure of the
+following table, each from a separate run. The sign-off limits hold the figures
+to the bounds shown.
+
+========================= ======================= ============
+Figure                    Run                     Bound
+========================= ======================= ============
+uniform_throughput_pct    ``+test=uniform``       at least 60
+head_latency_cycles       zero-load latency run   at most 7
+peak_throughput_pct       ``+test=power_virus``   at least 100
+========================= ======================= ============
+
+Throughput is counted in percent of one flit per port per cycle. The
+power-virus run also gives the switching activity for the power and IR-drop
+analysis.
+
+3. Units
+========
+
+The units and their first estimates at DEPTH = 4 are listed in the following
+table. An estimate counts cells over all instances of the unit in its level.
+The allocators and the input VC control are the hardest units and are written
+first.
+
+================= ============ ============================================ ========
+Module            Level        Contents                                     Estimate
+================= ============ ============================================ ========
+banff_vc_alloc    strip        separable input-first allocator, 24 input       2,500
+                               VCs and the configuration response to 24
+                               output VCs
+banff_sw_alloc    strip        separable input-first allocator, 8 inputs       1,500
+                               and the configuration response to 8 outputs
+                               and the configuration sink
+banff_rr_arbiter  strip        round-robin arbiter whose pointer moves only
+                               on an accepted grant
+banff_input_ctrl  strip, x8    sideband register, head, tail and               9,000
+                               destination of each entry, VC state,
+                               pointers, credit return
+banff_route       strip, x8    map lookup, e-cube port, profitable             1,200
+                               dimension mask, adaptive choice by credits
+banff_output_ctrl strip, x8    output VC owner, credit counter and limit,      1,500
+                               tx sideband pipeline
+banff_config      strip        configuration registers, access decode,           700
+                               response
+banff_tile_input  tile, x8     three input stages, 3 x DEPTH entries of 64    13,600
+                               bits with one clock gate each, read
+                               multiplexer
+banff_tile_xbar   tile         9-to-8 crossbar of 64 bits, output registers    2,500
+banff_clock_gate  both         wrapper of the kit's integrated clock gate
+banff_clock_mux   top          root multiplexer of clk and scan_clk
+================= ============ ============================================ ========
+
+By this count a tile holds about 16,000 cells and the strip about 16,400. The
+port buffers and repeaters at the top add about 8,000. The first estimate of
+the whole design is 37,000 cells a tile and 25,000 at the top, about 321,000
+cells. The tile's unit count is well below its estimate, and the floorplan
+keeps the estimate until the first synthesis gives a count (section 12).
+
+4. Configuration path
+=====================
+
+The configuration registers and the order of accesses are given in banff-rtr
+interface, sections 5 and 6. The configuration unit is built as a ninth
+switch port on the local side, as follows.
+
+VC 0 of input 7 carries configuration packets only. When a head is at the
+front of that VC and no access is outstanding, the strip tests it against
+NODE_ID. A packet that fails the test is dropped and its credits are
+returned. A packet that passes requests the configuration sink in switch
+allocation. The sink is a ninth switch resource, which only VC 0 of input 7
+requests. When the sink is granted, the entry is read like any other, and
+every tile registers the low byte of its slice of input 7's read data and
+sends it to the strip on ``cfg_req``. The strip thus receives byte k of the
+configuration word from tile k.
+
+``banff_config`` makes the access and builds the response. The response is
+the 25th requester in VC allocation, for an allocatable VC of output 7 chosen
+as for a head to this node. It then requests output 7 in switch allocation
+and takes its credit like any head. Its word goes to the tiles on
+``cfg_rsp``, where the crossbar selects it as source 8. The response uses
+output 7 whatever PORT_ENABLE[7] holds, so that clearing that bit cannot lock
+up configuration.
+
+Only one access is outstanding. Input 7's request for the sink is masked from
+the grant of an access until its response is granted output 7, while VC 1 and
+VC 2 of input 7 keep competing.
+
+Head VC allocation pauses at all inputs from the cycle after a flit is
+captured on VC 0 of input 7 until that VC is empty, no access is outstanding
+and all routes have been computed from the written values. The response is
+not held by the pause, so the pause always ends. Together with the route
+recomputation of section 2.1, this makes each head that has not been granted
+an output VC use the written NODE_ID and DIM_MAP.
+
+VC 0 of input 7 is reserved for configuration so that an access cannot wait
+behind a data head that waits for a disabled port, which would block the
+remap procedure of banff-rtr interface, section 6.
+
+5. Reset
+========
+
+The design has one functional clock domain, and ``rst_n`` resets it. Its
+effect at the pins is given in banff-rtr interface, section 7. With ``rst_n``
+driven low in cycle A and high again in cycle R, the ports are closed from
+cycle A+2 through cycle R+1, and the first flit accepted is one driven in
+cycle R+2.
+
+``rst_n`` is captured at the pin and distributed from a second register stage
+in the strip. The port outputs are gated by the second stage directly, so
+they are 0 from cycle A+2, one cycle before the strip's registers take their
+reset values. The tiles have no reset. Their registers hold data only, and
+their control registers (``wr_ctrl``, ``rd_ctrl``, ``xbar_ctrl`` and
+``cfg_rsp``) are loaded from reset registers of the strip within two cycles.
+No tile entry is written and no flit leaves while the strip is in reset. In a
+four-state simulation, ``tx{p}_sb`` and ``rx{p}_credit`` are known from cycle
+A+2 on, while ``tx{p}_flit`` can be unknown whenever ``tx{p}_sb`` valid is 0.
+
+The reset is synchronous and ``scan_en`` selects the scan input of each
+flop, so ``rst_n`` has no effect during shift.
+
+The reset run of the top testbench (``+test=reset``) asserts ``rst_n`` in
+mid-traffic, with the partner models reset on the same ``rst_n``, and makes a
+configuration access with a flit driven in cycle R+2.
+
+6. Scan and clock gating
+========================
+
+Every flop is a scan flop. Each tile has four chains and the strip two, 34 in
+all, with the bits of ``scan_in`` and ``scan_out`` assigned as in the
+following table.
+
+============ ================= ===============
+Partition    Chains            Scan pin bits
+============ ================= ===============
+tile k       4                 4k+3 to 4k
+strip        2                 33 and 32
+============ ================= ===============
+
+Scan flops are inserted in synthesis, and the chains are stitched by location
+after the first global placement of each level. The chain order is part of
+the hand-off. At DEPTH = 4 a tile holds about 8,320 flops (8,192 in the input
+stages, entries and output registers, and 128 control registers), so a tile
+chain is about 2,080 flops long.
+
+The ASAP7 scan flops have only an inverted output, so each flop in a chain
+passes its value on inverted. A value shifted through a chain of n flops
+leaves ``scan_out`` inverted when n is odd, and the scan shift simulation
+expects this.
+
+Each buffer entry of a tile is loaded through a clock gate of its own,
+enabled by its write select. Each output register of a tile is gated by the
+valid bit of its ``xbar_ctrl`` field. All clock gates take ``scan_en`` on
+their test enable, so all flops shift. Clock gates are instances of
+``banff_clock_gate``.
+
+The root clock multiplexer selects ``scan_clk`` when ``test_mode`` is 1.
+``test_mode`` is static in each mode, so the multiplexer needs no glitch
+protection.
+
+7. Floorplan
+============
+
+The die is a row of nine partitions, from west to east tiles 0 to 3, the
+strip and tiles 4 to 7. Tiles 4 to 7 are mirrored about the vertical axis, so
+that the control, clock and scan pins of each tile lie on the edge that
+faces the strip. A band of rows along the north edge and one along the south
+edge hold the port buffers. The channels between partitions are 6 um wide,
+within the limit of 10 um, and hold only clock and broadcast repeaters. The
+broadcast from the strip to each tile runs on M6 and M7 over the tiles in
+between, with its repeaters in the channels.
+
+Each tile takes its ``rx_flit`` pins on the north edge and drives its
+``tx_flit`` pins on the south edge. The pins are ordered bit-major: bit b of
+ports 0 to 7, then bit b+1. In tiles 0 to 3 bit 0 lies westmost. Each bit
+column then holds that bit's 3 x DEPTH x 8 entries, its read multiplexers and
+its crossbar multiplexers, and the crossbar wires stay inside the column.
+Input stage 1 is placed in the north rows and the output registers in the
+south rows of each column. In tiles 4 to 7 the mirror reverses the order, so
+bit 63 lies westmost.
+
+The die pins above each tile stand directly over the tile's pins, so above
+tiles 4 to 7 the die order is mirrored too. banff-rtr integration notes give
+this order for the link controllers. The strip takes ``rx{p}_sb`` and
+``rx{p}_credit`` on its north edge and ``tx{p}_sb`` and ``tx{p}_credit`` on
+its south edge, so that each link's pins stay on one edge. ``rst_n``,
+``scan_en`` and ``scan_in`` stand on the strip's north edge and ``scan_out``
+on its south edge. ``clk``, ``scan_clk`` and ``test_mode`` enter at the
+northwest corner.
+
+The routing layers of each level are listed in the following table.
+
+========= ========================= ==========================================
+Level     Signal layers             Supply layers
+========= ========================= ==========================================
+tile      M1 to M5                  M1 and M2 rails, M5 straps
+top       M1 to M7                  M6 to M9, with M8 and M9 for supply only
+========= ========================= ==========================================
+
+8. Clocking
+===========
+
+The root multiplexer stands at the northwest corner beside the ``clk`` and
+``scan_clk`` pins and drives a large buffer beside it. A trunk on M6 and M7
+runs from there to the strip's centre, and two balanced spines run from the
+centre to the eight tile clock pins and to the strip's own tree. The trunk
+and spines are wide wires (0.16 um or more, five times the minimum width of
+M6 and M7) with double spacing. Repeaters stand in the bands, the channels
+and the strip, not over the tiles. The path from the corner to the
+farthest tile clock pin is about 650 um.
+
+The insertion delay at SS must stay within 650 ps, to balance with the link
+controllers. It is budgeted as in the following table.
+
+========================================== ==========
+Segment                                    Budget, ps
+========================================== ==========
+root multiplexer and its buffer                    60
+buffer to a tile clock pin                        290
+inside a tile                                     250
+margin                                             50
+total                                             650
+========================================== ==========
+
+The skew limit of 120 ps across all tiles is budgeted as in the following
+table.
+
+========================================== ==========
+Part                                       Budget, ps
+========================================== ==========
+between tile clock pins                            30
+inside a tile                                      60
+between the strip and the tiles                    30
+total                                             120
+========================================== ==========
+
+A clock tree trial on the first outline checks this split, with insertion
+delay and skew measured by the project's own script.
+
+9. Power grid
+=============
+
+Bumps stand on a 50 um grid over the whole outline, with VDD and VSS
+alternating in a checkerboard. The top's grid uses M6 to M9. The tile's grid
+uses M1 and M2 rails and vertical M5 straps, and the M5 straps are the tile's
+supply pins. The top's M6 straps cross the tiles and land on those pins.
+
+The limit is a static drop of 3% on each rail at 1.25 times the power-virus
+power. Static drop is linear in current, so this is 2.4% at the power-virus
+power, which the analysis uses. The limit is shared between the levels as in
+the following table.
+
+============================================= ==============
+Share                                         Static drop, %
+============================================= ==============
+inside a tile, from its M5 pins to its cells             1.0
+top, from the bumps to the tile pins                     1.4
+total at the power-virus power                           2.4
+============================================= ==============
+
+The drops of the two levels add, so the worst drop of each tile is the top's
+drop at that tile's pins plus the tile's own. The hand-off gives this figure
+for all eight tiles. The crossbar draws the most current in each tile. Hot
+spots are cleared with added straps and vias or by spreading clock buffers,
+with timing held. A strap added in a tile takes tracks that the
+crossbar needs.
+
+10. Timing budgets
+==================
+
+Dimension ports have 440 ps outside the block and the local port 320 ps. The
+budget inside is derived in the following table. Times are in ps at SS and
+count from the mean clock arrival at the port registers. The derate is 5% of
+about 600 ps of clock insertion.
+
+======================================= ========= ========= ======== ========
+Item                                    Dimension Dimension Local    Local
+                                        input     output    input    output
+======================================= ========= ========= ======== ========
+clock period                                  800       800      800      800
+delay outside the block                      -440      -440     -320     -320
+setup uncertainty                             -25       -25      -25      -25
+clock derate                                  -30       -30      -30      -30
+setup of the port register                    -30                -30
+port register offset from the mean            -30                -30
+inside the block                              245       305      365      425
+top port buffer and wire                      -40       -40      -40      -40
+at the tile pin                               205       265      325      385
+======================================= ========= ========= ======== ========
+
+The tile is hardened once, so all slices take the dimension port budgets.
+The path from a tile's ``rx_flit`` pin to input stage 1 gets 170 ps, which
+leaves about 35 ps of the 205 ps for skew between tile clock pins.
+``tx_flit`` must leave the tile pins within 265 ps of the mean clock, of
+which the output register's clock-to-output at SS takes about 120 ps. These
+two budgets go into the tile's constraints. The sideband and credit
+registers in the strip take the budgets inside the block directly, 245 ps
+and 305 ps on the dimension ports.
+
+A signal between the strip and a tile runs from a register to a register
+and gets the whole cycle less uncertainty and derate, about 745 ps for
+clock-to-output, wire, repeaters and setup. Most of it is the top's wire. The
+tile keeps 150 ps from a control pin to its capture register and 200 ps from
+its ``cfg_req`` register to the pin.
+
+11. Corners and modes
+=====================
+
+The design has two modes, listed in the following table.
+
+====== ========= ============== =============== ======= ========= =======
+Mode   Clock     Source at top  Source at tile  Period  test_mode scan_en
+====== ========= ============== =============== ======= ========= =======
+func   clk       port clk       port clk        0.8 ns  0         0
+shift  scan_clk  port scan_clk  port clk        5.0 ns  1         1
+====== ========= ============== =============== ======= ========= =======
+
+There are no asynchronous clock domains. The scan ports have half the shift
+period, 2.5 ns, outside the block. The corners are listed in the following
+table, with 5% on-chip variation at both.
+
+====== ======== ============ ==============
+Corner Voltage  Temperature  Checks
+====== ======== ============ ==============
+SS     0.63 V   100 C        setup and hold
+FF     0.77 V   0 C          hold
+====== ======== ============ ==============
+
+Clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. SLVT
+cells make up at most 35% of the cells of each level.
+
+12. Sizing
+==========
+
+DEPTH, the number of flits that one VC of one input holds, may be set from 2
+to 5 and starts at 4. It sets the size of the design, from about 200,000
+cells at DEPTH = 2. Its effect on a tile and on one VC is listed in the
+following table.
+
+====== ============== ================ =============================
+DEPTH  Entries a tile Storage flops    Flits per cycle on one VC
+                                       (DEPTH/5)
+====== ============== ================ =============================
+2            48             5,120              0.4
+3            72             6,656              0.6
+4            96             8,192              0.8
+5           120             9,728              1.0
+====== ============== ================ =============================
+
+Uniform random traffic must sustain 0.4 flit per port per cycle at
+DEPTH = 2, against 0.6 at DEPTH = 4 (banff-rtr interface, section 8). Cells
+are counted at the first synthesis, and DEPTH is then set within its range to
+come nearest 320,000 placed cells. If the count is still off with DEPTH set,
+the expected size is corrected. No logic is added or removed to reach a size.
+
+The outline follows from the cell count of a tile. Until the first synthesis
+it rests on the first estimate of 37,000 cells a tile, and all figures of
+the following table is an estimate that the synthesized count will replace.
+
+============================================ =================
+Quantity                                     Estimate
+============================================ =================
+cells of one tile                            37,000
+cell area of one tile                        about 6,400 um2
+tile area at 68% utilization                 about 9,400 um2
+tile outline                                 74 um x 127 um
+strip width                                  40 um
+channels                                     8 x 6 um
+north and south bands                        2 x 5 um
+die outline                                  680 um x 137 um
+aspect ratio                                 4.96 to 1
+pitch of 512 data pins on a 74 um edge       0.145 um
+strip centre to the farthest tile edge       340 um
+============================================ =================
+
+The die width is 8 x 74 um of tiles, 40 um of strip and 8 x 6 um of channels.
+Tile k starts 80k um from the west edge for k up to 3, and 80k + 46 um for k
+from 4 to 7. A pin pitch of 0.145 um is four M3 tracks or three M5 tracks.
