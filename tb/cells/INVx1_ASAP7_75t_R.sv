@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// INVx1_ASAP7_75t_R.sv
+// Simulation model of the kit's inverter
+// ----------------------------------------------------------------------------
+
+module INVx1_ASAP7_75t_R (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = ~A;
+
+endmodule
