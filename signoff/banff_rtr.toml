@@ -1,0 +1,51 @@
+# ============================================================================
+# banff_rtr.toml   sign-off of the router top
+# ============================================================================
+
+include = "signoff/banff_rtr.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/banff_rtr/synth/banff_rtr.v"
+def   = "build/banff_rtr/flow/results/asap7/banff_rtr/base/6_final.def"
+gds   = "build/banff_rtr/flow/results/asap7/banff_rtr/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/banff_rtr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/banff_rtr.shift.sdc"]
+
+# ============================================================================
+# Hardened tile
+# ============================================================================
+
+[[macro]]
+name = "banff_tile"
+lef  = "build/banff_tile/abstract/banff_tile.lef"
+gds  = "build/banff_tile/flow/results/asap7/banff_tile/base/6_final.gds"
+lib  = { slow = "build/banff_tile/abstract/banff_tile_SS.lib", typical = "build/banff_tile/abstract/banff_tile_TT.lib", fast = "build/banff_tile/abstract/banff_tile_FF.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=power_virus"
