@@ -10,7 +10,7 @@ include tools/flow.mk
 
 BUILD_DIR := $(abspath build)
 
-.PHONY: all synth-tile place-tile synth-top place-top clean-tile FORCE
+.PHONY: all synth-tile place-tile clean-tile FORCE
 
 all: place-tile
 
@@ -59,7 +59,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH_DIR)/banff_tile.v $(TILE_PLAN_DIR)/flo
 TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/banff_tile/config.mk) \
             WORK_HOME=$(TILE_FLOW_DIR) TILE_BUILD_DIR=$(TILE_BUILD_DIR) \
-            NUM_CORES=$(NUM_CORES) \
+            NUM_CORES=$(NUM_CORES) TILE_TREE_LIMITS="$(TILE_TREE_LIMITS)" \
             -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # Floorplan, scan, global placement and its timing
@@ -76,8 +76,6 @@ clean-tile:
 # Top
 # ============================================================================
 
-synth-top place-top:
-	@echo "$@: the top's flow is not written yet" >&2
-	@exit 1
+include flow/banff_rtr/rules.mk
 
 FORCE:

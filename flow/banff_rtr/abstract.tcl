@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl
+# One view of the placed tile, in a session of its own
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+set view $::env(TILE_VIEW)
+set out  $::env(TILE_VIEW_OUT)
+
+if {$view eq "lef"} {
+
+    # ========================================================================
+    # Layout view
+    # ========================================================================
+
+    read_db $::env(TILE_DB)
+    write_abstract_lef -bloat_occupied_layers $out
+    write_def [file rootname $out].def
+
+} else {
+
+    # ========================================================================
+    # Timing view
+    # ========================================================================
+
+    # Each corner is written alone, because with several corners loaded
+    # every view gets the slow corner's clock to output, which hides hold
+    # at the top. The SDC has no set_driving_cell, which would add the port
+    # driver's delay to every arc.
+    foreach lib $::env(TILE_VIEW_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(TILE_DB)
+    read_sdc $::env(TILE_VIEW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+
+    write_timing_model -library_name banff_tile_$view -cell_name banff_tile $out
+}

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl
+# Power grid of banff_rtr, M1 to M9
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Bump columns and rows
+# ============================================================================
+
+# Bumps stand on a 50 um checkerboard laid symmetrically over the die. The
+# M9 straps of each net repeat every 10 um, VDD 2.5 um west and VSS 2.5 um
+# east of every bump column, so two straps of each net pass under each
+# 16 um pad. M8 follows the bump rows in the same way.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_west  [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+
+set bump_pitch 50.0
+set strap_pitch 10.0
+set wide_strap 1.6
+
+proc first_bump {length pitch} {
+    set count [expr {max(1, round($length / $pitch))}]
+    return [expr {($length - $pitch * $count) / 2 + $pitch / 2}]
+}
+
+# pdngen measures a strap's offset from the core's edge to its centre line.
+proc strap_offset {bump edge pitch} {
+    set centre [expr {$bump - $pitch / 4 - $edge}]
+    return [expr {$centre - $pitch * floor($centre / $pitch)}]
+}
+
+set m9_offset [strap_offset [first_bump $die_width $bump_pitch] $core_west $strap_pitch]
+set m8_offset [strap_offset [first_bump $die_height $bump_pitch] $core_south $strap_pitch]
+set wide_spacing [expr {$strap_pitch / 2 - $wide_strap}]
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+# Rails and the strip's own straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+
+# M6 straps cross the tiles and land on their M5 supply pins. M7 stands
+# under the M9 straps, so that the stack from the bumps down is straight.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.9
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
+    -pitch $strap_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $wide_strap -spacing $wide_spacing \
+    -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $wide_strap -spacing $wide_spacing \
+    -pitch $strap_pitch -offset $m9_offset
+
+# Vias
+# pdngen's default V6 and V8 arrays break the cut spacing rules, so the
+# cuts between M6 and M7 and between M8 and M9 get a wider pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Tiles
+# ============================================================================
+
+# The tiles' supply pins are vertical M5 straps, reached by the core
+# grid's M6 straps that cross them.
+set tile_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [lsearch -exact $tile_cells [$master getName]] < 0} {
+        lappend tile_cells [$master getName]
+    }
+}
+
+define_pdn_grid -macro -name tiles -cells $tile_cells -voltage_domains CORE \
+    -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid tiles -layers {M5 M6}
