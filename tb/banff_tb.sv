@@ -1,0 +1,2375 @@
+// =============================================================================
+// banff_tb.sv
+// Self-checking testbench of the router top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+// =============================================================================
+// Pins seen by the bench
+// =============================================================================
+
+interface banff_tb_pins;
+    logic         rst_n;
+    logic [511:0] rx_flit   [8];
+    logic [23:0]  rx_sb     [8];
+    logic [2:0]   rx_credit [8];
+    logic [511:0] tx_flit   [8];
+    logic [23:0]  tx_sb     [8];
+    logic [2:0]   tx_credit [8];
+endinterface
+
+// =============================================================================
+// Packets, partners, scoreboard and tests
+// =============================================================================
+
+package banff_tb_pkg;
+
+    localparam int          DEPTH           = 4;
+    localparam logic [15:0] MARK            = 16'hB5A3;
+    localparam logic [11:0] CONFIG_ENDPOINT = 12'hFFF;
+
+    class banff_packet;
+        int           id;
+        int           tag;
+        int           in_port;
+        int           in_vc;
+        logic [6:0]   dest;
+        logic [11:0]  endpoint;
+        int           length;
+        bit           virus;
+        bit           drop;
+        bit           probe;
+        int           expect_port;
+        int           expect_vc;
+        int           sent;
+        int           send_cycle;
+        int           received;
+        int           out_port;
+        int           out_vc;
+        int           out_cycle;
+        logic [511:0] data [];
+
+        function new(int length);
+            this.length = length;
+            data        = new[length];
+            expect_port = -1;
+            expect_vc   = -1;
+            send_cycle  = -1;
+            out_port    = -1;
+            out_vc      = -1;
+            out_cycle   = -1;
+        endfunction
+    endclass
+
+    // =========================================================================
+    // Types and constants
+    // =========================================================================
+
+    typedef enum logic [1:0] {
+        ITEM_DATA,
+        ITEM_CONFIG,
+        ITEM_RAW
+    } item_kind_t;
+
+    typedef struct packed {
+        item_kind_t  kind;
+        logic [23:0] sb;
+        int          tag;
+        int          index;
+        int          at_cycle;
+    } flit_item_t;
+
+    typedef struct packed {
+        logic [6:0]  node;
+        logic [20:0] map;
+        logic [31:0] limit;
+        logic [7:0]  enable;
+    } registers_t;
+
+    typedef struct packed {
+        int          start;
+        registers_t  regs;
+    } epoch_t;
+
+    typedef struct packed {
+        logic [511:0] flit;
+        logic [7:0]   address;
+        logic         write;
+        logic [7:0]   data;
+        logic [6:0]   node;
+        logic         unknown;
+        logic [7:0]   value_care;
+        logic [7:0]   value;
+        int           expect_vc;
+        logic [7:0]   reload;
+        logic [31:0]  reload_limit;
+        logic         sent;
+        logic         done;
+        int           send_cycle;
+        logic [7:0]   result;
+    } config_access_t;
+
+    localparam int TRAFFIC_OFF     = 0;
+    localparam int TRAFFIC_UNIFORM = 1;
+    localparam int TRAFFIC_VIRUS   = 2;
+    localparam int TRAFFIC_RANDOM  = 3;
+    localparam int TRAFFIC_LOCAL   = 4;
+
+    localparam logic [7:0] ADDR_NODE_ID     = 8'h00;
+    localparam logic [7:0] ADDR_DIM_MAP     = 8'h10;
+    localparam logic [7:0] ADDR_CREDIT      = 8'h20;
+    localparam logic [7:0] ADDR_PORT_ENABLE = 8'h30;
+    localparam logic [7:0] ADDR_PORT_IDLE   = 8'h31;
+
+    localparam registers_t RESET_REGISTERS = '{
+        node:   7'd0,
+        map:    {3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0},
+        limit:  {8{4'(DEPTH)}},
+        enable: 8'hFF
+    };
+
+    localparam int RESET_RELEASE_CYCLE = 5;
+    localparam int WATCHDOG_CYCLES     = 12000;
+    localparam int ERRORS_PRINTED      = 40;
+
+    // =========================================================================
+    // Bench
+    // =========================================================================
+
+    class banff_bench;
+
+        virtual banff_tb_pins pins;
+        event                 tick;
+
+        // =====================================================================
+        // Bench state
+        // =====================================================================
+
+        // Run
+        string        test_name      = "smoke";
+        int           seed           = 1;
+        bit           cases_required = 0;
+        bit           trace          = 0;
+        int           cycle          = 0;
+        int           errors         = 0;
+        logic [31:0]  random_state   = 32'h2545_F491;
+
+        // Reset
+        logic         rst_drive           = 1'b0;
+        int           reset_assert_cycle  = 0;
+        int           reset_release_cycle = -1;
+        int           open_cycle          = 1 << 30;
+        bit           in_reset            = 1'b1;
+        bit           reset_pending       = 0;
+
+        // Senders
+        // Queues are held in arrays of four VCs, not three. The Verilator
+        // release in use loses a push_back into an array of queues whose
+        // index needs a bound check.
+        flit_item_t   send_queue    [8][4][$];
+        flit_item_t   raw_queue     [8][$];
+        int           sender_credit [8][3];
+        int           sender_last   [8];
+        bit           sender_hold   [8];
+        logic [511:0] virus_base    [8];
+        bit           virus_phase   [8];
+
+        // Receivers
+        int           occupancy     [8][3];
+        int           credit_due    [8][4][$];
+        logic [2:0]   credit_hold   [8];
+        int           credit_delay  [8];
+        int           receive_limit [8];
+        int           open_tag      [8][3];
+
+        // Scoreboard
+        banff_packet  packets [int];
+        int           packet_count      = 0;
+        int           tag_next          = 0;
+        int           outstanding       = 0;
+        int           latency_worst     = -1;
+        int           latency_probes    = 0;
+        int           delivered_packets = 0;
+        int           delivered_flits   = 0;
+        int           responses         = 0;
+
+        // Configuration
+        registers_t     model_regs     = RESET_REGISTERS;
+        registers_t     live_regs      = RESET_REGISTERS;
+        epoch_t         epochs [$];
+        config_access_t config_accesses [int];
+        int             response_order [$];
+        int             access_count   = 0;
+        bit             idle_responses = 0;
+
+        // Traffic
+        int           traffic_mode   [8];
+        int           traffic_rate   [8];
+        logic [2:0]   traffic_vcs    [8];
+        int           virus_output   [8];
+        int           link_dimension [8];
+        int           length_min   = 1;
+        int           length_max   = 6;
+        logic [6:0]   traffic_dims = 7'h7F;
+
+        // Throughput window
+        bit           window_open   = 0;
+        int           window_cycles = 0;
+        int           window_flits  = 0;
+        int           window_full   = 0;
+
+        // Case files
+        logic [63:0]  case_words [4096];
+
+        function new(virtual banff_tb_pins pins);
+            this.pins = pins;
+        endfunction
+
+        // =====================================================================
+        // Utilities
+        // =====================================================================
+
+        function automatic void fail(string text);
+            errors++;
+            if (errors <= ERRORS_PRINTED) begin
+                $display("ERROR cycle %0d: %s", cycle, text);
+            end
+        endfunction
+
+        function automatic int unsigned random32();
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ (random_state >> 17);
+            random_state = random_state ^ (random_state << 5);
+            return random_state;
+        endfunction
+
+        function automatic int random_below(int limit);
+            return int'(random32() % limit);
+        endfunction
+
+        function automatic logic [511:0] random_flit();
+            logic [511:0] flit;
+            for (int k = 0; k < 16; k++) begin
+                flit[32*k +: 32] = random32();
+            end
+            return flit;
+        endfunction
+
+        function automatic logic [63:0] word_of(logic [511:0] flit);
+            logic [63:0] word;
+            for (int k = 0; k < 8; k++) begin
+                word[8*k +: 8] = flit[64*k +: 8];
+            end
+            return word;
+        endfunction
+
+        // Every slice differs and odd flits are complemented, so every bit is
+        // seen at both values. Slice 0 carries the tag for heads to 0xFFF.
+        function automatic logic [511:0] payload(int id, int index, int tag);
+            logic [511:0] flit;
+            logic [63:0]  mix;
+            mix = {32'(id), 16'(index), 16'h3C5A} ^ 64'h9E37_79B9_7F4A_7C15;
+            for (int k = 1; k < 8; k++) begin
+                mix = mix ^ (mix << 13);
+                mix = mix ^ (mix >> 7);
+                mix = mix ^ (mix << 17);
+                flit[64*k +: 64] = mix;
+            end
+            flit[63:0] = {MARK, 16'(index), 4'd0, 12'(tag), 16'(id)};
+            if (index[0]) begin
+                flit = ~flit;
+            end
+            return flit;
+        endfunction
+
+        function automatic logic [2:0] map_of(registers_t regs, int dimension);
+            return regs.map[3*dimension +: 3];
+        endfunction
+
+        function automatic int dimension_of_port(registers_t regs, int port);
+            for (int d = 0; d < 7; d++) begin
+                if (int'(map_of(regs, d)) == port) begin
+                    return d;
+                end
+            end
+            return -1;
+        endfunction
+
+        // =====================================================================
+        // Routing reference
+        // =====================================================================
+
+        function automatic bit output_open(registers_t regs, int out, int in);
+            if (out == 7) begin
+                return regs.enable[7];
+            end
+            return regs.enable[out] || (in < 7 && !regs.enable[in]);
+        endfunction
+
+        function automatic int ecube_port(registers_t regs, logic [6:0] dest);
+            logic [6:0] diff;
+            diff = regs.node ^ dest;
+            for (int d = 0; d < 7; d++) begin
+                if (diff[d]) begin
+                    return int'(map_of(regs, d));
+                end
+            end
+            return 7;
+        endfunction
+
+        function automatic bit legal_route(registers_t regs, banff_packet packet, int out, int vc);
+            logic [6:0] diff;
+            diff = regs.node ^ packet.dest;
+
+            // this node
+            if (diff == 0) begin
+                return out == 7 && output_open(regs, 7, packet.in_port);
+            end
+            if (out == 7) begin
+                return 0;
+            end
+
+            // escape
+            if (vc == 0) begin
+                return out == ecube_port(regs, packet.dest) && output_open(regs, out, packet.in_port);
+            end
+            if (packet.in_vc == 0) begin
+                return 0;
+            end
+
+            // adaptive
+            for (int d = 0; d < 7; d++) begin
+                if (diff[d] && int'(map_of(regs, d)) == out) begin
+                    return output_open(regs, out, packet.in_port);
+                end
+            end
+            return 0;
+        endfunction
+
+        // A head may be routed with any register state that stood from the
+        // cycle in which it arrived until the cycle in which it left.
+        function automatic bit route_allowed(banff_packet packet, int out, int vc);
+            int next_start;
+            for (int e = 0; e < epochs.size(); e++) begin
+                next_start = (e + 1 < epochs.size()) ? epochs[e+1].start : (1 << 30);
+                if (next_start <= packet.send_cycle) begin
+                    continue;
+                end
+                if (epochs[e].start > cycle) begin
+                    break;
+                end
+                if (legal_route(epochs[e].regs, packet, out, vc)) begin
+                    return 1;
+                end
+            end
+            return 0;
+        endfunction
+
+        // =====================================================================
+        // Register model
+        // =====================================================================
+
+        function automatic void apply_access(inout registers_t regs, input logic [7:0] address,
+                                             input bit write, input logic [7:0] data,
+                                             output bit unknown, output bit value_known,
+                                             output logic [7:0] value, output logic [7:0] rising);
+            unknown     = 0;
+            value_known = 1;
+            value       = '0;
+            rising      = '0;
+            if (address == ADDR_NODE_ID) begin
+                if (write) begin
+                    regs.node = data[6:0];
+                end
+                value = {1'b0, regs.node};
+            end else if (address >= ADDR_DIM_MAP && address < ADDR_DIM_MAP + 7) begin
+                if (write) begin
+                    regs.map[3*(address-ADDR_DIM_MAP) +: 3] = data[2:0];
+                end
+                value = {5'd0, regs.map[3*(address-ADDR_DIM_MAP) +: 3]};
+            end else if (address >= ADDR_CREDIT && address < ADDR_CREDIT + 8) begin
+                if (write) begin
+                    regs.limit[4*(address-ADDR_CREDIT) +: 4] = data[3:0];
+                end
+                value = {4'd0, regs.limit[4*(address-ADDR_CREDIT) +: 4]};
+            end else if (address == ADDR_PORT_ENABLE) begin
+                if (write) begin
+                    rising      = data & ~regs.enable;
+                    regs.enable = data;
+                end
+                value = regs.enable;
+            end else if (address == ADDR_PORT_IDLE) begin
+                value_known = 0;
+            end else begin
+                unknown = 1;
+            end
+        endfunction
+
+        // =====================================================================
+        // Packets
+        // =====================================================================
+
+        function automatic banff_packet make_packet(int port, int vc, logic [6:0] dest, int length,
+                                                    bit drop = 0);
+            banff_packet packet;
+            packet = new(length);
+            do begin
+                tag_next = (tag_next + 1) % 4095;
+            end while (packets.exists(tag_next));
+            packet.id       = packet_count++;
+            packet.tag      = tag_next;
+            packet.in_port  = port;
+            packet.in_vc    = vc;
+            packet.dest     = dest;
+            packet.endpoint = 12'(tag_next);
+            packet.drop     = drop;
+            packets[packet.tag] = packet;
+            if (!drop) begin
+                outstanding++;
+            end
+            return packet;
+        endfunction
+
+        function automatic void queue_flit(banff_packet packet, int index, bit head, bit tail);
+            flit_item_t item;
+            item.kind     = ITEM_DATA;
+            item.sb       = {packet.endpoint, packet.dest, tail, head, 2'(packet.in_vc), 1'b1};
+            item.tag      = packet.tag;
+            item.index    = index;
+            item.at_cycle = 0;
+            send_queue[packet.in_port][packet.in_vc].push_back(item);
+        endfunction
+
+        function automatic void queue_flits(banff_packet packet, int first, int last);
+            for (int i = first; i <= last; i++) begin
+                queue_flit(packet, i, i == 0, i == packet.length - 1);
+            end
+        endfunction
+
+        function automatic void queue_packet(banff_packet packet);
+            queue_flits(packet, 0, packet.length - 1);
+        endfunction
+
+        // A flit outside the credit loop, driven in exactly the given cycle
+        function automatic void queue_raw(int port, logic [23:0] sb, int tag, int at_cycle);
+            flit_item_t item;
+            item.kind     = ITEM_RAW;
+            item.sb       = sb;
+            item.tag      = tag;
+            item.index    = 0;
+            item.at_cycle = at_cycle;
+            raw_queue[port].push_back(item);
+        endfunction
+
+        function automatic logic [6:0] dest_for_output(int out);
+            int dimension;
+            if (out == 7) begin
+                return model_regs.node;
+            end
+            dimension = dimension_of_port(model_regs, out);
+            if (dimension < 0) begin
+                fail($sformatf("no dimension maps to port %0d", out));
+                return model_regs.node ^ 7'(1 << out);
+            end
+            return model_regs.node ^ 7'(1 << dimension);
+        endfunction
+
+        function automatic logic [6:0] random_dest(int port);
+            logic [6:0] dims;
+            logic [6:0] mask;
+            int         pick;
+            dims = traffic_dims;
+            if (link_dimension[port] >= 0) begin
+                dims[link_dimension[port]] = 1'b0;
+            end
+            if (dims == 0 || random_below(8) == 0) begin
+                return model_regs.node;
+            end
+            mask = 7'(random32()) & dims;
+            while (mask == 0) begin
+                pick = random_below(7);
+                mask = dims & 7'(1 << pick);
+            end
+            return model_regs.node ^ mask;
+        endfunction
+
+        // =====================================================================
+        // Configuration accesses
+        // =====================================================================
+
+        function automatic int config_post(logic [7:0] address, bit write, logic [7:0] data);
+            config_access_t access;
+            flit_item_t     item;
+            bit             unknown;
+            bit             value_known;
+            logic [7:0]     value;
+            logic [7:0]     rising;
+            logic [6:0]     node;
+            int             id;
+
+            // the request is judged against the node ID that stands before it
+            id   = access_count++;
+            node = model_regs.node;
+            apply_access(model_regs, address, write, data, unknown, value_known, value, rising);
+
+            // request bytes in the low byte of each slice, noise everywhere else
+            access.flit = random_flit();
+            access.flit[0 +: 8]   = address;
+            access.flit[64 +: 8]  = {access.flit[71:65], write};
+            access.flit[128 +: 8] = data;
+
+            access.address      = address;
+            access.write        = write;
+            access.data         = data;
+            access.node         = node;
+            access.unknown      = unknown;
+            access.value_care   = value_known ? 8'hFF : 8'h00;
+            access.value        = value;
+            access.expect_vc    = -1;
+            access.reload       = '0;
+            access.reload_limit = '0;
+            access.sent         = 0;
+            access.done         = 0;
+            access.send_cycle   = -1;
+            access.result       = '0;
+            config_accesses[id] = access;
+            response_order.push_back(id);
+
+            item.kind     = ITEM_CONFIG;
+            item.sb       = {CONFIG_ENDPOINT, node, 1'b1, 1'b1, 2'd0, 1'b1};
+            item.tag      = id;
+            item.index    = 0;
+            item.at_cycle = 0;
+            send_queue[7][0].push_back(item);
+            return id;
+        endfunction
+
+        function automatic void config_expect(int id, logic [7:0] value, logic [7:0] care = 8'hFF);
+            config_accesses[id].value_care = care;
+            config_accesses[id].value      = value;
+        endfunction
+
+        task automatic config_wait(int id, output logic [7:0] value);
+            int stop;
+            stop  = cycle + 600;
+            value = 'x;
+            while (config_accesses.exists(id) && !config_accesses[id].done && cycle < stop) begin
+                @(tick);
+            end
+            if (!config_accesses.exists(id) || !config_accesses[id].done) begin
+                fail($sformatf("no response to configuration access %0d", id));
+                return;
+            end
+            value = config_accesses[id].result;
+        endtask
+
+        task automatic config_wait_sent(int id, output int sent_cycle);
+            int stop;
+            stop = cycle + 200;
+            while (!config_accesses[id].sent && cycle < stop) begin
+                @(tick);
+            end
+            if (!config_accesses[id].sent) begin
+                fail($sformatf("configuration access %0d was never sent", id));
+            end
+            sent_cycle = config_accesses[id].send_cycle;
+        endtask
+
+        task automatic config_read(logic [7:0] address, output logic [7:0] value);
+            config_wait(config_post(address, 0, 8'h00), value);
+        endtask
+
+        task automatic config_write(logic [7:0] address, logic [7:0] data);
+            logic [7:0] value;
+            config_wait(config_post(address, 1, data), value);
+        endtask
+
+        task automatic config_check(logic [7:0] address, logic [7:0] expected);
+            int         id;
+            logic [7:0] value;
+            id = config_post(address, 0, 8'h00);
+            config_expect(id, expected);
+            if (idle_responses) begin
+                config_accesses[id].expect_vc = 0;
+            end
+            config_wait(id, value);
+        endtask
+
+        task automatic config_wait_all();
+            logic [7:0] value;
+            if (response_order.size() != 0) begin
+                config_wait(response_order[$], value);
+            end
+        endtask
+
+        // Sequential accesses in an idle router, so every response must
+        // take VC 0 of output 7, the lowest of three VCs that tie on credits
+        task automatic check_reset_values();
+            idle_responses = 1;
+            config_check(ADDR_NODE_ID, 8'h00);
+            for (int d = 0; d < 7; d++) begin
+                config_check(ADDR_DIM_MAP + 8'(d), 8'(d));
+            end
+            for (int p = 0; p < 8; p++) begin
+                config_check(ADDR_CREDIT + 8'(p), 8'(DEPTH));
+            end
+            config_check(ADDR_PORT_ENABLE, 8'hFF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_responses = 0;
+        endtask
+
+        // Read PORT_IDLE until every bit of the mask is set
+        task automatic wait_port_idle(logic [7:0] mask);
+            logic [7:0] value;
+            for (int poll = 0; poll < 80; poll++) begin
+                config_read(ADDR_PORT_IDLE, value);
+                if ((value & mask) === mask) begin
+                    return;
+                end
+                wait_cycles(4);
+            end
+            fail($sformatf("PORT_IDLE never showed %02h (last %02h)", mask, value));
+        endtask
+
+        // =====================================================================
+        // Cycle engine
+        // =====================================================================
+
+        function automatic void step();
+            bit capture;
+
+            cycle++;
+
+            // reset pin
+            if (rst_drive !== pins.rst_n) begin
+                pins.rst_n = rst_drive;
+                if (!rst_drive) begin
+                    reset_assert_cycle  = cycle;
+                    reset_release_cycle = -1;
+                    reset_pending       = 1;
+                end else begin
+                    reset_release_cycle = cycle;
+                    open_cycle          = cycle + 2;
+                end
+            end
+            if (in_reset && reset_release_cycle >= 0 && cycle >= open_cycle) begin
+                in_reset = 0;
+            end
+
+            check_pins();
+
+            // The partner takes rst_n at the edge that ends cycle A, so a flit
+            // shown in cycle A is lost with it.
+            capture = !in_reset && cycle != reset_assert_cycle;
+            receive_all(capture);
+            return_credits();
+            if (!in_reset) begin
+                generate_traffic();
+            end
+            send_all();
+            collect_credits();
+
+            if (reset_pending) begin
+                reset_partners();
+                reset_pending = 0;
+                in_reset      = 1;
+            end
+
+            if (cycle > WATCHDOG_CYCLES) begin
+                fail("watchdog: the run did not finish");
+                finish_run();
+            end
+        endfunction
+
+        function automatic void check_pins();
+            bit closed;
+            closed = cycle >= reset_assert_cycle + 2
+                  && (reset_release_cycle < 0 || cycle <= reset_release_cycle + 1);
+            for (int p = 0; p < 8; p++) begin
+                if (cycle >= 2 && $isunknown(pins.tx_sb[p])) begin
+                    fail($sformatf("tx%0d_sb is unknown (%h)", p, pins.tx_sb[p]));
+                end
+                if (cycle >= 2 && $isunknown(pins.rx_credit[p])) begin
+                    fail($sformatf("rx%0d_credit is unknown (%b)", p, pins.rx_credit[p]));
+                end
+                if (closed && (pins.tx_sb[p] !== '0 || pins.rx_credit[p] !== '0)) begin
+                    fail($sformatf("port %0d not quiet in reset (A=%0d): tx_sb %h rx_credit %b",
+                                   p, reset_assert_cycle, pins.tx_sb[p], pins.rx_credit[p]));
+                end
+            end
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Downstream partners
+        // ---------------------------------------------------------------------
+
+        function automatic void receive_all(bit capture);
+            int valid_count;
+            valid_count = 0;
+            for (int p = 0; p < 8; p++) begin
+                if (pins.tx_sb[p][0] !== 1'b1) begin
+                    if (cycle >= 2 && pins.tx_sb[p] !== '0 && !$isunknown(pins.tx_sb[p])) begin
+                        fail($sformatf("tx%0d_sb not zero without valid (%h)", p, pins.tx_sb[p]));
+                    end
+                    continue;
+                end
+                valid_count++;
+                if (capture) begin
+                    receive_flit(p, pins.tx_sb[p], pins.tx_flit[p]);
+                end
+            end
+            if (window_open) begin
+                window_cycles++;
+                window_flits += valid_count;
+                if (valid_count == 8) begin
+                    window_full++;
+                end
+            end
+        endfunction
+
+        function automatic void receive_flit(int port, logic [23:0] sb, logic [511:0] flit);
+            int          vc;
+            int          held;
+            int          tag;
+            int          index;
+            int          due;
+            logic [23:0] expected_sb;
+            banff_packet packet;
+
+            vc = int'(sb[2:1]);
+            if (trace) begin
+                $display("trace %0d: tx%0d %h word %h", cycle, port, sb, word_of(flit));
+            end
+            if (vc == 3) begin
+                fail($sformatf("tx%0d carries VC 3", port));
+                return;
+            end
+
+            // downstream buffer
+            held = occupancy[port][vc];
+            if (held >= receive_limit[port]) begin
+                fail($sformatf("tx%0d VC %0d sent into a full buffer (%0d held, limit %0d)",
+                               port, vc, held, receive_limit[port]));
+            end
+            occupancy[port][vc]++;
+            due = cycle + 1 + ((credit_delay[port] > 0) ? random_below(credit_delay[port] + 1) : 0);
+            if (credit_due[port][vc].size() != 0 && credit_due[port][vc][$] > due) begin
+                due = credit_due[port][vc][$];
+            end
+            credit_due[port][vc].push_back(due);
+
+            // head: find the packet
+            if (sb[3]) begin
+                if (open_tag[port][vc] >= 0) begin
+                    fail($sformatf("tx%0d VC %0d: head inside packet %0d", port, vc, open_tag[port][vc]));
+                    open_tag[port][vc] = -1;
+                end
+                if (sb[23:12] == CONFIG_ENDPOINT && flit[63:48] !== MARK) begin
+                    check_response(port, vc, sb, flit, held);
+                    return;
+                end
+                tag = (sb[23:12] == CONFIG_ENDPOINT) ? int'(flit[27:16]) : int'(sb[23:12]);
+                if (!packets.exists(tag)) begin
+                    fail($sformatf("tx%0d VC %0d: head of no packet sent (endpoint %h)",
+                                   port, vc, sb[23:12]));
+                    return;
+                end
+                packet = packets[tag];
+                if (packet.drop) begin
+                    fail($sformatf("tx%0d VC %0d: flit of packet %0d forwarded, but it must be dropped",
+                                   port, vc, packet.id));
+                    return;
+                end
+                if (packet.received != 0 || packet.out_port >= 0) begin
+                    fail($sformatf("tx%0d VC %0d: packet %0d delivered twice", port, vc, packet.id));
+                    return;
+                end
+                if (vc != 0 && held != 0) begin
+                    fail($sformatf("tx%0d VC %0d: adaptive VC handed to packet %0d, %0d flits downstream",
+                                   port, vc, packet.id, held));
+                end
+                if (!route_allowed(packet, port, vc)) begin
+                    fail($sformatf("packet %0d (in %0d VC %0d, dest %02h) left on illegal tx%0d VC %0d",
+                                   packet.id, packet.in_port, packet.in_vc, packet.dest, port, vc));
+                end
+                if ((packet.expect_port >= 0 && packet.expect_port != port)
+                    || (packet.expect_vc >= 0 && packet.expect_vc != vc)) begin
+                    fail($sformatf("packet %0d (in %0d VC %0d, dest %02h) on tx%0d VC %0d, expected tx%0d VC %0d",
+                                   packet.id, packet.in_port, packet.in_vc, packet.dest, port, vc,
+                                   packet.expect_port, packet.expect_vc));
+                end
+                packet.out_port  = port;
+                packet.out_vc    = vc;
+                packet.out_cycle = cycle;
+                if (packet.probe) begin
+                    latency_probes++;
+                    if (cycle - packet.send_cycle > latency_worst) begin
+                        latency_worst = cycle - packet.send_cycle;
+                    end
+                end
+                if (!sb[4]) begin
+                    open_tag[port][vc] = tag;
+                end
+            end else begin
+                if (open_tag[port][vc] < 0) begin
+                    fail($sformatf("tx%0d VC %0d: body or tail with no open packet", port, vc));
+                    return;
+                end
+                packet = packets[open_tag[port][vc]];
+                if (sb[4]) begin
+                    open_tag[port][vc] = -1;
+                end
+            end
+
+            // flit against the record
+            index = packet.received;
+            if (index >= packet.sent) begin
+                fail($sformatf("tx%0d VC %0d: packet %0d flit %0d leaves before it was sent",
+                               port, vc, packet.id, index));
+                return;
+            end
+            expected_sb = {packet.endpoint, packet.dest, index == packet.length - 1, index == 0,
+                           2'(vc), 1'b1};
+            if (sb !== expected_sb) begin
+                fail($sformatf("tx%0d packet %0d flit %0d: sideband %h, expected %h",
+                               port, packet.id, index, sb, expected_sb));
+            end
+            if (flit !== packet.data[index]) begin
+                for (int k = 0; k < 8; k++) begin
+                    if (flit[64*k +: 64] !== packet.data[index][64*k +: 64]) begin
+                        fail($sformatf("tx%0d packet %0d flit %0d: slice %0d is %h, expected %h",
+                                       port, packet.id, index, k, flit[64*k +: 64],
+                                       packet.data[index][64*k +: 64]));
+                        break;
+                    end
+                end
+            end
+            packet.received++;
+            delivered_flits++;
+            if (sb[4] || packet.received == packet.length) begin
+                if (packet.received != packet.length || !sb[4]) begin
+                    fail($sformatf("tx%0d packet %0d: tail after %0d of %0d flits",
+                                   port, packet.id, packet.received, packet.length));
+                end
+                if (sb[4]) begin
+                    packets.delete(packet.tag);
+                    outstanding--;
+                    delivered_packets++;
+                end
+            end
+        endfunction
+
+        function automatic void check_response(int port, int vc, logic [23:0] sb, logic [511:0] flit,
+                                               int held);
+            int             id;
+            config_access_t access;
+            logic [511:0]   expected;
+            logic [511:0]   care;
+
+            if (port != 7) begin
+                fail($sformatf("configuration response on tx%0d", port));
+            end
+            if (!sb[4]) begin
+                fail("configuration response without tail");
+            end
+            if (vc != 0 && held != 0) begin
+                fail($sformatf("response took adaptive VC %0d with %0d flits downstream", vc, held));
+            end
+            if (response_order.size() == 0) begin
+                fail($sformatf("configuration response with none outstanding (word %h)", word_of(flit)));
+                return;
+            end
+            id     = response_order.pop_front();
+            access = config_accesses[id];
+
+            expected = '0;
+            care     = '1;
+            expected[0 +: 8]   = access.address;
+            expected[64 +: 8]  = {1'b1, access.unknown, 5'd0, access.write};
+            expected[128 +: 8] = access.value;
+            care[128 +: 8]     = access.value_care;
+            if (((flit ^ expected) & care) !== '0) begin
+                fail($sformatf("response to access %0d (address %02h, write %0d): word %h, expected %h, mask %02h",
+                               id, access.address, access.write, word_of(flit), word_of(expected),
+                               access.value_care));
+            end
+            if (sb[11:5] !== access.node || sb[23:12] !== CONFIG_ENDPOINT) begin
+                fail($sformatf("response to access %0d: sideband %h", id, sb));
+            end
+            if (access.expect_vc >= 0 && vc != access.expect_vc) begin
+                fail($sformatf("response to access %0d on VC %0d in an idle router, expected VC %0d",
+                               id, vc, access.expect_vc));
+            end
+
+            access.done   = 1;
+            access.result = flit[128 +: 8];
+            responses++;
+            config_accesses[id] = access;
+            for (int p = 0; p < 8; p++) begin
+                if (access.reload[p]) begin
+                    receive_limit[p] = int'(access.reload_limit[4*p +: 4]);
+                end
+            end
+        endfunction
+
+        function automatic void return_credits();
+            for (int p = 0; p < 8; p++) begin
+                for (int v = 0; v < 3; v++) begin
+                    pins.tx_credit[p][v] = 1'b0;
+                    if (!in_reset && !credit_hold[p][v] && credit_due[p][v].size() != 0
+                        && credit_due[p][v][0] <= cycle) begin
+                        pins.tx_credit[p][v] = 1'b1;
+                        void'(credit_due[p][v].pop_front());
+                        occupancy[p][v]--;
+                    end
+                end
+            end
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Upstream partners
+        // ---------------------------------------------------------------------
+
+        function automatic void send_all();
+            flit_item_t  item;
+            int          vc;
+            int          v;
+            banff_packet packet;
+            logic [511:0] flit;
+
+            for (int p = 0; p < 8; p++) begin
+                pins.rx_sb[p] = '0;
+
+                // raw flits in their own cycle
+                if (raw_queue[p].size() != 0 && raw_queue[p][0].at_cycle <= cycle) begin
+                    item = raw_queue[p].pop_front();
+                    if (item.at_cycle != cycle) begin
+                        fail($sformatf("bench missed raw flit on rx%0d for cycle %0d", p, item.at_cycle));
+                    end
+                    pins.rx_sb[p]   = item.sb;
+                    pins.rx_flit[p] = random_flit();
+                    if (item.tag >= 0 && packets.exists(item.tag)) begin
+                        packets[item.tag].sent++;
+                    end
+                    continue;
+                end
+                if (in_reset) begin
+                    continue;
+                end
+
+                // round robin over VCs that hold a flit and a credit
+                vc = -1;
+                for (int k = 1; k <= 3; k++) begin
+                    v = (sender_last[p] + k) % 3;
+                    if (send_queue[p][v].size() != 0 && sender_credit[p][v] > 0
+                        && !(sender_hold[p] && send_queue[p][v][0].sb[3])) begin
+                        vc = v;
+                        break;
+                    end
+                end
+                if (vc < 0) begin
+                    continue;
+                end
+                sender_last[p] = vc;
+                item = send_queue[p][vc].pop_front();
+
+                // a record closed early by a bad tail has been reported already
+                if (item.kind == ITEM_DATA && !packets.exists(item.tag)) begin
+                    continue;
+                end
+                sender_credit[p][vc]--;
+
+                if (item.kind == ITEM_CONFIG) begin
+                    flit = config_accesses[item.tag].flit;
+                    config_sent(item.tag);
+                end else begin
+                    packet = packets[item.tag];
+                    if (packet.virus) begin
+                        virus_phase[p] = !virus_phase[p];
+                        flit = virus_phase[p] ? ~virus_base[p] : virus_base[p];
+                    end else begin
+                        flit = payload(packet.id, item.index, packet.tag);
+                    end
+                    packet.data[item.index] = flit;
+                    packet.sent++;
+                    if (item.index == 0) begin
+                        packet.send_cycle = cycle;
+                    end
+                end
+                pins.rx_sb[p]   = item.sb;
+                pins.rx_flit[p] = flit;
+                if (trace) begin
+                    $display("trace %0d: rx%0d %h word %h", cycle, p, item.sb, word_of(flit));
+                end
+            end
+        endfunction
+
+        // The router applies an access in the order of arrival, and every head
+        // that arrives from that cycle on sees it, so the bench's live register
+        // state moves when the request is driven.
+        function automatic void config_sent(int id);
+            config_access_t access;
+            bit             unknown;
+            bit             value_known;
+            logic [7:0]     value;
+            logic [7:0]     rising;
+            epoch_t         epoch;
+
+            access = config_accesses[id];
+            apply_access(live_regs, access.address, access.write, access.data,
+                         unknown, value_known, value, rising);
+            access.sent       = 1;
+            access.send_cycle = cycle;
+            access.reload     = rising;
+            access.reload_limit = live_regs.limit;
+            for (int p = 0; p < 8; p++) begin
+                if (rising[p] && int'(live_regs.limit[4*p +: 4]) > receive_limit[p]) begin
+                    receive_limit[p] = int'(live_regs.limit[4*p +: 4]);
+                end
+            end
+            config_accesses[id] = access;
+            if (access.write && !unknown) begin
+                epoch.start = cycle;
+                epoch.regs  = live_regs;
+                epochs.push_back(epoch);
+            end
+        endfunction
+
+        function automatic void collect_credits();
+            for (int p = 0; p < 8; p++) begin
+                if (trace && (pins.rx_credit[p] !== '0 || pins.tx_credit[p] !== '0)) begin
+                    $display("trace %0d: rx%0d_credit %b tx%0d_credit %b", cycle, p, pins.rx_credit[p],
+                             p, pins.tx_credit[p]);
+                end
+                for (int v = 0; v < 3; v++) begin
+                    if (!in_reset && pins.rx_credit[p][v] === 1'b1) begin
+                        sender_credit[p][v]++;
+                        if (sender_credit[p][v] > DEPTH) begin
+                            fail($sformatf("rx%0d VC %0d returned a credit with none outstanding", p, v));
+                            sender_credit[p][v] = DEPTH;
+                        end
+                    end
+                end
+            end
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Traffic
+        // ---------------------------------------------------------------------
+
+        function automatic void generate_traffic();
+            banff_packet packet;
+            int          vc;
+            int          length;
+            for (int p = 0; p < 8; p++) begin
+                if (sender_hold[p]) begin
+                    continue;
+                end
+                case (traffic_mode[p])
+                    TRAFFIC_UNIFORM: begin
+                        for (int v = 0; v < 3; v++) begin
+                            if (traffic_vcs[p][v] && send_queue[p][v].size() < 4) begin
+                                packet = make_packet(p, v, dest_for_output(random_below(8)), 4);
+                                queue_packet(packet);
+                            end
+                        end
+                    end
+                    TRAFFIC_VIRUS: begin
+                        for (int v = 0; v < 3; v++) begin
+                            if (traffic_vcs[p][v] && send_queue[p][v].size() < 16) begin
+                                packet = make_packet(p, v, dest_for_output(virus_output[p]), 16);
+                                packet.virus = 1;
+                                queue_packet(packet);
+                            end
+                        end
+                    end
+                    TRAFFIC_RANDOM, TRAFFIC_LOCAL: begin
+                        if (random_below(100) < traffic_rate[p]) begin
+                            do begin
+                                vc = random_below(3);
+                            end while (!traffic_vcs[p][vc]);
+                            if (send_queue[p][vc].size() < 8) begin
+                                length = length_min + random_below(length_max - length_min + 1);
+                                packet = make_packet(p, vc, (traffic_mode[p] == TRAFFIC_LOCAL)
+                                                            ? model_regs.node : random_dest(p), length);
+                                queue_packet(packet);
+                            end
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        endfunction
+
+        function automatic void traffic_stop();
+            for (int p = 0; p < 8; p++) begin
+                traffic_mode[p] = TRAFFIC_OFF;
+            end
+        endfunction
+
+        function automatic void traffic_random(logic [7:0] ports, int rate, int mode = TRAFFIC_RANDOM);
+            for (int p = 0; p < 8; p++) begin
+                if (ports[p]) begin
+                    traffic_mode[p] = mode;
+                    traffic_rate[p] = rate;
+                end
+            end
+        endfunction
+
+        function automatic void credit_delays(int d0, int d1, int d2, int d3, int d4, int d5, int d6, int d7);
+            credit_delay = '{d0, d1, d2, d3, d4, d5, d6, d7};
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Reset of the partners and the scoreboard
+        // ---------------------------------------------------------------------
+
+        function automatic void reset_partners();
+            epoch_t epoch;
+            packets.delete();
+            outstanding = 0;
+            for (int p = 0; p < 8; p++) begin
+                raw_queue[p].delete();
+                sender_last[p]   = 0;
+                receive_limit[p] = DEPTH;
+                for (int v = 0; v < 3; v++) begin
+                    send_queue[p][v].delete();
+                    credit_due[p][v].delete();
+                    sender_credit[p][v] = DEPTH;
+                    occupancy[p][v]     = 0;
+                    open_tag[p][v]      = -1;
+                end
+            end
+            config_accesses.delete();
+            response_order.delete();
+            model_regs  = RESET_REGISTERS;
+            live_regs   = RESET_REGISTERS;
+            epoch.start = cycle;
+            epoch.regs  = RESET_REGISTERS;
+            epochs.delete();
+            epochs.push_back(epoch);
+        endfunction
+
+        // =====================================================================
+        // Test helpers
+        // =====================================================================
+
+        task automatic wait_cycles(int count);
+            repeat (count) @(tick);
+        endtask
+
+        function automatic bit router_idle();
+            if (outstanding != 0 || response_order.size() != 0) begin
+                return 0;
+            end
+            for (int p = 0; p < 8; p++) begin
+                if (raw_queue[p].size() != 0) begin
+                    return 0;
+                end
+                for (int v = 0; v < 3; v++) begin
+                    if (send_queue[p][v].size() != 0 || credit_due[p][v].size() != 0
+                        || sender_credit[p][v] != DEPTH) begin
+                        return 0;
+                    end
+                end
+            end
+            return 1;
+        endfunction
+
+        function automatic void report_pending();
+            int shown;
+            shown = 0;
+            foreach (packets[tag]) begin
+                if (!packets[tag].drop && shown < 8) begin
+                    $display("  pending packet %0d: in %0d VC %0d dest %02h, %0d of %0d flits sent, %0d received",
+                             packets[tag].id, packets[tag].in_port, packets[tag].in_vc, packets[tag].dest,
+                             packets[tag].sent, packets[tag].length, packets[tag].received);
+                    shown++;
+                end
+            end
+            for (int p = 0; p < 8; p++) begin
+                for (int v = 0; v < 3; v++) begin
+                    if (sender_credit[p][v] != DEPTH || send_queue[p][v].size() != 0) begin
+                        $display("  rx%0d VC %0d: %0d credits, %0d flits queued", p, v,
+                                 sender_credit[p][v], send_queue[p][v].size());
+                    end
+                end
+            end
+            if (response_order.size() != 0) begin
+                $display("  %0d configuration responses outstanding", response_order.size());
+            end
+        endfunction
+
+        // Drained: every packet delivered, every credit back on both sides
+        task automatic wait_idle(int limit = 2000);
+            int stop;
+            stop = cycle + limit;
+            while (!router_idle() && cycle < stop) begin
+                @(tick);
+            end
+            if (!router_idle()) begin
+                fail($sformatf("router did not drain within %0d cycles", limit));
+                report_pending();
+            end
+            wait_cycles(3);
+        endtask
+
+        // Drop records that never appeared can go once the router is idle
+        function automatic void forget_drops();
+            int tags [$];
+            foreach (packets[tag]) begin
+                if (packets[tag].drop) begin
+                    tags.push_back(tag);
+                end
+            end
+            foreach (tags[i]) begin
+                packets.delete(tags[i]);
+            end
+        endfunction
+
+        // Every flit of the given inputs sent and its credit back
+        task automatic wait_input_empty(logic [7:0] ports, int limit);
+            int stop;
+            bit empty;
+            stop = cycle + limit;
+            do begin
+                @(tick);
+                empty = 1;
+                for (int p = 0; p < 8; p++) begin
+                    for (int v = 0; v < 3; v++) begin
+                        if (ports[p] && (send_queue[p][v].size() != 0 || sender_credit[p][v] != DEPTH)) begin
+                            empty = 0;
+                        end
+                    end
+                end
+            end while (!empty && cycle < stop);
+            if (!empty) begin
+                fail($sformatf("inputs %02h did not empty within %0d cycles", ports, limit));
+            end
+        endtask
+
+        task automatic expect_waiting(banff_packet packet, string what);
+            if (packet.received != 0) begin
+                fail($sformatf("%s: packet %0d left on tx%0d VC %0d but must wait",
+                               what, packet.id, packet.out_port, packet.out_vc));
+            end
+        endtask
+
+        task automatic expect_delivered(banff_packet packet, string what);
+            if (packet.received != packet.length) begin
+                fail($sformatf("%s: packet %0d has %0d of %0d flits out", what, packet.id,
+                               packet.received, packet.length));
+            end
+        endtask
+
+        // Single packet through an idle router with an exact output and VC
+        task automatic route_probe(int port, int vc, logic [6:0] dest, int out, int out_vc, string what);
+            banff_packet packet;
+            packet = make_packet(port, vc, dest, 1);
+            packet.expect_port = out;
+            packet.expect_vc   = out_vc;
+            queue_packet(packet);
+            wait_idle(300);
+            expect_delivered(packet, what);
+        endtask
+
+        // rst_n low for the given number of cycles, with the partners on it.
+        // Flits driven in R and R+1 must be ignored, and a data flit and a
+        // configuration read driven in R+2 must be taken.
+        task automatic reset_router(int low, bit probe_edges);
+            int          assert_cycle;
+            int          release_cycle;
+            int          read_id;
+            logic [7:0]  value;
+            banff_packet early [2];
+            banff_packet first;
+
+            rst_drive = 1'b0;
+            @(tick);
+            assert_cycle = reset_assert_cycle;
+            traffic_stop();
+            if (probe_edges && low >= 3) begin
+                queue_raw(4, {12'h000, 7'h10, 2'b11, 2'd0, 1'b1}, -1, assert_cycle + 2);
+            end
+            wait_cycles(low - 1);
+            rst_drive     = 1'b1;
+            release_cycle = cycle + 1;
+
+            if (probe_edges) begin
+                early[0] = make_packet(0, 0, 7'h01, 1, 1);
+                early[1] = make_packet(3, 1, 7'h00, 1, 1);
+                queue_raw(0, {early[0].endpoint, early[0].dest, 2'b11, 2'd0, 1'b1}, early[0].tag, release_cycle);
+                queue_raw(3, {early[1].endpoint, early[1].dest, 2'b11, 2'd1, 1'b1}, early[1].tag, release_cycle + 1);
+                queue_raw(7, {CONFIG_ENDPOINT, 7'h00, 2'b11, 2'd0, 1'b1}, -1, release_cycle + 1);
+                queue_raw(5, {12'h000, 7'h00, 2'b10, 2'd2, 1'b1}, -1, release_cycle);
+                first = make_packet(2, 1, 7'h04, 1);
+                queue_packet(first);
+                read_id = config_post(ADDR_NODE_ID, 0, 8'h00);
+            end
+
+            while (cycle < release_cycle + 2) begin
+                @(tick);
+            end
+            if (reset_release_cycle != release_cycle) begin
+                fail($sformatf("bench drove rst_n high in %0d, planned %0d", reset_release_cycle, release_cycle));
+            end
+            if (probe_edges) begin
+                if (first.send_cycle != release_cycle + 2 || config_accesses[read_id].send_cycle != release_cycle + 2) begin
+                    fail($sformatf("bench did not drive the R+2 flits in cycle %0d", release_cycle + 2));
+                end
+                config_wait(read_id, value);
+                wait_idle(300);
+                expect_delivered(first, "flit in R+2");
+                forget_drops();
+            end
+            $display("reset: rst_n low in cycle %0d, high in cycle %0d", assert_cycle, release_cycle);
+        endtask
+
+        function automatic bit load_cases(string name);
+            string path;
+            int handle;
+            foreach (case_words[i]) begin
+                case_words[i] = '1;
+            end
+            path   = {"tests/cases/", name, "_cases.hex"};
+            handle = $fopen(path, "r");
+            if (handle == 0) begin
+                $display("NOTE %s cases absent", name);
+                if (cases_required) begin
+                    fail($sformatf("%s is missing and +cases=1 asks for it", path));
+                end
+                return 0;
+            end
+            $fclose(handle);
+            $readmemh(path, case_words);
+            return 1;
+        endfunction
+
+        task automatic finish_checks();
+            wait_idle(3000);
+            forget_drops();
+            for (int p = 0; p < 8; p++) begin
+                for (int v = 0; v < 3; v++) begin
+                    if (open_tag[p][v] >= 0) begin
+                        fail($sformatf("tx%0d VC %0d still holds an open packet", p, v));
+                    end
+                end
+            end
+        endtask
+
+        function automatic void finish_run();
+            if (errors > ERRORS_PRINTED) begin
+                $display("%0d more errors not shown", errors - ERRORS_PRINTED);
+            end
+            $display("banff_tb: %0d packets (%0d flits) and %0d configuration responses checked",
+                     delivered_packets, delivered_flits, responses);
+            $display("banff_tb: %s finished in cycle %0d with %0d errors", test_name, cycle, errors);
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL");
+            end
+            $finish;
+        endfunction
+
+        // =====================================================================
+        // Tests
+        // =====================================================================
+
+        // ---------------------------------------------------------------------
+        // smoke
+        // ---------------------------------------------------------------------
+
+        task automatic test_smoke();
+            banff_packet packet;
+            int          out;
+            int          vc;
+
+            for (int p = 0; p < 8; p++) begin
+                for (int k = 0; k < 3; k++) begin
+                    out = (p + 1 + 3 * k) % 8;
+                    vc  = (p == 7) ? 1 + k % 2 : k;
+                    packet = make_packet(p, vc, dest_for_output(out), 1 + 2 * k);
+                    queue_packet(packet);
+                end
+                packet = make_packet(p, (p == 7) ? 2 : 1, model_regs.node ^ 7'h55, 2);
+                queue_packet(packet);
+            end
+            config_check(ADDR_NODE_ID, 8'h00);
+            wait_idle(1000);
+
+            // mixed traffic
+            credit_delays(0, 1, 2, 0, 3, 0, 1, 2);
+            traffic_random(8'hFF, 35);
+            wait_cycles(300);
+            traffic_stop();
+            wait_idle(2000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // latency
+        // ---------------------------------------------------------------------
+
+        task automatic test_latency();
+            banff_packet packet;
+            int          vc;
+
+            for (int p = 0; p < 8; p++) begin
+                for (int out = 0; out < 8; out++) begin
+                    vc = (p == 7) ? 1 + out % 2 : out % 3;
+                    packet = make_packet(p, vc, dest_for_output(out), (out % 2 == 1) ? 3 : 1);
+                    packet.probe = 1;
+                    queue_packet(packet);
+                    wait_idle(200);
+                end
+            end
+            if (latency_probes != 64) begin
+                fail($sformatf("only %0d of 64 latency probes arrived", latency_probes));
+            end
+            $display("FIGURE head_latency_cycles %0d", latency_worst);
+            if (latency_worst > 7) begin
+                fail($sformatf("head latency %0d cycles exceeds 7", latency_worst));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // uniform
+        // ---------------------------------------------------------------------
+
+        task automatic test_uniform();
+            int percent;
+            for (int p = 0; p < 8; p++) begin
+                traffic_mode[p] = TRAFFIC_UNIFORM;
+            end
+            wait_cycles(400);
+            window_open = 1;
+            wait_cycles(2000);
+            window_open = 0;
+            traffic_stop();
+            wait_idle(3000);
+            percent = (100 * window_flits) / (8 * window_cycles);
+            $display("uniform: %0d flits in %0d cycles", window_flits, window_cycles);
+            $display("FIGURE uniform_throughput_pct %0d", percent);
+            if (percent < 60) begin
+                fail($sformatf("uniform throughput %0d%% is below 60%%", percent));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // power_virus
+        // ---------------------------------------------------------------------
+
+        task automatic test_power_virus();
+            int   percent;
+            real  start_ns;
+            real  end_ns;
+            for (int p = 0; p < 8; p++) begin
+                traffic_mode[p] = TRAFFIC_VIRUS;
+                virus_output[p] = (p + 1) % 8;
+                virus_base[p]   = random_flit();
+            end
+            wait_cycles(300);
+            start_ns    = $realtime;
+            window_open = 1;
+            wait_cycles(2000);
+            window_open = 0;
+            end_ns      = $realtime;
+            traffic_stop();
+            wait_idle(3000);
+            percent = (100 * window_full) / window_cycles;
+            $display("power_virus: every output busy in %0d of %0d cycles", window_full, window_cycles);
+            $display("FIGURE virus_window_start_ns %0d", int'(start_ns));
+            $display("FIGURE virus_window_end_ns %0d", int'(end_ns));
+            $display("FIGURE peak_throughput_pct %0d", percent);
+            if (window_full != window_cycles) begin
+                fail($sformatf("outputs idle in %0d cycles of the power-virus window", window_cycles - window_full));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // config
+        // ---------------------------------------------------------------------
+
+        task automatic test_config();
+            logic [7:0]  unknown_addresses [] = '{8'h01, 8'h07, 8'h0F, 8'h17, 8'h18, 8'h1F, 8'h28,
+                                                   8'h2F, 8'h32, 8'h3F, 8'h40, 8'h80, 8'hFF};
+            int          id;
+            int          sent_cycle;
+            banff_packet same;
+            banff_packet next;
+            banff_packet old;
+            banff_packet swapped;
+
+            // reset values
+            check_reset_values();
+
+            // unknown addresses, reads and writes
+            foreach (unknown_addresses[i]) begin
+                id = config_post(unknown_addresses[i], 0, 8'h00);
+                id = config_post(unknown_addresses[i], 1, 8'h5A);
+            end
+            config_wait_all();
+            check_reset_values();
+
+            // width of each register and the read-only PORT_IDLE
+            // The response to the access ahead may still hold a credit of
+            // output 7, so bit 7 of PORT_IDLE is free when accesses follow
+            // each other closely.
+            id = config_post(ADDR_NODE_ID, 1, 8'hD5);
+            id = config_post(ADDR_DIM_MAP + 8'd4, 1, 8'hFC);
+            id = config_post(ADDR_PORT_ENABLE, 1, 8'hF7);
+            id = config_post(ADDR_CREDIT + 8'd3, 1, 8'hF4);
+            id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
+            id = config_post(ADDR_PORT_IDLE, 1, 8'h00);
+            config_expect(id, 8'hFF, 8'h7F);
+            config_wait_all();
+            config_check(ADDR_NODE_ID, 8'h55);
+            config_check(ADDR_DIM_MAP + 8'd4, 8'h04);
+            config_check(ADDR_CREDIT + 8'd3, 8'h04);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+
+            // read after write, back to back, CREDIT_LIMIT with its port closed
+            id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h03);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 0, 8'h00);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h06);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 0, 8'h00);
+            id = config_post(ADDR_PORT_ENABLE, 1, 8'hF7);
+            id = config_post(ADDR_CREDIT + 8'd3, 1, 8'h03);
+            id = config_post(ADDR_CREDIT + 8'd3, 0, 8'h00);
+            id = config_post(ADDR_CREDIT + 8'd3, 1, 8'h04);
+            id = config_post(ADDR_CREDIT + 8'd3, 0, 8'h00);
+            id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
+            id = config_post(ADDR_NODE_ID, 1, 8'h03);
+            id = config_post(ADDR_NODE_ID, 1, 8'h00);
+            id = config_post(ADDR_NODE_ID, 0, 8'h00);
+            config_wait_all();
+            wait_idle(200);
+
+            // map write, dependent head in the next cycle
+            id = config_post(ADDR_DIM_MAP + 8'd5, 1, 8'h02);
+            id = config_post(ADDR_DIM_MAP + 8'd2, 1, 8'h05);
+            config_wait_sent(id, sent_cycle);
+            swapped = make_packet(0, 0, model_regs.node ^ 7'b0000100, 1);
+            swapped.expect_port = 5;
+            swapped.expect_vc   = 0;
+            queue_packet(swapped);
+            next = make_packet(1, 1, model_regs.node ^ 7'b0100000, 2);
+            next.expect_port = 2;
+            next.expect_vc   = 1;
+            queue_packet(next);
+            wait_idle(300);
+            if (swapped.send_cycle != sent_cycle + 1 || next.send_cycle != sent_cycle + 1) begin
+                fail("bench did not drive the heads in the cycle after the map write");
+            end
+            expect_delivered(swapped, "head after DIM_MAP write");
+            expect_delivered(next, "head after DIM_MAP write");
+            id = config_post(ADDR_DIM_MAP + 8'd5, 1, 8'h05);
+            id = config_post(ADDR_DIM_MAP + 8'd2, 1, 8'h02);
+            config_wait_all();
+            wait_idle(200);
+
+            // node write, heads in the same and the next cycle
+            id   = config_post(ADDR_NODE_ID, 1, 8'h2A);
+            same = make_packet(3, 1, 7'h2A, 1);
+            same.expect_port = 7;
+            queue_packet(same);
+            config_wait_sent(id, sent_cycle);
+            next = make_packet(2, 1, 7'h2A, 2);
+            next.expect_port = 7;
+            queue_packet(next);
+            old = make_packet(4, 0, 7'h00, 1);
+            old.expect_port = 1;
+            old.expect_vc   = 0;
+            queue_packet(old);
+            wait_idle(300);
+            if (same.send_cycle != sent_cycle || next.send_cycle != sent_cycle + 1
+                || old.send_cycle != sent_cycle + 1) begin
+                fail("bench did not drive the heads around the NODE_ID write");
+            end
+            expect_delivered(same, "head with the NODE_ID write");
+            expect_delivered(next, "head after the NODE_ID write");
+            expect_delivered(old, "head to the old node ID");
+            config_check(ADDR_NODE_ID, 8'h2A);
+            config_write(ADDR_NODE_ID, 8'h00);
+            wait_idle(200);
+
+            // accesses while packets stream to output 7 and its credits are held
+            length_min = 2;
+            length_max = 6;
+            traffic_random(8'h7F, 60, TRAFFIC_LOCAL);
+            credit_hold[7] = 3'b111;
+            wait_cycles(30);
+            id = config_post(ADDR_NODE_ID, 0, 8'h00);
+            id = config_post(ADDR_NODE_ID, 1, 8'h00);
+            id = config_post(ADDR_PORT_ENABLE, 0, 8'h00);
+            id = config_post(ADDR_DIM_MAP + 8'd3, 0, 8'h00);
+            id = config_post(ADDR_PORT_IDLE, 0, 8'h00);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h06);
+            id = config_post(ADDR_CREDIT + 8'd7, 0, 8'h00);
+            id = config_post(8'h55, 0, 8'h00);
+            wait_cycles(150);
+            credit_hold[7] = 3'b000;
+            credit_delay[7] = 2;
+            for (int i = 0; i < 12; i++) begin
+                id = config_post(ADDR_CREDIT + 8'(i % 8), 0, 8'h00);
+                wait_cycles(random_below(20));
+                if (i == 6) begin
+                    credit_hold[7] = 3'b101;
+                    wait_cycles(60);
+                    credit_hold[7] = 3'b000;
+                end
+            end
+            config_wait_all();
+            traffic_stop();
+            wait_idle(3000);
+            credit_delay[7] = 0;
+            length_min = 1;
+            length_max = 6;
+
+            // cases of the reference model
+            if (load_cases("config")) begin
+                replay_config_cases();
+            end
+
+            // everything back
+            reset_router(3, 0);
+            wait_idle(100);
+            check_reset_values();
+        endtask
+
+        task automatic replay_config_cases();
+            int          id;
+            int          count;
+            logic [7:0]  value;
+            logic [63:0] word;
+
+            reset_router(3, 0);
+
+            // A while loop without break, because Verilator folded the count
+            // after a break to a constant.
+            count = 0;
+            word  = case_words[0];
+            while (count < $size(case_words) - 1 && !(&word) && !$isunknown(word)) begin
+                id = config_post(word[7:0], word[8], word[23:16]);
+                if (config_accesses[id].unknown != word[32]
+                    || (config_accesses[id].value_care != 0 && config_accesses[id].value != word[31:24])) begin
+                    fail($sformatf("config case %0d: file expects %02h unknown %0d, bench model %02h unknown %0d",
+                                   count, word[31:24], word[32], config_accesses[id].value,
+                                   config_accesses[id].unknown));
+                end
+                config_accesses[id].unknown = word[32];
+                config_expect(id, word[31:24]);
+                config_wait(id, value);
+                wait_cycles(2);
+                count++;
+                word = case_words[count];
+            end
+            $display("config cases: %0d replayed", count);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // remap
+        // ---------------------------------------------------------------------
+
+        task automatic test_remap();
+            banff_packet waiting [$];
+            banff_packet packet;
+
+            // dimensions 0 to 5 in use, port 6 spare
+            traffic_dims = 7'h3F;
+            config_write(ADDR_PORT_ENABLE, 8'hBF);
+            traffic_random(8'hBF, 35);
+            credit_delays(1, 0, 0, 0, 2, 0, 0, 1);
+            wait_cycles(300);
+
+            // dimension 3 moves from port 3 to the spare port 6
+            sender_hold[3]  = 1;
+            traffic_mode[3] = TRAFFIC_OFF;
+            config_write(ADDR_PORT_ENABLE, 8'hB7);
+            wait_port_idle(8'h48);
+            link_dimension[3] = -1;
+            link_dimension[6] = 3;
+            config_write(ADDR_DIM_MAP + 8'd3, 8'h06);
+            config_write(ADDR_DIM_MAP + 8'd6, 8'h03);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            sender_hold[3] = 0;
+            traffic_random(8'h40, 35);
+            wait_cycles(300);
+
+            // ports 1 and 2 swap, each input holding packets for the other port
+            traffic_mode[1] = TRAFFIC_OFF;
+            traffic_mode[2] = TRAFFIC_OFF;
+            wait_input_empty(8'h06, 400);
+            credit_hold[1] = 3'b111;
+            credit_hold[2] = 3'b111;
+            for (int v = 0; v < 3; v++) begin
+                packet = make_packet(1, v, model_regs.node ^ 7'b0000100, 3);
+                queue_packet(packet);
+                waiting.push_back(packet);
+                packet = make_packet(2, v, model_regs.node ^ 7'b0000010, 3);
+                queue_packet(packet);
+                waiting.push_back(packet);
+            end
+            wait_cycles(20);
+            foreach (waiting[i]) begin
+                if (waiting[i].sent != waiting[i].length) begin
+                    fail($sformatf("bench could not drive packet %0d before the swap", waiting[i].id));
+                end
+            end
+            sender_hold[1] = 1;
+            sender_hold[2] = 1;
+            config_write(ADDR_PORT_ENABLE, 8'hF9);
+            credit_hold[1] = 3'b000;
+            credit_hold[2] = 3'b000;
+            wait_port_idle(8'h06);
+            foreach (waiting[i]) begin
+                expect_delivered(waiting[i], "packet waiting for the other port of a swap");
+            end
+            link_dimension[1] = 2;
+            link_dimension[2] = 1;
+            config_write(ADDR_DIM_MAP + 8'd1, 8'h02);
+            config_write(ADDR_DIM_MAP + 8'd2, 8'h01);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            sender_hold[1] = 0;
+            sender_hold[2] = 0;
+            traffic_random(8'h06, 35);
+            wait_cycles(300);
+
+            traffic_stop();
+            wait_idle(3000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // reset
+        // ---------------------------------------------------------------------
+
+        task automatic test_reset();
+            // registers away from their reset values, port 6 unused
+            config_write(ADDR_NODE_ID, 8'h11);
+            config_write(ADDR_DIM_MAP + 8'd0, 8'h01);
+            config_write(ADDR_DIM_MAP + 8'd1, 8'h00);
+            config_write(ADDR_CREDIT + 8'd6, 8'h03);
+            config_write(ADDR_PORT_ENABLE, 8'hBF);
+            traffic_dims = 7'h3F;
+            credit_delays(0, 2, 0, 1, 0, 3, 0, 1);
+            traffic_random(8'hBF, 50);
+            wait_cycles(200);
+
+            // shortest pulse
+            reset_router(1, 1);
+            check_reset_values();
+            traffic_random(8'hBF, 50);
+            wait_cycles(200);
+
+            // long pulse, traffic on again afterwards
+            config_write(ADDR_NODE_ID, 8'h22);
+            reset_router(6, 1);
+            check_reset_values();
+            traffic_random(8'hBF, 40);
+            wait_cycles(200);
+            traffic_stop();
+            wait_idle(3000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // routing
+        // ---------------------------------------------------------------------
+
+        task automatic test_routing();
+            banff_packet packet;
+            banff_packet first;
+            banff_packet second;
+            banff_packet third;
+            int          id;
+            logic [6:0]  node;
+
+            node = model_regs.node;
+
+            // idle router, default map
+            route_probe(0, 0, node ^ 7'b0010110, 1, 0, "escape head to three dimensions");
+            route_probe(3, 1, node ^ 7'b0100100, 2, 1, "adaptive head, tie on credits");
+            route_probe(4, 2, node ^ 7'b1000010, 1, 1, "adaptive head from VC 2");
+            route_probe(5, 1, node, 7, 0, "head to this node, tie on VCs");
+            route_probe(6, 0, node ^ 7'b1000000, 6, 0, "escape head back out of its own port");
+            route_probe(7, 2, node ^ 7'b1110000, 4, 1, "local adaptive head");
+
+            // remapped: ties go to the lowest dimension, not the lowest port
+            id = config_post(ADDR_DIM_MAP + 8'd1, 1, 8'h06);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h01);
+            id = config_post(ADDR_DIM_MAP + 8'd2, 1, 8'h00);
+            id = config_post(ADDR_DIM_MAP + 8'd0, 1, 8'h02);
+            config_wait_all();
+            wait_idle(100);
+            route_probe(1, 1, node ^ 7'b0000110, 6, 1, "remapped adaptive tie");
+            route_probe(1, 0, node ^ 7'b0000101, 2, 0, "remapped escape head");
+            route_probe(2, 2, node ^ 7'b1000000, 1, 1, "remapped dimension 6");
+            id = config_post(ADDR_DIM_MAP + 8'd1, 1, 8'h01);
+            id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h06);
+            id = config_post(ADDR_DIM_MAP + 8'd2, 1, 8'h02);
+            id = config_post(ADDR_DIM_MAP + 8'd0, 1, 8'h00);
+            config_wait_all();
+            wait_idle(100);
+
+            // a head to this node takes the allocatable VC with the most credits
+            credit_hold[7] = 3'b001;
+            packet = make_packet(0, 0, node, 2);
+            packet.expect_port = 7;
+            packet.expect_vc   = 0;
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(packet, "local packet on VC 0");
+            packet = make_packet(3, 2, node, 1);
+            packet.expect_port = 7;
+            packet.expect_vc   = 1;
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(packet, "local head away from VC 0 with fewer credits");
+            credit_hold[7] = 3'b000;
+            wait_idle(200);
+
+            // adaptive choice by the credits summed over the port's VCs
+            credit_hold[1] = 3'b001;
+            packet = make_packet(0, 0, node ^ 7'b0000010, 2);
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(packet, "escape packet to port 1");
+            wait_cycles(5);
+            packet = make_packet(5, 1, node ^ 7'b0000110, 1);
+            packet.expect_port = 2;
+            packet.expect_vc   = 1;
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(packet, "adaptive head away from port 1 with fewer credits");
+            credit_hold[1] = 3'b000;
+            wait_idle(200);
+            credit_hold[2] = 3'b001;
+            packet = make_packet(0, 0, node ^ 7'b0000100, 2);
+            queue_packet(packet);
+            wait_cycles(25);
+            packet = make_packet(5, 2, node ^ 7'b0000110, 1);
+            packet.expect_port = 1;
+            packet.expect_vc   = 1;
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(packet, "adaptive head away from port 2 with fewer credits");
+            credit_hold[2] = 3'b000;
+            wait_idle(200);
+
+            // adaptive VCs not handed on before their credits are back, then
+            // the escape VC of the e-cube port
+            credit_hold[4] = 3'b111;
+            first = make_packet(0, 1, node ^ 7'b0010000, 1);
+            first.expect_port = 4;
+            first.expect_vc   = 1;
+            queue_packet(first);
+            wait_cycles(20);
+            second = make_packet(1, 1, node ^ 7'b0010000, 1);
+            second.expect_port = 4;
+            second.expect_vc   = 2;
+            queue_packet(second);
+            wait_cycles(20);
+            third = make_packet(2, 2, node ^ 7'b0010000, 1);
+            third.expect_port = 4;
+            third.expect_vc   = 0;
+            queue_packet(third);
+            wait_cycles(20);
+            packet = make_packet(3, 1, node ^ 7'b0010000, 1);
+            packet.expect_port = 4;
+            packet.expect_vc   = 0;
+            queue_packet(packet);
+            wait_cycles(20);
+            expect_delivered(first, "first adaptive head");
+            expect_delivered(second, "second adaptive head");
+            expect_delivered(third, "adaptive head falling back to VC 0");
+            expect_delivered(packet, "second fallback head");
+            credit_hold[4] = 3'b000;
+            wait_idle(200);
+            route_probe(0, 1, node ^ 7'b0010000, 4, 1, "adaptive VC free again");
+
+            // owned adaptive VCs send a head to the escape VC as well
+            first  = make_packet(0, 1, node ^ 7'b0001000, 3);
+            second = make_packet(1, 2, node ^ 7'b0001000, 3);
+            first.expect_port  = 3;
+            first.expect_vc    = 1;
+            second.expect_port = 3;
+            second.expect_vc   = 2;
+            queue_flits(first, 0, 0);
+            queue_flits(second, 0, 0);
+            wait_cycles(20);
+            third = make_packet(2, 1, node ^ 7'b0001000, 2);
+            third.expect_port = 3;
+            third.expect_vc   = 0;
+            queue_packet(third);
+            wait_cycles(20);
+            expect_delivered(third, "adaptive head with both adaptive VCs owned");
+            queue_flits(first, 1, 2);
+            queue_flits(second, 1, 2);
+            wait_idle(200);
+
+            // an escape packet stays on VC 0 of the e-cube port
+            credit_hold[5] = 3'b001;
+            packet = make_packet(0, 0, node ^ 7'b0100000, 4);
+            queue_packet(packet);
+            wait_cycles(20);
+            first = make_packet(2, 0, node ^ 7'b1100000, 1);
+            first.expect_port = 5;
+            first.expect_vc   = 0;
+            queue_packet(first);
+            wait_cycles(30);
+            expect_waiting(first, "escape head with no credit on its VC");
+            credit_hold[5] = 3'b000;
+            wait_idle(200);
+
+            // random multi-dimension traffic
+            credit_delays(0, 1, 3, 0, 2, 0, 1, 0);
+            traffic_random(8'hFF, 40);
+            wait_cycles(600);
+            traffic_stop();
+            wait_idle(3000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+
+            // cases of the reference model
+            if (load_cases("route")) begin
+                replay_route_cases();
+            end
+        endtask
+
+        task automatic replay_route_cases();
+            int          id;
+            int          count;
+            logic [63:0] word;
+            banff_packet packet;
+
+            count = 0;
+            word  = case_words[0];
+            while (count < $size(case_words) - 1 && !(&word) && !$isunknown(word)) begin
+                if (model_regs.node != word[6:0]) begin
+                    id = config_post(ADDR_NODE_ID, 1, 8'(word[6:0]));
+                end
+                for (int d = 0; d < 7; d++) begin
+                    if (map_of(model_regs, d) != word[7 + 3*d +: 3]) begin
+                        id = config_post(ADDR_DIM_MAP + 8'(d), 1, 8'(word[7 + 3*d +: 3]));
+                    end
+                end
+                config_wait_all();
+                wait_idle(100);
+                packet = make_packet(int'(word[30:28]), int'(word[32:31]), word[39:33], 1);
+                packet.expect_port = int'(word[42:40]);
+                packet.expect_vc   = int'(word[44:43]);
+                queue_packet(packet);
+                wait_idle(200);
+                expect_delivered(packet, $sformatf("route case %0d", count));
+                count++;
+                word = case_words[count];
+            end
+            $display("route cases: %0d replayed", count);
+            reset_router(3, 0);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // starvation
+        // ---------------------------------------------------------------------
+
+        task automatic test_starvation();
+            banff_packet open;
+            banff_packet packet;
+            logic [6:0]  node;
+
+            // outputs starved of credits, then released
+            traffic_random(8'hFF, 60);
+            wait_cycles(100);
+            credit_hold[2] = 3'b111;
+            credit_hold[5] = 3'b111;
+            credit_hold[7] = 3'b111;
+            wait_cycles(200);
+            credit_hold[2] = 3'b000;
+            credit_hold[5] = 3'b000;
+            credit_hold[7] = 3'b000;
+            credit_hold[0] = 3'b010;
+            credit_hold[4] = 3'b001;
+            wait_cycles(100);
+            credit_hold[0] = 3'b000;
+            credit_hold[4] = 3'b000;
+            wait_cycles(100);
+            traffic_stop();
+            wait_idle(3000);
+            node = model_regs.node;
+
+            // body and tail with no open packet
+            packet = make_packet(1, 2, node ^ 7'h01, 1, 1);
+            queue_flit(packet, 0, 0, 0);
+            packet = make_packet(4, 0, node ^ 7'h02, 1, 1);
+            queue_flit(packet, 0, 0, 1);
+            wait_idle(200);
+
+            // heads on an open VC, the open packet goes on
+            open = make_packet(2, 1, node ^ 7'h08, 3);
+            queue_flit(open, 0, 1, 0);
+            packet = make_packet(2, 1, node ^ 7'h10, 1, 1);
+            queue_flit(packet, 0, 1, 1);
+            queue_flit(open, 1, 0, 0);
+            packet = make_packet(2, 1, node ^ 7'h20, 1, 1);
+            queue_flit(packet, 0, 1, 0);
+            queue_flit(open, 2, 0, 1);
+            wait_idle(200);
+            expect_delivered(open, "packet with heads dropped inside it");
+
+            // VC field 3 takes no credit
+            packet = make_packet(5, 0, node ^ 7'h01, 1, 1);
+            queue_raw(5, {packet.endpoint, packet.dest, 2'b11, 2'd3, 1'b1}, packet.tag, cycle + 1);
+            packet = make_packet(7, 0, node, 1, 1);
+            queue_raw(7, {packet.endpoint, packet.dest, 2'b11, 2'd3, 1'b1}, packet.tag, cycle + 2);
+            queue_raw(7, {CONFIG_ENDPOINT, node, 2'b11, 2'd3, 1'b1}, -1, cycle + 3);
+            wait_idle(200);
+
+            // data packets on the configuration VC
+            packet = make_packet(7, 0, node ^ 7'h01, 1, 1);
+            queue_packet(packet);
+            packet = make_packet(7, 0, node, 3, 1);
+            queue_packet(packet);
+            packet = make_packet(7, 0, node ^ 7'h04, 1, 1);
+            packet.endpoint = CONFIG_ENDPOINT;
+            queue_packet(packet);
+            config_check(ADDR_NODE_ID, 8'(node));
+            wait_idle(200);
+
+            // traffic again over the same VCs
+            traffic_random(8'hFF, 40);
+            wait_cycles(200);
+            traffic_stop();
+            wait_idle(3000);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // enable
+        // ---------------------------------------------------------------------
+
+        task automatic test_enable();
+            banff_packet first;
+            banff_packet second;
+            banff_packet third;
+            banff_packet packet;
+            logic [6:0]  node;
+            int          id;
+
+            node = model_regs.node;
+
+            // output 7 closed, configuration still answered
+            config_write(ADDR_PORT_ENABLE, 8'h7F);
+            first  = make_packet(0, 0, node, 2);
+            second = make_packet(7, 1, node, 3);
+            queue_packet(first);
+            queue_packet(second);
+            wait_cycles(10);
+            config_check(ADDR_PORT_ENABLE, 8'h7F);
+            config_check(ADDR_NODE_ID, 8'(node));
+            wait_cycles(30);
+            expect_waiting(first, "head to closed output 7");
+            expect_waiting(second, "local head to closed output 7");
+            config_write(ADDR_PORT_ENABLE, 8'h77);
+            third = make_packet(3, 0, node, 1);
+            queue_packet(third);
+            wait_cycles(40);
+            expect_waiting(third, "head to closed output 7 from a closed dimension port");
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            wait_idle(300);
+
+            // heads on a closed port take the new map
+            config_write(ADDR_PORT_ENABLE, 8'hF7);
+            first  = make_packet(0, 0, node ^ 7'b0001000, 2);
+            second = make_packet(1, 1, node ^ 7'b0001000, 2);
+            first.expect_port  = 5;
+            first.expect_vc    = 0;
+            second.expect_port = 5;
+            second.expect_vc   = 1;
+            queue_packet(first);
+            queue_packet(second);
+            wait_cycles(40);
+            expect_waiting(first, "escape head to a closed port");
+            expect_waiting(second, "adaptive head to a closed port");
+            id = config_post(ADDR_DIM_MAP + 8'd5, 1, 8'h03);
+            id = config_post(ADDR_DIM_MAP + 8'd3, 1, 8'h05);
+            config_wait_all();
+            wait_idle(300);
+            id = config_post(ADDR_DIM_MAP + 8'd3, 1, 8'h03);
+            id = config_post(ADDR_DIM_MAP + 8'd5, 1, 8'h05);
+            config_wait_all();
+
+            // closed dimension ports drain into each other
+            config_write(ADDR_PORT_ENABLE, 8'hE7);
+            first  = make_packet(3, 0, node ^ 7'b0010000, 2);
+            second = make_packet(4, 1, node ^ 7'b0001000, 2);
+            third  = make_packet(0, 0, node ^ 7'b0010000, 1);
+            first.expect_port  = 4;
+            second.expect_port = 3;
+            queue_packet(first);
+            queue_packet(second);
+            queue_packet(third);
+            wait_cycles(40);
+            expect_delivered(first, "closed input 3 to closed port 4");
+            expect_delivered(second, "closed input 4 to closed port 3");
+            expect_waiting(third, "open input 0 to closed port 4");
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            wait_idle(300);
+
+            // stuck local heads on VC 1 and VC 2 leave VC 0 free
+            config_write(ADDR_PORT_ENABLE, 8'hEF);
+            first  = make_packet(7, 1, node ^ 7'b0010000, 3);
+            second = make_packet(7, 2, node ^ 7'b0010000, 3);
+            queue_packet(first);
+            queue_packet(second);
+            wait_cycles(20);
+            for (int i = 0; i < 5; i++) begin
+                config_check(ADDR_DIM_MAP + 8'(i), 8'(i));
+            end
+            expect_waiting(first, "local head to a closed port");
+            expect_waiting(second, "local head to a closed port");
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            wait_idle(300);
+
+            // CREDIT_LIMIT written on a closed port changes no counter, and
+            // PORT_IDLE compares the counters with the new limit. Input 5 is
+            // closed as well, so it may still use output 6.
+            config_write(ADDR_PORT_ENABLE, 8'h9F);
+            config_write(ADDR_CREDIT + 8'd6, 8'h02);
+            config_check(ADDR_PORT_IDLE, 8'hBF);
+            route_probe(5, 1, node ^ 7'b1000000, 6, 0, "adaptive head while counter and limit differ");
+            credit_hold[6] = 3'b111;
+            packet = make_packet(5, 0, node ^ 7'b1000000, 6);
+            queue_packet(packet);
+            wait_cycles(40);
+            if (packet.received != 4) begin
+                fail($sformatf("%0d flits left on a VC with 4 credits", packet.received));
+            end
+            credit_hold[6] = 3'b000;
+            wait_idle(300);
+
+            // enable 0 to 1 reloads the counters from CREDIT_LIMIT
+            config_write(ADDR_PORT_ENABLE, 8'hDF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            credit_hold[6] = 3'b111;
+            packet = make_packet(0, 0, node ^ 7'b1000000, 6);
+            queue_packet(packet);
+            wait_cycles(40);
+            if (packet.received != 2) begin
+                fail($sformatf("%0d flits left on a VC reloaded with 2 credits", packet.received));
+            end
+            credit_hold[6] = 3'b000;
+            wait_idle(300);
+            route_probe(2, 1, node ^ 7'b1000000, 6, 1, "adaptive head with counter at the new limit");
+
+            // back to DEPTH
+            config_write(ADDR_PORT_ENABLE, 8'hBF);
+            config_write(ADDR_CREDIT + 8'd6, 8'h04);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            credit_hold[6] = 3'b111;
+            packet = make_packet(1, 0, node ^ 7'b1000000, 6);
+            queue_packet(packet);
+            wait_cycles(40);
+            if (packet.received != 4) begin
+                fail($sformatf("%0d flits left on a VC reloaded with 4 credits", packet.received));
+            end
+            credit_hold[6] = 3'b000;
+            wait_idle(300);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+            config_check(ADDR_PORT_ENABLE, 8'hFF);
+        endtask
+
+        // =====================================================================
+        // Run
+        // =====================================================================
+
+        task automatic run();
+            real period_ns;
+
+            if (!$value$plusargs("period_ns=%f", period_ns)) begin
+                period_ns = 0.8;
+            end
+            for (int p = 0; p < 8; p++) begin
+                pins.rx_flit[p]   = '0;
+                pins.rx_sb[p]     = '0;
+                pins.tx_credit[p] = '0;
+                traffic_mode[p]   = TRAFFIC_OFF;
+                traffic_rate[p]   = 0;
+                traffic_vcs[p]    = (p == 7) ? 3'b110 : 3'b111;
+                link_dimension[p] = (p == 7) ? -1 : p;
+                credit_hold[p]    = '0;
+                credit_delay[p]   = 0;
+                sender_hold[p]    = 0;
+                virus_output[p]   = 0;
+                virus_base[p]     = '0;
+                virus_phase[p]    = 0;
+            end
+            void'($value$plusargs("test=%s", test_name));
+            void'($value$plusargs("seed=%d", seed));
+            cases_required = $test$plusargs("cases=1");
+            trace          = $test$plusargs("trace");
+            random_state   = random_state ^ 32'(seed * 32'h9E37_79B9);
+            for (int i = 0; i < test_name.len(); i++) begin
+                random_state = random_state * 33 + 32'(test_name[i]);
+            end
+            if (random_state == 0) begin
+                random_state = 32'h1;
+            end
+            reset_partners();
+            $display("banff_tb: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+            // power-on reset
+            while (cycle < RESET_RELEASE_CYCLE - 1) begin
+                @(tick);
+            end
+            rst_drive = 1'b1;
+            while (cycle < RESET_RELEASE_CYCLE + 2) begin
+                @(tick);
+            end
+
+            case (test_name)
+                "smoke":       test_smoke();
+                "latency":     test_latency();
+                "uniform":     test_uniform();
+                "power_virus": test_power_virus();
+                "config":      test_config();
+                "remap":       test_remap();
+                "reset":       test_reset();
+                "routing":     test_routing();
+                "starvation":  test_starvation();
+                "enable":      test_enable();
+                default:       fail($sformatf("unknown test %s", test_name));
+            endcase
+            finish_checks();
+            finish_run();
+        endtask
+    endclass
+
+endpackage
+
+// =============================================================================
+// Testbench top
+// =============================================================================
+
+module banff_tb;
+
+    import banff_tb_pkg::*;
+
+    real          period_ns = 0.8;
+    logic         clk       = 1'b0;
+    logic         scan_clk  = 1'b0;
+    logic         test_mode = 1'b0;
+    logic         scan_en   = 1'b0;
+    logic [33:0]  scan_in   = '0;
+    logic [33:0]  scan_out;
+    banff_bench   bench;
+
+    banff_tb_pins pins ();
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.8;
+        end
+        forever begin
+            #(period_ns / 2.0) clk = ~clk;
+        end
+    end
+
+    initial begin
+        forever begin
+            #2.5 scan_clk = ~scan_clk;
+        end
+    end
+
+    // =========================================================================
+    // Router
+    // =========================================================================
+
+    banff_rtr dut (
+        .clk        (clk),
+        .scan_clk   (scan_clk),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .rst_n      (pins.rst_n),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out),
+        .rx0_flit   (pins.rx_flit[0]),
+        .rx0_sb     (pins.rx_sb[0]),
+        .rx0_credit (pins.rx_credit[0]),
+        .tx0_flit   (pins.tx_flit[0]),
+        .tx0_sb     (pins.tx_sb[0]),
+        .tx0_credit (pins.tx_credit[0]),
+        .rx1_flit   (pins.rx_flit[1]),
+        .rx1_sb     (pins.rx_sb[1]),
+        .rx1_credit (pins.rx_credit[1]),
+        .tx1_flit   (pins.tx_flit[1]),
+        .tx1_sb     (pins.tx_sb[1]),
+        .tx1_credit (pins.tx_credit[1]),
+        .rx2_flit   (pins.rx_flit[2]),
+        .rx2_sb     (pins.rx_sb[2]),
+        .rx2_credit (pins.rx_credit[2]),
+        .tx2_flit   (pins.tx_flit[2]),
+        .tx2_sb     (pins.tx_sb[2]),
+        .tx2_credit (pins.tx_credit[2]),
+        .rx3_flit   (pins.rx_flit[3]),
+        .rx3_sb     (pins.rx_sb[3]),
+        .rx3_credit (pins.rx_credit[3]),
+        .tx3_flit   (pins.tx_flit[3]),
+        .tx3_sb     (pins.tx_sb[3]),
+        .tx3_credit (pins.tx_credit[3]),
+        .rx4_flit   (pins.rx_flit[4]),
+        .rx4_sb     (pins.rx_sb[4]),
+        .rx4_credit (pins.rx_credit[4]),
+        .tx4_flit   (pins.tx_flit[4]),
+        .tx4_sb     (pins.tx_sb[4]),
+        .tx4_credit (pins.tx_credit[4]),
+        .rx5_flit   (pins.rx_flit[5]),
+        .rx5_sb     (pins.rx_sb[5]),
+        .rx5_credit (pins.rx_credit[5]),
+        .tx5_flit   (pins.tx_flit[5]),
+        .tx5_sb     (pins.tx_sb[5]),
+        .tx5_credit (pins.tx_credit[5]),
+        .rx6_flit   (pins.rx_flit[6]),
+        .rx6_sb     (pins.rx_sb[6]),
+        .rx6_credit (pins.rx_credit[6]),
+        .tx6_flit   (pins.tx_flit[6]),
+        .tx6_sb     (pins.tx_sb[6]),
+        .tx6_credit (pins.tx_credit[6]),
+        .rx7_flit   (pins.rx_flit[7]),
+        .rx7_sb     (pins.rx_sb[7]),
+        .rx7_credit (pins.rx_credit[7]),
+        .tx7_flit   (pins.tx_flit[7]),
+        .tx7_sb     (pins.tx_sb[7]),
+        .tx7_credit (pins.tx_credit[7])
+    );
+
+    // =========================================================================
+    // Partners and tests
+    // =========================================================================
+
+    // Every action of the partners happens at the falling edge, in the
+    // middle of the cycle that the interface numbers, so the bench never
+    // races the router's own edge.
+    always @(negedge clk) begin
+        if (bench != null) begin
+            bench.step();
+            -> bench.tick;
+        end
+    end
+
+    initial begin
+        pins.rst_n = 1'b0;
+        bench = new(pins);
+        bench.run();
+    end
+
+endmodule
