@@ -3,7 +3,7 @@
 # gatesyn synthesis of one partition
 # ----------------------------------------------------------------------------
 
-lassign $argv top depth sdc out_dir threads libs lefs sources
+lassign $argv top depth sdc out_dir threads libs lefs sources stages_dir
 
 set_thread_count $threads
 
@@ -47,7 +47,13 @@ set_clock_latency 0 [all_clocks]
 # The instantiated clock gates stay as written.
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
-synthesize
+# The equivalence checks run this script again with a folder for the inner
+# stages, which eqcheck takes as hints. The netlist is the same either way.
+if {$stages_dir eq ""} {
+    synthesize
+} else {
+    synthesize -stages $stages_dir
+}
 
 # ============================================================================
 # Results
