@@ -1,0 +1,204 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Equivalence, scan shift and four-state checks
+# ----------------------------------------------------------------------------
+
+ifeq ($(filter %tools/flow.mk,$(MAKEFILE_LIST)),)
+include tools/flow.mk
+endif
+include tools/checks.mk
+
+BUILD_DIR ?= $(abspath build)
+DEPTH     ?= 4
+
+# The checks read the netlists as they were built and never start synthesis
+# or layout of the design, so that they can run beside a flow.
+CHECK_THREADS := 4
+CHECKS_DIR    := $(BUILD_DIR)/h_checks
+
+.PHONY: checks equiv-tile equiv-tile-synth equiv-tile-layout equiv-tile-hints \
+        equiv-top equiv-top-synth equiv-top-layout equiv-top-hints \
+        scan-sim-tile scan-sim-tile-fault scan-sim-top scan-tile-netlist \
+        xprop xprop-rtl xprop-tile-gates xprop-gates xprop-fault xprop-tile-netlist
+
+checks: equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+CHECK_TILE_DIR     := $(BUILD_DIR)/banff_tile
+CHECK_TILE_NETLIST := $(CHECK_TILE_DIR)/synth/banff_tile.v
+CHECK_TILE_RESULTS := $(CHECK_TILE_DIR)/flow/results/asap7/banff_tile/base
+CHECK_TILE_CHAINS  := $(CHECK_TILE_DIR)/flow/reports/asap7/banff_tile/base/scan_chains.txt
+CHECK_TILE_RTL     := $(addprefix rtl/, banff_clock_gate.sv banff_tile_input.sv \
+                                        banff_tile_xbar.sv banff_tile.sv)
+CHECK_TILE_SDC     := constraints/banff_tile.func.sdc
+
+CHECK_TOP_DIR      := $(BUILD_DIR)/banff_rtr
+CHECK_TOP_NETLIST  := $(CHECK_TOP_DIR)/synth/banff_rtr.v
+CHECK_TOP_RESULTS  := $(CHECK_TOP_DIR)/flow/results/asap7/banff_rtr/base
+CHECK_TOP_VIEWS    := $(CHECK_TOP_DIR)/abstract
+CHECK_TOP_RTL      := $(sort $(wildcard rtl/*.sv))
+CHECK_TOP_SDC      := constraints/banff_rtr.func.sdc
+
+# The tile is checked at the DEPTH that its synthesis recorded. The top
+# keeps no such record and is checked at $(DEPTH).
+tile_depth = $(shell cat $(CHECK_TILE_DIR)/synth/depth 2>/dev/null)
+
+# $(call need,FILE,STEP)
+need = @test -s $(1) || (echo "$(1) is missing: run $(2) first"; exit 1)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+TILE_HINTS_DIR := $(CHECKS_DIR)/banff_tile/hints
+TOP_HINTS_DIR  := $(CHECKS_DIR)/banff_rtr/hints
+
+equiv-tile: equiv-tile-synth equiv-tile-layout
+equiv-top: equiv-top-synth equiv-top-layout
+
+# The flow's synthesis again, with its inner stages as hints for the proofs
+equiv-tile-hints: NUM_CORES := $(CHECK_THREADS)
+equiv-tile-hints:
+	$(call need,$(CHECK_TILE_DIR)/synth/depth,make synth-tile)
+	@rm -rf $(TILE_HINTS_DIR) && mkdir -p $(TILE_HINTS_DIR)
+	$(call synthesize_hints,banff_tile,$(tile_depth),$(CHECK_TILE_SDC),$(TILE_HINTS_DIR),$(CHECK_TILE_RTL))
+	@cmp -s $(TILE_HINTS_DIR)/banff_tile.v $(CHECK_TILE_NETLIST) \
+	    || echo "note: the tile's netlist is not what its sources give now"
+
+equiv-tile-synth: equiv-tile-hints
+	$(call need,$(CHECK_TILE_NETLIST),make synth-tile)
+	$(call prove_equal,--work $(CHECKS_DIR)/banff_tile/equiv_synth --top banff_tile \
+	    --depth $(tile_depth) --netlist $(CHECK_TILE_NETLIST) \
+	    --stages $(TILE_HINTS_DIR)/stages --libs "$(SLOW_LIBS)" \
+	    --sources "$(CHECK_TILE_RTL)" --clock clk)
+
+# The stitched chains are left out of the layouts' proofs: shift is held off
+# and the scan outputs are taken off both designs.
+equiv-tile-layout: equiv-tile-hints
+	scripts/last_netlist.sh $(CHECK_TILE_RESULTS) $(CHECKS_DIR)/banff_tile/layout.v
+	@cmp -s $(TILE_HINTS_DIR)/banff_tile.v $(CHECK_TILE_RESULTS)/1_2_yosys.v \
+	    || echo "note: the tile's layout did not start from what its sources give now"
+	$(call prove_equal,--work $(CHECKS_DIR)/banff_tile/equiv_layout --top banff_tile \
+	    --depth $(tile_depth) --netlist $(CHECKS_DIR)/banff_tile/layout.v \
+	    --stages $(TILE_HINTS_DIR)/stages --libs "$(SLOW_LIBS)" \
+	    --sources "$(CHECK_TILE_RTL)" --clock clk --hold scan_en=0 --remove-port scan_out)
+
+# The tile is a box at its pins, as in the top's synthesis
+equiv-top-hints: NUM_CORES := $(CHECK_THREADS)
+equiv-top-hints: SLOW_LIBS += $(CHECK_TOP_VIEWS)/banff_tile_ss.lib
+equiv-top-hints: CELL_LEFS += $(CHECK_TOP_VIEWS)/banff_tile.lef
+equiv-top-hints:
+	$(call need,$(CHECK_TOP_VIEWS)/banff_tile_ss.lib,make abstract-tile)
+	@rm -rf $(TOP_HINTS_DIR) && mkdir -p $(TOP_HINTS_DIR)
+	$(call synthesize_hints,banff_rtr,$(DEPTH),$(CHECK_TOP_SDC),$(TOP_HINTS_DIR),$(CHECK_TOP_RTL))
+	@cmp -s $(TOP_HINTS_DIR)/banff_rtr.v $(CHECK_TOP_NETLIST) \
+	    || echo "note: the top's netlist is not what its sources give now"
+
+TOP_EQUIV_OPTIONS = --top banff_rtr --depth $(DEPTH) --stages $(TOP_HINTS_DIR)/stages \
+                    --libs "$(SLOW_LIBS)" --sources "$(CHECK_TOP_RTL)" \
+                    --clock clk --clock scan_clk \
+                    --box banff_tile --box-lib $(CHECK_TOP_VIEWS)/banff_tile_ss.lib
+
+equiv-top-synth: equiv-top-hints
+	$(call need,$(CHECK_TOP_NETLIST),make synth-top)
+	$(call prove_equal,--work $(CHECKS_DIR)/banff_rtr/equiv_synth \
+	    --netlist $(CHECK_TOP_NETLIST) $(TOP_EQUIV_OPTIONS))
+
+equiv-top-layout: equiv-top-hints
+	scripts/last_netlist.sh $(CHECK_TOP_RESULTS) $(CHECKS_DIR)/banff_rtr/layout.v
+	@cmp -s $(TOP_HINTS_DIR)/banff_rtr.v $(CHECK_TOP_RESULTS)/1_2_yosys.v \
+	    || echo "note: the top's layout did not start from what its sources give now"
+	$(call prove_equal,--work $(CHECKS_DIR)/banff_rtr/equiv_layout \
+	    --netlist $(CHECKS_DIR)/banff_rtr/layout.v $(TOP_EQUIV_OPTIONS) \
+	    --hold scan_en=0 --remove-port scan_out)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+TILE_SCAN_DIR     := $(CHECKS_DIR)/banff_tile/scan
+TOP_SCAN_DIR      := $(CHECKS_DIR)/banff_rtr/scan
+CHECK_TOP_CHAINS  := $(CHECK_TOP_DIR)/flow/reports/asap7/banff_rtr/base/scan_chains.txt
+SCAN_CHECKER      := tests/scan/banff_scan_checker.sv
+
+tile_lengths = $(shell $(PYTHON) scripts/chain_lengths.py --chains $(CHECK_TILE_CHAINS))
+top_lengths  = $(shell $(PYTHON) scripts/chain_lengths.py --chains $(CHECK_TOP_CHAINS) \
+                 --tile-chains $(CHECK_TILE_CHAINS) --tiles 8)
+
+scan-tile-netlist:
+	$(call need,$(CHECK_TILE_CHAINS),make place-tile)
+	scripts/last_netlist.sh $(CHECK_TILE_RESULTS) $(TILE_SCAN_DIR)/layout.v
+	$(PYTHON) scripts/sim_netlist.py --netlist $(TILE_SCAN_DIR)/layout.v \
+	    --out $(TILE_SCAN_DIR)/banff_tile.v
+
+scan-sim-tile: scan-tile-netlist
+	$(call simulate_cells,banff_tile_scan_tb,$(TILE_SCAN_DIR)/scan.log,\
+	    tests/scan/banff_tile_scan_tb.sv $(SCAN_CHECKER) $(TILE_SCAN_DIR)/banff_tile.v,\
+	    $(tile_lengths))
+	@grep -E "^chain [0-9]+:|^SCAN" $(TILE_SCAN_DIR)/scan.log
+
+# A deliberate fault, which this target must fail on
+scan-sim-tile-fault: scan-tile-netlist
+	$(PYTHON) tests/scan/break_link.py --chains $(CHECK_TILE_CHAINS) --chain 1 \
+	    --netlist $(TILE_SCAN_DIR)/banff_tile.v --out $(TILE_SCAN_DIR)/banff_tile_broken.v
+	$(call simulate_cells,banff_tile_scan_tb,$(TILE_SCAN_DIR)/scan_fault.log,\
+	    tests/scan/banff_tile_scan_tb.sv $(SCAN_CHECKER) $(TILE_SCAN_DIR)/banff_tile_broken.v,\
+	    $(tile_lengths))
+
+# The tiles' chains run through the tile's own layout netlist
+scan-sim-top: scan-tile-netlist
+	$(call need,$(CHECK_TOP_CHAINS),make place-top)
+	scripts/last_netlist.sh $(CHECK_TOP_RESULTS) $(TOP_SCAN_DIR)/layout.v
+	$(PYTHON) scripts/sim_netlist.py --netlist $(TOP_SCAN_DIR)/layout.v \
+	    --out $(TOP_SCAN_DIR)/banff_rtr.v
+	$(call simulate_cells,banff_rtr_scan_tb,$(TOP_SCAN_DIR)/scan.log,\
+	    tests/scan/banff_rtr_scan_tb.sv $(SCAN_CHECKER) $(TOP_SCAN_DIR)/banff_rtr.v \
+	    $(TILE_SCAN_DIR)/banff_tile.v,$(top_lengths))
+	@grep -E "^chain 3[23]:|^SCAN" $(TOP_SCAN_DIR)/scan.log
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+
+# Every RTL file but the tile's, whose netlist takes its place
+XPROP_STRIP_RTL := $(filter-out $(CHECK_TILE_RTL),$(CHECK_TOP_RTL))
+
+xprop: xprop-rtl xprop-tile-gates xprop-gates
+
+xprop-rtl:
+	@mkdir -p $(XPROP_DIR)
+	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/rtl.log,\
+	    tests/xprop/banff_xprop_tb.sv $(CHECK_TOP_RTL),,DEPTH=$(DEPTH))
+	@tail -2 $(XPROP_DIR)/rtl.log
+
+xprop-tile-netlist:
+	$(call need,$(CHECK_TILE_NETLIST),make synth-tile)
+	$(call need,$(CHECK_TILE_DIR)/synth/depth,make synth-tile)
+	@mkdir -p $(XPROP_DIR)
+	$(PYTHON) scripts/sim_netlist.py --netlist $(CHECK_TILE_NETLIST) \
+	    --out $(XPROP_DIR)/banff_tile.v --module banff_tile --parameter DEPTH=$(tile_depth)
+
+xprop-tile-gates: xprop-tile-netlist
+	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/tile_gates.log,\
+	    tests/xprop/banff_xprop_tb.sv $(XPROP_STRIP_RTL) $(XPROP_DIR)/banff_tile.v,,DEPTH=$(tile_depth))
+	@tail -2 $(XPROP_DIR)/tile_gates.log
+
+# Both synthesized netlists, so that the strip's gates meet the unknowns too
+xprop-gates: xprop-tile-netlist
+	$(call need,$(CHECK_TOP_NETLIST),make synth-top)
+	$(PYTHON) scripts/sim_netlist.py --netlist $(CHECK_TOP_NETLIST) \
+	    --out $(XPROP_DIR)/banff_rtr.v --module banff_rtr --parameter DEPTH=$(DEPTH)
+	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/gates.log,\
+	    tests/xprop/banff_xprop_tb.sv $(XPROP_DIR)/banff_rtr.v $(XPROP_DIR)/banff_tile.v,,DEPTH=$(DEPTH))
+	@tail -2 $(XPROP_DIR)/gates.log
+
+# A deliberate fault, which this target must fail on: rst_n is never low
+xprop-fault:
+	@mkdir -p $(XPROP_DIR)
+	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/fault.log,\
+	    tests/xprop/banff_xprop_tb.sv $(CHECK_TOP_RTL),+skip_reset,DEPTH=$(DEPTH))

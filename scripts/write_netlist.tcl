@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# write_netlist.tcl
+# Verilog netlist of a layout database
+# ----------------------------------------------------------------------------
+
+read_db $::env(NETLIST_DB)
+
+# Taps, fillers and decaps have only supply pins
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals == 0} {
+            lappend physical [$master getName]
+        }
+    }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
