@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# One view of the placed tile, in a session of its own
+# One view of the tile, in its own session
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(NUM_CORES)
@@ -31,9 +31,21 @@ if {$view eq "lef"} {
         read_liberty $lib
     }
     read_db $::env(TILE_DB)
-    read_sdc $::env(TILE_VIEW_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+
+    # A routed tile brings its extraction and its tree. The constraints are
+    # then read behind the tree, so that the port budgets count from its mean
+    # arrival and the clock pin carries the tree's delay.
+    set spef [file rootname $::env(TILE_DB)].spef
+    if {[file exists $spef]} {
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_sdc $::env(TILE_VIEW_SDC)
+        set_propagated_clock [all_clocks]
+    } else {
+        read_sdc $::env(TILE_VIEW_SDC)
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
 
     write_timing_model -library_name banff_tile_$view -cell_name banff_tile $out
 }

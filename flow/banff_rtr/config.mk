@@ -20,9 +20,14 @@ export SDC_FILE           ?= $(RTR_ROOT)/constraints/banff_rtr.func.sdc
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT
 
-# Tile views, from the placed tile for now
+# Tile views, each corner with its own
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/banff_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/banff_tile_ss.lib
+
+# Both corners, so that hold is repaired at the fast one
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/banff_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/banff_tile_ff.lib
 
 # ============================================================================
 # Floorplan
@@ -37,9 +42,10 @@ export FOOTPRINT_TCL = $(RTR_BUILD_DIR)/floorplan/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 
-export POST_TAPCELL_TCL = $(RTR_ROOT)/flow/banff_rtr/close_channels.tcl
-export PDN_TCL          = $(RTR_ROOT)/flow/banff_rtr/pdn.tcl
-export POST_PDN_TCL     = $(RTR_ROOT)/flow/banff_rtr/bump_pins.tcl
+export POST_FLOORPLAN_TCL = $(RTR_ROOT)/flow/scripts/scan_swap.tcl
+export POST_TAPCELL_TCL   = $(RTR_ROOT)/flow/banff_rtr/close_channels.tcl
+export PDN_TCL            = $(RTR_ROOT)/flow/banff_rtr/pdn.tcl
+export POST_PDN_TCL       = $(RTR_ROOT)/flow/banff_rtr/bump_pins.tcl
 
 # ============================================================================
 # Placement
@@ -49,11 +55,44 @@ export PLACE_DENSITY     = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTR_ROOT)/flow/banff_rtr/scan_stitch.tcl
+export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tcl
+
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-export PRE_CTS_TCL = $(RTR_ROOT)/flow/banff_rtr/open_channels.tcl
+# clock_trunk.tcl reopens the channels and places the root buffer, trunk and
+# spines, and the tree builder then builds only the strip's tree below
+# clock_strip_tap. The strip's branch starts with one BUFx4f stage, and
+# strip_balance.tcl adds more after the tree until the strip's registers
+# meet the tiles' mean, for which it reads the tile's slow report.
+export PRE_CTS_TCL        = $(RTR_ROOT)/flow/banff_rtr/clock_trunk.tcl
+export CLOCK_STRIP_CELL   = BUFx4f_ASAP7_75t_L
+export CLOCK_STRIP_STAGES = 1
+export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
+
+# Clock nets that reach no register or tile, the trunk's among them, route on
+# M6 and M7. The tree's steps read both ranges under names of their own,
+# because the flow clears the routing variables before the tree.
+export MIN_CLK_ROUTING_LAYER = M6
+export RTR_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export RTR_CLOCK_LAYERS      = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+export CTS_ARGS = -clk_nets clock_strip_tap_out \
+                  -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                             BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                             BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  $(RTR_TREE_LIMITS)
+
+# The flow clears SDC_FILE before the tree, and the hook after it reads the
+# constraints again so that the port budgets follow the built tree.
+export RTR_SDC_FILE           = $(SDC_FILE)
+export POST_CTS_TCL           = $(RTR_ROOT)/flow/banff_rtr/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 5
 
 # ============================================================================
 # Final report

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # rules.mk
-# Tile views, synthesis and placement of the router top
+# Views, synthesis, placement and clock tree of the top
 # ----------------------------------------------------------------------------
 
 ifeq ($(filter %tools/flow.mk,$(MAKEFILE_LIST)),)
@@ -26,15 +26,40 @@ RTR_LOGS      := $(RTR_FLOW_DIR)/logs/asap7/banff_rtr/base
 RTR_RTL := $(sort $(wildcard rtl/*.sv))
 RTR_SDC ?= constraints/banff_rtr.func.sdc
 
-.PHONY: abstract-tile synth-top floorplan-top place-top groute-top picture-top check-floorplan
+.PHONY: abstract-tile synth-top floorplan-top place-top groute-top cts-top clock-report-top \
+        scan-order picture-top check-floorplan
 
 # ============================================================================
 # Tile views
 # ============================================================================
 
-# Views come from the placed tile until the tile is routed.
-TILE_PLACED   ?= $(BUILD_DIR)/banff_tile/flow/results/asap7/banff_tile/base/3_3_place_gp.odb
-TILE_VIEW_SDC ?= constraints/banff_tile.func.sdc
+# Views come from the routed tile once it is there, and from the placed tile
+# before. A routed tile's views carry its tree's delay on the clock pin.
+TILE_RESULTS_DIR ?= $(BUILD_DIR)/banff_tile/flow/results/asap7/banff_tile/base
+TILE_REPORTS_DIR ?= $(BUILD_DIR)/banff_tile/flow/reports/asap7/banff_tile/base
+TILE_VIEW_DB     ?= $(firstword $(wildcard $(TILE_RESULTS_DIR)/6_final.odb) \
+                               $(TILE_RESULTS_DIR)/3_3_place_gp.odb)
+TILE_VIEW_SDC    ?= constraints/banff_tile.func.sdc
+
+# The views, the scan order and the clock report read one copy of the tile's
+# database, taken with its extraction and final reports, so that a tile run
+# in progress cannot give them two layouts. The reports are taken only with
+# a routed tile.
+TILE_COPY_DIR := $(RTR_VIEWS_DIR)/tile
+TILE_COPY     := $(TILE_COPY_DIR)/banff_tile.odb
+
+$(TILE_COPY): $(TILE_VIEW_DB)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $< $@
+	if [ -f $(basename $<).spef ]; then \
+	    cp $(basename $<).spef $(@D)/banff_tile.spef; \
+	    for corner in slow fast; do \
+	        if [ -f $(TILE_REPORTS_DIR)/final_$$corner.txt ]; then \
+	            cp $(TILE_REPORTS_DIR)/final_$$corner.txt $(@D)/; fi; \
+	    done; \
+	fi
+	echo $< > $(@D)/source.txt
 
 # The synthesis rule below adds the tile's own view to SLOW_LIBS, so the
 # views take a copy made before that.
@@ -53,21 +78,21 @@ $(RTR_VIEWS_DIR)/banff_tile.sdc: $(TILE_VIEW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-TILE_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) TILE_DB=$(TILE_PLACED) \
+TILE_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) TILE_DB=$(TILE_COPY) \
                 TILE_VIEW_SDC=$(RTR_VIEWS_DIR)/banff_tile.sdc TILE_VIEW_OUT=$@
 
-$(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_PLACED) flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_COPY) flow/banff_rtr/abstract.tcl
 	@mkdir -p $(@D)
 	$(TILE_VIEW_ENV) TILE_VIEW=lef \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/lef.log 2>&1 \
 	    || (tail -20 $(@D)/lef.log; exit 1)
 
-$(RTR_VIEWS_DIR)/banff_tile_ss.lib: $(TILE_PLACED) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile_ss.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
 	$(TILE_VIEW_ENV) TILE_VIEW=ss TILE_VIEW_LIBS="$(TILE_SLOW_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ss.log 2>&1 \
 	    || (tail -20 $(@D)/ss.log; exit 1)
 
-$(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_PLACED) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
 	$(TILE_VIEW_ENV) TILE_VIEW=ff TILE_VIEW_LIBS="$(TILE_FAST_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ff.log 2>&1 \
 	    || (tail -20 $(@D)/ff.log; exit 1)
@@ -113,7 +138,7 @@ RTR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/banff_rtr/config.mk) \
            WORK_HOME=$(RTR_FLOW_DIR) RTR_BUILD_DIR=$(RTR_BUILD_DIR) \
            TILE_VIEWS=$(RTR_VIEWS_DIR) SDC_FILE=$(abspath $(RTR_SDC)) \
-           NUM_CORES=$(RTR_CORES) \
+           NUM_CORES=$(RTR_CORES) RTR_TREE_LIMITS="$(RTR_TREE_LIMITS)" \
            -o $(RTR_RESULTS)/1_2_yosys.v -o $(RTR_RESULTS)/1_2_yosys.sdc
 
 # Floorplan, grid, global and detailed placement, each saved as a database,
@@ -131,6 +156,53 @@ groute-top:
 	    RUN_LOG_NAME_STEM=3_7_place_grt
 	@grep -A14 "^Layer" $(RTR_LOGS)/3_7_place_grt.log | head -16
 	@cat $(RTR_REPORTS)/place_grt_timing.rpt
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk, spines and the strip's tree on the placed top, timing repair on the
+# built tree, then the timing of each corner in a session of its own
+cts-top: $(RTR_RESULTS)/1_2_yosys.v
+	$(RTR_FLOW) cts
+	$(RTR_FLOW) run RUN_SCRIPT=$(abspath flow/banff_rtr/report_cts.tcl) CORNERS=slow \
+	    RUN_LOG_NAME_STEM=4_2_report_cts_slow > /dev/null
+	$(RTR_FLOW) run RUN_SCRIPT=$(abspath flow/banff_rtr/report_cts.tcl) CORNERS=fast \
+	    RUN_LOG_NAME_STEM=4_2_report_cts_fast > /dev/null
+	@cat $(RTR_REPORTS)/cts_timing_slow.txt $(RTR_REPORTS)/cts_timing_fast.txt
+
+# Insertion and skew at each corner, with the tile's view of that corner and
+# the insertion from the copy of the tile's own final report of it
+rtr_clock_report = $(RTR_FLOW) run RUN_SCRIPT=$(abspath flow/banff_rtr/clock_report.tcl) \
+                   CORNERS=$(1) TILE_VIEW_LIB=$(RTR_VIEWS_DIR)/banff_tile_$(2).lib \
+                   TILE_CLOCK_REPORT=$(TILE_COPY_DIR)/final_$(1).txt \
+                   RUN_LOG_NAME_STEM=4_3_clock_report_$(1) > /dev/null
+
+clock-report-top: $(RTR_RESULTS)/4_cts.odb
+	$(call rtr_clock_report,slow,ss)
+	$(call rtr_clock_report,fast,ff)
+	@cat $(RTR_REPORTS)/clock_report_slow.txt
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+# Chain order of the tile and of the top, traced in their latest databases.
+# The top's file names the tile for each of its chains that runs through one.
+RTR_SCAN_DIR := $(RTR_BUILD_DIR)/scan_order
+
+scan-order: $(TILE_COPY)
+	@mkdir -p $(RTR_SCAN_DIR)
+	SCAN_ORDER_DB=$(TILE_COPY) SCAN_ORDER_OUT=$(RTR_SCAN_DIR)/banff_tile.txt \
+	    $(OPENROAD_EXE) -exit -threads $(RTR_CORES) flow/scripts/scan_order.tcl \
+	    > $(RTR_SCAN_DIR)/banff_tile.log 2>&1 || (tail -20 $(RTR_SCAN_DIR)/banff_tile.log; exit 1)
+	db=$(RTR_RESULTS)/4_cts.odb; test -f $$db || db=$(RTR_RESULTS)/3_place.odb; \
+	SCAN_ORDER_DB=$$db SCAN_ORDER_OUT=$(RTR_SCAN_DIR)/banff_rtr.txt \
+	SCAN_ORDER_MACRO=$(RTR_SCAN_DIR)/banff_tile.txt \
+	    $(OPENROAD_EXE) -exit -threads $(RTR_CORES) flow/scripts/scan_order.tcl \
+	    > $(RTR_SCAN_DIR)/banff_rtr.log 2>&1 || (tail -20 $(RTR_SCAN_DIR)/banff_rtr.log; exit 1)
+	@grep -h "^scan_order:" $(RTR_SCAN_DIR)/banff_tile.log $(RTR_SCAN_DIR)/banff_rtr.log \
+	    | tee $(RTR_SCAN_DIR)/lengths.txt
 
 # ============================================================================
 # Picture and checks
