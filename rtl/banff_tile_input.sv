@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module banff_tile_input #(
-    parameter int DEPTH = 4
+    parameter int DEPTH = 5
 ) (
     input  logic        clk,
     input  logic        scan_en,
