@@ -18,7 +18,7 @@ what is seen at the pins and in the configuration registers. It is the
 reference for the testbench and the reference model.
 
 In the tables below p is a port number (0 to 7), v a VC number (0 to 2) and
-DEPTH the number of flits that one VC of one input can hold (4 in this
+DEPTH the number of flits that one VC of one input can hold (5 in this
 design). Cycle numbers count rising edges of ``clk``. A value driven on a pin
 "in cycle n" is driven after edge n and captured at edge n+1.
 
@@ -97,9 +97,11 @@ and the testbench's partner models keep it exactly.
   counters start at DEPTH.
 
 With these partners the credit loop of one output VC is five cycles, so one
-VC carries at most DEPTH/5 flits per cycle (0.8 at DEPTH = 4). Full rate on a
-link needs flits of two VCs in flight. An input's loop is four cycles for a
-body flit, so at DEPTH = 4 an input VC alone can take one flit per cycle.
+VC carries at most DEPTH/5 flits per cycle (1.0 at DEPTH = 5, 0.8 at
+DEPTH = 4). An input's loop is four cycles for a body flit, so at DEPTH = 4
+or more an input VC alone can take one flit per cycle. An adaptive VC is
+handed to the next packet only when all its credits are back (section 4.2),
+so back-to-back packets at full rate need two VCs in flight.
 
 3.3 Dropped flits
 -----------------
@@ -350,4 +352,4 @@ workload every input streams back-to-back 16-flit packets to a distinct
 output, with at least two VCs interleaved on every link, and every output is
 granted in every cycle. Under uniform random traffic at saturation, with each
 of the eight outputs equally likely, the router delivers at least 0.6 flit
-per port per cycle at DEPTH = 4.
+per port per cycle.

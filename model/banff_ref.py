@@ -5,7 +5,7 @@
 
 from collections import namedtuple
 
-DEPTH        = 4
+DEPTH        = 5
 PORTS        = 8
 DIMENSIONS   = 7
 VCS          = 3

@@ -225,7 +225,7 @@ def test_destination_equal_to_node_leaves_on_output_7(router):
 
 # banff-rtr interface, section 4.2
 def test_escape_head_keeps_ecube_port(router):
-    router.credits[0] = [1, 4, 4]
+    router.credits[0] = [1, DEPTH, DEPTH]
     assert router.request(2, 0, 0b0000101) == (0, 0)
     own(router, 0, [0])
     assert router.request(2, 0, 0b0000101) is None
@@ -233,10 +233,10 @@ def test_escape_head_keeps_ecube_port(router):
 
 # banff-rtr interface, section 4.2
 def test_adaptive_port_by_credits_summed_over_three_vcs(router):
-    router.credits[0] = [1, 4, 4]
+    router.credits[0] = [1, DEPTH, DEPTH]
     assert router.request(5, 1, 0b0000101) == (2, 1)
-    router.credits[0] = [4, 4, 4]
-    router.credits[2] = [3, 4, 4]
+    router.credits[0] = [DEPTH] * 3
+    router.credits[2] = [DEPTH - 1, DEPTH, DEPTH]
     assert router.request(5, 1, 0b0000101) == (0, 1)
 
 
@@ -316,7 +316,7 @@ def test_config_response_uses_output7_while_disabled(router):
     assert response.data == 0x7F
     assert router.credits[7] == [DEPTH] * 3
 
-    router.credits[7] = [1, 4, 2]
+    router.credits[7] = [1, DEPTH, 2]
     assert router.response_vc() == 1
 
 

@@ -25,7 +25,7 @@ endinterface
 
 package banff_tb_pkg;
 
-    localparam int          DEPTH           = 4;
+    localparam int          DEPTH           = 5;
     localparam logic [15:0] MARK            = 16'hB5A3;
     localparam logic [11:0] CONFIG_ENDPOINT = 12'hFFF;
 
@@ -1540,7 +1540,7 @@ package banff_tb_pkg;
             id = config_post(ADDR_PORT_ENABLE, 1, 8'hF7);
             id = config_post(ADDR_CREDIT + 8'd3, 1, 8'h03);
             id = config_post(ADDR_CREDIT + 8'd3, 0, 8'h00);
-            id = config_post(ADDR_CREDIT + 8'd3, 1, 8'h04);
+            id = config_post(ADDR_CREDIT + 8'd3, 1, 8'(DEPTH));
             id = config_post(ADDR_CREDIT + 8'd3, 0, 8'h00);
             id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
             id = config_post(ADDR_NODE_ID, 1, 8'h03);
@@ -1915,7 +1915,7 @@ package banff_tb_pkg;
 
             // an escape packet stays on VC 0 of the e-cube port
             credit_hold[5] = 3'b001;
-            packet = make_packet(0, 0, node ^ 7'b0100000, 4);
+            packet = make_packet(0, 0, node ^ 7'b0100000, DEPTH);
             queue_packet(packet);
             wait_cycles(20);
             first = make_packet(2, 0, node ^ 7'b1100000, 1);
@@ -2143,11 +2143,11 @@ package banff_tb_pkg;
             config_check(ADDR_PORT_IDLE, 8'hBF);
             route_probe(5, 1, node ^ 7'b1000000, 6, 0, "adaptive head while counter and limit differ");
             credit_hold[6] = 3'b111;
-            packet = make_packet(5, 0, node ^ 7'b1000000, 6);
+            packet = make_packet(5, 0, node ^ 7'b1000000, DEPTH + 2);
             queue_packet(packet);
             wait_cycles(40);
-            if (packet.received != 4) begin
-                fail($sformatf("%0d flits left on a VC with 4 credits", packet.received));
+            if (packet.received != DEPTH) begin
+                fail($sformatf("%0d flits left on a VC with %0d credits", packet.received, DEPTH));
             end
             credit_hold[6] = 3'b000;
             wait_idle(300);
@@ -2157,7 +2157,7 @@ package banff_tb_pkg;
             config_check(ADDR_PORT_IDLE, 8'hFF);
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             credit_hold[6] = 3'b111;
-            packet = make_packet(0, 0, node ^ 7'b1000000, 6);
+            packet = make_packet(0, 0, node ^ 7'b1000000, DEPTH + 2);
             queue_packet(packet);
             wait_cycles(40);
             if (packet.received != 2) begin
@@ -2169,14 +2169,14 @@ package banff_tb_pkg;
 
             // back to DEPTH
             config_write(ADDR_PORT_ENABLE, 8'hBF);
-            config_write(ADDR_CREDIT + 8'd6, 8'h04);
+            config_write(ADDR_CREDIT + 8'd6, 8'(DEPTH));
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             credit_hold[6] = 3'b111;
-            packet = make_packet(1, 0, node ^ 7'b1000000, 6);
+            packet = make_packet(1, 0, node ^ 7'b1000000, DEPTH + 2);
             queue_packet(packet);
             wait_cycles(40);
-            if (packet.received != 4) begin
-                fail($sformatf("%0d flits left on a VC reloaded with 4 credits", packet.received));
+            if (packet.received != DEPTH) begin
+                fail($sformatf("%0d flits left on a VC reloaded with %0d credits", packet.received, DEPTH));
             end
             credit_hold[6] = 3'b000;
             wait_idle(300);

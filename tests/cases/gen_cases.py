@@ -13,7 +13,7 @@ sys.path.insert(0, str(HERE.parent.parent / "model"))
 
 from banff_ref import (  # noqa: E402
     ADDR_CREDIT_LIMIT, ADDR_DIM_MAP, ADDR_NODE_ID, ADDR_PORT_ENABLE,
-    ADDR_PORT_IDLE, DIMENSIONS, LOCAL_PORT, NODE_MASK, PORTS, ROUTE, Router,
+    ADDR_PORT_IDLE, DEPTH, DIMENSIONS, LOCAL_PORT, NODE_MASK, PORTS, ROUTE, Router,
     decode_response)
 
 SEED = 20240611
@@ -138,13 +138,16 @@ def config_accesses():
     accesses += [(ADDR_DIM_MAP + d, True, port) for d, port in enumerate(new_map)]
     accesses += [(ADDR_DIM_MAP + d, False, 0) for d in range(DIMENSIONS)]
 
-    # credit limits written, read back and restored to DEPTH
+    # credit limits written with every port closed, read back and restored
+    # to DEPTH; responses leave on output 7 with its enable bit clear
     new_limits = [2, 3, 5, 1, 0xF7, 0x13, 15, 0]
+    accesses += [(ADDR_PORT_ENABLE, True, 0x00)]
     accesses += [(ADDR_CREDIT_LIMIT + p, True, limit)
                  for p, limit in enumerate(new_limits)]
     accesses += [(ADDR_CREDIT_LIMIT + p, False, 0) for p in range(PORTS)]
-    accesses += [(ADDR_CREDIT_LIMIT + p, True, 0x04 if p % 2 else 0xF4)
+    accesses += [(ADDR_CREDIT_LIMIT + p, True, DEPTH | (0xF0 if p % 2 == 0 else 0))
                  for p in range(PORTS)]
+    accesses += [(ADDR_PORT_ENABLE, True, 0xFF)]
 
     # enables cleared and set again
     accesses += [(ADDR_PORT_ENABLE, True, 0x85), (ADDR_PORT_ENABLE, False, 0),
