@@ -4,13 +4,13 @@
 # ----------------------------------------------------------------------------
 
 NUM_CORES ?= 8
-DEPTH     ?= 4
+DEPTH     ?= 5
 
 include tools/flow.mk
 
 BUILD_DIR := $(abspath build)
 
-.PHONY: all synth-tile place-tile clean-tile FORCE
+.PHONY: all synth-tile place-tile route-tile report-tile clean-tile FORCE
 
 all: place-tile
 
@@ -24,6 +24,7 @@ TILE_PLAN_DIR  := $(TILE_BUILD_DIR)/floorplan
 TILE_FLOW_DIR  := $(TILE_BUILD_DIR)/flow
 TILE_RESULTS   := $(TILE_FLOW_DIR)/results/asap7/banff_tile/base
 TILE_REPORTS   := $(TILE_FLOW_DIR)/reports/asap7/banff_tile/base
+TILE_LOGS      := $(TILE_FLOW_DIR)/logs/asap7/banff_tile/base
 
 TILE_RTL := $(addprefix rtl/, banff_tile.sv banff_tile_input.sv \
                               banff_tile_xbar.sv banff_clock_gate.sv)
@@ -69,6 +70,33 @@ place-tile: $(TILE_RESULTS)/1_2_yosys.v
 	    RUN_LOG_NAME_STEM=3_6_report_place
 	@head -8 $(TILE_REPORTS)/place_timing.rpt
 
+# Clock tree, routing, fill, final DEF and GDS. Each stage starts from the
+# saved database of the stage before it, once that is newer than its own.
+route-tile: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_FLOW) finish
+	@test -s $(TILE_RESULTS)/6_final.def && test -s $(TILE_RESULTS)/6_final.gds
+	@test -f $(TILE_REPORTS)/5_route_drc.rpt
+	@if grep -q "violation type" $(TILE_REPORTS)/5_route_drc.rpt; then \
+	    echo "route-tile: the detailed route left markers" >&2; exit 1; fi
+	@grep -h "GRT-9010\|GRT-9038" $(TILE_LOGS)/5_1_grt.log | tail -1
+
+# Final timing on extracted parasitics, one corner to a session as at
+# sign-off, and a picture of the layout
+TILE_CORNERS := slow fast typ
+TILE_PICTURE := $(TILE_BUILD_DIR)/banff_tile.png
+
+report-tile: route-tile
+	rm -f $(TILE_REPORTS)/final_*.txt
+	$(foreach corner,$(TILE_CORNERS),$(TILE_FLOW) run \
+	    RUN_SCRIPT=$(abspath flow/scripts/report_tile.tcl) \
+	    RUN_LOG_NAME_STEM=6_report_tile_$(corner) CORNERS=$(corner) > /dev/null &&) true
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(TILE_RESULTS)/6_final.def \
+	PICTURE_OUT=$(TILE_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/banff_tile/picture.tcl \
+	    > $(TILE_BUILD_DIR)/picture.log 2>&1 || (tail -20 $(TILE_BUILD_DIR)/picture.log; exit 1)
+	@paste $(foreach corner,$(TILE_CORNERS),$(TILE_REPORTS)/final_$(corner).txt)
+	@echo "picture $(TILE_PICTURE)"
+
 clean-tile:
 	rm -rf $(TILE_BUILD_DIR)
 
@@ -79,3 +107,43 @@ clean-tile:
 include flow/banff_rtr/rules.mk
 
 FORCE:
+include scripts/checks.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_OUT := build/signoff
+CI_SIGNOFF  := signoff run -j 4
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
+
+ci: ci-model ci-function ci-flow ci-early ci-checks
+
+ci-model:
+	python3 -m pytest -q model
+
+# RTL, testbench and mutants, at the top and for the tile where it stands
+ci-function:
+	$(CI_SIGNOFF) signoff/banff_rtr.toml --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_OUT)/ci_banff_rtr_function
+	$(CI_SIGNOFF) signoff/banff_tile.toml --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/ci_banff_tile_function
+
+# Both levels at full size: the tile through detailed routing, the top as far
+# as it goes, each held to its slack with the pending list
+ci-flow: report-tile abstract-tile cts-top
+	python3 scripts/check_slack.py --level banff_tile --stage route \
+	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
+	python3 scripts/check_slack.py --level banff_rtr --stage cts \
+	    $(RTR_REPORTS)/cts_timing_slow.txt $(RTR_REPORTS)/cts_timing_fast.txt
+
+# Constraints and taps on each level's layout
+ci-early: ci-flow
+	$(CI_SIGNOFF) signoff/banff_tile.toml --early $(TILE_RESULTS)/6_final.def \
+	    --out $(SIGNOFF_OUT)/ci_banff_tile_early
+	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/3_place.def \
+	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop

@@ -43,7 +43,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/banff_ref.py",
-  "macros": [],
+  "macros": ["banff_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/banff_rtr/config.mk", "sdc": ["constraints/banff_rtr.func.sdc"]},
   "goal": {"figure": "bench_uniform_throughput_pct", "claimed": null},

@@ -9,7 +9,7 @@ endif
 include tools/checks.mk
 
 BUILD_DIR ?= $(abspath build)
-DEPTH     ?= 4
+DEPTH     ?= 5
 
 # The checks read the netlists as they were built and never start synthesis
 # or layout of the design, so that they can run beside a flow.

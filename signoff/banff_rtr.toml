@@ -29,9 +29,9 @@ sdc  = ["constraints/banff_rtr.shift.sdc"]
 
 [[macro]]
 name = "banff_tile"
-lef  = "build/banff_tile/abstract/banff_tile.lef"
+lef  = "build/banff_rtr/abstract/banff_tile.lef"
 gds  = "build/banff_tile/flow/results/asap7/banff_tile/base/6_final.gds"
-lib  = { slow = "build/banff_tile/abstract/banff_tile_SS.lib", typical = "build/banff_tile/abstract/banff_tile_TT.lib", fast = "build/banff_tile/abstract/banff_tile_FF.lib" }
+lib  = { slow = "build/banff_rtr/abstract/banff_tile_ss.lib", typical = "build/banff_rtr/abstract/banff_tile_tt.lib", fast = "build/banff_rtr/abstract/banff_tile_ff.lib" }
 
 # ============================================================================
 # Scan

@@ -8,7 +8,7 @@ include tools/flow.mk
 endif
 
 BUILD_DIR ?= $(abspath build)
-DEPTH     ?= 4
+DEPTH     ?= 5
 
 # The top's runs share the machine with the tile's, so they keep to four
 # threads.
@@ -66,10 +66,13 @@ $(TILE_COPY): $(TILE_VIEW_DB)
 TILE_SLOW_LIBS := $(SLOW_LIBS)
 TILE_FAST_LIBS := $(foreach vt,R L,$(sort $(wildcard \
                     $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_2[0-2]*.lib*)))
+TILE_TYP_LIBS  := $(foreach vt,R L,$(sort $(wildcard \
+                    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2[0-2]*.lib*)))
 
 RTR_VIEWS := $(RTR_VIEWS_DIR)/banff_tile.lef \
              $(RTR_VIEWS_DIR)/banff_tile_ss.lib \
-             $(RTR_VIEWS_DIR)/banff_tile_ff.lib
+             $(RTR_VIEWS_DIR)/banff_tile_ff.lib \
+             $(RTR_VIEWS_DIR)/banff_tile_tt.lib
 
 abstract-tile: $(RTR_VIEWS)
 
@@ -96,6 +99,11 @@ $(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc
 	$(TILE_VIEW_ENV) TILE_VIEW=ff TILE_VIEW_LIBS="$(TILE_FAST_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ff.log 2>&1 \
 	    || (tail -20 $(@D)/ff.log; exit 1)
+
+$(RTR_VIEWS_DIR)/banff_tile_tt.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+	$(TILE_VIEW_ENV) TILE_VIEW=tt TILE_VIEW_LIBS="$(TILE_TYP_LIBS)" \
+	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/tt.log 2>&1 \
+	    || (tail -20 $(@D)/tt.log; exit 1)
 
 # ============================================================================
 # Synthesis
