@@ -40,9 +40,11 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# Slice data from the top's port buffers, 170 ps from pin to stage 1
-# (800 - 170 - 25 = 605).
-set_input_delay  {*}$outside -max 605 [get_ports rx_flit*]
+# Slice data from the top's port buffers: 440 ps outside the die, 40 ps of
+# port buffer and band wire, and 35 ps for the tile clock's offset from the
+# top's mean (440 + 40 + 35 = 515). The timer then takes setup, derate and
+# uncertainty, which leaves about 170 ps from pin to stage 1.
+set_input_delay  {*}$outside -max 515 [get_ports rx_flit*]
 set_input_delay  {*}$outside -min 0   [get_ports rx_flit*]
 
 # Slice data to the top's port buffers, on the pins by 265 ps after the mean
@@ -50,10 +52,11 @@ set_input_delay  {*}$outside -min 0   [get_ports rx_flit*]
 set_output_delay {*}$outside -max 510 [get_ports tx_flit*]
 set_output_delay {*}$outside -min 0   [get_ports tx_flit*]
 
-# Broadcast from the strip, whose wire takes most of the cycle, so 150 ps is
-# left from the pin to the capture flop (800 - 150 - 25 = 625).
+# Broadcast from the strip. Its register and up to 300 um of repeated wire
+# take under 400 ps at SS, and 200 ps is left from the pin to the capture
+# flop (800 - 200 - 25 = 575), which the flop needs to meet hold at FF too.
 set controls [get_ports {wr_ctrl* rd_ctrl* xbar_ctrl* cfg_rsp*}]
-set_input_delay  {*}$outside -max 625 $controls
+set_input_delay  {*}$outside -max 575 $controls
 set_input_delay  {*}$outside -min 0   $controls
 
 # Read data to the strip leaves a register, and 200 ps covers its clock to

@@ -52,13 +52,13 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # ============================================================================
 
 # The functional budgets stand, so that hold at the ports is checked alike.
-set_input_delay  {*}$outside -max 605 [get_ports rx_flit*]
+set_input_delay  {*}$outside -max 515 [get_ports rx_flit*]
 set_input_delay  {*}$outside -min 0   [get_ports rx_flit*]
 set_output_delay {*}$outside -max 510 [get_ports tx_flit*]
 set_output_delay {*}$outside -min 0   [get_ports tx_flit*]
 
 set controls [get_ports {wr_ctrl* rd_ctrl* xbar_ctrl* cfg_rsp*}]
-set_input_delay  {*}$outside -max 625 $controls
+set_input_delay  {*}$outside -max 575 $controls
 set_input_delay  {*}$outside -min 0   $controls
 
 set_output_delay {*}$outside -max 575 [get_ports cfg_req*]

@@ -457,8 +457,11 @@ at the tile pin                               205       265      325      385
 ======================================= ========= ========= ======== ========
 
 The tile is hardened once, so all slices take the dimension port budgets.
-The path from a tile's ``rx_flit`` pin to input stage 1 gets 170 ps, which
-leaves about 35 ps of the 205 ps for skew between tile clock pins.
+The path from a tile's ``rx_flit`` pin to input stage 1 gets about 170 ps,
+which leaves about 35 ps of the 205 ps for skew between tile clock pins. In
+the tile's constraints this is an input delay of 515 ps (440 ps outside, 40
+ps of top buffer and wire, 35 ps of skew), because the timer itself takes
+setup, derate, uncertainty and the capture register's offset.
 ``tx_flit`` must leave the tile pins within 265 ps of the mean clock, of
 which the output register's clock-to-output at SS takes about 120 ps. These
 two budgets go into the tile's constraints. The sideband and credit
@@ -468,8 +471,12 @@ and 305 ps on the dimension ports.
 A signal between the strip and a tile runs from a register to a register
 and gets the whole cycle less uncertainty and derate, about 745 ps for
 clock-to-output, wire, repeaters and setup. Most of it is the top's wire. The
-tile keeps 150 ps from a control pin to its capture register and 200 ps from
-its ``cfg_req`` register to the pin.
+tile keeps 200 ps from a control pin to its capture register and 200 ps from
+its ``cfg_req`` register to the pin. The register and up to 300 um of
+repeated wire in the strip and the channels take under 400 ps at SS, so the
+split leaves the top about 145 ps of margin. The tile needs the 200 ps to
+meet both setup at SS and hold at FF on these flops, since SS delays are
+about twice FF ones (R005 in runs/).
 
 11. Corners and modes
 =====================

@@ -29,7 +29,7 @@ sdc  = ["constraints/banff_tile.shift.sdc"]
 # Slice data from the top's port buffers
 [[timing.port]]
 name = "rx_flit*"
-input_ns = [0.0, 0.605]
+input_ns = [0.0, 0.515]
 
 # Slice data to the top's port buffers
 [[timing.port]]
@@ -39,19 +39,19 @@ output_ns = [0.0, 0.51]
 # Broadcast registers of the strip
 [[timing.port]]
 name = "wr_ctrl*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "rd_ctrl*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "xbar_ctrl*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "cfg_rsp*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 # Configuration read data to the strip
 [[timing.port]]

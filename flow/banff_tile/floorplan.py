@@ -35,7 +35,9 @@ TRACKS = {
     "M4": (0.012, 0.048),
     "M5": (0.012, 0.048),
 }
-DATA_LAYERS = ("M3", "M5")
+# Every flit pin is on M3, so that a mirrored tile's pins land on the
+# top's M3 tracks as well as an upright tile's.
+DATA_LAYERS = ("M3",)
 CONTROL_LAYER = "M4"
 
 SCAN_TWIN = re.compile(r"^DFFHQN(x\d+_ASAP7_75t_\w+)$")
@@ -119,7 +121,7 @@ def data_pins(bus, width, y):
     for bit in range(SLICE_BITS):
         for port in range(PORTS):
             index = bit * PORTS + port
-            layer = DATA_LAYERS[index % 2]
+            layer = DATA_LAYERS[index % len(DATA_LAYERS)]
             x = on_track(layer, CORE_MARGIN + (index + 0.5) * pitch)
             pins.append((f"{bus}[{SLICE_BITS * port + bit}]", layer, x, y))
     return pins
