@@ -132,7 +132,7 @@ ci-function:
 
 # Both levels at full size: the tile through detailed routing, the top as far
 # as it goes, each held to its slack with the pending list
-ci-flow: report-tile abstract-tile cts-top
+ci-flow: place-tile report-tile abstract-tile cts-top
 	python3 scripts/check_slack.py --level banff_tile --stage route \
 	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage cts \

@@ -249,14 +249,14 @@ def trace_chains(layout, count, scan_masters):
 # Checks
 # ============================================================================
 
-def check_tile(tile, lef_sites, lef_macros, config):
-    # Utilization of the core rows
+def check_tile(tile, start, lef_sites, lef_macros, config):
+    # Starting utilization of the core rows, from the first placement
     row_area = 0.0
-    for site, _, _, count in tile["rows"]:
+    for site, _, _, count in start["rows"]:
         width, height = lef_sites[site]
         row_area += count * width * height
     cell_area = 0.0
-    for master, *_ in tile["components"].values():
+    for master, *_ in start["components"].values():
         macro = lef_macros.get(master)
         if macro and macro["class"].startswith("CORE") and "WELLTAP" not in macro["class"] \
                 and "SPACER" not in macro["class"]:
@@ -473,6 +473,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the placed tile and top against the floorplan.")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-start-def", required=True, help="the tile's first placement")
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEFs")
     parser.add_argument("--top-config", required=True)
@@ -480,7 +481,7 @@ def main():
     parser.add_argument("--sources", required=True, help="power sources of the top, as TOML")
     args = parser.parse_args()
 
-    inputs = [args.top_def, args.tile_def, args.tile_lef, args.top_config, args.tile_config, args.sources] + args.lef
+    inputs = [args.top_def, args.tile_def, args.tile_start_def, args.tile_lef, args.top_config, args.tile_config, args.sources] + args.lef
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     for path in missing:
         report(False, "input", f"{path} is missing")
@@ -492,7 +493,7 @@ def main():
     top = read_def(args.top_def)
     sources = tomllib.loads(pathlib.Path(args.sources).read_text())
 
-    check_tile(tile, sites, macros, read_config(args.tile_config))
+    check_tile(tile, read_def(args.tile_start_def), sites, macros, read_config(args.tile_config))
     check_top(top, macros["banff_tile"], macros, read_config(args.top_config), sources)
 
     print(f"{failures} of the checks failed" if failures else "all checks passed")

@@ -228,6 +228,7 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py \
 	    --top-def $(RTR_RESULTS)/3_place.def \
 	    --tile-def $(RTR_VIEWS_DIR)/banff_tile.def \
+	    --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
 	    --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
 	    --top-config flow/banff_rtr/config.mk \
