@@ -1,0 +1,48 @@
+.. ===========================================================================
+.. README.rst   banff-rtr run table
+.. ===========================================================================
+
+=====================
+banff-rtr runs
+=====================
+
+1. Run table
+============
+
+Every run that decided something is listed in the following table, newest
+last. Slack figures are in picoseconds at the slow corner (SS) for setup and
+at the fast corner (FF) for hold, from the flow's own report of the stage
+reached, unless the record says sign-off. Area is standard-cell area without
+fill, decap or taps.
+
+===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
+Run   Level      DEPTH   Stage reached     WNS    TNS   Hold  Overflow DRC   Area um2  Cells
+===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
+R001  banff_tile 2 to 5  synthesis         n/a    n/a   n/a   n/a      n/a   3,272 (4) 16,311 (4)
+R002  banff_tile 4       global placement  +31.3  0     +12.4 n/a      n/a   3,878     16,311
+R003  banff_rtr  4       global route      -4.4   -4.4  -20.0 0        n/a   4,262     33,516
+R004  banff_rtr  4       clock tree        +18.3  0     +6.4  n/a      n/a   n/a       n/a
+R005  banff_tile 5       detailed route    +0.3   0     +1.9  1 edge   0     4,984     23,453
+R006  banff_rtr  5       mutants (RTL)     n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R007  banff_rtr  5       clock tree        +23.6  0     +8.8  n/a      n/a   n/a       36,364
+R008  banff_tile 5       detailed route    +11.0  0     +3.6  2 edges  0     4,925     22,911
+===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
+
+For R003 and R007 the area and cells are the strip's alone; the eight tiles are
+macros. R001 gives the DEPTH 4 figures in the table and the others in its
+record. The overflow of R005 and R008 counts gcell edges over the derated capacity
+that still have free physical tracks; detailed routing is clean on both.
+
+2. Records
+==========
+
+.. toctree::
+
+   R001_sizing
+   R002_tile_place
+   R003_top_place
+   R004_top_clock_trial
+   R005_tile_route
+   R006_mutants_yosys_reading
+   R007_top_depth5_tree
+   R008_tile_budgets
