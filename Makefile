@@ -147,3 +147,4 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
+include model/model.mk

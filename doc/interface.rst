@@ -106,8 +106,10 @@ so back-to-back packets at full rate need two VCs in flight.
 3.3 Dropped flits
 -----------------
 
-The following flits are dropped. A dropped flit is never forwarded and its
-credit is returned as for any other flit.
+The following flits are dropped. A dropped flit is never forwarded. It
+takes a slot like any other flit, and its credit is returned when it reaches
+the front of its VC's queue in a cycle in which that input sends no flit, so
+that no VC returns two credits in one cycle.
 
 - A body or tail flit on a VC on which no packet is open (no head without its
   tail has arrived).
@@ -211,7 +213,9 @@ The limit at the pins is seven cycles for a head without contention.
 -------------------------
 
 A configuration packet is a single flit (head and tail set) on VC 0 of input
-7 whose destination node equals NODE_ID and whose endpoint is 0xFFF. VC 0 of
+7 whose destination node equals NODE_ID and whose endpoint is 0xFFF. Like
+every flit driven on rx in cycle 0, it is switch allocated no earlier than
+cycle 2, after its entry is written. VC 0 of
 input 7 carries configuration packets only. Whether a packet there is a
 configuration packet is decided when its head reaches the front of that VC's
 queue with no access outstanding, against NODE_ID as it then stands, so a
@@ -284,8 +288,8 @@ configuration sink in switch allocation, its access is made, and its response
 becomes a requester in VC allocation for an allocatable VC of output 7
 (chosen as for a head to this node), and then in switch allocation for output
 7 like any head. The response may use output 7 whatever PORT_ENABLE[7] holds.
-Input 7's request for the sink is masked from the grant of one access until
-its response has been granted output 7, so that accesses are made and
+Input 7's request for the sink is masked from the grant of one access
+through the cycle in which its response is granted output 7, so that accesses are made and
 answered in the order in which they arrived. The other VCs of input 7 keep
 competing meanwhile.
 
@@ -297,12 +301,14 @@ that VC is empty, no access is outstanding and every route has been
 recomputed, no head is granted an output VC. The configuration response is
 not held. As a result, every head driven on its rx pins in cycle n or later
 is routed with the NODE_ID and DIM_MAP that the access wrote. A head that
-arrived earlier and had not yet been granted an output VC is routed with the
-new values too. A head that was granted before is not rerouted.
+arrived earlier and was not granted an output VC before cycle n+2 is routed
+with the new values too. A head granted before that is not rerouted, so for
+a head driven in cycle n-1 or earlier either value is correct.
 
-A configuration response and packets from inputs compete for the VCs of
-output 7 in VC allocation and for output 7 in switch allocation. A response
-never enters a VC that a packet owns, so no packet is split.
+A configuration response competes with packets for output 7 in switch
+allocation. In VC allocation it meets no head, because no head is granted
+while an access is outstanding. It takes only an allocatable VC, so it never
+enters a VC that a packet owns and no packet is split.
 
 6. Link remapping
 =================
@@ -312,8 +318,10 @@ accesses on input 7.
 
 1. Clear the port's PORT_ENABLE bit. No new packet is granted the output,
    except packets from other inputs whose own enable bit is clear.
-2. Read PORT_IDLE until the port's bit is 1. At the other end of the link the
-   same procedure runs.
+2. Read PORT_IDLE until the port's bit is 1, sending each read after the
+   response to the one before has arrived. Back-to-back accesses would keep
+   heads from being granted (section 5.3), and the port would never drain.
+   At the other end of the link the same procedure runs.
 3. Remap the optical switch.
 4. Write DIM_MAP.
 5. Set the PORT_ENABLE bit, which reloads the output's credit counters.
@@ -337,8 +345,10 @@ idle.
 - All flits held in the router are lost and all packets in progress end. All
   registers of section 5.2 take their reset values, all output VCs are owned
   by no packet and every credit counter equals DEPTH.
-- The partners reset on the same ``rst_n`` and restart with their counters at
-  DEPTH, and send nothing before cycle R+2.
+- The partners reset on the same ``rst_n``. They restart with their counters
+  at DEPTH and their buffers empty, drop every credit they hold, and drive no
+  flit and no credit before cycle R+2. A credit driven on ``tx{p}_credit``
+  before cycle R+2 is not counted after the reset.
 
 The tiles hold data only and have no reset. Their control registers are
 loaded from reset registers of the control strip within two cycles, so no

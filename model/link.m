@@ -12,13 +12,16 @@ const
   STRAYS                  : 1;
   PARTNER_CLEARS_ON_RESET : true;
 
+  -- With PARTNER_CLEARS_ON_RESET false the downstream partner keeps the
+  -- credits that it held at the reset and returns them afterwards.
+
 type
   vc_t        : 0..VCS-1;
   count_t     : 0..DEPTH;
-  packet_t    : 0..PACKETS;
+  packet_t    : 0..PACKETS;        -- PACKETS marks the stray head
   seq_t       : 0..MAX_LENGTH-1;
   length_t    : 1..MAX_LENGTH;
-  requester_t : 0..VCS;
+  owner_t     : 0..VCS;            -- VCS: owned by no packet
 
   flit_t : record
     packet : packet_t;
@@ -69,7 +72,7 @@ var
   in_route   : array [vc_t] of vc_t;
 
   -- router output
-  out_owner  : array [vc_t] of requester_t;
+  out_owner  : array [vc_t] of owner_t;
   out_credit : array [vc_t] of count_t;
 
   -- link out of the router
@@ -231,6 +234,7 @@ ruleset v : vc_t do
     flit := rx_flits[v].flit[0];
     Pop(rx_flits[v]);
 
+    -- head inside an open packet, or body or tail outside one
     if Head(flit) = in_open[v] then
       ReturnCredit(v);
     else
@@ -258,7 +262,7 @@ end;
 
 -- Escape packets take VC 0. Adaptive ones take VC 1 when it is
 -- allocatable and otherwise fall back to VC 0.
-function Request(v : vc_t) : requester_t;
+function Request(v : vc_t) : owner_t;
 begin
   if in_queue[v].count = 0 | !isundefined(in_route[v]) then
     return VCS;
@@ -474,6 +478,8 @@ end;
 
 -- A partner may carry on with a packet that the reset cut, because the
 -- interface only restarts its counters. Its later flits must be dropped.
+-- Reset is offered only where another rule is enabled, so that a state in
+-- which reset alone could fire is still reported as a deadlock.
 ruleset keep : boolean do
   rule "reset of both sides"
     resets < RESETS & CanProgress()
