@@ -133,7 +133,7 @@ one cycle after the flit ahead of it on the same VC. The credit of a body flit
 allocated in cycle 2 is on ``rx{p}_credit`` in cycle 3, and a partner with the
 timing of banff-rtr interface, section 3.2, can send into the freed slot in
 cycle 4. The credit loop of an input VC is therefore four cycles, and an input
-VC can take one flit per cycle at DEPTH = 4.
+VC can take one flit per cycle at DEPTH = 4 or more.
 
 2.2 Output credit loop
 ----------------------
@@ -154,7 +154,7 @@ c+5    credit used again in switch allocation
 
 The loop is four cycles in this router plus the partner's one cycle from a
 flit on the pins to its credit on the pins. One VC therefore carries at most
-DEPTH/5 flits per cycle, which is 0.8 at DEPTH = 4. Full rate on a link needs
+DEPTH/5 flits per cycle, which is 1.0 at DEPTH = 5. Full rate on a link needs
 flits of two VCs in flight at DEPTH 3 or 4, three VCs at DEPTH 2 and one at
 DEPTH 5.
 
@@ -221,9 +221,9 @@ banff_clock_mux   top          root multiplexer of clk and scan_clk
 
 By this count a tile holds about 16,000 cells and the strip about 16,400. The
 port buffers and repeaters at the top add about 8,000. The first estimate of
-the whole design is 37,000 cells a tile and 25,000 at the top, about 321,000
-cells. The tile's unit count is well below its estimate, and the floorplan
-keeps the estimate until the first synthesis gives a count (section 12).
+the whole design was 37,000 cells a tile and 25,000 at the top, about 321,000
+cells. The first synthesis counted 16,311 cells a tile and about 31,500 in
+the strip at DEPTH 4, and section 12 gives the sizes that follow from it.
 
 4. Configuration path
 =====================
@@ -307,9 +307,9 @@ strip        2                 33 and 32
 
 Scan flops are inserted in synthesis, and the chains are stitched by location
 after the first global placement of each level. The chain order is part of
-the hand-off. At DEPTH = 4 a tile holds about 8,320 flops (8,192 in the input
+the hand-off. At DEPTH = 5 a tile holds 9,856 flops (9,728 in the input
 stages, entries and output registers, and 128 control registers), so a tile
-chain is about 2,080 flops long.
+chain is 2,464 flops long. The strip's 6,466 flops form two chains.
 
 The ASAP7 scan flops have only an inverted output, so each flop in a chain
 passes its value on inverted. A value shifted through a chain of n flops
@@ -508,9 +508,8 @@ cells make up at most 35% of the cells of each level.
 ==========
 
 DEPTH, the number of flits that one VC of one input holds, may be set from 2
-to 5 and starts at 4. It sets the size of the design, from about 200,000
-cells at DEPTH = 2. Its effect on a tile and on one VC is listed in the
-following table.
+to 5. It is 5 in this design. Its effect on a tile and on one VC is listed in
+the following table.
 
 ====== ============== ================ =============================
 DEPTH  Entries a tile Storage flops    Flits per cycle on one VC
@@ -522,32 +521,39 @@ DEPTH  Entries a tile Storage flops    Flits per cycle on one VC
 5           120             9,728              1.0
 ====== ============== ================ =============================
 
-Uniform random traffic must sustain 0.4 flit per port per cycle at
-DEPTH = 2, against 0.6 at DEPTH = 4 (banff-rtr interface, section 8). Cells
-are counted at the first synthesis, and DEPTH is then set within its range to
-come nearest 320,000 placed cells. If the count is still off with DEPTH set,
-the expected size is corrected. No logic is added or removed to reach a size.
+Cells were counted at the first synthesis, and DEPTH was set within its
+range to come nearest 320,000 placed cells. The counts are listed in the
+following table (run R001 in runs/).
 
-The outline follows from the cell count of a tile. Until the first synthesis
-it rests on the first estimate of 37,000 cells a tile, and all figures of
-the following table is an estimate that the synthesized count will replace.
+====== ============ =============== ==================
+DEPTH  Tile cells   Strip cells     Router, synthesized
+====== ============ =============== ==================
+2      11,272       28,327          118,500
+4      16,311       31,498          162,000
+5      18,228       35,149          181,000
+====== ============ =============== ==================
+
+Even at DEPTH = 5 the router is well under the planned size, because a tile
+slice is mostly flops and one read multiplexer. DEPTH is 5, and the planned
+size is corrected to about 215,000 placed cells (22,911 a tile and about
+36,000 in the strip after the clock tree). No logic is added to reach a size.
+
+The outline follows from the synthesized tile and strip. Its figures are
+listed in the following table.
 
 ============================================ =================
-Quantity                                     Estimate
+Quantity                                     Value
 ============================================ =================
-cells of one tile                            37,000
-cell area of one tile                        about 6,400 um2
-tile area at 68% utilization                 about 9,400 um2
-tile outline                                 74 um x 127 um
-strip width                                  40 um
-channels                                     8 x 6 um
-north and south bands                        2 x 5 um
-die outline                                  680 um x 137 um
-aspect ratio                                 4.96 to 1
-pitch of 512 data pins on a 74 um edge       0.145 um
-strip centre to the farthest tile edge       340 um
+scan-flop cell area of one tile              about 4,600 um2
+tile outline at 68% starting utilization     63.07 um x 108.54 um
+strip width at 60%                           80.15 um
+channels                                     8 x 6.05 um
+north and south bands                        2 x 5.4 um
+die outline                                  633.2 um x 119.6 um
+aspect ratio                                 5.29 to 1
+pitch of 512 flit pins on a 63 um edge       0.121 um, all on M3
+strip centre to the farthest tile edge       317 um
 ============================================ =================
 
-The die width is 8 x 74 um of tiles, 40 um of strip and 8 x 6 um of channels.
-Tile k starts 80k um from the west edge for k up to 3, and 80k + 46 um for k
-from 4 to 7. A pin pitch of 0.145 um is four M3 tracks or three M5 tracks.
+A pin pitch of 0.121 um is about three M3 tracks. Every flit pin is on M3,
+so the pins of a mirrored tile fall on the top's M3 tracks as well.
