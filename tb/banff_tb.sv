@@ -107,8 +107,15 @@ package banff_tb_pkg;
         logic         sent;
         logic         done;
         int           send_cycle;
+        int           response_cycle;
         logic [7:0]   result;
     } config_access_t;
+
+    typedef struct packed {
+        int          at_cycle;
+        int          port;
+        int          vc;
+    } credit_item_t;
 
     localparam int TRAFFIC_OFF     = 0;
     localparam int TRAFFIC_UNIFORM = 1;
@@ -182,6 +189,7 @@ package banff_tb_pkg;
         int           credit_delay  [8];
         int           receive_limit [8];
         int           open_tag      [8][3];
+        credit_item_t stale_credits [$];
 
         // Scoreboard
         banff_packet  packets [int];
@@ -532,6 +540,7 @@ package banff_tb_pkg;
             access.sent         = 0;
             access.done         = 0;
             access.send_cycle   = -1;
+            access.response_cycle = -1;
             access.result       = '0;
             config_accesses[id] = access;
             response_order.push_back(id);
@@ -596,6 +605,28 @@ package banff_tb_pkg;
             config_wait(id, value);
         endtask
 
+        // Read the next register of a rotation of nine distinct values. The
+        // data byte is ignored by a read and changes with every access too.
+        // DIM_MAP[2] and DIM_MAP[5] come late, away from the writes to them
+        // that go ahead of the rotation in the config test.
+        function automatic int rotation_read(inout int step);
+            logic [7:0] order [9];
+            logic [7:0] address;
+            int         id;
+            order = '{ADDR_PORT_ENABLE, ADDR_DIM_MAP, ADDR_DIM_MAP + 8'd1, ADDR_DIM_MAP + 8'd3,
+                      ADDR_DIM_MAP + 8'd4, ADDR_DIM_MAP + 8'd6, ADDR_DIM_MAP + 8'd2,
+                      ADDR_DIM_MAP + 8'd5, ADDR_NODE_ID};
+            address = order[step % 9];
+            id = config_post(address, 0, 8'(8'h80 + step));
+            step++;
+            for (int back = 1; back <= DEPTH; back++) begin
+                if (config_accesses.exists(id - back) && config_accesses[id - back].address == address) begin
+                    fail($sformatf("access %0d repeats address %02h of access %0d", id, address, id - back));
+                end
+            end
+            return id;
+        endfunction
+
         task automatic config_wait_all();
             logic [7:0] value;
             if (response_order.size() != 0) begin
@@ -619,12 +650,29 @@ package banff_tb_pkg;
             idle_responses = 0;
         endtask
 
-        // Read PORT_IDLE until every bit of the mask is set
+        // Read PORT_IDLE until every bit of the mask is set. Each read must
+        // be the only access in flight and follow the response to the one
+        // before, or the pause of head allocation would keep the port busy.
         task automatic wait_port_idle(logic [7:0] mask);
+            int         id;
+            int         previous;
             logic [7:0] value;
+            previous = -1;
             for (int poll = 0; poll < 80; poll++) begin
-                config_read(ADDR_PORT_IDLE, value);
+                if (response_order.size() != 0) begin
+                    fail($sformatf("PORT_IDLE poll %0d posted with %0d accesses in flight",
+                                   poll, response_order.size()));
+                end
+                id = config_post(ADDR_PORT_IDLE, 0, 8'h00);
+                config_wait(id, value);
+                if (previous >= 0 && config_accesses[id].send_cycle <= config_accesses[previous].response_cycle) begin
+                    fail($sformatf("PORT_IDLE poll %0d driven in cycle %0d, before the response to poll %0d in cycle %0d",
+                                   poll, config_accesses[id].send_cycle, poll - 1,
+                                   config_accesses[previous].response_cycle));
+                end
+                previous = id;
                 if ((value & mask) === mask) begin
+                    $display("PORT_IDLE showed %02h after %0d reads", mask, poll + 1);
                     return;
                 end
                 wait_cycles(4);
@@ -904,6 +952,7 @@ package banff_tb_pkg;
 
             access.done   = 1;
             access.result = flit[128 +: 8];
+            access.response_cycle = cycle;
             responses++;
             config_accesses[id] = access;
             for (int p = 0; p < 8; p++) begin
@@ -914,6 +963,7 @@ package banff_tb_pkg;
         endfunction
 
         function automatic void return_credits();
+            credit_item_t item;
             for (int p = 0; p < 8; p++) begin
                 for (int v = 0; v < 3; v++) begin
                     pins.tx_credit[p][v] = 1'b0;
@@ -924,6 +974,16 @@ package banff_tb_pkg;
                         occupancy[p][v]--;
                     end
                 end
+            end
+
+            // stale credits outside the partner's count, each in its own cycle
+            while (stale_credits.size() != 0 && stale_credits[0].at_cycle <= cycle) begin
+                item = stale_credits.pop_front();
+                if (item.at_cycle != cycle) begin
+                    fail($sformatf("bench missed stale credit on tx%0d VC %0d for cycle %0d",
+                                   item.port, item.vc, item.at_cycle));
+                end
+                pins.tx_credit[item.port][item.vc] = 1'b1;
             end
         endfunction
 
@@ -1250,6 +1310,14 @@ package banff_tb_pkg;
             end
         endtask
 
+        function automatic void check_route_rule(banff_packet packet, int out, int vc, bit allowed,
+                                                 string what);
+            if (route_allowed(packet, out, vc) != allowed) begin
+                fail($sformatf("route check %s tx%0d VC %0d for %s", allowed ? "refuses" : "accepts",
+                               out, vc, what));
+            end
+        endfunction
+
         task automatic expect_waiting(banff_packet packet, string what);
             if (packet.received != 0) begin
                 fail($sformatf("%s: packet %0d left on tx%0d VC %0d but must wait",
@@ -1277,19 +1345,34 @@ package banff_tb_pkg;
 
         // rst_n low for the given number of cycles, with the partners on it.
         // Flits driven in R and R+1 must be ignored, and a data flit and a
-        // configuration read driven in R+2 must be taken.
-        task automatic reset_router(int low, bit probe_edges);
+        // configuration read driven in R+2 must be taken. With a stale port
+        // the credits that its partner held are driven on tx_credit anyway,
+        // the last of each VC in R+1, and none may count after the reset.
+        task automatic reset_router(int low, bit probe_edges, int stale_port = -1);
             int          assert_cycle;
             int          release_cycle;
             int          read_id;
+            int          held [3];
             logic [7:0]  value;
             banff_packet early [2];
             banff_packet first;
 
+            for (int v = 0; v < 3; v++) begin
+                held[v] = (stale_port >= 0) ? credit_due[stale_port][v].size() : 0;
+            end
             rst_drive = 1'b0;
             @(tick);
             assert_cycle = reset_assert_cycle;
             traffic_stop();
+
+            // window A+1 to R+1, filled from its end
+            for (int c = assert_cycle + 1; c <= assert_cycle + low + 1; c++) begin
+                for (int v = 0; v < 3; v++) begin
+                    if (c > assert_cycle + low + 1 - held[v]) begin
+                        stale_credits.push_back('{at_cycle: c, port: stale_port, vc: v});
+                    end
+                end
+            end
             if (probe_edges && low >= 3) begin
                 queue_raw(4, {12'h000, 7'h10, 2'b11, 2'd0, 1'b1}, -1, assert_cycle + 2);
             end
@@ -1314,6 +1397,10 @@ package banff_tb_pkg;
             end
             if (reset_release_cycle != release_cycle) begin
                 fail($sformatf("bench drove rst_n high in %0d, planned %0d", reset_release_cycle, release_cycle));
+            end
+            if (stale_credits.size() != 0) begin
+                fail($sformatf("%0d stale credits not driven by cycle R+1", stale_credits.size()));
+                stale_credits.delete();
             end
             if (probe_edges) begin
                 if (first.send_cycle != release_cycle + 2 || config_accesses[read_id].send_cycle != release_cycle + 2) begin
@@ -1503,6 +1590,13 @@ package banff_tb_pkg;
             banff_packet next;
             banff_packet old;
             banff_packet swapped;
+            banff_packet ahead;
+            banff_packet along;
+            int          old_port;
+            int          new_port;
+            int          rotation;
+            int          idle_gaps [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 20, 40};
+            logic [7:0]  value;
 
             // reset values
             check_reset_values();
@@ -1594,6 +1688,66 @@ package banff_tb_pkg;
             expect_delivered(next, "head after the NODE_ID write");
             expect_delivered(old, "head to the old node ID");
             config_check(ADDR_NODE_ID, 8'h2A);
+            config_write(ADDR_NODE_ID, 8'h00);
+            wait_idle(200);
+
+            // heads one cycle ahead of a DIM_MAP write and in its cycle
+            // Dimension 2 moves between ports 2 and 5, which dimension 5 holds
+            // meanwhile. The early head may take either port and the other
+            // only the new one. They use different VCs so that neither waits
+            // for the other in VC allocation.
+            config_write(ADDR_DIM_MAP + 8'd5, 8'h02);
+            wait_idle(200);
+            for (int round = 0; round < 2; round++) begin
+                old_port = int'(map_of(model_regs, 2));
+                new_port = 7 - old_port;
+                ahead = make_packet((round == 0) ? 0 : 3, round, model_regs.node ^ 7'b0000100, 2);
+                along = make_packet((round == 0) ? 1 : 4, 1 - round, model_regs.node ^ 7'b0000100, 2);
+                along.expect_port = new_port;
+                along.expect_vc   = 1 - round;
+                queue_packet(ahead);
+                @(tick);
+                id = config_post(ADDR_DIM_MAP + 8'd2, 1, 8'(new_port));
+                queue_packet(along);
+                config_wait_sent(id, sent_cycle);
+                check_route_rule(ahead, old_port, round, 1, "a head driven ahead of the DIM_MAP write");
+                check_route_rule(ahead, new_port, round, 1, "a head driven ahead of the DIM_MAP write");
+                check_route_rule(along, old_port, 1 - round, 0, "a head driven with the DIM_MAP write");
+                check_route_rule(along, new_port, 1 - round, 1, "a head driven with the DIM_MAP write");
+                wait_idle(300);
+                if (ahead.send_cycle != sent_cycle - 1 || along.send_cycle != sent_cycle) begin
+                    fail("bench did not drive the heads around the DIM_MAP write");
+                end
+                expect_delivered(ahead, "head ahead of the DIM_MAP write");
+                expect_delivered(along, "head with the DIM_MAP write");
+                $display("config: head ahead of the DIM_MAP write left on tx%0d, old port %0d, new port %0d",
+                         ahead.out_port, old_port, new_port);
+            end
+            config_write(ADDR_DIM_MAP + 8'd5, 8'h05);
+            wait_idle(200);
+
+            // Reads whose entry of rx7 VC 0 last held another access. The
+            // nine registers of the rotation hold distinct values, so an
+            // access made from a stale entry shows in the response.
+            config_write(ADDR_NODE_ID, 8'h2C);
+            wait_idle(200);
+            rotation = 0;
+            repeat (12) begin
+                id = rotation_read(rotation);
+            end
+            config_wait_all();
+            foreach (idle_gaps[i]) begin
+                wait_cycles(idle_gaps[i]);
+                id = rotation_read(rotation);
+                config_wait(id, value);
+            end
+            for (int gap = 1; gap <= 16; gap++) begin
+                id = rotation_read(rotation);
+                config_wait_sent(id, sent_cycle);
+                wait_cycles(gap - 1);
+            end
+            config_wait_all();
+            $display("config: %0d reads in the entry rotation", rotation);
             config_write(ADDR_NODE_ID, 8'h00);
             wait_idle(200);
 
@@ -1776,6 +1930,61 @@ package banff_tb_pkg;
             traffic_stop();
             wait_idle(3000);
             credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+
+            // credits held downstream over the shortest and a long pulse
+            stale_credit_case(6, 1);
+            stale_credit_case(3, 5);
+        endtask
+
+        // Every VC of the output is left with credits held by its partner,
+        // which come back on tx_credit inside the reset window. Afterwards
+        // each VC must carry exactly DEPTH flits of a longer packet while the
+        // partner holds its credits. A counted stale credit would also leave
+        // an adaptive counter above CREDIT_LIMIT, so the adaptive heads must
+        // still find their VCs allocatable.
+        task automatic stale_credit_case(int out, int low);
+            banff_packet prior [3];
+            banff_packet after [3];
+
+            // credits held over the reset
+            credit_hold[out] = 3'b111;
+            for (int v = 0; v < 3; v++) begin
+                prior[v] = make_packet(v, v, dest_for_output(out), (v == 0) ? DEPTH : 4 - v);
+                prior[v].expect_port = out;
+                prior[v].expect_vc   = v;
+            end
+            queue_packet(prior[0]);
+            queue_packet(prior[1]);
+            wait_cycles(15);
+            queue_packet(prior[2]);
+            wait_cycles(15);
+            for (int v = 0; v < 3; v++) begin
+                expect_delivered(prior[v], "packet whose credits are held over the reset");
+            end
+            reset_router(low, 0, out);
+
+            // DEPTH flits on each VC, no more
+            for (int v = 0; v < 3; v++) begin
+                after[v] = make_packet(v, v, dest_for_output(out), DEPTH + 2);
+                after[v].expect_port = out;
+                after[v].expect_vc   = v;
+            end
+            queue_packet(after[0]);
+            queue_packet(after[1]);
+            wait_cycles(15);
+            queue_packet(after[2]);
+            wait_cycles(40);
+            for (int v = 0; v < 3; v++) begin
+                if (after[v].received != DEPTH) begin
+                    fail($sformatf("tx%0d VC %0d sent %0d flits after a reset with stale credits, expected %0d",
+                                   out, v, after[v].received, DEPTH));
+                end
+            end
+            credit_hold[out] = 3'b000;
+            wait_idle(300);
+            for (int v = 0; v < 3; v++) begin
+                expect_delivered(after[v], "packet after the reset with stale credits");
+            end
         endtask
 
         // ---------------------------------------------------------------------
