@@ -24,6 +24,53 @@ name = "shift"
 sdc  = ["constraints/banff_rtr.shift.sdc"]
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# rst_n comes from the reset controller beside the link controllers and
+# takes the dimension ports' budget.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.44]
+
+# In functional mode the scan ports keep only their hold check, which the
+# SDC's 400 ps delays hold them to.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# While shifting, the link ports keep their functional budgets.
+[[timing.port]]
+name = "rx7_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "tx7_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "tx*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+# ============================================================================
 # Hardened tile
 # ============================================================================
 
