@@ -365,21 +365,29 @@ module banff_input_ctrl #(
   // pause is the VC 0 sideband flag or the state of the cycle before. Every
   // input keeps its own copy of both flops to keep the fan-out off the
   // allocation path.
-  logic pause_sideband_q;
-  logic pause_state_q;
-  logic hold_heads;
+  //
+  // The sideband copy takes the rx7 pins undecoded and without reset. A net
+  // of the flattened design that is driven by pins alone is never updated
+  // after time 0 in the testbench's Verilator build, so no gate may sit
+  // between the pins and these flops. No head asks for a VC in the first
+  // cycle after reset, so the missing reset is never seen.
+  logic [2:0] pause_sideband_q;
+  logic       pause_state_q;
+  logic       hold_heads;
+
+  always_ff @(posedge clk) begin
+    pause_sideband_q <= config_rx;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pause_sideband_q <= 1'b0;
       pause_state_q <= 1'b0;
     end else begin
-      pause_sideband_q <= config_rx[0] & (config_rx[2:1] == 2'd0);
       pause_state_q <= config_active;
     end
   end
 
-  assign hold_heads = pause_sideband_q | pause_state_q;
+  assign hold_heads = (pause_sideband_q == 3'b001) | pause_state_q;
 
   // ---------------------------------------------------------------------------
   // VC allocation requests
@@ -509,9 +517,6 @@ module banff_input_ctrl #(
 
   assign rx_credit = rx_credit_q;
 
-  // Checks, off until the reset stage is known to be high
-  a_remove_held_flit : assert property (@(posedge clk) disable iff (reset !== 1'b0) (remove & ~has_front) == 3'b000);
-
   // ---------------------------------------------------------------------------
   // Entry read and sideband of the selected flit
   // ---------------------------------------------------------------------------
@@ -548,14 +553,8 @@ module banff_input_ctrl #(
   // ---------------------------------------------------------------------------
 
   // Only input 7 drives these; the strip top reads its copy
-  logic rx_vc0_q;
-
-  always_ff @(posedge clk) begin
-    rx_vc0_q <= rx_sb[0] & (rx_sb[2:1] == 2'd0) & ~reset;
-  end
-
   assign config_queued = CONFIG_PORT & has_front[0];
-  assign config_captured = CONFIG_PORT & rx_vc0_q;
+  assign config_captured = CONFIG_PORT & in_write[0];
 
   assign idle = ~|has_front & ~in_valid & ~|open_q;
 

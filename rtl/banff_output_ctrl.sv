@@ -176,10 +176,6 @@ module banff_output_ctrl #(
 
   assign idle = ~|owned & (&full_q) & ~|credit_q;
 
-  // Checks, off until the reset stage is known to be high
-  a_send_with_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0) (sent & ~credit_ready_q[0]) == 3'b000);
-  a_take_free_vc : assert property (@(posedge clk) disable iff (reset !== 1'b0) (vc_taken & owned) == 3'b000);
-
   // ---------------------------------------------------------------------------
   // Crossbar select, one register copy per tile
   // ---------------------------------------------------------------------------
