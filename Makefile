@@ -148,3 +148,16 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
 include model/model.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# Every level from a clean build, then the sign-off command at each level
+# and the project's own checks. It runs outside CI.
+signoff: report-tile abstract-tile cts-top
+	signoff run signoff/banff_tile.toml --out $(SIGNOFF_OUT)/banff_tile
+	signoff run signoff/banff_rtr.toml --out $(SIGNOFF_OUT)/banff_rtr
+	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
