@@ -12,7 +12,8 @@ banff-rtr runs
 Every run that decided something is listed in the following table, newest
 last. Slack figures are in picoseconds at the slow corner (SS) for setup and
 at the fast corner (FF) for hold, from the flow's own report of the stage
-reached, unless the record says sign-off. Area is standard-cell area without
+reached, unless the stage is sign-off, whose figures are the sign-off
+command's. Area is standard-cell area without
 fill, decap or taps.
 
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
@@ -26,6 +27,7 @@ R005  banff_tile 5       detailed route    +0.3   0     +1.9  1 edge   0     4,9
 R006  banff_rtr  5       mutants (RTL)     n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R007  banff_rtr  5       clock tree        +23.6  0     +8.8  n/a      n/a   n/a       36,364
 R008  banff_tile 5       detailed route    +11.0  0     +3.6  2 edges  0     4,925     22,911
+R009  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,925     22,911
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 For R003 and R007 the area and cells are the strip's alone; the eight tiles are
@@ -46,3 +48,4 @@ that still have free physical tracks; detailed routing is clean on both.
    R006_mutants_yosys_reading
    R007_top_depth5_tree
    R008_tile_budgets
+   R009_tile_signoff
