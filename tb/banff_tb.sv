@@ -190,6 +190,7 @@ package banff_tb_pkg;
         int           receive_limit [8];
         int           open_tag      [8][3];
         credit_item_t stale_credits [$];
+        int           head_cycles   [8][4][$];
 
         // Scoreboard
         banff_packet  packets [int];
@@ -850,6 +851,7 @@ package banff_tb_pkg;
                 packet.out_port  = port;
                 packet.out_vc    = vc;
                 packet.out_cycle = cycle;
+                head_cycles[port][vc].push_back(cycle);
                 if (packet.probe) begin
                     latency_probes++;
                     if (cycle - packet.send_cycle > latency_worst) begin
@@ -1343,6 +1345,170 @@ package banff_tb_pkg;
             expect_delivered(packet, what);
         endtask
 
+        task automatic wait_delivered(banff_packet packet, int limit);
+            int stop;
+            stop = cycle + limit;
+            while (packet.received != packet.length && cycle < stop) begin
+                @(tick);
+            end
+        endtask
+
+        // Credits of an output VC whose partner holds none of them
+        task automatic wait_credits_back(int out, int vc, int limit);
+            int stop;
+            stop = cycle + limit;
+            while (credit_due[out][vc].size() != 0 && cycle < stop) begin
+                @(tick);
+            end
+            wait_cycles(3);
+        endtask
+
+        function automatic bit all_delivered(banff_packet list [$]);
+            foreach (list[i]) begin
+                if (list[i].received != list[i].length) begin
+                    return 0;
+                end
+            end
+            return 1;
+        endfunction
+
+        // Every input VC that may ask for the output VC sends single-flit
+        // packets to it while the other two VCs of that output take no new
+        // packet. VC 0 is closed by an open packet of input 2 and an adaptive
+        // VC by a credit held downstream. A few requesters send a stream and
+        // keep asking, and no head may wait for more than 25 grants of the
+        // output VC from the cycle in which it could first ask.
+        task automatic allocation_case(int out, int out_vc, int stream, string what);
+            banff_packet blocker;
+            banff_packet packet;
+            banff_packet queued [$];
+            logic [6:0]  dest;
+            int          first_probe;
+            int          count;
+            int          start;
+            int          waited;
+            int          worst;
+            int          stop;
+
+            dest    = dest_for_output(out);
+            blocker = null;
+
+            // other VCs of the output closed
+            if (out_vc != 0) begin
+                blocker = make_packet(2, 0, dest, 2);
+                blocker.expect_port = out;
+                blocker.expect_vc   = 0;
+                queue_flits(blocker, 0, 0);
+                stop = cycle + 40;
+                while (blocker.received == 0 && cycle < stop) begin
+                    @(tick);
+                end
+                if (blocker.received == 0) begin
+                    fail($sformatf("%s: open packet did not take tx%0d VC 0", what, out));
+                end
+            end
+            first_probe = (out == 7 && out_vc == 0) ? 0 : 1;
+            credit_hold[out] = (first_probe == 0) ? 3'b111 : 3'b110;
+            for (int w = first_probe; w < 3; w++) begin
+                packet = make_packet(5, (w == 2) ? 2 : 1, dest, 1);
+                packet.expect_port = out;
+                packet.expect_vc   = w;
+                queue_packet(packet);
+                wait_delivered(packet, 40);
+                expect_delivered(packet, $sformatf("%s: flit that holds tx%0d VC %0d", what, out, w));
+            end
+            credit_hold[out][out_vc] = 1'b0;
+            wait_credits_back(out, out_vc, 40);
+            head_cycles[out][out_vc].delete();
+
+            // every requester at once
+            for (int r = 0; r < 24; r++) begin
+                if (r == 21 || (out < 7 && out_vc != 0 && r % 3 == 0) || (blocker != null && r == 6)) begin
+                    continue;
+                end
+                count = (stream > 1 && (r <= 1 || r == 8 || r == 13 || r == 17 || r == 23)) ? stream : 1;
+                for (int k = 0; k < count; k++) begin
+                    packet = make_packet(r / 3, r % 3, dest, 1);
+                    packet.expect_port = out;
+                    packet.expect_vc   = out_vc;
+                    queue_packet(packet);
+                    queued.push_back(packet);
+                end
+            end
+            stop = cycle + 60 + 12 * queued.size();
+            while (!all_delivered(queued) && cycle < stop) begin
+                @(tick);
+            end
+
+            // grants of the output VC while each head was asking
+            worst = 0;
+            foreach (queued[i]) begin
+                expect_delivered(queued[i], $sformatf("%s: input %0d VC %0d to tx%0d VC %0d", what,
+                                                      queued[i].in_port, queued[i].in_vc, out, out_vc));
+                if (queued[i].received != queued[i].length) begin
+                    continue;
+                end
+                start = queued[i].send_cycle;
+                if (i > 0 && queued[i-1].in_port == queued[i].in_port && queued[i-1].in_vc == queued[i].in_vc
+                    && queued[i-1].out_cycle > start) begin
+                    start = queued[i-1].out_cycle;
+                end
+                waited = 0;
+                foreach (head_cycles[out][out_vc][k]) begin
+                    if (head_cycles[out][out_vc][k] > start && head_cycles[out][out_vc][k] < queued[i].out_cycle) begin
+                        waited++;
+                    end
+                end
+                if (waited > worst) begin
+                    worst = waited;
+                end
+                if (waited > 25) begin
+                    fail($sformatf("%s: head of input %0d VC %0d waited %0d grants of tx%0d VC %0d",
+                                   what, queued[i].in_port, queued[i].in_vc, waited, out, out_vc));
+                end
+            end
+            if (stream > 1) begin
+                $display("%s: tx%0d VC %0d, %0d packets, at most %0d grants waited", what, out, out_vc,
+                         queued.size(), worst);
+            end
+
+            // output open again
+            if (blocker != null) begin
+                queue_flits(blocker, 1, 1);
+            end
+            credit_hold[out] = 3'b000;
+            wait_idle(400);
+        endtask
+
+        // A packet longer than DEPTH stops after DEPTH flits on each VC of
+        // the output while the partner holds the credits
+        task automatic credit_depth_case(int out, string what);
+            banff_packet after [3];
+
+            credit_hold[out] = 3'b111;
+            for (int v = 0; v < 3; v++) begin
+                after[v] = make_packet(v, v, dest_for_output(out), DEPTH + 2);
+                after[v].expect_port = out;
+                after[v].expect_vc   = v;
+            end
+            queue_packet(after[0]);
+            queue_packet(after[1]);
+            wait_cycles(15);
+            queue_packet(after[2]);
+            wait_cycles(40);
+            for (int v = 0; v < 3; v++) begin
+                if (after[v].received != DEPTH) begin
+                    fail($sformatf("tx%0d VC %0d sent %0d flits %s, expected %0d",
+                                   out, v, after[v].received, what, DEPTH));
+                end
+            end
+            credit_hold[out] = 3'b000;
+            wait_idle(300);
+            for (int v = 0; v < 3; v++) begin
+                expect_delivered(after[v], {"packet ", what});
+            end
+        endtask
+
         // rst_n low for the given number of cycles, with the partners on it.
         // Flits driven in R and R+1 must be ignored, and a data flit and a
         // configuration read driven in R+2 must be taken. With a stale port
@@ -1512,6 +1678,10 @@ package banff_tb_pkg;
                     packet.probe = 1;
                     queue_packet(packet);
                     wait_idle(200);
+                    if (packet.out_cycle - packet.send_cycle != 6) begin
+                        fail($sformatf("head from rx%0d VC %0d to tx%0d took %0d cycles, expected 6",
+                                       p, vc, out, packet.out_cycle - packet.send_cycle));
+                    end
                 end
             end
             if (latency_probes != 64) begin
@@ -1625,6 +1795,15 @@ package banff_tb_pkg;
             config_check(ADDR_DIM_MAP + 8'd4, 8'h04);
             config_check(ADDR_CREDIT + 8'd3, 8'h04);
             config_check(ADDR_PORT_IDLE, 8'hFF);
+
+            // each DIM_MAP register holds port 7 in turn, the others keep theirs
+            for (int d = 0; d < 7; d++) begin
+                config_write(ADDR_DIM_MAP + 8'(d), 8'h07);
+                for (int e = 0; e < 7; e++) begin
+                    config_check(ADDR_DIM_MAP + 8'(e), (e == d) ? 8'h07 : 8'(e));
+                end
+                config_write(ADDR_DIM_MAP + 8'(d), 8'(d));
+            end
 
             // read after write, back to back, CREDIT_LIMIT with its port closed
             id = config_post(ADDR_DIM_MAP + 8'd6, 1, 8'h03);
@@ -1904,6 +2083,9 @@ package banff_tb_pkg;
         // ---------------------------------------------------------------------
 
         task automatic test_reset();
+            int id;
+            int sent_cycle;
+
             // registers away from their reset values, port 6 unused
             config_write(ADDR_NODE_ID, 8'h11);
             config_write(ADDR_DIM_MAP + 8'd0, 8'h01);
@@ -1934,6 +2116,29 @@ package banff_tb_pkg;
             // credits held downstream over the shortest and a long pulse
             stale_credit_case(6, 1);
             stale_credit_case(3, 5);
+
+            // A CREDIT_LIMIT write, or an enable write that reloads output 2
+            // from CREDIT_LIMIT[2] = 3, is driven at a range of offsets ahead
+            // of the shortest pulse. Reset values must win wherever the
+            // access lands.
+            for (int i = 0; i < 16; i++) begin
+                config_write(ADDR_PORT_ENABLE, 8'hFA);
+                config_write(ADDR_CREDIT + 8'd2, 8'h03);
+                if (i < 8) begin
+                    id = config_post(ADDR_CREDIT, 1, 8'h03);
+                end else begin
+                    id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
+                end
+                config_wait_sent(id, sent_cycle);
+                while (cycle < sent_cycle + i % 8) begin
+                    @(tick);
+                end
+                reset_router(1, 0);
+                config_check(ADDR_CREDIT, 8'(DEPTH));
+                config_check(ADDR_CREDIT + 8'd2, 8'(DEPTH));
+                config_check(ADDR_PORT_ENABLE, 8'hFF);
+                credit_depth_case(2, $sformatf("after an access %0d cycles ahead of reset", i % 8));
+            end
         endtask
 
         // Every VC of the output is left with credits held by its partner,
@@ -1944,7 +2149,6 @@ package banff_tb_pkg;
         // still find their VCs allocatable.
         task automatic stale_credit_case(int out, int low);
             banff_packet prior [3];
-            banff_packet after [3];
 
             // credits held over the reset
             credit_hold[out] = 3'b111;
@@ -1962,29 +2166,7 @@ package banff_tb_pkg;
                 expect_delivered(prior[v], "packet whose credits are held over the reset");
             end
             reset_router(low, 0, out);
-
-            // DEPTH flits on each VC, no more
-            for (int v = 0; v < 3; v++) begin
-                after[v] = make_packet(v, v, dest_for_output(out), DEPTH + 2);
-                after[v].expect_port = out;
-                after[v].expect_vc   = v;
-            end
-            queue_packet(after[0]);
-            queue_packet(after[1]);
-            wait_cycles(15);
-            queue_packet(after[2]);
-            wait_cycles(40);
-            for (int v = 0; v < 3; v++) begin
-                if (after[v].received != DEPTH) begin
-                    fail($sformatf("tx%0d VC %0d sent %0d flits after a reset with stale credits, expected %0d",
-                                   out, v, after[v].received, DEPTH));
-                end
-            end
-            credit_hold[out] = 3'b000;
-            wait_idle(300);
-            for (int v = 0; v < 3; v++) begin
-                expect_delivered(after[v], "packet after the reset with stale credits");
-            end
+            credit_depth_case(out, "after a reset with stale credits");
         endtask
 
         // ---------------------------------------------------------------------
@@ -2136,6 +2318,13 @@ package banff_tb_pkg;
             credit_hold[5] = 3'b000;
             wait_idle(200);
 
+            // every output VC granted to each input VC that may ask for it
+            for (int out = 0; out < 8; out++) begin
+                for (int w = 0; w < 3; w++) begin
+                    allocation_case(out, w, 1, "allocation matrix");
+                end
+            end
+
             // random multi-dimension traffic
             credit_delays(0, 1, 3, 0, 2, 0, 1, 0);
             traffic_random(8'hFF, 40);
@@ -2248,6 +2437,27 @@ package banff_tb_pkg;
             queue_packet(packet);
             config_check(ADDR_NODE_ID, 8'(node));
             wait_idle(200);
+
+            // body or tail with no open packet right behind a tail, then a packet
+            for (int r = 0; r < 24; r++) begin
+                if (r == 21) begin
+                    continue;
+                end
+                packet = make_packet(r / 3, r % 3, dest_for_output((r / 3 + 1 + r % 3) % 8), 2);
+                queue_packet(packet);
+                packet = make_packet(r / 3, r % 3, node ^ 7'h01, 1, 1);
+                queue_flit(packet, 0, 0, r % 2);
+                packet = make_packet(r / 3, r % 3, dest_for_output((r / 3 + 4) % 8), 2);
+                queue_packet(packet);
+            end
+            wait_idle(400);
+
+            // round-robin bound on every adaptive output VC
+            for (int out = 0; out < 7; out++) begin
+                for (int w = 1; w < 3; w++) begin
+                    allocation_case(out, w, 10, "fairness");
+                end
+            end
 
             // traffic again over the same VCs
             traffic_random(8'hFF, 40);
@@ -2391,6 +2601,55 @@ package banff_tb_pkg;
             wait_idle(300);
             config_check(ADDR_PORT_IDLE, 8'hFF);
             config_check(ADDR_PORT_ENABLE, 8'hFF);
+
+            // credits of VC 0 of each dimension port, used by its own input
+            for (int out = 0; out < 7; out++) begin
+                credit_hold[out] = 3'b111;
+                packet = make_packet(out, 0, dest_for_output(out), DEPTH + 2);
+                packet.expect_port = out;
+                packet.expect_vc   = 0;
+                queue_packet(packet);
+                wait_cycles(25);
+                if (packet.received != DEPTH) begin
+                    fail($sformatf("%0d flits left rx%0d for tx%0d VC 0 with %0d credits",
+                                   packet.received, out, out, DEPTH));
+                end
+                credit_hold[out] = 3'b000;
+                wait_idle(200);
+            end
+
+            // VCs 1 and 2 of output 7 from every input VC. The VCs below the
+            // one under test keep a credit downstream, so heads choose it.
+            for (int w = 1; w < 3; w++) begin
+                credit_hold[7] = 3'b111;
+                for (int u = 0; u < w; u++) begin
+                    packet = make_packet(0, 1, node, 1);
+                    packet.expect_port = 7;
+                    packet.expect_vc   = u;
+                    queue_packet(packet);
+                    wait_delivered(packet, 30);
+                end
+                for (int r = 0; r < 24; r++) begin
+                    if (r == 21) begin
+                        continue;
+                    end
+                    packet = make_packet(r / 3, r % 3, node, DEPTH + 2);
+                    packet.expect_port = 7;
+                    packet.expect_vc   = w;
+                    queue_packet(packet);
+                    wait_cycles(25);
+                    if (packet.received != DEPTH) begin
+                        fail($sformatf("%0d flits left rx%0d VC %0d for tx7 VC %0d with %0d credits",
+                                       packet.received, r / 3, r % 3, w, DEPTH));
+                    end
+                    credit_hold[7][w] = 1'b0;
+                    wait_delivered(packet, 30);
+                    wait_credits_back(7, w, 30);
+                    credit_hold[7][w] = 1'b1;
+                end
+                credit_hold[7] = 3'b000;
+                wait_idle(200);
+            end
         endtask
 
         // =====================================================================
