@@ -132,7 +132,11 @@ ci-function:
 
 # Both levels at full size: the tile through detailed routing, the top as far
 # as it goes, each held to its slack with the pending list
-ci-flow: place-tile report-tile abstract-tile cts-top
+# The tile's views are made in a second make, which sees the routed tile
+# that the first one built.
+ci-flow:
+	$(MAKE) place-tile report-tile
+	$(MAKE) abstract-tile cts-top
 	python3 scripts/check_slack.py --level banff_tile --stage route \
 	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage cts \
@@ -157,7 +161,9 @@ include model/model.mk
 
 # Every level from a clean build, then the sign-off command at each level
 # and the project's own checks. It runs outside CI.
-signoff: report-tile abstract-tile cts-top
+signoff:
+	$(MAKE) place-tile report-tile
+	$(MAKE) abstract-tile cts-top
 	signoff run signoff/banff_tile.toml --out $(SIGNOFF_OUT)/banff_tile
 	signoff run signoff/banff_rtr.toml --out $(SIGNOFF_OUT)/banff_rtr
 	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop

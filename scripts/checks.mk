@@ -202,3 +202,32 @@ xprop-fault:
 	@mkdir -p $(XPROP_DIR)
 	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/fault.log,\
 	    tests/xprop/banff_xprop_tb.sv $(CHECK_TOP_RTL),+skip_reset,DEPTH=$(DEPTH))
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+FLAT_DIR := $(BUILD_DIR)/flat_timing
+
+.PHONY: flat-timing
+
+# Each corner and mode in its own session, the top's routed netlist with the
+# tile's own netlist and extraction under every tile instance
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for file in $(RTR_RESULTS)/6_final.v $(RTR_RESULTS)/6_final.spef \
+	             $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef; do \
+	    test -s $$file || { echo "flat-timing: $$file is missing" >&2; exit 1; }; done
+	$(foreach run,slow:func fast:func slow:shift fast:shift, \
+	    FLAT_CORNER=$(word 1,$(subst :, ,$(run))) FLAT_MODE=$(word 2,$(subst :, ,$(run))) \
+	    FLAT_LIBS="$(if $(filter slow,$(word 1,$(subst :, ,$(run)))),$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS))" \
+	    FLAT_TECH_LEF=$(TECH_LEF) FLAT_CELL_LEFS="$(CELL_LEFS)" \
+	    FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(RTR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(RTR_RESULTS)/6_final.spef \
+	    FLAT_REPORT=$(FLAT_DIR)/$(subst :,_,$(run)).txt NUM_CORES=4 \
+	    $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(subst :,_,$(run)).log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/$(subst :,_,$(run)).log; exit 1; };)
+	python3 scripts/check_slack.py --level banff_rtr --stage flat \
+	    $(FLAT_DIR)/slow_func.txt $(FLAT_DIR)/fast_func.txt
+	python3 scripts/check_slack.py --level banff_rtr --stage flat_shift \
+	    $(FLAT_DIR)/slow_shift.txt $(FLAT_DIR)/fast_shift.txt
