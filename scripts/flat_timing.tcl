@@ -25,7 +25,7 @@ foreach lef $::env(FLAT_CELL_LEFS) {
 # timed against the top's tree and wires.
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design banff_rtr
+link_design -hier banff_rtr
 
 # ============================================================================
 # Parasitics
