@@ -136,7 +136,7 @@ ci-function:
 # that the first one built.
 ci-flow:
 	$(MAKE) place-tile report-tile
-	$(MAKE) abstract-tile cts-top
+	$(MAKE) abstract-tile place-top cts-top
 	python3 scripts/check_slack.py --level banff_tile --stage route \
 	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage cts \
@@ -163,7 +163,7 @@ include model/model.mk
 # and the project's own checks. It runs outside CI.
 signoff:
 	$(MAKE) place-tile report-tile
-	$(MAKE) abstract-tile cts-top
+	$(MAKE) abstract-tile place-top cts-top
 	signoff run signoff/banff_tile.toml --out $(SIGNOFF_OUT)/banff_tile
 	signoff run signoff/banff_rtr.toml --out $(SIGNOFF_OUT)/banff_rtr
 	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop

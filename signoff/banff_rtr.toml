@@ -113,3 +113,14 @@ reason = "the strip never issues an entry index of 3 x DEPTH or more"
 module = "banff_tile_xbar"
 text = ["output_source < 4'(SOURCES)"]
 reason = "the strip never issues a crossbar source above 8"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# The clock gate wrapper holds only the kit's gate cell. Read through Yosys
+# its gated clock loses the simulator's order against the flops it clocks,
+# and the tile's entries then capture nothing.
+[[mutants.keep]]
+module = "banff_clock_gate"
+reason = "wrapper of the kit's clock gate cell, whose gated clock needs the simulator's event order"
