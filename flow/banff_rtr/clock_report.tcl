@@ -5,16 +5,33 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] clock_wires.tcl]
 source [file join [file dirname [info script]] clock_common.tcl]
-estimate_parasitics -placement
+
+# The tree after its step on estimated wires, or the routed top on its
+# extraction (CLOCK_REPORT_STAGE=6_final)
+set stage 4_cts
+if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
+    set stage $::env(CLOCK_REPORT_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set wires "extracted wires"
+    set name clock_report_final
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source [file join [file dirname [info script]] clock_wires.tcl]
+    estimate_parasitics -placement
+    set wires "estimated wires"
+    set name clock_report
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(RTR_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$stage ne "6_final"} {
+    estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 set block [ord::get_db_block]
@@ -185,8 +202,8 @@ while {[llength $open] > 0} {
 # Report
 # ============================================================================
 
-set out [open $::env(REPORTS_DIR)/clock_report_$corner.txt w]
-puts $out "Clock clk at the $corner corner, from 4_cts.odb with estimated wires"
+set out [open $::env(REPORTS_DIR)/${name}_$corner.txt w]
+puts $out "Clock clk at the $corner corner, from $stage.odb with $wires"
 puts $out "Times in ps, rising edges, late (max) and early (min) with the derates."
 puts $out "Tile insertion: min [dict get $inside min], mean [dict get $inside mean],\
            max [dict get $inside max] ($tile_source)"

@@ -95,7 +95,25 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 5
 
 # ============================================================================
-# Final report
+# Routing
 # ============================================================================
+
+# The trunk is routed globally without its rule, which leaves it too few
+# tracks on M6 and M7, and gets the rule back for detailed routing. No
+# repair runs on the global routes, because each repair step would route
+# the trunk again with its rule, on M4. Timing is repaired on extracted
+# wires after detailed routing instead.
+export PRE_GLOBAL_ROUTE_TCL    = $(RTR_ROOT)/flow/banff_rtr/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(RTR_ROOT)/flow/banff_rtr/after_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL    = $(RTR_ROOT)/flow/banff_rtr/before_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL   = $(RTR_ROOT)/flow/banff_rtr/after_detail_route.tcl
+
+# ============================================================================
+# Final report and GDS
+# ============================================================================
+
+# The tile's GDS with the kit's cells emptied, from flow/banff_rtr/tile_gds.py
+export ADDITIONAL_GDS = $(TILE_VIEWS)/banff_tile.gds
 
 export PRE_FINAL_REPORT_TCL = $(RTR_ROOT)/flow/banff_rtr/supply_rc.tcl

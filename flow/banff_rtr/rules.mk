@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # rules.mk
-# Views, synthesis, placement and clock tree of the top
+# Views, synthesis, layout and reports of the top
 # ----------------------------------------------------------------------------
 
 ifeq ($(filter %tools/flow.mk,$(MAKEFILE_LIST)),)
@@ -27,7 +27,7 @@ RTR_RTL := $(sort $(wildcard rtl/*.sv))
 RTR_SDC ?= constraints/banff_rtr.func.sdc
 
 .PHONY: abstract-tile synth-top floorplan-top place-top groute-top cts-top clock-report-top \
-        scan-order picture-top check-floorplan
+        route-top report-top scan-order picture-top check-floorplan
 
 # ============================================================================
 # Tile views
@@ -48,7 +48,13 @@ TILE_VIEW_SDC    ?= constraints/banff_tile.func.sdc
 TILE_COPY_DIR := $(RTR_VIEWS_DIR)/tile
 TILE_COPY     := $(TILE_COPY_DIR)/banff_tile.odb
 
-$(TILE_COPY): $(TILE_VIEW_DB)
+# The copy is made again whenever the chosen database changes, whatever the
+# files' dates say.
+$(RTR_VIEWS_DIR)/tile_source: FORCE
+	@mkdir -p $(@D)
+	@echo $(TILE_VIEW_DB) | cmp -s - $@ || echo $(TILE_VIEW_DB) > $@
+
+$(TILE_COPY): $(TILE_VIEW_DB) $(RTR_VIEWS_DIR)/tile_source
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $< $@
@@ -180,16 +186,74 @@ cts-top: $(RTR_RESULTS)/1_2_yosys.v
 	@cat $(RTR_REPORTS)/cts_timing_slow.txt $(RTR_REPORTS)/cts_timing_fast.txt
 
 # Insertion and skew at each corner, with the tile's view of that corner and
-# the insertion from the copy of the tile's own final report of it
+# the insertion from the copy of the tile's own final report of it. The
+# third argument names the database: 4_cts on estimated wires, or 6_final
+# on its extraction.
 rtr_clock_report = $(RTR_FLOW) run RUN_SCRIPT=$(abspath flow/banff_rtr/clock_report.tcl) \
                    CORNERS=$(1) TILE_VIEW_LIB=$(RTR_VIEWS_DIR)/banff_tile_$(2).lib \
-                   TILE_CLOCK_REPORT=$(TILE_COPY_DIR)/final_$(1).txt \
-                   RUN_LOG_NAME_STEM=4_3_clock_report_$(1) > /dev/null
+                   TILE_CLOCK_REPORT=$(TILE_COPY_DIR)/final_$(1).txt CLOCK_REPORT_STAGE=$(3) \
+                   RUN_LOG_NAME_STEM=$(if $(filter 4_cts,$(3)),4_3,6)_clock_report_$(1) > /dev/null
 
 clock-report-top: $(RTR_RESULTS)/4_cts.odb
-	$(call rtr_clock_report,slow,ss)
-	$(call rtr_clock_report,fast,ff)
+	$(call rtr_clock_report,slow,ss,4_cts)
+	$(call rtr_clock_report,fast,ff,4_cts)
 	@cat $(RTR_REPORTS)/clock_report_slow.txt
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+# The tile's GDS for the merge, with the kit's cells left empty so that
+# their shapes are read once, from the kit
+RTR_TILE_GDS := $(RTR_VIEWS_DIR)/banff_tile.gds
+
+$(RTR_TILE_GDS): $(TILE_RESULTS_DIR)/6_final.gds flow/banff_rtr/tile_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/banff_rtr/tile_gds.py --tile $< --out $@ \
+	    $(addprefix --kit ,$(wildcard $(ASAP7_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds))
+
+RTR_CONGESTION := $(RTR_BUILD_DIR)/banff_rtr_congestion.png
+
+# Global route and its congestion map, then detailed route, fill, final
+# DEF, extraction and GDS. Global routing stops on overflow, and the
+# detailed route must leave no marker.
+route-top: $(RTR_RESULTS)/1_2_yosys.v $(RTR_TILE_GDS)
+	$(RTR_FLOW) grt
+	ODB_FILE=$(RTR_RESULTS)/5_1_grt.odb DEF_FILE=$(RTR_RESULTS)/5_1_grt.def \
+	    $(RTR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_def > /dev/null
+	$(PYTHON) flow/banff_rtr/congestion_map.py --def $(RTR_RESULTS)/5_1_grt.def \
+	    --guides $(RTR_RESULTS)/route.guide --tech-lef $(TECH_LEF) \
+	    --macro-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
+	    --png $(RTR_CONGESTION) --report $(RTR_REPORTS)/route_congestion.rpt
+	@grep -h "GRT-9038\|GRT-9010\|GRT-9011" $(RTR_LOGS)/5_1_grt.log | tail -3
+	@head -14 $(RTR_REPORTS)/route_congestion.rpt
+	$(RTR_FLOW) finish
+	@test -s $(RTR_RESULTS)/6_final.def && test -s $(RTR_RESULTS)/6_final.gds
+	@test -f $(RTR_REPORTS)/5_route_drc.rpt
+	@if grep -q "violation type" $(RTR_REPORTS)/5_route_drc.rpt; then \
+	    echo "route-top: the detailed route left markers" >&2; exit 1; fi
+
+# Final timing on extracted parasitics with the tile's views, one corner to
+# a session as at sign-off, the clock on the routed top, and a picture
+RTR_PICTURE := $(RTR_BUILD_DIR)/banff_rtr.png
+
+report-top: route-top
+	rm -f $(RTR_REPORTS)/final_*.txt $(RTR_REPORTS)/clock_report_final_*.txt
+	$(foreach corner,slow fast,$(RTR_FLOW) run \
+	    RUN_SCRIPT=$(abspath flow/banff_rtr/report_final.tcl) \
+	    RUN_LOG_NAME_STEM=6_report_top_$(corner) CORNERS=$(corner) > /dev/null &&) true
+	$(call rtr_clock_report,slow,ss,6_final)
+	$(call rtr_clock_report,fast,ff,6_final)
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef" \
+	PICTURE_DEF=$(RTR_RESULTS)/6_final.def PICTURE_OUT=$(RTR_PICTURE) \
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(RTR_CORES) -exit flow/banff_rtr/picture.tcl \
+	    > $(RTR_BUILD_DIR)/picture_final.log 2>&1 \
+	    || (tail -20 $(RTR_BUILD_DIR)/picture_final.log; exit 1)
+	@paste $(RTR_REPORTS)/final_slow.txt $(RTR_REPORTS)/final_fast.txt
+	@tail -n +6 $(RTR_REPORTS)/clock_report_final_slow.txt
+	@echo "picture $(RTR_PICTURE)"
 
 # ============================================================================
 # Scan order

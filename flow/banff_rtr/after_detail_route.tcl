@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# after_detail_route.tcl
+# Hold repair of single ends on extracted wires
+# ----------------------------------------------------------------------------
+
+# No repair runs on the global routes (see before_global_route.tcl), so the
+# ends left short once routed are mended here, one at a time. The flow's
+# repair_timing padded every end near its margin instead, with 3,900 hold
+# cells for 31 short ends. An end is mended by a delay cell of another size
+# in the chain that feeds it alone, or else by a new LVT delay cell in front
+# of its pin, whichever leaves the most slack on the worse side. The touched
+# nets are routed again, and a later pass mends what the new wires moved.
+set ::hold_target  2.0
+set ::setup_target 2.0
+set ::delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                   HB4xp67_ASAP7_75t_L}
+set ::chain_cells [concat $::delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+proc extract_routed {} {
+    set spef $::env(OBJECTS_DIR)/after_detail_route.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+proc score {pin} {
+    expr {min([get_property $pin slack_min] - $::hold_target,
+              [get_property $pin slack_max] - $::setup_target)}
+}
+
+proc short_ends {} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::hold_target \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path_end endpoint]
+    }
+    return $ends
+}
+
+proc master_of {inst} {
+    get_property [get_lib_cells -of_objects $inst] name
+}
+
+# Buffers and delay cells that feed the end alone, from its pin backwards
+proc feeding_chain {pin} {
+    set chain {}
+    set load $pin
+    while {1} {
+        set net [get_nets -quiet -of_objects $load]
+        if {$net eq "" ||
+            [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set inst [get_cells -of_objects $driver]
+        if {![regexp {^(BUFx|HB)} [master_of $inst]]} {
+            break
+        }
+        lappend chain $inst
+        set load [get_pins -of_objects $inst -filter "direction == input"]
+    }
+    return $chain
+}
+
+# Best single change for one end; returns 1 if it made one
+proc mend_end {pin} {
+    set best_score [score $pin]
+    set best_move {}
+    foreach inst [feeding_chain $pin] {
+        set master [master_of $inst]
+        foreach cell $::chain_cells {
+            if {$cell eq $master} {
+                continue
+            }
+            replace_cell $inst $cell
+            set trial [score $pin]
+            if {$trial > $best_score} {
+                set best_score $trial
+                set best_move [list $inst $cell]
+            }
+        }
+        replace_cell $inst $master
+    }
+
+    # A new delay cell only where resizing leaves hold short
+    if {$best_score < 0 && [get_property $pin slack_min] < $::hold_target} {
+        set delay [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [list $pin] \
+                       -buffer_name end_hold -net_name end_hold]
+        set delay_cell ""
+        foreach cell $::delay_cells {
+            replace_cell $delay $cell
+            set trial [score $pin]
+            if {$trial > $best_score} {
+                set best_score $trial
+                set delay_cell $cell
+            }
+        }
+        if {$delay_cell ne ""} {
+            replace_cell $delay $delay_cell
+            return 1
+        }
+        # An empty list would strip every buffer of the design.
+        if {[llength $delay] == 1} {
+            remove_buffers [list $delay]
+        }
+    }
+
+    if {$best_move eq ""} {
+        return 0
+    }
+    replace_cell {*}$best_move
+    return 1
+}
+
+# ============================================================================
+# Passes
+# ============================================================================
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    extract_routed
+    set ::clock_tree_built 1
+    read_sdc $::env(RTR_SDC_FILE)
+    set_propagated_clock [all_clocks]
+
+    set ends [short_ends]
+    puts [format "after_detail_route: pass %d, setup %.1f ps, hold %.1f ps, %d ends under\
+                  %.1f ps of hold" $pass [sta::worst_slack -max] [sta::worst_slack -min] \
+              [llength $ends] $::hold_target]
+    if {[llength $ends] == 0 || $pass == 3} {
+        break
+    }
+
+    global_route -start_incremental
+    set changes 0
+    foreach pin $ends {
+        for {set round 0} {$round < 3 && [score $pin] < 0} {incr round} {
+            if {![mend_end $pin]} {
+                break
+            }
+            incr changes
+        }
+    }
+    puts "after_detail_route: pass $pass, $changes changes"
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
