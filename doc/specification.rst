@@ -535,8 +535,9 @@ DEPTH  Tile cells   Strip cells     Router, synthesized
 
 Even at DEPTH = 5 the router is well under the planned size, because a tile
 slice is mostly flops and one read multiplexer. DEPTH is 5, and the planned
-size is corrected to about 215,000 placed cells (22,911 a tile and about
-36,000 in the strip after the clock tree). No logic is added to reach a size.
+size is corrected to about 244,000 placed cells (22,911 a tile and 60,485
+in the strip and the bands of the routed top, with its port and hold
+buffers). No logic is added to reach a size.
 
 The outline follows from the synthesized tile and strip. Its figures are
 listed in the following table.

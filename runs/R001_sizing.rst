@@ -31,9 +31,10 @@ estimate because its 64-bit slice is mostly flops and one read multiplexer,
 with little else. The strip comes out above its estimate.
 
 DEPTH 5 comes nearest to 320,000 and was chosen. The router is then about
-180,000 synthesized cells and, with the layouts' clock trees, hold and
-port buffers, about 215,000 placed (R005 gives 23,453 placed cells a tile).
-The planned size is corrected to these figures. Nothing was padded and no
+180,000 synthesized cells. With the layouts' clock trees, hold and port
+buffers it came to 243,773 placed cells (22,911 a tile in R008 and 60,485
+in the routed top's strip and bands in R011). The planned size is corrected
+to these figures. Nothing was padded and no
 function was cut.
 
 Not run: a synthesis of every DEPTH through the same script for the strip.

@@ -28,9 +28,11 @@ R006  banff_rtr  5       mutants (RTL)     n/a    n/a   n/a   n/a      n/a   n/a
 R007  banff_rtr  5       clock tree        +23.6  0     +8.8  n/a      n/a   n/a       36,364
 R008  banff_tile 5       detailed route    +11.0  0     +3.6  2 edges  0     4,925     22,911
 R009  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,925     22,911
+R010  banff_rtr  5       mutants (RTL)     n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R011  banff_rtr  5       detailed route    +15.0  0     +1.8  0        0     7,336     60,485
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
-For R003 and R007 the area and cells are the strip's alone; the eight tiles are
+For R003, R007 and R011 the area and cells are the strip's and bands' alone; the eight tiles are
 macros. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005 and R008 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
@@ -49,3 +51,5 @@ that still have free physical tracks; detailed routing is clean on both.
    R007_top_depth5_tree
    R008_tile_budgets
    R009_tile_signoff
+   R010_mutants
+   R011_top_route

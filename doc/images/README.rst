@@ -13,4 +13,6 @@ Picture                  Generator            Layout
 ======================== ==================== =================================
 banff_rtr_place.png      ``make picture-top`` the top after placement (R007)
 banff_tile_route.png     ``make report-tile`` the routed tile (R008)
+banff_rtr_route.png      ``make report-top``  the routed top (R011)
+banff_rtr_congestion.png ``make route-top``   global-route congestion (R011)
 ======================== ==================== =================================
