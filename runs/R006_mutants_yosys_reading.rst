@@ -28,8 +28,8 @@ Yosys reads the RTL correctly. The VC 0 decode in front of two registers
 that sample the rx7 sideband pins (the pause copy in every input and input
 7's capture flag) becomes plain assigns from the pins alone in the netlist
 that Yosys writes, and the bench's Verilator build of that netlist computes
-them once, at time 0, and never again. Poppy runs the same netlist and
-passes. The signals around the failure are listed in the following table.
+them once, at time 0, and never again. The four-state simulator runs the
+same netlist and passes. The signals around the failure are listed in the following table.
 
 ====== ====================================== ============= ==================
 Cycle  Signal                                 RTL           Yosys netlist
