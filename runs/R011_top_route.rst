@@ -48,5 +48,24 @@ mode, and +1,408 ps and +3.6 ps in shift mode. The tile's internal spread
 (71.9 ps against its 60 ps share) and the thin flat setup margin are the
 items to watch.
 
+Sign-off's placement, grid, routing and electrical checks pass on this
+layout, but its slack check fails on hold, as the excerpt shows.
+
+::
+
+    FAIL  slack  hold/func/FF: -0.022794 ns, rx7_flit[362] to u_tile5/rx_flit[490]; 3445 of 17947 endpoints miss
+    sign-off FF: clock_centre/Y 0.1273 ... u_tile5/clk 0.2276 ... slack -0.0228 (router: trunk R 924 ohm vs sign-off 3932)
+
+Hold misses by 17.4 ps at SS, 18.8 ps at TT and 22.8 ps at FF, all on
+paths from the rx ports into the tiles; setup is met (+23.8 ps at SS).
+Sign-off extracts the clock trunk's 0.16 um wires as if they had the
+default width (3,771 ohm and 39 fF on the root net, against the router's
+924 ohm and 55 fF), so the tile clock pins arrive about 25 ps later against
+the strip than the flow's own extraction says. Repairing hold on sign-off's
+extraction instead reached +2 ps there but -11.6 ps of setup at SS in the
+router's view, because the rx port window cannot hold both. Not tried yet:
+a trunk rule at default width with wider spacing, which both extractions
+would read alike. The clocks check had not finished after 2 h 45 min.
+
 Not run on the routed top: the whole sign-off, IR drop from the bumps,
 DRC of the merged GDS, and its views.
