@@ -10,6 +10,10 @@ include tools/flow.mk
 
 BUILD_DIR := $(abspath build)
 
+# $(call keep_changed,NEW_DIR,DIR): copy the files that differ, then drop NEW_DIR
+keep_changed = for file in $(1)/*; do \
+                   cmp -s $$file $(2)/$${file\#\#*/} || cp $$file $(2)/; done; rm -rf $(1)
+
 .PHONY: all synth-tile place-tile route-tile report-tile clean-tile FORCE
 
 all: place-tile
@@ -37,11 +41,20 @@ $(TILE_SYNTH_DIR)/depth: FORCE
 	@mkdir -p $(@D)
 	@echo $(DEPTH) | cmp -s - $@ || echo $(DEPTH) > $@
 
-$(TILE_SYNTH_DIR)/banff_tile.v: $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_DIR)/depth \
-                                tools/synth.tcl tools/flow.mk
-	$(call synthesize,banff_tile,$(DEPTH),$(TILE_SDC),$(@D),$(TILE_RTL)) \
+# Synthesis runs in a folder of its own, and a result replaces the kept one
+# only where its content differs, so that an unchanged netlist leaves the
+# layout standing.
+$(TILE_SYNTH_DIR)/synth.stamp: $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_DIR)/depth \
+                               tools/synth.tcl tools/flow.mk
+	rm -rf $(@D)/next
+	mkdir -p $(@D)/next
+	$(call synthesize,banff_tile,$(DEPTH),$(TILE_SDC),$(@D)/next,$(TILE_RTL)) \
 	    > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call keep_changed,$(@D)/next,$(@D))
+	touch $@
 	@grep -h "^cells\|^registers\|^area" $(@D)/banff_tile.results.rpt
+
+$(TILE_SYNTH_DIR)/banff_tile.v: $(TILE_SYNTH_DIR)/synth.stamp ;
 
 # Outline and pins
 $(TILE_PLAN_DIR)/floorplan.mk: $(TILE_SYNTH_DIR)/banff_tile.v flow/banff_tile/floorplan.py

@@ -118,14 +118,19 @@ $(RTR_VIEWS_DIR)/banff_tile_tt.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc
 # The tile is a black box here: its slow view takes the place of its RTL.
 synth-top: $(RTR_SYNTH_DIR)/banff_rtr.v
 
-$(RTR_SYNTH_DIR)/banff_rtr.v: SLOW_LIBS += $(RTR_VIEWS_DIR)/banff_tile_ss.lib
-$(RTR_SYNTH_DIR)/banff_rtr.v: CELL_LEFS += $(RTR_VIEWS_DIR)/banff_tile.lef
-$(RTR_SYNTH_DIR)/banff_rtr.v: NUM_CORES := $(RTR_CORES)
-$(RTR_SYNTH_DIR)/banff_rtr.v: $(RTR_RTL) $(RTR_SDC) $(RTR_VIEWS) tools/synth.tcl tools/flow.mk
-	@mkdir -p $(@D)
-	$(call synthesize,banff_rtr,$(DEPTH),$(RTR_SDC),$(@D),$(RTR_RTL)) \
+$(RTR_SYNTH_DIR)/synth.stamp: SLOW_LIBS += $(RTR_VIEWS_DIR)/banff_tile_ss.lib
+$(RTR_SYNTH_DIR)/synth.stamp: CELL_LEFS += $(RTR_VIEWS_DIR)/banff_tile.lef
+$(RTR_SYNTH_DIR)/synth.stamp: NUM_CORES := $(RTR_CORES)
+$(RTR_SYNTH_DIR)/synth.stamp: $(RTR_RTL) $(RTR_SDC) $(RTR_VIEWS) tools/synth.tcl tools/flow.mk
+	rm -rf $(@D)/next
+	mkdir -p $(@D)/next
+	$(call synthesize,banff_rtr,$(DEPTH),$(RTR_SDC),$(@D)/next,$(RTR_RTL)) \
 	    > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call keep_changed,$(@D)/next,$(@D))
+	touch $@
 	@grep -h "^cells\|^registers\|^area" $(@D)/banff_rtr.results.rpt
+
+$(RTR_SYNTH_DIR)/banff_rtr.v: $(RTR_SYNTH_DIR)/synth.stamp ;
 
 # ============================================================================
 # Floorplan and placement
