@@ -49,23 +49,25 @@ TILE_COPY_DIR := $(RTR_VIEWS_DIR)/tile
 TILE_COPY     := $(TILE_COPY_DIR)/banff_tile.odb
 
 # The copy is made again whenever the chosen database changes, whatever the
-# files' dates say.
+# files' dates say, and only files whose content differs are replaced, so
+# that the views and the top stand while the tile is unchanged.
 $(RTR_VIEWS_DIR)/tile_source: FORCE
 	@mkdir -p $(@D)
 	@echo $(TILE_VIEW_DB) | cmp -s - $@ || echo $(TILE_VIEW_DB) > $@
 
 $(TILE_COPY): $(TILE_VIEW_DB) $(RTR_VIEWS_DIR)/tile_source
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $< $@
+	rm -rf $(@D).next
+	mkdir -p $(@D).next $(@D)
+	cp $< $(@D).next/banff_tile.odb
 	if [ -f $(basename $<).spef ]; then \
-	    cp $(basename $<).spef $(@D)/banff_tile.spef; \
+	    cp $(basename $<).spef $(@D).next/banff_tile.spef; \
 	    for corner in slow fast; do \
 	        if [ -f $(TILE_REPORTS_DIR)/final_$$corner.txt ]; then \
-	            cp $(TILE_REPORTS_DIR)/final_$$corner.txt $(@D)/; fi; \
+	            cp $(TILE_REPORTS_DIR)/final_$$corner.txt $(@D).next/; fi; \
 	    done; \
 	fi
-	echo $< > $(@D)/source.txt
+	echo $< > $(@D).next/source.txt
+	$(call keep_changed,$(@D).next,$(@D))
 
 # The synthesis rule below adds the tile's own view to SLOW_LIBS, so the
 # views take a copy made before that.
