@@ -2739,6 +2739,12 @@ module banff_tb;
 
     banff_tb_pins pins ();
 
+    // The router takes its rx flits from this copy, not from the interface.
+    // Logic fed only by members written through the virtual interface is
+    // never re-evaluated in the Verilator build, and the tile as Yosys reads
+    // it keeps such logic ahead of its rx registers.
+    logic [511:0] rx_flit [8] = '{default: '0};
+
     // =========================================================================
     // Clocks
     // =========================================================================
@@ -2770,49 +2776,49 @@ module banff_tb;
         .rst_n      (pins.rst_n),
         .scan_in    (scan_in),
         .scan_out   (scan_out),
-        .rx0_flit   (pins.rx_flit[0]),
+        .rx0_flit   (rx_flit[0]),
         .rx0_sb     (pins.rx_sb[0]),
         .rx0_credit (pins.rx_credit[0]),
         .tx0_flit   (pins.tx_flit[0]),
         .tx0_sb     (pins.tx_sb[0]),
         .tx0_credit (pins.tx_credit[0]),
-        .rx1_flit   (pins.rx_flit[1]),
+        .rx1_flit   (rx_flit[1]),
         .rx1_sb     (pins.rx_sb[1]),
         .rx1_credit (pins.rx_credit[1]),
         .tx1_flit   (pins.tx_flit[1]),
         .tx1_sb     (pins.tx_sb[1]),
         .tx1_credit (pins.tx_credit[1]),
-        .rx2_flit   (pins.rx_flit[2]),
+        .rx2_flit   (rx_flit[2]),
         .rx2_sb     (pins.rx_sb[2]),
         .rx2_credit (pins.rx_credit[2]),
         .tx2_flit   (pins.tx_flit[2]),
         .tx2_sb     (pins.tx_sb[2]),
         .tx2_credit (pins.tx_credit[2]),
-        .rx3_flit   (pins.rx_flit[3]),
+        .rx3_flit   (rx_flit[3]),
         .rx3_sb     (pins.rx_sb[3]),
         .rx3_credit (pins.rx_credit[3]),
         .tx3_flit   (pins.tx_flit[3]),
         .tx3_sb     (pins.tx_sb[3]),
         .tx3_credit (pins.tx_credit[3]),
-        .rx4_flit   (pins.rx_flit[4]),
+        .rx4_flit   (rx_flit[4]),
         .rx4_sb     (pins.rx_sb[4]),
         .rx4_credit (pins.rx_credit[4]),
         .tx4_flit   (pins.tx_flit[4]),
         .tx4_sb     (pins.tx_sb[4]),
         .tx4_credit (pins.tx_credit[4]),
-        .rx5_flit   (pins.rx_flit[5]),
+        .rx5_flit   (rx_flit[5]),
         .rx5_sb     (pins.rx_sb[5]),
         .rx5_credit (pins.rx_credit[5]),
         .tx5_flit   (pins.tx_flit[5]),
         .tx5_sb     (pins.tx_sb[5]),
         .tx5_credit (pins.tx_credit[5]),
-        .rx6_flit   (pins.rx_flit[6]),
+        .rx6_flit   (rx_flit[6]),
         .rx6_sb     (pins.rx_sb[6]),
         .rx6_credit (pins.rx_credit[6]),
         .tx6_flit   (pins.tx_flit[6]),
         .tx6_sb     (pins.tx_sb[6]),
         .tx6_credit (pins.tx_credit[6]),
-        .rx7_flit   (pins.rx_flit[7]),
+        .rx7_flit   (rx_flit[7]),
         .rx7_sb     (pins.rx_sb[7]),
         .rx7_credit (pins.rx_credit[7]),
         .tx7_flit   (pins.tx_flit[7]),
@@ -2830,6 +2836,7 @@ module banff_tb;
     always @(negedge clk) begin
         if (bench != null) begin
             bench.step();
+            rx_flit = pins.rx_flit;
             -> bench.tick;
         end
     end
