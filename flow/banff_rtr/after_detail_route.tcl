@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # after_detail_route.tcl
-# Hold repair of single ends on extracted wires
+# Hold and setup repair of single ends on extracted wires
 # ----------------------------------------------------------------------------
 
 # No repair runs on the global routes (see before_global_route.tcl), so the
@@ -10,8 +10,14 @@
 # in the chain that feeds it alone, or else by a new LVT delay cell in front
 # of its pin, whichever leaves the most slack on the worse side. The touched
 # nets are routed again, and a later pass mends what the new wires moved.
+# Ends short of setup are mended the same way, since the tree's repair
+# times the trunk on estimated wires, and delay cells that it put in front
+# of the tiles can be more than the routed trunk needs.
+# Flat timing through the tile's own netlist read the rx paths into the
+# tiles about 11 ps shorter of setup than the tile's view does, so setup is
+# mended up to a wider margin than hold.
 set ::hold_target  2.0
-set ::setup_target 2.0
+set ::setup_target 15.0
 set ::delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
                    HB4xp67_ASAP7_75t_L}
 set ::chain_cells [concat $::delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
@@ -34,11 +40,13 @@ proc score {pin} {
 
 proc short_ends {} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $::hold_target \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        lappend ends [get_property $path_end endpoint]
+    foreach {side target} [list min $::hold_target max $::setup_target] {
+        foreach path_end [find_timing_paths -path_delay $side -slack_max $target \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            lappend ends [get_property $path_end endpoint]
+        }
     }
-    return $ends
+    return [lsort -unique $ends]
 }
 
 proc master_of {inst} {
@@ -131,8 +139,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
     set ends [short_ends]
     puts [format "after_detail_route: pass %d, setup %.1f ps, hold %.1f ps, %d ends under\
-                  %.1f ps of hold" $pass [sta::worst_slack -max] [sta::worst_slack -min] \
-              [llength $ends] $::hold_target]
+                  %.1f ps of setup or %.1f ps of hold" $pass [sta::worst_slack -max] \
+              [sta::worst_slack -min] [llength $ends] $::setup_target $::hold_target]
     if {[llength $ends] == 0 || $pass == 3} {
         break
     }
