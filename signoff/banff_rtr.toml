@@ -2,7 +2,9 @@
 # banff_rtr.toml   sign-off of the router top
 # ============================================================================
 
-include = "signoff/banff_rtr.limits.toml"
+# The bumps' feed points come from the floorplan script, which writes them
+# with the outline.
+include = ["signoff/banff_rtr.limits.toml", "signoff/banff_rtr.power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -96,6 +98,10 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [power]
 workload = "test=power_virus"
+
+[[rebuilt]]
+committed = "signoff/banff_rtr.power.toml"
+built     = "build/banff_rtr/floorplan/power_sources.toml"
 
 # ============================================================================
 # Coverage
