@@ -88,6 +88,14 @@ cfg_rsp     in    8     low byte of the tile's slice of the configuration
                         response
 =========== ===== ===== ========================================================
 
+An entry index of 3 x DEPTH or more on ``rd_ctrl`` (15 at DEPTH 5) reads as a
+zero slice, both at the crossbar and on ``cfg_req``. An output whose
+``xbar_ctrl`` valid bit is 1 and whose source is 9 to 15 registers a zero
+slice. The strip issues neither. While ``scan_en`` is high every clock gate
+of the tile passes the clock, so every buffer entry takes the flit in input
+stage 3 and every output register takes its selected source, whatever the
+write and output valid bits hold.
+
 2. Pipeline
 ===========
 

@@ -92,21 +92,15 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=power_virus"
 
 # ============================================================================
-# Coverage
+# Tile bench
 # ============================================================================
 
-# The strip issues read indexes below 3 x DEPTH and crossbar sources up to 8
-# only, so these defaults are never taken. They keep the read defined for
-# every index rather than leaving it to each tool.
-[[coverage.exclude]]
-module = "banff_tile_input"
-text = ["read_entry < 4'(ENTRIES)"]
-reason = "the strip never issues an entry index of 3 x DEPTH or more"
-
-[[coverage.exclude]]
-module = "banff_tile_xbar"
-text = ["output_source < 4'(SOURCES)"]
-reason = "the strip never issues a crossbar source above 8"
+# The strip never reads an entry index of 3 x DEPTH or more, nor selects a
+# crossbar source above 8, so only a bench at the tile's own pins reaches
+# their zero defaults.
+[[extra_bench]]
+top   = "banff_tile_tb"
+files = ["tb/banff_tile_tb.sv"]
 
 # ============================================================================
 # Mutants

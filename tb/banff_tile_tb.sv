@@ -1,0 +1,489 @@
+// =============================================================================
+// banff_tile_tb.sv
+// Self-checking testbench of the slice tile
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module banff_tile_tb;
+
+    localparam int DEPTH           = 5;
+    localparam int ENTRIES         = 3 * DEPTH;
+    localparam int ERRORS_PRINTED  = 20;
+    localparam int WATCHDOG_CYCLES = 2000;
+    localparam int RANDOM_CYCLES   = 400;
+
+    real          period_ns = 0.8;
+    logic         clk       = 1'b0;
+    logic         scan_en   = 1'b0;
+    logic [3:0]   scan_in   = '0;
+    logic [3:0]   scan_out;
+    logic [511:0] rx_flit   = '0;
+    logic [511:0] tx_flit;
+    logic [39:0]  wr_ctrl   = '0;
+    logic [31:0]  rd_ctrl   = '0;
+    logic [39:0]  xbar_ctrl = '0;
+    logic [7:0]   cfg_req;
+    logic [7:0]   cfg_rsp   = '0;
+
+    int cycle          = 0;
+    int errors         = 0;
+    int checked_slices = 0;
+    int checked_bytes  = 0;
+    int zero_reads     = 0;
+    int high_sources   = 0;
+
+    // =========================================================================
+    // Clock and tile
+    // =========================================================================
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.8;
+        end
+        forever begin
+            #(period_ns / 2.0) clk = ~clk;
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    banff_tile dut (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out),
+        .rx_flit   (rx_flit),
+        .tx_flit   (tx_flit),
+        .wr_ctrl   (wr_ctrl),
+        .rd_ctrl   (rd_ctrl),
+        .xbar_ctrl (xbar_ctrl),
+        .cfg_req   (cfg_req),
+        .cfg_rsp   (cfg_rsp)
+    );
+
+    // =========================================================================
+    // Plan of the next cycle
+    // =========================================================================
+
+    bit         write_valid  [8];
+    logic [3:0] write_entry  [8];
+    logic [3:0] read_entry   [8];
+    bit         output_valid [8];
+    logic [3:0] output_source[8];
+    logic [7:0] response;
+    bit         scan_open;
+    bit         repeat_rx;
+
+    int unsigned random_state = 32'h2545_F491;
+
+    function automatic int unsigned random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random32() % limit);
+    endfunction
+
+    function automatic logic [63:0] random_slice();
+        return {random32(), random32()};
+    endfunction
+
+    // Index bits are random while valid is 0, which must write and send nothing
+    function automatic void clear_plan();
+        for (int p = 0; p < 8; p++) begin
+            write_valid[p]   = 0;
+            write_entry[p]   = 4'(random_below(16));
+            read_entry[p]    = 4'(random_below(ENTRIES));
+            output_valid[p]  = 0;
+            output_source[p] = 4'(random_below(16));
+        end
+        response  = 8'(random32());
+        scan_open = 0;
+        repeat_rx = 0;
+    endfunction
+
+    // =========================================================================
+    // Scoreboard
+    // =========================================================================
+
+    // Slots are taken by cycle number modulo 4, which covers the two cycles
+    // from rx to a write and from a read to tx.
+    logic [63:0] rx_sent      [4][8];
+    logic [63:0] entry_data   [8][ENTRIES];
+    bit          entry_known  [8][ENTRIES];
+    bit          pending_valid[8];
+    int          pending_entry[8];
+    logic [63:0] pending_data [8];
+    logic [63:0] expect_tx    [4][8];
+    bit          expect_known [4][8];
+    logic [7:0]  expect_cfg   [4];
+    bit          expect_cfg_known[4];
+    logic [63:0] selected_data [8];
+    bit          selected_known[8];
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= ERRORS_PRINTED) begin
+            $display("ERROR cycle %0d: %s", cycle, text);
+        end
+    endfunction
+
+    function automatic void reset_scoreboard();
+        for (int p = 0; p < 8; p++) begin
+            pending_valid[p] = 0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                entry_known[p][e] = 0;
+            end
+            for (int slot = 0; slot < 4; slot++) begin
+                rx_sent[slot][p]      = '0;
+                expect_known[slot][p] = 0;
+            end
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            expect_cfg_known[slot] = 0;
+        end
+    endfunction
+
+    // What input p drives to the crossbar one cycle after its read is driven
+    function automatic bit read_known(int p, logic [3:0] index, output logic [63:0] data);
+        if (index >= 4'(ENTRIES)) begin
+            data = '0;
+            return 1;
+        end
+        data = entry_data[p][index];
+        return entry_known[p][index];
+    endfunction
+
+    function automatic void check_pins(int now);
+        int slot = now % 4;
+
+        for (int q = 0; q < 8; q++) begin
+            if (expect_known[slot][q]) begin
+                checked_slices++;
+                if (tx_flit[64*q +: 64] !== expect_tx[slot][q]) begin
+                    fail($sformatf("tx slice %0d is %h, expected %h", q, tx_flit[64*q +: 64],
+                                   expect_tx[slot][q]));
+                end
+            end
+        end
+
+        if (expect_cfg_known[slot]) begin
+            checked_bytes++;
+            if (cfg_req !== expect_cfg[slot]) begin
+                fail($sformatf("cfg_req is %h, expected %h", cfg_req, expect_cfg[slot]));
+            end
+        end
+    endfunction
+
+    // =========================================================================
+    // One cycle
+    // =========================================================================
+
+    // Everything is driven at the falling edge, in the middle of the cycle
+    // that the interface numbers. A write driven in cycle n stores the flit
+    // driven in cycle n-2 and is seen by reads driven from cycle n+1, whose
+    // data leaves on tx and cfg_req in cycle n+2.
+    task automatic step();
+        int          now;
+        int          target;
+        int          prior;
+        logic [63:0] read_data [8];
+        bit          read_valid[8];
+        logic [63:0] slice;
+
+        @(negedge clk);
+        now    = cycle;
+        target = (now + 2) % 4;
+        prior  = (now + 1) % 4;
+        check_pins(now);
+
+        for (int p = 0; p < 8; p++) begin
+            if (pending_valid[p]) begin
+                entry_data[p][pending_entry[p]]  = pending_data[p];
+                entry_known[p][pending_entry[p]] = 1;
+            end
+        end
+
+        // A high scan_en opens every clock gate, so every entry takes the
+        // flit in input stage 3 at the edge that ends this cycle, as the
+        // writes driven in the last cycle do.
+        if (scan_open) begin
+            for (int p = 0; p < 8; p++) begin
+                for (int e = 0; e < ENTRIES; e++) begin
+                    entry_data[p][e]  = rx_sent[(now + 1) % 4][p];
+                    entry_known[p][e] = 1;
+                end
+            end
+        end
+
+        for (int p = 0; p < 8; p++) begin
+            read_valid[p] = read_known(p, read_entry[p], read_data[p]);
+            if (read_entry[p] >= 4'(ENTRIES)) begin
+                zero_reads++;
+            end
+        end
+
+        // The output gates see scan_en at once but xbar_ctrl a cycle late,
+        // so a high scan_en loads every output with the source selected in
+        // the cycle before, as if that cycle's valid bit had been 1.
+        if (scan_open) begin
+            for (int q = 0; q < 8; q++) begin
+                expect_tx[prior][q]    = selected_data[q];
+                expect_known[prior][q] = selected_known[q];
+            end
+        end
+
+        // Crossbar and output registers
+        for (int q = 0; q < 8; q++) begin
+            if (output_source[q] < 4'd8) begin
+                selected_data[q]  = read_data[output_source[q]];
+                selected_known[q] = read_valid[output_source[q]];
+            end else begin
+                selected_data[q]  = (output_source[q] == 4'd8) ? {56'd0, response} : '0;
+                selected_known[q] = 1;
+            end
+            if (!output_valid[q]) begin
+                expect_tx[target][q]    = expect_tx[prior][q];
+                expect_known[target][q] = expect_known[prior][q];
+            end else if (output_source[q] < 4'd8) begin
+                expect_tx[target][q]    = read_data[output_source[q]];
+                expect_known[target][q] = read_valid[output_source[q]];
+            end else if (output_source[q] == 4'd8) begin
+                expect_tx[target][q]    = {56'd0, response};
+                expect_known[target][q] = 1;
+            end else begin
+                expect_tx[target][q]    = '0;
+                expect_known[target][q] = 1;
+                high_sources++;
+            end
+        end
+
+        expect_cfg[target]       = read_data[7][7:0];
+        expect_cfg_known[target] = read_valid[7];
+
+        // Writes of this cycle
+        for (int p = 0; p < 8; p++) begin
+            pending_valid[p] = write_valid[p];
+            pending_entry[p] = int'(write_entry[p]);
+            pending_data[p]  = rx_sent[(now + 2) % 4][p];
+        end
+
+        // Pins
+        for (int p = 0; p < 8; p++) begin
+            slice                 = repeat_rx ? rx_sent[(now + 3) % 4][p] : random_slice();
+            rx_sent[now % 4][p]   = slice;
+            rx_flit[64*p +: 64]   = slice;
+            wr_ctrl[5*p +: 5]     = {write_valid[p], write_entry[p]};
+            rd_ctrl[4*p +: 4]     = read_entry[p];
+            xbar_ctrl[5*p +: 5]   = {output_valid[p], output_source[p]};
+        end
+        cfg_rsp = response;
+        scan_en = scan_open;
+    endtask
+
+    // =========================================================================
+    // Phases
+    // =========================================================================
+
+    task automatic idle(int cycles);
+        for (int i = 0; i < cycles; i++) begin
+            clear_plan();
+            step();
+        end
+    endtask
+
+    task automatic fill_entries();
+        for (int i = 0; i < ENTRIES; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                write_valid[p] = 1;
+                write_entry[p] = 4'((i + p) % ENTRIES);
+            end
+            step();
+        end
+    endtask
+
+    // Every entry of every input, each input turning through the outputs
+    task automatic read_back();
+        for (int i = 0; i < ENTRIES; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = 4'((i + 2 * p) % ENTRIES);
+                output_valid[p]  = 1;
+                output_source[p] = 4'((p + i) % 8);
+            end
+            step();
+        end
+    endtask
+
+    // Each output first takes data from an entry, then zero from index 15
+    task automatic read_index_15();
+        for (int i = 0; i < 8; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = 4'(random_below(ENTRIES));
+                output_valid[p]  = 1;
+                output_source[p] = 4'((p + i) % 8);
+            end
+            step();
+
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = ((p + i) % 2 == 0) ? 4'd15 : 4'(random_below(ENTRIES));
+                output_valid[p]  = 1;
+                output_source[p] = 4'((p + i) % 8);
+            end
+            step();
+        end
+    endtask
+
+    // Sources 9 to 15 on every output, each after a cycle of real data
+    task automatic high_source_sweep();
+        for (int i = 0; i < 7; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = 4'(random_below(ENTRIES));
+                output_valid[p]  = 1;
+                output_source[p] = 4'((p + i) % 8);
+            end
+            step();
+
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = 4'(random_below(ENTRIES));
+                output_valid[p]  = 1;
+                output_source[p] = 4'(9 + (p + i) % 7);
+            end
+            step();
+        end
+    endtask
+
+    // Responses through source 8, and input 7's low byte on cfg_req
+    task automatic config_path();
+        for (int i = 0; i < 2 * ENTRIES; i++) begin
+            clear_plan();
+            read_entry[7] = (i % 5 == 4) ? 4'd15 : 4'(i % ENTRIES);
+            for (int p = 0; p < 8; p++) begin
+                output_valid[p]  = (p == 7) || (i % 3 == 0);
+                output_source[p] = (p == 7 || i % 2 == 0) ? 4'd8 : 4'(p);
+            end
+            step();
+        end
+    endtask
+
+    // Outputs whose valid is 0 must hold the last flit they took
+    task automatic hold_outputs();
+        for (int i = 0; i < 6; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                write_valid[p]   = 1;
+                write_entry[p]   = 4'(random_below(ENTRIES));
+                output_valid[p]  = (i == 0);
+                output_source[p] = 4'(7 - p);
+            end
+            step();
+        end
+    endtask
+
+    // One cycle of scan_en with no write and no valid output, after the
+    // same flits have filled the input stages, then every entry read back
+    task automatic open_gates();
+        clear_plan();
+        step();
+        for (int i = 0; i < 4; i++) begin
+            clear_plan();
+            repeat_rx = 1;
+            step();
+        end
+        clear_plan();
+        repeat_rx = 1;
+        scan_open = 1;
+        for (int p = 0; p < 8; p++) begin
+            output_source[p] = 4'(p);
+        end
+        step();
+        idle(1);
+        read_back();
+    endtask
+
+    task automatic random_traffic(int cycles);
+        for (int i = 0; i < cycles; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                write_valid[p]   = random_below(2) == 1;
+                write_entry[p]   = 4'(random_below(ENTRIES));
+                read_entry[p]    = (random_below(8) == 0) ? 4'd15 : 4'(random_below(ENTRIES));
+                output_valid[p]  = random_below(4) != 0;
+                output_source[p] = 4'(random_below(16));
+            end
+            step();
+        end
+    endtask
+
+    // =========================================================================
+    // Run
+    // =========================================================================
+
+    task automatic finish_run();
+        if (errors > ERRORS_PRINTED) begin
+            $display("%0d more errors not shown", errors - ERRORS_PRINTED);
+        end
+        $display("banff_tile_tb: %0d tx slices and %0d cfg_req bytes checked",
+                 checked_slices, checked_bytes);
+        $display("banff_tile_tb: %0d reads of index 15 and %0d sources above 8 driven",
+                 zero_reads, high_sources);
+        $display("banff_tile_tb: finished in cycle %0d with %0d errors", cycle, errors);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    initial begin
+        int seed;
+
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
+        if (random_state == 0) begin
+            random_state = 32'h1;
+        end
+        reset_scoreboard();
+        $display("banff_tile_tb: seed %0d", seed);
+
+        // The tile has no reset, so nothing is judged until the control
+        // registers and input stages hold driven values.
+        idle(4);
+
+        fill_entries();
+        read_back();
+        read_index_15();
+        high_source_sweep();
+        config_path();
+        hold_outputs();
+        open_gates();
+        random_traffic(RANDOM_CYCLES);
+        idle(3);
+
+        if (checked_slices == 0 || zero_reads == 0 || high_sources == 0) begin
+            fail("the run checked no slice, no read of index 15 or no source above 8");
+        end
+        finish_run();
+    end
+
+    initial begin
+        wait (cycle > WATCHDOG_CYCLES);
+        fail("watchdog: the run did not finish");
+        finish_run();
+    end
+
+endmodule
