@@ -30,9 +30,11 @@ R008  banff_tile 5       detailed route    +11.0  0     +3.6  2 edges  0     4,9
 R009  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,925     22,911
 R010  banff_rtr  5       mutants (RTL)     n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R011  banff_rtr  5       detailed route    +15.0  0     +1.8  0        0     7,336     60,485
+R012  banff_rtr  5       detailed route    +10.6  0     +2.2  0        0     7,679     64,295
+R013  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,925     22,911
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
-For R003, R007 and R011 the area and cells are the strip's and bands' alone; the eight tiles are
+R012 was a trial of a thinner clock trunk and was not kept. For R003, R007, R011 and R012 the area and cells are the strip's and bands' alone; the eight tiles are
 macros. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005 and R008 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
@@ -53,3 +55,5 @@ that still have free physical tracks; detailed routing is clean on both.
    R009_tile_signoff
    R010_mutants
    R011_top_route
+   R012_top_trunk_width
+   R013_tile_signoff

@@ -231,3 +231,19 @@ flat-timing:
 	    $(FLAT_DIR)/slow_func.txt $(FLAT_DIR)/fast_func.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage flat_shift \
 	    $(FLAT_DIR)/slow_shift.txt $(FLAT_DIR)/fast_shift.txt
+
+# ============================================================================
+# Each tile's worst IR drop
+# ============================================================================
+
+.PHONY: tile-ir
+
+# The top's drop at each tile plus the tile's own, from the grid analyses of
+# the last whole sign-off run of each level, with the IR maps of both
+TILE_IR_DIR  := $(CHECKS_DIR)/tile_ir
+TOP_IR_RUN   ?= build/signoff/banff_rtr/ir
+TILE_IR_RUN  ?= build/signoff/banff_tile/ir
+
+tile-ir:
+	python3 scripts/tile_ir.py --top-ir $(TOP_IR_RUN) --tile-ir $(TILE_IR_RUN) \
+	    --maps $(TILE_IR_DIR) --report $(TILE_IR_DIR)/report.txt

@@ -73,28 +73,11 @@ set trunk_nets [list $trunk]
 # Trunk and spines
 # ============================================================================
 
-# At the default width, 80 um of M6 between repeaters keeps the trunk's
-# edges under 40 ps at the slow corner.
-set units [$block getDbUnitsPerMicron]
-set repeater_spacing [expr {80 * $units}]
-
-lassign [clock_repeaters $block $db clock_trunk $spine_cell $trunk \
-             $root_x $centre_x $band_y $repeater_spacing] trunk cells nets
-lappend trunk_cells {*}$cells
-lappend trunk_nets {*}$nets
 set centre [clock_buffer $block $db clock_centre $centre_cell $trunk $centre_x $band_y]
-lappend trunk_cells clock_centre
-lappend trunk_nets $centre
-
-foreach side {west east} spine_x [list $west_x $east_x] {
-    lassign [clock_repeaters $block $db clock_run_$side $spine_cell $centre \
-                 $centre_x $spine_x $band_y $repeater_spacing] run cells nets
-    lappend trunk_cells {*}$cells
-    lappend trunk_nets {*}$nets
-    set $side [clock_buffer $block $db clock_spine_$side $spine_cell $run $spine_x $band_y]
-    lappend trunk_cells clock_spine_$side
-    lappend trunk_nets [set $side]
-}
+set west [clock_buffer $block $db clock_spine_west $spine_cell $centre $west_x $band_y]
+set east [clock_buffer $block $db clock_spine_east $spine_cell $centre $east_x $band_y]
+lappend trunk_cells clock_centre clock_spine_west clock_spine_east
+lappend trunk_nets $centre $west $east
 
 set branches {}
 foreach {first second} {0 1 2 3 4 5 6 7} {

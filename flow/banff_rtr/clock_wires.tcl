@@ -9,11 +9,10 @@
 set_wire_rc -clock -layers {M4 M5}
 set_routing_layers -signal $::env(RTR_SIGNAL_LAYERS) -clock $::env(RTR_CLOCK_LAYERS)
 
-# Trunk rule: M6 and M7 at their default width and twice their spacing.
-# Sign-off extracts every wire at its layer's default width, so a wider
-# trunk would be timed there as a thin one, 25 ps later at the tiles' pins.
-set trunk_width   {M6:M7 0.032}
-set trunk_spacing {M6:M7 0.064}
+# Trunk rule: wide M6 and M7 from the layers' width tables, at twice the
+# spacing that this width needs
+set trunk_width   {M6:M7 0.16}
+set trunk_spacing {M6:M7 0.144}
 
 # The estimate prices only rules made in the session, and a rule read with
 # the database counts as the default one (157 ps to the strip's centre at

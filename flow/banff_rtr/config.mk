@@ -98,9 +98,8 @@ export HOLD_SLACK_MARGIN  = 5
 # Routing
 # ============================================================================
 
-# The trunk is routed globally without its rule, which at its first width
-# of 0.16 um left it too few tracks on M6 and M7, and gets the rule back for
-# detailed routing. No
+# The trunk is routed globally without its rule, which leaves it too few
+# tracks on M6 and M7, and gets the rule back for detailed routing. No
 # repair runs on the global routes, because each repair step would route
 # the trunk again with its rule, on M4. Timing is repaired on extracted
 # wires after detailed routing instead.

@@ -1,0 +1,18 @@
+name,figure,value
+banff_tile,bench_head_latency_cycles,6
+banff_tile,bench_peak_throughput_pct,100
+banff_tile,bench_uniform_throughput_pct,64
+banff_tile,bench_virus_window_end_ns,1846
+banff_tile,bench_virus_window_start_ns,246
+banff_tile,cell_area_um2,4925.43
+banff_tile,core_area_um2,6661.66
+banff_tile,die_area_um2,6845.83
+banff_tile,excepted_endpoints,8
+banff_tile,exceptions,4
+banff_tile,hold_slack_ns,0.003585
+banff_tile,period_ns,0.8
+banff_tile,power_mw,18.9652
+banff_tile,setup_slack_ns,0.017663
+banff_tile,synth_cells,18228
+banff_tile,timed_endpoints,40720
+banff_tile,wire_length_um,170775
