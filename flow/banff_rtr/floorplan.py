@@ -34,7 +34,7 @@ EDGE_PIN_PITCH = 3 * M5_PITCH
 
 BUMP_PITCH = 50.0
 PAD = 16.0
-M9_PITCH = 10.0
+M9_PITCH = 5.0
 M9_STEP = 2.0
 
 TILES_WEST = [0, 1, 2, 3]
@@ -240,8 +240,8 @@ def bumps(width, height):
 def sources(width, height):
     """Feed points on the M9 straps of each bump's net, under its pad.
 
-    pdn.tcl lays the M9 straps of one net every 10 um, VDD 2.5 um west and
-    VSS 2.5 um east of each bump column, so two straps of each net pass
+    pdn.tcl lays the M9 straps of one net every 5 um, VDD 1.25 um west and
+    VSS 1.25 um east of each bump column, so three straps of each net pass
     under every 16 um pad.
     """
     points = {"VDD": [], "VSS": []}

@@ -16,9 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # Bumps stand on a 50 um checkerboard laid symmetrically over the die. The
-# M9 straps of each net repeat every 10 um, VDD 2.5 um west and VSS 2.5 um
-# east of every bump column, so two straps of each net pass under each
-# 16 um pad. M8 follows the bump rows in the same way.
+# M9 straps of each net repeat every 5 um, VDD 1.25 um west and VSS 1.25 um
+# east of every bump column, so three straps of each net pass under each
+# 16 um pad. M8 follows the bump rows in the same way. At 1.5 um and 1 um
+# apart the straps stay below the width that needs two cuts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -29,8 +30,8 @@ set core_west  [expr {[$core xMin] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
 
 set bump_pitch 50.0
-set strap_pitch 10.0
-set wide_strap 1.6
+set strap_pitch 5.0
+set wide_strap 1.5
 
 proc first_bump {length pitch} {
     set count [expr {max(1, round($length / $pitch))}]
@@ -60,7 +61,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 
 # M6 straps cross the tiles and land on their M5 supply pins. M7 stands
 # under the M9 straps, so that the stack from the bumps down is straight.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.9
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.504 -pitch 2.16 -offset 0.9
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
     -pitch $strap_pitch -offset $m9_offset
 add_pdn_stripe -grid core -layer M8 -width $wide_strap -spacing $wide_spacing \
