@@ -127,6 +127,43 @@ proc mend_end {pin} {
     return 1
 }
 
+# The two spines' routes differ by up to 15 ps of wire to the centre, which
+# the tree's estimate cannot see. Their buffers are sized again on the
+# extracted wires, so that both halves of the tiles see the same arrival.
+proc spine_arrival {tiles} {
+    set arrivals {}
+    foreach tile $tiles {
+        lappend arrivals [get_property [get_pins u_tile$tile/clk] arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+proc balance_spines {} {
+    set sizes {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set spines {clock_spine_west clock_spine_east}
+    unset_dont_touch [get_cells $spines]
+    set start [expr {[spine_arrival {0 1 2 3}] - [spine_arrival {4 5 6 7}]}]
+    set best_gap [expr {abs($start)}]
+    set best [lmap spine $spines {master_of [get_cells $spine]}]
+    foreach west $sizes {
+        foreach east $sizes {
+            replace_cell [get_cells clock_spine_west] $west
+            replace_cell [get_cells clock_spine_east] $east
+            set gap [expr {abs([spine_arrival {0 1 2 3}] - [spine_arrival {4 5 6 7}])}]
+            if {$gap < $best_gap - 0.5} {
+                set best_gap $gap
+                set best [list $west $east]
+            }
+        }
+    }
+    replace_cell [get_cells clock_spine_west] [lindex $best 0]
+    replace_cell [get_cells clock_spine_east] [lindex $best 1]
+    set_dont_touch [get_cells $spines]
+    puts [format "after_detail_route: spines %s and %s, west tiles %.1f ps after the east ones\
+                  (%.1f before)" {*}$best [expr {[spine_arrival {0 1 2 3}] - \
+                  [spine_arrival {4 5 6 7}]}] $start]
+}
+
 # ============================================================================
 # Passes
 # ============================================================================
@@ -141,11 +178,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts [format "after_detail_route: pass %d, setup %.1f ps, hold %.1f ps, %d ends under\
                   %.1f ps of setup or %.1f ps of hold" $pass [sta::worst_slack -max] \
               [sta::worst_slack -min] [llength $ends] $::setup_target $::hold_target]
-    if {[llength $ends] == 0 || $pass == 3} {
+    if {([llength $ends] == 0 && $pass > 1) || $pass == 3} {
         break
     }
 
     global_route -start_incremental
+    if {$pass == 1} {
+        balance_spines
+        set ends [short_ends]
+    }
     set changes 0
     foreach pin $ends {
         for {set round 0} {$round < 3 && [score $pin] < 0} {incr round} {

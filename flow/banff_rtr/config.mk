@@ -70,6 +70,9 @@ export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tc
 export PRE_CTS_TCL        = $(RTR_ROOT)/flow/banff_rtr/clock_trunk.tcl
 export CLOCK_STRIP_CELL   = BUFx4f_ASAP7_75t_L
 export CLOCK_STRIP_STAGES = 1
+# The routed trunk came 15 ps later at the tiles, against the strip, than
+# the tree's estimate (R014).
+export CLOCK_STRIP_BIAS   = 15
 export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
 
 # Clock nets that reach no register or tile, the trunk's among them, route on

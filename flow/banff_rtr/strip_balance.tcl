@@ -46,7 +46,10 @@ if {$stages > 0} {
 set start $offset
 set added 0
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-while {$offset > $delay / 2 && $added < 16} {
+# The routed trunk reaches the tile pins later against the strip than its
+# estimate here says, so the strip is matched to a point that much later.
+set bias $::env(CLOCK_STRIP_BIAS)
+while {$offset + $bias > $delay / 2 && $added < 16} {
     set name clock_strip_$stages
     lassign [box_centre [$tap getBBox]] x y
     set y [expr {$y + ($added + 1) * 4 * $row_height}]
