@@ -6,7 +6,7 @@
 # with the outline.
 include = ["signoff/banff_rtr.limits.toml", "signoff/banff_rtr.power.toml"]
 design  = "design.json"
-patience = 3
+patience = 2
 
 [files]
 synth = "build/banff_rtr/synth/banff_rtr.v"
