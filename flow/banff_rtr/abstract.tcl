@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# One view of the tile, in its own session
+# One view of the tile or the top, in its own session
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(NUM_CORES)
 set view $::env(TILE_VIEW)
 set out  $::env(TILE_VIEW_OUT)
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "banff_tile"}]
 
 if {$view eq "lef"} {
 
@@ -32,10 +33,13 @@ if {$view eq "lef"} {
     }
     read_db $::env(TILE_DB)
 
-    # A routed tile brings its extraction and its tree. The constraints are
+    # A routed block brings its extraction and its tree. The constraints are
     # then read behind the tree, so that the port budgets count from its mean
     # arrival and the clock pin carries the tree's delay.
     set spef [file rootname $::env(TILE_DB)].spef
+    if {[info exists ::env(VIEW_SPEF)]} {
+        set spef $::env(VIEW_SPEF)
+    }
     if {[file exists $spef]} {
         read_spef $spef
         set ::clock_tree_built 1
@@ -47,5 +51,5 @@ if {$view eq "lef"} {
         estimate_parasitics -placement
     }
 
-    write_timing_model -library_name banff_tile_$view -cell_name banff_tile $out
+    write_timing_model -library_name ${cell}_$view -cell_name $cell $out
 }

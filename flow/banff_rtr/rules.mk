@@ -27,7 +27,7 @@ RTR_RTL := $(sort $(wildcard rtl/*.sv))
 RTR_SDC ?= constraints/banff_rtr.func.sdc
 
 .PHONY: abstract-tile synth-top floorplan-top place-top groute-top cts-top clock-report-top \
-        route-top report-top scan-order picture-top check-floorplan
+        route-top report-top views-top scan-order picture-top check-floorplan
 
 # ============================================================================
 # Tile views
@@ -89,29 +89,42 @@ $(RTR_VIEWS_DIR)/banff_tile.sdc: $(TILE_VIEW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# Each view is written into next/ and replaces the kept one only where it
+# differs, so that the top's synthesis and layout stand on unchanged views.
 TILE_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) TILE_DB=$(TILE_COPY) \
-                TILE_VIEW_SDC=$(RTR_VIEWS_DIR)/banff_tile.sdc TILE_VIEW_OUT=$@
+                TILE_VIEW_SDC=$(RTR_VIEWS_DIR)/banff_tile.sdc TILE_VIEW_OUT=$(@D)/next/$(@F)
+
+keep_view = cmp -s $(@D)/next/$(@F) $@ || cp $(@D)/next/$(@F) $@
 
 $(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_COPY) flow/banff_rtr/abstract.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=lef \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/lef.log 2>&1 \
 	    || (tail -20 $(@D)/lef.log; exit 1)
+	$(keep_view)
+	cmp -s $(@D)/next/banff_tile.def $(@D)/banff_tile.def \
+	    || cp $(@D)/next/banff_tile.def $(@D)/banff_tile.def
 
 $(RTR_VIEWS_DIR)/banff_tile_ss.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=ss TILE_VIEW_LIBS="$(TILE_SLOW_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ss.log 2>&1 \
 	    || (tail -20 $(@D)/ss.log; exit 1)
+	$(keep_view)
 
 $(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=ff TILE_VIEW_LIBS="$(TILE_FAST_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ff.log 2>&1 \
 	    || (tail -20 $(@D)/ff.log; exit 1)
+	$(keep_view)
 
 $(RTR_VIEWS_DIR)/banff_tile_tt.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=tt TILE_VIEW_LIBS="$(TILE_TYP_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/tt.log 2>&1 \
 	    || (tail -20 $(@D)/tt.log; exit 1)
+	$(keep_view)
 
 # ============================================================================
 # Synthesis
@@ -305,3 +318,37 @@ check-floorplan:
 	    --top-config flow/banff_rtr/config.mk \
 	    --tile-config flow/banff_tile/config.mk \
 	    --sources $(RTR_PLAN_DIR)/power_sources.toml
+
+# ============================================================================
+# Top views
+# ============================================================================
+
+# The routed top's LEF and its Liberty at each corner, each in a session of
+# its own, with the tile's view of the same corner inside it
+TOP_VIEWS_DIR := $(RTR_BUILD_DIR)/views
+TOP_VIEWS     := $(addprefix $(TOP_VIEWS_DIR)/banff_rtr, .lef _ss.lib _ff.lib _tt.lib)
+
+views-top: $(TOP_VIEWS)
+
+$(TOP_VIEWS_DIR)/banff_rtr.sdc: $(RTR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+TOP_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) VIEW_CELL=banff_rtr \
+               TILE_DB=$(RTR_RESULTS)/6_final.odb VIEW_SPEF=$(RTR_RESULTS)/6_final.spef \
+               TILE_VIEW_SDC=$(TOP_VIEWS_DIR)/banff_rtr.sdc TILE_VIEW_OUT=$@
+
+$(TOP_VIEWS_DIR)/banff_rtr.lef: $(RTR_RESULTS)/6_final.odb flow/banff_rtr/abstract.tcl
+	@mkdir -p $(@D)
+	$(TOP_VIEW_ENV) TILE_VIEW=lef \
+	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/lef.log 2>&1 \
+	    || (tail -20 $(@D)/lef.log; exit 1)
+
+$(TOP_VIEWS_DIR)/banff_rtr_%.lib: $(RTR_RESULTS)/6_final.odb $(TOP_VIEWS_DIR)/banff_rtr.sdc \
+                                  flow/banff_rtr/abstract.tcl
+	$(TOP_VIEW_ENV) TILE_VIEW=$* \
+	    TILE_VIEW_LIBS="$(TILE_$(call corner_libs,$*)_LIBS) $(RTR_VIEWS_DIR)/banff_tile_$*.lib" \
+	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/$*.log 2>&1 \
+	    || (tail -20 $(@D)/$*.log; exit 1)
+
+corner_libs = $(if $(filter ss,$(1)),SLOW,$(if $(filter ff,$(1)),FAST,TYP))
