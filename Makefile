@@ -143,27 +143,28 @@ ci-function:
 	$(CI_SIGNOFF) signoff/banff_tile.toml --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/ci_banff_tile_function
 
-# Both levels at full size: the tile through detailed routing, the top as far
-# as it goes, each held to its slack with the pending list
+# Both levels at full size through detailed routing, each held to its slack
+# with the pending list. route-top and route-tile stop on a router marker.
 # The tile's views are made in a second make, which sees the routed tile
 # that the first one built.
 ci-flow:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
+	$(MAKE) report-top
 	python3 scripts/check_slack.py --level banff_tile --stage route \
 	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
-	python3 scripts/check_slack.py --level banff_rtr --stage cts \
-	    $(RTR_REPORTS)/cts_timing_slow.txt $(RTR_REPORTS)/cts_timing_fast.txt
+	python3 scripts/check_slack.py --level banff_rtr --stage route \
+	    $(RTR_REPORTS)/final_slow.txt $(RTR_REPORTS)/final_fast.txt
 
-# Constraints and taps on each level's layout
+# Constraints and taps on each level's routed layout
 ci-early: ci-flow
 	$(CI_SIGNOFF) signoff/banff_tile.toml --early $(TILE_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_tile_early
-	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/3_place.def \
+	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
+	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
 include model/model.mk
 
 # ============================================================================
@@ -177,6 +178,7 @@ include model/model.mk
 signoff:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
+	$(MAKE) report-top
 	signoff run signoff/banff_tile.toml --out $(SIGNOFF_OUT)/banff_tile
 	signoff run signoff/banff_rtr.toml --out $(SIGNOFF_OUT)/banff_rtr
-	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop
+	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
