@@ -73,6 +73,20 @@ input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
 
 # ============================================================================
+# Crossings
+# ============================================================================
+
+# The scan inputs have no setup check in functional mode, so they count as
+# asynchronous there. They reach the tiles' chain inputs, whose first scan
+# flops take their functional input while scan_en is held at 0.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan data; with scan_en held at 0 every chain's first flop inside the tile takes its functional input, so scan_in is never captured in functional mode"
+
+# ============================================================================
 # Hardened tile
 # ============================================================================
 
