@@ -17,6 +17,7 @@ import numpy as np
 parser = argparse.ArgumentParser()
 parser.add_argument("--top-ir", required=True, type=Path, help="the top's sign-off ir folder")
 parser.add_argument("--tile-ir", required=True, type=Path, help="the tile's sign-off ir folder")
+parser.add_argument("--volts", type=float, default=0.63, help="supply at the power corner (SS)")
 parser.add_argument("--tiles", type=int, default=8)
 parser.add_argument("--limit-pct", type=float, default=2.4)
 parser.add_argument("--top-share-pct", type=float, default=1.4)
@@ -55,10 +56,11 @@ def read_voltages(folder, rail):
 
 
 def source_volts(rail, voltages):
-    # Sources sit at the supply, so the highest VDD node and the lowest VSS
-    # node are the feed points.
     values = [volts for *_, volts in voltages]
-    return max(values) if rail == "VDD" else min(values)
+    source = args.volts if rail == "VDD" else 0.0
+    if (rail == "VDD" and max(values) > source + 1e-6) or (rail == "VSS" and min(values) < -1e-6):
+        fail(f"{rail} has a node beyond its supply of {source} V: is --volts the power corner's?")
+    return source
 
 
 def drop(rail, volts, source):
