@@ -58,4 +58,9 @@ flops have only an inverted output, and their order is written by
 
 The tile's LEF and its Liberty views at SS, TT and FF are written from its
 routed layout, each corner in its own session (``make abstract-tile``). The
-top's own views and the merged GDS are not made in this release.
+top's views are written the same way from the routed top, with the tile's
+view of each corner inside it (``make views-top``). The top's GDS holds the
+tile's layout merged in (``make report-top``). Every view is written from
+an SDC without a driving cell, so that the driver's delay is not counted
+into every arc. The top's Liberty times only the paths outside the tiles,
+as each tile's view gives them.
