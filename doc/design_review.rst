@@ -26,8 +26,9 @@ second review of the revised architecture. All five were found by reading,
 and all were accepted. The last column names the run
 that covers each finding, either a run of the top testbench by its plusarg
 or a run of the flow. Every bench run named passes on the RTL, and the flow
-runs are recorded in runs/ (the clock trial in R004 and R011, the flat
-timing in R011, the congestion map in R011, the floorplan check in R007).
+runs are recorded in runs/ (the clock trial in R004, R011 and R014, the
+flat timing in R011 and R014, the congestion map in R011 and R014, the
+floorplan check in R007).
 
 The findings are listed in the following table.
 
