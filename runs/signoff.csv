@@ -1,4 +1,18 @@
 name,figure,value
+banff_rtr,bench_head_latency_cycles,6
+banff_rtr,bench_peak_throughput_pct,100
+banff_rtr,bench_uniform_throughput_pct,64
+banff_rtr,bench_virus_window_end_ns,1846
+banff_rtr,bench_virus_window_start_ns,246
+banff_rtr,cell_area_um2,7235.5
+banff_rtr,core_area_um2,75479.2
+banff_rtr,die_area_um2,75821.5
+banff_rtr,hold_slack_ns,-0.030381
+banff_rtr,period_ns,0.8
+banff_rtr,power_mw,180.976
+banff_rtr,setup_slack_ns,0.013294
+banff_rtr,synth_cells,35730
+banff_rtr,wire_length_um,468176
 banff_tile,bench_head_latency_cycles,6
 banff_tile,bench_peak_throughput_pct,100
 banff_tile,bench_uniform_throughput_pct,64
