@@ -89,8 +89,12 @@ and the flow's clock report stands in for clocks.
 The IR drop is read at the single node of each tile supply pin where the
 analysis draws the tile's 19 mW. The top's own cells read at most 1.43% on
 VDD (four clock buffers in a channel beside such a node) and 1.19% on VSS.
-The VSS side reads about 4 mV worse than VDD at every tile, which is not
-traced yet. Each tile's worst drop comes from ``make tile-ir``.
+The VSS side reads about 4 mV worse than VDD at every tile. The node sits
+at the middle of each tile pin (y = 59.694 um), on a VDD strap of M6
+(59.202 to 59.778 um) and 0.9 um from the nearest VSS straps, so the VSS
+current first runs along the 0.12 um M5 pin, at 3.9 ohm/um. In the tile the
+current enters along the whole pin. Each tile's worst drop comes from
+``make tile-ir``.
 
 Not run: a whole run of the top with patience high enough for the audit to
 end (about 20 hours a mode).
