@@ -16,6 +16,7 @@ import tomllib
 
 TILE_UTILIZATION = (63.0, 73.0)
 MAX_CHANNEL = 10.0
+MAX_SLVT_SHARE = 35.0
 ASPECT = (4.5, 5.5)
 TILE_TOP_LAYER = "M5"
 TOP_TOP_LAYER = "M7"
@@ -469,10 +470,27 @@ def on_wire(wire, x, y):
 # Main
 # ============================================================================
 
+def check_slvt(level, layout, lef_macros):
+    # SLVT share of the standard cells, taps and fill left out. An SLVT cell
+    # counts by its name, so that one from a view the LEFs lack is seen.
+    cells = slvt = 0
+    for master, *_ in layout["components"].values():
+        macro = lef_macros.get(master)
+        is_slvt = master.endswith("_ASAP7_75t_SL")
+        if is_slvt or (macro and macro["class"].startswith("CORE") and "WELLTAP" not in macro["class"]
+                       and "SPACER" not in macro["class"]):
+            cells += 1
+            slvt += is_slvt
+    share = 100 * slvt / cells if cells else 100.0
+    report(cells > 0 and share <= MAX_SLVT_SHARE, f"{level} SLVT share",
+           f"{share:.1f} % of {cells} cells (at most {MAX_SLVT_SHARE:.0f})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the placed tile and top against the floorplan.")
     parser.add_argument("--top-def", required=True)
-    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-def", required=True, help="the routed tile")
+    parser.add_argument("--top-final-def", required=True, help="the routed top")
     parser.add_argument("--tile-start-def", required=True, help="the tile's first placement")
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEFs")
@@ -481,7 +499,7 @@ def main():
     parser.add_argument("--sources", required=True, help="power sources of the top, as TOML")
     args = parser.parse_args()
 
-    inputs = [args.top_def, args.tile_def, args.tile_start_def, args.tile_lef, args.top_config, args.tile_config, args.sources] + args.lef
+    inputs = [args.top_def, args.top_final_def, args.tile_def, args.tile_start_def, args.tile_lef, args.top_config, args.tile_config, args.sources] + args.lef
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     for path in missing:
         report(False, "input", f"{path} is missing")
@@ -495,6 +513,8 @@ def main():
 
     check_tile(tile, read_def(args.tile_start_def), sites, macros, read_config(args.tile_config))
     check_top(top, macros["banff_tile"], macros, read_config(args.top_config), sources)
+    check_slvt("tile", tile, macros)
+    check_slvt("top", read_def(args.top_final_def), macros)
 
     print(f"{failures} of the checks failed" if failures else "all checks passed")
     sys.exit(1 if failures else 0)

@@ -311,6 +311,7 @@ $(RTR_BUILD_DIR)/banff_rtr_place.png: $(RTR_RESULTS)/3_place.def flow/banff_rtr/
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py \
 	    --top-def $(RTR_RESULTS)/3_place.def \
+	    --top-final-def $(RTR_RESULTS)/6_final.def \
 	    --tile-def $(RTR_VIEWS_DIR)/banff_tile.def \
 	    --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
 	    --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
