@@ -136,11 +136,13 @@ ci: ci-model ci-function ci-flow ci-early ci-checks
 ci-model:
 	python3 -m pytest -q model
 
-# RTL, testbench and mutants, at the top and for the tile where it stands
+# RTL, testbench, coverage and mutants, at the top and for the tile, which
+# its own bench tests at its pins and the top's bench where it stands.
+# Coverage joins from RTL freeze on.
 ci-function:
-	$(CI_SIGNOFF) signoff/banff_rtr.toml --only lock,design,bench,mutants \
+	$(CI_SIGNOFF) signoff/banff_rtr.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_function
-	$(CI_SIGNOFF) signoff/banff_tile.toml --only lock,design,bench \
+	$(CI_SIGNOFF) signoff/banff_tile.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_banff_tile_function
 
 # Both levels at full size through detailed routing, each held to its slack
