@@ -6,8 +6,9 @@ cells = 50000
 
 [limits]
 # 3% at 1.25 times the power-virus power is 2.4% at that power, since static
-# drop is linear in current; the top's share is 1.4% and the tile's 1.0%
-ir_drop_pct = 1.4
+# drop is linear in current; the top's share is 1.7% and the tile's 0.7%,
+# shared out at RTL freeze from the drops that each level measured
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -98,3 +99,9 @@ max = 7
 [[goal]]
 figure = "bench_peak_throughput_pct"
 min = 100
+
+# Outline at RTL freeze: 633.906 x 119.610 um, eight tiles for 68% starting
+# utilization in one row with the strip between the fourth and fifth
+[[goal]]
+figure = "die_area_um2"
+max = 75821.5

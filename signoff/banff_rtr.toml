@@ -144,12 +144,3 @@ reason = "the strip never issues a crossbar source above 8"
 [[mutants.keep]]
 module = "banff_clock_gate"
 reason = "wrapper of the kit's clock gate cell, whose gated clock needs the simulator's event order"
-
-# ============================================================================
-# Outline at RTL freeze
-# ============================================================================
-
-# 633.906 x 119.610 um, from the tile outline for 68% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 75821.5

@@ -6,8 +6,9 @@ cells = 74000
 
 [limits]
 # 3% at 1.25 times the power-virus power is 2.4% at that power, since static
-# drop is linear in current; the tile's share is 1.0% and the top's 1.4%
-ir_drop_pct = 1.0
+# drop is linear in current; the tile's share is 0.7% and the top's 1.7%,
+# shared out at RTL freeze from the drops that each level measured
+ir_drop_pct = 0.7
 
 [routing]
 top_layer = "M5"
@@ -27,3 +28,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 63.072 x 108.540 um, sized for 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6845.84

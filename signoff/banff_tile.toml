@@ -112,12 +112,3 @@ files = ["tb/banff_tile_tb.sv"]
 [[mutants.keep]]
 module = "banff_clock_gate"
 reason = "wrapper of the kit's clock gate cell, whose gated clock needs the simulator's event order"
-
-# ============================================================================
-# Outline at RTL freeze
-# ============================================================================
-
-# 63.072 x 108.540 um, sized for 68% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 6845.84
