@@ -45,7 +45,7 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(NUM_CORES) \
 # are in ps at the slow corner: 60 ps of skew less a reserve for routing,
 # and a leaf slew that stays near 50 ps at the typical corner. The tile's
 # config.mk adds these to its clock_tree_synthesis options.
-TILE_TREE_LIMITS := -max_skew 40 -max_slew 70
+TILE_TREE_LIMITS := -max_skew 12 -max_slew 60
 
 # ============================================================================
 # Top clock tree
