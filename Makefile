@@ -14,6 +14,17 @@ BUILD_DIR := $(abspath build)
 keep_changed = for file in $(1)/*; do \
                    cmp -s $$file $(2)/$${file\#\#*/} || cp $$file $(2)/; done; rm -rf $(1)
 
+# $(call content_of,NAME,FILES) names a stamp whose date moves only when the
+# content of FILES changes, so that a fresh checkout, whose files all carry
+# new dates, does not start the stages that read them again.
+CONTENT_DIR := $(BUILD_DIR)/content
+content_of = $(CONTENT_DIR)/$(1).sha256$(eval $(call content_rule,$(1),$(2)))
+define content_rule
+$(CONTENT_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
 .PHONY: all synth-tile place-tile route-tile report-tile clean-tile FORCE
 
 all: place-tile
@@ -44,8 +55,8 @@ $(TILE_SYNTH_DIR)/depth: FORCE
 # Synthesis runs in a folder of its own, and a result replaces the kept one
 # only where its content differs, so that an unchanged netlist leaves the
 # layout standing.
-$(TILE_SYNTH_DIR)/synth.stamp: $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_DIR)/depth \
-                               tools/synth.tcl tools/flow.mk
+$(TILE_SYNTH_DIR)/synth.stamp: $(call content_of,tile_synth,$(TILE_RTL) $(TILE_SDC) \
+                                   tools/synth.tcl tools/flow.mk) $(TILE_SYNTH_DIR)/depth
 	rm -rf $(@D)/next
 	mkdir -p $(@D)/next
 	$(call synthesize,banff_tile,$(DEPTH),$(TILE_SDC),$(@D)/next,$(TILE_RTL)) \
@@ -57,14 +68,17 @@ $(TILE_SYNTH_DIR)/synth.stamp: $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_DIR)/depth \
 $(TILE_SYNTH_DIR)/banff_tile.v: $(TILE_SYNTH_DIR)/synth.stamp ;
 
 # Outline and pins
-$(TILE_PLAN_DIR)/floorplan.mk: $(TILE_SYNTH_DIR)/banff_tile.v flow/banff_tile/floorplan.py
-	@mkdir -p $(@D)
+$(TILE_PLAN_DIR)/floorplan.mk: $(TILE_SYNTH_DIR)/banff_tile.v \
+                               $(call content_of,tile_floorplan,flow/banff_tile/floorplan.py)
+	@mkdir -p $(@D)/next
 	$(PYTHON) flow/banff_tile/floorplan.py --netlist $< \
-	    $(addprefix --lef ,$(CELL_LEFS)) --out $(@D) | tee $(@D)/outline.txt
+	    $(addprefix --lef ,$(CELL_LEFS)) --out $(@D)/next | tee $(@D)/next/outline.txt
+	$(call keep_changed,$(@D)/next,$(@D))
 
 # The flow starts from the synthesized netlist. A new netlist or outline
 # starts the layout afresh, and -o keeps the flow from synthesizing again.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH_DIR)/banff_tile.v $(TILE_PLAN_DIR)/floorplan.mk $(TILE_SDC)
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH_DIR)/banff_tile.v $(TILE_PLAN_DIR)/floorplan.mk \
+                             $(call content_of,tile_sdc,$(TILE_SDC))
 	rm -rf $(TILE_FLOW_DIR)
 	mkdir -p $(@D)
 	cp $(TILE_SYNTH_DIR)/banff_tile.v $@
@@ -121,6 +135,9 @@ include flow/banff_rtr/rules.mk
 
 FORCE:
 include scripts/checks.mk
+include scripts/clock.mk
+include scripts/throughput.mk
+include scripts/handoff.mk
 
 # ============================================================================
 # Continuous integration
@@ -131,7 +148,11 @@ CI_SIGNOFF  := signoff run -j 4
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-checks
+# The function checks and the model tests run beside the flow, and the early
+# checks beside the project's own, each at its own thread count.
+ci:
+	$(MAKE) -j 3 ci-model ci-function ci-flow
+	$(MAKE) -j 2 ci-early ci-checks
 
 ci-model:
 	python3 -m pytest -q model
@@ -176,11 +197,16 @@ include model/model.mk
 .PHONY: signoff
 
 # Every level from a clean build, then the sign-off command at each level
-# and the project's own checks. It runs outside CI.
+# and the project's own checks. It runs outside CI. The own checks all run
+# (make -k) and the target fails if any of them fails.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS    := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
+                 xprop flat-timing clock-figures tile-ir throughput views-top handoff
+
 signoff:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
 	$(MAKE) report-top
-	signoff run signoff/banff_tile.toml --out $(SIGNOFF_OUT)/banff_tile
-	signoff run signoff/banff_rtr.toml --out $(SIGNOFF_OUT)/banff_rtr
-	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
+	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/banff_tile
+	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/banff_rtr
+	$(MAKE) -k $(OWN_CHECKS)

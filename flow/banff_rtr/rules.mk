@@ -27,7 +27,7 @@ RTR_RTL := $(sort $(wildcard rtl/*.sv))
 RTR_SDC ?= constraints/banff_rtr.func.sdc
 
 .PHONY: abstract-tile synth-top floorplan-top place-top groute-top cts-top clock-report-top \
-        route-top report-top views-top scan-order picture-top check-floorplan
+        route-top report-top views-top picture-top check-floorplan
 
 # ============================================================================
 # Tile views
@@ -85,9 +85,9 @@ RTR_VIEWS := $(RTR_VIEWS_DIR)/banff_tile.lef \
 abstract-tile: $(RTR_VIEWS)
 
 # A driving cell in the SDC would add its delay to every arc of the views.
-$(RTR_VIEWS_DIR)/banff_tile.sdc: $(TILE_VIEW_SDC)
+$(RTR_VIEWS_DIR)/banff_tile.sdc: $(call content_of,tile_view_sdc,$(TILE_VIEW_SDC))
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(TILE_VIEW_SDC) > $@
 
 # Each view is written into next/ and replaces the kept one only where it
 # differs, so that the top's synthesis and layout stand on unchanged views.
@@ -96,7 +96,9 @@ TILE_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) TILE_DB=$(TILE_
 
 keep_view = cmp -s $(@D)/next/$(@F) $@ || cp $(@D)/next/$(@F) $@
 
-$(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_COPY) flow/banff_rtr/abstract.tcl
+RTR_ABSTRACT_TCL := $(call content_of,abstract_tcl,flow/banff_rtr/abstract.tcl)
+
+$(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_COPY) $(RTR_ABSTRACT_TCL)
 	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=lef \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/lef.log 2>&1 \
@@ -105,21 +107,21 @@ $(RTR_VIEWS_DIR)/banff_tile.lef: $(TILE_COPY) flow/banff_rtr/abstract.tcl
 	cmp -s $(@D)/next/banff_tile.def $(@D)/banff_tile.def \
 	    || cp $(@D)/next/banff_tile.def $(@D)/banff_tile.def
 
-$(RTR_VIEWS_DIR)/banff_tile_ss.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile_ss.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc $(RTR_ABSTRACT_TCL)
 	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=ss TILE_VIEW_LIBS="$(TILE_SLOW_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ss.log 2>&1 \
 	    || (tail -20 $(@D)/ss.log; exit 1)
 	$(keep_view)
 
-$(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile_ff.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc $(RTR_ABSTRACT_TCL)
 	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=ff TILE_VIEW_LIBS="$(TILE_FAST_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/ff.log 2>&1 \
 	    || (tail -20 $(@D)/ff.log; exit 1)
 	$(keep_view)
 
-$(RTR_VIEWS_DIR)/banff_tile_tt.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc flow/banff_rtr/abstract.tcl
+$(RTR_VIEWS_DIR)/banff_tile_tt.lib: $(TILE_COPY) $(RTR_VIEWS_DIR)/banff_tile.sdc $(RTR_ABSTRACT_TCL)
 	@mkdir -p $(@D)/next
 	$(TILE_VIEW_ENV) TILE_VIEW=tt TILE_VIEW_LIBS="$(TILE_TYP_LIBS)" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/tt.log 2>&1 \
@@ -136,7 +138,8 @@ synth-top: $(RTR_SYNTH_DIR)/banff_rtr.v
 $(RTR_SYNTH_DIR)/synth.stamp: SLOW_LIBS += $(RTR_VIEWS_DIR)/banff_tile_ss.lib
 $(RTR_SYNTH_DIR)/synth.stamp: CELL_LEFS += $(RTR_VIEWS_DIR)/banff_tile.lef
 $(RTR_SYNTH_DIR)/synth.stamp: NUM_CORES := $(RTR_CORES)
-$(RTR_SYNTH_DIR)/synth.stamp: $(RTR_RTL) $(RTR_SDC) $(RTR_VIEWS) tools/synth.tcl tools/flow.mk
+$(RTR_SYNTH_DIR)/synth.stamp: $(call content_of,top_synth,$(RTR_RTL) $(RTR_SDC) tools/synth.tcl tools/flow.mk) \
+                              $(RTR_VIEWS)
 	rm -rf $(@D)/next
 	mkdir -p $(@D)/next
 	$(call synthesize,banff_rtr,$(DEPTH),$(RTR_SDC),$(@D)/next,$(RTR_RTL)) \
@@ -154,15 +157,17 @@ $(RTR_SYNTH_DIR)/banff_rtr.v: $(RTR_SYNTH_DIR)/synth.stamp ;
 floorplan-top: $(RTR_PLAN_DIR)/floorplan.mk
 
 $(RTR_PLAN_DIR)/floorplan.mk: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banff_tile.lef \
-                              flow/banff_rtr/floorplan.py
-	@mkdir -p $(@D)
+                              $(call content_of,top_floorplan,flow/banff_rtr/floorplan.py)
+	@mkdir -p $(@D)/next
 	$(PYTHON) flow/banff_rtr/floorplan.py --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
 	    --synth-cells $(RTR_SYNTH_DIR)/banff_rtr.cells.rpt $(addprefix --lef ,$(CELL_LEFS)) \
-	    --out $(@D) | tee $(@D)/outline.txt
+	    --out $(@D)/next | tee $(@D)/next/outline.txt
+	$(call keep_changed,$(@D)/next,$(@D))
 
 # The flow starts from the synthesized netlist. A new netlist or outline
 # starts the layout afresh, and -o keeps the flow from synthesizing again.
-$(RTR_RESULTS)/1_2_yosys.v: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_PLAN_DIR)/floorplan.mk $(RTR_SDC)
+$(RTR_RESULTS)/1_2_yosys.v: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_PLAN_DIR)/floorplan.mk \
+                            $(call content_of,top_sdc,$(RTR_SDC))
 	rm -rf $(RTR_FLOW_DIR)
 	mkdir -p $(@D)
 	cp $(RTR_SYNTH_DIR)/banff_rtr.v $@
@@ -227,7 +232,7 @@ clock-report-top: $(RTR_RESULTS)/4_cts.odb
 # their shapes are read once, from the kit
 RTR_TILE_GDS := $(RTR_VIEWS_DIR)/banff_tile.gds
 
-$(RTR_TILE_GDS): $(TILE_RESULTS_DIR)/6_final.gds flow/banff_rtr/tile_gds.py
+$(RTR_TILE_GDS): $(TILE_RESULTS_DIR)/6_final.gds $(call content_of,tile_gds,flow/banff_rtr/tile_gds.py)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/banff_rtr/tile_gds.py --tile $< --out $@ \
 	    $(addprefix --kit ,$(wildcard $(ASAP7_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds))
@@ -276,33 +281,13 @@ report-top: route-top
 	@echo "picture $(RTR_PICTURE)"
 
 # ============================================================================
-# Scan order
-# ============================================================================
-
-# Chain order of the tile and of the top, traced in their latest databases.
-# The top's file names the tile for each of its chains that runs through one.
-RTR_SCAN_DIR := $(RTR_BUILD_DIR)/scan_order
-
-scan-order: $(TILE_COPY)
-	@mkdir -p $(RTR_SCAN_DIR)
-	SCAN_ORDER_DB=$(TILE_COPY) SCAN_ORDER_OUT=$(RTR_SCAN_DIR)/banff_tile.txt \
-	    $(OPENROAD_EXE) -exit -threads $(RTR_CORES) flow/scripts/scan_order.tcl \
-	    > $(RTR_SCAN_DIR)/banff_tile.log 2>&1 || (tail -20 $(RTR_SCAN_DIR)/banff_tile.log; exit 1)
-	db=$(RTR_RESULTS)/4_cts.odb; test -f $$db || db=$(RTR_RESULTS)/3_place.odb; \
-	SCAN_ORDER_DB=$$db SCAN_ORDER_OUT=$(RTR_SCAN_DIR)/banff_rtr.txt \
-	SCAN_ORDER_MACRO=$(RTR_SCAN_DIR)/banff_tile.txt \
-	    $(OPENROAD_EXE) -exit -threads $(RTR_CORES) flow/scripts/scan_order.tcl \
-	    > $(RTR_SCAN_DIR)/banff_rtr.log 2>&1 || (tail -20 $(RTR_SCAN_DIR)/banff_rtr.log; exit 1)
-	@grep -h "^scan_order:" $(RTR_SCAN_DIR)/banff_tile.log $(RTR_SCAN_DIR)/banff_rtr.log \
-	    | tee $(RTR_SCAN_DIR)/lengths.txt
-
-# ============================================================================
 # Picture and checks
 # ============================================================================
 
 picture-top: $(RTR_BUILD_DIR)/banff_rtr_place.png
 
-$(RTR_BUILD_DIR)/banff_rtr_place.png: $(RTR_RESULTS)/3_place.def flow/banff_rtr/picture.tcl
+$(RTR_BUILD_DIR)/banff_rtr_place.png: $(RTR_RESULTS)/3_place.def \
+                                      $(call content_of,top_picture,flow/banff_rtr/picture.tcl)
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef" \
 	PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads $(RTR_CORES) -exit flow/banff_rtr/picture.tcl \
@@ -331,22 +316,22 @@ TOP_VIEWS     := $(addprefix $(TOP_VIEWS_DIR)/banff_rtr, .lef _ss.lib _ff.lib _t
 
 views-top: $(TOP_VIEWS)
 
-$(TOP_VIEWS_DIR)/banff_rtr.sdc: $(RTR_SDC)
+$(TOP_VIEWS_DIR)/banff_rtr.sdc: $(call content_of,top_view_sdc,$(RTR_SDC))
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(RTR_SDC) > $@
 
 TOP_VIEW_ENV = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) VIEW_CELL=banff_rtr \
                TILE_DB=$(RTR_RESULTS)/6_final.odb VIEW_SPEF=$(RTR_RESULTS)/6_final.spef \
                TILE_VIEW_SDC=$(TOP_VIEWS_DIR)/banff_rtr.sdc TILE_VIEW_OUT=$@
 
-$(TOP_VIEWS_DIR)/banff_rtr.lef: $(RTR_RESULTS)/6_final.odb flow/banff_rtr/abstract.tcl
+$(TOP_VIEWS_DIR)/banff_rtr.lef: $(RTR_RESULTS)/6_final.odb $(RTR_ABSTRACT_TCL)
 	@mkdir -p $(@D)
 	$(TOP_VIEW_ENV) TILE_VIEW=lef \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/lef.log 2>&1 \
 	    || (tail -20 $(@D)/lef.log; exit 1)
 
 $(TOP_VIEWS_DIR)/banff_rtr_%.lib: $(RTR_RESULTS)/6_final.odb $(TOP_VIEWS_DIR)/banff_rtr.sdc \
-                                  flow/banff_rtr/abstract.tcl
+                                  $(RTR_ABSTRACT_TCL)
 	$(TOP_VIEW_ENV) TILE_VIEW=$* \
 	    TILE_VIEW_LIBS="$(TILE_$(call corner_libs,$*)_LIBS) $(RTR_VIEWS_DIR)/banff_tile_$*.lib" \
 	    $(OPENROAD_EXE) -exit flow/banff_rtr/abstract.tcl > $(@D)/$*.log 2>&1 \
