@@ -204,7 +204,12 @@ A head flit driven on ``rx{p}`` in cycle 0 that meets no contention and no
 pending configuration access (section 5.3), with its output VC allocatable
 and holding a credit, is driven on ``tx`` in cycle 6. A body flit
 leaves no earlier than one cycle after the flit ahead of it on the same VC.
-The limit at the pins is seven cycles for a head without contention.
+A head that follows the tail of another packet on the same VC leaves no
+earlier than two cycles after that tail, because its VC asks for a new output
+VC only in the cycle after the tail's switch allocation. Without other
+contention it is driven on ``tx`` in cycle 6 or two cycles after that tail,
+whichever is later. The limit at the pins is seven cycles for a head without
+contention.
 
 5. Configuration
 ================

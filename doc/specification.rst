@@ -326,9 +326,13 @@ expects this.
 
 Each buffer entry of a tile is loaded through a clock gate of its own,
 enabled by its write select. Each output register of a tile is gated by the
-valid bit of its ``xbar_ctrl`` field. All clock gates take ``scan_en`` on
-their test enable, so all flops shift. Clock gates are instances of
-``banff_clock_gate``.
+valid bit of its ``xbar_ctrl`` field. It therefore loads only for a flit that
+leaves, and in functional mode ``tx{p}_flit`` keeps its value in every cycle
+in which ``tx{p}_sb`` valid is 0. The exception is a reset asserted in cycle
+A (section 5), after which flits granted up to cycle A+1 still show on
+``tx{p}_flit`` up to cycle A+4 while ``tx{p}_sb`` is already held at 0. All
+clock gates take ``scan_en`` on their test enable, so all flops shift. Clock
+gates are instances of ``banff_clock_gate``.
 
 The root clock multiplexer selects ``scan_clk`` when ``test_mode`` is 1.
 ``test_mode`` is static in each mode, so the multiplexer needs no glitch

@@ -25,7 +25,6 @@ endinterface
 
 package banff_tb_pkg;
 
-    localparam int          DEPTH           = 5;
     localparam logic [15:0] MARK            = 16'hB5A3;
     localparam logic [11:0] CONFIG_ENDPOINT = 12'hFFF;
 
@@ -48,6 +47,7 @@ package banff_tb_pkg;
         int           out_port;
         int           out_vc;
         int           out_cycle;
+        int           tail_cycle;
         logic [511:0] data [];
 
         function new(int length);
@@ -59,6 +59,7 @@ package banff_tb_pkg;
             out_port    = -1;
             out_vc      = -1;
             out_cycle   = -1;
+            tail_cycle  = -1;
         endfunction
     endclass
 
@@ -129,12 +130,6 @@ package banff_tb_pkg;
     localparam logic [7:0] ADDR_PORT_ENABLE = 8'h30;
     localparam logic [7:0] ADDR_PORT_IDLE   = 8'h31;
 
-    localparam registers_t RESET_REGISTERS = '{
-        node:   7'd0,
-        map:    {3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0},
-        limit:  {8{4'(DEPTH)}},
-        enable: 8'hFF
-    };
 
     localparam int RESET_RELEASE_CYCLE = 5;
     localparam int WATCHDOG_CYCLES     = 12000;
@@ -144,7 +139,14 @@ package banff_tb_pkg;
     // Bench
     // =========================================================================
 
-    class banff_bench;
+    class banff_bench #(int DEPTH = 5);
+
+        localparam registers_t RESET_REGISTERS = '{
+            node:   7'd0,
+            map:    {3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0},
+            limit:  {8{4'(DEPTH)}},
+            enable: 8'hFF
+        };
 
         virtual banff_tb_pins pins;
         event                 tick;
@@ -191,6 +193,7 @@ package banff_tb_pkg;
         int           open_tag      [8][3];
         credit_item_t stale_credits [$];
         int           head_cycles   [8][4][$];
+        logic [511:0] tx_last       [8];
 
         // Scoreboard
         banff_packet  packets [int];
@@ -747,6 +750,17 @@ package banff_tb_pkg;
                                    p, reset_assert_cycle, pins.tx_sb[p], pins.rx_credit[p]));
                 end
             end
+
+            // Output registers load only for a flit that leaves
+            // Grants made up to cycle A+1 still load them while the ports
+            // are closed, so the check starts again in cycle A+5.
+            for (int p = 0; p < 8; p++) begin
+                if (cycle > reset_assert_cycle + 4 && pins.tx_sb[p][0] !== 1'b1
+                    && pins.tx_flit[p] !== tx_last[p]) begin
+                    fail($sformatf("tx%0d_flit changed with tx%0d_sb valid low", p, p));
+                end
+                tx_last[p] = pins.tx_flit[p];
+            end
         endfunction
 
         // ---------------------------------------------------------------------
@@ -897,6 +911,9 @@ package banff_tb_pkg;
             end
             packet.received++;
             delivered_flits++;
+            if (sb[4]) begin
+                packet.tail_cycle = cycle;
+            end
             if (sb[4] || packet.received == packet.length) begin
                 if (packet.received != packet.length || !sb[4]) begin
                     fail($sformatf("tx%0d packet %0d: tail after %0d of %0d flits",
@@ -1669,7 +1686,10 @@ package banff_tb_pkg;
 
         task automatic test_latency();
             banff_packet packet;
+            banff_packet first;
+            banff_packet second;
             int          vc;
+            int          expected;
 
             for (int p = 0; p < 8; p++) begin
                 for (int out = 0; out < 8; out++) begin
@@ -1684,6 +1704,36 @@ package banff_tb_pkg;
                     end
                 end
             end
+
+            // Heads right behind a tail on the same VC
+            for (int p = 0; p < 8; p++) begin
+                for (int v = (p == 7) ? 1 : 0; v < 3; v++) begin
+                    for (int length = 1; length <= 2; length++) begin
+                        for (int gap = 1; gap <= 2; gap++) begin
+                            first  = make_packet(p, v, dest_for_output((p + 1) % 8), length);
+                            second = make_packet(p, v, dest_for_output((p + 2) % 8), 1);
+                            queue_packet(first);
+                            wait_cycles(length - 1 + gap);
+                            queue_packet(second);
+                            wait_idle(200);
+                            if (second.send_cycle != first.send_cycle + length - 1 + gap) begin
+                                fail($sformatf("bench drove the head behind the tail on rx%0d VC %0d in cycle %0d, planned %0d",
+                                               p, v, second.send_cycle, first.send_cycle + length - 1 + gap));
+                            end
+                            expected = first.tail_cycle + 2;
+                            if (second.send_cycle + 6 > expected) begin
+                                expected = second.send_cycle + 6;
+                            end
+                            if (first.out_cycle - first.send_cycle != 6 || second.out_cycle != expected) begin
+                                fail($sformatf("rx%0d VC %0d: head in cycle %0d behind a tail in cycle %0d left in cycle %0d, expected %0d",
+                                               p, v, second.send_cycle, first.send_cycle + length - 1,
+                                               second.out_cycle, expected));
+                            end
+                        end
+                    end
+                end
+            end
+
             if (latency_probes != 64) begin
                 fail($sformatf("only %0d of 64 latency probes arrived", latency_probes));
             end
@@ -2724,7 +2774,9 @@ endpackage
 // Testbench top
 // =============================================================================
 
-module banff_tb;
+module banff_tb #(
+    parameter int DEPTH = 5
+);
 
     import banff_tb_pkg::*;
 
@@ -2735,7 +2787,7 @@ module banff_tb;
     logic         scan_en   = 1'b0;
     logic [33:0]  scan_in   = '0;
     logic [33:0]  scan_out;
-    banff_bench   bench;
+    banff_bench #(DEPTH) bench;
 
     banff_tb_pins pins ();
 
@@ -2768,7 +2820,9 @@ module banff_tb;
     // Router
     // =========================================================================
 
-    banff_rtr dut (
+    banff_rtr #(
+        .DEPTH (DEPTH)
+    ) dut (
         .clk        (clk),
         .scan_clk   (scan_clk),
         .test_mode  (test_mode),
