@@ -206,3 +206,69 @@ The findings are listed in the following table.
        earlier rule that a head in the same cycle as the write used the old
        value.
      - ``+test=config`` and ``+test=enable``
+
+3. Review of the IR share and the closure plan
+==============================================
+
+At RTL freeze the IR-drop limit was shared out again between the levels,
+from 1.0% in the tile and 1.4% at the top to 0.7% and 1.7%, with the sum
+of 2.4% at the power-virus power unchanged, and the closure work was
+planned. A reviewer who had no part in either was given the requirements,
+the architecture, the locked limits, the closure plan and the measured
+runs, and recomputed the budgets. Findings B1 to B5 follow, each with the
+run or record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Run that covers it
+   * - B1
+     - Hold padding on the rx paths cannot meet sign-off's hold at the top.
+       A dimension input has 75 ps from die pin to tile pin (515 ps tile
+       budget less 440 ps outside). The buffer and wire take about 40 ps,
+       and padding needs at least 32 ps at FF and 34 ps at SS, so setup at
+       SS fails in the router's extraction (R012 saw -24.6 ps).
+     - serious
+     - No padding. The slack row stays a 'tool:' row, shown by a hand
+       computation of the root net's resistance from the kit's sheet
+       resistance, its length and its drawn width (``scripts/trunk_resistance.py``).
+     - R016, with the hand figure beside both extractions
+   * - B2
+     - The tile's IR headroom depends on its power. The tiles draw 152 of
+       181 mW, and the worst VDD sum of 2.304% passes 2.4% once the tile's
+       power rises by about 5%, for example after a rework of its clock
+       tree.
+     - serious
+     - Tile changes come first, then the top's grid. The top's drop is
+       judged again after every change to the tile, and each tile's worst
+       drop must stay within 2.4% on each rail.
+     - ``make tile-ir`` on the closing layouts, with the tile's power, R017
+   * - B3
+     - One strap cannot cross both nets' current nodes. The VDD and VSS
+       nodes of each tile lie at one height and M6 is horizontal, so
+       covering one with its strap moves the extra 4 mV to the other.
+     - minor
+     - That height lies in the gap between a VDD and a VSS strap at minimum
+       spacing, placed from the tile pins found by query.
+     - R016 and the top's sign-off IR check in R017
+   * - B4
+     - The clock figures in the pending rows were stale: 605.7 ps and
+       119.8 ps belong to the thin trunk of R012, which was not kept. The
+       kept trunk measured 558.7 ps and 114.8 ps.
+     - minor
+     - Every pending row carries the figure of its current run.
+     - Pending list at the closing runs, R017
+   * - B5
+     - An own IR analysis must not replace sign-off's check. A home-made
+       solver standing in for the top's ir row would be a home-made
+       sign-off check.
+     - minor
+     - The project's grid estimate (``flow/banff_rtr/ir_estimate.tcl``) is
+       a design aid for comparing grids. The ir row stays pending with
+       sign-off's figure until sign-off's own check passes.
+     - R016 record
