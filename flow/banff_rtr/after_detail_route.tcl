@@ -202,3 +202,43 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
+
+# ============================================================================
+# Markers left by the last route
+# ============================================================================
+
+# The incremental routes above can leave a notch in a wide clock net. Each
+# net on a marker loses its wires and is routed again in detail inside the
+# guides that it has, which keep a trunk net on its layers and its rule, a
+# few rounds at most, so that the routed database closes without a hand
+# edit.
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        foreach {match name} [regexp -all -inline {net:([^ ]+)} $line] {
+            lappend names $name
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    set names [marker_nets $drc_report]
+    if {[llength $names] == 0} {
+        break
+    }
+    puts "after_detail_route: markers on [llength $names] nets, routed again (round $round): $names"
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+}

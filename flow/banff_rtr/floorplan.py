@@ -176,6 +176,11 @@ def strip_pins():
 
 CORNER_PINS = ["clk", "scan_clk", "test_mode", "scan_en", "rst_n"]
 
+# The outline was frozen with the RTL. The strip keeps the width that it had
+# then, so that the die, the bumps and the pins stay where integration has
+# them, and a later synthesis of the strip only has to fit in it.
+STRIP_AT_FREEZE = 80.946
+
 
 # ============================================================================
 # Outline
@@ -189,6 +194,10 @@ def outline(tile, area):
     by_area = area / (STRIP_UTILIZATION * tile_h)
     by_pins = EDGE_PIN_PITCH * max(len(north), len(south))
     strip = up(max(by_area, by_pins), SITE)
+    if strip > STRIP_AT_FREEZE:
+        sys.exit(f"floorplan: the strip needs {strip:.3f} um, more than the "
+                 f"{STRIP_AT_FREEZE:.3f} um of the outline frozen at RTL freeze")
+    strip = STRIP_AT_FREEZE
 
     # Each tile moves east by less than 0.144 um to put its pins on the
     # top's tracks, so channels may exceed 6 um by that much.
@@ -466,7 +475,7 @@ def main():
     write_sources(plan, out / "power_sources.toml")
 
     width, height = plan["width"], plan["height"]
-    bound = "area" if plan["strip_by_area"] >= plan["strip_by_pins"] else "pins"
+    bound = "the outline at RTL freeze"
     print(f"tile        {tile['width']:8.3f} x {tile['height']:8.3f} um")
     print(f"strip area  {synthesized:8.1f} um2, {area:.1f} with scan flops")
     print(f"strip       {plan['strip']:8.3f} um  (by area {plan['strip_by_area']:.1f}, "

@@ -59,9 +59,61 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 
-# M6 straps cross the tiles and land on their M5 supply pins. M7 stands
-# under the M9 straps, so that the stack from the bumps down is straight.
-add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.504 -pitch 2.16 -offset 0.9
+# M6 straps cross the tiles and land on their M5 supply pins, in VDD and
+# VSS pairs at minimum spacing. The grid analysis draws each tile's current
+# at the middle of each of its supply pins, and the VDD and VSS pins have
+# their middles at one height. That height is put in the gap of a pair, so
+# that each net's node lies at the edge of its own strap. M7 stands under
+# the M9 straps, so that the stack from the bumps down is straight.
+set m6_width   0.576
+set m6_spacing 0.072
+set m6_pitch   2.16
+
+proc tile_pin_middle {block net_name} {
+    set heights {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set bottom [[$inst getBBox] yMin]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getName] ne $net_name} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                    switch $orient {
+                        R0 - MY { lappend heights [expr {$bottom + $middle}] }
+                        MX - R180 { lappend heights [expr {$bottom + $height - $middle}] }
+                        default { error "pdn: tile [$inst getName] stands in $orient" }
+                    }
+                }
+            }
+        }
+    }
+    set heights [lsort -unique -integer $heights]
+    if {[llength $heights] != 1} {
+        error "pdn: the tiles' $net_name pins have [llength $heights] middle heights: $heights"
+    }
+    return [lindex $heights 0]
+}
+
+set pin_middle [tile_pin_middle $block VDD]
+if {[tile_pin_middle $block VSS] != $pin_middle} {
+    error "pdn: the tiles' VDD and VSS pins have their middles at different heights"
+}
+set pin_middle [expr {$pin_middle / double($dbu)}]
+set m6_vdd_centre [expr {$pin_middle - $m6_spacing / 2 - $m6_width / 2}]
+set m6_offset [expr {$m6_vdd_centre - $core_south \
+                     - $m6_pitch * floor(($m6_vdd_centre - $core_south) / $m6_pitch)}]
+puts [format "pdn: tile pin middles at %.3f um, M6 pair offset %.3f um" $pin_middle $m6_offset]
+
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+    -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
     -pitch $strap_pitch -offset $m9_offset
 add_pdn_stripe -grid core -layer M8 -width $wide_strap -spacing $wide_spacing \
