@@ -199,7 +199,8 @@ include model/model.mk
 # Every level from a clean build, then the sign-off command at each level
 # and the project's own checks. It runs outside CI. The own checks all run
 # (make -k) and the target fails if any of them fails.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES  ?= 8
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS    := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
                  xprop flat-timing clock-figures tile-ir throughput views-top handoff
 
@@ -207,6 +208,8 @@ signoff:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
 	$(MAKE) report-top
-	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/banff_tile
-	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/banff_rtr
+	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_OUT)/banff_tile
+	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_OUT)/banff_rtr
 	$(MAKE) -k $(OWN_CHECKS)
