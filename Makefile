@@ -84,7 +84,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH_DIR)/banff_tile.v $(TILE_PLAN_DIR)/flo
 	cp $(TILE_SYNTH_DIR)/banff_tile.v $@
 	cp $(TILE_SDC) $(@D)/1_2_yosys.sdc
 
-TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+TILE_FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/banff_tile/config.mk) \
             WORK_HOME=$(TILE_FLOW_DIR) TILE_BUILD_DIR=$(TILE_BUILD_DIR) \
             NUM_CORES=$(NUM_CORES) TILE_TREE_LIMITS="$(TILE_TREE_LIMITS)" \
@@ -149,10 +149,11 @@ CI_SIGNOFF  := signoff run -j 4
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
 
 # The function checks and the model tests run beside the flow, and the early
-# checks beside the project's own, each at its own thread count.
+# checks beside the project's own, each at its own thread count. Each of
+# them runs its own steps one after another (-j 1).
 ci:
 	$(MAKE) -j 3 ci-model ci-function ci-flow
-	$(MAKE) -j 2 ci-early ci-checks
+	$(MAKE) -j 2 ci-early ci-checks CI_FLOW_DONE=1
 
 ci-model:
 	python3 -m pytest -q model
@@ -171,23 +172,23 @@ ci-function:
 # The tile's views are made in a second make, which sees the routed tile
 # that the first one built.
 ci-flow:
-	$(MAKE) place-tile report-tile
-	$(MAKE) abstract-tile place-top cts-top
-	$(MAKE) report-top
+	$(MAKE) -j 1 place-tile report-tile
+	$(MAKE) -j 1 abstract-tile place-top cts-top
+	$(MAKE) -j 1 report-top
 	python3 scripts/check_slack.py --level banff_tile --stage route \
 	    $(TILE_REPORTS)/final_slow.txt $(TILE_REPORTS)/final_fast.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage route \
 	    $(RTR_REPORTS)/final_slow.txt $(RTR_REPORTS)/final_fast.txt
 
 # Constraints and taps on each level's routed layout
-ci-early: ci-flow
+ci-early: $(if $(CI_FLOW_DONE),,ci-flow)
 	$(CI_SIGNOFF) signoff/banff_tile.toml --early $(TILE_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_tile_early
 	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
 
-ci-checks: ci-flow
-	$(MAKE) check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
+ci-checks: $(if $(CI_FLOW_DONE),,ci-flow)
+	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
 include model/model.mk
 
 # ============================================================================

@@ -173,7 +173,7 @@ $(RTR_RESULTS)/1_2_yosys.v: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_PLAN_DIR)/floorpl
 	cp $(RTR_SYNTH_DIR)/banff_rtr.v $@
 	cp $(RTR_SDC) $(@D)/1_2_yosys.sdc
 
-RTR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+RTR_FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/banff_rtr/config.mk) \
            WORK_HOME=$(RTR_FLOW_DIR) RTR_BUILD_DIR=$(RTR_BUILD_DIR) \
            TILE_VIEWS=$(RTR_VIEWS_DIR) SDC_FILE=$(abspath $(RTR_SDC)) \
