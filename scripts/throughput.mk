@@ -9,9 +9,11 @@
 # Uniform random traffic on the RTL
 # ============================================================================
 
-THROUGHPUT_DIR     := $(BUILD_DIR)/h_throughput
+# The sign-off bench fixes DEPTH and may not override it, so each depth runs
+# a copy of the bench with DEPTH set in both places (bench_at_depth.py).
+THROUGHPUT_DIR     := $(BUILD_DIR)/throughput
 THROUGHPUT_BENCH   ?= tb/banff_tb.sv
-THROUGHPUT_FILES    = $(THROUGHPUT_BENCH) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
+THROUGHPUT_FILES    = $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
 THROUGHPUT_TRAFFIC := +test=uniform +seed=1 +period_ns=0.8
 
 # Target in percent at each depth, DEPTH 5 held to the sign-off bound
@@ -27,7 +29,10 @@ throughput:
 	@mkdir -p $(THROUGHPUT_DIR)
 	rm -f $(foreach depth,$(throughput_depths),$(call throughput_log,$(depth)))
 	for depth in $(throughput_depths); do \
-	    $(call simulate,banff_tb,$(call throughput_log,$$depth),$(THROUGHPUT_FILES),\
-	        $(THROUGHPUT_TRAFFIC),DEPTH=$$depth) || true; done
+	    $(PYTHON) scripts/bench_at_depth.py --bench $(THROUGHPUT_BENCH) --depth $$depth \
+	        --out $(THROUGHPUT_DIR)/banff_tb_depth$$depth.sv && \
+	    $(call simulate,banff_tb,$(call throughput_log,$$depth),\
+	        $(THROUGHPUT_DIR)/banff_tb_depth$$depth.sv $(THROUGHPUT_FILES),$(THROUGHPUT_TRAFFIC)) \
+	        || true; done
 	$(PYTHON) scripts/throughput.py $(foreach run,$(THROUGHPUT_TARGETS),\
 	    --run $(subst :, ,$(run)) $(call throughput_log,$(word 1,$(subst :, ,$(run)))))

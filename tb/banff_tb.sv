@@ -25,6 +25,7 @@ endinterface
 
 package banff_tb_pkg;
 
+    localparam int          DEPTH           = 5;
     localparam logic [15:0] MARK            = 16'hB5A3;
     localparam logic [11:0] CONFIG_ENDPOINT = 12'hFFF;
 
@@ -128,6 +129,12 @@ package banff_tb_pkg;
     localparam logic [7:0] ADDR_DIM_MAP     = 8'h10;
     localparam logic [7:0] ADDR_CREDIT      = 8'h20;
     localparam logic [7:0] ADDR_PORT_ENABLE = 8'h30;
+    localparam registers_t RESET_REGISTERS = '{
+        node:   7'd0,
+        map:    {3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0},
+        limit:  {8{4'(DEPTH)}},
+        enable: 8'hFF
+    };
     localparam logic [7:0] ADDR_PORT_IDLE   = 8'h31;
 
 
@@ -139,14 +146,7 @@ package banff_tb_pkg;
     // Bench
     // =========================================================================
 
-    class banff_bench #(int DEPTH = 5);
-
-        localparam registers_t RESET_REGISTERS = '{
-            node:   7'd0,
-            map:    {3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0},
-            limit:  {8{4'(DEPTH)}},
-            enable: 8'hFF
-        };
+    class banff_bench;
 
         virtual banff_tb_pins pins;
         event                 tick;
@@ -2774,9 +2774,7 @@ endpackage
 // Testbench top
 // =============================================================================
 
-module banff_tb #(
-    parameter int DEPTH = 5
-);
+module banff_tb;
 
     import banff_tb_pkg::*;
 
@@ -2787,7 +2785,7 @@ module banff_tb #(
     logic         scan_en   = 1'b0;
     logic [33:0]  scan_in   = '0;
     logic [33:0]  scan_out;
-    banff_bench #(DEPTH) bench;
+    banff_bench   bench;
 
     banff_tb_pins pins ();
 
@@ -2820,9 +2818,7 @@ module banff_tb #(
     // Router
     // =========================================================================
 
-    banff_rtr #(
-        .DEPTH (DEPTH)
-    ) dut (
+    banff_rtr dut (
         .clk        (clk),
         .scan_clk   (scan_clk),
         .test_mode  (test_mode),
