@@ -361,12 +361,11 @@ bit 63 lies westmost.
 
 The die pins above each tile stand directly over the tile's pins, so above
 tiles 4 to 7 the die order is mirrored too. banff-rtr integration notes give
-this order for the link controllers. The strip takes ``rx{p}_sb`` and
-``rx{p}_credit`` on its north edge and ``tx{p}_sb`` and ``tx{p}_credit`` on
-its south edge, so that each link's pins stay on one edge. ``rst_n``,
-``scan_en`` and ``scan_in`` stand on the strip's north edge and ``scan_out``
-on its south edge. ``clk``, ``scan_clk`` and ``test_mode`` enter at the
-northwest corner.
+this order for the link controllers. The strip takes ``rx{p}_sb`` and both
+credit buses, ``rx{p}_credit`` and ``tx{p}_credit``, on its north edge and
+``tx{p}_sb`` on its south edge. ``scan_in`` stands on the strip's north edge
+and ``scan_out`` on its south edge. ``clk``, ``scan_clk``, ``test_mode``,
+``scan_en`` and ``rst_n`` enter at the northwest corner.
 
 The routing layers of each level are listed in the following table.
 
