@@ -33,13 +33,15 @@ R011  banff_rtr  5       detailed route    +15.0  0     +1.8  0        0     7,3
 R012  banff_rtr  5       detailed route    +10.6  0     +2.2  0        0     7,679     64,295
 R013  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,925     22,911
 R014  banff_rtr  5       sign-off (whole)  +13.3  0     -30.4 0        0     7,236     57,699
+R015  banff_tile 5       detailed route    +12.5  0     +4.0  2 edges  0     4,996     23,482
+R016  banff_rtr  5       detailed route    +4.5   0     +2.0  48 edges 0     7,155     57,601
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012 and R014 the area and cells are the strip's and bands' alone; the eight tiles are
+For R003, R007, R011, R012, R014 and R016 the area and cells are the strip's and bands' alone; the eight tiles are
 macros. R001 gives the DEPTH 4 figures in the table and the others in its
-record. The overflow of R005 and R008 counts gcell edges over the derated capacity
+record. The overflow of R005, R008, R015 and R016 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
@@ -66,3 +68,5 @@ the tile's 63.072 x 108.540 um and the top's 633.906 x 119.610 um
    R012_top_trunk_width
    R013_tile_signoff
    R014_top_signoff
+   R015_tile_tree_and_pins
+   R016_top_grid_pairs
