@@ -52,5 +52,22 @@ started its layout again through a rule that compared dates. Stages now
 start again only when the content of their inputs changes (a stamp of each
 input group under ``build/content``).
 
-Not run here: the tile's sign-off. Its whole run on R015c is part of the
-release run, R017, which gives its power and its own IR drop.
+A whole sign-off run of R015c (``signoff run signoff/banff_tile.toml -j
+4``, 28 minutes) passed 27 checks. Its only failure was the record check,
+because the tile's power had moved by more than 2% from the figure that
+runs/signoff.csv held, and the release run (R017) records it again. The
+tile's figures against R013 are listed in the following table.
+
+=============================== ========== ==========
+Figure (sign-off)               R013       R015c
+=============================== ========== ==========
+setup at SS                     +17.7 ps   +14.9 ps
+hold at FF                      +3.6 ps    +2.8 ps
+power at the power virus        18.97 mW   19.44 mW
+own IR drop, VDD and VSS        0.57%      0.23%, 0.25%
+clock-pin slew at TT            n/a        43.7 ps
+mutants (both benches)          29 of 30   29 of 30
+=============================== ========== ==========
+
+The tile's power rose by 2.5%, which the top's drop at each tile follows.
+Its own drop fell by more than half with twice the straps.
