@@ -209,8 +209,10 @@ signoff:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
 	$(MAKE) report-top
+	rc=0; \
 	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-	    --out $(SIGNOFF_OUT)/banff_tile
+	    --out $(SIGNOFF_OUT)/banff_tile || rc=1; \
 	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-	    --out $(SIGNOFF_OUT)/banff_rtr
-	$(MAKE) -k $(OWN_CHECKS)
+	    --out $(SIGNOFF_OUT)/banff_rtr || rc=1; \
+	$(MAKE) -k $(OWN_CHECKS) || rc=1; \
+	exit $$rc
