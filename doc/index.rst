@@ -18,3 +18,4 @@ link, through eight identical slice tiles and a control strip.
    interface
    design_review
    integration
+   release_notes

@@ -6,61 +6,528 @@
 banff-rtr integration notes
 ==============================
 
-1. Placement and pins
-=====================
+1. Block and placement
+======================
 
-banff-rtr is a rectangle of 633.2 um by 119.6 um in this release (R007 in
-runs/). Its eight tiles stand in one row with the control strip between
-tiles 3 and 4, so the block is meant to sit along the die edge next to the
-link controllers, with the local fabric on the same side.
+banff-rtr is the eight-port adaptive hypercube router of one accelerator
+node, on ASAP7 at 1.25 GHz, delivered as one hard block. The top
+(``banff_rtr``) holds eight copies of the hardened 64-bit slice tile
+(``banff_tile``) in one row, the control strip between tiles 3 and 4, and a
+band of port buffers along the north and the south edge. Tiles 4 to 7 are
+mirrored about the vertical axis, so that the control, clock and scan pins
+of every tile face the strip. The outline is 633.906 um by 119.610 um
+(75,822 um2) and was fixed at RTL freeze.
 
-The flit pins stand directly above (rx) and below (tx) the tile pins they
-feed, all on M3 at a pitch of 0.121 um. Over tiles 0 to 3, bit b of every
-port runs west to east in the order bit 0 of ports 0 to 7, then bit 1, and
-so on. Tiles 4 to 7 are mirrored, so over them the order is reversed and bit
-63 of the slice is westmost. The die pins of the bus rx{p}_flit or
-tx{p}_flit bit 64k+b lie over tile k. Sideband, credit and reset pins stand
-on the strip's north edge (inputs and rx credits) and south edge (tx
-sideband and tx credits), scan inputs on the strip's north edge and scan
-outputs on its south edge. clk, scan_clk, test_mode and scan_en enter at
-the northwest corner.
+The partitions of the layout of R017 in runs/ are listed in the following
+table. Every tile is 63.072 um by 108.540 um and stands from y = 5.424 um to
+y = 113.964 um. The channels between partitions are 6.048 um wide.
 
-The top uses metal up to M7 for signals. M8 and M9 carry supply only, with
-pins under a 50 um checkerboard of VDD and VSS bumps over the whole outline.
+==========  ===========  ===============  ===============  ===========
+Partition   Instance     West edge (um)   East edge (um)   Orientation
+==========  ===========  ===============  ===============  ===========
+tile 0      u_tile0               0.000           63.072   R0
+tile 1      u_tile1              69.120          132.192   R0
+tile 2      u_tile2             138.240          201.312   R0
+tile 3      u_tile3             207.360          270.432   R0
+strip       u_ctrl              276.480          357.390
+tile 4      u_tile4             363.438          426.510   MY
+tile 5      u_tile5             432.558          495.630   MY
+tile 6      u_tile6             501.678          564.750   MY
+tile 7      u_tile7             570.798          633.870   MY
+==========  ===========  ===============  ===============  ===========
 
-2. Link partners
-================
+The signal pins are listed by edge in the following table, west to east on
+the north and south edges and north to south on the west edge. In the
+table k is a tile, p a port and b a bit of the tile's slice.
 
-The link controllers and the local fabric must keep the timing of banff-rtr
-interface, section 3.2: a credit one cycle or more after a flit is
-captured, a flit one cycle or more after a credit is captured, and counters
-that start at DEPTH = 5. They share rst_n with the router and follow the
-reset rules of section 7 of that document, dropping every credit they hold.
+===========  =========  =====  ===================================================
+Edge         Over       Layer  Pins in order
+===========  =========  =====  ===================================================
+north        tile 0     M3     ``rx{p}_flit[64k+b]`` for p = 0 to 7 at b = 0,
+             to 3              then at b = 1, up to b = 63
+north        strip      M5     ``scan_in[0]`` to ``[15]``, then for p = 0 to 7
+                               ``rx{p}_sb[0]`` to ``[23]``, ``tx{p}_credit[0]``
+                               to ``[2]`` and ``rx{p}_credit[0]`` to ``[2]``,
+                               with ``scan_in[32]`` and ``[33]`` before port 4,
+                               then ``scan_in[16]`` to ``[31]``
+north        tile 4     M3     ``rx{p}_flit[64k+b]`` for p = 7 to 0 at b = 63,
+             to 7              then at b = 62, down to b = 0
+south        tiles      M3     ``tx{p}_flit[64k+b]`` in the order of
+                               ``rx{p}_flit`` above the same tile
+south        strip      M5     ``scan_out[0]`` to ``[15]``, then for p = 0 to 7
+                               ``tx{p}_sb[0]`` to ``[23]``, with
+                               ``scan_out[32]`` and ``[33]`` before port 4,
+                               then ``scan_out[16]`` to ``[31]``
+west         north      M4     ``clk``, ``scan_clk``, ``test_mode``,
+             band              ``scan_en``, ``rst_n``, 0.48 um apart from
+                               0.99 um below the north edge
+===========  =========  =====  ===================================================
 
-The fabric sends configuration packets on VC 0 of the local port only, one
-at a time, each after the response to the one before. Its data packets use
-VC 1 and VC 2 of that port. The link remap procedure of section 6 must be run
-at both ends of a link.
+Bit 64k+b of ``rx{p}_flit`` and ``tx{p}_flit`` connects to bit 64p+b of the
+``rx_flit`` and ``tx_flit`` pins of tile k. Each die flit pin stands
+directly over the tile pin that it connects to, at the same x, so the die
+order above tiles 4 to 7 is mirrored as the tiles are. The flit pins lie on
+M3 tracks at an average pitch of 0.121 um, and the strip's pins are spread
+evenly over the strip's edges. The received flits and sidebands and the
+credits of both directions therefore stand on the north edge, and the
+transmitted flits and sidebands on the south edge. The top routes signals on
+M1 to M7, and M8 and M9 carry supply only.
 
-3. Clocks and test
-==================
+2. Clocks
+=========
 
-clk comes from the link controllers at 1.25 GHz and is balanced to them by
-the router's insertion delay, 506 ps at SS to the registers (R007, before
-routing of the top). scan_clk runs at 200 MHz and is selected by test_mode
-at the root multiplexer beside the clock pins. test_mode and scan_en are
-static in each mode. The 34 scan chains invert, because the kit's scan
-flops have only an inverted output, and their order is written by
-``make scan-order``.
+``clk`` (0.8 ns) and ``scan_clk`` (5.0 ns) enter on the west edge at the
+northwest corner. The root multiplexer (``u_clock_mux``) stands fixed in
+the top row beside them and selects ``scan_clk`` when ``test_mode`` is 1.
+The multiplexer has no glitch protection, so ``test_mode`` must change only
+while both clocks are stopped.
 
-4. Views
+A root buffer beside the multiplexer drives a trunk along the north band to
+a buffer above the strip's centre. Two balanced spines run from there
+through branch buffers to the tile clock pins, one branch for each pair of
+tiles, and a branch down the middle of the strip feeds the strip's own
+tree. The trunk and spines are 0.16 um wires on M6 and M7 at 0.144 um
+spacing. Every clock buffer of the top stands in a band, a channel
+or the strip, and each tile has its own tree behind its ``clk`` pin.
+
+The insertion delay is the latest arrival of ``clk`` from the ``clk`` pin
+at the clock pin of any register of either level, at SS on extracted
+parasitics with 5% on-chip variation. A tile register's arrival is the
+arrival at the tile's ``clk`` pin plus the tile's own insertion. The skew
+runs from the earliest early arrival to the latest late one over the same
+registers. The figures are listed in the following table, from ``make
+clock-figures`` on the layouts of R017, under the router's extraction and
+under sign-off's. Sign-off's extraction reads the trunk's 0.16 um wires at
+the layers' single rule width of 0.032 um, which puts the tile clock pins
+41 to 49 ps later (the slack item of section 10). Both columns are judged
+against the limits: under sign-off's extraction the skew (122.3 ps) and the
+port registers' offset (35.4 ps) are over theirs, and stand open in
+section 10 with that cause.
+
+===================================  ===========  ===========  ==========
+Figure                               Router's     Sign-off's   Limit
+                                     (ps)         (ps)         (ps)
+===================================  ===========  ===========  ==========
+insertion delay                      545.4        589.3        650
+skew across all registers            101.7        122.3        120
+skew between tile clock pins         1.7          8.1          30
+mean arrival, strip registers        482.8        508.2
+port registers, worst offset         19.5         35.4         30
+clock-pin slew at TT                 48.5         46.8         60
+===================================  ===========  ===========  ==========
+
+The link controllers and the local fabric must balance their clocks to the
+mean clock arrival at the registers, because every port budget of section 3
+counts from it. At each corner it is the mean of the arrivals at the clock
+pins of the top's own registers, each taken midway between its early and
+late arrival. The registers inside the tiles are not counted. The port
+budgets allow each port register to stand 30 ps from the mean.
+
+3. Port timing
+==============
+
+Each port has a budget outside the block, given as an input or output delay
+counted from the mean clock arrival of section 2. The budgets are listed in
+the following table. Each budget is set on the mode's clock, ``clk`` in
+functional mode and ``scan_clk`` in shift mode, so that hold at the ports is
+checked in both. The minimum delay is 0 on every port, so an input must hold
+until the mean clock arrival, and an output changes no earlier than it.
+
+=======  ==========  ==============  ========================================================
+Dir      Modes       Outside (ps)    Pins
+=======  ==========  ==============  ========================================================
+in       both        440             ``rx0_flit`` to ``rx6_flit``, ``rx0_sb`` to ``rx6_sb``,
+                                     ``tx0_credit`` to ``tx6_credit``
+out      both        440             ``tx0_flit`` to ``tx6_flit``, ``tx0_sb`` to ``tx6_sb``,
+                                     ``rx0_credit`` to ``rx6_credit``
+in       both        320             ``rx7_flit``, ``rx7_sb``, ``tx7_credit``
+out      both        320             ``tx7_flit``, ``tx7_sb``, ``rx7_credit``
+in       both        440             ``rst_n``
+in, out  shift       2500            ``scan_in``, ``scan_out``
+in, out  functional  400, hold only  ``scan_in``, ``scan_out``
+=======  ==========  ==============  ========================================================
+
+The scan ports take half the shift period on each side. In functional mode
+their setup is not checked, because the chains carry no data there. Every
+input is driven by a BUFx4_ASAP7_75t_R in the analysis, and every output
+drives 10 fF. banff-rtr specification, section 10 (Timing budgets), derives
+the share left inside the block.
+
+The credit loop assumes the partner timing of banff-rtr interface, section
+3.2 (Link partner timing). A partner returns the credit of a flit driven on
+``tx{p}`` in cycle n in cycle n+1 or later, sends a flit on a credit driven
+on ``rx{p}_credit`` in cycle n in cycle n+1 or later, sends only on a credit
+that it holds, and starts its counters at DEPTH (5). The loop of one output
+VC is then five cycles, four in the router and one in the partner, and one
+VC carries DEPTH/5 = 1.0 flit per cycle. A partner that takes m cycles to
+return a credit lowers this to DEPTH/(4+m). ``tx{p}_flit`` is defined only
+in cycles in which ``tx{p}_sb`` valid is 1.
+
+The SDCs source ``/opt/signoff/sdc.tcl`` from the sign-off installation and
+set every outside delay with ``set outside [at_mean_arrival clk]``
+(``scan_clk`` in shift mode). After the clock tree this gives ``-clock clk``
+with a reference pin at the register nearest the mean at each corner. An
+integrator's timer has no such procedure, so the ``source`` line must be
+removed and ``{*}$outside`` replaced by ``-clock clk`` (or ``-clock
+scan_clk``), with every maximum and minimum delay raised by the mean
+arrival of section 2 at that corner.
+
+4. Reset
 ========
 
-The tile's LEF and its Liberty views at SS, TT and FF are written from its
-routed layout, each corner in its own session (``make abstract-tile``). The
-top's views are written the same way from the routed top, with the tile's
-view of each corner inside it (``make views-top``). The top's GDS holds the
-tile's layout merged in (``make report-top``). Every view is written from
-an SDC without a driving cell, so that the driver's delay is not counted
-into every arc. The top's Liberty times only the paths outside the tiles,
-as each tile's view gives them.
+``rst_n`` is synchronous to ``clk``, active low, and shared with the link
+partners and the local fabric, which reset on it as the router does. Its
+effect is given in banff-rtr interface, section 7 (Reset). With ``rst_n``
+driven to 0 in cycle A and to 1 again in cycle R, the router and its
+partners behave as listed in the following table.
+
+=================  ==================================  ==================================
+Cycles             Router                              Partners
+=================  ==================================  ==================================
+A                  ``rst_n`` driven to 0
+A+2 to R+1         every ``tx{p}_sb`` and              drive no flit and no credit, and
+                   ``rx{p}_credit`` is 0, and flits    drop every credit they hold
+                   that arrive are ignored and
+                   return no credit
+R                  ``rst_n`` driven to 1
+R+2                the first flit accepted is one      may drive their first flit and
+                   driven in this cycle, and every     credit, with counters at DEPTH
+                   credit counter starts at            and buffers empty
+                   CREDIT_LIMIT's reset value, DEPTH
+=================  ==================================  ==================================
+
+A credit driven on ``tx{p}_credit`` before cycle R+2 is not counted after
+the reset. All flits held in the router are lost and every register of the
+configuration takes its reset value, so the fabric must configure the
+router again after each reset. ``tx{p}_flit`` can still show flits up to
+cycle A+4 while ``tx{p}_sb`` is already 0. ``rst_n`` has no effect during
+shift.
+
+5. Configuration access
+=======================
+
+The node's fabric configures the router through the local port. An access
+is a single-flit packet on VC 0 of ``rx7`` to this router's NODE_ID with
+endpoint 0xFFF, and it is answered by one response flit on ``tx7`` with the
+request's destination fields, on whichever VC of output 7 VC allocation
+gives it. VC 0 of the local port carries configuration only, and the
+fabric's data packets use VC 1 and VC 2. The response uses output 7 even
+while PORT_ENABLE[7] is 0.
+
+The router makes one access at a time and holds the next in VC 0 of input 7
+until the response to the one before has been granted output 7. The fabric
+must send each access after the response to the one before has arrived,
+because a waiting access pauses head allocation at every input and can keep
+a port from draining.
+
+The registers are NODE_ID, DIM_MAP, CREDIT_LIMIT, PORT_ENABLE and
+PORT_IDLE. The request and response words are given in banff-rtr interface,
+section 5.1 (Configuration packets), the registers in section 5.2
+(Registers) and the order of accesses in section 5.3 (Order of accesses).
+A link is remapped by the procedure of section 6 (Link remapping), which
+must be run at both ends of the link.
+
+6. Scan
+=======
+
+Every flop is a scan flop. The 34 chains are four in each tile and two in
+the strip. Chain 4k + c runs through chain c of tile k, and chains 32 and 33
+through the strip, each from the bit of ``scan_in`` to the bit of
+``scan_out`` of its own number. Shift is entered with ``test_mode`` at 1,
+which selects ``scan_clk`` at the root multiplexer, and ``scan_en`` at 1,
+which selects the scan input of every flop and opens every clock gate. Both
+are static during shift, and ``scan_clk`` shifts at up to 200 MHz. The
+block is timed in functional and shift mode only, so capture on
+``scan_clk`` with ``scan_en`` at 0 is not constrained.
+
+``make scan-order`` writes the order of every chain into the hand-off, as
+section 9 describes. The kit's scan flops have only an inverted output, so
+each flop inverts the bit that it passes on, and so does each inverter
+between flops. The traced order shows an even number of inversions from
+``scan_in`` to ``scan_out`` on every chain except chain 33, which inverts. A
+pattern shifted through chain 33 therefore leaves ``scan_out[33]``
+inverted.
+
+7. Power
+========
+
+The block takes its supply from a checkerboard of VDD and VSS bumps on a
+50 um grid laid symmetrically over the outline, 13 columns by 2 rows. The
+bump centres stand at x = 16.953 + 50i um (i = 0 to 12) and y = 34.805 um
+and 84.805 um, and the southwest bump is VDD. The M9 straps under each
+16 um pad are the LEF's VDD and VSS pins.
+
+The grid of the top is listed in the following table. The pitch is that of
+each net.
+
+=======  ==========  ==========  ==========  =============================================
+Layer    Direction   Width (um)  Pitch (um)  Placement
+=======  ==========  ==========  ==========  =============================================
+M1, M2   horizontal  0.018       0.54        rails along the rows of the strip and bands
+M5       vertical    0.12        2.16        over the strip and bands
+M6       horizontal  0.576       2.16        VDD and VSS pairs 0.072 um apart, placed
+                                             from the tile supply pins
+M7       vertical    0.544       5.0         under the M9 straps
+M8       horizontal  1.5         5.0         along the bump rows
+M9       vertical    1.5         5.0         VDD 1.25 um west and VSS 1.25 um east of
+                                             each bump column
+=======  ==========  ==========  ==========  =============================================
+
+Each tile's supply pins are vertical M5 straps, 0.12 um wide and 2.7 um
+apart, that run the height of the tile, and the M6 straps cross them with full via arrays. The
+middles of the tiles' VDD and VSS pins all lie at one height, and the M6
+pairs are placed so that this height falls in the 0.072 um gap of a pair.
+
+The limit is a static drop of 2.4% on each rail at the power-virus power
+(3% at 1.25 times that power). banff-rtr specification, section 9 (Power
+grid), gives 1.7% of it to the top, from the bumps to the tile pins, and
+0.7% to the tile. The worst drop of a tile is the top's drop at the tile's
+pins plus the tile's own. The power at SS with the power-virus activity is
+184.65 mW, of which 19.44 mW in each tile (sign-off's power check, R017).
+The worst drop of each tile is listed in the following table.
+
+In the table, top is the top's drop at the tile's supply pins, own is the
+tile's own worst drop with its pins held at the supply, and worst is their
+sum as a share of 630 mV, against 2.4%. The figures come from ``make
+tile-ir`` on the sign-off runs of R017, with the power-virus workload of the
+testbench (``test=power_virus``).
+
+========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile      VDD top     VDD own     VDD worst   VSS top     VSS own     VSS worst
+========  ==========  ==========  ==========  ==========  ==========  ==========
+u_tile0   9.10 mV     1.47 mV     1.678%      10.48 mV    1.55 mV     1.909%
+u_tile1   8.76 mV     1.47 mV     1.624%      9.64 mV     1.55 mV     1.775%
+u_tile2   8.72 mV     1.47 mV     1.618%      9.30 mV     1.55 mV     1.722%
+u_tile3   8.18 mV     1.47 mV     1.532%      9.05 mV     1.55 mV     1.682%
+u_tile4   8.20 mV     1.47 mV     1.534%      8.98 mV     1.55 mV     1.670%
+u_tile5   8.74 mV     1.47 mV     1.621%      9.30 mV     1.55 mV     1.721%
+u_tile6   8.74 mV     1.47 mV     1.621%      9.63 mV     1.55 mV     1.775%
+u_tile7   9.24 mV     1.47 mV     1.700%      10.19 mV    1.55 mV     1.863%
+========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The top's analysis draws each tile's current at one node of each tile
+supply pin, at the middle of the pin (59.694 um above the south edge).
+The bumps are taken as ideal sources on the M9 straps under each pad, so the drop in the package and in the chip's own grid is
+not included.
+
+8. Hand-off views
+=================
+
+``make handoff`` gathers the views of both levels into ``build/handoff/``
+(``HANDOFF_DIR``), one folder for each level and ``scan/`` for the scan
+order, and writes ``manifest.txt`` there with the level, corner or mode and
+SHA-256 of every file. It reads the final databases of both layouts and the
+views that ``make abstract-tile`` and ``make views-top`` left, and never
+runs either. It stops with a message when one of them is missing, when the
+tile's views were not written from the tile's current final database, when
+the top's layout is older than the tile's, or when the top's views are
+older than the top's layout or the tile's Liberty views. Nothing of the
+hand-off is committed.
+
+The views are listed in the following table. ``L`` stands for the level,
+``banff_tile`` or ``banff_rtr``.
+
+==========================  =====  ==============  =================================  =============================
+File                        Level  Corner or mode  Made by                            Checked with
+==========================  =====  ==============  =================================  =============================
+``banff_tile.gds``          tile   --              ``make route-tile``, the flow's    GDS, rows
+                                                   final GDS
+``banff_rtr.gds``           top    --              ``make route-top``, with the tile  GDS with the tile, rows
+                                                   merged in by
+                                                   ``flow/banff_rtr/tile_gds.py``
+``banff_tile.lef``          tile   --              ``make abstract-tile``,            LEF
+                                                   ``flow/banff_rtr/abstract.tcl``
+``banff_rtr.lef``           top    --              ``make views-top``,                LEF
+                                                   ``flow/banff_rtr/abstract.tcl``
+``banff_tile_ss.lib``,      tile   SS, TT, FF      ``make abstract-tile``,            Liberty
+``_tt.lib``, ``_ff.lib``                           ``flow/banff_rtr/abstract.tcl``
+``banff_rtr_ss.lib``,       top    SS, TT, FF      ``make views-top``,                Liberty
+``_tt.lib``, ``_ff.lib``                           ``flow/banff_rtr/abstract.tcl``
+                                                   (estimate, tiles by their
+                                                   Liberty views)
+``L.v``                     both   --              ``make route-tile`` or             netlist, scan order
+                                                   ``route-top``, the flow's
+                                                   ``6_final.v`` with scan
+``L_ss.spef``,              both   SS, TT, FF      ``make handoff``,                  SPEF,
+``_tt.spef``, ``_ff.spef``                         ``scripts/handoff_extract.tcl``    ``make handoff-spef-signoff``
+``L.func.sdc``,             both   func, shift     copied from ``constraints/``       SDC
+``L.shift.sdc``
+``scan/L.scan``             both   --              ``make scan-order``,               scan cross-check,
+                                                   ``scripts/scan_order.py``          ``make scan-sim-tile``,
+                                                                                      ``scan-sim-top``
+==========================  =====  ==============  =================================  =============================
+
+The SPEF comes from the extraction that sign-off runs: the kit's
+``rcx_patterns.rules``, the kit's via resistances and the same commands, in
+openroad, on the final DEF with the kit's LEFs and, at the top, the tile's
+LEF. The rules file holds one process corner, so the SS, TT and FF files are
+the same extraction. The LEF and Liberty views are written from the routed
+layout of their level, each corner in its own session, and from an SDC
+without its driving cells, so that the driver's delay is not counted into
+every arc. The top's Liberty views time every path that passes a tile by
+the tile's Liberty view of that corner, so their figures are estimates of
+that kind. Every SDC sets its port delays with ``at_mean_arrival`` of the
+sign-off installation, which the timer that reads it must replace as
+section 3 describes.
+
+The checks are made by ``scripts/handoff_check.py`` on every ``make
+handoff``, which writes their results to ``L/L.checks``. They are listed
+in the following table.
+
+==============  ==========================================================
+Check           Holds
+==============  ==========================================================
+LEF             The macro is of class BLOCK and of the DEF's die size, and
+                every pin has the DEF pin's name and rectangles.
+GDS             The single top cell has the LEF's size, and every text
+                label names a LEF pin and lies on one of its shapes. At the
+                top, the eight tiles stand at the DEF's places, and the tile
+                cell holds the shapes and placements of the tile's own GDS.
+rows            Every site of every row is covered by a cell, fillers and
+                decaps included.
+netlist         The ports and their directions are the LEF's signal pins.
+Liberty         The pins and directions are the netlist's ports, nominal
+                voltage and temperature are those of the kit's cells at the
+                corner, and the longest delay falls from SS to TT to FF.
+SPEF            The ports are the netlist's, and every DEF net with wires
+                has parasitics. The 54 tile outputs left open at the top
+                have neither.
+SDC             Run with its timing commands stubbed out, every port and
+                clock that it names exists.
+==============  ==========================================================
+
+``make handoff-spef-signoff`` compares each level's SPEF with the one of the
+last sign-off run of that level, which must be of the same layout, and fails
+on any difference outside the date line. Every check of this section and of
+the scan order was seen to fail on a damaged copy of its input. Some of the
+views are not checked by the hand-off. The GDS is checked by sign-off's DRC
+and LVS, which read the same files, and carries no metal density fill,
+because the kit's flow has no fill rules for ASAP7. The LEF's obstructions
+and the timing values of the Liberty views are not checked. The netlists are
+proven equal to the RTL by ``make equiv-tile`` and ``make equiv-top``, not
+here.
+
+The figures of the hand-off of release 1.0 are given in the following
+table, for the layouts of R017 in runs/. The SPEF of both levels equalled
+sign-off's.
+
+=====  =====  ================  ==============  =====================================
+Level  Pins   Size (um)         Nets extracted  Longest Liberty arc SS / TT / FF (ps)
+=====  =====  ================  ==============  =====================================
+tile   1164   63.072 x 108.54   24120           660 / 456 / 339
+top    8699   633.906 x 119.61  66175           1631 / 1135 / 856 (estimate, tiles by
+                                                their Liberty views)
+=====  =====  ================  ==============  =====================================
+
+9. Scan chain order
+===================
+
+``make scan-order`` traces every chain in the final netlists
+(``6_final.v``) of both levels and writes ``scan/banff_tile.scan`` and
+``scan/banff_rtr.scan`` into the hand-off folder. A top chain that enters a
+tile's ``scan_in`` pin is followed through that tile's own chain, so the
+top's file lists every flop, those inside a tile by their path below the
+tile's instance. Position 0 is the flop next to ``scan_in``. The inversions
+of a flop are counted from the chain's ``scan_in`` port to the flop's SI
+pin. Every flop passes QN on and adds one, as does every inverter in a
+link, and buffers add none. A bit shifted in reaches a flop inverted when
+its count is odd, and a chain inverts from ``scan_in`` to ``scan_out``
+when its total is odd.
+
+The head of the top's file is shown in the following excerpt.
+
+::
+
+    # 34 chains, 85329 flops
+    #
+    # chain  flops  scan_in       scan_out      inversions  polarity
+    chain   0   2464  scan_in[0]    scan_out[0]         2464  non-inverting
+    chain   1   2464  scan_in[1]    scan_out[1]         2474  non-inverting
+    ...
+    chain  33   3241  scan_in[33]   scan_out[33]        3241  inverting
+    #
+    # chain  position  inversions  flop
+    0 0 0 u_tile0/wr_ctrl_q[0]$_DFF_P_
+    0 1 1 u_tile0/gen_input[2].u_input.stage1[63]$_DFF_P_
+    0 2 2 u_tile0/gen_input[0].u_input.stage1[63]$_DFF_P_
+
+The tile's chains are listed in the following table. They were read from
+the final netlist of the tile of R017.
+
+=====  =====  ==================  ==========  =============
+Chain  Flops  Inverters in links  Inversions  Polarity
+=====  =====  ==================  ==========  =============
+0      2464   0                   2464        non-inverting
+1      2464   10                  2474        non-inverting
+2      2464   8                   2472        non-inverting
+3      2464   32                  2496        non-inverting
+=====  =====  ==================  ==========  =============
+
+The top's 34 chains are listed in the following table, read from the final
+netlist of the top of R017 with its tile. Chain 4k + c runs through
+chain c of tile k (``u_tile<k>``) alone, with buffers only at the top, and
+chains 32 and 33 hold the control strip's flops. The 34 chains hold 85329
+flops.
+
+=================  ======================  =====  ==========  =============
+Chain              Path                    Flops  Inversions  Polarity
+=================  ======================  =====  ==========  =============
+4k, k = 0 to 7     chain 0 of tile k       2464   2464        non-inverting
+4k + 1             chain 1 of tile k       2464   2474        non-inverting
+4k + 2             chain 2 of tile k       2464   2472        non-inverting
+4k + 3             chain 3 of tile k       2464   2496        non-inverting
+32                 control strip           3240   3240        non-inverting
+33                 control strip           3241   3241        inverting
+=================  ======================  =====  ==========  =============
+
+The lengths and polarities are held to the plusargs that ``make
+scan-sim-tile`` and ``make scan-sim-top`` give the simulator, and the order
+to the one that the stitching step wrote, so ``make scan-order`` fails when
+the written order and the shift simulation disagree.
+
+10. Open items
+==============
+
+The tile is signed off (SIGNOFF PASS in R017). The top is not: its whole
+sign-off run in R017 ends SIGNOFF OPEN (25 passed; open: slack, clocks, sdc, constrained, exceptions), and the items that remain open are
+listed in the following table with their figures.
+
+===========================  ====  ============  ================================================
+Item                         Run   Limit         Figure
+===========================  ====  ============  ================================================
+hold at FF in sign-off       R017  0             -26.9 ps on 2,993 rx paths into the tiles,
+                                                 +2.0 ps in the router's extraction, +4.2 ps flat
+sign-off's timing audit      R017  2 h time-out  not finished, about 17 hours a mode (sdc,
+                                                 constrained, exceptions and clocks checks)
+root multiplexer and buffer  R017  60 ps share   79.1 ps
+tile's own clock spread      R017  60 ps share   60.1 ps
+tile, top's bench alone      R017  90%, 85%      50% of branches, 25 of 30 mutants
+skew in sign-off's           R017  120 ps        122.3 ps (101.7 ps in the router's extraction)
+port offset in sign-off's    R017  30 ps         35.4 ps at FF, 30.9 at SS (19.5 ps in the
+                                                 router's extraction)
+surviving tile mutant        R017  0             1, caught by neither bench
+surviving top mutant         R017  0             1 of 30
+scan inputs into the tiles   R017  verified      32 crossings listed as static, not verified
+                                                 by sign-off
+===========================  ====  ============  ================================================
+
+Sign-off's extraction rules hold one width for each layer, so the clock
+trunk's 0.16 um wires are read at 0.032 um. A hand sum of the root net
+gives 1,025 ohm at the drawn width and 4,024 ohm at the default one,
+against 1,022 ohm in the router's extraction and 4,043 in sign-off's (R016).
+The tile clock pins therefore arrive 41 to 49 ps late against the strip in
+sign-off's extraction, and hold misses on the rx paths into the tiles. The
+router's extraction, one corner a session, and flat timing with the tile's
+netlist stand in. The same reading puts sign-off's clock figures of
+section 2 over their limits.
+
+The four audit checks share one session, which searches from each of the
+top's 8,697 port bits in turn, about 7 s a search. The early run on the
+routed DEF, which takes each bus as one, passes the sdc, constrained and
+exceptions checks, and ``make clock-figures`` stands in for clocks.
+
+The surviving mutants change nothing at the pins that a test can reach in
+functional mode, and the tile's bars at a release count only the top's
+bench. The scan inputs enter the tiles behind a functional-mode false path,
+so their crossings are listed as static with ``scan_en`` held at 0 as the
+reason.

@@ -35,6 +35,7 @@ R013  banff_tile 5       sign-off (whole)  +17.7  0     +3.6  n/a      0     4,9
 R014  banff_rtr  5       sign-off (whole)  +13.3  0     -30.4 0        0     7,236     57,699
 R015  banff_tile 5       detailed route    +12.5  0     +4.0  2 edges  0     4,996     23,482
 R016  banff_rtr  5       detailed route    +4.5   0     +2.0  48 edges 0     7,155     57,601
+R017  banff_rtr  5       sign-off (whole)  +14.9  0     -26.9 n/a      0     7,155     57,601
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -70,3 +71,4 @@ the tile's 63.072 x 108.540 um and the top's 633.906 x 119.610 um
    R014_top_signoff
    R015_tile_tree_and_pins
    R016_top_grid_pairs
+   R017_release
