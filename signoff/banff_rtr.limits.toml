@@ -6,9 +6,10 @@ cells = 50000
 
 [limits]
 # 3% at 1.25 times the power-virus power is 2.4% at that power, since static
-# drop is linear in current; the top's share is 1.7% and the tile's 0.7%,
-# shared out at RTL freeze from the drops that each level measured
-ir_drop_pct = 1.7
+# drop is linear in current; the top's share is 1.9% and the tile's 0.5%,
+# shared out from the drops that each level measured with the tile's straps
+# at twice the density (tile 0.25%, top 1.66% on VSS)
+ir_drop_pct = 1.9
 
 [routing]
 top_layer = "M7"

@@ -6,9 +6,10 @@ cells = 74000
 
 [limits]
 # 3% at 1.25 times the power-virus power is 2.4% at that power, since static
-# drop is linear in current; the tile's share is 0.7% and the top's 1.7%,
-# shared out at RTL freeze from the drops that each level measured
-ir_drop_pct = 0.7
+# drop is linear in current; the tile's share is 0.5% and the top's 1.9%,
+# shared out from the drops that each level measured with the tile's straps
+# at twice the density (tile 0.25%, top 1.66% on VSS)
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
