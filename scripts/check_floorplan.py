@@ -122,9 +122,12 @@ def read_def(path):
             x, y, orient = placed.groups()
             components[unescape(words[1])] = (words[2], float(x) / units, float(y) / units, orient)
 
-    pins, supply_pin_layers = {}, set()
+    pins, directions, supply_pin_layers = {}, {}, set()
     for item in sections(text, "PINS"):
         name = unescape(item.split()[1])
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
+        if direction:
+            directions[name] = direction.group(1)
         if "+ SPECIAL" in item or re.search(r"\+ USE (POWER|GROUND)", item):
             supply_pin_layers.update(re.findall(r"\+ LAYER (\S+)", item))
             continue
@@ -176,6 +179,7 @@ def read_def(path):
 
     return {
         "die": die, "rows": rows, "components": components, "pins": pins,
+        "directions": directions,
         "supply_pin_layers": supply_pin_layers, "blockages": blockages,
         "nets": nets, "signal_layers": signal_layers, "supply_wires": supply_wires,
     }
@@ -400,20 +404,24 @@ def check_top(top, tile_macro, lef_macros, config, sources):
     report(missing == 0 and off == 0, "die pins over tile pins",
            f"{8192 - missing} flit pins, {off} not straight over their tile pin, worst {1000 * worst:.0f} nm")
 
-    # Strip and corner pins
+    # Strip pins: inputs on the north edge, outputs on the south edge
     strip_x1 = tiles[3][1] + tile_w + (strip_west or 0)
     strip_x2 = tiles[4][1] - (strip_east or 0)
     stray = []
-    for port in range(8):
-        north_pins = [f"rx{port}_sb[{b}]" for b in range(24)] + [f"tx{port}_credit[{b}]" for b in range(3)] \
-            + [f"rx{port}_credit[{b}]" for b in range(3)]
-        for name in north_pins + [f"tx{port}_sb[{b}]" for b in range(24)]:
-            edge = y1 if name.startswith("tx") and "_sb" in name else y2
-            pin = top["pins"].get(name)
-            if not pin or not (strip_x1 <= pin[1] <= strip_x2) or abs(pin[2] - edge) > 1.0:
-                stray.append(name)
-    report(not stray, "strip pins", f"{len(stray)} sideband and credit pins off the strip's edges"
-           + (f" ({stray[0]})" if stray else ""))
+    strip_names = [f"{name}[{b}]" for port in range(8)
+                   for name, width in ((f"rx{port}_sb", 24), (f"tx{port}_credit", 3),
+                                       (f"tx{port}_sb", 24), (f"rx{port}_credit", 3))
+                   for b in range(width)]
+    strip_names += [f"scan_in[{i}]" for i in range(TOP_CHAINS)] + [f"scan_out[{i}]" for i in range(TOP_CHAINS)]
+    for name in strip_names:
+        pin = top["pins"].get(name)
+        direction = top["directions"].get(name)
+        edge = {"INPUT": y2, "OUTPUT": y1}.get(direction)
+        if not pin or edge is None or not (strip_x1 <= pin[1] <= strip_x2) or abs(pin[2] - edge) > 1.0:
+            stray.append(f"{name} ({direction or 'no direction'})")
+    report(not stray, "strip pins by direction",
+           f"{len(strip_names) - len(stray)} of {len(strip_names)} sideband, credit and scan pins "
+           f"on the edge of their direction" + (f", first off: {stray[0]}" if stray else ""))
     far = [n for n in CORNER_PINS if n not in top["pins"]
            or abs(top["pins"][n][1] - x1) + abs(top["pins"][n][2] - y2) > CORNER_REACH]
     report(not far, "clock and test pins", f"{len(CORNER_PINS) - len(far)} of {len(CORNER_PINS)} "

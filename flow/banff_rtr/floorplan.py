@@ -154,6 +154,9 @@ def strip_area(report, sizes):
 def strip_pins():
     """North and south pins of the strip, west to east.
 
+    Inputs stand on the north edge and outputs on the south edge, as on the
+    tiles.
+
     The scan ports stand on the strip's edges because every tile's chains
     start and end on its strip-facing edge, so a chain's wire follows the
     broadcast and the west edge keeps only the clock and test pins. The
@@ -167,8 +170,8 @@ def strip_pins():
             south += ["scan_out[32]", "scan_out[33]"]
         north += [f"rx{port}_sb[{bit}]" for bit in range(24)]
         north += [f"tx{port}_credit[{bit}]" for bit in range(3)]
-        north += [f"rx{port}_credit[{bit}]" for bit in range(3)]
         south += [f"tx{port}_sb[{bit}]" for bit in range(24)]
+        south += [f"rx{port}_credit[{bit}]" for bit in range(3)]
     north += [f"scan_in[{i}]" for i in range(16, 32)]
     south += [f"scan_out[{i}]" for i in range(16, 32)]
     return north, south
