@@ -9,7 +9,7 @@ endif
 
 BUILD_DIR ?= $(abspath build)
 
-.PHONY: clock-figures clock-figures-fault
+.PHONY: clock-figures clock-figures-fault clock-figures-fault-limit
 
 # ============================================================================
 # Inputs
@@ -68,13 +68,27 @@ clock-figures:
 	@$(foreach corner,$(CLOCK_CORNERS),$(call clock_signoff,$(corner));)
 	$(PYTHON) scripts/clock_figures.py --reports $(CLOCK_DIR) --table $(CLOCK_DIR)/table.txt
 
-# A deliberate fault, which this target must fail on: the typical corner's
-# report of the router's extraction has lost its clock-pin slew.
+# Deliberate faults, which each target must fail on. The first takes the
+# clock-pin slew out of the router's typical report and the row of
+# u_tile3/clk out of sign-off's fast one. The second puts sign-off's
+# clock-pin slew at TT over its limit, which fails only while sign-off's
+# extraction is the judged one.
 CLOCK_FAULT_DIR := $(CLOCK_DIR)/fault
 
+clock_fault_copy = test -s $(CLOCK_DIR)/router_TT.txt && test -s $(CLOCK_DIR)/signoff_TT.txt \
+                   || { echo "run make clock-figures first"; exit 1; }; \
+                   rm -rf $(1) && mkdir -p $(1) && \
+                   cp $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/*_$(corner).txt) $(1)/
+
 clock-figures-fault:
-	@test -s $(CLOCK_DIR)/router_TT.txt || (echo "run make clock-figures first"; exit 1)
-	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
-	cp $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/*_$(corner).txt) $(CLOCK_FAULT_DIR)/
-	sed -i '/^clock pin slew/d' $(CLOCK_FAULT_DIR)/router_TT.txt
-	$(PYTHON) scripts/clock_figures.py --reports $(CLOCK_FAULT_DIR) --table $(CLOCK_FAULT_DIR)/table.txt
+	@$(call clock_fault_copy,$(CLOCK_FAULT_DIR)/rows)
+	sed -i '/^clock pin slew/d' $(CLOCK_FAULT_DIR)/rows/router_TT.txt
+	sed -i '/^u_tile3\/clk /d' $(CLOCK_FAULT_DIR)/rows/signoff_FF.txt
+	$(PYTHON) scripts/clock_figures.py --reports $(CLOCK_FAULT_DIR)/rows \
+	    --table $(CLOCK_FAULT_DIR)/rows/table.txt
+
+clock-figures-fault-limit:
+	@$(call clock_fault_copy,$(CLOCK_FAULT_DIR)/limit)
+	sed -i -E 's/^(clock pin slew +)[0-9.]+/\1 75.0/' $(CLOCK_FAULT_DIR)/limit/signoff_TT.txt
+	$(PYTHON) scripts/clock_figures.py --reports $(CLOCK_FAULT_DIR)/limit \
+	    --table $(CLOCK_FAULT_DIR)/limit/table.txt

@@ -188,7 +188,7 @@ puts $out ""
 puts $out [format "%-14s %9s %9s %9s" pin late early slew]
 for {set tile 0} {$tile < 8} {incr tile} {
     set pin [get_pins u_tile$tile/clk]
-    puts $out [format "%-14s %9.1f %9.1f %9.1f" u_tile$tile/clk \
+    puts $out [format "%-14s %9.2f %9.2f %9.2f" u_tile$tile/clk \
         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
         [get_property $pin slew_max_rise]]
 }
