@@ -18,7 +18,9 @@ module banff_clock_mux (
         .Y (test_mode_n)
     );
 
-    AO22x2_ASAP7_75t_R u_mux (
+    // The low-threshold cell takes 9 ps less than the regular one at SS,
+    // which the root stage's budget of 60 ps needs.
+    AO22x2_ASAP7_75t_L u_mux (
         .A1 (clk),
         .A2 (test_mode_n),
         .B1 (scan_clk),

@@ -7,13 +7,13 @@ source [file join [file dirname [info script]] trunk_rule.tcl]
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # Trunk guides
-# The stages of the strip's branch lie a few rows apart, so only the long
-# nets are held to the upper layers.
+# The stages of the strip's branch lie a few rows apart down the strip, so
+# only the long nets of the trunk and spines are held to the upper layers.
 set low {}
 foreach {name length share} [guide_share $::trunk_nets {M6 M7}] {
     puts [format "after_global_route: %-24s %7.1f um of guides, %3.0f%% on M6 and M7" \
               $name $length [expr {100 * $share}]]
-    if {$length > 20 && $share < 0.8} {
+    if {![string match clock_strip_* $name] && $length > 20 && $share < 0.8} {
         lappend low "$name [format %.2f $share]"
     }
 }

@@ -8,11 +8,10 @@ source [file join [file dirname [info script]] trunk_rule.tcl]
 # Clock layers as in the tree's steps
 set_routing_layers -signal $::env(RTR_SIGNAL_LAYERS) -clock $::env(RTR_CLOCK_LAYERS)
 
-# With its wide rule the trunk finds too few tracks on M6 and M7 between the
-# straps, and global routing took it down to M4, where the 310 um from the
-# root buffer to the centre took 240 ps at the slow corner against 107 on
-# M6 and M7. The trunk is routed globally without the rule, and
-# after_global_route gives it back for the estimate and detailed routing.
+# With a rule of 0.16 um wires the trunk found too few tracks on M6 and M7
+# between the straps, and global routing took it down to M4. The trunk is
+# routed globally without its rule, and after_global_route gives it back
+# for the estimate and detailed routing.
 set ::trunk_nets [trunk_nets]
 set ::trunk_rule [make_trunk_rule]
 release_trunk_rule $::trunk_nets

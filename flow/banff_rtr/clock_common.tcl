@@ -51,6 +51,23 @@ proc clock_buffer {block db name cell input x y} {
     return $output
 }
 
+# Repeaters at even steps along the band from X0 to X1, none further apart
+# than SPACING, named NAME_1 upward. Returns the last net, the cells and
+# their nets.
+proc clock_repeaters {block db name cell input x0 x1 y spacing} {
+    set count [expr {int(ceil(abs($x1 - $x0) / double($spacing))) - 1}]
+    set net $input
+    set cells {}
+    set nets {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
+        set net [clock_buffer $block $db ${name}_$step $cell $net $x $y]
+        lappend cells ${name}_$step
+        lappend nets $net
+    }
+    list $net $cells $nets
+}
+
 # ============================================================================
 # Tile's own insertion
 # ============================================================================

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] clock_common.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set root_cell   BUFx24_ASAP7_75t_L
+set root_cell   BUFx12f_ASAP7_75t_L
 set centre_cell BUFx24_ASAP7_75t_L
 set spine_cell  BUFx16f_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
@@ -55,7 +55,9 @@ foreach iterm [$root_net getITerms] {
 }
 
 # The root buffer stands one site east of the multiplexer's cells in their
-# row.
+# row. It drives only the first 80 um of the trunk, and a BUFx12f loads the
+# multiplexer less than a larger buffer: 54.2 ps from clk to its output at
+# SS, against 56.5 with a BUFx16f.
 set mux_east 0
 foreach inst [$block getInsts] {
     if {[string match u_clock_mux.* [$inst getName]]} {
@@ -73,11 +75,28 @@ set trunk_nets [list $trunk]
 # Trunk and spines
 # ============================================================================
 
+# At the default width, 80 um of M6 between repeaters keeps the trunk's
+# edges under 40 ps at the slow corner.
+set units [$block getDbUnitsPerMicron]
+set repeater_spacing [expr {80 * $units}]
+
+lassign [clock_repeaters $block $db clock_trunk $spine_cell $trunk \
+             $root_x $centre_x $band_y $repeater_spacing] trunk cells nets
+lappend trunk_cells {*}$cells
+lappend trunk_nets {*}$nets
 set centre [clock_buffer $block $db clock_centre $centre_cell $trunk $centre_x $band_y]
-set west [clock_buffer $block $db clock_spine_west $spine_cell $centre $west_x $band_y]
-set east [clock_buffer $block $db clock_spine_east $spine_cell $centre $east_x $band_y]
-lappend trunk_cells clock_centre clock_spine_west clock_spine_east
-lappend trunk_nets $centre $west $east
+lappend trunk_cells clock_centre
+lappend trunk_nets $centre
+
+foreach side {west east} spine_x [list $west_x $east_x] {
+    lassign [clock_repeaters $block $db clock_run_$side $spine_cell $centre \
+                 $centre_x $spine_x $band_y $repeater_spacing] run cells nets
+    lappend trunk_cells {*}$cells
+    lappend trunk_nets {*}$nets
+    set $side [clock_buffer $block $db clock_spine_$side $spine_cell $run $spine_x $band_y]
+    lappend trunk_cells clock_spine_$side
+    lappend trunk_nets [set $side]
+}
 
 set branches {}
 foreach {first second} {0 1 2 3 4 5 6 7} {
@@ -130,18 +149,17 @@ if {$moved_tiles != 8} {
 # Wires
 # ============================================================================
 
-# Trunk and spines take the trunk rule of clock_wires.tcl. The tap's net to
-# the strip's tree stays with the tree builder.
-create_ndr -name CLOCK_TRUNK -width $trunk_width -spacing $trunk_spacing
+# Trunk and spines take the trunk rule of clock_wires.tcl, which global
+# routing gives back from CLOCK_TRUNK. Until then they carry the estimate's
+# rule. The tap's net to the strip's tree stays with the tree builder.
+create_ndr -name CLOCK_TRUNK -width $::trunk_width -spacing $::trunk_spacing
 set trunk_names [lsort -unique [lmap net $trunk_nets {$net getName}]]
-foreach name $trunk_names {
-    assign_ndr -ndr CLOCK_TRUNK -net $name
-}
+price_trunk $trunk_names
 
 # Repair would resize and rebuffer cells put in by hand, and place buffers
 # over the tiles that legalization then pushes far off the line.
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_names]
 
-puts "clock_trunk: [llength $trunk_cells] buffers, [llength $trunk_names] nets on CLOCK_TRUNK,\
+puts "clock_trunk: [llength $trunk_cells] buffers, [llength $trunk_names] nets on the trunk rule,\
       $moved_tiles tile pins and $moved_strip strip pins moved from [$root_net getName]"

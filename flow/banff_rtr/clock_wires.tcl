@@ -9,25 +9,42 @@
 set_wire_rc -clock -layers {M4 M5}
 set_routing_layers -signal $::env(RTR_SIGNAL_LAYERS) -clock $::env(RTR_CLOCK_LAYERS)
 
-# Trunk rule: wide M6 and M7 from the layers' width tables, at twice the
-# spacing that this width needs
-set trunk_width   {M6:M7 0.16}
-set trunk_spacing {M6:M7 0.144}
+# Trunk rule: M6 and M7 at their default width and twice their spacing.
+# Sign-off's extraction rules hold one width a layer and read a wider wire
+# at that width, so repeaters, not width, hold the trunk's delay and slew.
+set ::trunk_width   {M6:M7 0.032}
+set ::trunk_spacing {M6:M7 0.064}
+
+# The placement estimate prices clock wires on M4 and M5, whose resistance
+# is 1.6 times that of M6 and M7, and scales it by the width of a net's
+# rule. At the drawn width it put the tile pins 35 ps later than the routed
+# trunk (R018), so the trunk is priced at 1.6 times the drawn width.
+set ::trunk_estimate_width {M6:M7 0.052}
 
 # The estimate prices only rules made in the session, and a rule read with
-# the database counts as the default one (157 ps to the strip's centre at
-# the slow corner against 100). A session that reads a built trunk makes the
-# rule again under a name of its own and gives it to the trunk's nets.
+# the database counts as the default one. Every session that estimates the
+# trunk makes its estimate rule under a name of its own.
+proc price_trunk {names} {
+    set count 0
+    foreach rule [[ord::get_db_block] getNonDefaultRules] {
+        if {[string match CLOCK_TRUNK_ESTIMATE* [$rule getName]]} {
+            incr count
+        }
+    }
+    set rule CLOCK_TRUNK_ESTIMATE_$count
+    create_ndr -name $rule -width $::trunk_estimate_width -spacing $::trunk_spacing
+    foreach name $names {
+        assign_ndr -ndr $rule -net $name
+    }
+}
+
 set ruled_nets {}
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} {
+    if {$rule ne "NULL" && [string match CLOCK_TRUNK* [$rule getName]]} {
         lappend ruled_nets [$net getName]
     }
 }
 if {[llength $ruled_nets] > 0} {
-    create_ndr -name CLOCK_TRUNK_ESTIMATE -width $trunk_width -spacing $trunk_spacing
-    foreach name $ruled_nets {
-        assign_ndr -ndr CLOCK_TRUNK_ESTIMATE -net $name
-    }
+    price_trunk $ruled_nets
 }

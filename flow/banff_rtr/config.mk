@@ -70,9 +70,9 @@ export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tc
 export PRE_CTS_TCL        = $(RTR_ROOT)/flow/banff_rtr/clock_trunk.tcl
 export CLOCK_STRIP_CELL   = BUFx4f_ASAP7_75t_L
 export CLOCK_STRIP_STAGES = 1
-# The routed trunk came 15 ps later at the tiles, against the strip, than
-# the tree's estimate (R014).
-export CLOCK_STRIP_BIAS   = 15
+# The trunk's estimate rule prices it within a few ps of the routed trunk
+# (R018), so the strip is matched to the tiles' estimate as it stands.
+export CLOCK_STRIP_BIAS   = 0
 export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
 
 # Clock nets that reach no register or tile, the trunk's among them, route on
@@ -101,8 +101,9 @@ export HOLD_SLACK_MARGIN  = 5
 # Routing
 # ============================================================================
 
-# The trunk is routed globally without its rule, which leaves it too few
-# tracks on M6 and M7, and gets the rule back for detailed routing. No
+# The trunk is routed globally without its rule, which at its first width
+# of 0.16 um left it too few tracks on M6 and M7, and gets the rule back for
+# detailed routing. No
 # repair runs on the global routes, because each repair step would route
 # the trunk again with its rule, on M4. Timing is repaired on extracted
 # wires after detailed routing instead.

@@ -63,7 +63,7 @@ while {$offset + $bias > $delay / 2 && $added < 16} {
     [$tap findITerm A] connect $output
     $input setDoNotTouch 1
     $tap setDoNotTouch 1
-    assign_ndr -ndr CLOCK_TRUNK -net [$output getName]
+    assign_ndr -ndr [[$input getNonDefaultRule] getName] -net [$output getName]
     set_dont_touch [get_cells $name]
     set_dont_touch [get_nets [$output getName]]
     incr stages

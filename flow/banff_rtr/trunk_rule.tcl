@@ -20,7 +20,8 @@ proc trunk_nets {} {
 
 # The estimate and the router take a rule read with the database for the
 # default one, so every session that reads the trunk makes the rule again
-# under a new, numbered name, with the widths and spacings of the last one.
+# under a new, numbered name, with the widths and spacings of CLOCK_TRUNK.
+# The estimate's rules hold other widths.
 proc make_trunk_rule {} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -30,9 +31,13 @@ proc make_trunk_rule {} {
             lappend rules $rule
         }
     }
+    set drawn [$block findNonDefaultRule CLOCK_TRUNK]
+    if {$drawn eq "NULL"} {
+        error "trunk_rule: no CLOCK_TRUNK rule in the database"
+    }
     set widths {}
     set spacings {}
-    foreach layer_rule [[lindex $rules end] getLayerRules] {
+    foreach layer_rule [$drawn getLayerRules] {
         if {[$layer_rule getSpacing] > 0} {
             set layer [[$layer_rule getLayer] getName]
             lappend widths $layer [expr {[$layer_rule getWidth] / $units}]

@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// AO22x2_ASAP7_75t_R.sv
+// AO22x2_ASAP7_75t_L.sv
 // Simulation model of the kit's AND-OR cell
 // ----------------------------------------------------------------------------
 
-module AO22x2_ASAP7_75t_R (
+module AO22x2_ASAP7_75t_L (
     input  logic A1,
     input  logic A2,
     input  logic B1,
