@@ -2528,6 +2528,11 @@ package banff_tb_pkg;
             banff_packet packet;
             logic [6:0]  node;
             int          id;
+            int          sent_cycle;
+            int          left;
+            int          early;
+            int          late;
+            logic [7:0]  value;
 
             node = model_regs.node;
 
@@ -2700,6 +2705,68 @@ package banff_tb_pkg;
                 credit_hold[7] = 3'b000;
                 wait_idle(200);
             end
+
+            // A reload of output 3 to CREDIT_LIMIT 0 while input 0 owns its
+            // VC 0. The first body flit is driven at an offset that steps
+            // across the reload, so in one pass it first asks for the switch
+            // in the cycle right after it. Its partner holds every credit, so
+            // no flit may leave after the reload.
+            early = 0;
+            late  = 0;
+            for (int offset = 0; offset < 10; offset++) begin
+                packet = make_packet(0, 0, node ^ 7'b0001000, 5);
+                packet.expect_port = 3;
+                packet.expect_vc   = 0;
+                queue_flits(packet, 0, 0);
+                wait_delivered(packet, 30);
+                wait_credits_back(3, 0, 30);
+                credit_hold[3] = 3'b001;
+                config_write(ADDR_PORT_ENABLE, 8'hF7);
+                config_write(ADDR_CREDIT + 8'd3, 8'h00);
+
+                // body flit around the reload
+                id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
+                config_wait_sent(id, sent_cycle);
+                while (cycle < sent_cycle + offset) begin
+                    @(tick);
+                end
+                queue_flits(packet, 1, 1);
+                config_wait(id, value);
+                wait_cycles(20);
+                left = packet.received;
+                if (left == 2) begin
+                    early++;
+                end else begin
+                    late++;
+                end
+
+                // the rest of the packet waits on a zero counter
+                queue_flits(packet, 2, 4);
+                wait_cycles(30);
+                if (packet.received != left) begin
+                    fail($sformatf("tx3 VC 0 sent %0d flits after a reload to CREDIT_LIMIT 0 (body flit %0d cycles after the write)",
+                                   packet.received - left, offset));
+                end
+
+                // Limit back to DEPTH and reload twice. A body flit sent ahead
+                // of the first reload returns its credit on top of the new
+                // count, and the second reload removes it.
+                config_write(ADDR_PORT_ENABLE, 8'hF7);
+                config_write(ADDR_CREDIT + 8'd3, 8'(DEPTH));
+                config_write(ADDR_PORT_ENABLE, 8'hFF);
+                wait_delivered(packet, 30);
+                expect_delivered(packet, "packet released by a reload to DEPTH");
+                credit_hold[3] = 3'b000;
+                wait_idle(300);
+                config_write(ADDR_PORT_ENABLE, 8'hF7);
+                config_write(ADDR_PORT_ENABLE, 8'hFF);
+            end
+            $display("reload to CREDIT_LIMIT 0: body flit ahead of the reload in %0d passes, behind it in %0d",
+                     early, late);
+            if (early == 0 || late == 0) begin
+                fail("body flit offsets do not step across the reload");
+            end
+            config_check(ADDR_PORT_IDLE, 8'hFF);
         endtask
 
         // =====================================================================
