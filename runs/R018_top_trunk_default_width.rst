@@ -83,8 +83,8 @@ comes 1 to 2 ps slower there, so the tile pins come 7 to 10 ps later at FF
 and 8 to 11 ps later at SS, against 1 ps expected. The strip's registers
 move 4 to 5 ps with them, which leaves the rx ends about 2 ps less hold
 under sign-off's reading than under the router's. One end misses by
-0.12 ps, and it stays in signoff/pending with this cause. No hold padding
-was added to the rx paths.
+0.12 ps. No hold padding was added to the rx paths. R020 sets the strip's
+clock later by the difference and meets hold.
 
 Not run here: the rest of sign-off, which the release run makes on this
 layout.

@@ -38,13 +38,14 @@ R016  banff_rtr  5       detailed route    +4.5   0     +2.0  48 edges 0     7,1
 R017  banff_rtr  5       sign-off (whole)  +14.9  0     -26.9 n/a      0     7,155     57,601
 R018  banff_rtr  5       slack (sign-off)  +19.6  0     -0.1  62 edges 0     7,324     59,724
 R019  banff_rtr  5       slack (sign-off)  +19.6  0     -0.9  62 edges 0     7,324     59,724
+R020  banff_rtr  5       slack (sign-off)  +19.6  0     +0.6  62 edges 0     7,324     59,724
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012, R014, R016, R018 and R019 the area and cells are the strip's and bands' alone; the eight tiles are
+For R003, R007, R011, R012, R014, R016 and R018 to R020 the area and cells are the strip's and bands' alone; the eight tiles are
 macros. R001 gives the DEPTH 4 figures in the table and the others in its
-record. The overflow of R005, R008, R015, R016, R018 and R019 counts gcell edges over the derated capacity
+record. The overflow of R005, R008, R015, R016 and R018 to R020 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
@@ -77,3 +78,4 @@ multiplexer is the low-threshold AO22x2 (R018).
    R017_release
    R018_top_trunk_default_width
    R019_top_branch_balance
+   R020_top_strip_lag

@@ -16,6 +16,8 @@
 # Flat timing through the tile's own netlist read the rx paths into the
 # tiles about 11 ps shorter of setup than the tile's view does, so setup is
 # mended up to a wider margin than hold.
+source [file join [file dirname [info script]] clock_common.tcl]
+
 set ::hold_target  2.0
 set ::setup_target 15.0
 set ::delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
@@ -164,6 +166,53 @@ proc balance_spines {} {
                   [spine_arrival {4 5 6 7}]}] $start]
 }
 
+# The port budgets count from a strip register at the mean arrival, and
+# sign-off's extraction reads the tile pins about 3 ps later against the
+# strip than the router's does (R018), which leaves the rx ends into the
+# tiles that much less hold there. Their setup has about 34 ps and the tx
+# outputs' hold about 60, so the strip's branch is made later on the
+# extracted wires by CLOCK_STRIP_LAG, by sizing its last two stages.
+proc strip_arrival {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    mean $arrivals
+}
+
+proc lag_strip {lag} {
+    set stages [list [get_cells clock_strip_tap]]
+    set last ""
+    foreach name [lsort -dictionary [lmap cell [get_cells clock_strip_*] {get_full_name $cell}]] {
+        if {$name ne "clock_strip_tap"} {
+            set last $name
+        }
+    }
+    lappend stages [get_cells $last]
+    unset_dont_touch $stages
+    set start [strip_arrival]
+    set best [lmap cell $stages {master_of $cell}]
+    set best_error [expr {abs($lag)}]
+    foreach tap {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        foreach stage {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+            replace_cell [lindex $stages 0] $tap
+            replace_cell [lindex $stages 1] $stage
+            set error [expr {abs([strip_arrival] - $start - $lag)}]
+            if {$error < $best_error - 0.1} {
+                set best_error $error
+                set best [list $tap $stage]
+            }
+        }
+    }
+    replace_cell [lindex $stages 0] [lindex $best 0]
+    replace_cell [lindex $stages 1] [lindex $best 1]
+    set_dont_touch $stages
+    puts [format "after_detail_route: strip tap %s and %s %s, strip registers %.1f ps later (aim %.1f)" \
+              [lindex $best 0] $last [lindex $best 1] [expr {[strip_arrival] - $start}] $lag]
+}
+
 # ============================================================================
 # Passes
 # ============================================================================
@@ -185,6 +234,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     global_route -start_incremental
     if {$pass == 1} {
         balance_spines
+        lag_strip $::env(CLOCK_STRIP_LAG)
         set ends [short_ends]
     }
     set changes 0

@@ -74,6 +74,9 @@ export CLOCK_STRIP_STAGES = 1
 # (R018), so the strip is matched to the tiles' estimate as it stands.
 export CLOCK_STRIP_BIAS   = 0
 export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
+# Lag of the strip's registers, set after detailed routing, in ps at the
+# slow corner (after_detail_route.tcl)
+export CLOCK_STRIP_LAG    = 4
 
 # Clock nets that reach no register or tile, the trunk's among them, route on
 # M6 and M7. The tree's steps read both ranges under names of their own,
