@@ -20,6 +20,10 @@ simulate = $(POPPY) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(
 # because the checks are functional and run without delays.
 simulate_cells = $(call simulate,$(1),$(2),-nospecify $(3) $(CELL_MODELS),$(4),$(5))
 
+# $(call simulate_activity,TOP,LOG,FILES,PLUSARGS,SCOPE,SAIF): the kit's cells as in
+# simulate_cells, with the switching activity under SCOPE written as SAIF
+simulate_activity = $(call simulate_cells,$(1),$(2),$(3) --activity $(6) --activity-scope $(5),$(4))
+
 # ============================================================================
 # Equivalence
 # ============================================================================
