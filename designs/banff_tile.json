@@ -16,37 +16,20 @@
   ],
   "reset": null,
   "bench": {
-    "top": "banff_tb",
+    "top": "banff_tile_tb",
     "files": [
-      "rtl/banff_clock_mux.sv",
-      "rtl/banff_rr_arbiter.sv",
-      "rtl/banff_route.sv",
-      "rtl/banff_vc_alloc.sv",
-      "rtl/banff_sw_alloc.sv",
-      "rtl/banff_input_ctrl.sv",
-      "rtl/banff_output_ctrl.sv",
-      "rtl/banff_config.sv",
-      "rtl/banff_ctrl.sv",
-      "rtl/banff_rtr.sv",
-      "tb/banff_tb.sv"
+      "tb/banff_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/tile_virus"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=smoke",
-      "+test=latency",
-      "+test=uniform",
-      "+test=power_virus",
-      "+test=config +cases=1",
-      "+test=remap",
-      "+test=reset",
-      "+test=routing +cases=1",
-      "+test=starvation",
-      "+test=enable"
+      "+test=directed +seed=1",
+      "+test=directed +seed=2",
+      "+test=directed +seed=3",
+      "+test=power_virus"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,15 +92,49 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=power_virus"
 
 # ============================================================================
-# Tile bench
+# Scan enable run
 # ============================================================================
 
-# The strip never reads an entry index of 3 x DEPTH or more, nor selects a
-# crossbar source above 8, so only a bench at the tile's own pins reaches
-# their zero defaults.
+# With scan_en high every clock gate of the RTL opens and each entry takes
+# input stage 3. In the stitched netlist scan_en shifts the chains instead,
+# so this run checks the RTL alone, as an extra bench, and gate-level runs
+# hold scan_en at 0 as [[inserted]] says.
 [[extra_bench]]
-top   = "banff_tile_tb"
-files = ["tb/banff_tile_tb.sv"]
+top      = "banff_tile_tb"
+files    = ["tb/banff_tile_tb.sv"]
+plusargs = ["+test=scan_enable"]
+
+# ============================================================================
+# Router bench
+# ============================================================================
+
+# The router's testbench with the tile where it stands. It counts for
+# coverage and mutants beside the tile's own bench, but not at a release,
+# and the strip never drives the tile's two branch points into their
+# default arms.
+[[extra_bench]]
+top   = "banff_tb"
+files = ["rtl/banff_clock_mux.sv",
+         "rtl/banff_rr_arbiter.sv",
+         "rtl/banff_route.sv",
+         "rtl/banff_vc_alloc.sv",
+         "rtl/banff_sw_alloc.sv",
+         "rtl/banff_input_ctrl.sv",
+         "rtl/banff_output_ctrl.sv",
+         "rtl/banff_config.sv",
+         "rtl/banff_ctrl.sv",
+         "rtl/banff_rtr.sv",
+         "tb/banff_tb.sv"]
+plusargs = ["+test=smoke",
+            "+test=latency",
+            "+test=uniform",
+            "+test=power_virus",
+            "+test=config +cases=1",
+            "+test=remap",
+            "+test=reset",
+            "+test=routing +cases=1",
+            "+test=starvation",
+            "+test=enable"]
 
 # ============================================================================
 # Mutants

@@ -10,8 +10,14 @@ module banff_tile_tb;
     localparam int DEPTH           = 5;
     localparam int ENTRIES         = 3 * DEPTH;
     localparam int ERRORS_PRINTED  = 20;
-    localparam int WATCHDOG_CYCLES = 2000;
+    localparam int WATCHDOG_CYCLES = 4000;
     localparam int RANDOM_CYCLES   = 400;
+
+    // The router's power-virus window, in which every input of every tile is
+    // written and every output loaded in each cycle
+    localparam int    VIRUS_WINDOW_CYCLES = 2000;
+    localparam int    TRACE_WORDS         = 4096;
+    localparam string VIRUS_TRACE         = "tests/tile_virus/banff_tile_virus.hex";
 
     real          period_ns = 0.8;
     logic         clk       = 1'b0;
@@ -77,6 +83,10 @@ module banff_tile_tb;
     bit         scan_open;
     bit         repeat_rx;
 
+    // Replayed rx slices
+    bit          planned_rx;
+    logic [63:0] rx_plan [8];
+
     int unsigned random_state = 32'h2545_F491;
 
     function automatic int unsigned random32();
@@ -103,9 +113,10 @@ module banff_tile_tb;
             output_valid[p]  = 0;
             output_source[p] = 4'(random_below(16));
         end
-        response  = 8'(random32());
-        scan_open = 0;
-        repeat_rx = 0;
+        response   = 8'(random32());
+        scan_open  = 0;
+        repeat_rx  = 0;
+        planned_rx = 0;
     endfunction
 
     // =========================================================================
@@ -276,7 +287,14 @@ module banff_tile_tb;
 
         // Pins
         for (int p = 0; p < 8; p++) begin
-            slice                 = repeat_rx ? rx_sent[(now + 3) % 4][p] : random_slice();
+            if (planned_rx) begin
+                slice = rx_plan[p];
+            end else if (repeat_rx) begin
+                slice = rx_sent[(now + 3) % 4][p];
+            end else begin
+                slice = random_slice();
+            end
+
             rx_sent[now % 4][p]   = slice;
             rx_flit[64*p +: 64]   = slice;
             wr_ctrl[5*p +: 5]     = {write_valid[p], write_entry[p]};
@@ -412,6 +430,32 @@ module banff_tile_tb;
         read_back();
     endtask
 
+    // A read and a write of one entry driven in the same cycle: the read
+    // returns the entry's old slice and a read in the next cycle the new one.
+    // Every entry of every input, each input to its own output.
+    task automatic same_cycle_access();
+        fill_entries();
+        for (int i = 0; i < ENTRIES; i++) begin
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                write_valid[p]   = 1;
+                write_entry[p]   = 4'((i + p) % ENTRIES);
+                read_entry[p]    = write_entry[p];
+                output_valid[p]  = 1;
+                output_source[p] = 4'(p);
+            end
+            step();
+
+            clear_plan();
+            for (int p = 0; p < 8; p++) begin
+                read_entry[p]    = 4'((i + p) % ENTRIES);
+                output_valid[p]  = 1;
+                output_source[p] = 4'(p);
+            end
+            step();
+        end
+    endtask
+
     task automatic random_traffic(int cycles);
         for (int i = 0; i < cycles; i++) begin
             clear_plan();
@@ -423,6 +467,71 @@ module banff_tile_tb;
                 output_source[p] = 4'(random_below(16));
             end
             step();
+        end
+    endtask
+
+    // =========================================================================
+    // Power virus
+    // =========================================================================
+
+    // u_tile0's pins in the router's power-virus run, one word a cycle from
+    // its first cycle on: rx slice codes (0 zero, 1 base, 2 complement),
+    // cfg_rsp, xbar_ctrl, rd_ctrl and wr_ctrl. A word of all ones ends the
+    // list. Each port complements its own random base slice, as the router's
+    // partners complement their flits.
+    logic [135:0] virus_trace [TRACE_WORDS];
+
+    task automatic power_virus();
+        logic [63:0]  base [8];
+        logic [135:0] word;
+        logic [1:0]   code;
+        int           cycles     = 0;
+        int           full       = 0;
+        bit           every_port;
+
+        for (int i = 0; i < TRACE_WORDS; i++) begin
+            virus_trace[i] = '1;
+        end
+        $readmemh(VIRUS_TRACE, virus_trace);
+        for (int p = 0; p < 8; p++) begin
+            base[p] = random_slice();
+        end
+
+        while (cycles < TRACE_WORDS && virus_trace[cycles] !== '1) begin
+            word = virus_trace[cycles];
+            clear_plan();
+            planned_rx = 1;
+            response   = word[119:112];
+            every_port = 1;
+            for (int p = 0; p < 8; p++) begin
+                write_valid[p]   = word[5*p+4];
+                write_entry[p]   = word[5*p +: 4];
+                read_entry[p]    = word[40 + 4*p +: 4];
+                output_valid[p]  = word[72 + 5*p + 4];
+                output_source[p] = word[72 + 5*p +: 4];
+                code             = word[120 + 2*p +: 2];
+                case (code)
+                    2'd0:    rx_plan[p] = '0;
+                    2'd1:    rx_plan[p] = base[p];
+                    2'd2:    rx_plan[p] = ~base[p];
+                    default: fail($sformatf("trace word %0d holds rx code %0d", cycles, code));
+                endcase
+                every_port = every_port && write_valid[p] && output_valid[p];
+            end
+            full += every_port;
+            step();
+            cycles++;
+        end
+
+        // The last word is held for the two cycles that its reads take to tx
+        step();
+        step();
+
+        $display("power_virus: every input written and every output loaded in %0d of %0d cycles",
+                 full, cycles);
+        if (full < VIRUS_WINDOW_CYCLES) begin
+            fail($sformatf("%0d full cycles in the trace, fewer than the window's %0d",
+                           full, VIRUS_WINDOW_CYCLES));
         end
     endtask
 
@@ -447,35 +556,59 @@ module banff_tile_tb;
         $finish;
     endtask
 
-    initial begin
-        int seed;
-
-        if (!$value$plusargs("seed=%d", seed)) begin
-            seed = 1;
-        end
-        random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
-        if (random_state == 0) begin
-            random_state = 32'h1;
-        end
-        reset_scoreboard();
-        $display("banff_tile_tb: seed %0d", seed);
-
-        // The tile has no reset, so nothing is judged until the control
-        // registers and input stages hold driven values.
+    // The tile has no reset, so nothing is judged until the control
+    // registers and input stages hold driven values.
+    task automatic directed();
         idle(4);
-
         fill_entries();
         read_back();
         read_index_15();
         high_source_sweep();
         config_path();
         hold_outputs();
-        open_gates();
+        same_cycle_access();
         random_traffic(RANDOM_CYCLES);
         idle(3);
 
         if (checked_slices == 0 || zero_reads == 0 || high_sources == 0) begin
             fail("the run checked no slice, no read of index 15 or no source above 8");
+        end
+    endtask
+
+    // Once the chains are stitched, a high scan_en makes every flop take its
+    // scan input instead, so this run holds for the RTL alone.
+    task automatic scan_enable();
+        idle(4);
+        fill_entries();
+        open_gates();
+        idle(3);
+    endtask
+
+    initial begin
+        int    seed;
+        string test_name;
+
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "directed";
+        end
+        random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
+        if (random_state == 0) begin
+            random_state = 32'h1;
+        end
+        reset_scoreboard();
+        $display("banff_tile_tb: test %s, seed %0d", test_name, seed);
+
+        case (test_name)
+            "directed":    directed();
+            "scan_enable": scan_enable();
+            "power_virus": power_virus();
+            default:       fail($sformatf("unknown test %s", test_name));
+        endcase
+        if (checked_slices == 0) begin
+            fail("the run checked no slice");
         end
         finish_run();
     end
