@@ -138,6 +138,7 @@ include scripts/checks.mk
 include scripts/clock.mk
 include scripts/throughput.mk
 include scripts/handoff.mk
+include scripts/tile_power.mk
 
 # ============================================================================
 # Continuous integration
@@ -197,20 +198,21 @@ include model/model.mk
 
 .PHONY: signoff
 
-# Every level from a clean build, then the sign-off command at each level
-# and the project's own checks. It runs outside CI. The own checks all run
+# Every level from a clean build, then the sign-off command at each level,
+# the tile with its release bars, and the project's own checks. It runs outside CI. The own checks all run
 # (make -k) and the target fails if any of them fails.
 SIGNOFF_CORES  ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS    := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
-                 xprop flat-timing clock-figures tile-ir throughput views-top handoff
+                 xprop flat-timing clock-figures tile-ir throughput views-top handoff \
+                 tile-virus-check tile-power
 
 signoff:
 	$(MAKE) place-tile report-tile
 	$(MAKE) abstract-tile place-top cts-top
 	$(MAKE) report-top
 	rc=0; \
-	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --release \
 	    --out $(SIGNOFF_OUT)/banff_tile || rc=1; \
 	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	    --out $(SIGNOFF_OUT)/banff_rtr || rc=1; \

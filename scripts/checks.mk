@@ -16,7 +16,7 @@ DEPTH     ?= 5
 CHECK_THREADS := 4
 CHECKS_DIR    := $(BUILD_DIR)/h_checks
 
-.PHONY: checks equiv-tile equiv-tile-synth equiv-tile-layout equiv-tile-hints \
+.PHONY: checks xprop-clock-mux equiv-tile equiv-tile-synth equiv-tile-layout equiv-tile-hints \
         equiv-top equiv-top-synth equiv-top-layout equiv-top-hints \
         scan-sim-tile scan-sim-tile-fault scan-sim-top scan-tile-netlist \
         xprop xprop-rtl xprop-tile-gates xprop-gates xprop-fault xprop-tile-netlist
@@ -165,15 +165,24 @@ scan-sim-top: scan-tile-netlist
 
 XPROP_DIR := $(CHECKS_DIR)/xprop
 
+# The clock multiplexer instantiates a low-threshold cell, and the kit models
+# only its RVT cells, so the RTL is simulated with a copy of the multiplexer
+# that names the RVT twin.
+XPROP_CLOCK_MUX := $(XPROP_DIR)/banff_clock_mux.sv
+XPROP_TOP_RTL   := $(filter-out rtl/banff_clock_mux.sv,$(CHECK_TOP_RTL)) $(XPROP_CLOCK_MUX)
+
 # Every RTL file but the tile's, whose netlist takes its place
-XPROP_STRIP_RTL := $(filter-out $(CHECK_TILE_RTL),$(CHECK_TOP_RTL))
+XPROP_STRIP_RTL := $(filter-out $(CHECK_TILE_RTL),$(XPROP_TOP_RTL))
 
 xprop: xprop-rtl xprop-tile-gates xprop-gates
 
-xprop-rtl:
+xprop-clock-mux:
 	@mkdir -p $(XPROP_DIR)
+	$(PYTHON) scripts/sim_netlist.py --netlist rtl/banff_clock_mux.sv --out $(XPROP_CLOCK_MUX)
+
+xprop-rtl: xprop-clock-mux
 	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/rtl.log,\
-	    tests/xprop/banff_xprop_tb.sv $(CHECK_TOP_RTL),,DEPTH=$(DEPTH))
+	    tests/xprop/banff_xprop_tb.sv $(XPROP_TOP_RTL),,DEPTH=$(DEPTH))
 	@tail -2 $(XPROP_DIR)/rtl.log
 
 xprop-tile-netlist:
@@ -183,7 +192,7 @@ xprop-tile-netlist:
 	$(PYTHON) scripts/sim_netlist.py --netlist $(CHECK_TILE_NETLIST) \
 	    --out $(XPROP_DIR)/banff_tile.v --module banff_tile --parameter DEPTH=$(tile_depth)
 
-xprop-tile-gates: xprop-tile-netlist
+xprop-tile-gates: xprop-tile-netlist xprop-clock-mux
 	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/tile_gates.log,\
 	    tests/xprop/banff_xprop_tb.sv $(XPROP_STRIP_RTL) $(XPROP_DIR)/banff_tile.v,,DEPTH=$(tile_depth))
 	@tail -2 $(XPROP_DIR)/tile_gates.log
@@ -198,10 +207,9 @@ xprop-gates: xprop-tile-netlist
 	@tail -2 $(XPROP_DIR)/gates.log
 
 # A deliberate fault, which this target must fail on: rst_n is never low
-xprop-fault:
-	@mkdir -p $(XPROP_DIR)
+xprop-fault: xprop-clock-mux
 	$(call simulate_cells,banff_xprop_tb,$(XPROP_DIR)/fault.log,\
-	    tests/xprop/banff_xprop_tb.sv $(CHECK_TOP_RTL),+skip_reset,DEPTH=$(DEPTH))
+	    tests/xprop/banff_xprop_tb.sv $(XPROP_TOP_RTL),+skip_reset,DEPTH=$(DEPTH))
 
 # ============================================================================
 # Flat timing

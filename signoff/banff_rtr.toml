@@ -113,6 +113,12 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 workload = "test=power_virus"
 
+# Each tile's power is the higher of the tile's power under its own power
+# virus (sign-off's power check of the tile, 19.428 mW) and under the
+# activity of u_tile0 in this level's power virus, on the tile's netlist
+# with sign-off's parasitics (make tile-power, 19.438 mW).
+macro_mw.banff_tile = 19.44
+
 [[rebuilt]]
 committed = "signoff/banff_rtr.power.toml"
 built     = "build/banff_rtr/floorplan/power_sources.toml"
