@@ -272,3 +272,90 @@ run or record that covers it.
        a design aid for comparing grids. The ir row stays pending with
        sign-off's figure until sign-off's own check passes.
      - R016 record
+
+4. Review of the clock trunk, the strip's pin edges and the tile's bench
+=========================================================================
+
+After release 1.0 three parts of the design changed. The clock trunk and
+spines moved to the default width that sign-off's extraction rules
+characterize, the strip's outputs moved to its south edge, and the tile's
+design file names the tile's own testbench (banff-rtr specification,
+sections 8, 7 and 2.3). The default-width trunk and the clock budgets of
+that specification's section 8 replace the wide trunk and the budget of R8.
+A reviewer who had no part in the change was given the requirements, the
+architecture and the run records of release 1.0, and worked cases against
+the budgets, the limits and the mode changes. Findings C1 to C4 follow. The
+trunk's attempts are judged in R018 to R020 and the whole sign-off in
+R021.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Run that covers it
+   * - C1
+     - An agreement of 5 ps between the two extractions at the tile clock
+       pins is wider than the hold margin of the rx paths into the tiles.
+       Those paths hold by +2.0 ps in the router's extraction (R017), and
+       each picosecond by which a tile clock pin arrives late costs them
+       about 0.6 to 0.7 ps (41 to 49 ps cost 28.9 ps in R017). A pin 5 ps
+       late reads -1.0 to -1.5 ps at FF on 2,993 endpoints in both modes,
+       and a pin 5 ps early takes the setup at SS instead.
+     - serious
+     - The trunk is accepted on sign-off's own slack, hold at FF and setup
+       at SS of at least 0 on the rx paths into the tiles and on the tx
+       outputs, in both modes. The two extractions are expected to agree
+       within 1 ps at every tile clock pin, as the default-width trunk of
+       R012 did with 0.4 ps.
+     - The top's sign-off slack check on the new trunk in both modes, and
+       ``make clock-figures`` with the difference at each tile clock pin
+       (R018 to R020, R021)
+   * - C2
+     - The skew budget left out the derate on the top's share of the
+       insertion. Skew runs from the earliest early to the latest late
+       arrival with the 5% derates, so 10% of about 390 ps, 39 ps, fell in
+       no share. In R012 the parts sum to 82 ps (4.8 + 71.9 + 5) against
+       119.8 ps measured. Tile clock pins 15 ps apart and the strip 10 ps
+       off the tiles, both inside their former shares, give 39 + 60.1 + 15
+       + 10 = 124 ps against 120.
+     - serious
+     - The skew budget is 40 ps for the derate on the top's insertion, 60
+       ps inside a tile, 10 ps between tile clock pins and 10 ps between the
+       strip and the tiles (banff-rtr specification, section 8).
+     - ``make clock-figures`` on the new trunk, with the four parts beside
+       their budgets (R018, R020, R021)
+   * - C3
+     - The top's IR share could not absorb the trunk's repeaters and a
+       tile power set by the tile's own power-virus run. VSS at 1.664%
+       against 1.7% leaves 2.2% of current. A tile power 2.6% above 19.44
+       mW alone reaches 1.700%, the default-width trunk of R012 added about
+       3,800 cells (about 1.9 mW) for 1.681%, and both together give
+       1.716%. Once the tile's design file names its own testbench, no
+       sign-off run gives the tile's power under the top's power virus.
+     - serious
+     - The share is 0.5% inside a tile (0.25% measured) and 1.9% at the
+       top, 2.4% in all. The tile's power-virus run reproduces the pin
+       activity of ``u_tile0`` in the top's power virus. The project's own
+       script measures the tile's power under the top's activity, and the
+       top's analysis takes the higher of the two tile powers, set
+       explicitly. The trunk's repeaters are counted in the top's power.
+     - The top's IR run after the trunk change (R021), ``make tile-ir``
+       with each tile's worst drop against 2.4%, and the two tile powers
+       side by side in the record (R021)
+   * - C4
+     - The clock derate in the port budgets was below what the insertion
+       budget allows. 5% of a projected insertion of 613.9 ps is 30.7 ps,
+       and 32.5 ps at 650 ps. Port-path setup at SS projects to +0.1 to
+       +1.1 ps, and spending the 35 ps left over in the insertion budget
+       puts it at -0.7 to -1.7 ps.
+     - minor
+     - The derate is 5% of the insertion delay, 32.5 ps at its limit
+       (banff-rtr specification, section 10). The insertion left over is
+       spent only where port-path setup is shown to hold.
+     - The top's sign-off slack check at SS on the rx and tx paths with the
+       new trunk, and ``make clock-figures`` with the difference at each
+       tile clock pin (R020, R021)

@@ -46,16 +46,17 @@ Edge         Over       Layer  Pins in order
 north        tile 0     M3     ``rx{p}_flit[64k+b]`` for p = 0 to 7 at b = 0,
              to 3              then at b = 1, up to b = 63
 north        strip      M5     ``scan_in[0]`` to ``[15]``, then for p = 0 to 7
-                               ``rx{p}_sb[0]`` to ``[23]``, ``tx{p}_credit[0]``
-                               to ``[2]`` and ``rx{p}_credit[0]`` to ``[2]``,
-                               with ``scan_in[32]`` and ``[33]`` before port 4,
+                               ``rx{p}_sb[0]`` to ``[23]`` and
+                               ``tx{p}_credit[0]`` to ``[2]``, with
+                               ``scan_in[32]`` and ``[33]`` before port 4,
                                then ``scan_in[16]`` to ``[31]``
 north        tile 4     M3     ``rx{p}_flit[64k+b]`` for p = 7 to 0 at b = 63,
              to 7              then at b = 62, down to b = 0
 south        tiles      M3     ``tx{p}_flit[64k+b]`` in the order of
                                ``rx{p}_flit`` above the same tile
 south        strip      M5     ``scan_out[0]`` to ``[15]``, then for p = 0 to 7
-                               ``tx{p}_sb[0]`` to ``[23]``, with
+                               ``tx{p}_sb[0]`` to ``[23]`` and
+                               ``rx{p}_credit[0]`` to ``[2]``, with
                                ``scan_out[32]`` and ``[33]`` before port 4,
                                then ``scan_out[16]`` to ``[31]``
 west         north      M4     ``clk``, ``scan_clk``, ``test_mode``,
@@ -68,10 +69,12 @@ Bit 64k+b of ``rx{p}_flit`` and ``tx{p}_flit`` connects to bit 64p+b of the
 directly over the tile pin that it connects to, at the same x, so the die
 order above tiles 4 to 7 is mirrored as the tiles are. The flit pins lie on
 M3 tracks at an average pitch of 0.121 um, and the strip's pins are spread
-evenly over the strip's edges. The received flits and sidebands and the
-credits of both directions therefore stand on the north edge, and the
-transmitted flits and sidebands on the south edge. The top routes signals on
-M1 to M7, and M8 and M9 carry supply only.
+evenly over the strip's edges. The strip's edges follow the tiles' rule,
+inputs on the north edge and outputs on the south edge. A link controller
+therefore drives ``rx{p}_flit``, ``rx{p}_sb`` and ``tx{p}_credit`` on the
+north edge and receives ``tx{p}_flit``, ``tx{p}_sb`` and ``rx{p}_credit``
+on the south edge. ``rx{p}_credit`` stood on the north edge in release 1.0.
+The top routes signals on M1 to M7, and M8 and M9 carry supply only.
 
 2. Clocks
 =========
@@ -86,35 +89,44 @@ A root buffer beside the multiplexer drives a trunk along the north band to
 a buffer above the strip's centre. Two balanced spines run from there
 through branch buffers to the tile clock pins, one branch for each pair of
 tiles, and a branch down the middle of the strip feeds the strip's own
-tree. The trunk and spines are 0.16 um wires on M6 and M7 at 0.144 um
-spacing. Every clock buffer of the top stands in a band, a channel
-or the strip, and each tile has its own tree behind its ``clk`` pin.
+tree. The trunk and spines are M6 and M7 wires of the default width,
+0.032 um, at 0.064 um spacing, with repeaters that hold their delay and
+slew. Sign-off's extraction rules hold one width for each layer, so this
+width is read as drawn by both extractions. Every clock buffer of the top
+stands in a band, a channel or the strip, and each tile has its own tree
+behind its ``clk`` pin.
 
 The insertion delay is the latest arrival of ``clk`` from the ``clk`` pin
 at the clock pin of any register of either level, at SS on extracted
 parasitics with 5% on-chip variation. A tile register's arrival is the
 arrival at the tile's ``clk`` pin plus the tile's own insertion. The skew
 runs from the earliest early arrival to the latest late one over the same
-registers. The figures are listed in the following table, from ``make
-clock-figures`` on the layouts of R017, under the router's extraction and
-under sign-off's. Sign-off's extraction reads the trunk's 0.16 um wires at
-the layers' single rule width of 0.032 um, which puts the tile clock pins
-41 to 49 ps later (the slack item of section 10). Both columns are judged
-against the limits: under sign-off's extraction the skew (122.3 ps) and the
-port registers' offset (35.4 ps) are over theirs, and stand open in
-section 10 with that cause.
+registers. ``make clock-figures`` gives the figures under the router's
+extraction and under sign-off's, and the limits are judged on sign-off's.
+It also gives the difference between the two extractions at each tile
+clock pin, which is expected within 1 ps. The figures and their limits are
+listed in the following table.
 
-===================================  ===========  ===========  ==========
-Figure                               Router's     Sign-off's   Limit
-                                     (ps)         (ps)         (ps)
-===================================  ===========  ===========  ==========
-insertion delay                      545.4        589.3        650
-skew across all registers            101.7        122.3        120
-skew between tile clock pins         1.7          8.1          30
-mean arrival, strip registers        482.8        508.2
-port registers, worst offset         19.5         35.4         30
-clock-pin slew at TT                 48.5         46.8         60
-===================================  ===========  ===========  ==========
+.. figures: release 1.1 run
+
+======================================  ============
+Figure                                  Limit (ps)
+======================================  ============
+insertion delay                         650
+skew across all registers               120
+skew between tile clock pins            10, budget
+mean arrival, strip registers
+port registers, offset from the mean    30
+clock-pin slew at TT                    60
+======================================  ============
+
+The default-width trunk changes the insertion delay and the arrival at
+every register against release 1.0, whose wide trunk gave a mean arrival at
+the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
+sign-off's (R017). The clock balance of the link controllers must be taken
+again from the figures of release 1.1.
+
+.. figures: release 1.1 run
 
 The link controllers and the local fabric must balance their clocks to the
 mean clock arrival at the registers, because every port budget of section 3
@@ -280,11 +292,23 @@ pairs are placed so that this height falls in the 0.072 um gap of a pair.
 
 The limit is a static drop of 2.4% on each rail at the power-virus power
 (3% at 1.25 times that power). banff-rtr specification, section 9 (Power
-grid), gives 1.7% of it to the top, from the bumps to the tile pins, and
-0.7% to the tile. The worst drop of a tile is the top's drop at the tile's
-pins plus the tile's own. The power at SS with the power-virus activity is
-184.65 mW, of which 19.44 mW in each tile (sign-off's power check, R017).
-The worst drop of each tile is listed in the following table.
+grid), gives 1.9% of it to the top, from the bumps to the tile pins, and
+0.5% to the tile. The worst drop of a tile is the top's drop at the tile's
+pins plus the tile's own, and it must stay within 2.4% on each rail.
+
+The top's analysis takes as the power of each tile the higher of two
+figures, set explicitly in the top's sign-off configuration. One is the
+tile's power under the power-virus run of the tile's own testbench, from
+sign-off's power check of the tile. The other is the tile's power under the
+activity of the top's power-virus run, measured by the project's own script
+on the tile's netlist. The repeaters of the default-width clock trunk are
+counted in the top's own power.
+
+.. figures: release 1.1 run
+
+The power at SS with the power-virus activity was 184.65 mW in release 1.0,
+of which 19.44 mW in each tile (sign-off's power check, R017). The worst
+drop of each tile in that release is listed in the following table.
 
 In the table, top is the top's drop at the tile's supply pins, own is the
 tile's own worst drop with its pins held at the supply, and worst is their
@@ -307,8 +331,8 @@ u_tile7   9.24 mV     1.47 mV     1.700%      10.19 mV    1.55 mV     1.863%
 
 The top's analysis draws each tile's current at one node of each tile
 supply pin, at the middle of the pin (59.694 um above the south edge).
-The bumps are taken as ideal sources on the M9 straps under each pad, so the drop in the package and in the chip's own grid is
-not included.
+The bumps are taken as ideal sources on the M9 straps under each pad, so
+the drop in the package and in the chip's own grid is not included.
 
 8. Hand-off views
 =================
@@ -411,6 +435,8 @@ The figures of the hand-off of release 1.0 are given in the following
 table, for the layouts of R017 in runs/. The SPEF of both levels equalled
 sign-off's.
 
+.. figures: release 1.1 run
+
 =====  =====  ================  ==============  =====================================
 Level  Pins   Size (um)         Nets extracted  Longest Liberty arc SS / TT / FF (ps)
 =====  =====  ================  ==============  =====================================
@@ -488,9 +514,13 @@ the written order and the shift simulation disagree.
 10. Open items
 ==============
 
-The tile is signed off (SIGNOFF PASS in R017). The top is not: its whole
-sign-off run in R017 ends SIGNOFF OPEN (25 passed; open: slack, clocks, sdc, constrained, exceptions), and the items that remain open are
-listed in the following table with their figures.
+The items below are those of release 1.0. The tile is signed off (SIGNOFF
+PASS in R017). The top is not. Its whole sign-off run in R017 ends SIGNOFF
+OPEN (25 passed; open: slack, clocks, sdc, constrained, exceptions), and the
+items that remained open are listed in the following table with their
+figures.
+
+.. figures: release 1.1 run
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
@@ -511,15 +541,22 @@ scan inputs into the tiles   R017  verified      32 crossings listed as static, 
                                                  by sign-off
 ===========================  ====  ============  ================================================
 
-Sign-off's extraction rules hold one width for each layer, so the clock
-trunk's 0.16 um wires are read at 0.032 um. A hand sum of the root net
-gives 1,025 ohm at the drawn width and 4,024 ohm at the default one,
-against 1,022 ohm in the router's extraction and 4,043 in sign-off's (R016).
-The tile clock pins therefore arrive 41 to 49 ps late against the strip in
-sign-off's extraction, and hold misses on the rx paths into the tiles. The
-router's extraction, one corner a session, and flat timing with the tile's
-netlist stand in. The same reading puts sign-off's clock figures of
-section 2 over their limits.
+Release 1.1 changes the design for five of these rows. The default-width
+trunk of section 2 is made for the hold, skew and port offset rows, the
+root stage is redesigned for its 60 ps share, and the tile's design file
+names the tile's own testbench for the tile's bars. The release 1.1 run
+judges these changes. The strip's ``rx{p}_credit`` pins, which stood on its
+north edge in release 1.0, are on the south edge (section 1).
+
+In release 1.0, sign-off's extraction rules, which hold one width for each
+layer, read the clock trunk's 0.16 um wires at 0.032 um. A hand sum of the
+root net gives 1,025 ohm at the drawn width and 4,024 ohm at the default
+one, against 1,022 ohm in the router's extraction and 4,043 in sign-off's
+(R016). The tile clock pins therefore arrived 41 to 49 ps late against the
+strip in sign-off's extraction, and hold missed on the rx paths into the
+tiles. The router's extraction, one corner a session, and flat timing with
+the tile's netlist stood in. The same reading put sign-off's skew and port
+offset over their limits.
 
 The four audit checks share one session, which searches from each of the
 top's 8,697 port bits in turn, about 7 s a search. The early run on the
@@ -527,7 +564,7 @@ routed DEF, which takes each bus as one, passes the sdc, constrained and
 exceptions checks, and ``make clock-figures`` stands in for clocks.
 
 The surviving mutants change nothing at the pins that a test can reach in
-functional mode, and the tile's bars at a release count only the top's
+functional mode, and the tile's bars in release 1.0 counted only the top's
 bench. The scan inputs enter the tiles behind a functional-mode false path,
 so their crossings are listed as static with ``scan_en`` held at 0 as the
 reason.

@@ -1,12 +1,101 @@
 .. ===========================================================================
-.. release_notes.rst   banff-rtr release 1.0
+.. release_notes.rst   banff-rtr releases 1.1 and 1.0
 .. ===========================================================================
 
 ==============================
 banff-rtr release notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 changes the clock trunk, the clock budgets, the share of the
+IR-drop limit, the strip's pin edges and the tile's testbench of release
+1.0. Its figures come from a new run of ``make signoff`` from a clean clone
+with an empty build folder, the release 1.1 run.
+
+.. figures: release 1.1 run
+
+1.1 Changes
+-----------
+
+The changes are listed in the following table with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The clock trunk and spines are M6 and M7 wires of the default width,
+       0.032 um at 0.064 um spacing, with repeaters in the bands, channels
+       and strip. The trunk is accepted on sign-off's own slack at the port
+       paths, and the two extractions are expected to agree within 1 ps at
+       every tile clock pin.
+     - Sign-off's extraction rules hold one width for each layer and read a
+       wider wire at that width. The 0.16 um trunk's root net read 4,043 ohm
+       against 1,025 ohm drawn, which put the tile clock pins 41 to 49 ps
+       late against the strip and failed hold at FF by 26.9 ps on the rx
+       paths into the tiles (R017).
+   * - The insertion budget is 60 ps for the root stage, 330 ps to a tile
+       clock pin, 225 ps inside a tile and 35 ps left over. The skew budget
+       is 40 ps for the derate on the top's insertion, 60 ps inside a tile,
+       10 ps between tile clock pins and 10 ps between the strip and the
+       tiles.
+     - The root stage took 79.1 ps with the wide trunk and is redesigned.
+       Skew counts the 5% derates on both arrivals, so the derate on the
+       top's share of the insertion needs a share of its own.
+   * - The clock derate in the port budgets is 5% of the insertion delay,
+       32.5 ps at its limit of 650 ps. The 35 ps left over in the insertion
+       budget is spent only where port-path setup is shown to hold.
+     - More insertion takes more derate from the port paths. The derate was
+       30 ps before, 5% of about 600 ps.
+   * - The IR share is 0.5% inside a tile and 1.9% from the bumps to the
+       tile pins, 2.4% in all at the power-virus power.
+     - The tile measured 0.23% and 0.25% (R015, R017) and the top 1.47% and
+       1.66% (R017). The trunk's repeaters and a tile power from the tile's
+       own power-virus run each move the top's drop by about 1% to 3% of
+       itself.
+   * - The top's IR analysis takes as each tile's power the higher of the
+       tile's power under its own testbench's power-virus run and its power
+       under the top's power-virus activity, set explicitly.
+     - No sign-off run gives the tile's power under the top's activity once
+       the tile's design file names the tile's own testbench. The project's
+       own script measures it on the tile's netlist.
+   * - The strip's edges follow the tiles' rule. ``rx{p}_sb`` and
+       ``tx{p}_credit`` stand on the north edge, ``tx{p}_sb`` and
+       ``rx{p}_credit`` on the south edge. The floorplan check holds every
+       strip pin to the edge of its direction.
+     - ``rx{p}_credit``, an output, stood on the north edge in release 1.0.
+   * - The tile's design file names the tile's own testbench, which also
+       carries the tile's power-virus run. The top's testbench stays an
+       extra testbench of the tile.
+     - Only the testbench that a design file names counts for coverage and
+       mutants at a release. With the top's testbench the tile reached 50%
+       of its branches and 25 of 30 mutants (R017), because the strip never
+       drives either of the tile's branch points into its default arm.
+
+1.2 Integration
+---------------
+
+Integration must redo two steps of release 1.0. The clock balance of the
+link controllers and the local fabric must be taken again, because the
+insertion delay and the arrival at the die's clock pin change with the new
+trunk (banff-rtr integration notes, section 2). The strip's pins must be
+taken from their new edges, with ``rx{p}_credit`` now on the south edge
+(banff-rtr integration notes, section 1). The budgets outside the block do
+not change, 440 ps on the dimension ports and 320 ps on the local port.
+
+.. figures: release 1.1 run
+
+1.3 Sign-off state
+------------------
+
+The sign-off state of each level is that of the release 1.1 run.
+
+.. figures: release 1.1 run
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the first delivery of banff-rtr to chip integration: the
@@ -22,8 +111,8 @@ The figures of this release come from one run of ``make signoff`` from a
 clean clone with an empty build folder (R017 in runs/), at the commit that
 is tagged v1.0 (sources of commit e8b12e7) names.
 
-2. Sign-off state
-=================
+2.1 Sign-off state
+------------------
 
 The sign-off state of each level is listed in the following table.
 
@@ -35,19 +124,19 @@ banff_rtr  SIGNOFF OPEN, 25 passed; open: slack, clocks, sdc, constrained,
            exceptions, each a pending row whose reason starts with tool:
 ========== ================================================================
 
-3. Open items
-=============
+2.2 Open items
+--------------
 
 The open items are listed with their figures in the README, section 3, and
-in doc/integration.rst, section 10: hold at FF in sign-off's extraction
-(-26.9 ps), the four audit checks (time-out), skew (122.3 ps) and port
-offset (35.4 ps) in sign-off's extraction, the root stage (79.1 of 60 ps)
-and the tile spread (60.1 of 60 ps), the tile's release bars with the top's
-bench alone, the surviving mutants, the scan crossing listed as static, and
-the tx credit pins on the north edge.
+in banff-rtr integration notes, section 10: hold at FF in sign-off's
+extraction (-26.9 ps), the four audit checks (time-out), skew (122.3 ps)
+and port offset (35.4 ps) in sign-off's extraction, the root stage (79.1 of
+60 ps) and the tile spread (60.1 of 60 ps), the tile's release bars with the
+top's bench alone, the surviving mutants, the scan crossing listed as
+static, and the rx credit pins on the north edge.
 
-4. Rebuilding
-=============
+2.3 Rebuilding
+--------------
 
 The release is rebuilt from its own checkout and the installed tools, which
 ``tools/README.rst`` lists with their versions. ``make signoff`` builds both
@@ -56,8 +145,8 @@ project's own checks, and ``make handoff`` collects the views. The whole
 run took 2 h 50 min on 8 cores. ``make ci`` is the shorter check that runs
 on every change.
 
-5. Changes since the first layouts
-==================================
+2.4 Changes since the first layouts
+-----------------------------------
 
 The main changes of the closure, after the RTL was frozen, are listed in
 the following table with the runs that judged them.

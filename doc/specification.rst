@@ -88,13 +88,21 @@ cfg_rsp     in    8     low byte of the tile's slice of the configuration
                         response
 =========== ===== ===== ========================================================
 
+A write driven on ``wr_ctrl`` in cycle n stores the slice driven on
+``rx_flit`` in cycle n-2, and a read driven on ``rd_ctrl`` in cycle n leaves
+on ``tx_flit`` and ``cfg_req`` in cycle n+2. A read and a write of one entry
+driven in the same cycle return the entry's contents from before the write,
+and a read driven one cycle later returns the written slice.
+
 An entry index of 3 x DEPTH or more on ``rd_ctrl`` (15 at DEPTH 5) reads as a
 zero slice, both at the crossbar and on ``cfg_req``. An output whose
 ``xbar_ctrl`` valid bit is 1 and whose source is 9 to 15 registers a zero
 slice. The strip issues neither. While ``scan_en`` is high every clock gate
 of the tile passes the clock, so every buffer entry takes the flit in input
 stage 3 and every output register takes its selected source, whatever the
-write and output valid bits hold.
+write and output valid bits hold. This holds for the RTL. In the laid-out
+tile ``scan_en`` also shifts the scan chains, which take the place of the
+functional inputs.
 
 2. Pipeline
 ===========
@@ -190,6 +198,19 @@ peak_throughput_pct       ``+test=power_virus``   at least 100
 Throughput is counted in percent of one flit per port per cycle. The
 power-virus run also gives the switching activity for the power and IR-drop
 analysis.
+
+Only the testbench that a design file names counts for coverage and mutants
+at a release. The tile's design file names the tile's own testbench, which
+drives the tile at its pins, reaches every arm of the tile's branch points
+and answers each mutant. The top testbench, with the tile at instance
+``dut.u_tile0``, is an extra testbench of the tile. The strip never
+drives either branch point of the tile into its default arm, so the top
+testbench alone cannot reach the tile's coverage and mutant bars.
+
+The tile's own testbench carries the tile's power-virus run. It reproduces
+at the tile pins the activity of ``u_tile0`` in the top's power-virus run.
+Every input slice is written and every output slice is read in each cycle,
+with complementing payloads.
 
 3. Units
 ========
@@ -361,11 +382,13 @@ bit 63 lies westmost.
 
 The die pins above each tile stand directly over the tile's pins, so above
 tiles 4 to 7 the die order is mirrored too. banff-rtr integration notes give
-this order for the link controllers. The strip takes ``rx{p}_sb`` and both
-credit buses, ``rx{p}_credit`` and ``tx{p}_credit``, on its north edge and
-``tx{p}_sb`` on its south edge. ``scan_in`` stands on the strip's north edge
-and ``scan_out`` on its south edge. ``clk``, ``scan_clk``, ``test_mode``,
-``scan_en`` and ``rst_n`` enter at the northwest corner.
+this order for the link controllers. The strip's edges follow the tiles'
+rule, with inputs on the north edge and outputs on the south edge. The strip
+takes ``rx{p}_sb``, ``tx{p}_credit`` and ``scan_in`` on its north edge and
+drives ``tx{p}_sb``, ``rx{p}_credit`` and ``scan_out`` on its south edge.
+The floorplan check holds every pin of the strip to the edge of its
+direction. ``clk``, ``scan_clk``, ``test_mode``, ``scan_en`` and ``rst_n``
+enter at the northwest corner.
 
 The routing layers of each level are listed in the following table.
 
@@ -382,39 +405,64 @@ top       M1 to M7                  M6 to M9, with M8 and M9 for supply only
 The root multiplexer stands at the northwest corner beside the ``clk`` and
 ``scan_clk`` pins and drives a large buffer beside it. A trunk on M6 and M7
 runs from there to the strip's centre, and two balanced spines run from the
-centre to the eight tile clock pins and to the strip's own tree. The trunk
-and spines are wide wires (0.16 um or more, five times the minimum width of
-M6 and M7) with double spacing. Repeaters stand in the bands, the channels
-and the strip, not over the tiles. The path from the corner to the
-farthest tile clock pin is about 650 um.
+centre to the eight tile clock pins and to the strip's own tree. Repeaters
+stand in the bands, the channels and the strip, never over a tile. The path
+from the corner to the farthest tile clock pin is about 650 um.
+
+The trunk and spines are M6 and M7 wires of the layers' default width,
+0.032 um, at double spacing, 0.064 um. Repeaters, not wire width, hold
+their delay and slew. Sign-off's extraction rules hold one width for each
+layer and read a wider wire at that width, so a wide trunk is timed wrongly
+at sign-off. The 0.16 um trunk of release 1.0 shows the effect. Sign-off's
+extraction read its root net at 4,043 ohm against 1,025 ohm drawn, which put
+the tile clock pins 41 to 49 ps late against the strip and failed hold at
+FF by 26.9 ps on the rx paths into the tiles (R017). Parallel default-width
+wires joined at both ends form loops, and are used only where the timer is
+shown to read them as parallel wires.
+
+The trunk is accepted on sign-off's own slack. Hold at FF and setup at SS
+must be at least 0 on the rx paths into the tiles and on the tx outputs, in
+both modes. Each picosecond by which a tile clock pin arrives late costs
+about 0.6 ps of hold on the rx paths, which have about 2 ps. The router's
+extraction and sign-off's are therefore expected to agree within 1 ps at
+every tile clock pin.
 
 The insertion delay at SS must stay within 650 ps, to balance with the link
-controllers. It is budgeted as in the following table.
+controllers. It is budgeted as in the following table. The root stage is
+redesigned for its share, because it took 79.1 ps with the wide trunk
+(R017). The tile's own tree takes 222 ps (R015).
 
 ========================================== ==========
 Segment                                    Budget, ps
 ========================================== ==========
 root multiplexer and its buffer                    60
-buffer to a tile clock pin                        290
-inside a tile                                     250
-margin                                             50
+buffer to a tile clock pin                        330
+inside a tile                                     225
+left over                                          35
 total                                             650
 ========================================== ==========
 
-The skew limit of 120 ps across all tiles is budgeted as in the following
-table.
+The 35 ps left over is not spare for the port paths (section 10).
+
+Skew is the latest late arrival less the earliest early arrival over the
+registers of both levels, with the 5% derates on both. The derate on the
+top's share of the insertion counts in the skew, as 10% of about 390 ps.
+The skew limit of 120 ps is budgeted as in the following table.
 
 ========================================== ==========
 Part                                       Budget, ps
 ========================================== ==========
-between tile clock pins                            30
-inside a tile                                      60
-between the strip and the tiles                    30
+derate on the top's insertion                      40
+inside a tile, with the tile's own derate          60
+between tile clock pins                            10
+between the strip and the tiles                    10
 total                                             120
 ========================================== ==========
 
-A clock tree trial on the first outline checks this split, with insertion
-delay and skew measured by the project's own script.
+Every port register must stand within 30 ps of the mean clock arrival at every
+corner, and the slew at every clock pin is at most 60 ps at TT. The
+project's own script measures the insertion delay, the four parts of the
+skew and the difference between the two extractions at each tile clock pin.
 
 9. Power grid
 =============
@@ -429,14 +477,18 @@ power. Static drop is linear in current, so this is 2.4% at the power-virus
 power, which the analysis uses. The limit is shared between the levels as in
 the following table. The share was first 1.0% inside a tile and 1.4% at the
 top. At RTL freeze the tile measured 0.57% (R013) and the top 1.74% on VDD
-and 2.40% on VSS (R014), so the share moved to the figures below with the
-total unchanged.
+and 2.40% on VSS (R014), so the share moved to 0.7% and 1.7%. With the
+tile's straps at twice the density the tile measured 0.23% on VDD and 0.25%
+on VSS (R015, R017), and the top 1.47% and 1.66% (R017). The repeaters of
+the default-width clock trunk and a tile power set by the tile's own
+power-virus run can each move the top's drop by about 1% to 3% of itself,
+so the share moved again to the figures below, with the total unchanged.
 
 ============================================= ==============
 Share                                         Static drop, %
 ============================================= ==============
-inside a tile, from its M5 pins to its cells             0.7
-top, from the bumps to the tile pins                     1.7
+inside a tile, from its M5 pins to its cells             0.5
+top, from the bumps to the tile pins                     1.9
 total at the power-virus power                           2.4
 ============================================= ==============
 
@@ -445,24 +497,33 @@ drop at that tile's pins plus the tile's own, and it must stay within 2.4%
 on each rail whatever the split. The hand-off gives this figure for all
 eight tiles.
 
+The top's analysis takes as the power of each tile the higher of two
+figures, set explicitly in the top's sign-off configuration. The first is
+the tile's power under the power-virus run of its own testbench, from
+sign-off's power check of the tile. The second is the tile's power under the
+activity of the top's power-virus run, which the project's own script
+measures on the tile's netlist, because no sign-off run gives it once the
+tile's design file names the tile's own testbench. The repeaters of the
+clock trunk are counted in the top's own power.
+
 The top's analysis draws each tile's current at one node of each tile supply
 pin, at the pin's middle. The top's M6 straps are therefore placed from the
 tile pins found by query, so that every strap of a net lands on that net's
 pins with full via arrays. The VDD and VSS nodes lie at the same height, so
 that height falls in the gap between a VDD and a VSS strap at minimum
 spacing. The tiles draw most of the top's current, so the top's grid is
-judged again after every change to the tile. The crossbar draws the most current in each tile. Hot
-spots are cleared with added straps and vias or by spreading clock buffers,
-with timing held. A strap added in a tile takes tracks that the
-crossbar needs.
+judged again after every change to the tile. The crossbar draws the most
+current in each tile. Hot spots are cleared with added straps and vias or by
+spreading clock buffers, with timing held. A strap added in a tile takes
+tracks that the crossbar needs.
 
 10. Timing budgets
 ==================
 
 Dimension ports have 440 ps outside the block and the local port 320 ps. The
 budget inside is derived in the following table. Times are in ps at SS and
-count from the mean clock arrival at the port registers. The derate is 5% of
-about 600 ps of clock insertion.
+count from the mean clock arrival at the port registers. The clock derate is
+5% of the insertion delay, 32.5 ps at its limit of 650 ps (section 8).
 
 ======================================= ========= ========= ======== ========
 Item                                    Dimension Dimension Local    Local
@@ -471,35 +532,44 @@ Item                                    Dimension Dimension Local    Local
 clock period                                  800       800      800      800
 delay outside the block                      -440      -440     -320     -320
 setup uncertainty                             -25       -25      -25      -25
-clock derate                                  -30       -30      -30      -30
+clock derate                                -32.5     -32.5    -32.5    -32.5
 setup of the port register                    -30                -30
 port register offset from the mean            -30                -30
-inside the block                              245       305      365      425
+inside the block                            242.5     302.5    362.5    422.5
 top port buffer and wire                      -40       -40      -40      -40
-at the tile pin                               205       265      325      385
+at the tile pin                             202.5     262.5    322.5    382.5
 ======================================= ========= ========= ======== ========
+
+The 35 ps left over in the insertion budget of section 8 is not spare for
+the port paths. More insertion takes more derate from them, so that time is
+spent only where the setup of the port paths is shown to hold.
 
 The tile is hardened once, so all slices take the dimension port budgets.
 The path from a tile's ``rx_flit`` pin to input stage 1 gets about 170 ps,
-which leaves about 35 ps of the 205 ps for skew between tile clock pins. In
-the tile's constraints this is an input delay of 515 ps (440 ps outside, 40
-ps of top buffer and wire, 35 ps of skew), because the timer itself takes
-setup, derate, uncertainty and the capture register's offset.
-``tx_flit`` must leave the tile pins within 265 ps of the mean clock, of
-which the output register's clock-to-output at SS takes about 120 ps. These
-two budgets go into the tile's constraints. The sideband and credit
-registers in the strip take the budgets inside the block directly, 245 ps
-and 305 ps on the dimension ports.
+which leaves about 32.5 ps of the 202.5 ps for skew between tile clock pins.
+``tx_flit`` must leave the tile pins within 262.5 ps of the mean clock, of
+which the output register's clock-to-output at SS takes about 120 ps. The
+sideband and credit registers in the strip take the budgets inside the
+block directly, 242.5 ps and 302.5 ps on the dimension ports.
+
+The tile's constraints keep the budgets that a derate of 30 ps gave. They
+set an input delay of 515 ps on ``rx_flit`` (440 ps outside, 40 ps of top
+buffer and wire and 35 ps of skew), because the timer itself takes setup,
+derate, uncertainty and the capture register's offset. They set an output
+delay of 510 ps on ``tx_flit``, which gives it 265 ps from the mean clock to
+the tile pins. Both budgets are 2.5 ps wider than the table above. The top's
+sign-off slack on the port paths counts the real insertion and derate, and
+decides whether the difference is met.
 
 A signal between the strip and a tile runs from a register to a register
-and gets the whole cycle less uncertainty and derate, about 745 ps for
+and gets the whole cycle less uncertainty and derate, 742.5 ps, for
 clock-to-output, wire, repeaters and setup. Most of it is the top's wire. The
 tile keeps 200 ps from a control pin to its capture register and 200 ps from
 its ``cfg_req`` register to the pin. The register and up to 300 um of
 repeated wire in the strip and the channels take under 400 ps at SS, so the
-split leaves the top about 145 ps of margin. The tile needs the 200 ps to
+split leaves the top about 142 ps of margin. The tile needs the 200 ps to
 meet both setup at SS and hold at FF on these flops, since SS delays are
-about twice FF ones (R005 in runs/).
+about twice FF ones (R005).
 
 11. Corners and modes
 =====================
