@@ -9,22 +9,23 @@ The pictures in this folder are generated and committed as they came out of
 the flow, the routed layouts scaled down for size. They are listed in the
 following table with their generator. In the IR maps each pixel holds the
 worst drop of the cell pins under it, from blue at none to red at the
-level's share of the limit (1.7% at the top, 0.7% in the tile); a tile at
+level's share of the limit; a tile at
 the top shows only the points where the grid analysis draws its current,
 at the middle of each of its supply pins.
 
-======================== ==================== ===========================================
-Picture                  Generator            Layout
-======================== ==================== ===========================================
-banff_rtr_place.png      ``make picture-top`` the top after placement (R007)
-banff_tile_route.png     ``make report-tile`` the routed tile (R017)
-banff_rtr_route.png      ``make report-top``  the routed top (R017)
-banff_rtr_congestion.png ``make route-top``   global-route congestion (R017)
-banff_rtr_VDD_ir.png     ``make tile-ir``     top's VDD drop, power virus (R017)
-banff_rtr_VSS_ir.png     ``make tile-ir``     top's VSS drop, power virus (R017)
-banff_tile_VDD_ir.png    ``make tile-ir``     tile's own VDD drop, power virus (R017)
-banff_tile_VSS_ir.png    ``make tile-ir``     tile's own VSS drop, power virus (R017)
-======================== ==================== ===========================================
+========================= ==================== ===========================================
+Picture                   Generator            Layout
+========================= ==================== ===========================================
+banff_rtr_place.png       ``make picture-top`` the top after placement (R007)
+banff_tile_route.png      ``make report-tile`` the routed tile (R017)
+banff_rtr_route.png       ``make report-top``  the routed top (R017)
+banff_rtr_route_R018.png  ``make report-top``  the routed top with the default-width trunk (R018)
+banff_rtr_congestion.png  ``make route-top``   global-route congestion (R017)
+banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R017)
+banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R017)
+banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R017)
+banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R017)
+========================= ==================== ===========================================
 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
