@@ -199,8 +199,11 @@ include model/model.mk
 .PHONY: signoff
 
 # Every level from a clean build, then the sign-off command at each level,
-# the tile with its release bars, and the project's own checks. It runs outside CI. The own checks all run
-# (make -k) and the target fails if any of them fails.
+# the tile with its release bars, and the project's own checks. It runs
+# outside CI. A release run compares its figures with the committed record
+# and cannot write it, so the tile's record is renewed by a run of its own
+# with --record. The own checks all run (make -k) and the target fails if
+# any of them fails.
 SIGNOFF_CORES  ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS    := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
@@ -212,7 +215,7 @@ signoff:
 	$(MAKE) abstract-tile place-top cts-top
 	$(MAKE) report-top
 	rc=0; \
-	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --release \
+	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --release \
 	    --out $(SIGNOFF_OUT)/banff_tile || rc=1; \
 	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	    --out $(SIGNOFF_OUT)/banff_rtr || rc=1; \
