@@ -105,28 +105,41 @@ registers. ``make clock-figures`` gives the figures under the router's
 extraction and under sign-off's, and the limits are judged on sign-off's.
 It also gives the difference between the two extractions at each tile
 clock pin, which is expected within 1 ps. The figures and their limits are
-listed in the following table.
+listed in the following table, at SS unless a corner is named (R021).
 
-.. figures: release 1.1 run
+======================================  ========  =========  ============
+Figure                                  Router    Sign-off   Limit (ps)
+======================================  ========  =========  ============
+insertion delay                         592.0     597.5      650
+skew across all registers               105.8     103.2      120
+skew between tile clock pins            2.7       1.7        10, budget
+derate on the top's insertion           42.5      43.5       40, budget
+port registers, offset from the mean    17.4      20.5       30
+clock-pin slew at TT                    50.3      48.1       60
+tile clock pins, sign-off less router   n/a       +7.2 to    1, expected
+                                                  +11.3
+======================================  ========  =========  ============
 
-======================================  ============
-Figure                                  Limit (ps)
-======================================  ============
-insertion delay                         650
-skew across all registers               120
-skew between tile clock pins            10, budget
-mean arrival, strip registers
-port registers, offset from the mean    30
-clock-pin slew at TT                    60
-======================================  ============
+The two extractions read the trunk's resistance alike, but sign-off's puts
+the tile clock pins 7 to 11 ps later than the router's, and the strip's
+registers 3 to 5 ps later. The strip's clock is set 4 ps later after
+routing, so that the rx paths into the tiles hold under sign-off's reading
+(hold +0.6 ps at FF, setup +19.6 ps at SS, R021).
 
 The default-width trunk changes the insertion delay and the arrival at
 every register against release 1.0, whose wide trunk gave a mean arrival at
 the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
-sign-off's (R017). The clock balance of the link controllers must be taken
-again from the figures of release 1.1.
+sign-off's at SS (R017). The mean arrival at the strip's registers of
+release 1.1 is listed in the following table (R021), and the clock balance
+of the link controllers must be taken again from it.
 
-.. figures: release 1.1 run
+======  ========  =========
+Corner  Router    Sign-off
+======  ========  =========
+SS      538.2     541.9
+TT      402.2     406.4
+FF      325.1     329.3
+======  ========  =========
 
 The link controllers and the local fabric must balance their clocks to the
 mean clock arrival at the registers, because every port budget of section 3
@@ -304,29 +317,32 @@ activity of the top's power-virus run, measured by the project's own script
 on the tile's netlist. The repeaters of the default-width clock trunk are
 counted in the top's own power.
 
-.. figures: release 1.1 run
-
-The power at SS with the power-virus activity was 184.65 mW in release 1.0,
-of which 19.44 mW in each tile (sign-off's power check, R017). The worst
-drop of each tile in that release is listed in the following table.
+The two tile powers of release 1.1 are 19.428 mW under the tile's own
+power virus (sign-off) and 19.438 mW under the top's (``make tile-power``,
+on sign-off's extraction), so each tile counts at 19.44 mW. The power at
+SS with the power-virus activity is 186.60 mW, of which 155.52 mW in the
+tiles (sign-off's power check, R021; 184.65 mW in release 1.0). The top's
+drop from the bumps is 1.474% on VDD and 1.670% on VSS against 1.9%, and
+the tile's own 0.233% and 0.245% against 0.5%. The worst drop of each tile
+is listed in the following table.
 
 In the table, top is the top's drop at the tile's supply pins, own is the
 tile's own worst drop with its pins held at the supply, and worst is their
 sum as a share of 630 mV, against 2.4%. The figures come from ``make
-tile-ir`` on the sign-off runs of R017, with the power-virus workload of the
+tile-ir`` on the sign-off runs of R021, with the power-virus workload of the
 testbench (``test=power_virus``).
 
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 Tile      VDD top     VDD own     VDD worst   VSS top     VSS own     VSS worst
 ========  ==========  ==========  ==========  ==========  ==========  ==========
-u_tile0   9.10 mV     1.47 mV     1.678%      10.48 mV    1.55 mV     1.909%
-u_tile1   8.76 mV     1.47 mV     1.624%      9.64 mV     1.55 mV     1.775%
-u_tile2   8.72 mV     1.47 mV     1.618%      9.30 mV     1.55 mV     1.722%
-u_tile3   8.18 mV     1.47 mV     1.532%      9.05 mV     1.55 mV     1.682%
-u_tile4   8.20 mV     1.47 mV     1.534%      8.98 mV     1.55 mV     1.670%
-u_tile5   8.74 mV     1.47 mV     1.621%      9.30 mV     1.55 mV     1.721%
-u_tile6   8.74 mV     1.47 mV     1.621%      9.63 mV     1.55 mV     1.775%
-u_tile7   9.24 mV     1.47 mV     1.700%      10.19 mV    1.55 mV     1.863%
+u_tile0   9.14 mV     1.47 mV     1.683%      10.52 mV    1.54 mV     1.915%
+u_tile1   8.80 mV     1.47 mV     1.629%      9.68 mV     1.54 mV     1.782%
+u_tile2   8.75 mV     1.47 mV     1.623%      9.35 mV     1.54 mV     1.729%
+u_tile3   8.20 mV     1.47 mV     1.535%      9.08 mV     1.54 mV     1.687%
+u_tile4   8.23 mV     1.47 mV     1.539%      9.01 mV     1.54 mV     1.676%
+u_tile5   8.77 mV     1.47 mV     1.625%      9.34 mV     1.54 mV     1.729%
+u_tile6   8.78 mV     1.47 mV     1.626%      9.68 mV     1.54 mV     1.782%
+u_tile7   9.28 mV     1.47 mV     1.707%      10.23 mV    1.54 mV     1.869%
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The top's analysis draws each tile's current at one node of each tile
@@ -431,17 +447,16 @@ and the timing values of the Liberty views are not checked. The netlists are
 proven equal to the RTL by ``make equiv-tile`` and ``make equiv-top``, not
 here.
 
-The figures of the hand-off of release 1.0 are given in the following
-table, for the layouts of R017 in runs/. The SPEF of both levels equalled
-sign-off's.
-
-.. figures: release 1.1 run
+The figures of the hand-off of release 1.1 are given in the following
+table, for the layouts of R021 in runs/. The comparison of each SPEF with
+sign-off's (``make handoff-spef-signoff``) is not part of ``make signoff``
+and was not run on R021.
 
 =====  =====  ================  ==============  =====================================
 Level  Pins   Size (um)         Nets extracted  Longest Liberty arc SS / TT / FF (ps)
 =====  =====  ================  ==============  =====================================
 tile   1164   63.072 x 108.54   24120           660 / 456 / 339
-top    8699   633.906 x 119.61  66175           1631 / 1135 / 856 (estimate, tiles by
+top    8699   633.906 x 119.61  68298           1601 / 1110 / 837 (estimate, tiles by
                                                 their Liberty views)
 =====  =====  ================  ==============  =====================================
 
@@ -514,57 +529,47 @@ the written order and the shift simulation disagree.
 10. Open items
 ==============
 
-The items below are those of release 1.0. The tile is signed off (SIGNOFF
-PASS in R017). The top is not. Its whole sign-off run in R017 ends SIGNOFF
-OPEN (25 passed; open: slack, clocks, sdc, constrained, exceptions), and the
-items that remained open are listed in the following table with their
-figures.
-
-.. figures: release 1.1 run
+The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS
+(28 passed, R021). The top is not. Its whole run in R021 passes every check
+but the four audit checks, which time out, and so stands SIGNOFF OPEN. The
+items that remain open are listed in the following table with their
+figures, and the rows of release 1.0 that release 1.1 closes follow it.
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
 ===========================  ====  ============  ================================================
-hold at FF in sign-off       R017  0             -26.9 ps on 2,993 rx paths into the tiles,
-                                                 +2.0 ps in the router's extraction, +4.2 ps flat
-sign-off's timing audit      R017  2 h time-out  not finished, about 17 hours a mode (sdc,
+sign-off's timing audit      R021  2 h time-out  not finished, about 17 hours a mode (sdc,
                                                  constrained, exceptions and clocks checks)
-root multiplexer and buffer  R017  60 ps share   79.1 ps
-tile's own clock spread      R017  60 ps share   60.1 ps
-tile, top's bench alone      R017  90%, 85%      50% of branches, 25 of 30 mutants
-skew in sign-off's           R017  120 ps        122.3 ps (101.7 ps in the router's extraction)
-port offset in sign-off's    R017  30 ps         35.4 ps at FF, 30.9 at SS (19.5 ps in the
-                                                 router's extraction)
-surviving tile mutant        R017  0             1, caught by neither bench
-surviving top mutant         R017  0             1 of 30
-scan inputs into the tiles   R017  verified      32 crossings listed as static, not verified
+extractions at tile pins     R021  1 ps          sign-off's 7.2 to 11.3 ps later than the
+                                                 router's, met on sign-off's own slack
+derate part of the skew      R021  40 ps share   43.5 ps, total skew 103.2 ps of 120
+tile's own clock spread      R021  60 ps share   60.1 ps in the flow's report
+tile mutants, own bench      R021  0 survivors   2 of 30 (scan_en at two clock gates), caught
+                                                 by the tile's scan_enable run
+scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified
                                                  by sign-off
 ===========================  ====  ============  ================================================
 
-Release 1.1 changes the design for five of these rows. The default-width
-trunk of section 2 is made for the hold, skew and port offset rows, the
-root stage is redesigned for its 60 ps share, and the tile's design file
-names the tile's own testbench for the tile's bars. The release 1.1 run
-judges these changes. The strip's ``rx{p}_credit`` pins, which stood on its
-north edge in release 1.0, are on the south edge (section 1).
+Closed in release 1.1: hold at FF in sign-off (-26.9 ps in R017, +0.6 ps in
+R021), sign-off's skew (122.3 ps, now 103.2 ps) and port offset (35.4 ps,
+now 20.5 ps), the root stage (79.1 ps, now 54.3 ps), the tile's bars with
+its own testbench (lines and branches 100%, 28 of 30 and 20 of 20 mutants
+by that bench alone), the tile mutant that neither bench caught, the top's
+surviving mutant (30 of 30), and the strip's ``rx{p}_credit`` pins, now on
+its south edge (section 1).
 
-In release 1.0, sign-off's extraction rules, which hold one width for each
-layer, read the clock trunk's 0.16 um wires at 0.032 um. A hand sum of the
-root net gives 1,025 ohm at the drawn width and 4,024 ohm at the default
-one, against 1,022 ohm in the router's extraction and 4,043 in sign-off's
-(R016). The tile clock pins therefore arrived 41 to 49 ps late against the
-strip in sign-off's extraction, and hold missed on the rx paths into the
-tiles. The router's extraction, one corner a session, and flat timing with
-the tile's netlist stood in. The same reading put sign-off's skew and port
-offset over their limits.
+The two extractions read the trunk's resistance alike, but sign-off's
+reduces each trunk net to about 5 resistors where the router's keeps 23,
+and each wire comes 1 to 2 ps slower there. The strip's clock is set 4 ps
+later after routing, because the port budgets count from a strip register,
+which gives the rx paths into the tiles their hold under sign-off's reading
+(R020).
 
 The four audit checks share one session, which searches from each of the
 top's 8,697 port bits in turn, about 7 s a search. The early run on the
 routed DEF, which takes each bus as one, passes the sdc, constrained and
 exceptions checks, and ``make clock-figures`` stands in for clocks.
 
-The surviving mutants change nothing at the pins that a test can reach in
-functional mode, and the tile's bars in release 1.0 counted only the top's
-bench. The scan inputs enter the tiles behind a functional-mode false path,
-so their crossings are listed as static with ``scan_en`` held at 0 as the
+The scan inputs enter the tiles behind a functional-mode false path, so
+their crossings are listed as static with ``scan_en`` held at 0 as the
 reason.

@@ -12,9 +12,8 @@ banff-rtr release notes
 Release 1.1 changes the clock trunk, the clock budgets, the share of the
 IR-drop limit, the strip's pin edges and the tile's testbench of release
 1.0. Its figures come from a new run of ``make signoff`` from a clean clone
-with an empty build folder, the release 1.1 run.
-
-.. figures: release 1.1 run
+with an empty build folder (R021, sources of commit b2342b0), whose top
+layout is R020's.
 
 1.1 Changes
 -----------
@@ -67,6 +66,17 @@ The changes are listed in the following table with their reasons.
        ``rx{p}_credit`` on the south edge. The floorplan check holds every
        strip pin to the edge of its direction.
      - ``rx{p}_credit``, an output, stood on the north edge in release 1.0.
+   * - The root multiplexer is the low-threshold AO22x2, and the root
+       buffer a BUFx12f that drives the first 80 um of the trunk.
+     - The root stage took 79.1 ps with the wide trunk; it takes 54.3 ps
+       (R018).
+   * - After routing, the strip's tap and last delay stage are sized so that
+       the strip's registers come 4 ps later.
+     - Sign-off's extraction puts the tile clock pins 7 to 11 ps later than
+       the router's and the strip 3 to 5 ps later, and the port budgets
+       count from a strip register. Hold on the rx paths into the tiles
+       read -0.12 ps under sign-off's extraction without it (R018) and
+       +0.6 ps with it (R020).
    * - The tile's design file names the tile's own testbench, which also
        carries the tile's power-virus run. The top's testbench stays an
        extra testbench of the tile.
@@ -85,15 +95,32 @@ trunk (banff-rtr integration notes, section 2). The strip's pins must be
 taken from their new edges, with ``rx{p}_credit`` now on the south edge
 (banff-rtr integration notes, section 1). The budgets outside the block do
 not change, 440 ps on the dimension ports and 320 ps on the local port.
-
-.. figures: release 1.1 run
+The mean clock arrival at the strip's registers is 541.9 ps at SS, 406.4
+ps at TT and 329.3 ps at FF in sign-off's extraction (538.2, 402.2 and
+325.1 ps in the router's), against 508.2 ps at SS in release 1.0, and the
+insertion delay is 597.5 ps at SS (R021).
 
 1.3 Sign-off state
 ------------------
 
-The sign-off state of each level is that of the release 1.1 run.
+The sign-off state of each level in R021 is listed in the following
+table.
 
-.. figures: release 1.1 run
+==========  ===============================  ==============================================
+Level       Verdict                          Open
+==========  ===============================  ==============================================
+banff_tile  SIGNOFF PASS with ``--release``  none (28 passed)
+banff_rtr   SIGNOFF OPEN                     sdc, constrained, exceptions and clocks, which
+                                             time out (``tool:`` rows); every other check
+                                             passes, levels in a run of its own
+==========  ===============================  ==============================================
+
+The tile's two runs and the top's levels check were made by hand in the
+release clone on its build, because the Makefile of commit b2342b0 gave
+the tile ``--release`` with ``--record``, which sign-off refuses (R021,
+corrected in commit 1c58860). The top's hold is +0.6 ps at FF and its setup
++19.6 ps at SS under sign-off, the IR drop from the bumps 1.474% on VDD and
+1.670% on VSS against 1.9%, and the power 186.60 mW.
 
 2. Release 1.0
 ==============

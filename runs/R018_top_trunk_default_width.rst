@@ -86,5 +86,7 @@ under sign-off's reading than under the router's. One end misses by
 0.12 ps. No hold padding was added to the rx paths. R020 sets the strip's
 clock later by the difference and meets hold.
 
-Not run here: the rest of sign-off, which the release run makes on this
-layout.
+The routed top is pictured in doc/images/banff_rtr_route_R018.png; the
+trunk's cells are too small to show at that scale, so R019 and R020, which
+change a few clock cells, look the same. Not run here: the rest of
+sign-off.

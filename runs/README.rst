@@ -39,11 +39,13 @@ R017  banff_rtr  5       sign-off (whole)  +14.9  0     -26.9 n/a      0     7,1
 R018  banff_rtr  5       slack (sign-off)  +19.6  0     -0.1  62 edges 0     7,324     59,724
 R019  banff_rtr  5       slack (sign-off)  +19.6  0     -0.9  62 edges 0     7,324     59,724
 R020  banff_rtr  5       slack (sign-off)  +19.6  0     +0.6  62 edges 0     7,324     59,724
+R021  banff_tile 5       sign-off (whole)  +14.9  0     +2.8  n/a      0     4,996     23,482
+R021  banff_rtr  5       sign-off (whole)  +19.6  0     +0.6  n/a      0     7,315     59,724
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012, R014, R016 and R018 to R020 the area and cells are the strip's and bands' alone; the eight tiles are
+For R003, R007, R011, R012, R014, R016 and R018 to R021 (top) the area and cells are the strip's and bands' alone; the eight tiles are
 macros. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005, R008, R015, R016 and R018 to R020 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
@@ -79,3 +81,4 @@ multiplexer is the low-threshold AO22x2 (R018).
    R018_top_trunk_default_width
    R019_top_branch_balance
    R020_top_strip_lag
+   R021_release_1_1

@@ -4,20 +4,15 @@ banff_rtr,bench_peak_throughput_pct,100
 banff_rtr,bench_uniform_throughput_pct,64
 banff_rtr,bench_virus_window_end_ns,1846
 banff_rtr,bench_virus_window_start_ns,246
-banff_rtr,cell_area_um2,7154.7
+banff_rtr,cell_area_um2,7314.86
 banff_rtr,core_area_um2,75479.2
 banff_rtr,die_area_um2,75821.5
-banff_rtr,hold_slack_ns,-0.026947
+banff_rtr,hold_slack_ns,0.000605
 banff_rtr,period_ns,0.8
-banff_rtr,power_mw,184.652
-banff_rtr,setup_slack_ns,0.014887
+banff_rtr,power_mw,186.605
+banff_rtr,setup_slack_ns,0.019592
 banff_rtr,synth_cells,35386
-banff_rtr,wire_length_um,465034
-banff_tile,bench_head_latency_cycles,6
-banff_tile,bench_peak_throughput_pct,100
-banff_tile,bench_uniform_throughput_pct,64
-banff_tile,bench_virus_window_end_ns,1846
-banff_tile,bench_virus_window_start_ns,246
+banff_rtr,wire_length_um,458458
 banff_tile,cell_area_um2,4995.94
 banff_tile,core_area_um2,6661.66
 banff_tile,die_area_um2,6845.83
@@ -25,7 +20,7 @@ banff_tile,excepted_endpoints,8
 banff_tile,exceptions,4
 banff_tile,hold_slack_ns,0.002847
 banff_tile,period_ns,0.8
-banff_tile,power_mw,19.4424
+banff_tile,power_mw,19.4285
 banff_tile,setup_slack_ns,0.014943
 banff_tile,synth_cells,18228
 banff_tile,timed_endpoints,40720

@@ -17,17 +17,19 @@ at the middle of each of its supply pins.
 Picture                   Generator            Layout
 ========================= ==================== ===========================================
 banff_rtr_place.png       ``make picture-top`` the top after placement (R007)
-banff_tile_route.png      ``make report-tile`` the routed tile (R017)
-banff_rtr_route.png       ``make report-top``  the routed top (R017)
+banff_tile_route.png      ``make report-tile`` the routed tile (R021)
+banff_rtr_route.png       ``make report-top``  the routed top (R021)
 banff_rtr_route_R018.png  ``make report-top``  the routed top with the default-width trunk (R018)
-banff_rtr_congestion.png  ``make route-top``   global-route congestion (R017)
-banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R017)
-banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R017)
-banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R017)
-banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R017)
+banff_rtr_congestion.png  ``make route-top``   global-route congestion (R021)
+banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R021)
+banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R021)
+banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R021)
+banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R021)
 ========================= ==================== ===========================================
 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
 ImageMagick's ``convert -resize``. The IR maps come from
-``scripts/tile_ir.py``.
+``scripts/tile_ir.py``. Those of R021 are coloured to the shares of release
+1.0 (1.7% at the top, 0.7% in the tile), which the script of that run's
+commit still held.
