@@ -128,7 +128,9 @@ against its budget of 40, both listed), tile IR (worst 1.707% VDD u_tile7,
 hand-off (26 files, every view check passed), the tile virus trace check,
 and tile power. The tile IR's per-level lines read the top against 1.7%
 and the tile against 0.7%, the old shares, which that commit's script
-still held (corrected in f863625); both pass the new shares too.
+still held (corrected in f863625). The script of f863625, run afterwards
+on this run's sign-off IR results, passes every line against 1.9% and
+0.5%, and drew the committed IR maps.
 
 5. Not run or not judged
 ========================

@@ -30,6 +30,7 @@ banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
 ImageMagick's ``convert -resize``. The IR maps come from
-``scripts/tile_ir.py``. Those of R021 are coloured to the shares of release
-1.0 (1.7% at the top, 0.7% in the tile), which the script of that run's
-commit still held.
+``scripts/tile_ir.py``. The IR maps of R021 were drawn again from that
+run's sign-off IR results by the script of commit f863625, which colours
+them to the shares of 1.9% at the top and 0.5% in the tile; the script of
+the run's own commit still held 1.7% and 0.7%.
