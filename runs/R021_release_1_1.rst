@@ -141,3 +141,7 @@ on this run's sign-off IR results, passes every line against 1.9% and
 - The top's ``--release`` run was not made (section 2).
 - The tile's sign-off was run by hand in the clone rather than by ``make
   signoff`` (section 1); the build, the commit and the folder are the run's.
+- After the correction, the tile's part of ``make signoff`` was run from
+  another clean clone at commit 8fd346a (``make place-tile report-tile``,
+  then the tile's release run against the committed record): SIGNOFF PASS,
+  28 passed. The corrected ``make signoff`` was not run whole.
