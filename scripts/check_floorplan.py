@@ -5,6 +5,8 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import collections
+import math
 import pathlib
 import re
 import sys
@@ -29,6 +31,20 @@ CONTROL_PINS = re.compile(r"^(clk|scan_en|scan_in|scan_out|wr_ctrl|rd_ctrl|xbar_
 REPEATERS = re.compile(r"^(BUF|INV|HB|TAPCELL|FILLER|DECAP)")
 LAYER_ORDER = [f"M{n}" for n in range(1, 10)]
 
+# Spare cell groups
+SPARE_REACH = 15.0
+SPARE_BAND_PITCH = 30.0
+SPARE_SHARE = (1.0, 2.0)
+SPARE_SPREAD = 6.0
+SPARE_FLOPS = 2
+SPARE_MASTERS = {
+    "inv": "INV", "buf": "BUF", "nand": "NAND2", "nor": "NOR2",
+    "aoi": "AOI", "oai": "OAI", "xor": "XOR2",
+    "flop": "SDF", "tie": "TIELO", "flop_tie": "TIELO",
+}
+SPARE_GATES = ["inv", "buf", "nand", "nor", "aoi", "oai", "xor"]
+SPARE_NAME = re.compile(r"^(spare_g\d+)_(?:(inv|buf|nand|nor|aoi|oai|xor)_\d+|(spare_flop)_\d+|(flop_tie|tie))$")
+
 # Placement orientations: where a shape's centre offset (x, y) goes
 TURN = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
@@ -51,7 +67,7 @@ def report(ok, item, detail):
 # ============================================================================
 
 def read_lef(paths):
-    """Sites, and size, class and pin centres (first shape) of each macro."""
+    """Sites, and size, class, pin centres (first shape), directions and uses of each macro."""
     sites, macros = {}, {}
     for path in paths:
         site = macro = pin = layer = None
@@ -64,7 +80,7 @@ def read_lef(paths):
                 site = words[1]
             elif head == "MACRO":
                 macro = words[1]
-                macros[macro] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                macros[macro] = {"size": (0.0, 0.0), "class": "", "pins": {}, "directions": {}, "uses": {}}
             elif head == "SIZE" and macro:
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
             elif head == "SIZE" and site:
@@ -75,6 +91,10 @@ def read_lef(paths):
                 pin, layer = words[1], None
             elif head == "LAYER" and pin:
                 layer = words[1]
+            elif head == "DIRECTION" and pin:
+                macros[macro]["directions"][pin] = words[1]
+            elif head == "USE" and pin:
+                macros[macro]["uses"][pin] = words[1]
             elif head == "RECT" and pin and pin not in macros[macro]["pins"]:
                 x1, y1, x2, y2 = (float(v) for v in words[1:5])
                 macros[macro]["pins"][pin] = (layer, (x1 + x2) / 2, (y1 + y2) / 2)
@@ -112,15 +132,17 @@ def read_def(path):
     rows = []
     for found in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, _ = found.groups()
-        rows.append((site, float(x) / units, float(y) / units, int(count_x) * int(count_y)))
+        rows.append((site, float(x) / units, float(y) / units, int(count_x) * int(count_y), float(step_x) / units))
 
-    components = {}
+    components, unplaced = {}, {}
     for item in sections(text, "COMPONENTS"):
         words = item.split()
         placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
         if placed:
             x, y, orient = placed.groups()
             components[unescape(words[1])] = (words[2], float(x) / units, float(y) / units, orient)
+        else:
+            unplaced[unescape(words[1])] = words[2]
 
     pins, directions, supply_pin_layers = {}, {}, set()
     for item in sections(text, "PINS"):
@@ -178,7 +200,7 @@ def read_def(path):
                               for w in wires if len(w["points"]) >= 2]
 
     return {
-        "die": die, "rows": rows, "components": components, "pins": pins,
+        "die": die, "rows": rows, "components": components, "unplaced": unplaced, "pins": pins,
         "directions": directions,
         "supply_pin_layers": supply_pin_layers, "blockages": blockages,
         "nets": nets, "signal_layers": signal_layers, "supply_wires": supply_wires,
@@ -257,7 +279,7 @@ def trace_chains(layout, count, scan_masters):
 def check_tile(tile, start, lef_sites, lef_macros, config):
     # Starting utilization of the core rows, from the first placement
     row_area = 0.0
-    for site, _, _, count in start["rows"]:
+    for site, _, _, count, _ in start["rows"]:
         width, height = lef_sites[site]
         row_area += count * width * height
     cell_area = 0.0
@@ -475,6 +497,312 @@ def on_wire(wire, x, y):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+def spare_role(name):
+    """Group and role of a spare cell, from its instance name."""
+    found = SPARE_NAME.match(name)
+    if not found:
+        return None
+    group, gate, flop, tie = found.groups()
+    return group, gate or ("flop" if flop else tie)
+
+
+def box_of(component, macro):
+    _, x, y, orient = component
+    width, height = macro["size"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def centre_of(component, macro):
+    x1, y1, x2, y2 = box_of(component, macro)
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+# A level's cell area counts every standard cell, spares and tie cells
+# included. Fill, decap and tap cells (the kit's SPACER and WELLTAP classes)
+# and the partitions are left out.
+def standard_cells(layout, lef_macros):
+    """Area of each standard cell, and the masters that no LEF describes."""
+    masters = dict(layout["unplaced"])
+    masters.update((name, component[0]) for name, component in layout["components"].items())
+    cells, unknown = {}, set()
+    for name, master in masters.items():
+        macro = lef_macros.get(master)
+        if macro is None:
+            unknown.add(master)
+        elif macro["class"].startswith("CORE") and "WELLTAP" not in macro["class"] \
+                and "SPACER" not in macro["class"]:
+            cells[name] = macro["size"][0] * macro["size"][1]
+    return cells, unknown
+
+
+def level_regions(layout, sites, lef_macros):
+    """Regions for spares, each with whether its groups hold flops, then channels and partitions."""
+    ends = [(x, y, x + (count - 1) * step + sites[site][0], y + sites[site][1])
+            for site, x, y, count, step in layout["rows"]]
+    core = (min(e[0] for e in ends), min(e[1] for e in ends), max(e[2] for e in ends), max(e[3] for e in ends))
+    partitions = sorted(box_of(component, lef_macros[component[0]])
+                        for component in layout["components"].values()
+                        if lef_macros.get(component[0], {}).get("class", "").startswith("BLOCK"))
+    if not partitions:
+        return {"core": (core, True)}, [], []
+
+    # The strip fills the widest gap but for a channel as wide as the
+    # narrowest gap on either side.
+    south = min(box[1] for box in partitions)
+    north = max(box[3] for box in partitions)
+    gaps = [(a[2], b[0]) for a, b in zip(partitions, partitions[1:])]
+    channel = min(east - west for west, east in gaps)
+    strip_gap = max(gaps, key=lambda gap: gap[1] - gap[0])
+    strip = (strip_gap[0] + channel, south, strip_gap[1] - channel, north)
+    channels = [(west, south, east, north) for west, east in gaps if (west, east) != strip_gap]
+    channels += [(strip_gap[0], south, strip[0], north), (strip[2], south, strip_gap[1], north)]
+    regions = {
+        "strip": (strip, True),
+        "south band": ((core[0], core[1], core[2], south), False),
+        "north band": ((core[0], north, core[2], core[3]), False),
+    }
+    return regions, channels, partitions
+
+
+def region_of(point, regions, channels, partitions):
+    x, y = point
+    if any(x1 < x < x2 and y1 < y < y2 for x1, y1, x2, y2 in partitions):
+        return "partition"
+    if any(x1 < x < x2 and y1 < y < y2 for x1, y1, x2, y2 in channels):
+        return "channel"
+    for name, ((x1, y1, x2, y2), _) in regions.items():
+        if x1 <= x <= x2 and y1 <= y <= y2:
+            return name
+    return "outside"
+
+
+def farthest_site(rows, sites, box, points):
+    """Row site in box farthest (x plus y) from its nearest point, and that distance."""
+    west, south, east, north = box
+    worst = (-1.0, None)
+    for site, x0, y0, count, step in rows:
+        width, height = sites[site]
+        y = y0 + height / 2
+        if not south <= y <= north:
+            continue
+        first = max(0, math.ceil((west - x0 - width / 2) / step - 1e-9))
+        last = min(count - 1, math.floor((east - x0 - width / 2) / step + 1e-9))
+        if last < first:
+            continue
+
+        # Each point seeds the sites on either side of it, and a sweep each
+        # way along the row then gives every site its exact distance.
+        start_x = x0 + width / 2 + first * step
+        reach = [math.inf] * (last - first + 1)
+        for px, py in points:
+            rise = abs(py - y)
+            below = math.floor((px - start_x) / step)
+            for index in (below, below + 1):
+                index = min(max(index, 0), len(reach) - 1)
+                reach[index] = min(reach[index], rise + abs(start_x + index * step - px))
+        for index in range(1, len(reach)):
+            reach[index] = min(reach[index], reach[index - 1] + step)
+        for index in range(len(reach) - 2, -1, -1):
+            reach[index] = min(reach[index], reach[index + 1] + step)
+
+        far = max(range(len(reach)), key=reach.__getitem__)
+        if reach[far] > worst[0]:
+            worst = (reach[far], (start_x + far * step, y))
+    return worst
+
+
+def site_area(layout, sites, partitions):
+    """Area of the row sites outside partitions."""
+    area = 0.0
+    for site, x, y, count, step in layout["rows"]:
+        width, height = sites[site]
+        length = (count - 1) * step + width
+        for x1, y1, x2, y2 in partitions:
+            if y1 < y + height / 2 < y2:
+                length -= max(0.0, min(x + length, x2) - max(x, x1))
+        area += length * height
+    return area
+
+
+def check_spares(level, final, start, sites, lef_macros):
+    regions, channels, partitions = level_regions(final, sites, lef_macros)
+    masters = dict(final["unplaced"])
+    masters.update((name, component[0]) for name, component in final["components"].items())
+
+    # Groups
+    spares, strays = {}, []
+    for name in masters:
+        if name.startswith("spare_"):
+            role = spare_role(name)
+            if role:
+                spares[name] = role
+            else:
+                strays.append(name)
+    groups = collections.defaultdict(dict)
+    for name, (group, role) in spares.items():
+        groups[group][name] = role
+
+    # A group stands at the median of its cells' centres.
+    centres = {name: centre_of(final["components"][name], lef_macros[masters[name]])
+               for name in spares if name in final["components"] and masters[name] in lef_macros}
+    group_centre, group_region = {}, {}
+    for group, members in groups.items():
+        points = [centres[name] for name in members if name in centres]
+        if points:
+            xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+            group_centre[group] = (xs[len(points) // 2], ys[len(points) // 2])
+            group_region[group] = region_of(group_centre[group], regions, channels, partitions)
+        else:
+            group_region[group] = "nowhere"
+
+    # Contents
+    incomplete = []
+    for group, members in sorted(groups.items()):
+        roles = collections.Counter(members.values())
+        with_flops = regions.get(group_region[group], (None, False))[1]
+        flops = (SPARE_FLOPS, 1) if with_flops else (0, 0)
+        wrong_master = [name for name, role in members.items()
+                        if not masters[name].startswith(SPARE_MASTERS[role])]
+        if any(roles[gate] < 1 for gate in SPARE_GATES) or roles["tie"] != 1 \
+                or (roles["flop"], roles["flop_tie"]) != flops or wrong_master:
+            incomplete.append(group)
+    per_region = collections.Counter(group_region.values())
+    empty = [name for name in regions if not per_region[name]]
+    flop_groups = sum("flop" in members.values() for members in groups.values())
+    report(bool(groups) and not incomplete and not empty, f"{level} spare groups",
+           f"{len(groups)} groups, " + ", ".join(f"{per_region[name]} in the {name}" for name in regions)
+           + f"; {flop_groups} with {SPARE_FLOPS} scan flops; {len(incomplete)} incomplete"
+           + (f" ({incomplete[0]})" if incomplete else "") + (f", none in the {empty[0]}" if empty else ""))
+
+    # Still in place after routing
+    unplaced = [name for name in spares if name not in final["components"]]
+    astray = [name for name, (group, _) in spares.items() if name in centres
+              and (group_region[group] not in regions
+                   or region_of(centres[name], regions, channels, partitions) != group_region[group])]
+    far = [name for name, (group, _) in spares.items() if name in centres and group in group_centre
+           and abs(centres[name][0] - group_centre[group][0])
+           + abs(centres[name][1] - group_centre[group][1]) > SPARE_SPREAD]
+    first = {name for name in list(start["components"]) + list(start["unplaced"]) if spare_role(name)}
+    lost, added = first - set(spares), set(spares) - first
+    moved = unplaced + astray + far + sorted(lost) + sorted(added)
+    report(bool(spares) and not moved, f"{level} spares in place",
+           f"{len(spares) - len(unplaced)} of {len(spares)} placed, {len(astray)} outside their group's "
+           f"region, {len(far)} over {SPARE_SPREAD:.0f} um from their group's centre; {len(lost)} lost and "
+           f"{len(added)} added since the first placement" + (f" ({moved[0]})" if moved else ""))
+
+    # Channels, partitions and the strip's flops
+    if partitions:
+        where = {name: region_of(centres[name], regions, channels, partitions) for name in centres}
+        in_channels = [name for name, region in where.items() if region == "channel"]
+        over = [name for name, region in where.items() if region == "partition"]
+        report(not in_channels and not over, f"{level} spares off channels",
+               f"{len(in_channels)} spares in the {len(channels)} channels, {len(over)} over partitions"
+               + (f" ({(in_channels + over)[0]})" if in_channels or over else ""))
+        flops = [name for name, (_, role) in spares.items() if role == "flop"]
+        loose = [name for name in flops if where.get(name) != "strip"]
+        report(bool(flops) and not loose, f"{level} spare flops in strip",
+               f"{len(flops) - len(loose)} of {len(flops)} spare flops in the strip"
+               + (f" ({loose[0]})" if loose else ""))
+
+    # Reach, from each row site to the centre of the nearest spare. Only
+    # the region's own groups count, so that a band's gates do not stand in
+    # for the strip's.
+    for name, (box, with_flops) in regions.items():
+        if not with_flops:
+            continue
+        points = [centres[cell] for cell, (group, _) in spares.items()
+                  if cell in centres and group_region[group] == name]
+        distance, site = farthest_site(final["rows"], sites, box, points)
+        report(site is not None and distance <= SPARE_REACH, f"{level} spare reach",
+               (f"farthest row site of the {name} {distance:.2f} um (x plus y) from a group, "
+                f"at ({site[0]:.2f}, {site[1]:.2f})" if site else f"no row sites in the {name}")
+               + f" (at most {SPARE_REACH:.0f})")
+
+    # Band pitch, between group centres. Each end of a band counts as a
+    # neighbour at half the pitch, so that neither end is left bare.
+    for name, (box, with_flops) in regions.items():
+        if with_flops:
+            continue
+        xs = sorted(group_centre[group][0] for group in groups if group_region[group] == name)
+        gaps = [b - a for a, b in zip(xs, xs[1:])]
+        ends = [xs[0] - box[0], box[2] - xs[-1]] if xs else []
+        report(bool(xs) and max(gaps, default=0.0) <= SPARE_BAND_PITCH and max(ends) <= SPARE_BAND_PITCH / 2,
+               f"{level} {name} spare pitch",
+               f"{len(xs)} groups, at most {max(gaps, default=0.0):.2f} um apart (at most "
+               f"{SPARE_BAND_PITCH:.0f}), ends {' and '.join(f'{end:.2f}' for end in ends) or 'bare'} um "
+               f"from the nearest (at most {SPARE_BAND_PITCH / 2:.0f})")
+
+    # Wiring. A spare flop's clock pin counts as an input like any other,
+    # so an open one fails.
+    net_of = {}
+    for net, members in final["nets"].items():
+        for inst, pin in members:
+            if inst in spares:
+                net_of[(inst, pin)] = net
+    driving, off_net, open_inputs, foreign = [], [], [], []
+    for name, (group, role) in sorted(spares.items()):
+        macro = lef_macros.get(masters[name])
+        if macro is None:
+            continue
+        tie_net = f"{group}_flop_low" if role in ("flop", "flop_tie") else f"{group}_low"
+        for pin, direction in macro["directions"].items():
+            if macro["uses"].get(pin) in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if role in ("tie", "flop_tie"):
+                if direction == "OUTPUT" and net != tie_net:
+                    off_net.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and net is not None:
+                driving.append(f"{name}/{pin}")
+            elif direction == "INPUT" and net is None:
+                open_inputs.append(f"{name}/{pin}")
+            elif direction == "INPUT" and net != tie_net:
+                off_net.append(f"{name}/{pin}")
+    for group, members in groups.items():
+        for net in (f"{group}_low", f"{group}_flop_low"):
+            foreign += [f"{net}: {inst}/{pin}" for inst, pin in final["nets"].get(net, []) if inst not in members]
+    faults = driving + off_net + open_inputs + foreign
+    report(bool(spares) and not faults, f"{level} spare wiring",
+           f"{len(driving)} outputs connected, {len(off_net)} pins off their group's tie net, "
+           f"{len(open_inputs)} inputs open, {len(foreign)} other pins on tie nets"
+           + (f" ({faults[0]})" if faults else ""))
+
+    # Area and counts
+    cells, unknown = standard_cells(final, lef_macros)
+    counted = [name for name in spares if name in cells]
+    spare_area = sum(cells[name] for name in counted)
+    total = sum(cells.values())
+    share = 100 * spare_area / total if total else 0.0
+    roles = collections.Counter(role for _, role in spares.values())
+    ties = roles["tie"] + roles["flop_tie"]
+    low, high = SPARE_SHARE
+    report(bool(spares) and not unknown and len(counted) == len(spares) and low <= share <= high,
+           f"{level} spare area",
+           f"{len(spares)} spares ({len(spares) - roles['flop'] - ties} gates, {roles['flop']} flops, "
+           f"{ties} tie cells), {spare_area:.2f} um2, {share:.2f} % of {total:.1f} um2 of cells "
+           f"({low:.0f} to {high:.0f})" + (f"; no LEF for {sorted(unknown)[0]}" if unknown else ""))
+    report(len(cells) > len(counted) and not strays and not unknown, f"{level} design cells",
+           f"{len(cells) - len(counted)} cells without the {len(counted)} spares"
+           + (f"; {len(strays)} spare names fit no group ({strays[0]})" if strays else ""))
+
+    # Starting utilization on the row sites outside partitions
+    start_cells, start_unknown = standard_cells(start, lef_macros)
+    start_spare_area = sum(area for name, area in start_cells.items() if spare_role(name))
+    area = site_area(start, sites, level_regions(start, sites, lef_macros)[2])
+    with_spares = 100 * sum(start_cells.values()) / area if area else 0.0
+    without = 100 * (sum(start_cells.values()) - start_spare_area) / area if area else 0.0
+    report(area > 0 and not start_unknown and bool(first) and not lost and not added,
+           f"{level} start utilization",
+           f"{without:.1f} % without spares, {with_spares:.1f} % with the {len(first)} spares "
+           f"of the first placement")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -516,13 +844,17 @@ def main():
 
     sites, macros = read_lef(args.lef + [args.tile_lef])
     tile = read_def(args.tile_def)
+    tile_start = read_def(args.tile_start_def)
     top = read_def(args.top_def)
+    top_final = read_def(args.top_final_def)
     sources = tomllib.loads(pathlib.Path(args.sources).read_text())
 
-    check_tile(tile, read_def(args.tile_start_def), sites, macros, read_config(args.tile_config))
+    check_tile(tile, tile_start, sites, macros, read_config(args.tile_config))
     check_top(top, macros["banff_tile"], macros, read_config(args.top_config), sources)
     check_slvt("tile", tile, macros)
-    check_slvt("top", read_def(args.top_final_def), macros)
+    check_slvt("top", top_final, macros)
+    check_spares("tile", tile, tile_start, sites, macros)
+    check_spares("top", top_final, top, sites, macros)
 
     print(f"{failures} of the checks failed" if failures else "all checks passed")
     sys.exit(1 if failures else 0)

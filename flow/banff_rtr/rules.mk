@@ -305,6 +305,34 @@ check-floorplan:
 	    --tile-config flow/banff_tile/config.mk \
 	    --sources $(RTR_PLAN_DIR)/power_sources.toml
 
+# A deliberate fault: the tile's southwest spare group moved 27 um east and
+# 47.25 um north, which leaves the row sites in that corner out of reach.
+# The target passes only when the check fails, and fails on that item.
+FLOORPLAN_FAULT_DIR ?= $(RTR_BUILD_DIR)/floorplan_fault
+
+.PHONY: check-floorplan-fault
+
+check-floorplan-fault:
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	awk '$$1 == "-" && $$2 ~ /^spare_g000_/ && $$5 == "PLACED" { $$7 += 27000; $$8 += 47250; moved++ } \
+	     { print } END { exit moved == 0 }' \
+	    $(RTR_VIEWS_DIR)/banff_tile.def > $(FLOORPLAN_FAULT_DIR)/banff_tile.def
+	$(PYTHON) scripts/check_floorplan.py \
+	    --top-def $(RTR_RESULTS)/3_place.def \
+	    --top-final-def $(RTR_RESULTS)/6_final.def \
+	    --tile-def $(FLOORPLAN_FAULT_DIR)/banff_tile.def \
+	    --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
+	    --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
+	    --top-config flow/banff_rtr/config.mk \
+	    --tile-config flow/banff_tile/config.mk \
+	    --sources $(RTR_PLAN_DIR)/power_sources.toml > $(FLOORPLAN_FAULT_DIR)/check.txt; \
+	    echo $$? > $(FLOORPLAN_FAULT_DIR)/status
+	@grep "^FAIL  tile spare reach" $(FLOORPLAN_FAULT_DIR)/check.txt \
+	    && grep -q "of the checks failed$$" $(FLOORPLAN_FAULT_DIR)/check.txt \
+	    && grep -qx 1 $(FLOORPLAN_FAULT_DIR)/status \
+	    || { echo "check-floorplan-fault: the check did not fail on tile spare reach" >&2; exit 1; }
+
 # ============================================================================
 # Top views
 # ============================================================================
