@@ -174,7 +174,7 @@ proc balance_spines {} {
 # extracted wires by CLOCK_STRIP_LAG, by sizing its last two stages.
 proc strip_arrival {} {
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock clk -clock_pins] {
         if {![get_property [$pin instance] is_macro]} {
             lappend arrivals [get_property $pin arrival_max_rise]
         }

@@ -38,7 +38,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
     lappend tiles [get_property [get_pins u_tile$tile/clk] arrival_max_rise]
 }
 set strip {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
     if {![get_property [$pin instance] is_macro]} {
         lappend strip [get_property $pin arrival_max_rise]
     }

@@ -110,7 +110,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
 
 set strip_late {}
 set strip_early {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
         continue
     }

@@ -56,6 +56,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTR_ROOT)/flow/banff_rtr/scan_stitch.tcl
+
+# Spare cell groups join after global placement, once the chains are
+# stitched, so that they stay out of the chains and the clock tree.
+export POST_GLOBAL_PLACE_TCL         = $(RTR_ROOT)/flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tcl
 
 # ============================================================================

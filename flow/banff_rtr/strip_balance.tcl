@@ -23,7 +23,7 @@ proc strip_offset {inside} {
         lappend tiles [get_property [get_pins u_tile$tile/clk] arrival_max_rise]
     }
     set strip {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock clk -clock_pins] {
         if {![get_property [$pin instance] is_macro]} {
             lappend strip [get_property $pin arrival_max_rise]
         }

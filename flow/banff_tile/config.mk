@@ -45,6 +45,10 @@ export POST_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap.tcl
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 
+# Spare cell groups join after global placement, once the chains are
+# stitched, so that they stay out of the chains and the clock tree.
+export POST_GLOBAL_PLACE_TCL         = $(SCRIPT_DIR)/spare_cells.tcl
+
 # Both corners from here on, so that hold is repaired at the fast one. The
 # typical one is read only by the final report, for the clock slew.
 export CORNERS        = slow fast

@@ -54,7 +54,7 @@ set earliest 1e9
 set latest_mid 0.0
 set earliest_mid 1e9
 set sharpest 0.0
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     set mid [expr {($late + $early) / 2}]
