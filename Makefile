@@ -202,22 +202,42 @@ include model/model.mk
 # the tile with its release bars, and the project's own checks. It runs
 # outside CI. A release run compares its figures with the committed record
 # and cannot write it, so the tile's record is renewed by a run of its own
-# with --record. The own checks all run (make -k) and the target fails if
-# any of them fails.
+# with --record. The tile's sign-off runs beside the top's layout, and the
+# own checks beside the top's sign-off, but for those that read the top's
+# sign-off results, which follow it. Every part runs, and the target fails
+# if any of them fails.
 SIGNOFF_CORES  ?= 8
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS    := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
-                 xprop flat-timing clock-figures tile-ir throughput views-top handoff \
-                 tile-virus-check tile-power
+OWN_CHECKS_LATE := clock-figures tile-ir
+OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
+                   xprop flat-timing throughput views-top handoff tile-virus-check tile-power \
+                   $(OWN_CHECKS_LATE)
+SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status
+
+.PHONY: signoff-tile-run signoff-top-layout signoff-top-run signoff-own-early
 
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) place-tile report-tile
-	$(MAKE) abstract-tile place-top cts-top
-	$(MAKE) report-top
-	rc=0; \
+	-$(MAKE) -j 2 signoff-tile-run signoff-top-layout
+	-$(MAKE) -j 2 signoff-top-run signoff-own-early
+	$(MAKE) -k $(OWN_CHECKS_LATE) || echo "own checks after sign-off" > $(SIGNOFF_STATUS)/late
+	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then \
+	    echo "make signoff: failed:"; cat $(SIGNOFF_STATUS)/*; exit 1; fi
+
+signoff-tile-run:
 	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --release \
-	    --out $(SIGNOFF_OUT)/banff_tile || rc=1; \
+	    --out $(SIGNOFF_OUT)/banff_tile || echo "banff_tile sign-off" > $(SIGNOFF_STATUS)/tile
+
+signoff-top-layout:
+	($(MAKE) abstract-tile place-top cts-top && $(MAKE) report-top) \
+	    || echo "banff_rtr layout" > $(SIGNOFF_STATUS)/layout
+
+signoff-top-run:
 	signoff run signoff/banff_rtr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-	    --out $(SIGNOFF_OUT)/banff_rtr || rc=1; \
-	$(MAKE) -k $(OWN_CHECKS) || rc=1; \
-	exit $$rc
+	    --out $(SIGNOFF_OUT)/banff_rtr || echo "banff_rtr sign-off" > $(SIGNOFF_STATUS)/top
+
+signoff-own-early:
+	$(MAKE) -k $(filter-out $(OWN_CHECKS_LATE),$(OWN_CHECKS)) \
+	    || echo "own checks beside sign-off" > $(SIGNOFF_STATUS)/early
