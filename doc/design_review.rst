@@ -359,3 +359,128 @@ R021.
      - The top's sign-off slack check at SS on the rx and tx paths with the
        new trunk, and ``make clock-figures`` with the difference at each
        tile clock pin (R020, R021)
+
+5. Review of the spare cells and the first metal-only change
+============================================================
+
+Before the base of release 1.2 went to masks, spare cells were planned for
+both levels, and the first change of function after that base was planned
+as a metal-only ECO, the refusal of a CREDIT_LIMIT write to an enabled
+output (banff-rtr specification, section 13). The plan was reviewed
+against the requirements, the architecture and the run records of release
+1.1, with cases worked through the routed layouts and the interface.
+Findings D1 to D9 follow. Release 1.2's spares are judged in R022 and R023;
+the ECO's own run, which covers D1, D5 to D7 and the bench part of D4, is
+listed in runs/ once it has run, and the signoff/pending list names what
+is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Run that covers it
+   * - D1
+     - Routing the change moves clock wires while the top's hold at FF has
+       about half a picosecond to spare. The patch lies in the strip beside
+       the end of the trunk and both spines, and the router's incremental
+       global route moves neighbouring nets, the trunk among them (a trunk
+       net once fell to M2 to M5). Sign-off reads the trunk at about 12
+       ohm/um, so a detour of a few um moves a tile clock pin by 1 ps and
+       costs about 0.6 ps of hold, which a metal-only change cannot win
+       back by a cell.
+     - serious
+     - Only the patch's nets are routed, on M2 to M5. Every other net keeps
+       its base wiring as fixed special wiring in a scratch session, and
+       the patch's wires are spliced into the base DEF. No incremental
+       global route runs over the design and no post-route hook runs. The
+       frozen check holds M6 to M9, and the ECO's goals are no cell added,
+       removed or moved and no more nets rerouted than the patch touches.
+     - The ECO's run: frozen check figures, sign-off slack at FF and SS on
+       the changed database, ``make clock-figures`` before and after
+   * - D2
+     - A dont_touch spare flop stops the tree builder. Spares are placed
+       after global placement and the tree is built later, and the tree
+       builder stops on a dont_touch flop at either level.
+     - serious
+     - dont_touch is set on the spare gates and their tie cells only. The
+       spare flops stay free with every input, the clock included, tied,
+       and a check after routing finds every spare in place and
+       unconnected.
+     - Both levels of release 1.2 built through routing, with the floorplan
+       check's spare items (R022, R023)
+   * - D3
+     - The 15 um rule cannot hold in the channels. A site in the middle of
+       the channel between tiles 0 and 1 lies about 54 um from the nearest
+       band row and 207 um from the strip, and groups in the channels would
+       break their keep-out, which holds only repeaters there.
+     - serious
+     - The rule is stated by region: 15 um in every tile core and in the
+       strip, groups without flops at most 30 um apart along the bands, and
+       none in the channels. The top's spare flops stand only in the strip.
+     - The floorplan check's spare items by region, seen to fail on a
+       layout with one group moved (``make check-floorplan-fault``; R022)
+   * - D4
+     - The protection alone leaves the remap hang reachable by a write that
+       stays legal. With output 3 draining at 2 of 5 credits, PORT_ENABLE[3]
+       cleared and CREDIT_LIMIT[3] then written to 4 (accepted, since the
+       port is disabled), the counters return to 5 and never equal 4, so
+       PORT_IDLE[3] stays 0 and the remap procedure waits for ever.
+       Refusing this write too would change the reload-to-0 case that the
+       bench already uses.
+     - serious
+     - The remap procedure writes CREDIT_LIMIT after its wait for
+       PORT_IDLE, beside the DIM_MAP write. The interface states that a
+       write while the port is disabled but not yet drained keeps PORT_IDLE
+       at 0 until the enable bit is set.
+     - The patched bench's ``+test=limit``: a refused write while enabled,
+       the remap procedure with a limit change in mid-traffic, and a limit
+       write while disabled but not drained, each seen to fail on the 1.2
+       RTL (``make eco-tests-on-base``)
+   * - D5
+     - The frozen check cannot start from the router's database, because
+       OpenROAD does not read its format.
+     - minor
+     - The rebuilt base's final DEF is the start.
+     - The ECO's sign-off run, frozen check
+   * - D6
+     - A rule that only spare and tie cells change their connections
+       forbids the change itself. The patch must move the loads of the
+       eight CREDIT_LIMIT select nets, the byte-2 value select and the D
+       input of the byte-1 bit-5 register, all inputs of base cells.
+     - minor
+     - A change is metal-only when no base cell changes its master, place
+       or orientation and the pins, pin order and outline are kept. New
+       connections may reach the inputs of base cells.
+     - The ECO's sign-off run, frozen check with base_layers, pins,
+       pin_order and outline
+   * - D7
+     - The nearest clock leaf of a used spare flop is usually gated. About
+       84% of a tile's flops sit behind entry or output clock gates, so a
+       spare flop on the nearest leaf would capture only on those cycles,
+       and at the top the leaves and the chains lie only in the strip.
+     - minor
+     - A used spare flop takes the nearest ungated leaf, and the top's
+       spare flops stand only in the strip.
+     - Only if a change uses a spare flop: its run record, the scan shift
+       simulation and the scan order view
+   * - D8
+     - Rebuilding the base from a release commit would break the layout of
+       an ECO that the requirements ask for, which keeps the frozen RTL and
+       scripts in place and puts the change in eco/ as a patch applied to a
+       copy. A commit whose ``make signoff`` never ran whole is a poor base.
+     - minor
+     - rtl/ and the flow stay at release 1.2, and the change stands in
+       eco/. The base is named a release only after a whole ``make
+       signoff`` from a clean clone.
+     - Release 1.2's clean-clone ``make signoff`` (R023)
+   * - D9
+     - Spares cannot be left out of sign-off's figures, since its cell
+       count, cell area, power and record count every instance.
+     - minor
+     - The design's own cell count leaves the spares out, and the documents
+       state which figures include them.
+     - The specification's section 13 and release 1.2's record (R023)

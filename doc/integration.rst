@@ -526,7 +526,53 @@ scan-sim-tile`` and ``make scan-sim-top`` give the simulator, and the order
 to the one that the stitching step wrote, so ``make scan-order`` fails when
 the written order and the shift simulation disagree.
 
-10. Open items
+10. Spare cells
+===============
+
+From release 1.2 both levels hold spare cell groups in their base layers,
+so that a late change of function can be made in metal only. Each group
+holds two INVx2, two BUFx2, two NAND2x1 and two NOR2x1, an AOI21x1, an
+OAI21x1 and an XOR2x1, all LVT, with every input on a TIELO cell of its
+own. Groups in the tile's core and in the strip hold two SDFHx1 flops as
+well, on a second TIELO cell, their clock pins tied too. Instances are
+named ``spare_gNNN_<kind>_<k>`` (kinds ``inv``, ``buf``, ``nand``,
+``nor``, ``aoi``, ``oai``, ``xor`` and ``spare_flop``), the tie cells
+``spare_gNNN_tie`` and ``spare_gNNN_flop_tie``, and their nets
+``spare_gNNN_low`` and ``spare_gNNN_flop_low``. The groups of each region
+are listed in the following table.
+
+============ ================================================== ==========
+Region       Placement                                          Groups
+============ ================================================== ==========
+tile core    one group in each of 5 x 8 equal cells, with flops 40 a tile
+strip        one group in each of 6 x 8 equal cells, with flops 48
+bands        one group every 28.8 um along each band            22 a band
+channels     none, since they hold only clock and broadcast     0
+             repeaters
+============ ================================================== ==========
+
+Every row site of a tile's core and of the strip lies within 15 um, in x
+plus y, of a group, and the top's spare flops stand only in the strip. The
+spares take 73.5 um2 of a tile (1.44% of its cell area) and 135.0 um2 of
+the top (1.83%). They draw leakage only, and sign-off's cell area, power
+and record count them. The spare gates and their tie cells carry
+dont_touch in the layout database, and a change must not resize or move
+them.
+
+A change of function is made on the routed database of the release as a
+gate-level patch on spare cells. It disconnects the inputs that it uses
+from their tie net, and it may connect new nets to inputs of base cells.
+No base cell changes its master, place or orientation, and the pins, the
+pin order and the outline are kept. Only the patch's nets are routed, on
+M2 to M5, and every other net keeps its wiring, so that the clock trunk and
+the hold margins at the tiles' pins stay as released. A spare flop that a
+change uses is clocked from the nearest ungated leaf of its level's clock
+tree and stitched into the nearest scan chain between two existing flops,
+and the scan order view is written again. After such a change the netlist,
+the SPEF and the GDS of the changed level are delivered again, with
+unchanged pins, outline and clock figures.
+
+11. Open items
 ==============
 
 The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS

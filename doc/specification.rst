@@ -651,3 +651,75 @@ strip centre to the farthest tile edge       317 um
 
 A pin pitch of 0.121 um is about three M3 tracks. Every flit pin is on M3,
 so the pins of a mirrored tile fall on the top's M3 tracks as well.
+
+13. Spare cells
+===============
+
+Both levels hold spare cell groups in their base layers, so that a later
+change of function can be made in metal only. The rule was fixed before any
+such change was designed, and flow/scripts/spare_cells.tcl applies it after
+global placement, finding the core, the partitions, the strip and the bands
+in the block. Each group holds the kinds that a small change needs, listed in
+the following table.
+
+=========================== ======= ==========================================
+Cell                        Count   Use
+=========================== ======= ==========================================
+INVx2 (LVT)                 2       inversion, small repeater
+BUFx2 (LVT)                 2       buffer, delay
+NAND2x1 (LVT)               2       two-input gating
+NOR2x1 (LVT)                2       two-input gating
+AOI21x1 (LVT)               1       select, and-or
+OAI21x1 (LVT)               1       select, or-and
+XOR2x1 (LVT)                1       compare, parity
+SDFHx1 (RVT), flop groups   2       state, the design's own scan flop
+TIELOx1 (LVT)               1, 2    ties the gates' inputs, and the flops'
+=========================== ======= ==========================================
+
+The gates are LVT because a patch wire of up to 15 um adds delay that a
+faster gate wins back. The groups stand at the centres of equal cells of
+each region, so that every row site lies within 15 um, in x plus y, of a
+group. At M2 to M5 a 15 um wire costs a few picoseconds of the 800 ps period.
+The regions are listed in the following table.
+
+============ ================= ================= ======== ===================
+Region       Pitch             Groups            Flops    Rule
+============ ================= ================= ======== ===================
+tile core    12.4 x 13.4 um    40 a tile         yes      15 um reach
+strip        13.5 x 13.6 um    48                yes      15 um reach
+bands        28.8 um           22 each           no       30 um apart
+channels                       0                 no       repeaters only
+============ ================= ================= ======== ===================
+
+The top's spare flops stand only in the strip, where its clock leaves and
+its chains are. The channels keep their keep-out, so that they hold only
+clock and broadcast repeaters. Every input of a spare is tied to its group's
+tie cell. The spare gates and their tie cells carry dont_touch. The spare
+flops are left free, because a dont_touch flop stops the tree builder, and
+every input of theirs, the clock included, is tied, so that they stay out of
+the clock tree and the scan chains until a change uses them. A change that
+uses a spare flop clocks it from the nearest ungated leaf of its level's tree
+and stitches it into the nearest chain between two existing flops. The
+floorplan check holds the rule by region after routing, with every spare in
+place and unconnected at its output.
+
+The spares of each level are counted in the following table (run R022 in
+runs/).
+
+====================================== ===================== =====================
+Quantity                               Tile                  Top
+====================================== ===================== =====================
+groups                                 40                    92
+spare cells (gates, flops, tie cells)  600 (440, 80, 80)     1,248 (1,012, 96, 140)
+spare cell area                        73.5 um2              135.0 um2
+share of the level's cell area         1.44%                 1.82%
+design's own cells, without spares     23,749                58,520
+starting utilization without spares    70.7%                 34.2%
+starting utilization with spares       71.8%                 34.8%
+====================================== ===================== =====================
+
+The top's utilization counts the rows of the strip, the bands and the
+channels. The design's own cell count, which the size target compares,
+leaves the spares out. Sign-off's figures of cell area, power and the record
+count every instance, the spares included. Its synthesized cell count is
+taken before layout and holds no spare.
