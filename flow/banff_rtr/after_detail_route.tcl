@@ -20,6 +20,11 @@ source [file join [file dirname [info script]] clock_common.tcl]
 
 set ::hold_target  2.0
 set ::setup_target 15.0
+
+# Sign-off's extraction reads the tile clock pins 7 to 11 ps later than the
+# router's does, and the ends at the tiles' pins read up to 8 ps less hold
+# at FF there (R022), so those ends are mended to a margin of their own.
+set ::tile_pin_hold_target $::env(TILE_PIN_HOLD_TARGET)
 set ::delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
                    HB4xp67_ASAP7_75t_L}
 set ::chain_cells [concat $::delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
@@ -35,17 +40,41 @@ proc extract_routed {} {
     read_spef $spef
 }
 
+proc hold_target {pin} {
+    if {![catch {get_cells -quiet -of_objects $pin} cell] && $cell ne "" &&
+        [get_property $cell is_macro]} {
+        return $::tile_pin_hold_target
+    }
+    return $::hold_target
+}
+
+proc tile_pin_hold {} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                          -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        if {[hold_target $pin] == $::tile_pin_hold_target} {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return $worst
+}
+
 proc score {pin} {
-    expr {min([get_property $pin slack_min] - $::hold_target,
+    expr {min([get_property $pin slack_min] - [hold_target $pin],
               [get_property $pin slack_max] - $::setup_target)}
 }
 
 proc short_ends {} {
     set ends {}
-    foreach {side target} [list min $::hold_target max $::setup_target] {
+    set hold_search [expr {max($::hold_target, $::tile_pin_hold_target)}]
+    foreach {side target} [list min $hold_search max $::setup_target] {
         foreach path_end [find_timing_paths -path_delay $side -slack_max $target \
                               -group_path_count 100000 -endpoint_path_count 1] {
-            lappend ends [get_property $path_end endpoint]
+            set pin [get_property $path_end endpoint]
+            if {[score $pin] < 0} {
+                lappend ends $pin
+            }
         }
     }
     return [lsort -unique $ends]
@@ -100,7 +129,7 @@ proc mend_end {pin} {
     }
 
     # A new delay cell only where resizing leaves hold short
-    if {$best_score < 0 && [get_property $pin slack_min] < $::hold_target} {
+    if {$best_score < 0 && [get_property $pin slack_min] < [hold_target $pin]} {
         set delay [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [list $pin] \
                        -buffer_name end_hold -net_name end_hold]
         set delay_cell ""
@@ -227,6 +256,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts [format "after_detail_route: pass %d, setup %.1f ps, hold %.1f ps, %d ends under\
                   %.1f ps of setup or %.1f ps of hold" $pass [sta::worst_slack -max] \
               [sta::worst_slack -min] [llength $ends] $::setup_target $::hold_target]
+    puts [format "after_detail_route: pass %d, hold at the tile pins %.1f ps (target %.1f)" $pass \
+              [tile_pin_hold] $::tile_pin_hold_target]
     if {([llength $ends] == 0 && $pass > 1) || $pass == 3} {
         break
     }

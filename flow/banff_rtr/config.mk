@@ -120,6 +120,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(RTR_ROOT)/flow/banff_rtr/before_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL   = $(RTR_ROOT)/flow/banff_rtr/after_detail_route.tcl
 
+# Hold margin on the router's extraction for the ends at the tiles' pins,
+# in ps (after_detail_route.tcl). Sign-off's extraction reads those ends up
+# to 8 ps shorter of hold at FF (R022).
+export TILE_PIN_HOLD_TARGET    = 12
+
 # ============================================================================
 # Final report and GDS
 # ============================================================================
