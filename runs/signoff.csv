@@ -13,15 +13,15 @@ banff_rtr,power_mw,186.605
 banff_rtr,setup_slack_ns,0.019592
 banff_rtr,synth_cells,35386
 banff_rtr,wire_length_um,458458
-banff_tile,cell_area_um2,4995.94
+banff_tile,cell_area_um2,5087.03
 banff_tile,core_area_um2,6661.66
 banff_tile,die_area_um2,6845.83
 banff_tile,excepted_endpoints,8
 banff_tile,exceptions,4
-banff_tile,hold_slack_ns,0.002847
+banff_tile,hold_slack_ns,0.002111
 banff_tile,period_ns,0.8
-banff_tile,power_mw,19.4285
-banff_tile,setup_slack_ns,0.014943
+banff_tile,power_mw,19.4829
+banff_tile,setup_slack_ns,0.016783
 banff_tile,synth_cells,18228
 banff_tile,timed_endpoints,40720
-banff_tile,wire_length_um,173791
+banff_tile,wire_length_um,173803

@@ -114,10 +114,10 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=power_virus"
 
 # Each tile's power is the higher of the tile's power under its own power
-# virus (sign-off's power check of the tile, 19.428 mW) and under the
+# virus (sign-off's power check of the tile, 19.483 mW) and under the
 # activity of u_tile0 in this level's power virus, on the tile's netlist
-# with sign-off's parasitics (make tile-power, 19.438 mW).
-macro_mw.banff_tile = 19.44
+# with sign-off's parasitics (make tile-power, 19.492 mW), rounded up.
+macro_mw.banff_tile = 19.50
 
 [[rebuilt]]
 committed = "signoff/banff_rtr.power.toml"
