@@ -1,0 +1,180 @@
+# ============================================================================
+# banff_rtr_eco.toml   sign-off of the router top after its metal-only change
+# ============================================================================
+
+# make eco-source writes the patched copy and its design description, whose
+# paths lead into that copy.
+include  = ["signoff/banff_rtr.limits.toml", "signoff/banff_rtr.power.toml"]
+design   = "build/eco/design.json"
+patience = 2
+
+[files]
+synth = "build/eco/synth/banff_rtr.v"
+def   = "build/eco/flow/6_final.def"
+gds   = "build/eco/flow/6_final.gds"
+
+# ============================================================================
+# Frozen base
+# ============================================================================
+
+# Only spare cells and wires below M6 may change. The start is the final DEF
+# of the base rebuilt from the same checkout.
+[frozen]
+start  = "build/eco/base/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the base of release 1.2, routed on M2 to M5 with the clock trunk and spines left in place"
+
+# The change adds, removes and moves no cell. The rerouted nets are recorded
+# without a bound, which only the gate-level patch's own count can give.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/banff_rtr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/banff_rtr.shift.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# rst_n comes from the reset controller beside the link controllers and
+# takes the dimension ports' budget.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.44]
+
+# In functional mode the scan ports keep only their hold check, which the
+# SDC's 400 ps delays hold them to.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+# While shifting, the link ports keep their functional budgets.
+[[timing.port]]
+name      = "rx7_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "tx7_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "rx*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name      = "tx*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# The scan inputs have no setup check in functional mode, so they count as
+# asynchronous there. They reach the tiles' chain inputs, whose first scan
+# flops take their functional input while scan_en is held at 0.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan data; with scan_en held at 0 every chain's first flop inside the tile takes its functional input, so scan_in is never captured in functional mode"
+
+# ============================================================================
+# Hardened tile
+# ============================================================================
+
+# The change leaves the tile untouched, so the base's views stand.
+[[macro]]
+name = "banff_tile"
+lef  = "build/banff_rtr/abstract/banff_tile.lef"
+gds  = "build/banff_tile/flow/results/asap7/banff_tile/base/6_final.gds"
+lib  = { slow = "build/banff_rtr/abstract/banff_tile_ss.lib", typical = "build/banff_rtr/abstract/banff_tile_tt.lib", fast = "build/banff_rtr/abstract/banff_tile_ff.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=power_virus"
+
+# Each tile's power is that of the base, which the change leaves untouched.
+macro_mw.banff_tile = 19.44
+
+# The bumps' feed points are the base floorplan's.
+[[rebuilt]]
+committed = "signoff/banff_rtr.power.toml"
+built     = "build/banff_rtr/floorplan/power_sources.toml"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# The strip issues read indexes below 3 x DEPTH and crossbar sources up to 8
+# only, so these defaults are never taken. They keep the read defined for
+# every index rather than leaving it to each tool.
+[[coverage.exclude]]
+module = "banff_tile_input"
+text   = ["read_entry < 4'(ENTRIES)"]
+reason = "the strip never issues an entry index of 3 x DEPTH or more"
+
+[[coverage.exclude]]
+module = "banff_tile_xbar"
+text   = ["output_source < 4'(SOURCES)"]
+reason = "the strip never issues a crossbar source above 8"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# The clock gate wrapper holds only the kit's gate cell. Read through Yosys
+# its gated clock loses the simulator's order against the flops it clocks,
+# and the tile's entries then capture nothing.
+[[mutants.keep]]
+module = "banff_clock_gate"
+reason = "wrapper of the kit's clock gate cell, whose gated clock needs the simulator's event order"
