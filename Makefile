@@ -139,6 +139,8 @@ include scripts/clock.mk
 include scripts/throughput.mk
 include scripts/handoff.mk
 include scripts/tile_power.mk
+include eco/eco.mk
+include eco/layout.mk
 
 # ============================================================================
 # Continuous integration

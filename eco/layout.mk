@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# layout.mk
+# Layout of a metal-only ECO on the top
+# ----------------------------------------------------------------------------
+
+ifeq ($(filter %tools/flow.mk,$(MAKEFILE_LIST)),)
+include tools/flow.mk
+endif
+
+BUILD_DIR ?= $(abspath build)
+
+.PHONY: eco-base eco-route eco-gds eco-spef eco-layout \
+        base-def-fault eco-route-fault splice-def-fault eco-gds-fault
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The released top and the tile views that it was laid out with. They are
+# copied once, so that a later run of the top or the tile leaves the base
+# standing.
+ECO_BASE_DEF ?= $(BUILD_DIR)/banff_rtr/flow/results/asap7/banff_rtr/base/6_final.def
+ECO_TILE_LEF ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile.lef
+ECO_TILE_GDS ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile.gds
+
+# The release run's record, which gives the base DEF's sha256 as sha256sum
+# prints it, and the patch, an odb script that connects and disconnects
+# spare cells' terminals
+ECO_BASE_SUMS ?=
+ECO_PATCH     ?=
+
+ECO_LAYOUT_DIR ?= $(BUILD_DIR)/eco
+ECO_BASE_DIR   := $(ECO_LAYOUT_DIR)/base
+ECO_FLOW_DIR   := $(ECO_LAYOUT_DIR)/flow
+ECO_FAULT_DIR  := $(ECO_LAYOUT_DIR)/fault
+
+ECO_CORES  := 4
+ECO_LAYERS := M2-M5
+ECO_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(ECO_BASE_DIR)/banff_tile.lef
+
+# $(call eco_need,VARIABLE): the variable names a file that is there
+eco_need = @test -n "$($(1))" && test -s "$($(1))" || { \
+               echo "eco: $(1) must name a file, and is '$($(1))'" >&2; exit 1; }
+
+eco_check_base = $(PYTHON) scripts/check_base_def.py --def $(1) --sums $(ECO_BASE_SUMS)
+
+# ============================================================================
+# Base
+# ============================================================================
+
+eco-base: $(ECO_BASE_DIR)/6_final.def
+	$(call eco_need,ECO_BASE_SUMS)
+	$(call eco_check_base,$<)
+
+$(ECO_BASE_DIR)/6_final.def: $(ECO_BASE_SUMS)
+	$(call eco_need,ECO_BASE_SUMS)
+	@mkdir -p $(@D)
+	cp $(ECO_BASE_DEF) $@.next
+	$(call eco_check_base,$@.next)
+	cp $(ECO_TILE_LEF) $(ECO_TILE_GDS) $(@D)/
+	mv $@.next $@
+	cd $(@D) && sha256sum 6_final.def banff_tile.lef banff_tile.gds > SHA256SUMS
+
+# ============================================================================
+# Route and splice
+# ============================================================================
+
+# The patch's nets are routed alone in a scratch session that holds every
+# other net as fixed special wiring. An incremental global route over the
+# design would move neighbours, the clock trunk among them.
+eco-route: $(ECO_FLOW_DIR)/6_final.def
+
+# $(call eco_route,RESULTS_DIR,LAYERS,PATCH)
+eco_route = ECO_LEFS="$(ECO_LEFS)" ECO_BASE_DEF=$(ECO_BASE_DIR)/6_final.def \
+            ECO_PATCH=$(abspath $(3)) ECO_RESULTS=$(1) ECO_LAYERS=$(2) \
+            $(OPENROAD_EXE) -no_init -threads $(ECO_CORES) -exit flow/banff_rtr/eco_route.tcl
+
+$(ECO_FLOW_DIR)/eco_route.def: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) flow/banff_rtr/eco_route.tcl
+	$(call eco_need,ECO_PATCH)
+	$(call eco_check_base,$<)
+	@mkdir -p $(@D)/logs
+	rm -f $@ $(@D)/eco_nets.txt $(@D)/eco_route.rpt
+	$(call eco_route,$(@D),$(ECO_LAYERS),$(ECO_PATCH)) > $(@D)/logs/eco_route.log 2>&1 \
+	    || (tail -20 $(@D)/logs/eco_route.log; exit 1)
+
+# Only the changed nets' entries differ from the base, and the clock nets
+# must come through unchanged.
+$(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/eco_route.def scripts/splice_def.py
+	$(PYTHON) scripts/splice_def.py --base $(ECO_BASE_DIR)/6_final.def --routed $< \
+	    --nets $(@D)/eco_nets.txt --out $@ --report $(@D)/splice.rpt \
+	    --keep 'clk*' --keep 'clock*'
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The top has no metal fill, and a metal-only patch moves no filler cell, so
+# the GDS follows the spliced DEF directly.
+ECO_KIT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+               $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# $(call eco_merge,DEF_DIR,TECH_DIR,GDS): the flow's merge of the DEF in
+# DEF_DIR, with a layer file written for TECH_DIR. KLayout reads the layer
+# file's LEFs from the DEF's folder, and both are given by their physical
+# paths because the build folder is a link.
+define eco_merge
+	@mkdir -p $(2)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(2)/klayout.lyt \
+	    --lef-files $(abspath $(ECO_LEFS)) --reference-dir $$(cd $(2) && pwd -P)
+	rm -f $(3) $(basename $(3))_merge.log
+	klayout -zz -rd design_name=banff_rtr -rd in_def=$$(cd $(1) && pwd -P)/6_final.def \
+	    -rd in_files="$(ECO_KIT_GDS) $(abspath $(ECO_BASE_DIR))/banff_tile.gds" \
+	    -rd seal_file= -rd out_file=$(abspath $(3)) -rd tech_file=$(abspath $(2))/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(basename $(3))_merge.log 2>&1
+endef
+
+# A LEF that the merge misses costs the vias with only a warning, so every
+# warning but the one on database units fails the GDS.
+# $(call eco_merge_check,GDS)
+eco_merge_check = grep -v "DEF UNITS does not match reader DBU" $(basename $(1))_merge.log \
+                  | grep "^Warning\|ERROR" > $(basename $(1))_merge.faults; \
+                  test -s $(basename $(1))_merge.log -a -s $(1) -a ! -s $(basename $(1))_merge.faults \
+                  || { echo "eco: the merge of $(1) warned or failed" >&2; \
+                       head -5 $(basename $(1))_merge.faults >&2; false; }
+
+eco-gds: $(ECO_FLOW_DIR)/6_final.gds
+
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.def
+	$(call eco_merge,$(@D),$(@D),$@)
+	@$(call eco_merge_check,$@)
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The flow's final report's extraction: the kit's rules and via values, in
+# the flow's tool. The kit has one extraction corner, so the fast corner's
+# SPEF is a copy of the slow one's.
+eco-spef: $(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_FLOW_DIR)/6_final_fast.spef
+
+$(ECO_FLOW_DIR)/6_final_slow.spef: $(ECO_FLOW_DIR)/6_final.def scripts/handoff_extract.tcl
+	@mkdir -p $(@D)/logs
+	NUM_CORES=$(ECO_CORES) PLATFORM_DIR=$(ASAP7_DIR) EXTRACT_LEFS="$(ECO_LEFS)" \
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.next \
+	    $(OPENROAD_EXE) -no_init -exit scripts/handoff_extract.tcl \
+	    > $(@D)/logs/extract.log 2>&1 || (tail -20 $(@D)/logs/extract.log; exit 1)
+	mv $@.next $@
+
+$(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final_slow.spef
+	cp $< $@
+
+# ============================================================================
+# Patched RTL, synthesized
+# ============================================================================
+
+# Sign-off's equivalence check proves the routed patch against the patched
+# RTL, synthesized as the base was, with the tile's view as a black box.
+# eco-source (eco/eco.mk) writes the patched copy.
+ECO_SOURCE_DIR ?= $(ECO_LAYOUT_DIR)/source
+ECO_SYNTH_DIR  := $(ECO_LAYOUT_DIR)/synth
+ECO_TILE_LIB   ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile_ss.lib
+DEPTH          ?= 5
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_DIR)/banff_rtr.v
+
+$(ECO_SYNTH_DIR)/banff_rtr.v: SLOW_LIBS += $(ECO_TILE_LIB)
+$(ECO_SYNTH_DIR)/banff_rtr.v: CELL_LEFS += $(ECO_TILE_LEF)
+$(ECO_SYNTH_DIR)/banff_rtr.v: NUM_CORES := $(ECO_CORES)
+$(ECO_SYNTH_DIR)/banff_rtr.v: $(ECO_SOURCE_DIR)/rtl/banff_config.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize,banff_rtr,$(DEPTH),$(ECO_SOURCE_DIR)/constraints/banff_rtr.func.sdc,$(@D),\
+	    $$(ls $(ECO_SOURCE_DIR)/rtl/*.sv | sort)) > $(ECO_LAYOUT_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(ECO_LAYOUT_DIR)/synth.log; exit 1)
+	@grep -h "^cells\|^registers\|^area" $(@D)/banff_rtr.results.rpt
+
+eco-layout: eco-base eco-route eco-gds eco-spef
+	@cat $(ECO_FLOW_DIR)/eco_route.rpt
+	@head -5 $(ECO_FLOW_DIR)/splice.rpt | tail -2
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# One placed cell moved: the line that differs
+eco_move_cell = awk '!moved && /\+ PLACED \( [0-9]+ / { sub(/\+ PLACED \( [0-9]+/, "&4"); moved = 1 } 1'
+
+# $(call eco_must_fail,NAME,COMMAND,MESSAGE): COMMAND fails and says MESSAGE
+define eco_must_fail
+	@if { $(2); } > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad input" >&2; exit 1; fi
+	@grep -q "$(3)" $(ECO_FAULT_DIR)/$(1).log || { \
+	    cat $(ECO_FAULT_DIR)/$(1).log >&2; echo "$(1): the check failed for another reason" >&2; exit 1; }
+	@echo "$(1): the check fails as it must: $$(grep -m 1 "$(3)" $(ECO_FAULT_DIR)/$(1).log)"
+endef
+
+# A base DEF that differs from the released one in one line
+base-def-fault: $(ECO_BASE_DIR)/6_final.def
+	@mkdir -p $(ECO_FAULT_DIR)
+	$(eco_move_cell) $< > $(ECO_FAULT_DIR)/base.def
+	@test "$$(diff $< $(ECO_FAULT_DIR)/base.def | grep -c '^>')" = 1
+	$(call eco_must_fail,base-def-fault,$(call eco_check_base,$(ECO_FAULT_DIR)/base.def),is not the released base)
+
+# Three bad routes: the patch with M3 as the lowest layer, which leaves the
+# pins' M2 access shapes outside the routing layers, the patch with every
+# clock net given a rule spacing wider than the die, and a patch that takes
+# the first connected input it finds off its net
+eco-route-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH)
+	$(call eco_need,ECO_PATCH)
+	@mkdir -p $(ECO_FAULT_DIR)/route $(ECO_FAULT_DIR)/spacing $(ECO_FAULT_DIR)/floating
+	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/route,M3-M5,$(ECO_PATCH)),routing fails)
+	@printf '%s\n' 'source $(abspath $(ECO_PATCH))' \
+	    'set block [ord::get_db_block]' \
+	    'set rule [odb::dbTechNonDefaultRule_create $$block eco_fault_rule]' \
+	    'foreach layer {M2 M3 M4 M5} {' \
+	    '    set layer_rule [odb::dbTechLayerRule_create $$rule [[ord::get_db_tech] findLayer $$layer]]' \
+	    '    $$layer_rule setSpacing 1000000' \
+	    '}' \
+	    'foreach net [$$block getNets] {' \
+	    '    if {[string match clk* [$$net getName]]} {' \
+	    '        $$net setNonDefaultRule $$rule' \
+	    '    }' \
+	    '}' > $(ECO_FAULT_DIR)/spacing/patch.tcl
+	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/spacing,$(ECO_LAYERS),$(ECO_FAULT_DIR)/spacing/patch.tcl),misses of a held)
+	@printf '%s\n' 'set block [ord::get_db_block]' \
+	    'foreach inst [$$block getInsts] {' \
+	    '    foreach iterm [$$inst getITerms] {' \
+	    '        if {[$$iterm isInputSignal] && [$$iterm getNet] ne "NULL"} {' \
+	    '            $$iterm disconnect' \
+	    '            return' \
+	    '        }' \
+	    '    }' \
+	    '}' > $(ECO_FAULT_DIR)/floating/patch.tcl
+	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/floating,$(ECO_LAYERS),$(ECO_FAULT_DIR)/floating/patch.tcl),on no net)
+
+# A scratch DEF in which the patch also moved a cell
+splice-def-fault: $(ECO_FLOW_DIR)/eco_route.def
+	@mkdir -p $(ECO_FAULT_DIR)
+	$(eco_move_cell) $< > $(ECO_FAULT_DIR)/eco_route.def
+	$(call eco_must_fail,splice-def-fault,$(PYTHON) scripts/splice_def.py \
+	    --base $(ECO_BASE_DIR)/6_final.def --routed $(ECO_FAULT_DIR)/eco_route.def \
+	    --nets $(ECO_FLOW_DIR)/eco_nets.txt --out $(ECO_FAULT_DIR)/6_final.def \
+	    --report $(ECO_FAULT_DIR)/splice.rpt,the routed DEF differs from the base)
+
+# The spliced DEF merged with a layer file written for a folder one level
+# deeper, whose LEF paths then miss
+eco-gds-fault: $(ECO_FLOW_DIR)/6_final.def
+	$(call eco_merge,$(ECO_FLOW_DIR),$(ECO_FAULT_DIR)/tech,$(ECO_FAULT_DIR)/6_final.gds)
+	$(call eco_must_fail,eco-gds-fault,$(call eco_merge_check,$(ECO_FAULT_DIR)/6_final.gds),warned or failed)

@@ -1,0 +1,284 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl
+# Routing of a metal-only patch's nets alone
+# ----------------------------------------------------------------------------
+
+set start [clock milliseconds]
+
+foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(ECO_BASE_DEF)
+
+set block   [ord::get_db_block]
+set results $::env(ECO_RESULTS)
+file mkdir $results
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+proc terminals {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [list PIN [$bterm getName]]
+    }
+    return [lsort $names]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+    dict set before [$net getName] [terminals $net]
+}
+
+# The patch runs in a scope of its own, so that it cannot overwrite the
+# session's variables. It finds the block itself.
+proc apply_patch {path} {
+    source $path
+}
+apply_patch $::env(ECO_PATCH)
+
+# A net that lost a terminal is changed as well as one that gained one: its
+# old wiring would dangle from the pin or short to the patch's wires.
+set changed [dict create]
+set present [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    dict set present $name 1
+    if {[dict exists $before $name] && [dict get $before $name] eq [terminals $net]} {
+        continue
+    }
+    if {[$net isSpecial]} {
+        error "eco_route: the patch changes the terminals of special net $name"
+    }
+    dict set changed $name 1
+}
+set removed {}
+foreach name [dict keys $before] {
+    if {![dict exists $present $name]} {
+        lappend removed $name
+    }
+}
+if {[dict size $changed] == 0 && [llength $removed] == 0} {
+    error "eco_route: the patch changes no net"
+}
+
+# An input that the patch took off a net and left on none would float.
+set floating {}
+foreach name [concat [dict keys $changed] $removed] {
+    if {![dict exists $before $name]} {
+        continue
+    }
+    foreach terminal [dict get $before $name] {
+        lassign $terminal inst_name pin
+        if {$inst_name eq "PIN"} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
+            lappend floating $inst_name/$pin
+        }
+    }
+}
+if {[llength $floating] > 0} {
+    error "eco_route: the patch leaves [llength $floating] inputs on no net\
+           (first: [lindex $floating 0])"
+}
+
+# ============================================================================
+# Held wiring
+# ============================================================================
+
+# Every other net becomes special, with its wiring as fixed special wires, so
+# that neither router can move it. Nets without wiring are held as well, so
+# that nothing but the patch's nets is routed.
+set shape  [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set held   0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net FIXED]
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $special [$shape getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+
+foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set held_at [clock milliseconds]
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+lassign [split $::env(ECO_LAYERS) -] bottom top
+set markers_file $results/eco_route_drc.rpt
+file delete $markers_file
+
+set_routing_layers -signal $bottom-$top
+global_route -verbose
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $markers_file -droute_end_iter 64 -verbose 1
+set routed_at [clock milliseconds]
+
+# ============================================================================
+# Checks and figures
+# ============================================================================
+
+if {![file exists $markers_file]} {
+    error "eco_route: the router wrote no marker report"
+}
+set markers 0
+set listing [open $markers_file]
+while {[gets $listing line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $listing
+
+proc gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, max($ax0, $bx0) - min($ax1, $bx1))}]
+    set dy [expr {max(0, max($ay0, $by0) - min($ay1, $by1))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+# Held nets with a non-default rule's spacing, by layer. The router keeps only
+# the layer's own spacing from special wiring, even where the net has a wider
+# rule, so the patch's wires are measured against such nets here.
+set ruled [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {![$net isSpecial] || $rule eq "NULL"} {
+        continue
+    }
+    foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule [$box getTechLayer]]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            dict lappend ruled [[$box getTechLayer] getName] \
+                [list [$net getName] [$layer_rule getSpacing] \
+                     [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+}
+
+set tech     [ord::get_db_tech]
+set lowest   [[$tech findLayer $bottom] getRoutingLevel]
+set highest  [[$tech findLayer $top] getRoutingLevel]
+set length   0
+set unrouted {}
+set stray    {}
+set crowded  {}
+foreach name [dict keys $changed] {
+    set net  [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [terminals $net]] > 1} {
+            lappend unrouted $name
+        }
+        continue
+    }
+    incr length [$wire getLength]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level < $lowest || $level > $highest} {
+            lappend stray "$name $layer"
+        }
+        if {![dict exists $ruled $layer]} {
+            continue
+        }
+        set box [$shape getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach item [dict get $ruled $layer] {
+            lassign $item neighbour spacing other
+            if {[gap $rect $other] < $spacing} {
+                lappend crowded "$name $neighbour $layer"
+            }
+        }
+    }
+}
+
+set units   [$block getDbUnitsPerMicron]
+set figures [list \
+    "nets changed"            [dict size $changed] \
+    "nets removed"            [llength $removed] \
+    "nets held"               $held \
+    "routing layers"          $bottom-$top \
+    "wire length (um)"        [format %.2f [expr {double($length) / $units}]] \
+    "router markers"          $markers \
+    "unrouted nets"           [llength $unrouted] \
+    "wires off layers"        [llength $stray] \
+    "rule spacing misses"     [llength $crowded] \
+    "reading and holding (s)" [format %.1f [expr {($held_at - $start) / 1000.0}]] \
+    "routing (s)"             [format %.1f [expr {($routed_at - $held_at) / 1000.0}]]]
+set report [open $results/eco_route.rpt w]
+foreach {label value} $figures {
+    puts $report [format "%-24s %s" $label $value]
+    puts [format "%-24s %s" $label $value]
+}
+close $report
+
+if {$markers > 0 || [llength $unrouted] > 0 || [llength $stray] > 0 || [llength $crowded] > 0} {
+    error "eco_route: the patch's routing fails with $markers markers,\
+           [llength $unrouted] unrouted nets, [llength $stray] wires off $bottom-$top\
+           and [llength $crowded] misses of a held net's rule spacing\
+           (first: [lindex [concat $unrouted $stray $crowded] 0])"
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# The DEF holds the held nets as special nets. Only the changed nets' entries
+# are taken from it, by the splice.
+write_def $results/eco_route.def
+
+set listing [open $results/eco_nets.txt w]
+foreach name [concat [lsort [dict keys $changed]] [lsort $removed]] {
+    puts $listing $name
+}
+close $listing
