@@ -206,8 +206,9 @@ include model/model.mk
 # and cannot write it, so the tile's record is renewed by a run of its own
 # with --record. The tile's sign-off runs beside the top's layout, and the
 # own checks beside the top's sign-off, but for those that read the top's
-# sign-off results, which follow it. Every part runs, and the target fails
-# if any of them fails.
+# sign-off results, which follow it. The own checks run one at a time, since
+# some of them need the views that another makes. Every part runs, and the
+# target fails if any of them fails.
 SIGNOFF_CORES  ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS_LATE := clock-figures tile-ir
@@ -224,7 +225,7 @@ signoff:
 	$(MAKE) place-tile report-tile
 	-$(MAKE) -j 2 signoff-tile-run signoff-top-layout
 	-$(MAKE) -j 2 signoff-top-run signoff-own-early
-	$(MAKE) -k $(OWN_CHECKS_LATE) || echo "own checks after sign-off" > $(SIGNOFF_STATUS)/late
+	$(MAKE) -j 1 -k $(OWN_CHECKS_LATE) || echo "own checks after sign-off" > $(SIGNOFF_STATUS)/late
 	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then \
 	    echo "make signoff: failed:"; cat $(SIGNOFF_STATUS)/*; exit 1; fi
 
@@ -241,5 +242,5 @@ signoff-top-run:
 	    --out $(SIGNOFF_OUT)/banff_rtr || echo "banff_rtr sign-off" > $(SIGNOFF_STATUS)/top
 
 signoff-own-early:
-	$(MAKE) -k $(filter-out $(OWN_CHECKS_LATE),$(OWN_CHECKS)) \
+	$(MAKE) -j 1 -k $(filter-out $(OWN_CHECKS_LATE),$(OWN_CHECKS)) \
 	    || echo "own checks beside sign-off" > $(SIGNOFF_STATUS)/early
