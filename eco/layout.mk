@@ -26,8 +26,8 @@ ECO_TILE_GDS ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile.gds
 # The release run's record, which gives the base DEF's sha256 as sha256sum
 # prints it, and the patch, an odb script that connects and disconnects
 # spare cells' terminals
-ECO_BASE_SUMS ?=
-ECO_PATCH     ?=
+ECO_BASE_SUMS ?= runs/R023_release_1_2.rst
+ECO_PATCH     ?= eco/credit_limit/gates.tcl
 
 ECO_LAYOUT_DIR ?= $(BUILD_DIR)/eco
 ECO_BASE_DIR   := $(ECO_LAYOUT_DIR)/base
@@ -149,6 +149,23 @@ $(ECO_FLOW_DIR)/6_final_slow.spef: $(ECO_FLOW_DIR)/6_final.def scripts/handoff_e
 
 $(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final_slow.spef
 	cp $< $@
+
+# ============================================================================
+# Gate-level patch
+# ============================================================================
+
+# The committed patch is written by its generator from the base's netlist
+# and DEF; eco-gates writes it again and fails if the two differ.
+ECO_BASE_NETLIST ?= $(BUILD_DIR)/banff_rtr/flow/results/asap7/banff_rtr/base/6_final.v
+
+.PHONY: eco-gates
+
+eco-gates: $(ECO_BASE_DIR)/6_final.def
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	$(PYTHON) eco/credit_limit/gate_patch.py --netlist $(ECO_BASE_NETLIST) --def $< \
+	    --out $(ECO_LAYOUT_DIR)/gates.tcl > $(ECO_LAYOUT_DIR)/gates.txt
+	@tail -1 $(ECO_LAYOUT_DIR)/gates.txt
+	cmp $(ECO_LAYOUT_DIR)/gates.tcl $(ECO_PATCH)
 
 # ============================================================================
 # Patched RTL, synthesized

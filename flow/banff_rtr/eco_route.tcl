@@ -136,6 +136,36 @@ foreach name [dict keys $changed] {
         odb::dbWire_destroy $wire
     }
 }
+
+# The router keeps only a layer's own spacing from special wiring, so each
+# held wire of a net with a wider rule gets a blockage that stands out by
+# the difference, on its own layer.
+set fences {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {![$net isSpecial] || $rule eq "NULL" || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$extra <= 0} {
+                continue
+            }
+            lappend fences [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
+                [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+        }
+    }
+}
+puts "eco_route: [llength $fences] held wires of ruled nets fenced by blockages"
 set held_at [clock milliseconds]
 
 # ============================================================================
@@ -152,6 +182,10 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $markers_file -droute_end_iter 64 -verbose 1
 set routed_at [clock milliseconds]
 
+foreach fence $fences {
+    odb::dbObstruction_destroy $fence
+}
+
 # ============================================================================
 # Checks and figures
 # ============================================================================
@@ -159,11 +193,26 @@ set routed_at [clock milliseconds]
 if {![file exists $markers_file]} {
     error "eco_route: the router wrote no marker report"
 }
+# A marker counts when a changed net is among its sources. The fences stand
+# over held wires of the base, which routed clean, so markers between held
+# nets and fences alone are the fences' own, and are counted apart.
 set markers 0
+set fence_markers 0
 set listing [open $markers_file]
 while {[gets $listing line] >= 0} {
-    if {[string match "violation type:*" $line]} {
+    if {![string match "*srcs:*" $line]} {
+        continue
+    }
+    set patch 0
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        if {[dict exists $changed [string range $source 4 end]]} {
+            set patch 1
+        }
+    }
+    if {$patch || ![string match "*obstruction*" $line]} {
         incr markers
+    } else {
+        incr fence_markers
     }
 }
 close $listing
@@ -250,6 +299,7 @@ set figures [list \
     "routing layers"          $bottom-$top \
     "wire length (um)"        [format %.2f [expr {double($length) / $units}]] \
     "router markers"          $markers \
+    "fence markers"           $fence_markers \
     "unrouted nets"           [llength $unrouted] \
     "wires off layers"        [llength $stray] \
     "rule spacing misses"     [llength $crowded] \
