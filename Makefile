@@ -190,8 +190,14 @@ ci-early: $(if $(CI_FLOW_DONE),,ci-flow)
 	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
 
+# The ECO as far as it goes without sign-off: its patches apply to a copy,
+# the rebuilt base equals the release's by its checksum, the gate-level
+# patch is what its generator writes from that base, and its nets route
+# alone and splice into the base DEF. Its equivalence and its sign-off are
+# left to the ECO's own sign-off configuration.
 ci-checks: $(if $(CI_FLOW_DONE),,ci-flow)
-	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
+	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing \
+	    eco-source eco-base eco-gates eco-route
 include model/model.mk
 
 # ============================================================================
