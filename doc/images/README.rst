@@ -25,11 +25,16 @@ banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R021
 banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R021)
 banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R021)
 banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R021)
+banff_rtr_spares.png      ``make               the top's spare groups, gates orange and
+                          spare-pictures``     flops red, over the tiles in blue (R023)
+banff_tile_spares.png     ``make               the tile's spare groups (R023)
+                          spare-pictures``
 ========================= ==================== ===========================================
 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
-ImageMagick's ``convert -resize``. The IR maps come from
+ImageMagick's ``convert -resize``. The spare pictures are drawn by
+``scripts/spare_map.py`` with KLayout. The IR maps come from
 ``scripts/tile_ir.py``. The IR maps of R021 were drawn again from that
 run's sign-off IR results by the script of commit f863625, which colours
 them to the shares of 1.9% at the top and 0.5% in the tile; the script of

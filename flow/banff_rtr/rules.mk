@@ -293,6 +293,20 @@ $(RTR_BUILD_DIR)/banff_rtr_place.png: $(RTR_RESULTS)/3_place.def \
 	    openroad -no_init -threads $(RTR_CORES) -exit flow/banff_rtr/picture.tcl \
 	    > $(RTR_BUILD_DIR)/picture.log 2>&1 || (tail -20 $(RTR_BUILD_DIR)/picture.log; exit 1)
 
+# Each level's spare cell groups, drawn over its partitions
+SPARE_PICTURES := $(BUILD_DIR)/pictures
+PYTHON_EXE     ?= python3
+
+.PHONY: spare-pictures
+
+spare-pictures:
+	@mkdir -p $(SPARE_PICTURES)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(RTR_RESULTS)/6_final.def \
+	    $(addprefix --lef ,$(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef) \
+	    --out $(SPARE_PICTURES)/banff_rtr_spares.png --width 1600
+	$(PYTHON_EXE) scripts/spare_map.py --def $(TILE_RESULTS_DIR)/6_final.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_PICTURES)/banff_tile_spares.png --width 400
+
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py \
 	    --top-def $(RTR_RESULTS)/3_place.def \
