@@ -144,10 +144,16 @@ M5 replaced. The generator now taps only nets with no wiring above M5.
 
 Equivalence passed for each of them. The change therefore cannot be closed
 in metal only on this base with these spares. The next step is the one the
-specification gives for such a part, the fewest base-layer changes (a
-refusal decoded one stage ahead of byte 2's register by added cells), and
-otherwise a later base with spare groups that hold wider gates beside the
-configuration unit. The miss stands in signoff/pending.
+specification gives for such a part, the fewest base-layer changes, which
+was not made in this run. Two ways were estimated from the timing reports
+and not tried. The refusal from the same multiplexer tree built of seven
+added AO22x2 cells and a NOR3 beside the address and enable registers would
+reach the select at about 0.90 to 0.95 ns against 0.938 ns, which leaves no
+margin. The correction at the D pins of bits 0 to 3 built of about 33 added
+cells (an AO22 multiplexer of CREDIT_LIMIT by address bit per bit, and a
+selecting AO22 at each register) would arrive near 0.95 ns against 1.32
+ns. Either needs filler cells taken out where the cells go, and splice
+support for changed components. The miss stands in signoff/pending.
 
 4. Not run
 ==========
