@@ -79,7 +79,7 @@ $(ECO_FLOW_DIR)/eco_route.def: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) flow/ban
 	$(call eco_need,ECO_PATCH)
 	$(call eco_check_base,$<)
 	@mkdir -p $(@D)/logs
-	rm -f $@ $(@D)/eco_nets.txt $(@D)/eco_route.rpt
+	rm -f $@ $(@D)/eco_nets.txt $(@D)/eco_cells.txt $(@D)/eco_route.rpt
 	$(call eco_route,$(@D),$(ECO_LAYERS),$(ECO_PATCH)) > $(@D)/logs/eco_route.log 2>&1 \
 	    || (tail -20 $(@D)/logs/eco_route.log; exit 1)
 
@@ -87,7 +87,7 @@ $(ECO_FLOW_DIR)/eco_route.def: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) flow/ban
 # must come through unchanged.
 $(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/eco_route.def scripts/splice_def.py
 	$(PYTHON) scripts/splice_def.py --base $(ECO_BASE_DIR)/6_final.def --routed $< \
-	    --nets $(@D)/eco_nets.txt --out $@ --report $(@D)/splice.rpt \
+	    --nets $(@D)/eco_nets.txt --cells $(@D)/eco_cells.txt --out $@ --report $(@D)/splice.rpt \
 	    --keep 'clk*' --keep 'clock*'
 
 # ============================================================================
@@ -260,7 +260,7 @@ splice-def-fault: $(ECO_FLOW_DIR)/eco_route.def
 	$(call eco_must_fail,splice-def-fault,$(PYTHON) scripts/splice_def.py \
 	    --base $(ECO_BASE_DIR)/6_final.def --routed $(ECO_FAULT_DIR)/eco_route.def \
 	    --nets $(ECO_FLOW_DIR)/eco_nets.txt --out $(ECO_FAULT_DIR)/6_final.def \
-	    --report $(ECO_FAULT_DIR)/splice.rpt,the routed DEF differs from the base)
+	    --report $(ECO_FAULT_DIR)/splice.rpt,moved or changed its master and is not listed)
 
 # The spliced DEF merged with a layer file written for a folder one level
 # deeper, whose LEF paths then miss

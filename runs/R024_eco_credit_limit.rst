@@ -155,7 +155,39 @@ selecting AO22 at each register) would arrive near 0.95 ns against 1.32
 ns. Either needs filler cells taken out where the cells go, and splice
 support for changed components. The miss stands in signoff/pending.
 
-4. Not run
+4. Added cells
+==============
+
+The way with the fewest base-layer changes was then tried for byte 2's
+select: ``gate_patch.py --added-cells`` builds the refusal's multiplexer
+tree of seven AO22x2 cells and the select of one added gate, and bit 5's
+refusal travels the band through two added BUFx6f. eco_route.tcl legalizes
+added cells with every base cell fixed, takes the fill cells out of their
+way and fills the gaps again (prefix ECO_FILL\_), and the splice adds and
+removes those components. These variants were judged by the router's own
+timing on its extraction of the spliced DEF, not by sign-off:
+
+=================================================== ==================== =====
+Variant                                             Setup SS, router     Cells
+=================================================== ==================== =====
+tree beside the address registers, NOR3x1, NOR2x2   -32.7 ps (bit 5      9
+                                                    -29.2 ps)
+bit 5 by two BUFx6f, tree towards byte 2's logic    -42.8 ps             11
+last level AOI22, select AOI21                      not routed (1)       10
+=================================================== ==================== =====
+
+(1) The router found no access to a pin of an added cell under the held
+wiring (DRT-0073), in the band and beside byte 2's logic, and stopped. The
+fill that the base put there leaves the pins of an added cell under other
+nets' wires, which the change must keep.
+
+The slowest input of the tree is PORT_ENABLE[1], whose register's own net
+runs on M6 and which the patch therefore takes from a delay cell's copy
+(94 ps at SS). None of these variants closes, so no change with added cells
+was kept in eco/credit_limit, and the metal-only patch stands as the
+change's gate-level form.
+
+5. Not run
 ==========
 
 The ECO's whole sign-off run, ``make clock-figures`` and the per-tile IR

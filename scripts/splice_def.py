@@ -44,7 +44,8 @@ def read_def(path):
     for number, line in enumerate(lines):
         words = line.split()
         if key is None:
-            if len(words) == 3 and words[0] in ("VIAS", "SPECIALNETS", "NETS") and words[2] == ";":
+            if len(words) == 3 and words[0] in ("VIAS", "COMPONENTS", "SPECIALNETS", "NETS") \
+                    and words[2] == ";":
                 key = words[0]
                 if key in sections:
                     raise SpliceError(f"{path}:{number + 1}: a second {key} section")
@@ -70,7 +71,7 @@ def read_def(path):
         if line.rstrip().endswith(";"):
             entry = None
 
-    for key in ("SPECIALNETS", "NETS"):
+    for key in ("COMPONENTS", "SPECIALNETS", "NETS"):
         if key not in sections:
             raise SpliceError(f"{path}: no {key} section")
     for key, section in sections.items():
@@ -105,7 +106,7 @@ def is_routed(entry):
 # ============================================================================
 
 def outside_sections(lines, sections):
-    """Lines outside VIAS, SPECIALNETS and NETS, without comments."""
+    """Lines outside VIAS, COMPONENTS, SPECIALNETS and NETS, without comments."""
     inside = set()
     for section in sections.values():
         inside.update(range(section.start, section.end + 1))
@@ -138,12 +139,28 @@ def new_vias(base, routed):
     return [name for name in theirs.names if name not in ours.entries]
 
 
-def check_special(base, routed, listed):
+def wiring(entry):
+    """An entry's lines from its first wiring statement on"""
+    for index, line in enumerate(entry):
+        if line.lstrip().startswith(ROUTING):
+            return entry[index:]
+    return []
+
+
+def check_special(base, routed, listed, cells_changed=False):
     ours = base["SPECIALNETS"]
     theirs = routed["SPECIALNETS"]
     for name in ours.names:
-        if theirs.entries.get(name) != ours.entries[name]:
-            raise SpliceError(f"special net {name} differs or is missing in the routed DEF")
+        if name not in theirs.entries:
+            raise SpliceError(f"special net {name} is missing in the routed DEF")
+        # With components added or removed the session lists a supply's cell
+        # pins one by one where the base gives them as ( * VDD ), so only
+        # the wiring is compared then. The base's entry is kept either way.
+        if cells_changed:
+            if wiring(theirs.entries[name]) != wiring(ours.entries[name]):
+                raise SpliceError(f"special net {name}'s wiring differs in the routed DEF")
+        elif theirs.entries[name] != ours.entries[name]:
+            raise SpliceError(f"special net {name} differs in the routed DEF")
     regular = base["NETS"].entries
     held = 0
     for name in theirs.names:
@@ -155,6 +172,37 @@ def check_special(base, routed, listed):
             raise SpliceError(f"special net {name} of the routed DEF is not in the base")
         held += 1
     return held
+
+
+def placed(entry):
+    """A component's words with its placement status taken out, since the
+    scratch session fixes every base cell while it legalizes added ones"""
+    words = " ".join(entry).split()
+    return [word for word in words if word not in ("PLACED", "FIXED", "FIRM")]
+
+
+def check_components(base, routed, cells):
+    ours = base["COMPONENTS"].entries
+    theirs = routed["COMPONENTS"].entries
+    added = [name for name, change in cells.items() if change == "added"]
+    removed = [name for name, change in cells.items() if change == "removed"]
+    for name in added:
+        if name in ours or name not in theirs:
+            raise SpliceError(f"added component {name} is in the base or missing in the routed DEF")
+    for name in removed:
+        if name not in ours or name in theirs:
+            raise SpliceError(f"removed component {name} is missing in the base or still routed")
+    for name in ours:
+        if name in cells:
+            continue
+        if name not in theirs:
+            raise SpliceError(f"component {name} is gone from the routed DEF and not listed")
+        if placed(theirs[name]) != placed(ours[name]):
+            raise SpliceError(f"component {name} moved or changed its master and is not listed")
+    for name in theirs:
+        if name not in ours and name not in cells:
+            raise SpliceError(f"component {name} is new in the routed DEF and not listed")
+    return added, removed
 
 
 def check_nets(base, routed, listed):
@@ -186,7 +234,7 @@ def count_line(line, count):
     return line[:len(line) - len(line.lstrip())] + f"{words[0]} {count} ;\n"
 
 
-def splice(base_lines, base, routed, listed, vias):
+def splice(base_lines, base, routed, listed, vias, cells_added=(), cells_removed=()):
     nets = base["NETS"]
     routed_nets = routed["NETS"]
     added = [name for name in routed_nets.names if name in listed and name not in nets.entries]
@@ -194,6 +242,18 @@ def splice(base_lines, base, routed, listed, vias):
 
     # Each change is (base line, lines replaced, new lines, what)
     changes = []
+    components = base["COMPONENTS"]
+    if cells_added or cells_removed:
+        changes.append((components.start, 1,
+                        [count_line(components.count_line,
+                                    len(components.names) + len(cells_added) - len(cells_removed))],
+                        "COMPONENTS count"))
+        for name in cells_removed:
+            changes.append((components.first_line[name], len(components.entries[name]), [],
+                            f"component {name} removed"))
+        changes.append((components.end, 0,
+                        [line for name in cells_added for line in routed["COMPONENTS"].entries[name]],
+                        f"{len(cells_added)} components added"))
     if vias:
         section = base["VIAS"]
         changes.append((section.start, 1, [count_line(section.count_line, len(section.names) + len(vias))],
@@ -279,6 +339,7 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--out", required=True, help="spliced DEF")
     parser.add_argument("--report", required=True, help="lines that differ from the base")
+    parser.add_argument("--cells", help="components added or removed, one a line with its change")
     parser.add_argument("--keep", action="append", default=[],
                         help="pattern of nets that must stay as in the base")
     args = parser.parse_args()
@@ -293,10 +354,19 @@ def main():
         routed_lines, routed = read_def(args.routed)
         check_outside(base_lines, base, routed_lines, routed)
         vias = new_vias(base, routed)
-        held = check_special(base, routed, listed)
+        cells = {}
+        if args.cells:
+            with open(args.cells, encoding="ascii") as stream:
+                for line in stream:
+                    if line.strip():
+                        change, name = line.split()
+                        cells[name] = change
+        held = check_special(base, routed, listed, bool(cells))
         check_nets(base, routed, listed)
+        cells_added, cells_removed = check_components(base, routed, cells)
 
-        result, changes, added, removed = splice(base_lines, base, routed, listed, vias)
+        result, changes, added, removed = splice(base_lines, base, routed, listed, vias,
+                                                 cells_added, cells_removed)
         with open(args.out + ".next", "w", encoding="ascii", newline="") as stream:
             stream.writelines(result)
         compared = check_kept(base, args.out + ".next", args.keep, listed) if args.keep else 0

@@ -140,9 +140,9 @@ def centre(places, names):
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 
 
-def build(cells, nets, places, layers, avoid):
+def build(cells, nets, places, layers, avoid, added_cells=False):
     spares = Spares(cells, places, avoid)
-    gates = []        # (spare, kind, {pin: net}, output net, comment)
+    gates = []        # (spare or added cell, kind, {pin: net}, output net, comment)
     moves = []        # (cell, pin, old net, new net)
     made_by = {}
 
@@ -158,6 +158,18 @@ def build(cells, nets, places, layers, avoid):
         gates.append((spare, taken, inputs, output, comment))
         made_by[output] = spare
         places[output] = places[spare]
+        return output
+
+    # An added cell, where the spares cannot meet the timing: a base-layer
+    # change, placed near its inputs' drivers and loads
+    def new_cell(master, inputs, output, near, comment):
+        near = near + [made_by[net] for net in inputs.values() if net in made_by]
+        x, y = centre(places, near)
+        name = f"eco_cell_{output}"
+        gates.append((name, master, inputs, output, comment))
+        places[name] = (round(x), round(y))
+        made_by[output] = name
+        places[output] = places[name]
         return output
 
     # A base net that gains or loses a terminal is routed again on M2 to M5,
@@ -266,21 +278,46 @@ def build(cells, nets, places, layers, avoid):
                         f"{comment}, address bit {bit} clear")
         return gate(kind, {"A": high_term, "B": low_term}, name, near_config, comment)
 
+    # The first added multiplexers stand beside the address registers, the
+    # later ones towards byte 2's value logic
+    near_value = [cell for cell, pin in loads(nets, value_select_of(cells, nets))]
+
+    # The last level inverts, so that it gives PORT_ENABLE of the addressed
+    # port itself, which the select's AOI21 takes.
+    def cell_mux(bit, low, high, name, comment):
+        master = "AOI22x1_ASAP7_75t_L" if bit == 2 else "AO22x2_ASAP7_75t_L"
+        return new_cell(master, {"A1": select[bit], "A2": high, "B1": select_low[bit], "B2": low},
+                        name, near_config, comment)
+
     level = [disabled[port] for port in range(8)]
     for bit in range(3):
-        level = [mux(bit, level[2 * k], level[2 * k + 1], f"eco_disabled_{bit}_{k}",
-                     f"PORT_ENABLE of the addressed port, inverted, level {bit}")
+        choose = cell_mux if added_cells else mux
+        level = [choose(bit, level[2 * k], level[2 * k + 1], f"eco_disabled_{bit}_{k}",
+                        f"PORT_ENABLE of the addressed port, inverted, level {bit}")
                  for k in range(len(level) // 2)]
     addressed_disabled = level[0]
 
     page_net = limit_page(cells, nets, address)
     if not local(page_net):
         fail(f"the CREDIT_LIMIT page decode {page_net} runs on M6 or above")
-    low_half = register_pin(address[3])
-    on_page_low = gate("NAND2", {"A": page_net, "B": low_half}, "eco_limit_page_n", near_config,
-                       "CREDIT_LIMIT page, entries 0 to 7, inverted")
-    refused = gate("NOR2", {"A": addressed_disabled, "B": on_page_low}, "eco_refused", near_config,
-                   "access to an enabled port's CREDIT_LIMIT")
+    if added_cells:
+        off_page = driver_input(cells, nets, page_net)
+        high_half = copy_of(cells[address[3]][1]["QN"], 1)
+        if high_half is None or not local(off_page):
+            fail("no local nets for the page decode and address bit 3")
+        addressed_enabled = addressed_disabled
+        on_page = gate("NOR2", {"A": off_page, "B": high_half}, "eco_limit_page", near_config,
+                       "CREDIT_LIMIT page, entries 0 to 7")
+        refused_low = gate("NAND2", {"A": addressed_enabled, "B": on_page}, "eco_refused_n",
+                           near_config, "access to an enabled port's CREDIT_LIMIT, inverted")
+        refused = gate("INV", {"A": refused_low}, "eco_refused", near_config,
+                       "access to an enabled port's CREDIT_LIMIT")
+    else:
+        low_half = register_pin(address[3])
+        on_page_low = gate("NAND2", {"A": page_net, "B": low_half}, "eco_limit_page_n",
+                           near_config, "CREDIT_LIMIT page, entries 0 to 7, inverted")
+        refused = gate("NOR2", {"A": addressed_disabled, "B": on_page_low}, "eco_refused",
+                       near_config, "access to an enabled port's CREDIT_LIMIT")
 
     # Byte 2 shows the written value only for a write that is not refused
     write_register = f"{CONFIG}.write_q$_DFFE_PP_"
@@ -306,8 +343,14 @@ def build(cells, nets, places, layers, avoid):
     if value_select is None:
         fail("no value select found behind write_q")
     value_loads = loads(nets, value_select)
-    select_new = gate("NOR2", {"A": not_write, "B": refused}, "eco_value_write",
-                      [cell for cell, pin in value_loads], "byte 2 shows the written value")
+    if added_cells:
+        select_new = new_cell("AOI21x1_ASAP7_75t_L", {"A1": addressed_enabled, "A2": on_page,
+                                                      "B": not_write},
+                              "eco_value_write", [cell for cell, pin in value_loads],
+                              "byte 2 shows the written value")
+    else:
+        select_new = gate("NOR2", {"A": not_write, "B": refused}, "eco_value_write",
+                          [cell for cell, pin in value_loads], "byte 2 shows the written value")
     for cell, pin in value_loads:
         moves.append((cell, pin, value_select, select_new))
 
@@ -316,14 +359,15 @@ def build(cells, nets, places, layers, avoid):
     # ------------------------------------------------------------------------
 
     # The refusal is formed beside the configuration registers and driven
-    # along the band to the bit's register beside tile 1, by buffers about
-    # 30 um apart.
+    # along the band to the bit's register beside tile 1, by two strong added
+    # buffers, or else by spare buffers about 30 um apart.
     bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
     bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
     running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
     not_access = register_pin(f"{CONFIG}.access_q$_DFF_P_")
     if not local(running):
         fail(f"the reset's complement {running} runs on M6 or above")
+    held = cells[bit5][1]["D"]
     write_running = gate("NAND2", {"A": write_true, "B": running}, "eco_write_running_n",
                          near_config, "write out of reset, inverted")
     written = gate("NOR2", {"A": write_running, "B": not_access}, "eco_write_access",
@@ -333,13 +377,21 @@ def build(cells, nets, places, layers, avoid):
     refusal = gate("INV", {"A": refusal_low}, "eco_refusal", near_config, "refused write access")
     start = places[refusal]
     end = places[bit5]
-    steps = max(0, int(abs(end[0] - start[0]) // 30000))
+    if added_cells:
+        steps = 2
+    else:
+        steps = max(0, int(abs(end[0] - start[0]) // 30000))
     for step in range(1, steps + 1):
         point = (start[0] + (end[0] - start[0]) * step / (steps + 1),
                  start[1] + (end[1] - start[1]) * step / (steps + 1))
-        refusal = gate("BUF", {"A": refusal}, f"eco_refusal_{step}", [], 
-                       "refused write access, buffered", at=point)
-    held = cells[bit5][1]["D"]
+        if added_cells:
+            name = f"eco_refusal_{step}"
+            refusal = new_cell("BUFx6f_ASAP7_75t_L", {"A": refusal}, name, [],
+                               "refused write access, buffered along the band")
+            places[f"eco_cell_{name}"] = (round(point[0]), round(point[1]))
+        else:
+            refusal = gate("BUF", {"A": refusal}, f"eco_refusal_{step}", [],
+                           "refused write access, buffered", at=point)
     next_low = gate("NOR2", {"A": held, "B": refusal}, "eco_refused_bit_n", [bit5],
                     "bit 5 of byte 1, inverted")
     bit5_next = gate("INV", {"A": next_low}, "eco_refused_bit", [bit5], "bit 5 of byte 1")
@@ -353,6 +405,35 @@ def build(cells, nets, places, layers, avoid):
         if not local(net):
             fail(f"the change touches {net}, which runs on M6 or above")
     return gates, moves
+
+
+def value_select_of(cells, nets):
+    """The base's copy of write_q that byte 2's value logic takes, from its
+    own delay cell"""
+    pending = [(cells[f"{CONFIG}.write_q$_DFFE_PP_"][1]["QN"], 0)]
+    seen = set()
+    while pending:
+        net, value = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, pin in loads(nets, net):
+            master = cells[cell][0]
+            if master.startswith("HB") and value == 1:
+                return cells[cell][1]["Y"]
+            if re.match(r"^(BUF|HB)", master):
+                pending.append((cells[cell][1]["Y"], value))
+            elif master.startswith("INV"):
+                pending.append((cells[cell][1]["Y"], 1 - value))
+    fail("no value select found behind write_q")
+
+
+def driver_input(cells, nets, net):
+    """The input of the inverter that drives net"""
+    cell = driver(nets, net)
+    if not cells[cell][0].startswith("INV"):
+        fail(f"{net} is not driven by an inverter")
+    return cells[cell][1]["A"]
 
 
 def limit_page(cells, nets, address):
@@ -377,7 +458,7 @@ def limit_page(cells, nets, address):
     fail("no decode of the CREDIT_LIMIT page")
 
 
-def write_tcl(gates, moves, cells, out):
+def write_tcl(gates, moves, cells, places, out):
     lines = [
         "# " + "-" * 76,
         "# gates.tcl",
@@ -416,9 +497,14 @@ def write_tcl(gates, moves, cells, out):
     output_pin = {"INV": "Y", "BUF": "Y", "NAND2": "Y", "NOR2": "Y", "AOI21": "Y", "OAI21": "Y"}
     for spare, kind, inputs, output, comment in gates:
         lines.append(f"# {comment}")
+        if kind not in output_pin:
+            x, y = places[spare]
+            lines.append(f"set inst [odb::dbInst_create $block [[ord::get_db] findMaster {kind}] {spare}]")
+            lines.append(f"$inst setLocation {x} {y}")
+            lines.append("$inst setPlacementStatus PLACED")
         for pin, net in inputs.items():
             lines.append(f"wire $block {spare} {pin} {{{net}}}")
-        lines.append(f"wire $block {spare} {output_pin[kind]} {output}")
+        lines.append(f"wire $block {spare} {output_pin.get(kind, 'Y')} {output}")
         lines.append("")
     lines += ["# " + "=" * 76, "# Base inputs moved to the patch", "# " + "=" * 76, ""]
     for cell, pin, old, new in moves:
@@ -431,16 +517,20 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--added-cells", action="store_true",
+                        help="decode the refusal for byte 2 by added cells, a base-layer change")
     parser.add_argument("--avoid", action="append", default=[],
                         help="a spare group or spare whose pins the router could not reach")
     args = parser.parse_args()
     cells, nets = read_netlist(args.netlist)
     places = read_places(args.def_path)
-    gates, moves = build(cells, nets, places, read_layers(args.def_path), set(args.avoid))
-    write_tcl(gates, moves, cells, args.out)
+    gates, moves = build(cells, nets, places, read_layers(args.def_path), set(args.avoid),
+                         args.added_cells)
+    write_tcl(gates, moves, cells, places, args.out)
     for spare, kind, inputs, output, comment in gates:
         print(f"{spare:24s} {kind:6s} {output:22s} {' '.join(f'{p}={n}' for p, n in inputs.items())}")
-    print(f"{len(gates)} spare gates, {len(moves)} base inputs moved")
+    added = sum(1 for gate in gates if gate[0].startswith("eco_cell_"))
+    print(f"{len(gates) - added} spare gates, {added} added cells, {len(moves)} base inputs moved")
 
 
 if __name__ == "__main__":

@@ -33,6 +33,10 @@ set before [dict create]
 foreach net [$block getNets] {
     dict set before [$net getName] [terminals $net]
 }
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [$inst getPlacementStatus]
+}
 
 # The patch runs in a scope of its own, so that it cannot overwrite the
 # session's variables. It finds the block itself.
@@ -90,6 +94,75 @@ foreach name [concat [dict keys $changed] $removed] {
 if {[llength $floating] > 0} {
     error "eco_route: the patch leaves [llength $floating] inputs on no net\
            (first: [lindex $floating 0])"
+}
+
+# ============================================================================
+# Added cells
+# ============================================================================
+
+# A patch that cannot stay in metal adds cells. Each is legalized near the
+# place that the patch gives it, with every base cell fixed, and the fill
+# cells in its way are taken out and the gaps filled again afterwards.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]]} {
+        lappend added $inst
+    }
+}
+set fill_removed {}
+set fill_added {}
+if {[llength $added] > 0} {
+    set dbu    [$block getDbUnitsPerMicron]
+    set margin [expr {round(2.0 * $dbu)}]
+    set boxes {}
+    foreach inst $added {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base_cells $name]} {
+            continue
+        }
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend fill_removed $name
+                    odb::dbInst_destroy $inst
+                    set inst ""
+                    break
+                }
+            }
+            if {$inst ne "" && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+            }
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    detailed_placement
+    check_placement
+    set fills {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+                lappend fills [$master getName]
+            }
+        }
+    }
+    filler_placement -prefix ECO_FILL_ $fills
+    foreach inst [$block getInsts] {
+        if {[string match ECO_FILL_* [$inst getName]]} {
+            lappend fill_added [$inst getName]
+        }
+    }
+    puts "eco_route: [llength $added] cells added, [llength $fill_removed] fill cells\
+          taken out and [llength $fill_added] put in"
 }
 
 # ============================================================================
@@ -330,5 +403,18 @@ write_def $results/eco_route.def
 set listing [open $results/eco_nets.txt w]
 foreach name [concat [lsort [dict keys $changed]] [lsort $removed]] {
     puts $listing $name
+}
+close $listing
+
+# Components that the splice takes from this session or drops
+set listing [open $results/eco_cells.txt w]
+foreach inst $added {
+    puts $listing "added [$inst getName]"
+}
+foreach name $fill_added {
+    puts $listing "added $name"
+}
+foreach name $fill_removed {
+    puts $listing "removed $name"
 }
 close $listing
