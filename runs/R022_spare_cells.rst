@@ -58,10 +58,12 @@ it there moved the reference register of the port budgets only 2.7 ps at
 FF, so the clock-side means of R020 cannot win the 6.5 ps back. The ends at
 the tiles' pins are therefore mended after detailed routing to a hold
 target of their own on the router's extraction (TILE_PIN_HOLD_TARGET, 12
-ps), which reached 9.3 ps there and +0.5 ps in sign-off's extraction, in
-both modes at every corner. This adds delay on the rx paths into the tiles,
-which R020 did without, and leaves the top's hold at FF 0.1 ps under R021's
-+0.6 ps. The strip's lag stays at 4 ps (commit 4e570bf).
+ps), which reached 9.3 ps there, and sign-off then passed in both modes at every
+corner. The rx ends into the tiles hold by +0.8 ps at FF, against +0.6 ps
+in R021, and the top's worst hold end is now a strip input, tx0_credit[2]
+into output 0's credit_q[2], at +0.5 ps. The change adds delay on the rx
+paths into the tiles, which R020 did without. The strip's lag stays at 4
+ps (commit 4e570bf).
 
 3. Figures
 ==========
