@@ -105,40 +105,43 @@ registers. ``make clock-figures`` gives the figures under the router's
 extraction and under sign-off's, and the limits are judged on sign-off's.
 It also gives the difference between the two extractions at each tile
 clock pin, which is expected within 1 ps. The figures and their limits are
-listed in the following table, at SS unless a corner is named (R021).
+listed in the following table, at SS unless a corner is named (R023).
 
 ======================================  ========  =========  ============
 Figure                                  Router    Sign-off   Limit (ps)
 ======================================  ========  =========  ============
-insertion delay                         592.0     597.5      650
-skew across all registers               105.8     103.2      120
-skew between tile clock pins            2.7       1.7        10, budget
-derate on the top's insertion           42.5      43.5       40, budget
-port registers, offset from the mean    17.4      20.5       30
-clock-pin slew at TT                    50.3      48.1       60
-tile clock pins, sign-off less router   n/a       +7.2 to    1, expected
-                                                  +11.3
+insertion delay                         593.2     604.6      650
+skew across all registers               108.0     110.8      120
+skew between tile clock pins            2.3       3.5        10, budget
+derate on the top's insertion           41.9      43.2       40, budget
+port registers, offset from the mean    18.2      24.1       30
+clock-pin slew at TT                    50.9      50.0       60
+tile clock pins, sign-off less router   n/a       +10.0 to   1, expected
+                                                  +14.7
 ======================================  ========  =========  ============
 
 The two extractions read the trunk's resistance alike, but sign-off's puts
-the tile clock pins 7 to 11 ps later than the router's, and the strip's
+the tile clock pins 10 to 15 ps later than the router's, and the strip's
 registers 3 to 5 ps later. The strip's clock is set 4 ps later after
-routing, so that the rx paths into the tiles hold under sign-off's reading
-(hold +0.6 ps at FF, setup +19.6 ps at SS, R021).
+routing, and the ends at the tiles' pins are mended to 12 ps of hold on the
+router's extraction, so that the rx paths into the tiles hold under
+sign-off's reading (the top's hold +0.5 ps at FF, setup +14.0 ps at SS,
+R023).
 
 The default-width trunk changes the insertion delay and the arrival at
 every register against release 1.0, whose wide trunk gave a mean arrival at
 the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
 sign-off's at SS (R017). The mean arrival at the strip's registers of
-release 1.1 is listed in the following table (R021), and the clock balance
-of the link controllers must be taken again from it.
+release 1.2 is listed in the following table (R023), and the clock balance
+of the link controllers must be taken from it (release 1.1 gave 541.9,
+406.4 and 329.3 ps in sign-off's extraction).
 
 ======  ========  =========
 Corner  Router    Sign-off
 ======  ========  =========
-SS      538.2     541.9
-TT      402.2     406.4
-FF      325.1     329.3
+SS      535.4     539.0
+TT      399.6     403.9
+FF      323.0     327.4
 ======  ========  =========
 
 The link controllers and the local fabric must balance their clocks to the
@@ -317,32 +320,32 @@ activity of the top's power-virus run, measured by the project's own script
 on the tile's netlist. The repeaters of the default-width clock trunk are
 counted in the top's own power.
 
-The two tile powers of release 1.1 are 19.428 mW under the tile's own
-power virus (sign-off) and 19.438 mW under the top's (``make tile-power``,
-on sign-off's extraction), so each tile counts at 19.44 mW. The power at
-SS with the power-virus activity is 186.60 mW, of which 155.52 mW in the
-tiles (sign-off's power check, R021; 184.65 mW in release 1.0). The top's
-drop from the bumps is 1.474% on VDD and 1.670% on VSS against 1.9%, and
-the tile's own 0.233% and 0.245% against 0.5%. The worst drop of each tile
-is listed in the following table.
+The two tile powers of release 1.2 are 19.483 mW under the tile's own
+power virus (sign-off) and 19.492 mW under the top's (``make tile-power``,
+on sign-off's extraction), so each tile counts at 19.50 mW, the spares'
+leakage included. The power at SS with the power-virus activity is 186.84
+mW, of which 156.00 mW in the tiles (sign-off's power check, R023; 186.60
+mW in release 1.1). The top's drop from the bumps is 1.477% on VDD and
+1.675% on VSS against 1.9%, and the tile's own 0.261% and 0.243% against
+0.5%. The worst drop of each tile is listed in the following table.
 
 In the table, top is the top's drop at the tile's supply pins, own is the
 tile's own worst drop with its pins held at the supply, and worst is their
 sum as a share of 630 mV, against 2.4%. The figures come from ``make
-tile-ir`` on the sign-off runs of R021, with the power-virus workload of the
+tile-ir`` on the sign-off runs of R023, with the power-virus workload of the
 testbench (``test=power_virus``).
 
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 Tile      VDD top     VDD own     VDD worst   VSS top     VSS own     VSS worst
 ========  ==========  ==========  ==========  ==========  ==========  ==========
-u_tile0   9.14 mV     1.47 mV     1.683%      10.52 mV    1.54 mV     1.915%
-u_tile1   8.80 mV     1.47 mV     1.629%      9.68 mV     1.54 mV     1.782%
-u_tile2   8.75 mV     1.47 mV     1.623%      9.35 mV     1.54 mV     1.729%
-u_tile3   8.20 mV     1.47 mV     1.535%      9.08 mV     1.54 mV     1.687%
-u_tile4   8.23 mV     1.47 mV     1.539%      9.01 mV     1.54 mV     1.676%
-u_tile5   8.77 mV     1.47 mV     1.625%      9.34 mV     1.54 mV     1.729%
-u_tile6   8.78 mV     1.47 mV     1.626%      9.68 mV     1.54 mV     1.782%
-u_tile7   9.28 mV     1.47 mV     1.707%      10.23 mV    1.54 mV     1.869%
+u_tile0   9.16 mV     1.65 mV     1.715%      10.55 mV    1.53 mV     1.918%
+u_tile1   8.82 mV     1.65 mV     1.661%      9.71 mV     1.53 mV     1.784%
+u_tile2   8.77 mV     1.65 mV     1.653%      9.36 mV     1.53 mV     1.730%
+u_tile3   8.21 mV     1.65 mV     1.565%      9.09 mV     1.53 mV     1.686%
+u_tile4   8.25 mV     1.65 mV     1.570%      9.04 mV     1.53 mV     1.678%
+u_tile5   8.79 mV     1.65 mV     1.657%      9.36 mV     1.53 mV     1.729%
+u_tile6   8.80 mV     1.65 mV     1.658%      9.71 mV     1.53 mV     1.784%
+u_tile7   9.31 mV     1.65 mV     1.738%      10.26 mV    1.53 mV     1.872%
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The top's analysis draws each tile's current at one node of each tile
@@ -576,20 +579,22 @@ unchanged pins, outline and clock figures.
 ==============
 
 The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS
-(28 passed, R021). The top is not. Its whole run in R021 passes every check
+(27 passed, R023). The top is not. Its whole run in R023 passes every check
 but the four audit checks, which time out, and so stands SIGNOFF OPEN. The
 items that remain open are listed in the following table with their
-figures, and the rows of release 1.0 that release 1.1 closes follow it.
+figures, and the rows of release 1.0 that release 1.1 closed follow it.
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
 ===========================  ====  ============  ================================================
-sign-off's timing audit      R021  2 h time-out  not finished, about 17 hours a mode (sdc,
+sign-off's timing audit      R023  2 h time-out  not finished, about 17 hours a mode (sdc,
                                                  constrained, exceptions and clocks checks)
-extractions at tile pins     R021  1 ps          sign-off's 7.2 to 11.3 ps later than the
+extractions at tile pins     R023  1 ps          sign-off's 10.0 to 14.7 ps later than the
                                                  router's, met on sign-off's own slack
-derate part of the skew      R021  40 ps share   43.5 ps, total skew 103.2 ps of 120
-tile's own clock spread      R021  60 ps share   60.1 ps in the flow's report
+derate part of the skew      R023  40 ps share   43.2 ps, total skew 110.8 ps of 120
+tile's own clock spread      R023  60 ps share   63.1 ps in sign-off's extraction
+credit-limit change as ECO   R024  setup 0 ps    -310.8 ps at SS on response byte 2, metal-only
+                                                 and equivalent; release 1.3 not made
 tile mutants, own bench      R021  0 survivors   2 of 30 (scan_en at two clock gates), caught
                                                  by the tile's scan_enable run
 scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified

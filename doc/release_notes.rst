@@ -1,12 +1,81 @@
 .. ===========================================================================
-.. release_notes.rst   banff-rtr releases 1.1 and 1.0
+.. release_notes.rst   banff-rtr releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==============================
 banff-rtr release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds spare cell groups to the base layers of both levels, with
+no change of function, so that a change found after masks can be made in
+metal only. Its figures come from a run of ``make signoff`` from a clean
+clone with an empty build folder and HOME (R023, sources of commit
+2eb302f), the first whole run of the Makefile as corrected after R021.
+
+1.1 Changes
+-----------
+
+The changes are listed in the following table with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Spare cell groups after global placement: 40 in each tile's core and
+       48 in the strip, each with two INVx2, two BUFx2, two NAND2x1, two
+       NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1 and two SDFHx1 scan flops,
+       and 22 along each band with the gates only, every input tied
+       (banff-rtr specification, section 13).
+     - Release 1.1 had no spare cell, so any change of function after it
+       needed new base layers.
+   * - The ends at the tiles' pins are mended after detailed routing to 12
+       ps of hold on the router's extraction.
+     - With the spares in, the tile's view asks 6.5 ps more hold at its
+       rx_flit pins, and sign-off read the top's hold at FF at -2.7 ps; the
+       strip's clock set later gained only 0.45 ps (R022).
+   * - Each tile's power at the top is 19.50 mW.
+     - The tile draws 19.483 mW under its own power virus and 19.492 mW
+       under the router's, the spares' leakage included.
+   * - ``make signoff`` runs the tile's sign-off beside the top's layout
+       and the own checks beside the top's sign-off, one at a time.
+     - The whole run takes about 2.6 hours, most of it the top's audit
+       checks, which time out.
+
+1.2 Integration
+---------------
+
+Integration takes the new GDS, netlists, SPEF and timing views of both
+levels. Pins, pin order, outline and the port budgets do not change. The
+spare cells, their names and the way a change uses them are given in
+banff-rtr integration notes, section 10. The clock balance of the link controllers must be taken again from the mean arrival at the strip's registers, 539.0 ps at SS, 403.9 ps at TT and 327.4 ps at FF in sign-off's extraction (541.9, 406.4 and 329.3 ps in release 1.1), and the insertion delay is 604.6 ps at SS (R023, integration notes, section 2).
+
+1.3 Sign-off state
+------------------
+
+The sign-off state of each level in R023 is listed in the following
+table.
+
+==========  ===============================  ==============================================
+Level       Verdict                          Open
+==========  ===============================  ==============================================
+banff_tile  SIGNOFF PASS with ``--release``  none (27 passed)
+banff_rtr   SIGNOFF OPEN                     sdc, constrained, exceptions and clocks, which
+                                             time out (``tool:`` rows); every other check
+                                             passes
+==========  ===============================  ==============================================
+
+The top's hold is +0.5 ps at FF and its setup +14.0 ps at SS under
+sign-off, the IR drop from the bumps 1.477% on VDD and 1.675% on VSS against 1.9%, and the power
+186.84 mW. The change planned as release 1.3, the refusal of a
+CREDIT_LIMIT write to an enabled output, stands on this base in eco/ but
+misses setup by 310.8 ps, so release 1.3 was not made (R024).
+
+2. Release 1.1
 ==============
 
 Release 1.1 changes the clock trunk, the clock budgets, the share of the
@@ -15,7 +84,7 @@ IR-drop limit, the strip's pin edges and the tile's testbench of release
 with an empty build folder (R021, sources of commit b2342b0), whose top
 layout is R020's.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed in the following table with their reasons.
@@ -85,7 +154,7 @@ The changes are listed in the following table with their reasons.
        of its branches and 25 of 30 mutants (R017), because the strip never
        drives either of the tile's branch points into its default arm.
 
-1.2 Integration
+2.2 Integration
 ---------------
 
 Integration must redo two steps of release 1.0. The clock balance of the
@@ -100,7 +169,7 @@ ps at TT and 329.3 ps at FF in sign-off's extraction (538.2, 402.2 and
 325.1 ps in the router's), against 508.2 ps at SS in release 1.0, and the
 insertion delay is 597.5 ps at SS (R021).
 
-1.3 Sign-off state
+2.3 Sign-off state
 ------------------
 
 The sign-off state of each level in R021 is listed in the following
@@ -122,7 +191,7 @@ corrected in commit 1c58860). The top's hold is +0.6 ps at FF and its setup
 +19.6 ps at SS under sign-off, the IR drop from the bumps 1.474% on VDD and
 1.670% on VSS against 1.9%, and the power 186.60 mW.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the first delivery of banff-rtr to chip integration: the
@@ -138,7 +207,7 @@ The figures of this release come from one run of ``make signoff`` from a
 clean clone with an empty build folder (R017 in runs/), at the commit that
 is tagged v1.0 (sources of commit e8b12e7) names.
 
-2.1 Sign-off state
+3.1 Sign-off state
 ------------------
 
 The sign-off state of each level is listed in the following table.
@@ -151,7 +220,7 @@ banff_rtr  SIGNOFF OPEN, 25 passed; open: slack, clocks, sdc, constrained,
            exceptions, each a pending row whose reason starts with tool:
 ========== ================================================================
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The open items are listed with their figures in the README, section 3, and
@@ -162,7 +231,7 @@ and port offset (35.4 ps) in sign-off's extraction, the root stage (79.1 of
 top's bench alone, the surviving mutants, the scan crossing listed as
 static, and the rx credit pins on the north edge.
 
-2.3 Rebuilding
+3.3 Rebuilding
 --------------
 
 The release is rebuilt from its own checkout and the installed tools, which
@@ -172,7 +241,7 @@ project's own checks, and ``make handoff`` collects the views. The whole
 run took 2 h 50 min on 8 cores. ``make ci`` is the shorter check that runs
 on every change.
 
-2.4 Changes since the first layouts
+3.4 Changes since the first layouts
 -----------------------------------
 
 The main changes of the closure, after the RTL was frozen, are listed in

@@ -703,7 +703,7 @@ and stitches it into the nearest chain between two existing flops. The
 floorplan check holds the rule by region after routing, with every spare in
 place and unconnected at its output.
 
-The spares of each level are counted in the following table (run R022 in
+The spares of each level are counted in the following table (run R023 in
 runs/).
 
 ====================================== ===================== =====================
@@ -712,9 +712,9 @@ Quantity                               Tile                  Top
 groups                                 40                    92
 spare cells (gates, flops, tie cells)  600 (440, 80, 80)     1,248 (1,012, 96, 140)
 spare cell area                        73.5 um2              135.0 um2
-share of the level's cell area         1.44%                 1.82%
-design's own cells, without spares     23,749                58,520
-starting utilization without spares    70.7%                 34.2%
+share of the level's cell area         1.44%                 1.83%
+design's own cells, without spares     23,749                59,200
+starting utilization without spares    70.7%                 34.1%
 starting utilization with spares       71.8%                 34.8%
 ====================================== ===================== =====================
 

@@ -41,12 +41,19 @@ R019  banff_rtr  5       slack (sign-off)  +19.6  0     -0.9  62 edges 0     7,3
 R020  banff_rtr  5       slack (sign-off)  +19.6  0     +0.6  62 edges 0     7,324     59,724
 R021  banff_tile 5       sign-off (whole)  +14.9  0     +2.8  n/a      0     4,996     23,482
 R021  banff_rtr  5       sign-off (whole)  +19.6  0     +0.6  n/a      0     7,315     59,724
+R022  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R022  banff_rtr  5       slack (sign-off)  +14.0  0     +0.5  n/a      0     7,396     60,448
+R023  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R023  banff_rtr  5       sign-off (whole)  +14.0  0     +0.5  n/a      0     7,397     60,448
+R024  banff_rtr  5       ECO (--only)      -310.8 n/a   +0.4  n/a      n/a   n/a       60,448
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012, R014, R016 and R018 to R021 (top) the area and cells are the strip's and bands' alone; the eight tiles are
-macros. R001 gives the DEPTH 4 figures in the table and the others in its
+For R003, R007, R011, R012, R014, R016 and R018 to R024 (top) the area and cells are the strip's and bands' alone; the eight tiles are
+macros. From R022 on the area and cells count the spare cells (600 a
+tile, 1,248 at the top). R024's setup and hold are sign-off's on the
+changed top, judged with ``--only``; its TNS was not recorded. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005, R008, R015, R016 and R018 to R020 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
 
@@ -54,7 +61,8 @@ RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
 the tile's 63.072 x 108.540 um and the top's 633.906 x 119.610 um
 (75,822 um2). Release 1.1 changes rtl/ in one cell: the root clock
-multiplexer is the low-threshold AO22x2 (R018).
+multiplexer is the low-threshold AO22x2 (R018). Release 1.2 changes no
+RTL; the ECO's RTL change stands as a patch in eco/ (R024).
 
 2. Records
 ==========
@@ -82,3 +90,6 @@ multiplexer is the low-threshold AO22x2 (R018).
    R019_top_branch_balance
    R020_top_strip_lag
    R021_release_1_1
+   R022_spare_cells
+   R023_release_1_2
+   R024_eco_credit_limit

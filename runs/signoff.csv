@@ -4,15 +4,15 @@ banff_rtr,bench_peak_throughput_pct,100
 banff_rtr,bench_uniform_throughput_pct,64
 banff_rtr,bench_virus_window_end_ns,1846
 banff_rtr,bench_virus_window_start_ns,246
-banff_rtr,cell_area_um2,7314.86
+banff_rtr,cell_area_um2,7396.96
 banff_rtr,core_area_um2,75479.2
 banff_rtr,die_area_um2,75821.5
-banff_rtr,hold_slack_ns,0.000605
+banff_rtr,hold_slack_ns,0.000525
 banff_rtr,period_ns,0.8
-banff_rtr,power_mw,186.605
-banff_rtr,setup_slack_ns,0.019592
-banff_rtr,synth_cells,35386
-banff_rtr,wire_length_um,458458
+banff_rtr,power_mw,186.843
+banff_rtr,setup_slack_ns,0.01395
+banff_rtr,synth_cells,35351
+banff_rtr,wire_length_um,452563
 banff_tile,cell_area_um2,5087.03
 banff_tile,core_area_um2,6661.66
 banff_tile,die_area_um2,6845.83

@@ -17,14 +17,14 @@ at the middle of each of its supply pins.
 Picture                   Generator            Layout
 ========================= ==================== ===========================================
 banff_rtr_place.png       ``make picture-top`` the top after placement (R007)
-banff_tile_route.png      ``make report-tile`` the routed tile (R021)
-banff_rtr_route.png       ``make report-top``  the routed top (R021)
+banff_tile_route.png      ``make report-tile`` the routed tile (R023)
+banff_rtr_route.png       ``make report-top``  the routed top (R023)
 banff_rtr_route_R018.png  ``make report-top``  the routed top with the default-width trunk (R018)
-banff_rtr_congestion.png  ``make route-top``   global-route congestion (R021)
-banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R021)
-banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R021)
-banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R021)
-banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R021)
+banff_rtr_congestion.png  ``make route-top``   global-route congestion (R023)
+banff_rtr_VDD_ir.png      ``make tile-ir``     top's VDD drop, power virus (R023)
+banff_rtr_VSS_ir.png      ``make tile-ir``     top's VSS drop, power virus (R023)
+banff_tile_VDD_ir.png     ``make tile-ir``     tile's own VDD drop, power virus (R023)
+banff_tile_VSS_ir.png     ``make tile-ir``     tile's own VSS drop, power virus (R023)
 banff_rtr_spares.png      ``make               the top's spare groups, gates orange and
                           spare-pictures``     flops red, over the tiles in blue (R023)
 banff_tile_spares.png     ``make               the tile's spare groups (R023)
@@ -33,9 +33,7 @@ banff_tile_spares.png     ``make               the tile's spare groups (R023)
 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
-ImageMagick's ``convert -resize``. The spare pictures are drawn by
+ImageMagick's ``convert -resize``; the tile's picture of R023 is committed
+at the size that the flow drew it. The spare pictures are drawn by
 ``scripts/spare_map.py`` with KLayout. The IR maps come from
-``scripts/tile_ir.py``. The IR maps of R021 were drawn again from that
-run's sign-off IR results by the script of commit f863625, which colours
-them to the shares of 1.9% at the top and 0.5% in the tile; the script of
-the run's own commit still held 1.7% and 0.7%.
+``scripts/tile_ir.py``.
