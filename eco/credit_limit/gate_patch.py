@@ -139,8 +139,11 @@ def centre(places, names):
 
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 
+# Least distance between the places given to two added cells, in DEF units
+SPREAD = 1500
 
-def build(cells, nets, places, layers, avoid, added_cells=False):
+
+def build(cells, nets, places, layers, avoid, spares_only=False):
     spares = Spares(cells, places, avoid)
     gates = []        # (spare or added cell, kind, {pin: net}, output net, comment)
     moves = []        # (cell, pin, old net, new net)
@@ -162,9 +165,17 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
 
     # An added cell, where the spares cannot meet the timing: a base-layer
     # change, placed near its inputs' drivers and loads
-    def new_cell(master, inputs, output, near, comment):
+    def new_cell(master, inputs, output, near, comment, at=None):
         near = near + [made_by[net] for net in inputs.values() if net in made_by]
-        x, y = centre(places, near)
+        x, y = at if at else centre(places, near)
+        # Cells whose places would coincide are set apart along the row, so
+        # that their pins do not crowd the same tracks
+        taken = [places[gate[0]] for gate in gates if gate[0].startswith("eco_cell_")]
+        for k in range(40):
+            shift = (k + 1) // 2 * SPREAD * (1 if k % 2 else -1)
+            if all(abs(x + shift - px) >= SPREAD or abs(y - py) >= SPREAD for px, py in taken):
+                x += shift
+                break
         name = f"eco_cell_{output}"
         gates.append((name, master, inputs, output, comment))
         places[name] = (round(x), round(y))
@@ -211,13 +222,22 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
     # ------------------------------------------------------------------------
 
     disabled = {}
+    selects = {}      # port: the base's own select of a CREDIT_LIMIT write, before gating
     for port in range(8):
         hold, enable, muxes = select_nets(cells, nets, port)
         enable_register = f"{CONFIG}.port_enable_q[{port}]$_DFFE_PP_"
         disabled[port] = register_pin(enable_register)
+        if not spares_only and disabled[port] == cells[enable_register][1]["QN"]:
+            # The register's own output drives the base's enable for port p
+            # with 60 to 95 ps to spare; the change's loads hang on a buffer
+            # beside it, so that the output sees one more input only
+            disabled[port] = new_cell("BUFx2_ASAP7_75t_L", {"A": disabled[port]},
+                                      f"eco_enable_n_{port}", [enable_register],
+                                      f"PORT_ENABLE[{port}], complement, buffered for the change")
         if local(enable) and local(hold):
+            selects[port] = ("low", hold)
             hold_new = gate("NAND2", {"A": enable, "B": disabled[port]}, f"eco_limit_hold_{port}",
-                            muxes + [driver(nets, hold)],
+                            muxes + [driver(nets, hold), enable_register, enable_register],
                             f"CREDIT_LIMIT[{port}] held unless written while disabled")
             enable_new = gate("INV", {"A": hold_new}, f"eco_limit_write_{port}", muxes,
                               f"CREDIT_LIMIT[{port}] written")
@@ -241,13 +261,35 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
             fail(f"port {port}: every input of {decode} runs on M6 or above")
         pin = min(candidates, key=lambda name: len(nets[inputs[name]]))
         term = inputs[pin]
-        near = [decode, driver(nets, term)]
+        selects[port] = ("and", decode, dict(inputs))
+        near = [decode, driver(nets, term), enable_register]
         term_low = gate("NAND2", {"A": term, "B": disabled[port]}, f"eco_limit_term_n_{port}", near,
                         f"CREDIT_LIMIT[{port}] decode term, inverted, unless disabled")
         term_new = gate("INV", {"A": term_low}, f"eco_limit_term_{port}", near,
                         f"CREDIT_LIMIT[{port}] decode term while disabled")
         moves.append((decode, pin, term, term_new))
 
+    if spares_only:
+        refusal_on_spares(cells, nets, places, gate, register_pin, copy_of, local, moves,
+                          disabled)
+    else:
+        correction(cells, nets, places, gate, new_cell, register_pin, local, moves, selects,
+                   disabled)
+
+    # Every base net that the change touches keeps its wiring above M5
+    touched = {old for cell, pin, old, new in moves}
+    touched |= {net for spare, kind, inputs, output, comment in gates for net in inputs.values()
+                if net not in made_by}
+    for net in sorted(touched):
+        if not local(net):
+            fail(f"the change touches {net}, which runs on M6 or above")
+    return gates, moves
+
+
+def refusal_on_spares(cells, nets, places, gate, register_pin, copy_of, local, moves, disabled):
+    """The refusal on spare gates alone: byte 2's select gated by a refusal
+    decoded by a multiplexer tree of spares, and bit 5 of byte 1 behind a
+    chain of spare buffers (R024's metal-only patch, which misses setup at SS)"""
     # ------------------------------------------------------------------------
     # Refusal from the registers: PORT_ENABLE[address] on the CREDIT_LIMIT page
     # ------------------------------------------------------------------------
@@ -278,21 +320,9 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
                         f"{comment}, address bit {bit} clear")
         return gate(kind, {"A": high_term, "B": low_term}, name, near_config, comment)
 
-    # The first added multiplexers stand beside the address registers, the
-    # later ones towards byte 2's value logic
-    near_value = [cell for cell, pin in loads(nets, value_select_of(cells, nets))]
-
-    # The last level inverts, so that it gives PORT_ENABLE of the addressed
-    # port itself, which the select's AOI21 takes.
-    def cell_mux(bit, low, high, name, comment):
-        master = "AOI22x1_ASAP7_75t_L" if bit == 2 else "AO22x2_ASAP7_75t_L"
-        return new_cell(master, {"A1": select[bit], "A2": high, "B1": select_low[bit], "B2": low},
-                        name, near_config, comment)
-
     level = [disabled[port] for port in range(8)]
     for bit in range(3):
-        choose = cell_mux if added_cells else mux
-        level = [choose(bit, level[2 * k], level[2 * k + 1], f"eco_disabled_{bit}_{k}",
+        level = [mux(bit, level[2 * k], level[2 * k + 1], f"eco_disabled_{bit}_{k}",
                         f"PORT_ENABLE of the addressed port, inverted, level {bit}")
                  for k in range(len(level) // 2)]
     addressed_disabled = level[0]
@@ -300,24 +330,11 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
     page_net = limit_page(cells, nets, address)
     if not local(page_net):
         fail(f"the CREDIT_LIMIT page decode {page_net} runs on M6 or above")
-    if added_cells:
-        off_page = driver_input(cells, nets, page_net)
-        high_half = copy_of(cells[address[3]][1]["QN"], 1)
-        if high_half is None or not local(off_page):
-            fail("no local nets for the page decode and address bit 3")
-        addressed_enabled = addressed_disabled
-        on_page = gate("NOR2", {"A": off_page, "B": high_half}, "eco_limit_page", near_config,
-                       "CREDIT_LIMIT page, entries 0 to 7")
-        refused_low = gate("NAND2", {"A": addressed_enabled, "B": on_page}, "eco_refused_n",
-                           near_config, "access to an enabled port's CREDIT_LIMIT, inverted")
-        refused = gate("INV", {"A": refused_low}, "eco_refused", near_config,
-                       "access to an enabled port's CREDIT_LIMIT")
-    else:
-        low_half = register_pin(address[3])
-        on_page_low = gate("NAND2", {"A": page_net, "B": low_half}, "eco_limit_page_n",
-                           near_config, "CREDIT_LIMIT page, entries 0 to 7, inverted")
-        refused = gate("NOR2", {"A": addressed_disabled, "B": on_page_low}, "eco_refused",
-                       near_config, "access to an enabled port's CREDIT_LIMIT")
+    low_half = register_pin(address[3])
+    on_page_low = gate("NAND2", {"A": page_net, "B": low_half}, "eco_limit_page_n",
+                       near_config, "CREDIT_LIMIT page, entries 0 to 7, inverted")
+    refused = gate("NOR2", {"A": addressed_disabled, "B": on_page_low}, "eco_refused",
+                   near_config, "access to an enabled port's CREDIT_LIMIT")
 
     # Byte 2 shows the written value only for a write that is not refused
     write_register = f"{CONFIG}.write_q$_DFFE_PP_"
@@ -343,14 +360,8 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
     if value_select is None:
         fail("no value select found behind write_q")
     value_loads = loads(nets, value_select)
-    if added_cells:
-        select_new = new_cell("AOI21x1_ASAP7_75t_L", {"A1": addressed_enabled, "A2": on_page,
-                                                      "B": not_write},
-                              "eco_value_write", [cell for cell, pin in value_loads],
-                              "byte 2 shows the written value")
-    else:
-        select_new = gate("NOR2", {"A": not_write, "B": refused}, "eco_value_write",
-                          [cell for cell, pin in value_loads], "byte 2 shows the written value")
+    select_new = gate("NOR2", {"A": not_write, "B": refused}, "eco_value_write",
+                      [cell for cell, pin in value_loads], "byte 2 shows the written value")
     for cell, pin in value_loads:
         moves.append((cell, pin, value_select, select_new))
 
@@ -377,34 +388,274 @@ def build(cells, nets, places, layers, avoid, added_cells=False):
     refusal = gate("INV", {"A": refusal_low}, "eco_refusal", near_config, "refused write access")
     start = places[refusal]
     end = places[bit5]
-    if added_cells:
-        steps = 2
-    else:
-        steps = max(0, int(abs(end[0] - start[0]) // 30000))
+    steps = max(0, int(abs(end[0] - start[0]) // 30000))
     for step in range(1, steps + 1):
         point = (start[0] + (end[0] - start[0]) * step / (steps + 1),
                  start[1] + (end[1] - start[1]) * step / (steps + 1))
-        if added_cells:
-            name = f"eco_refusal_{step}"
-            refusal = new_cell("BUFx6f_ASAP7_75t_L", {"A": refusal}, name, [],
-                               "refused write access, buffered along the band")
-            places[f"eco_cell_{name}"] = (round(point[0]), round(point[1]))
-        else:
-            refusal = gate("BUF", {"A": refusal}, f"eco_refusal_{step}", [],
-                           "refused write access, buffered", at=point)
+        refusal = gate("BUF", {"A": refusal}, f"eco_refusal_{step}", [],
+                       "refused write access, buffered", at=point)
     next_low = gate("NOR2", {"A": held, "B": refusal}, "eco_refused_bit_n", [bit5],
                     "bit 5 of byte 1, inverted")
     bit5_next = gate("INV", {"A": next_low}, "eco_refused_bit", [bit5], "bit 5 of byte 1")
     moves.append((bit5, "D", held, bit5_next))
 
-    # Every base net that the change touches keeps its wiring above M5
-    touched = {old for cell, pin, old, new in moves}
-    touched |= {net for spare, kind, inputs, output, comment in gates for net in inputs.values()
-                if net not in made_by}
-    for net in sorted(touched):
+
+# ============================================================================
+# Correction of byte 2 by added cells
+# ============================================================================
+
+def transparent_inputs(cells, nets, bit):
+    """The input of byte 2's value logic that carries data_q[bit] into the
+    bit alone: the last gate on data_q's buffered copy inside the bit's cone,
+    and whether that copy is data_q's complement"""
+    register = f"{CONFIG}.response_byte_q[2][{bit}]$_DFFE_PP_"
+    data = f"{CONFIG}.data_q[{bit}]$_DFFE_PP_"
+    cone = set()
+    pending = [cells[register][1]["D"]]
+    while pending:
+        net = pending.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        cell = driver(nets, net)
+        master, pins = cells[cell]
+        if master.startswith(("SDF", "DFF", "TIE")):
+            continue
+        pending += [n for pin, n in pins.items() if pin not in OUTPUTS]
+    # data_q's copies, by polarity, through buffers and inverters
+    copies = {cells[data][1]["QN"]: 1}
+    pending = [cells[data][1]["QN"]]
+    while pending:
+        net = pending.pop()
+        for cell, pin in loads(nets, net):
+            master = cells[cell][0]
+            if re.match(r"^(BUF|HB|INV)", master):
+                output = cells[cell][1]["Y"]
+                if output not in copies:
+                    copies[output] = copies[net] ^ (1 if master.startswith("INV") else 0)
+                    pending.append(output)
+    found = []
+    for net, complement in copies.items():
+        for cell, pin in loads(nets, net):
+            master, pins = cells[cell]
+            if re.match(r"^(OR3|AND3)x", master) and pins["Y"] in cone:
+                others = [n for name, n in pins.items() if name not in OUTPUTS and name != pin]
+                if not any(n in copies for n in others):
+                    found.append((cell, pin, net, complement, master[:3]))
+    if len(found) != 1:
+        fail(f"byte 2 bit {bit}: {len(found)} gates take data_q[{bit}] into the bit alone")
+    return found[0]
+
+
+def buffered_copy(cells, nets, local, register, polarity):
+    """The nearest buffer's or inverter's copy of a register's QN with the
+    given polarity (0: QN itself, 1: its complement), local, and not the
+    register's own net, or None"""
+    start = cells[register][1]["QN"]
+    values = {start: 0}
+    level = [start]
+    while level:
+        found = []
+        following = []
+        for net in level:
+            for cell, pin in loads(nets, net):
+                master = cells[cell][0]
+                if not re.match(r"^(BUF|INV)", master):
+                    continue
+                output = cells[cell][1]["Y"]
+                if output in values:
+                    continue
+                values[output] = values[net] ^ (1 if master.startswith("INV") else 0)
+                following.append(output)
+                if values[output] == polarity and local(output):
+                    found.append(output)
+        if found:
+            return sorted(found)[0]
+        level = following
+    return None
+
+
+def write_access_net(cells, nets, local):
+    """The base's decode of a write access, access_q and write_q both set:
+    the inverter behind the OR2 of the two registers' complements"""
+    access = f"{CONFIG}.access_q$_DFF_P_"
+    write = f"{CONFIG}.write_q$_DFFE_PP_"
+    def copies(register):
+        result = {cells[register][1]["QN"]}
+        pending = list(result)
+        while pending:
+            net = pending.pop()
+            for cell, pin in loads(nets, net):
+                if re.match(r"^BUF", cells[cell][0]):
+                    result.add(cells[cell][1]["Y"])
+                    pending.append(cells[cell][1]["Y"])
+        return result
+    low_access, low_write = copies(access), copies(write)
+    for name, (master, pins) in cells.items():
+        if not master.startswith("OR2"):
+            continue
+        inputs = {pins["A"], pins["B"]}
+        if inputs & low_access and inputs & low_write:
+            for cell, pin in loads(nets, pins["Y"]):
+                if cells[cell][0].startswith("INV") and local(cells[cell][1]["Y"]):
+                    return cells[cell][1]["Y"]
+    fail("no decode of a write access")
+
+
+def correction(cells, nets, places, gate, new_cell, register_pin, local, moves, selects,
+               disabled):
+    """A refused write's byte 2 shows the addressed port's CREDIT_LIMIT: the
+    refusal and that value are multiplexed by an own decode of the address,
+    and replace data_q at the one gate of each bit's value logic that takes
+    it, where data_q arrives 400 ps before it is needed. Bit 5 of byte 1 gets
+    the refusal along the band on spare buffers."""
+
+    # ------------------------------------------------------------------------
+    # Address decode, low at the addressed port, from the address registers'
+    # buffered copies
+    # ------------------------------------------------------------------------
+
+    # The base's write selects carry the write, the access and the page too,
+    # and arrive 100 ps later; loading them would slow the base's credit
+    # paths, which take them.
+    address = [f"{CONFIG}.address_q[{bit}]$_DFFE_PP_" for bit in range(8)]
+    literal = {}
+    for bit in range(3):
+        for polarity in (0, 1):
+            literal[bit, polarity] = buffered_copy(cells, nets, local, address[bit], polarity)
+        for polarity in (0, 1):
+            if literal[bit, polarity] is None:
+                other = literal[bit, 1 - polarity]
+                if other is None:
+                    fail(f"address bit {bit} has no buffered copy")
+                literal[bit, polarity] = new_cell("INVx2_ASAP7_75t_L", {"A": other},
+                                                  f"eco_address_{bit}_{polarity}",
+                                                  [address[bit], driver(nets, other)],
+                                                  f"address bit {bit}" +
+                                                  (", complement" if polarity == 0 else ""))
+    select_low = {}
+    for port in range(8):
+        # Each input is low where its address bit matches the port's
+        inputs = {pin: literal[bit, 0 if (port >> bit) & 1 else 1]
+                  for pin, bit in zip("ABC", range(3))}
+        select_low[port] = new_cell("OR3x2_ASAP7_75t_L", inputs, f"eco_address_n_{port}",
+                                    address[:3] + [driver(nets, net) for net in inputs.values()
+                                                   if net in nets],
+                                    f"address bits 2 to 0 equal {port}, inverted")
+
+    # ------------------------------------------------------------------------
+    # Multiplexers: OR-AND of (select low | complement) over the ports
+    # ------------------------------------------------------------------------
+
+    def register_low(name):
+        """A register's complement output, which must be local"""
+        net = cells[name][1]["QN"]
         if not local(net):
-            fail(f"the change touches {net}, which runs on M6 or above")
-    return gates, moves
+            net = register_pin(name)
+        return net
+
+    def multiplexer(label, registers, outputs, comment, values=None):
+        """registers[p] holds the value for port p, values[p] its complement
+        (by default the register's own); outputs names the wanted forms,
+        'true' and 'low', each from its own last gate"""
+        if values is None:
+            values = [register_low(name) for name in registers]
+        groups = [(0, 1, 2), (3, 4, 5), (6, 7)]
+        products = []
+        for index, group in enumerate(groups):
+            master = "OA222x2_ASAP7_75t_L" if len(group) == 3 else "OA22x2_ASAP7_75t_L"
+            inputs = {}
+            for letter, port in zip("ABC", group):
+                inputs[f"{letter}1"] = select_low[port]
+                inputs[f"{letter}2"] = values[port]
+            near = [registers[port] for port in group] + \
+                   [driver(nets, select_low[port]) for port in group if select_low[port] in nets]
+            products.append(new_cell(master, inputs, f"eco_{label}_low_{index}", near,
+                                     f"{comment}, ports {group[0]} to {group[-1]}, complement"))
+        made = {}
+        for form in outputs:
+            master = {"true": "NAND3x1_ASAP7_75t_L", "low": "AND3x2_ASAP7_75t_L"}[form]
+            made[form] = new_cell(master, {"A": products[0], "B": products[1], "C": products[2]},
+                                  f"eco_{label}" + ("" if form == "true" else "_n"), [],
+                                  comment + ("" if form == "true" else ", inverted"))
+        return made
+
+    enables = [f"{CONFIG}.port_enable_q[{port}]$_DFFE_PP_" for port in range(8)]
+    addressed = multiplexer("addressed_enable", enables, ["true"],
+                            "PORT_ENABLE of the addressed port",
+                            [disabled[port] for port in range(8)])["true"]
+    write_access = write_access_net(cells, nets, local)
+    page = limit_page(cells, nets, address)
+    entries = buffered_copy(cells, nets, local, address[3], 0)
+    for net in (write_access, page, entries):
+        if net is None or not local(net):
+            fail(f"no local net for the refusal's terms: {write_access} {page} {entries}")
+    terms = {"A": addressed, "B": write_access, "C": page, "D": entries}
+    near = [driver(nets, net) for net in (write_access, page, entries)]
+    refusal = {
+        "true": new_cell("AND4x2_ASAP7_75t_L", terms, "eco_refused", near,
+                         "CREDIT_LIMIT write to an enabled port"),
+        "low": new_cell("NAND4xp75_ASAP7_75t_L", terms, "eco_refused_n", near,
+                        "CREDIT_LIMIT write to an enabled port, inverted"),
+    }
+
+    # ------------------------------------------------------------------------
+    # Byte 2, bits 0 to 3
+    # ------------------------------------------------------------------------
+
+    for bit in range(4):
+        cell, pin, data_net, complement, kind = transparent_inputs(cells, nets, bit)
+        if not local(data_net):
+            # The copy runs on M6 or above: the gate's output, which passes
+            # data_q on unchanged, is taken instead
+            output = cells[cell][1]["Y"]
+            after = loads(nets, output)
+            if not local(output) or len(after) != 1:
+                fail(f"byte 2 bit {bit}: neither {data_net} nor {output} can be taken")
+            cell, pin = after[0]
+            data_net = output
+        limits = [f"{CONFIG}.limit_q[{port}][{bit}]$_DFFE_PP_" for port in range(8)]
+        form = "low" if complement else "true"
+        value = multiplexer(f"limit_{bit}", limits, [form],
+                            f"CREDIT_LIMIT bit {bit} of the written port")[form]
+        shown = new_cell("AO22x1_ASAP7_75t_L",
+                         {"A1": refusal["true"], "A2": value, "B1": refusal["low"], "B2": data_net},
+                         f"eco_byte2_data_{bit}", [cell],
+                         f"byte 2 bit {bit}: the unchanged value of a refused write, else data_q")
+        moves.append((cell, pin, data_net, shown))
+
+    # ------------------------------------------------------------------------
+    # Bit 5 of byte 1: the refusal, on a write out of reset
+    # ------------------------------------------------------------------------
+
+    bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
+    bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
+    running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
+    if not local(running):
+        fail(f"the reset's complement {running} runs on M6 or above")
+    held = cells[bit5][1]["D"]
+    # The bit's register stands beside tile 1, 150 um along the band: the
+    # refusal has a gate of its own there, and two strong added buffers
+    # carry it, where a chain of spare buffers took 265 ps
+    # The reset's complement stands beside the configuration registers, so
+    # the bit's own gate there takes it
+    far = new_cell("AND5x2_ASAP7_75t_L", dict(terms, E=running), "eco_refused_far", near,
+                   "CREDIT_LIMIT write to an enabled port out of reset, for bit 5 of byte 1")
+    start = places[far]
+    end = places[bit5]
+    for step in (1, 2):
+        point = (round(start[0] + (end[0] - start[0]) * step / 3),
+                 round(start[1] + (end[1] - start[1]) * step / 3))
+        name = f"eco_refusal_{step}"
+        far = new_cell("BUFx6f_ASAP7_75t_L", {"A": far}, name, [],
+                       "refused write, buffered along the band", at=point)
+    # The base's own next value of the bit (its reset and hold) comes with
+    # about 100 ps to spare, and passes the two spares next to the register
+    next_low = gate("NOR2", {"A": held, "B": far}, "eco_refused_bit_n", [],
+                    "bit 5 of byte 1, inverted", at=places[bit5])
+    bit5_next = gate("INV", {"A": next_low}, "eco_refused_bit", [], "bit 5 of byte 1",
+                     at=places[bit5])
+    moves.append((bit5, "D", held, bit5_next))
 
 
 def value_select_of(cells, nets):
@@ -517,15 +768,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--added-cells", action="store_true",
-                        help="decode the refusal for byte 2 by added cells, a base-layer change")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="R024's metal-only patch, which misses setup at SS")
     parser.add_argument("--avoid", action="append", default=[],
                         help="a spare group or spare whose pins the router could not reach")
     args = parser.parse_args()
     cells, nets = read_netlist(args.netlist)
     places = read_places(args.def_path)
     gates, moves = build(cells, nets, places, read_layers(args.def_path), set(args.avoid),
-                         args.added_cells)
+                         args.spares_only)
     write_tcl(gates, moves, cells, places, args.out)
     for spare, kind, inputs, output, comment in gates:
         print(f"{spare:24s} {kind:6s} {output:22s} {' '.join(f'{p}={n}' for p, n in inputs.items())}")

@@ -31,11 +31,17 @@ proc wire {block inst_name pin net_name} {
 # Spare gates
 # ============================================================================
 
+# PORT_ENABLE[0], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_0]
+$inst setLocation 300672 17550
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_0 A {_01201_}
+wire $block eco_cell_eco_enable_n_0 Y eco_enable_n_0
+
 # CREDIT_LIMIT[0] held unless written while disabled
-wire $block spare_g000_oai_0 A1 {_16221_}
-wire $block spare_g000_oai_0 A2 {_16221_}
-wire $block spare_g000_oai_0 B {_01201_}
-wire $block spare_g000_oai_0 Y eco_limit_hold_0
+wire $block spare_g001_nand_0 A {_16221_}
+wire $block spare_g001_nand_0 B {eco_enable_n_0}
+wire $block spare_g001_nand_0 Y eco_limit_hold_0
 
 # CREDIT_LIMIT[0] written
 wire $block spare_g000_inv_0 A {eco_limit_hold_0}
@@ -51,233 +57,491 @@ wire $block spare_g001_oai_0 Y eco_limit_hold_1
 wire $block spare_g001_inv_1 A {eco_limit_hold_1}
 wire $block spare_g001_inv_1 Y eco_limit_write_1
 
+# PORT_ENABLE[2], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_2]
+$inst setLocation 303804 17280
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_2 A {_01203_}
+wire $block eco_cell_eco_enable_n_2 Y eco_enable_n_2
+
 # CREDIT_LIMIT[2] held unless written while disabled
 wire $block spare_g001_nand_1 A {_13736_}
-wire $block spare_g001_nand_1 B {_01203_}
+wire $block spare_g001_nand_1 B {eco_enable_n_2}
 wire $block spare_g001_nand_1 Y eco_limit_hold_2
 
 # CREDIT_LIMIT[2] written
 wire $block spare_g001_inv_0 A {eco_limit_hold_2}
 wire $block spare_g001_inv_0 Y eco_limit_write_2
 
+# PORT_ENABLE[3], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_3]
+$inst setLocation 305640 17820
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_3 A {_01204_}
+wire $block eco_cell_eco_enable_n_3 Y eco_enable_n_3
+
 # CREDIT_LIMIT[3] held unless written while disabled
-wire $block spare_g001_nand_0 A {_16190_}
-wire $block spare_g001_nand_0 B {_01204_}
-wire $block spare_g001_nand_0 Y eco_limit_hold_3
+wire $block spare_g002_nand_0 A {_16190_}
+wire $block spare_g002_nand_0 B {eco_enable_n_3}
+wire $block spare_g002_nand_0 Y eco_limit_hold_3
 
 # CREDIT_LIMIT[3] written
-wire $block spare_g000_inv_1 A {eco_limit_hold_3}
-wire $block spare_g000_inv_1 Y eco_limit_write_3
+wire $block spare_g058_inv_1 A {eco_limit_hold_3}
+wire $block spare_g058_inv_1 Y eco_limit_write_3
+
+# PORT_ENABLE[4], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_4]
+$inst setLocation 302778 15660
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_4 A {_01205_}
+wire $block eco_cell_eco_enable_n_4 Y eco_enable_n_4
 
 # CREDIT_LIMIT[4] held unless written while disabled
-wire $block spare_g058_nand_1 A {_16177_}
-wire $block spare_g058_nand_1 B {_01205_}
-wire $block spare_g058_nand_1 Y eco_limit_hold_4
+wire $block spare_g002_nand_1 A {_16177_}
+wire $block spare_g002_nand_1 B {eco_enable_n_4}
+wire $block spare_g002_nand_1 Y eco_limit_hold_4
 
 # CREDIT_LIMIT[4] written
-wire $block spare_g058_inv_0 A {eco_limit_hold_4}
-wire $block spare_g058_inv_0 Y eco_limit_write_4
+wire $block spare_g002_inv_0 A {eco_limit_hold_4}
+wire $block spare_g002_inv_0 Y eco_limit_write_4
+
+# PORT_ENABLE[5], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_5]
+$inst setLocation 300564 15930
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_5 A {_01206_}
+wire $block eco_cell_eco_enable_n_5 Y eco_enable_n_5
 
 # CREDIT_LIMIT[5] held unless written while disabled
-wire $block spare_g058_nand_0 A {_16165_}
-wire $block spare_g058_nand_0 B {_01206_}
-wire $block spare_g058_nand_0 Y eco_limit_hold_5
+wire $block spare_g058_nand_1 A {_16165_}
+wire $block spare_g058_nand_1 B {eco_enable_n_5}
+wire $block spare_g058_nand_1 Y eco_limit_hold_5
 
 # CREDIT_LIMIT[5] written
-wire $block spare_g058_inv_1 A {eco_limit_hold_5}
-wire $block spare_g058_inv_1 Y eco_limit_write_5
+wire $block spare_g058_inv_0 A {eco_limit_hold_5}
+wire $block spare_g058_inv_0 Y eco_limit_write_5
+
+# PORT_ENABLE[6], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_6]
+$inst setLocation 307410 18360
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_6 A {_01207_}
+wire $block eco_cell_eco_enable_n_6 Y eco_enable_n_6
 
 # CREDIT_LIMIT[6] decode term, inverted, unless disabled
-wire $block spare_g000_nand_1 A {_15038_}
-wire $block spare_g000_nand_1 B {_01207_}
-wire $block spare_g000_nand_1 Y eco_limit_term_n_6
+wire $block spare_g007_oai_0 A1 {_15038_}
+wire $block spare_g007_oai_0 A2 {_15038_}
+wire $block spare_g007_oai_0 B {eco_enable_n_6}
+wire $block spare_g007_oai_0 Y eco_limit_term_n_6
 
 # CREDIT_LIMIT[6] decode term while disabled
 wire $block spare_g007_inv_0 A {eco_limit_term_n_6}
 wire $block spare_g007_inv_0 Y eco_limit_term_6
 
+# PORT_ENABLE[7], complement, buffered for the change
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_cell_eco_enable_n_7]
+$inst setLocation 299034 17820
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_enable_n_7 A {_01208_}
+wire $block eco_cell_eco_enable_n_7 Y eco_enable_n_7
+
 # CREDIT_LIMIT[7] decode term, inverted, unless disabled
-wire $block spare_g000_nand_0 A {_15045_}
-wire $block spare_g000_nand_0 B {_01208_}
-wire $block spare_g000_nand_0 Y eco_limit_term_n_7
+wire $block spare_g007_nand_0 A {_15045_}
+wire $block spare_g007_nand_0 B {eco_enable_n_7}
+wire $block spare_g007_nand_0 Y eco_limit_term_n_7
 
 # CREDIT_LIMIT[7] decode term while disabled
 wire $block spare_g007_inv_1 A {eco_limit_term_n_7}
 wire $block spare_g007_inv_1 Y eco_limit_term_7
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 set
-wire $block spare_g057_oai_0 A1 {_08577_}
-wire $block spare_g057_oai_0 A2 {_08577_}
-wire $block spare_g057_oai_0 B {net10546}
-wire $block spare_g057_oai_0 Y eco_disabled_0_0_high
+# address bit 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] eco_cell_eco_address_2_0]
+$inst setLocation 281907 9720
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_2_0 A {_08579_}
+wire $block eco_cell_eco_address_2_0 Y eco_address_2_0
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 clear
-wire $block spare_g057_nand_1 A {_00921_}
-wire $block spare_g057_nand_1 B {_01201_}
-wire $block spare_g057_nand_1 Y eco_disabled_0_0_low
+# address bits 2 to 0 equal 0, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_0]
+$inst setLocation 283806 9675
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_0 A {_08577_}
+wire $block eco_cell_eco_address_n_0 B {_08578_}
+wire $block eco_cell_eco_address_n_0 C {_08579_}
+wire $block eco_cell_eco_address_n_0 Y eco_address_n_0
 
-# PORT_ENABLE of the addressed port, inverted, level 0
-wire $block spare_g057_nand_0 A {eco_disabled_0_0_high}
-wire $block spare_g057_nand_0 B {eco_disabled_0_0_low}
-wire $block spare_g057_nand_0 Y eco_disabled_0_0
+# address bits 2 to 0 equal 1, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_1]
+$inst setLocation 285342 9675
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_1 A {net10518}
+wire $block eco_cell_eco_address_n_1 B {_08578_}
+wire $block eco_cell_eco_address_n_1 C {_08579_}
+wire $block eco_cell_eco_address_n_1 Y eco_address_n_1
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 set
-wire $block spare_g006_nand_0 A {_08577_}
-wire $block spare_g006_nand_0 B {_01204_}
-wire $block spare_g006_nand_0 Y eco_disabled_0_1_high
+# address bits 2 to 0 equal 2, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_2]
+$inst setLocation 279645 9495
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_2 A {_08577_}
+wire $block eco_cell_eco_address_n_2 B {net10519}
+wire $block eco_cell_eco_address_n_2 C {_08579_}
+wire $block eco_cell_eco_address_n_2 Y eco_address_n_2
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 clear
-wire $block spare_g006_nand_1 A {_00921_}
-wire $block spare_g006_nand_1 B {_01203_}
-wire $block spare_g006_nand_1 Y eco_disabled_0_1_low
+# address bits 2 to 0 equal 3, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_3]
+$inst setLocation 287181 9495
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_3 A {net10518}
+wire $block eco_cell_eco_address_n_3 B {net10519}
+wire $block eco_cell_eco_address_n_3 C {_08579_}
+wire $block eco_cell_eco_address_n_3 Y eco_address_n_3
 
-# PORT_ENABLE of the addressed port, inverted, level 0
-wire $block spare_g006_oai_0 A1 {eco_disabled_0_1_high}
-wire $block spare_g006_oai_0 A2 {eco_disabled_0_1_high}
-wire $block spare_g006_oai_0 B {eco_disabled_0_1_low}
-wire $block spare_g006_oai_0 Y eco_disabled_0_1
+# address bits 2 to 0 equal 4, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_4]
+$inst setLocation 289694 9675
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_4 A {_08577_}
+wire $block eco_cell_eco_address_n_4 B {_08578_}
+wire $block eco_cell_eco_address_n_4 C {eco_address_2_0}
+wire $block eco_cell_eco_address_n_4 Y eco_address_n_4
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 set
-wire $block spare_g058_oai_0 A1 {_08577_}
-wire $block spare_g058_oai_0 A2 {_08577_}
-wire $block spare_g058_oai_0 B {_01206_}
-wire $block spare_g058_oai_0 Y eco_disabled_0_2_high
+# address bits 2 to 0 equal 5, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_5]
+$inst setLocation 277730 9675
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_5 A {net10518}
+wire $block eco_cell_eco_address_n_5 B {_08578_}
+wire $block eco_cell_eco_address_n_5 C {eco_address_2_0}
+wire $block eco_cell_eco_address_n_5 Y eco_address_n_5
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 clear
-wire $block spare_g007_nand_0 A {_00921_}
-wire $block spare_g007_nand_0 B {_01205_}
-wire $block spare_g007_nand_0 Y eco_disabled_0_2_low
+# address bits 2 to 0 equal 6, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_6]
+$inst setLocation 275032 9495
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_6 A {_08577_}
+wire $block eco_cell_eco_address_n_6 B {net10519}
+wire $block eco_cell_eco_address_n_6 C {eco_address_2_0}
+wire $block eco_cell_eco_address_n_6 Y eco_address_n_6
 
-# PORT_ENABLE of the addressed port, inverted, level 0
-wire $block spare_g002_nand_0 A {eco_disabled_0_2_high}
-wire $block spare_g002_nand_0 B {eco_disabled_0_2_low}
-wire $block spare_g002_nand_0 Y eco_disabled_0_2
+# address bits 2 to 0 equal 7, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OR3x2_ASAP7_75t_L] eco_cell_eco_address_n_7]
+$inst setLocation 291568 9495
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_address_n_7 A {net10518}
+wire $block eco_cell_eco_address_n_7 B {net10519}
+wire $block eco_cell_eco_address_n_7 C {eco_address_2_0}
+wire $block eco_cell_eco_address_n_7 Y eco_address_n_7
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 set
-wire $block spare_g002_nand_1 A {_08577_}
-wire $block spare_g002_nand_1 B {_01208_}
-wire $block spare_g002_nand_1 Y eco_disabled_0_3_high
+# PORT_ENABLE of the addressed port, ports 0 to 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_addressed_enable_low_0]
+$inst setLocation 294984 14979
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_addressed_enable_low_0 A1 {eco_address_n_0}
+wire $block eco_cell_eco_addressed_enable_low_0 A2 {eco_enable_n_0}
+wire $block eco_cell_eco_addressed_enable_low_0 B1 {eco_address_n_1}
+wire $block eco_cell_eco_addressed_enable_low_0 B2 {net10546}
+wire $block eco_cell_eco_addressed_enable_low_0 C1 {eco_address_n_2}
+wire $block eco_cell_eco_addressed_enable_low_0 C2 {eco_enable_n_2}
+wire $block eco_cell_eco_addressed_enable_low_0 Y eco_addressed_enable_low_0
 
-# PORT_ENABLE of the addressed port, inverted, level 0, address bit 0 clear
-wire $block spare_g012_nand_0 A {_00921_}
-wire $block spare_g012_nand_0 B {_01207_}
-wire $block spare_g012_nand_0 Y eco_disabled_0_3_low
+# PORT_ENABLE of the addressed port, ports 3 to 5, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_addressed_enable_low_1]
+$inst setLocation 296952 14185
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_addressed_enable_low_1 A1 {eco_address_n_3}
+wire $block eco_cell_eco_addressed_enable_low_1 A2 {eco_enable_n_3}
+wire $block eco_cell_eco_addressed_enable_low_1 B1 {eco_address_n_4}
+wire $block eco_cell_eco_addressed_enable_low_1 B2 {eco_enable_n_4}
+wire $block eco_cell_eco_addressed_enable_low_1 C1 {eco_address_n_5}
+wire $block eco_cell_eco_addressed_enable_low_1 C2 {eco_enable_n_5}
+wire $block eco_cell_eco_addressed_enable_low_1 Y eco_addressed_enable_low_1
 
-# PORT_ENABLE of the addressed port, inverted, level 0
-wire $block spare_g007_nand_1 A {eco_disabled_0_3_high}
-wire $block spare_g007_nand_1 B {eco_disabled_0_3_low}
-wire $block spare_g007_nand_1 Y eco_disabled_0_3
+# PORT_ENABLE of the addressed port, ports 6 to 7, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] eco_cell_eco_addressed_enable_low_2]
+$inst setLocation 298581 15225
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_addressed_enable_low_2 A1 {eco_address_n_6}
+wire $block eco_cell_eco_addressed_enable_low_2 A2 {eco_enable_n_6}
+wire $block eco_cell_eco_addressed_enable_low_2 B1 {eco_address_n_7}
+wire $block eco_cell_eco_addressed_enable_low_2 B2 {eco_enable_n_7}
+wire $block eco_cell_eco_addressed_enable_low_2 Y eco_addressed_enable_low_2
 
-# PORT_ENABLE of the addressed port, inverted, level 1, address bit 1 set
-wire $block spare_g000_nor_0 A {_00922_}
-wire $block spare_g000_nor_0 B {eco_disabled_0_1}
-wire $block spare_g000_nor_0 Y eco_disabled_1_0_high
+# PORT_ENABLE of the addressed port
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster NAND3x1_ASAP7_75t_L] eco_cell_eco_addressed_enable]
+$inst setLocation 292339 14796
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_addressed_enable A {eco_addressed_enable_low_0}
+wire $block eco_cell_eco_addressed_enable B {eco_addressed_enable_low_1}
+wire $block eco_cell_eco_addressed_enable C {eco_addressed_enable_low_2}
+wire $block eco_cell_eco_addressed_enable Y eco_addressed_enable
 
-# PORT_ENABLE of the addressed port, inverted, level 1, address bit 1 clear
-wire $block spare_g000_aoi_0 A1 {_08578_}
-wire $block spare_g000_aoi_0 A2 {_08578_}
-wire $block spare_g000_aoi_0 B {eco_disabled_0_0}
-wire $block spare_g000_aoi_0 Y eco_disabled_1_0_low
+# CREDIT_LIMIT write to an enabled port
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND4x2_ASAP7_75t_L] eco_cell_eco_refused]
+$inst setLocation 290286 11596
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refused A {eco_addressed_enable}
+wire $block eco_cell_eco_refused B {_08586_}
+wire $block eco_cell_eco_refused C {_15010_}
+wire $block eco_cell_eco_refused D {net10520}
+wire $block eco_cell_eco_refused Y eco_refused
 
-# PORT_ENABLE of the addressed port, inverted, level 1
-wire $block spare_g000_nor_1 A {eco_disabled_1_0_high}
-wire $block spare_g000_nor_1 B {eco_disabled_1_0_low}
-wire $block spare_g000_nor_1 Y eco_disabled_1_0
+# CREDIT_LIMIT write to an enabled port, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster NAND4xp75_ASAP7_75t_L] eco_cell_eco_refused_n]
+$inst setLocation 291786 11596
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refused_n A {eco_addressed_enable}
+wire $block eco_cell_eco_refused_n B {_08586_}
+wire $block eco_cell_eco_refused_n C {_15010_}
+wire $block eco_cell_eco_refused_n D {net10520}
+wire $block eco_cell_eco_refused_n Y eco_refused_n
 
-# PORT_ENABLE of the addressed port, inverted, level 1, address bit 1 set
-wire $block spare_g001_nor_0 A {_00922_}
-wire $block spare_g001_nor_0 B {eco_disabled_0_3}
-wire $block spare_g001_nor_0 Y eco_disabled_1_1_high
+# CREDIT_LIMIT bit 0 of the written port, ports 0 to 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_0_low_0]
+$inst setLocation 287526 11018
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_0_low_0 A1 {eco_address_n_0}
+wire $block eco_cell_eco_limit_0_low_0 A2 {_01237_}
+wire $block eco_cell_eco_limit_0_low_0 B1 {eco_address_n_1}
+wire $block eco_cell_eco_limit_0_low_0 B2 {_01233_}
+wire $block eco_cell_eco_limit_0_low_0 C1 {eco_address_n_2}
+wire $block eco_cell_eco_limit_0_low_0 C2 {_01229_}
+wire $block eco_cell_eco_limit_0_low_0 Y eco_limit_0_low_0
 
-# PORT_ENABLE of the addressed port, inverted, level 1, address bit 1 clear
-wire $block spare_g001_nor_1 A {_08578_}
-wire $block spare_g001_nor_1 B {eco_disabled_0_2}
-wire $block spare_g001_nor_1 Y eco_disabled_1_1_low
+# CREDIT_LIMIT bit 0 of the written port, ports 3 to 5, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_0_low_1]
+$inst setLocation 293316 8452
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_0_low_1 A1 {eco_address_n_3}
+wire $block eco_cell_eco_limit_0_low_1 A2 {_01225_}
+wire $block eco_cell_eco_limit_0_low_1 B1 {eco_address_n_4}
+wire $block eco_cell_eco_limit_0_low_1 B2 {_01221_}
+wire $block eco_cell_eco_limit_0_low_1 C1 {eco_address_n_5}
+wire $block eco_cell_eco_limit_0_low_1 C2 {_01217_}
+wire $block eco_cell_eco_limit_0_low_1 Y eco_limit_0_low_1
 
-# PORT_ENABLE of the addressed port, inverted, level 1
-wire $block spare_g001_aoi_0 A1 {eco_disabled_1_1_high}
-wire $block spare_g001_aoi_0 A2 {eco_disabled_1_1_high}
-wire $block spare_g001_aoi_0 B {eco_disabled_1_1_low}
-wire $block spare_g001_aoi_0 Y eco_disabled_1_1
+# CREDIT_LIMIT bit 0 of the written port, ports 6 to 7, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] eco_cell_eco_limit_0_low_2]
+$inst setLocation 304406 15682
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_0_low_2 A1 {eco_address_n_6}
+wire $block eco_cell_eco_limit_0_low_2 A2 {_01213_}
+wire $block eco_cell_eco_limit_0_low_2 B1 {eco_address_n_7}
+wire $block eco_cell_eco_limit_0_low_2 B2 {_01209_}
+wire $block eco_cell_eco_limit_0_low_2 Y eco_limit_0_low_2
 
-# PORT_ENABLE of the addressed port, inverted, level 2, address bit 2 set
-wire $block spare_g007_oai_0 A1 {_08579_}
-wire $block spare_g007_oai_0 A2 {_08579_}
-wire $block spare_g007_oai_0 B {eco_disabled_1_1}
-wire $block spare_g007_oai_0 Y eco_disabled_2_0_high
+# CREDIT_LIMIT bit 0 of the written port, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND3x2_ASAP7_75t_L] eco_cell_eco_limit_0_n]
+$inst setLocation 295083 11717
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_0_n A {eco_limit_0_low_0}
+wire $block eco_cell_eco_limit_0_n B {eco_limit_0_low_1}
+wire $block eco_cell_eco_limit_0_n C {eco_limit_0_low_2}
+wire $block eco_cell_eco_limit_0_n Y eco_limit_0_n
 
-# PORT_ENABLE of the addressed port, inverted, level 2, address bit 2 clear
-wire $block spare_g012_nand_1 A {_00923_}
-wire $block spare_g012_nand_1 B {eco_disabled_1_0}
-wire $block spare_g012_nand_1 Y eco_disabled_2_0_low
+# byte 2 bit 0: the unchanged value of a refused write, else data_q
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_0]
+$inst setLocation 297214 12642
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_byte2_data_0 A1 {eco_refused}
+wire $block eco_cell_eco_byte2_data_0 A2 {eco_limit_0_n}
+wire $block eco_cell_eco_byte2_data_0 B1 {eco_refused_n}
+wire $block eco_cell_eco_byte2_data_0 B2 {net19270}
+wire $block eco_cell_eco_byte2_data_0 Y eco_byte2_data_0
 
-# PORT_ENABLE of the addressed port, inverted, level 2
-wire $block spare_g012_oai_0 A1 {eco_disabled_2_0_high}
-wire $block spare_g012_oai_0 A2 {eco_disabled_2_0_high}
-wire $block spare_g012_oai_0 B {eco_disabled_2_0_low}
-wire $block spare_g012_oai_0 Y eco_disabled_2_0
+# CREDIT_LIMIT bit 1 of the written port, ports 0 to 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_1_low_0]
+$inst setLocation 285174 11422
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_1_low_0 A1 {eco_address_n_0}
+wire $block eco_cell_eco_limit_1_low_0 A2 {_01238_}
+wire $block eco_cell_eco_limit_1_low_0 B1 {eco_address_n_1}
+wire $block eco_cell_eco_limit_1_low_0 B2 {_01234_}
+wire $block eco_cell_eco_limit_1_low_0 C1 {eco_address_n_2}
+wire $block eco_cell_eco_limit_1_low_0 C2 {_01230_}
+wire $block eco_cell_eco_limit_1_low_0 Y eco_limit_1_low_0
 
-# CREDIT_LIMIT page, entries 0 to 7, inverted
-wire $block spare_g002_oai_0 A1 {_15010_}
-wire $block spare_g002_oai_0 A2 {_15010_}
-wire $block spare_g002_oai_0 B {_00924_}
-wire $block spare_g002_oai_0 Y eco_limit_page_n
+# CREDIT_LIMIT bit 1 of the written port, ports 3 to 5, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_1_low_1]
+$inst setLocation 296100 8722
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_1_low_1 A1 {eco_address_n_3}
+wire $block eco_cell_eco_limit_1_low_1 A2 {_01226_}
+wire $block eco_cell_eco_limit_1_low_1 B1 {eco_address_n_4}
+wire $block eco_cell_eco_limit_1_low_1 B2 {_01222_}
+wire $block eco_cell_eco_limit_1_low_1 C1 {eco_address_n_5}
+wire $block eco_cell_eco_limit_1_low_1 C2 {_01218_}
+wire $block eco_cell_eco_limit_1_low_1 Y eco_limit_1_low_1
 
-# access to an enabled port's CREDIT_LIMIT
-wire $block spare_g006_nor_1 A {eco_disabled_2_0}
-wire $block spare_g006_nor_1 B {eco_limit_page_n}
-wire $block spare_g006_nor_1 Y eco_refused
+# CREDIT_LIMIT bit 1 of the written port, ports 6 to 7, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] eco_cell_eco_limit_1_low_2]
+$inst setLocation 307378 15345
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_1_low_2 A1 {eco_address_n_6}
+wire $block eco_cell_eco_limit_1_low_2 A2 {_01214_}
+wire $block eco_cell_eco_limit_1_low_2 B1 {eco_address_n_7}
+wire $block eco_cell_eco_limit_1_low_2 B2 {_01210_}
+wire $block eco_cell_eco_limit_1_low_2 Y eco_limit_1_low_2
 
-# byte 2 shows the written value
-wire $block spare_g007_nor_0 A {_06171_}
-wire $block spare_g007_nor_0 B {eco_refused}
-wire $block spare_g007_nor_0 Y eco_value_write
+# CREDIT_LIMIT bit 1 of the written port, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND3x2_ASAP7_75t_L] eco_cell_eco_limit_1_n]
+$inst setLocation 299217 11830
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_1_n A {eco_limit_1_low_0}
+wire $block eco_cell_eco_limit_1_n B {eco_limit_1_low_1}
+wire $block eco_cell_eco_limit_1_n C {eco_limit_1_low_2}
+wire $block eco_cell_eco_limit_1_n Y eco_limit_1_n
 
-# write out of reset, inverted
-wire $block spare_g056_oai_0 A1 {_15002_}
-wire $block spare_g056_oai_0 A2 {_15002_}
-wire $block spare_g056_oai_0 B {net16017}
-wire $block spare_g056_oai_0 Y eco_write_running_n
+# byte 2 bit 1: the unchanged value of a refused write, else data_q
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_1]
+$inst setLocation 301288 12738
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_byte2_data_1 A1 {eco_refused}
+wire $block eco_cell_eco_byte2_data_1 A2 {eco_limit_1_n}
+wire $block eco_cell_eco_byte2_data_1 B1 {eco_refused_n}
+wire $block eco_cell_eco_byte2_data_1 B2 {net18311}
+wire $block eco_cell_eco_byte2_data_1 Y eco_byte2_data_1
 
-# write access out of reset
-wire $block spare_g057_aoi_0 A1 {eco_write_running_n}
-wire $block spare_g057_aoi_0 A2 {eco_write_running_n}
-wire $block spare_g057_aoi_0 B {_06162_}
-wire $block spare_g057_aoi_0 Y eco_write_access
+# CREDIT_LIMIT bit 2 of the written port, ports 0 to 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_2_low_0]
+$inst setLocation 280134 11062
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_2_low_0 A1 {eco_address_n_0}
+wire $block eco_cell_eco_limit_2_low_0 A2 {_01239_}
+wire $block eco_cell_eco_limit_2_low_0 B1 {eco_address_n_1}
+wire $block eco_cell_eco_limit_2_low_0 B2 {_01235_}
+wire $block eco_cell_eco_limit_2_low_0 C1 {eco_address_n_2}
+wire $block eco_cell_eco_limit_2_low_0 C2 {_01231_}
+wire $block eco_cell_eco_limit_2_low_0 Y eco_limit_2_low_0
 
-# refused write access, inverted
-wire $block spare_g008_nand_0 A {eco_refused}
-wire $block spare_g008_nand_0 B {eco_write_access}
-wire $block spare_g008_nand_0 Y eco_refusal_n
+# CREDIT_LIMIT bit 2 of the written port, ports 3 to 5, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_2_low_1]
+$inst setLocation 299037 8408
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_2_low_1 A1 {eco_address_n_3}
+wire $block eco_cell_eco_limit_2_low_1 A2 {_01227_}
+wire $block eco_cell_eco_limit_2_low_1 B1 {eco_address_n_4}
+wire $block eco_cell_eco_limit_2_low_1 B2 {_01223_}
+wire $block eco_cell_eco_limit_2_low_1 C1 {eco_address_n_5}
+wire $block eco_cell_eco_limit_2_low_1 C2 {_01219_}
+wire $block eco_cell_eco_limit_2_low_1 Y eco_limit_2_low_1
 
-# refused write access
-wire $block spare_g006_inv_1 A {eco_refusal_n}
-wire $block spare_g006_inv_1 Y eco_refusal
+# CREDIT_LIMIT bit 2 of the written port, ports 6 to 7, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] eco_cell_eco_limit_2_low_2]
+$inst setLocation 310082 14805
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_2_low_2 A1 {eco_address_n_6}
+wire $block eco_cell_eco_limit_2_low_2 A2 {_01215_}
+wire $block eco_cell_eco_limit_2_low_2 B1 {eco_address_n_7}
+wire $block eco_cell_eco_limit_2_low_2 B2 {_01211_}
+wire $block eco_cell_eco_limit_2_low_2 Y eco_limit_2_low_2
 
-# refused write access, buffered
-wire $block spare_g056_buf_1 A {eco_refusal}
-wire $block spare_g056_buf_1 Y eco_refusal_1
+# CREDIT_LIMIT bit 2 of the written port, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND3x2_ASAP7_75t_L] eco_cell_eco_limit_2_n]
+$inst setLocation 293418 11425
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_2_n A {eco_limit_2_low_0}
+wire $block eco_cell_eco_limit_2_n B {eco_limit_2_low_1}
+wire $block eco_cell_eco_limit_2_n C {eco_limit_2_low_2}
+wire $block eco_cell_eco_limit_2_n Y eco_limit_2_n
 
-# refused write access, buffered
-wire $block spare_g055_buf_0 A {eco_refusal_1}
-wire $block spare_g055_buf_0 Y eco_refusal_2
+# byte 2 bit 2: the unchanged value of a refused write, else data_q
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_2]
+$inst setLocation 287878 12772
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_byte2_data_2 A1 {eco_refused}
+wire $block eco_cell_eco_byte2_data_2 A2 {eco_limit_2_n}
+wire $block eco_cell_eco_byte2_data_2 B1 {eco_refused_n}
+wire $block eco_cell_eco_byte2_data_2 B2 {_15456_}
+wire $block eco_cell_eco_byte2_data_2 Y eco_byte2_data_2
 
-# refused write access, buffered
-wire $block spare_g054_buf_1 A {eco_refusal_2}
-wire $block spare_g054_buf_1 Y eco_refusal_3
+# CREDIT_LIMIT bit 3 of the written port, ports 0 to 2, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_3_low_0]
+$inst setLocation 283084 11332
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_3_low_0 A1 {eco_address_n_0}
+wire $block eco_cell_eco_limit_3_low_0 A2 {_01240_}
+wire $block eco_cell_eco_limit_3_low_0 B1 {eco_address_n_1}
+wire $block eco_cell_eco_limit_3_low_0 B2 {_01236_}
+wire $block eco_cell_eco_limit_3_low_0 C1 {eco_address_n_2}
+wire $block eco_cell_eco_limit_3_low_0 C2 {_01232_}
+wire $block eco_cell_eco_limit_3_low_0 Y eco_limit_3_low_0
 
-# refused write access, buffered
-wire $block spare_g053_buf_1 A {eco_refusal_3}
-wire $block spare_g053_buf_1 Y eco_refusal_4
+# CREDIT_LIMIT bit 3 of the written port, ports 3 to 5, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_3_low_1]
+$inst setLocation 302019 8228
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_3_low_1 A1 {eco_address_n_3}
+wire $block eco_cell_eco_limit_3_low_1 A2 {_01228_}
+wire $block eco_cell_eco_limit_3_low_1 B1 {eco_address_n_4}
+wire $block eco_cell_eco_limit_3_low_1 B2 {_01224_}
+wire $block eco_cell_eco_limit_3_low_1 C1 {eco_address_n_5}
+wire $block eco_cell_eco_limit_3_low_1 C2 {_01220_}
+wire $block eco_cell_eco_limit_3_low_1 Y eco_limit_3_low_1
+
+# CREDIT_LIMIT bit 3 of the written port, ports 6 to 7, complement
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] eco_cell_eco_limit_3_low_2]
+$inst setLocation 312974 15142
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_3_low_2 A1 {eco_address_n_6}
+wire $block eco_cell_eco_limit_3_low_2 A2 {_01216_}
+wire $block eco_cell_eco_limit_3_low_2 B1 {eco_address_n_7}
+wire $block eco_cell_eco_limit_3_low_2 B2 {_01212_}
+wire $block eco_cell_eco_limit_3_low_2 Y eco_limit_3_low_2
+
+# CREDIT_LIMIT bit 3 of the written port
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster NAND3x1_ASAP7_75t_L] eco_cell_eco_limit_3]
+$inst setLocation 303859 11567
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_limit_3 A {eco_limit_3_low_0}
+wire $block eco_cell_eco_limit_3 B {eco_limit_3_low_1}
+wire $block eco_cell_eco_limit_3 C {eco_limit_3_low_2}
+wire $block eco_cell_eco_limit_3 Y eco_limit_3
+
+# byte 2 bit 3: the unchanged value of a refused write, else data_q
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_3]
+$inst setLocation 305990 12132
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_byte2_data_3 A1 {eco_refused}
+wire $block eco_cell_eco_byte2_data_3 A2 {eco_limit_3}
+wire $block eco_cell_eco_byte2_data_3 B1 {eco_refused_n}
+wire $block eco_cell_eco_byte2_data_3 B2 {net12768}
+wire $block eco_cell_eco_byte2_data_3 Y eco_byte2_data_3
+
+# CREDIT_LIMIT write to an enabled port out of reset, for bit 5 of byte 1
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND5x2_ASAP7_75t_L] eco_cell_eco_refused_far]
+$inst setLocation 278286 11596
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refused_far A {eco_addressed_enable}
+wire $block eco_cell_eco_refused_far B {_08586_}
+wire $block eco_cell_eco_refused_far C {_15010_}
+wire $block eco_cell_eco_refused_far D {net10520}
+wire $block eco_cell_eco_refused_far E {net16017}
+wire $block eco_cell_eco_refused_far Y eco_refused_far
+
+# refused write, buffered along the band
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_cell_eco_refusal_1]
+$inst setLocation 230596 9081
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refusal_1 A {eco_refused_far}
+wire $block eco_cell_eco_refusal_1 Y eco_refusal_1
+
+# refused write, buffered along the band
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_cell_eco_refusal_2]
+$inst setLocation 182906 6565
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refusal_2 A {eco_refusal_1}
+wire $block eco_cell_eco_refusal_2 Y eco_refusal_2
 
 # bit 5 of byte 1, inverted
-wire $block spare_g053_nor_0 A {_15008_}
-wire $block spare_g053_nor_0 B {eco_refusal_4}
-wire $block spare_g053_nor_0 Y eco_refused_bit_n
+wire $block spare_g052_aoi_0 A1 {_15008_}
+wire $block spare_g052_aoi_0 A2 {_15008_}
+wire $block spare_g052_aoi_0 B {eco_refusal_2}
+wire $block spare_g052_aoi_0 Y eco_refused_bit_n
 
 # bit 5 of byte 1
-wire $block spare_g053_inv_1 A {eco_refused_bit_n}
-wire $block spare_g053_inv_1 Y eco_refused_bit
+wire $block spare_g052_inv_0 A {eco_refused_bit_n}
+wire $block spare_g052_inv_0 Y eco_refused_bit
 
 # ============================================================================
 # Base inputs moved to the patch
@@ -333,7 +597,8 @@ wire $block {_45119_} A1 eco_limit_hold_5
 wire $block {_45119_} B1 eco_limit_write_5
 wire $block {_45101_} A eco_limit_term_6
 wire $block {_45091_} C eco_limit_term_7
-wire $block {_43967_} A eco_value_write
-wire $block {_44004_} B eco_value_write
-wire $block {_44476_} C eco_value_write
+wire $block {_44006_} C eco_byte2_data_0
+wire $block {_44381_} C eco_byte2_data_1
+wire $block {_44433_} A eco_byte2_data_2
+wire $block {_44472_} C eco_byte2_data_3
 wire $block {u_ctrl.u_config.response_byte_q[1][5]$_DFFE_PP_} D eco_refused_bit

@@ -102,7 +102,11 @@ if {[llength $floating] > 0} {
 
 # A patch that cannot stay in metal adds cells. Each is legalized near the
 # place that the patch gives it, with every base cell fixed, and the fill
-# cells in its way are taken out and the gaps filled again afterwards.
+# cells in its way are taken out and the gaps filled again afterwards. The
+# held wiring can leave a pin of a legal place without any access, so each
+# added cell's pins are checked once the wiring is held, and a cell with a
+# pin shut in is moved to the next place of a fixed sequence and legalized
+# again there.
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $base_cells [$inst getName]]} {
@@ -111,58 +115,63 @@ foreach inst [$block getInsts] {
 }
 set fill_removed {}
 set fill_added {}
+set fill_kept [dict create]
+set pin_moves 0
+
+# Fill cells that overlap an added cell's box, widened by a margin, are taken out
+proc clear_fill {block inst margin base_cells_name fill_removed_name} {
+    upvar $base_cells_name base_cells $fill_removed_name fill_removed
+    upvar #0 fill_kept fill_kept
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
+            set name [$other getName]
+            if {[dict exists $base_cells $name] && ![dict exists $fill_kept $name]} {
+                dict set fill_kept $name [list [[$other getMaster] getName] [$other getLocation] \
+                    [$other getOrient] [$other getPlacementStatus] [$other getSourceType]]
+            }
+            odb::dbInst_destroy $other
+        }
+    }
+}
+
+proc shut_in {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            if {[$iterm getNet] ne "NULL" && [llength [$iterm getPrefAccessPoints]] == 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 if {[llength $added] > 0} {
     set dbu    [$block getDbUnitsPerMicron]
-    set margin [expr {round(2.0 * $dbu)}]
-    set boxes {}
+    set margin [expr {round(6.0 * $dbu)}]
+    set target [dict create]
     foreach inst $added {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        dict set target [$inst getName] [$inst getLocation]
+        clear_fill $block $inst $margin base_cells fill_removed
     }
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $base_cells $name]} {
-            continue
-        }
-        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-            set box [$inst getBBox]
-            foreach area $boxes {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    lappend fill_removed $name
-                    odb::dbInst_destroy $inst
-                    set inst ""
-                    break
-                }
-            }
-            if {$inst ne "" && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus FIRM
-            }
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus FIRM
         }
     }
+    # Two free sites on each side leave the router room to reach the pins of
+    # added cells that stand side by side
+    set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
     detailed_placement
     check_placement
-    set fills {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-                lappend fills [$master getName]
-            }
-        }
-    }
-    filler_placement -prefix ECO_FILL_ $fills
-    foreach inst [$block getInsts] {
-        if {[string match ECO_FILL_* [$inst getName]]} {
-            lappend fill_added [$inst getName]
-        }
-    }
-    puts "eco_route: [llength $added] cells added, [llength $fill_removed] fill cells\
-          taken out and [llength $fill_added] put in"
 }
 
 # ============================================================================
@@ -212,52 +221,265 @@ foreach name [dict keys $changed] {
 
 # The router keeps only a layer's own spacing from special wiring, so each
 # held wire of a net with a wider rule gets a blockage that stands out by
-# the difference, on its own layer.
-set fences {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {![$net isSpecial] || $rule eq "NULL" || [dict exists $changed [$net getName]]} {
-        continue
+# the difference, on its own layer. The detailed placer takes blockages for
+# placement blockages, so they are taken out around each legalization.
+proc make_fences {block changed} {
+    set fences {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {![$net isSpecial] || $rule eq "NULL" || [dict exists $changed [$net getName]]} {
+            continue
+        }
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule eq "NULL"} {
+                    continue
+                }
+                set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+                if {$extra <= 0} {
+                    continue
+                }
+                lappend fences [odb::dbObstruction_create $block $layer \
+                    [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+                    [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+            }
+        }
     }
-    foreach special [$net getSWires] {
-        foreach box [$special getWires] {
-            if {[$box isVia]} {
-                continue
+    return $fences
+}
+
+proc drop_fences {fences} {
+    foreach fence $fences {
+        odb::dbObstruction_destroy $fence
+    }
+}
+
+set fences [make_fences $block $changed]
+puts "eco_route: [llength $fences] held wires of ruled nets fenced by blockages"
+
+# Pin access of the added cells under the held wiring. The placement check
+# now counts every base cell under held wiring as blocked, so the later
+# legalizations stand on the detailed placer's own legality.
+set tries [dict create]
+if {[llength $added] > 0} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    # Steps tried in turn for a cell that cannot be reached: rows up and
+    # down, then sideways
+    set steps {}
+    foreach k {1 2 3 4 5 6} {
+        lappend steps [list 0 [expr {$k * $row_height}]] [list 0 [expr {-$k * $row_height}]] \
+            [list [expr {$k * $dbu}] 0] [list [expr {-$k * $dbu}] 0]
+    }
+    foreach inst $added {
+        dict set tries [$inst getName] 0
+    }
+}
+
+# The next place of an added cell, with the fill there taken out
+proc move_on {block inst} {
+    upvar #0 tries tries target target steps steps margin margin base_cells base_cells \
+        fill_removed fill_removed pin_moves pin_moves
+    set name [$inst getName]
+    set k [dict get $tries $name]
+    if {$k >= [llength $steps]} {
+        error "eco_route: $name cannot be reached at any place tried"
+    }
+    dict set tries $name [expr {$k + 1}]
+    lassign [dict get $target $name] x y
+    lassign [lindex $steps $k] dx dy
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus PLACED
+    clear_fill $block $inst $margin base_cells fill_removed
+    incr pin_moves
+}
+
+# Legalize the moved cells and move on each whose pins the held wiring
+# shuts in, then fill the gaps
+proc settle_added {block moved} {
+    upvar #0 added added fences fences changed changed fill_added fill_added
+    set fills {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+                lappend fills [$master getName]
             }
-            set layer [$box getTechLayer]
-            set layer_rule [$rule getLayerRule $layer]
-            if {$layer_rule eq "NULL"} {
-                continue
+        }
+    }
+    for {set round 0} {1} {incr round} {
+        if {$round > 0 || $moved} {
+            foreach inst [$block getInsts] {
+                if {[string match ECO_FILL_* [$inst getName]]} {
+                    odb::dbInst_destroy $inst
+                }
             }
-            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-            if {$extra <= 0} {
-                continue
+            drop_fences $fences
+            detailed_placement
+            set fences [make_fences $block $changed]
+        }
+        # Access is judged with the fill in place, as the router sees it
+        restore_fill $block
+        filler_placement -prefix ECO_FILL_ $fills
+        catch {pin_access}
+        set blocked {}
+        foreach inst $added {
+            if {[shut_in $inst]} {
+                lappend blocked $inst
             }
-            lappend fences [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
-                [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+        }
+        if {[llength $blocked] == 0} {
+            break
+        }
+        foreach inst $blocked {
+            move_on $block $inst
         }
     }
 }
-puts "eco_route: [llength $fences] held wires of ruled nets fenced by blockages"
+
+# The base's fill cells that were taken out stand again, with their names and
+# places, wherever no added cell (with its padding) overlaps them, so that
+# only the fill under the added cells changes
+proc restore_fill {block} {
+    upvar #0 fill_kept fill_kept added added fill_removed fill_removed
+    set pad [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set boxes {}
+    foreach inst $added {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+    }
+    set fill_removed {}
+    dict for {name fill} $fill_kept {
+        if {[$block findInst $name] ne "NULL"} {
+            continue
+        }
+        lassign $fill master_name location orient status source
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x y
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set clash 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+                set clash 1
+                break
+            }
+        }
+        if {$clash} {
+            lappend fill_removed $name
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        $inst setSourceType $source
+    }
+}
+
+# Markers with a changed net among their sources, each as its box
+proc patch_markers {path} {
+    upvar #0 changed changed
+    set boxes {}
+    set listing [open $path]
+    set patch 0
+    while {[gets $listing line] >= 0} {
+        if {[string match "*srcs:*" $line]} {
+            set patch 0
+            foreach source [regexp -all -inline {net:\S+} $line] {
+                if {[dict exists $changed [string range $source 4 end]]} {
+                    set patch 1
+                }
+            }
+        } elseif {$patch && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+                                 $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+            set patch 0
+        }
+    }
+    close $listing
+    return $boxes
+}
+
+# Pin access is judged on the patch's own routing layers
+lassign [split $::env(ECO_LAYERS) -] bottom top
+set_routing_layers -signal $bottom-$top
+if {[llength $added] > 0} {
+    settle_added $block 0
+}
 set held_at [clock milliseconds]
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-lassign [split $::env(ECO_LAYERS) -] bottom top
+# Where the router leaves a marker at an added cell's pins, that cell moves
+# on to its next place and the patch's nets are routed again, up to five
+# times.
 set markers_file $results/eco_route_drc.rpt
-file delete $markers_file
-
-set_routing_layers -signal $bottom-$top
-global_route -verbose
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $markers_file -droute_end_iter 64 -verbose 1
-set routed_at [clock milliseconds]
-
-foreach fence $fences {
-    odb::dbObstruction_destroy $fence
+set reroutes 0
+while {1} {
+    file delete $markers_file
+    set_routing_layers -signal $bottom-$top
+    global_route -verbose
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $markers_file -droute_end_iter 64 -verbose 1
+    if {![file exists $markers_file] || [llength $added] == 0 || $reroutes >= 5} {
+        break
+    }
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {1.0 * $units}]
+    set near {}
+    foreach box [patch_markers $markers_file] {
+        lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+        foreach inst $added {
+            set ibox [$inst getBBox]
+            if {[$ibox xMax] + $reach > $x0 && [$ibox xMin] - $reach < $x1 &&
+                [$ibox yMax] + $reach > $y0 && [$ibox yMin] - $reach < $y1} {
+                lappend near $inst
+            }
+        }
+    }
+    set near [lsort -unique $near]
+    if {[llength $near] == 0} {
+        break
+    }
+    incr reroutes
+    puts "eco_route: reroute $reroutes, moving [llength $near] added cells beside markers"
+    foreach inst [$block getInsts] {
+        if {[string match ECO_FILL_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach inst $near {
+        move_on $block $inst
+    }
+    foreach name [dict keys $changed] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    settle_added $block 1
 }
+set routed_at [clock milliseconds]
+set fill_added {}
+foreach inst [$block getInsts] {
+    if {[string match ECO_FILL_* [$inst getName]]} {
+        lappend fill_added [$inst getName]
+    }
+}
+set fill_removed [lsort -unique $fill_removed]
+if {[llength $added] > 0} {
+    puts "eco_route: [llength $added] cells added, $pin_moves moves, $reroutes reroutes,\
+          [llength $fill_removed] fill cells taken out and [llength $fill_added] put in"
+}
+
+drop_fences $fences
 
 # ============================================================================
 # Checks and figures
@@ -377,7 +599,10 @@ set figures [list \
     "wires off layers"        [llength $stray] \
     "rule spacing misses"     [llength $crowded] \
     "reading and holding (s)" [format %.1f [expr {($held_at - $start) / 1000.0}]] \
-    "routing (s)"             [format %.1f [expr {($routed_at - $held_at) / 1000.0}]]]
+    "routing (s)"             [format %.1f [expr {($routed_at - $held_at) / 1000.0}]] \
+    "added cells"             [llength $added] \
+    "added cells moved"       $pin_moves \
+    "reroutes"                $reroutes]
 set report [open $results/eco_route.rpt w]
 foreach {label value} $figures {
     puts $report [format "%-24s %s" $label $value]
