@@ -207,33 +207,46 @@ include model/model.mk
 .PHONY: signoff
 
 # Every level from a clean build, then the sign-off command at each level,
-# the tile with its release bars, and the project's own checks. It runs
-# outside CI. A release run compares its figures with the committed record
-# and cannot write it, so the tile's record is renewed by a run of its own
-# with --record. The tile's sign-off runs beside the top's layout, and the
-# own checks beside the top's sign-off, but for those that read the top's
-# sign-off results, which follow it. The own checks run one at a time, since
-# some of them need the views that another makes. Every part runs, and the
-# target fails if any of them fails.
-SIGNOFF_CORES  ?= 8
+# the tile with its release bars, and the project's own checks. Release 1.3
+# also applies the ECO to the rebuilt base (its source, the base's checksum,
+# the gate-level patch written again and compared, its route, GDS and
+# extraction) and signs the changed top off with its own configuration,
+# beside the base's. It runs outside CI. A release run compares its figures
+# with the committed record and cannot write it, so the tile's record is
+# renewed by a run of its own with --record. The tile's sign-off runs beside
+# the top's layout, and the own checks beside both tops' sign-off, but for
+# those that read sign-off results, which follow them. The own checks run
+# one at a time, since some of them need the views that another makes.
+# Every part runs, and the target fails if any of them fails.
+SIGNOFF_CORES  ?= 6
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS_LATE := clock-figures tile-ir
+OWN_CHECKS_LATE := clock-figures tile-ir eco-clock-figures eco-tile-ir
 OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
                    xprop flat-timing throughput views-top handoff tile-virus-check tile-power \
-                   $(OWN_CHECKS_LATE)
+                   eco-handoff $(OWN_CHECKS_LATE)
+ECO_STEPS       := eco-source eco-synth eco-base eco-gates eco-route eco-gds eco-spef
 SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status
 
-.PHONY: signoff-tile-run signoff-top-layout signoff-top-run signoff-own-early
+.PHONY: signoff-tile-run signoff-top-layout signoff-top-run signoff-eco-run signoff-own-early \
+        signoff-eco-layout
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) place-tile report-tile
 	-$(MAKE) -j 2 signoff-tile-run signoff-top-layout
-	-$(MAKE) -j 2 signoff-top-run signoff-own-early
+	-$(MAKE) -j 1 signoff-eco-layout
+	-$(MAKE) -j 3 signoff-top-run signoff-eco-run signoff-own-early
 	$(MAKE) -j 1 -k $(OWN_CHECKS_LATE) || echo "own checks after sign-off" > $(SIGNOFF_STATUS)/late
 	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then \
 	    echo "make signoff: failed:"; cat $(SIGNOFF_STATUS)/*; exit 1; fi
+
+signoff-eco-layout:
+	$(MAKE) -j 1 $(ECO_STEPS) || echo "banff_rtr ECO layout" > $(SIGNOFF_STATUS)/eco_layout
+
+signoff-eco-run:
+	signoff run signoff/banff_rtr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_OUT)/banff_rtr_eco || echo "banff_rtr ECO sign-off" > $(SIGNOFF_STATUS)/eco
 
 signoff-tile-run:
 	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --release \

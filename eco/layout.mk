@@ -9,8 +9,8 @@ endif
 
 BUILD_DIR ?= $(abspath build)
 
-.PHONY: eco-base eco-route eco-gds eco-spef eco-layout \
-        base-def-fault eco-route-fault splice-def-fault eco-gds-fault
+.PHONY: eco-base eco-route eco-gds eco-spef eco-layout eco-handoff eco-clock-figures eco-tile-ir \
+        base-def-fault eco-route-fault splice-def-fault eco-gds-fault eco-handoff-fault
 
 # ============================================================================
 # Inputs
@@ -139,12 +139,14 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.def $(ECO_BASE_DIR)/6_final
 # SPEF is a copy of the slow one's.
 eco-spef: $(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_FLOW_DIR)/6_final_fast.spef
 
+# The same session writes the changed top's netlist, whose names the SPEF uses.
 $(ECO_FLOW_DIR)/6_final_slow.spef: $(ECO_FLOW_DIR)/6_final.def scripts/handoff_extract.tcl
 	@mkdir -p $(@D)/logs
 	NUM_CORES=$(ECO_CORES) PLATFORM_DIR=$(ASAP7_DIR) EXTRACT_LEFS="$(ECO_LEFS)" \
-	EXTRACT_DEF=$< EXTRACT_SPEF=$@.next \
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.next EXTRACT_VERILOG=$(@D)/6_final.v.next \
 	    $(OPENROAD_EXE) -no_init -exit scripts/handoff_extract.tcl \
 	    > $(@D)/logs/extract.log 2>&1 || (tail -20 $(@D)/logs/extract.log; exit 1)
+	mv $(@D)/6_final.v.next $(@D)/6_final.v
 	mv $@.next $@
 
 $(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final_slow.spef
@@ -193,6 +195,59 @@ $(ECO_SYNTH_DIR)/banff_rtr.v: $(ECO_SOURCE_DIR)/rtl/banff_config.sv
 	    $$(ls $(ECO_SOURCE_DIR)/rtl/*.sv | sort)) > $(ECO_LAYOUT_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(ECO_LAYOUT_DIR)/synth.log; exit 1)
 	@grep -h "^cells\|^registers\|^area" $(@D)/banff_rtr.results.rpt
+
+# ============================================================================
+# Hand-off of the changed top
+# ============================================================================
+
+# The change keeps the pins, their order and the outline (sign-off's frozen
+# check), so the top's LEF is the base's. Its netlist, parasitics and GDS are
+# new. Every cell that the change added must stand in the netlist.
+ECO_HANDOFF_DIR  := $(ECO_LAYOUT_DIR)/handoff
+ECO_HANDOFF_LEF  ?= $(BUILD_DIR)/banff_rtr/views/banff_rtr.lef
+
+# $(call eco_added_in,NETLIST): each cell listed as added, but fill, is an
+# instance of NETLIST
+eco_added_in = awk '$$1 == "added" && $$2 !~ /^ECO_FILL_/ { print $$2 }' $(ECO_FLOW_DIR)/eco_cells.txt \
+               > $(ECO_HANDOFF_DIR).cells; test -s $(ECO_HANDOFF_DIR).cells && \
+               missing=$$(grep -c -v -F -f <(grep -o '^ *[A-Za-z0-9_]* [A-Za-z0-9_]* (' $(1) \
+                   | awk '{ print $$2 }') $(ECO_HANDOFF_DIR).cells); \
+               test "$$missing" = 0 || { echo "eco-handoff: $$missing added cells are not in $(1)" >&2; false; }
+
+eco-handoff: SHELL := /bin/bash
+eco-handoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final_slow.spef
+	$(call eco_need,ECO_HANDOFF_LEF)
+	rm -rf $(ECO_HANDOFF_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	@$(call eco_added_in,$(ECO_FLOW_DIR)/6_final.v)
+	cp $(ECO_FLOW_DIR)/6_final.v $(ECO_HANDOFF_DIR)/banff_rtr.v
+	cp $(ECO_FLOW_DIR)/6_final.def $(ECO_HANDOFF_DIR)/banff_rtr.def
+	cp $(ECO_FLOW_DIR)/6_final.gds $(ECO_HANDOFF_DIR)/banff_rtr.gds
+	for corner in ss tt ff; do \
+	    cp $(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_HANDOFF_DIR)/banff_rtr_$$corner.spef; done
+	cp $(ECO_HANDOFF_LEF) $(ECO_HANDOFF_DIR)/banff_rtr.lef
+	cd $(ECO_HANDOFF_DIR) && sha256sum banff_rtr* > manifest.txt
+	@echo "eco-handoff: $$(wc -l < $(ECO_HANDOFF_DIR)/manifest.txt) files in $(ECO_HANDOFF_DIR)"
+
+# The base's netlist holds none of the added cells
+eco-handoff-fault: SHELL := /bin/bash
+eco-handoff-fault: $(ECO_FLOW_DIR)/6_final.def
+	@mkdir -p $(ECO_FAULT_DIR)
+	$(call eco_must_fail,eco-handoff-fault,$(call eco_added_in,$(ECO_BASE_NETLIST)),are not in)
+
+# ============================================================================
+# Clock figures and each tile's IR drop on the changed top
+# ============================================================================
+
+# Both read the ECO's own sign-off run (build/signoff/banff_rtr_eco) and the
+# tile's, and the router's extraction of the spliced DEF.
+eco-clock-figures:
+	$(MAKE) clock-figures CLOCK_DIR=$(ECO_LAYOUT_DIR)/clock_figures \
+	    CLOCK_TOP_NETLIST=$(ECO_FLOW_DIR)/6_final.v CLOCK_TOP_SPEF=$(ECO_FLOW_DIR)/6_final_slow.spef \
+	    CLOCK_SIGNOFF_TOP=banff_rtr_eco
+
+eco-tile-ir:
+	$(MAKE) tile-ir TOP_IR_RUN=build/signoff/banff_rtr_eco/ir TILE_IR_DIR=$(ECO_LAYOUT_DIR)/tile_ir
 
 eco-layout: eco-base eco-route eco-gds eco-spef
 	@cat $(ECO_FLOW_DIR)/eco_route.rpt

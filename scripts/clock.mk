@@ -29,7 +29,8 @@ CLOCK_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
 # Sign-off's extraction of each corner, read with the netlists that the same
 # sign-off runs wrote, so that every net name matches its layout
 CLOCK_SIGNOFF_DIR          ?= $(BUILD_DIR)/signoff
-CLOCK_SIGNOFF_TOP_NETLIST   = $(CLOCK_SIGNOFF_DIR)/banff_rtr/layout/final.v
+CLOCK_SIGNOFF_TOP          ?= banff_rtr
+CLOCK_SIGNOFF_TOP_NETLIST   = $(CLOCK_SIGNOFF_DIR)/$(CLOCK_SIGNOFF_TOP)/layout/final.v
 CLOCK_SIGNOFF_TILE_NETLIST  = $(CLOCK_SIGNOFF_DIR)/banff_tile/layout/final.v
 clock_signoff_spef          = $(CLOCK_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
 
@@ -53,7 +54,7 @@ clock_session = echo "clock-figures: $(1) $(2)"; \
 clock_router  = $(call clock_session,router,$(1),$(CLOCK_TOP_NETLIST),$(CLOCK_TILE_NETLIST),$\
                 $(CLOCK_TOP_SPEF),$(CLOCK_TILE_SPEF))
 clock_signoff = $(call clock_session,signoff,$(1),$(CLOCK_SIGNOFF_TOP_NETLIST),$\
-                $(CLOCK_SIGNOFF_TILE_NETLIST),$(call clock_signoff_spef,banff_rtr,$(1)),$\
+                $(CLOCK_SIGNOFF_TILE_NETLIST),$(call clock_signoff_spef,$(CLOCK_SIGNOFF_TOP),$(1)),$\
                 $(call clock_signoff_spef,banff_tile,$(1)))
 
 # ============================================================================

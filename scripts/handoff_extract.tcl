@@ -21,3 +21,8 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
+
+# The netlist whose names the SPEF uses, where a caller asks for it
+if {[info exists ::env(EXTRACT_VERILOG)]} {
+    write_verilog $::env(EXTRACT_VERILOG)
+}

@@ -143,8 +143,11 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 workload = "test=power_virus"
 
-# Each tile's power is that of the base, which the change leaves untouched.
-macro_mw.banff_tile = 19.44
+# Each tile's power is that of the base, which the change leaves untouched:
+# the higher of the tile's power under its own power virus and under the
+# activity of u_tile0 in this level's power virus (release 1.2, R023),
+# rounded up.
+macro_mw.banff_tile = 19.50
 
 # The bumps' feed points are the base floorplan's.
 [[rebuilt]]
