@@ -72,7 +72,7 @@ eco-route: $(ECO_FLOW_DIR)/6_final.def
 
 # $(call eco_route,RESULTS_DIR,LAYERS,PATCH)
 eco_route = ECO_LEFS="$(ECO_LEFS)" ECO_BASE_DEF=$(ECO_BASE_DIR)/6_final.def \
-            ECO_PATCH=$(abspath $(3)) ECO_RESULTS=$(1) ECO_LAYERS=$(2) \
+            ECO_PATCH=$(abspath $(3)) ECO_RESULTS=$(1) ECO_LAYERS=$(2) ECO_LOG=$(1)/logs/eco_route.log \
             $(OPENROAD_EXE) -no_init -threads $(ECO_CORES) -exit flow/banff_rtr/eco_route.tcl
 
 $(ECO_FLOW_DIR)/eco_route.def: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) flow/banff_rtr/eco_route.tcl

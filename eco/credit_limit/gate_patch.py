@@ -372,8 +372,6 @@ def refusal_on_spares(cells, nets, places, gate, register_pin, copy_of, local, m
     # The refusal is formed beside the configuration registers and driven
     # along the band to the bit's register beside tile 1, by two strong added
     # buffers, or else by spare buffers about 30 um apart.
-    bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
-    bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
     running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
     not_access = register_pin(f"{CONFIG}.access_q$_DFF_P_")
     if not local(running):
@@ -599,27 +597,49 @@ def correction(cells, nets, places, gate, new_cell, register_pin, local, moves, 
                         "CREDIT_LIMIT write to an enabled port, inverted"),
     }
 
+    # The refusal out of reset, from the reset's complement beside the
+    # configuration registers: bit 5 of byte 1 takes it, and so does a byte-2
+    # bit whose correction stands behind the gate that its reset passes
+    bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
+    bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
+    running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
+    if not local(running):
+        fail(f"the reset's complement {running} runs on M6 or above")
+    far = new_cell("AND5x2_ASAP7_75t_L", dict(terms, E=running), "eco_refused_far", near,
+                   "CREDIT_LIMIT write to an enabled port out of reset")
+    refusal_running = None
+
     # ------------------------------------------------------------------------
     # Byte 2, bits 0 to 3
     # ------------------------------------------------------------------------
 
     for bit in range(4):
         cell, pin, data_net, complement, kind = transparent_inputs(cells, nets, bit)
+        select = refusal
         if not local(data_net):
             # The copy runs on M6 or above: the gate's output, which passes
-            # data_q on unchanged, is taken instead
+            # data_q on unchanged, is taken instead. Its other inputs, which
+            # carry the reset there, no longer mask the correction, so the
+            # refusal out of reset selects it.
             output = cells[cell][1]["Y"]
             after = loads(nets, output)
             if not local(output) or len(after) != 1:
                 fail(f"byte 2 bit {bit}: neither {data_net} nor {output} can be taken")
             cell, pin = after[0]
             data_net = output
+            if refusal_running is None:
+                refusal_running = {
+                    "true": far,
+                    "low": new_cell("INVx1_ASAP7_75t_L", {"A": far}, "eco_refused_running_n", [],
+                                    "CREDIT_LIMIT write to an enabled port out of reset, inverted"),
+                }
+            select = refusal_running
         limits = [f"{CONFIG}.limit_q[{port}][{bit}]$_DFFE_PP_" for port in range(8)]
         form = "low" if complement else "true"
         value = multiplexer(f"limit_{bit}", limits, [form],
                             f"CREDIT_LIMIT bit {bit} of the written port")[form]
         shown = new_cell("AO22x1_ASAP7_75t_L",
-                         {"A1": refusal["true"], "A2": value, "B1": refusal["low"], "B2": data_net},
+                         {"A1": select["true"], "A2": value, "B1": select["low"], "B2": data_net},
                          f"eco_byte2_data_{bit}", [cell],
                          f"byte 2 bit {bit}: the unchanged value of a refused write, else data_q")
         moves.append((cell, pin, data_net, shown))
@@ -628,19 +648,10 @@ def correction(cells, nets, places, gate, new_cell, register_pin, local, moves, 
     # Bit 5 of byte 1: the refusal, on a write out of reset
     # ------------------------------------------------------------------------
 
-    bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
-    bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
-    running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
-    if not local(running):
-        fail(f"the reset's complement {running} runs on M6 or above")
     held = cells[bit5][1]["D"]
     # The bit's register stands beside tile 1, 150 um along the band: the
     # refusal has a gate of its own there, and two strong added buffers
     # carry it, where a chain of spare buffers took 265 ps
-    # The reset's complement stands beside the configuration registers, so
-    # the bit's own gate there takes it
-    far = new_cell("AND5x2_ASAP7_75t_L", dict(terms, E=running), "eco_refused_far", near,
-                   "CREDIT_LIMIT write to an enabled port out of reset, for bit 5 of byte 1")
     start = places[far]
     end = places[bit5]
     for step in (1, 2):

@@ -296,6 +296,17 @@ wire $block eco_cell_eco_refused_n C {_15010_}
 wire $block eco_cell_eco_refused_n D {net10520}
 wire $block eco_cell_eco_refused_n Y eco_refused_n
 
+# CREDIT_LIMIT write to an enabled port out of reset
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND5x2_ASAP7_75t_L] eco_cell_eco_refused_far]
+$inst setLocation 293286 11596
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refused_far A {eco_addressed_enable}
+wire $block eco_cell_eco_refused_far B {_08586_}
+wire $block eco_cell_eco_refused_far C {_15010_}
+wire $block eco_cell_eco_refused_far D {net10520}
+wire $block eco_cell_eco_refused_far E {net16017}
+wire $block eco_cell_eco_refused_far Y eco_refused_far
+
 # CREDIT_LIMIT bit 0 of the written port, ports 0 to 2, complement
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_0_low_0]
 $inst setLocation 287526 11018
@@ -402,6 +413,13 @@ wire $block eco_cell_eco_byte2_data_1 B1 {eco_refused_n}
 wire $block eco_cell_eco_byte2_data_1 B2 {net18311}
 wire $block eco_cell_eco_byte2_data_1 Y eco_byte2_data_1
 
+# CREDIT_LIMIT write to an enabled port out of reset, inverted
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] eco_cell_eco_refused_running_n]
+$inst setLocation 303786 11596
+$inst setPlacementStatus PLACED
+wire $block eco_cell_eco_refused_running_n A {eco_refused_far}
+wire $block eco_cell_eco_refused_running_n Y eco_refused_running_n
+
 # CREDIT_LIMIT bit 2 of the written port, ports 0 to 2, complement
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA222x2_ASAP7_75t_L] eco_cell_eco_limit_2_low_0]
 $inst setLocation 280134 11062
@@ -438,7 +456,7 @@ wire $block eco_cell_eco_limit_2_low_2 Y eco_limit_2_low_2
 
 # CREDIT_LIMIT bit 2 of the written port, inverted
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND3x2_ASAP7_75t_L] eco_cell_eco_limit_2_n]
-$inst setLocation 293418 11425
+$inst setLocation 305418 11425
 $inst setPlacementStatus PLACED
 wire $block eco_cell_eco_limit_2_n A {eco_limit_2_low_0}
 wire $block eco_cell_eco_limit_2_n B {eco_limit_2_low_1}
@@ -447,11 +465,11 @@ wire $block eco_cell_eco_limit_2_n Y eco_limit_2_n
 
 # byte 2 bit 2: the unchanged value of a refused write, else data_q
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_2]
-$inst setLocation 287878 12772
+$inst setLocation 308128 12772
 $inst setPlacementStatus PLACED
-wire $block eco_cell_eco_byte2_data_2 A1 {eco_refused}
+wire $block eco_cell_eco_byte2_data_2 A1 {eco_refused_far}
 wire $block eco_cell_eco_byte2_data_2 A2 {eco_limit_2_n}
-wire $block eco_cell_eco_byte2_data_2 B1 {eco_refused_n}
+wire $block eco_cell_eco_byte2_data_2 B1 {eco_refused_running_n}
 wire $block eco_cell_eco_byte2_data_2 B2 {_15456_}
 wire $block eco_cell_eco_byte2_data_2 Y eco_byte2_data_2
 
@@ -491,7 +509,7 @@ wire $block eco_cell_eco_limit_3_low_2 Y eco_limit_3_low_2
 
 # CREDIT_LIMIT bit 3 of the written port
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster NAND3x1_ASAP7_75t_L] eco_cell_eco_limit_3]
-$inst setLocation 303859 11567
+$inst setLocation 309859 11567
 $inst setPlacementStatus PLACED
 wire $block eco_cell_eco_limit_3 A {eco_limit_3_low_0}
 wire $block eco_cell_eco_limit_3 B {eco_limit_3_low_1}
@@ -500,7 +518,7 @@ wire $block eco_cell_eco_limit_3 Y eco_limit_3
 
 # byte 2 bit 3: the unchanged value of a refused write, else data_q
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] eco_cell_eco_byte2_data_3]
-$inst setLocation 305990 12132
+$inst setLocation 311990 12132
 $inst setPlacementStatus PLACED
 wire $block eco_cell_eco_byte2_data_3 A1 {eco_refused}
 wire $block eco_cell_eco_byte2_data_3 A2 {eco_limit_3}
@@ -508,27 +526,16 @@ wire $block eco_cell_eco_byte2_data_3 B1 {eco_refused_n}
 wire $block eco_cell_eco_byte2_data_3 B2 {net12768}
 wire $block eco_cell_eco_byte2_data_3 Y eco_byte2_data_3
 
-# CREDIT_LIMIT write to an enabled port out of reset, for bit 5 of byte 1
-set inst [odb::dbInst_create $block [[ord::get_db] findMaster AND5x2_ASAP7_75t_L] eco_cell_eco_refused_far]
-$inst setLocation 278286 11596
-$inst setPlacementStatus PLACED
-wire $block eco_cell_eco_refused_far A {eco_addressed_enable}
-wire $block eco_cell_eco_refused_far B {_08586_}
-wire $block eco_cell_eco_refused_far C {_15010_}
-wire $block eco_cell_eco_refused_far D {net10520}
-wire $block eco_cell_eco_refused_far E {net16017}
-wire $block eco_cell_eco_refused_far Y eco_refused_far
-
 # refused write, buffered along the band
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_cell_eco_refusal_1]
-$inst setLocation 230596 9081
+$inst setLocation 240596 9081
 $inst setPlacementStatus PLACED
 wire $block eco_cell_eco_refusal_1 A {eco_refused_far}
 wire $block eco_cell_eco_refusal_1 Y eco_refusal_1
 
 # refused write, buffered along the band
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_cell_eco_refusal_2]
-$inst setLocation 182906 6565
+$inst setLocation 187906 6565
 $inst setPlacementStatus PLACED
 wire $block eco_cell_eco_refusal_2 A {eco_refusal_1}
 wire $block eco_cell_eco_refusal_2 Y eco_refusal_2

@@ -376,7 +376,8 @@ proc restore_fill {block} {
         set inst [odb::dbInst_create $block $master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
-        $inst setPlacementStatus $status
+        # fixed, so that a later legalization cannot move it
+        $inst setPlacementStatus FIRM
         $inst setSourceType $source
     }
 }
@@ -418,17 +419,64 @@ set held_at [clock milliseconds]
 # ============================================================================
 
 # Where the router leaves a marker at an added cell's pins, that cell moves
-# on to its next place and the patch's nets are routed again, up to five
-# times.
+# on to its next place and the patch's nets are routed again, up to eight
+# times in all.
 set markers_file $results/eco_route_drc.rpt
 set reroutes 0
 while {1} {
     file delete $markers_file
     set_routing_layers -signal $bottom-$top
     global_route -verbose
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc $markers_file -droute_end_iter 64 -verbose 1
-    if {![file exists $markers_file] || [llength $added] == 0 || $reroutes >= 5} {
+    # The router judges pin access for each placed instance on its own, and
+    # can find none for an added cell that the pin access check passed. It
+    # then stops at once, naming the cell in its log (ECO_LOG), and that cell
+    # moves on to its next place; without the log, every added cell does.
+    if {[catch {detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+                    -output_drc $markers_file -droute_end_iter 64 -verbose 1} failure]} {
+        if {![string match *DRT-0073* $failure] || [llength $added] == 0 || $reroutes >= 8} {
+            error $failure
+        }
+        set shut {}
+        if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+            set listing [open $::env(ECO_LOG)]
+            set text [read $listing]
+            close $listing
+            # only what the last routing wrote
+            set last [string last "eco_route: reroute" $text]
+            if {$last >= 0} {
+                set text [string range $text $last end]
+            }
+            foreach {match name} [regexp -all -inline {No access point for (\S+)/} $text] {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL" && [lsearch -exact $added $inst] >= 0} {
+                    lappend shut $inst
+                }
+            }
+        }
+        if {[llength $shut] == 0} {
+            set shut $added
+        }
+        set shut [lsort -unique $shut]
+        incr reroutes
+        puts "eco_route: reroute $reroutes, moving [llength $shut] added cells without pin access"
+        foreach inst [$block getInsts] {
+            if {[string match ECO_FILL_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        foreach inst $shut {
+            move_on $block $inst
+        }
+        foreach name [dict keys $changed] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        settle_added $block 1
+        continue
+    }
+    if {![file exists $markers_file] || [llength $added] == 0 || $reroutes >= 8} {
         break
     }
     set units [$block getDbUnitsPerMicron]
