@@ -249,6 +249,24 @@ eco-clock-figures:
 eco-tile-ir:
 	$(MAKE) tile-ir TOP_IR_RUN=build/signoff/banff_rtr_eco/ir TILE_IR_DIR=$(ECO_LAYOUT_DIR)/tile_ir
 
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The change's cells and wires over the base: the band from bit 5 of byte 1
+# to the configuration registers, and the registers' corner of the strip.
+# Added cells red, spare gates taken orange, other spares brown, wires blue.
+.PHONY: eco-pictures
+ECO_PICTURES := $(ECO_LAYOUT_DIR)/pictures
+eco_map = $(PYTHON_EXE) scripts/eco_map.py --def $(ECO_FLOW_DIR)/6_final.def \
+              $(addprefix --lef ,$(CELL_LEFS)) --nets $(ECO_FLOW_DIR)/eco_nets.txt \
+              --cells $(ECO_FLOW_DIR)/eco_cells.txt
+
+eco-pictures: $(ECO_FLOW_DIR)/6_final.def
+	@mkdir -p $(ECO_PICTURES)
+	$(eco_map) --window 125,0,345,32 --out $(ECO_PICTURES)/banff_rtr_eco_band.png --width 1800
+	$(eco_map) --window 272,0,336,30 --out $(ECO_PICTURES)/banff_rtr_eco_config.png --width 1200
+
 eco-layout: eco-base eco-route eco-gds eco-spef
 	@cat $(ECO_FLOW_DIR)/eco_route.rpt
 	@head -5 $(ECO_FLOW_DIR)/splice.rpt | tail -2

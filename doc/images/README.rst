@@ -29,11 +29,17 @@ banff_rtr_spares.png      ``make               the top's spare groups, gates ora
                           spare-pictures``     flops red, over the tiles in blue (R023)
 banff_tile_spares.png     ``make               the tile's spare groups (R023)
                           spare-pictures``
+banff_rtr_eco_band.png    ``make               the credit-limit ECO along the south band:
+                          eco-pictures``       added cells red, spare gates taken orange,
+                                               other spares brown, patch wires blue (R025)
+banff_rtr_eco_config.png  ``make               the same, at the configuration registers
+                          eco-pictures``       (R025)
 ========================= ==================== ===========================================
 
 The routed pictures are drawn by ``flow/banff_tile/picture.tcl`` and
 ``flow/banff_rtr/picture.tcl`` and scaled to 800 and 1600 pixels wide with
 ImageMagick's ``convert -resize``; the tile's picture of R023 is committed
-at the size that the flow drew it. The spare pictures are drawn by
+at the size that the flow drew it. The ECO pictures are drawn by ``scripts/eco_map.py`` from the changed top's
+DEF. The spare pictures are drawn by
 ``scripts/spare_map.py`` with KLayout. The IR maps come from
 ``scripts/tile_ir.py``.
