@@ -370,9 +370,10 @@ output (banff-rtr specification, section 13). The plan was reviewed
 against the requirements, the architecture and the run records of release
 1.1, with cases worked through the routed layouts and the interface.
 Findings D1 to D9 follow. Release 1.2's spares are judged in R022 and R023;
-the ECO's own run, which covers D1, D5 to D7 and the bench part of D4, is
-listed in runs/ once it has run, and the signoff/pending list names what
-is still open.
+the ECO's runs, which cover D1, D5 and D6 and the bench part of D4, are
+R024 (on spare gates alone) and R025 (with added cells), and the
+signoff/pending list names what is still open. No change used a spare
+flop, so D7 has had no run.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +400,10 @@ is still open.
        global route runs over the design and no post-route hook runs. The
        frozen check holds M6 to M9, and the ECO's goals are no cell added,
        removed or moved and no more nets rerouted than the patch touches.
-     - The ECO's run: frozen check figures, sign-off slack at FF and SS on
-       the changed database, ``make clock-figures`` before and after
+     - R025: frozen check (M6 to M9 unchanged, 138 nets rerouted; 46
+       cells added, listed in signoff/pending), sign-off's hold at FF +0.3
+       ps against the base's +0.5 ps, and ``make eco-clock-figures`` equal
+       to R023's clock figures
    * - D2
      - A dont_touch spare flop stops the tree builder. Spares are placed
        after global placement and the tree is built later, and the tree
@@ -445,7 +448,7 @@ is still open.
        OpenROAD does not read its format.
      - minor
      - The rebuilt base's final DEF is the start.
-     - The ECO's sign-off run, frozen check
+     - R024 and R025, frozen check from the rebuilt base's DEF
    * - D6
      - A rule that only spare and tie cells change their connections
        forbids the change itself. The patch must move the loads of the
@@ -455,8 +458,9 @@ is still open.
      - A change is metal-only when no base cell changes its master, place
        or orientation and the pins, pin order and outline are kept. New
        connections may reach the inputs of base cells.
-     - The ECO's sign-off run, frozen check with base_layers, pins,
-       pin_order and outline
+     - R024 (base_layers, pins, pin_order and outline unchanged) and R025
+       (pins, pin order and outline unchanged; base_layers fails on the
+       added cells, listed in signoff/pending)
    * - D7
      - The nearest clock leaf of a used spare flop is usually gated. About
        84% of a tile's flops sit behind entry or output clock gates, so a

@@ -575,6 +575,20 @@ and the scan order view is written again. After such a change the netlist,
 the SPEF and the GDS of the changed level are delivered again, with
 unchanged pins, outline and clock figures.
 
+The credit-limit protection planned as release 1.3 is such a change, and
+it could not be made in metal only (R024, R025). Its per-port write gating
+uses 16 spare gates; byte 2 of the response and bit 5 of byte 1 take 46
+added cells and 2 spare gates, because a correction built of the groups'
+two-input gates misses setup at SS by 301.7 to 590.2 ps. The added cells
+are legalized beside their inputs with every base cell fixed, and only the
+fill under them changes; the clock trunk, the tiles' pins and M6 to M9 keep
+their base wiring. After it, integration takes the top's new netlist, SPEF
+and GDS (``make eco-handoff``); the top's LEF, pins, pin order, outline,
+port budgets and clock figures are release 1.2's, and software reads bit 5
+of byte 1 of a configuration response as the refusal of a CREDIT_LIMIT
+write to an enabled output (banff-rtr interface of the patched copy,
+section 5.2).
+
 11. Open items
 ==============
 
@@ -593,8 +607,9 @@ extractions at tile pins     R023  1 ps          sign-off's 10.0 to 14.7 ps late
                                                  router's, met on sign-off's own slack
 derate part of the skew      R023  40 ps share   43.2 ps, total skew 110.8 ps of 120
 tile's own clock spread      R023  60 ps share   63.1 ps in sign-off's extraction
-credit-limit change as ECO   R024  setup 0 ps    -310.8 ps at SS on response byte 2, metal-only
-                                                 and equivalent; release 1.3 not made
+credit-limit change as ECO   R025  metal only    46 added cells and 253 base-layer changes
+                                                 (frozen check); setup +13.8 ps, hold +0.3 ps;
+                                                 release 1.3's clean-clone run not finished
 tile mutants, own bench      R021  0 survivors   2 of 30 (scan_en at two clock gates), caught
                                                  by the tile's scan_enable run
 scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified

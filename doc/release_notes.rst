@@ -1,12 +1,38 @@
 .. ===========================================================================
-.. release_notes.rst   banff-rtr releases 1.2, 1.1 and 1.0
+.. release_notes.rst   banff-rtr releases 1.3 (not made), 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==============================
 banff-rtr release notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3 (not made)
+=========================
+
+Release 1.3 adds the credit-limit protection: a write to CREDIT_LIMIT[p]
+while PORT_ENABLE[p] is 1 changes nothing, and its response sets bit 5 of
+byte 1 (refused), with byte 2 giving the unchanged value (banff-rtr
+interface and specification of the patched copy, made by ``make
+eco-source`` from eco/credit_limit). It is made on the release 1.2 base as
+a change on the routed database, with 46 added cells and 18 spare gates:
+three attempts on spare gates alone missed setup at SS by 301.7 to 590.2 ps
+(R024). On the working tree's build (R025) the changed top meets setup
+(+13.8 ps at SS) and hold (+0.3 ps at FF) under sign-off, equivalence with
+the resynthesized patched RTL is proved, its clock figures and each tile's
+IR drop equal release 1.2's, and sign-off's frozen check fails on the base
+layers (253 changes), which ``signoff/pending`` lists. The release is the
+commit that lands the clean-clone ``make signoff`` applying the change,
+which has not finished.
+
+What integration must redo for 1.3: software reads bit 5 of byte 1 of a
+configuration response (refused) and runs the remap procedure of the
+interface, which writes CREDIT_LIMIT after its wait for PORT_IDLE; the
+top's netlist, SPEF and GDS are new (``make eco-handoff``); the top's base
+layers change under 46 cells and the fill around them; pins, pin order,
+outline, port budgets and clock figures do not change; the tile does not
+change.
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds spare cell groups to the base layers of both levels, with
@@ -15,7 +41,7 @@ metal only. Its figures come from a run of ``make signoff`` from a clean
 clone with an empty build folder and HOME (R023, sources of commit
 2eb302f), the first whole run of the Makefile as corrected after R021.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed in the following table with their reasons.
@@ -46,7 +72,7 @@ The changes are listed in the following table with their reasons.
      - The whole run takes about 2.6 hours, most of it the top's audit
        checks, which time out.
 
-1.2 Integration
+2.2 Integration
 ---------------
 
 Integration takes the new GDS, netlists, SPEF and timing views of both
@@ -54,7 +80,7 @@ levels. Pins, pin order, outline and the port budgets do not change. The
 spare cells, their names and the way a change uses them are given in
 banff-rtr integration notes, section 10. The clock balance of the link controllers must be taken again from the mean arrival at the strip's registers, 539.0 ps at SS, 403.9 ps at TT and 327.4 ps at FF in sign-off's extraction (541.9, 406.4 and 329.3 ps in release 1.1), and the insertion delay is 604.6 ps at SS (R023, integration notes, section 2).
 
-1.3 Sign-off state
+2.3 Sign-off state
 ------------------
 
 The sign-off state of each level in R023 is listed in the following
@@ -73,9 +99,9 @@ The top's hold is +0.5 ps at FF and its setup +14.0 ps at SS under
 sign-off, the IR drop from the bumps 1.477% on VDD and 1.675% on VSS against 1.9%, and the power
 186.84 mW. The change planned as release 1.3, the refusal of a
 CREDIT_LIMIT write to an enabled output, stands on this base in eco/ but
-misses setup by 310.8 ps, so release 1.3 was not made (R024).
+misses setup by 310.8 ps in metal only (R024); section 1 gives its state.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 changes the clock trunk, the clock budgets, the share of the
@@ -84,7 +110,7 @@ IR-drop limit, the strip's pin edges and the tile's testbench of release
 with an empty build folder (R021, sources of commit b2342b0), whose top
 layout is R020's.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed in the following table with their reasons.
@@ -154,7 +180,7 @@ The changes are listed in the following table with their reasons.
        of its branches and 25 of 30 mutants (R017), because the strip never
        drives either of the tile's branch points into its default arm.
 
-2.2 Integration
+3.2 Integration
 ---------------
 
 Integration must redo two steps of release 1.0. The clock balance of the
@@ -169,7 +195,7 @@ ps at TT and 329.3 ps at FF in sign-off's extraction (538.2, 402.2 and
 325.1 ps in the router's), against 508.2 ps at SS in release 1.0, and the
 insertion delay is 597.5 ps at SS (R021).
 
-2.3 Sign-off state
+3.3 Sign-off state
 ------------------
 
 The sign-off state of each level in R021 is listed in the following
@@ -191,7 +217,7 @@ corrected in commit 1c58860). The top's hold is +0.6 ps at FF and its setup
 +19.6 ps at SS under sign-off, the IR drop from the bumps 1.474% on VDD and
 1.670% on VSS against 1.9%, and the power 186.60 mW.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the first delivery of banff-rtr to chip integration: the
@@ -207,7 +233,7 @@ The figures of this release come from one run of ``make signoff`` from a
 clean clone with an empty build folder (R017 in runs/), at the commit that
 is tagged v1.0 (sources of commit e8b12e7) names.
 
-3.1 Sign-off state
+4.1 Sign-off state
 ------------------
 
 The sign-off state of each level is listed in the following table.
@@ -220,7 +246,7 @@ banff_rtr  SIGNOFF OPEN, 25 passed; open: slack, clocks, sdc, constrained,
            exceptions, each a pending row whose reason starts with tool:
 ========== ================================================================
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The open items are listed with their figures in the README, section 3, and
@@ -231,7 +257,7 @@ and port offset (35.4 ps) in sign-off's extraction, the root stage (79.1 of
 top's bench alone, the surviving mutants, the scan crossing listed as
 static, and the rx credit pins on the north edge.
 
-3.3 Rebuilding
+4.3 Rebuilding
 --------------
 
 The release is rebuilt from its own checkout and the installed tools, which
@@ -241,7 +267,7 @@ project's own checks, and ``make handoff`` collects the views. The whole
 run took 2 h 50 min on 8 cores. ``make ci`` is the shorter check that runs
 on every change.
 
-3.4 Changes since the first layouts
+4.4 Changes since the first layouts
 -----------------------------------
 
 The main changes of the closure, after the RTL was frozen, are listed in

@@ -46,14 +46,17 @@ R022  banff_rtr  5       slack (sign-off)  +14.0  0     +0.5  n/a      0     7,3
 R023  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R023  banff_rtr  5       sign-off (whole)  +14.0  0     +0.5  n/a      0     7,397     60,448
 R024  banff_rtr  5       ECO (--only)      -310.8 n/a   +0.4  n/a      n/a   n/a       60,448
+R025  banff_rtr  5       ECO (--only)      +13.8  0     +0.3  n/a      0     7,403     60,494
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012, R014, R016 and R018 to R024 (top) the area and cells are the strip's and bands' alone; the eight tiles are
+For R003, R007, R011, R012, R014, R016 and R018 to R025 (top) the area and cells are the strip's and bands' alone; the eight tiles are
 macros. From R022 on the area and cells count the spare cells (600 a
 tile, 1,248 at the top). R024's setup and hold are sign-off's on the
-changed top, judged with ``--only``; its TNS was not recorded. R001 gives the DEPTH 4 figures in the table and the others in its
+changed top, judged with ``--only``; its TNS was not recorded. R025's are
+sign-off's on the top changed with 46 added cells, judged with ``--only``
+without the four audit checks; its cells count the added ones. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005, R008, R015, R016 and R018 to R020 counts gcell edges over the derated capacity
 that still have free physical tracks; detailed routing is clean on both.
 
@@ -93,3 +96,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R022_spare_cells
    R023_release_1_2
    R024_eco_credit_limit
+   R025_eco_credit_limit_closed
