@@ -277,6 +277,10 @@ eco-layout: eco-base eco-route eco-gds eco-spef
 
 # One placed cell moved: the line that differs
 eco_move_cell = awk '!moved && /\+ PLACED \( [0-9]+ / { sub(/\+ PLACED \( [0-9]+/, "&4"); moved = 1 } 1'
+# One base cell moved in the scratch session's DEF, where the base's cells
+# are fixed and the added ones placed
+eco_move_base_cell = awk '!moved && /^ *- / && $$2 !~ /^(eco_cell_|ECO_FILL_)/ && \
+                          /\+ (PLACED|FIXED) \( [0-9]+ / { sub(/\( [0-9]+/, "&4"); moved = 1 } 1'
 
 # $(call eco_must_fail,NAME,COMMAND,MESSAGE): COMMAND fails and says MESSAGE
 define eco_must_fail
@@ -295,14 +299,29 @@ base-def-fault: $(ECO_BASE_DIR)/6_final.def
 	$(call eco_must_fail,base-def-fault,$(call eco_check_base,$(ECO_FAULT_DIR)/base.def),is not the released base)
 
 # Three bad routes: the patch with M3 as the lowest layer, which leaves the
-# pins' M2 access shapes outside the routing layers, the patch with every
-# clock net given a rule spacing wider than the die, and a patch that takes
-# the first connected input it finds off its net
+# pins' M2 access shapes outside the routing layers, a patch that takes the
+# first connected input it finds off its net, and the spare-gate patch of
+# R024 with every clock net given a rule spacing wider than the die (with
+# added cells, legalizing among the fences of every clock wire runs out of
+# memory)
 eco-route-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH)
 	$(call eco_need,ECO_PATCH)
 	@mkdir -p $(ECO_FAULT_DIR)/route $(ECO_FAULT_DIR)/spacing $(ECO_FAULT_DIR)/floating
 	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/route,M3-M5,$(ECO_PATCH)),routing fails)
-	@printf '%s\n' 'source $(abspath $(ECO_PATCH))' \
+	@printf '%s\n' 'set block [ord::get_db_block]' \
+	    'foreach inst [$$block getInsts] {' \
+	    '    foreach iterm [$$inst getITerms] {' \
+	    '        if {[$$iterm isInputSignal] && [$$iterm getNet] ne "NULL"} {' \
+	    '            $$iterm disconnect' \
+	    '            return' \
+	    '        }' \
+	    '    }' \
+	    '}' > $(ECO_FAULT_DIR)/floating/patch.tcl
+	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/floating,$(ECO_LAYERS),$(ECO_FAULT_DIR)/floating/patch.tcl),on no net)
+	$(PYTHON) eco/credit_limit/gate_patch.py --spares-only --netlist $(ECO_BASE_NETLIST) \
+	    --def $(ECO_BASE_DIR)/6_final.def --out $(ECO_FAULT_DIR)/spacing/spares.tcl \
+	    > $(ECO_FAULT_DIR)/spacing/spares.txt
+	@printf '%s\n' 'source $(abspath $(ECO_FAULT_DIR))/spacing/spares.tcl' \
 	    'set block [ord::get_db_block]' \
 	    'set rule [odb::dbTechNonDefaultRule_create $$block eco_fault_rule]' \
 	    'foreach layer {M2 M3 M4 M5} {' \
@@ -315,24 +334,15 @@ eco-route-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH)
 	    '    }' \
 	    '}' > $(ECO_FAULT_DIR)/spacing/patch.tcl
 	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/spacing,$(ECO_LAYERS),$(ECO_FAULT_DIR)/spacing/patch.tcl),misses of a held)
-	@printf '%s\n' 'set block [ord::get_db_block]' \
-	    'foreach inst [$$block getInsts] {' \
-	    '    foreach iterm [$$inst getITerms] {' \
-	    '        if {[$$iterm isInputSignal] && [$$iterm getNet] ne "NULL"} {' \
-	    '            $$iterm disconnect' \
-	    '            return' \
-	    '        }' \
-	    '    }' \
-	    '}' > $(ECO_FAULT_DIR)/floating/patch.tcl
-	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/floating,$(ECO_LAYERS),$(ECO_FAULT_DIR)/floating/patch.tcl),on no net)
 
 # A scratch DEF in which the patch also moved a cell
 splice-def-fault: $(ECO_FLOW_DIR)/eco_route.def
 	@mkdir -p $(ECO_FAULT_DIR)
-	$(eco_move_cell) $< > $(ECO_FAULT_DIR)/eco_route.def
+	$(eco_move_base_cell) $< > $(ECO_FAULT_DIR)/eco_route.def
 	$(call eco_must_fail,splice-def-fault,$(PYTHON) scripts/splice_def.py \
 	    --base $(ECO_BASE_DIR)/6_final.def --routed $(ECO_FAULT_DIR)/eco_route.def \
-	    --nets $(ECO_FLOW_DIR)/eco_nets.txt --out $(ECO_FAULT_DIR)/6_final.def \
+	    --nets $(ECO_FLOW_DIR)/eco_nets.txt --cells $(ECO_FLOW_DIR)/eco_cells.txt \
+	    --out $(ECO_FAULT_DIR)/6_final.def \
 	    --report $(ECO_FAULT_DIR)/splice.rpt,moved or changed its master and is not listed)
 
 # The spliced DEF merged with a layer file written for a folder one level

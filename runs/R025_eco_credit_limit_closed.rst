@@ -272,5 +272,14 @@ not written again: the change touches no path from or to a port.
 - Release 1.3 needs ``make signoff`` from a clean clone, which rebuilds the
   base and applies the ECO. It was started at commit 41297b6 at 12:45 UTC
   and was still running when this record was written.
-- The ECO's faults of R024 (``make eco-route-fault``, ``splice-def-fault``,
-  ``eco-gds-fault``, ``base-def-fault``) were not run again on this patch.
+- The ECO's faults were run again on this patch after the sign-off run.
+  ``base-def-fault``, ``splice-def-fault`` (now moving a base cell of the
+  scratch DEF and passing the cell list), ``eco-gds-fault`` and
+  ``eco-handoff-fault`` fail as they must. Of ``eco-route-fault``'s three
+  bad routes, the route on M3 to M5 (737 wires off the layers) and the
+  patch that leaves an input on no net fail as they must; the third, every
+  clock net given a rule spacing wider than the die, is a listed miss: on
+  this patch its legalization among the fences of every clock wire ran out
+  of memory, and on R024's spare-gate patch global routing now stops on the
+  fences (GRT-0116) before the rule-spacing check is reached. The check
+  that it tests stands unchanged since R024, where it was seen to fail.

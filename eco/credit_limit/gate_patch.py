@@ -370,8 +370,10 @@ def refusal_on_spares(cells, nets, places, gate, register_pin, copy_of, local, m
     # ------------------------------------------------------------------------
 
     # The refusal is formed beside the configuration registers and driven
-    # along the band to the bit's register beside tile 1, by two strong added
-    # buffers, or else by spare buffers about 30 um apart.
+    # along the band to the bit's register beside tile 1 by spare buffers
+    # about 30 um apart.
+    bit5 = f"{CONFIG}.response_byte_q[1][5]$_DFFE_PP_"
+    bit0 = f"{CONFIG}.response_byte_q[1][0]$_DFFE_PP_"
     running = cells[driver(nets, cells[bit0][1]["D"])][1]["A1"]
     not_access = register_pin(f"{CONFIG}.access_q$_DFF_P_")
     if not local(running):
