@@ -267,11 +267,14 @@ not written again: the change touches no path from or to a port.
 - The four audit checks on the changed top were not run (section 0). The
   base's were run again in this session (``signoff run
   signoff/banff_rtr.toml --only sdc,constrained,exceptions,clocks``):
-  it was still running when this record was written, and is reported in
-  the README when it ends.
+  started at 11:54 UTC, it was still running at 14:39 UTC, without a
+  verdict.
 - Release 1.3 needs ``make signoff`` from a clean clone, which rebuilds the
-  base and applies the ECO. It was started at commit 41297b6 at 12:45 UTC
-  and was still running when this record was written.
+  base and applies the ECO. It was started at commit 41297b6 at 12:45 UTC.
+  By 14:39 its tile had passed with ``--release`` (SIGNOFF PASS, 27
+  passed), its rebuilt base equalled R023's DEF by checksum, its patch
+  equalled the committed one and its route gave the same 2,086.24 um; the
+  sign-off runs of the base top and the changed top were still running.
 - The ECO's faults were run again on this patch after the sign-off run.
   ``base-def-fault``, ``splice-def-fault`` (now moving a base cell of the
   scratch DEF and passing the cell list), ``eco-gds-fault`` and
