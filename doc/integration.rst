@@ -609,7 +609,7 @@ derate part of the skew      R023  40 ps share   43.2 ps, total skew 110.8 ps of
 tile's own clock spread      R023  60 ps share   63.1 ps in sign-off's extraction
 credit-limit change as ECO   R025  metal only    46 added cells and 253 base-layer changes
                                                  (frozen check); setup +13.8 ps, hold +0.3 ps;
-                                                 release 1.3's clean-clone run not finished
+                                                 release 1.3 made from a clean clone (R026)
 tile mutants, own bench      R021  0 survivors   2 of 30 (scan_en at two clock gates), caught
                                                  by the tile's scan_enable run
 scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified

@@ -1,13 +1,13 @@
 .. ===========================================================================
-.. release_notes.rst   banff-rtr releases 1.3 (not made), 1.2, 1.1 and 1.0
+.. release_notes.rst   banff-rtr releases 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==============================
 banff-rtr release notes
 ==============================
 
-1. Release 1.3 (not made)
-=========================
+1. Release 1.3
+==============
 
 Release 1.3 adds the credit-limit protection: a write to CREDIT_LIMIT[p]
 while PORT_ENABLE[p] is 1 changes nothing, and its response sets bit 5 of
@@ -21,8 +21,10 @@ three attempts on spare gates alone missed setup at SS by 301.7 to 590.2 ps
 the resynthesized patched RTL is proved, its clock figures and each tile's
 IR drop equal release 1.2's, and sign-off's frozen check fails on the base
 layers (253 changes), which ``signoff/pending`` lists. The release is the
-commit that lands the clean-clone ``make signoff`` applying the change,
-which has not finished.
+commit that lands the clean-clone ``make signoff`` applying the change
+(R026, sources of commit 41297b6, 12:45 to 15:39 UTC, status 0): the tile
+SIGNOFF PASS with ``--release``; the base top and the changed top SIGNOFF
+OPEN, open only on their pending rows.
 
 What integration must redo for 1.3: software reads bit 5 of byte 1 of a
 configuration response (refused) and runs the remap procedure of the

@@ -275,6 +275,7 @@ not written again: the change touches no path from or to a port.
   passed), its rebuilt base equalled R023's DEF by checksum, its patch
   equalled the committed one and its route gave the same 2,086.24 um; the
   sign-off runs of the base top and the changed top were still running.
+  It ended at 15:39 with status 0 (R026).
 - The ECO's faults were run again on this patch after the sign-off run.
   ``base-def-fault``, ``splice-def-fault`` (now moving a base cell of the
   scratch DEF and passing the cell list), ``eco-gds-fault`` and

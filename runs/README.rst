@@ -47,11 +47,13 @@ R023  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,0
 R023  banff_rtr  5       sign-off (whole)  +14.0  0     +0.5  n/a      0     7,397     60,448
 R024  banff_rtr  5       ECO (--only)      -310.8 n/a   +0.4  n/a      n/a   n/a       60,448
 R025  banff_rtr  5       ECO (--only)      +13.8  0     +0.3  n/a      0     7,403     60,494
+R026  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R026  banff_rtr  5       ECO (whole)       +13.8  0     +0.3  n/a      0     7,403     60,494
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
 sign-off's, which reads the trunk at default width; the router's is +1.7 ps.
-For R003, R007, R011, R012, R014, R016 and R018 to R025 (top) the area and cells are the strip's and bands' alone; the eight tiles are
+For R003, R007, R011, R012, R014, R016 and R018 to R026 (top) the area and cells are the strip's and bands' alone; the eight tiles are
 macros. From R022 on the area and cells count the spare cells (600 a
 tile, 1,248 at the top). R024's setup and hold are sign-off's on the
 changed top, judged with ``--only``; its TNS was not recorded. R025's are
@@ -97,3 +99,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R023_release_1_2
    R024_eco_credit_limit
    R025_eco_credit_limit_closed
+   R026_release_1_3

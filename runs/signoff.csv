@@ -13,6 +13,20 @@ banff_rtr,power_mw,186.843
 banff_rtr,setup_slack_ns,0.01395
 banff_rtr,synth_cells,35351
 banff_rtr,wire_length_um,452563
+banff_rtr_eco,bench_head_latency_cycles,6
+banff_rtr_eco,bench_peak_throughput_pct,100
+banff_rtr_eco,bench_uniform_throughput_pct,64
+banff_rtr_eco,bench_virus_window_end_ns,1846
+banff_rtr_eco,bench_virus_window_start_ns,246
+banff_rtr_eco,cell_area_um2,7402.92
+banff_rtr_eco,core_area_um2,75479.2
+banff_rtr_eco,die_area_um2,75821.5
+banff_rtr_eco,hold_slack_ns,0.000296
+banff_rtr_eco,period_ns,0.8
+banff_rtr_eco,power_mw,186.849
+banff_rtr_eco,setup_slack_ns,0.01379
+banff_rtr_eco,synth_cells,35430
+banff_rtr_eco,wire_length_um,454156
 banff_tile,cell_area_um2,5087.03
 banff_tile,core_area_um2,6661.66
 banff_tile,die_area_um2,6845.83
