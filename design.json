@@ -38,7 +38,8 @@
       "+test=reset",
       "+test=routing +cases=1",
       "+test=starvation",
-      "+test=enable"
+      "+test=enable",
+      "+test=limit"
     ]
   },
   "spec": "doc/specification.rst",

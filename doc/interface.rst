@@ -253,8 +253,8 @@ response word, whose bytes are listed in the following table.
 Byte   Field
 ====== ================================================================
 0      register address, as in the request
-1      bit 0: write, as in the request; bit 6: 1 if the address names no
-       register; bit 7: 1
+1      bit 0: write, as in the request; bit 5: 1 if the write was refused
+       (section 5.2); bit 6: 1 if the address names no register; bit 7: 1
 2      the register's value after the access (0 for an unknown address)
 3 to 7 0
 ====== ================================================================
@@ -279,10 +279,20 @@ Address Register          Width Reset      Function
 
 A write that sets a PORT_ENABLE bit from 0 to 1 reloads the three credit
 counters of that output from CREDIT_LIMIT[p]. A write of CREDIT_LIMIT alone
-changes no counter, so CREDIT_LIMIT[p] must be written only while
-PORT_ENABLE[p] is 0. Until the bit is set again, PORT_IDLE compares the
-counters with the new limit. DIM_MAP must map the dimensions in use onto distinct
-ports from 0 to 6. The router does not check this.
+changes no counter. A counter left at the old limit never equals the new
+one, so the output's adaptive VCs would not be allocatable and PORT_IDLE[p]
+would stay 0 until the port was disabled and enabled again. A write to
+CREDIT_LIMIT[p] while PORT_ENABLE[p] is 1 is therefore refused. It changes
+nothing, and its response has bit 5 of byte 1 set and the unchanged value in
+byte 2. This holds for output 7 too, and from the first cycle after a reset,
+because PORT_ENABLE resets to 0xFF. No other access is refused.
+
+A write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is 0 is accepted, and until
+the bit is set again PORT_IDLE[p] compares the counters with the new limit.
+A limit written before the port has drained keeps PORT_IDLE[p] at 0 until
+the enable bit is set, because the returning credits take the counters back
+to the old limit. DIM_MAP must map the dimensions in use onto distinct ports
+from 0 to 6. The router does not check this.
 
 5.3 Order of accesses
 ---------------------
@@ -298,8 +308,9 @@ through the cycle in which its response is granted output 7, so that accesses ar
 answered in the order in which they arrived. The other VCs of input 7 keep
 competing meanwhile.
 
-A read after a write to the same register returns the written value. Two
-accesses to one register are made in their order of arrival.
+A read after a write to the same register returns the written value, or
+the unchanged value if the write was refused. Two accesses to one register
+are made in their order of arrival.
 
 Let a flit be driven on VC 0 of ``rx7`` in cycle n. From cycle n+2 until
 that VC is empty, no access is outstanding and every route has been
@@ -328,8 +339,14 @@ accesses on input 7.
    heads from being granted (section 5.3), and the port would never drain.
    At the other end of the link the same procedure runs.
 3. Remap the optical switch.
-4. Write DIM_MAP.
+4. Write DIM_MAP, and CREDIT_LIMIT[p] if the buffers at the new far end
+   hold another number of flits.
 5. Set the PORT_ENABLE bit, which reloads the output's credit counters.
+
+CREDIT_LIMIT is written only after step 2. A limit written while the port
+is still enabled is refused, and one written after step 1 but before the
+port has drained keeps PORT_IDLE[p] at 0 (section 5.2), so step 2 would
+never end.
 
 Heads that wait for a disabled output keep waiting, and are routed again by
 the new map once it is written (section 4.1). For a swap of two ports, both

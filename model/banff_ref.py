@@ -39,10 +39,11 @@ WIDTH_CREDIT_LIMIT = 4
 WIDTH_PORT_ENABLE  = 8
 
 RESPONSE_WRITE   = 0x01
+RESPONSE_REFUSED = 0x20
 RESPONSE_UNKNOWN = 0x40
 RESPONSE_MARK    = 0x80
 
-Response = namedtuple("Response", "address write unknown data")
+Response = namedtuple("Response", "address write unknown data refused")
 Choices = namedtuple("Choices", "legal zero_load")
 
 
@@ -72,8 +73,9 @@ def request_word(address, write, data=0):
     return (address & 0xFF) | (int(bool(write)) << 8) | ((data & 0xFF) << 16)
 
 
-def response_word(address, write, unknown, data):
+def response_word(address, write, unknown, data, refused=False):
     status = RESPONSE_MARK | (RESPONSE_UNKNOWN if unknown else 0)
+    status |= RESPONSE_REFUSED if refused else 0
     status |= RESPONSE_WRITE if write else 0
     return (address & 0xFF) | (status << 8) | ((data & 0xFF) << 16)
 
@@ -83,7 +85,8 @@ def decode_response(word):
     return Response(address=word & 0xFF,
                     write=bool(status & RESPONSE_WRITE),
                     unknown=bool(status & RESPONSE_UNKNOWN),
-                    data=(word >> 16) & 0xFF)
+                    data=(word >> 16) & 0xFF,
+                    refused=bool(status & RESPONSE_REFUSED))
 
 
 def pack_sideband(vc, head, tail, dest=0, endpoint=0, valid=True):
@@ -216,7 +219,15 @@ class Router:
             return self.port_idle
         return 0
 
+    def refuses_write(self, address):
+        # A limit that an enabled output's counters were not loaded from
+        # would keep its adaptive VCs and PORT_IDLE bit false.
+        return (ADDR_CREDIT_LIMIT <= address < ADDR_CREDIT_LIMIT + PORTS
+                and self.enabled(address - ADDR_CREDIT_LIMIT))
+
     def write_register(self, address, data):
+        if self.refuses_write(address):
+            return
         if address == ADDR_NODE_ID:
             self.node_id = data & mask(WIDTH_NODE_ID)
         elif ADDR_DIM_MAP <= address < ADDR_DIM_MAP + DIMENSIONS:
@@ -237,10 +248,12 @@ class Router:
         write = bool(word >> 8 & 1)
         data = (word >> 16) & 0xFF
 
+        refused = write and self.refuses_write(address)
         if write:
             self.write_register(address, data)
         unknown = not self.known_address(address)
-        return response_word(address, write, unknown, self.read_register(address))
+        return response_word(address, write, unknown, self.read_register(address),
+                             refused)
 
     def response_vc(self):
         return self.local_vc_choice()

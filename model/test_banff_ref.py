@@ -60,6 +60,7 @@ def test_request_word_from_flit_low_bytes():
 
 # banff-rtr interface, section 5.1
 def test_response_word_layout(router):
+    write(router, 0x30, 0xF7)
     word = router.configure(0x23, True, 0x16)
     assert word == 0x06_81_23
     flit = flit_from_word(word)
@@ -70,6 +71,7 @@ def test_response_word_layout(router):
 
     response = decode_response(router.configure(0x23))
     assert (response.write, response.unknown, response.data) == (False, False, 6)
+    assert not response.refused
 
 
 # banff-rtr interface, sections 5.1 and 5.2
@@ -90,6 +92,7 @@ def test_write_drops_upper_bits(router):
     assert write(router, 0x00, 0xD5).data == 0x55
     assert router.node_id == 0x55
     assert write(router, 0x14, 0xFB).data == 3
+    assert write(router, 0x30, 0xBF).data == 0xBF
     assert write(router, 0x26, 0x37).data == 7
     assert write(router, 0x30, 0xFF).data == 0xFF
     assert read(router, 0x00).data == 0x55
@@ -120,9 +123,9 @@ def test_port_idle_follows_owners_credits_and_inputs(router):
 
 # banff-rtr interface, section 5.2
 def test_port_idle_compares_counters_with_credit_limit(router):
+    write(router, 0x30, 0xFB)
     write(router, 0x22, 3)
     assert read(router, 0x31).data == 0xFB
-    write(router, 0x30, 0xFB)
     write(router, 0x30, 0xFF)
     assert router.credits[2] == [3, 3, 3]
     assert read(router, 0x31).data == 0xFF
@@ -131,10 +134,9 @@ def test_port_idle_compares_counters_with_credit_limit(router):
 # banff-rtr interface, section 5.2
 def test_enable_rising_edge_reloads_counters(router):
     router.credits[3] = [1, 0, 2]
-    write(router, 0x23, 2)
-    assert router.credits[3] == [1, 0, 2]
-
     write(router, 0x30, 0xF7)
+    assert router.credits[3] == [1, 0, 2]
+    write(router, 0x23, 2)
     assert router.credits[3] == [1, 0, 2]
     write(router, 0x30, 0xFF)
     assert router.credits[3] == [2, 2, 2]
@@ -142,6 +144,120 @@ def test_enable_rising_edge_reloads_counters(router):
     router.credits[3] = [0, 0, 0]
     write(router, 0x30, 0xFF)
     assert router.credits[3] == [0, 0, 0]
+
+
+# banff-rtr interface, sections 5.1 and 5.2
+def test_credit_limit_write_refused_while_enabled(router):
+    router.credits[4] = [DEPTH, 2, DEPTH]
+    assert router.configure(0x24, True, 0x03) == 0x05_A1_24
+    assert router.credit_limit[4] == DEPTH
+    assert router.credits[4] == [DEPTH, 2, DEPTH]
+
+    response = read(router, 0x24)
+    assert (response.data, response.refused) == (DEPTH, False)
+    assert router.request(0, 1, 0b0010000) == (4, 2)
+    for _ in range(DEPTH - 2):
+        router.credit_in(4, 1)
+    assert router.request(0, 1, 0b0010000) == (4, 1)
+    assert read(router, 0x31).data == 0xFF
+
+
+# banff-rtr interface, section 5.2
+@pytest.mark.parametrize("port", range(8))
+def test_credit_limit_refused_on_every_enabled_port(router, port):
+    response = write(router, 0x20 + port, 2)
+    assert response.refused and response.write and not response.unknown
+    assert response.data == DEPTH
+
+    enable = 0xFF & ~(1 << port)
+    write(router, 0x30, enable)
+    response = write(router, 0x20 + port, 2)
+    assert not response.refused and response.data == 2
+    assert router.credit_limit == [2 if p == port else DEPTH for p in range(8)]
+
+
+# banff-rtr interface, section 5.2
+@pytest.mark.parametrize("address, data", [
+    (0x00, 0x12), (0x13, 0x05), (0x30, 0xFF), (0x31, 0x00), (0x28, 0x02),
+    (0x2F, 0x02), (0xFF, 0x01)])
+def test_no_other_write_is_refused(router, address, data):
+    assert not write(router, address, data).refused
+
+
+# banff-rtr interface, sections 5.1 and 5.2
+@pytest.mark.parametrize("address", [0x00, 0x15, 0x20, 0x27, 0x30, 0x31, 0x40])
+def test_reads_are_never_refused(router, address):
+    assert not read(router, address).refused
+
+
+# banff-rtr interface, section 5.2
+def test_refusal_follows_the_enable_bit_of_the_port_alone(router):
+    write(router, 0x30, 0xEF)
+    assert write(router, 0x23, 1).refused
+    assert write(router, 0x25, 1).refused
+    assert not write(router, 0x24, 1).refused
+    assert router.credit_limit == [DEPTH] * 4 + [1] + [DEPTH] * 3
+
+
+# banff-rtr interface, sections 5.2 and 6
+def test_limit_written_before_drain_keeps_port_busy(router):
+    router.credits[3] = [DEPTH, 2, DEPTH]
+    write(router, 0x30, 0xF7)
+    response = write(router, 0x23, 4)
+    assert (response.refused, response.data) == (False, 4)
+
+    for _ in range(DEPTH - 2):
+        router.credit_in(3, 1)
+    assert router.credits[3] == [DEPTH] * 3
+    assert read(router, 0x31).data == 0xF7
+    assert not router.allocatable(3, 1)
+
+    write(router, 0x30, 0xFF)
+    assert router.credits[3] == [4, 4, 4]
+    assert read(router, 0x31).data == 0xFF
+    assert router.allocatable(3, 1)
+
+
+# banff-rtr interface, section 6
+def test_remap_with_new_limit_after_idle(router):
+    dest = 0b0001000
+    router.credits[3] = [DEPTH, DEPTH - 1, DEPTH]
+    assert write(router, 0x23, 3).refused
+    write(router, 0x30, 0xB7)
+    router.credit_in(3, 1)
+    assert read(router, 0x31).data & 0x08
+
+    assert not write(router, 0x13, 6).refused
+    assert not write(router, 0x26, 3).refused
+    write(router, 0x30, 0xFF)
+    assert router.credits[6] == [3, 3, 3]
+    assert router.credits[3] == [DEPTH] * 3
+    assert router.request(0, 1, dest) == (6, 1)
+    assert read(router, 0x31).data == 0xFF
+
+
+# banff-rtr interface, sections 5.2 and 7
+def test_limit_write_refused_right_after_reset(router):
+    write(router, 0x30, 0x00)
+    router.reset()
+    response = write(router, 0x22, 1)
+    assert (response.refused, response.data) == (True, DEPTH)
+    assert router.credit_limit == [DEPTH] * 8
+
+
+# banff-rtr interface, sections 4.2, 5.2 and 5.3
+def test_credit_limit_of_output_7(router):
+    assert write(router, 0x27, 3).refused
+    write(router, 0x30, 0x7F)
+    assert not write(router, 0x27, 3).refused
+    assert router.local_vc_choice() == 0
+    assert read(router, 0x31).data == 0x7F
+
+    write(router, 0x30, 0xFF)
+    assert router.credits[7] == [3, 3, 3]
+    assert router.local_vc_choice() == 0
+    router.credits[7][0] = 2
+    assert router.local_vc_choice() == 1
 
 
 # banff-rtr interface, section 5.1
@@ -280,6 +396,7 @@ def test_unowned_adaptive_vc_with_missing_credits_is_not_allocatable(router):
     router.credits[6][0] = 0
     assert router.allocatable(6, 0)
 
+    write(router, 0x30, 0xBF)
     write(router, 0x26, 3)
     router.credits[6][1] = 3
     assert router.allocatable(6, 1)

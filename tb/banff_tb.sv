@@ -101,6 +101,7 @@ package banff_tb_pkg;
         logic [7:0]   data;
         logic [6:0]   node;
         logic         unknown;
+        logic         refused;
         logic [7:0]   value_care;
         logic [7:0]   value;
         int           expect_vc;
@@ -382,11 +383,15 @@ package banff_tb_pkg;
         // Register model
         // =====================================================================
 
+        // A CREDIT_LIMIT write to an enabled output is refused and changes
+        // nothing
         function automatic void apply_access(inout registers_t regs, input logic [7:0] address,
                                              input bit write, input logic [7:0] data,
-                                             output bit unknown, output bit value_known,
-                                             output logic [7:0] value, output logic [7:0] rising);
+                                             output bit unknown, output bit refused,
+                                             output bit value_known, output logic [7:0] value,
+                                             output logic [7:0] rising);
             unknown     = 0;
+            refused     = 0;
             value_known = 1;
             value       = '0;
             rising      = '0;
@@ -401,7 +406,8 @@ package banff_tb_pkg;
                 end
                 value = {5'd0, regs.map[3*(address-ADDR_DIM_MAP) +: 3]};
             end else if (address >= ADDR_CREDIT && address < ADDR_CREDIT + 8) begin
-                if (write) begin
+                refused = write && regs.enable[address-ADDR_CREDIT];
+                if (write && !refused) begin
                     regs.limit[4*(address-ADDR_CREDIT) +: 4] = data[3:0];
                 end
                 value = {4'd0, regs.limit[4*(address-ADDR_CREDIT) +: 4]};
@@ -514,6 +520,7 @@ package banff_tb_pkg;
             config_access_t access;
             flit_item_t     item;
             bit             unknown;
+            bit             refused;
             bit             value_known;
             logic [7:0]     value;
             logic [7:0]     rising;
@@ -523,7 +530,7 @@ package banff_tb_pkg;
             // the request is judged against the node ID that stands before it
             id   = access_count++;
             node = model_regs.node;
-            apply_access(model_regs, address, write, data, unknown, value_known, value, rising);
+            apply_access(model_regs, address, write, data, unknown, refused, value_known, value, rising);
 
             // request bytes in the low byte of each slice, noise everywhere else
             access.flit = random_flit();
@@ -536,6 +543,7 @@ package banff_tb_pkg;
             access.data         = data;
             access.node         = node;
             access.unknown      = unknown;
+            access.refused      = refused;
             access.value_care   = value_known ? 8'hFF : 8'h00;
             access.value        = value;
             access.expect_vc    = -1;
@@ -953,7 +961,7 @@ package banff_tb_pkg;
             expected = '0;
             care     = '1;
             expected[0 +: 8]   = access.address;
-            expected[64 +: 8]  = {1'b1, access.unknown, 5'd0, access.write};
+            expected[64 +: 8]  = {1'b1, access.unknown, access.refused, 4'd0, access.write};
             expected[128 +: 8] = access.value;
             care[128 +: 8]     = access.value_care;
             if (((flit ^ expected) & care) !== '0) begin
@@ -965,7 +973,7 @@ package banff_tb_pkg;
                 fail($sformatf("response to access %0d: sideband %h", id, sb));
             end
             if (access.expect_vc >= 0 && vc != access.expect_vc) begin
-                fail($sformatf("response to access %0d on VC %0d in an idle router, expected VC %0d",
+                fail($sformatf("response to access %0d on VC %0d, expected VC %0d",
                                id, vc, access.expect_vc));
             end
 
@@ -1090,6 +1098,7 @@ package banff_tb_pkg;
         function automatic void config_sent(int id);
             config_access_t access;
             bit             unknown;
+            bit             refused;
             bit             value_known;
             logic [7:0]     value;
             logic [7:0]     rising;
@@ -1097,7 +1106,7 @@ package banff_tb_pkg;
 
             access = config_accesses[id];
             apply_access(live_regs, access.address, access.write, access.data,
-                         unknown, value_known, value, rising);
+                         unknown, refused, value_known, value, rising);
             access.sent       = 1;
             access.send_cycle = cycle;
             access.reload     = rising;
@@ -1108,7 +1117,7 @@ package banff_tb_pkg;
                 end
             end
             config_accesses[id] = access;
-            if (access.write && !unknown) begin
+            if (access.write && !unknown && !refused) begin
                 epoch.start = cycle;
                 epoch.regs  = live_regs;
                 epochs.push_back(epoch);
@@ -1497,9 +1506,9 @@ package banff_tb_pkg;
             wait_idle(400);
         endtask
 
-        // A packet longer than DEPTH stops after DEPTH flits on each VC of
-        // the output while the partner holds the credits
-        task automatic credit_depth_case(int out, string what);
+        // A packet longer than DEPTH stops after the output's CREDIT_LIMIT
+        // flits on each VC while the partner holds the credits
+        task automatic credit_depth_case(int out, string what, int limit = DEPTH);
             banff_packet after [3];
 
             credit_hold[out] = 3'b111;
@@ -1514,9 +1523,9 @@ package banff_tb_pkg;
             queue_packet(after[2]);
             wait_cycles(40);
             for (int v = 0; v < 3; v++) begin
-                if (after[v].received != DEPTH) begin
+                if (after[v].received != limit) begin
                     fail($sformatf("tx%0d VC %0d sent %0d flits %s, expected %0d",
-                                   out, v, after[v].received, what, DEPTH));
+                                   out, v, after[v].received, what, limit));
                 end
             end
             credit_hold[out] = 3'b000;
@@ -2136,12 +2145,13 @@ package banff_tb_pkg;
             int id;
             int sent_cycle;
 
-            // registers away from their reset values, port 6 unused
+            // registers away from their reset values, port 6 unused and
+            // closed ahead of its CREDIT_LIMIT write
             config_write(ADDR_NODE_ID, 8'h11);
             config_write(ADDR_DIM_MAP + 8'd0, 8'h01);
             config_write(ADDR_DIM_MAP + 8'd1, 8'h00);
-            config_write(ADDR_CREDIT + 8'd6, 8'h03);
             config_write(ADDR_PORT_ENABLE, 8'hBF);
+            config_write(ADDR_CREDIT + 8'd6, 8'h03);
             traffic_dims = 7'h3F;
             credit_delays(0, 2, 0, 1, 0, 3, 0, 1);
             traffic_random(8'hBF, 50);
@@ -2769,6 +2779,320 @@ package banff_tb_pkg;
             config_check(ADDR_PORT_IDLE, 8'hFF);
         endtask
 
+        // ---------------------------------------------------------------------
+        // limit
+        // ---------------------------------------------------------------------
+
+        // The response check compares the refused bit and the value with the
+        // register model, which must agree with the test's intent.
+        task automatic limit_write(int port, logic [7:0] data, bit refused, int response_vc = -1);
+            int         id;
+            logic [7:0] value;
+            id = config_post(ADDR_CREDIT + 8'(port), 1, data);
+            if (config_accesses[id].refused != refused) begin
+                fail($sformatf("bench model %s the CREDIT_LIMIT[%0d] write", refused ? "takes" : "refuses",
+                               port));
+            end
+            config_accesses[id].expect_vc = response_vc;
+            config_wait(id, value);
+        endtask
+
+        function automatic int adaptive_heads(int out);
+            return head_cycles[out][1].size() + head_cycles[out][2].size();
+        endfunction
+
+        // rst_n low for the given number of cycles, with a CREDIT_LIMIT write
+        // driven in R+2, the first cycle in which the router takes a flit
+        task automatic reset_with_limit_write(int low, int port, logic [7:0] data);
+            int         release_cycle;
+            int         id;
+            logic [7:0] value;
+
+            rst_drive = 1'b0;
+            @(tick);
+            traffic_stop();
+            wait_cycles(low - 1);
+            rst_drive     = 1'b1;
+            release_cycle = cycle + 1;
+            id = config_post(ADDR_CREDIT + 8'(port), 1, data);
+            if (!config_accesses[id].refused) begin
+                fail("bench model takes a CREDIT_LIMIT write in R+2");
+            end
+            while (cycle < release_cycle + 2) begin
+                @(tick);
+            end
+            if (config_accesses[id].send_cycle != release_cycle + 2) begin
+                fail($sformatf("bench drove the CREDIT_LIMIT write in cycle %0d, planned %0d",
+                               config_accesses[id].send_cycle, release_cycle + 2));
+            end
+            config_wait(id, value);
+            wait_idle(100);
+            $display("limit: CREDIT_LIMIT[%0d] write in R+2, rst_n low for %0d cycles", port, low);
+        endtask
+
+        task automatic test_limit();
+            test_limit_reset();
+            test_limit_refused();
+            test_limit_drain();
+            test_limit_local();
+            test_limit_remap();
+        endtask
+
+        // PORT_ENABLE resets to 0xFF, so a CREDIT_LIMIT write is refused from
+        // the first flit that the router takes after a reset, also for a port
+        // that was closed before it
+        task automatic test_limit_reset();
+            logic [6:0] node;
+
+            // first access after the power-on reset
+            limit_write(0, 8'h02, 1);
+
+            // port 2 closed with a new limit, then a short and a long pulse
+            for (int low = 1; low <= 4; low += 3) begin
+                config_write(ADDR_PORT_ENABLE, 8'hF0);
+                limit_write(2, 8'h03, 0);
+                limit_write(7, 8'h03, 1);
+                reset_with_limit_write(low, 2, 8'h03);
+                config_check(ADDR_CREDIT + 8'd2, 8'(DEPTH));
+                config_check(ADDR_PORT_ENABLE, 8'hFF);
+                config_check(ADDR_PORT_IDLE, 8'hFF);
+                credit_depth_case(2, "after a CREDIT_LIMIT write in R+2");
+                node = model_regs.node;
+                route_probe(0, 1, node ^ 7'b0000100, 2, 1, "adaptive head after a CREDIT_LIMIT write in R+2");
+            end
+        endtask
+
+        // Output 4 has VC 1 at 2 of 5 credits when the write arrives. An
+        // adaptive head meanwhile takes VC 2, which a changed limit would
+        // close, and VC 1 is handed out again once its credits are back.
+        task automatic test_limit_refused();
+            banff_packet draining;
+            banff_packet packet;
+            logic [6:0]  node;
+            int          heads_before [8];
+
+            node = model_regs.node;
+
+            // output 4 draining
+            credit_hold[4] = 3'b010;
+            draining = make_packet(0, 1, node ^ 7'b0010000, DEPTH - 2);
+            draining.expect_port = 4;
+            draining.expect_vc   = 1;
+            queue_packet(draining);
+            wait_delivered(draining, 40);
+            expect_delivered(draining, "packet that holds tx4 VC 1");
+
+            // refused, value unchanged, adaptive VCs still handed out
+            limit_write(4, 8'h03, 1);
+            config_check(ADDR_CREDIT + 8'd4, 8'(DEPTH));
+            packet = make_packet(1, 2, node ^ 7'b0010000, 1);
+            packet.expect_port = 4;
+            packet.expect_vc   = 2;
+            queue_packet(packet);
+            wait_delivered(packet, 40);
+            expect_delivered(packet, "adaptive head beside a refused CREDIT_LIMIT write");
+            credit_hold[4] = 3'b000;
+            wait_idle(300);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+            route_probe(2, 1, node ^ 7'b0010000, 4, 1, "adaptive head after a refused CREDIT_LIMIT write");
+
+            // every output in mid-traffic, one write with the value it holds
+            credit_delays(0, 1, 2, 0, 3, 0, 1, 2);
+            traffic_random(8'hFF, 40);
+            wait_cycles(100);
+            for (int p = 0; p < 8; p++) begin
+                limit_write(p, (p == 5) ? 8'(DEPTH) : 8'hF0 | 8'(p % 4 + 1), 1);
+            end
+            for (int p = 0; p < 8; p++) begin
+                heads_before[p] = adaptive_heads(p);
+            end
+            wait_cycles(300);
+            traffic_stop();
+            wait_idle(3000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+            for (int p = 0; p < 8; p++) begin
+                if (adaptive_heads(p) == heads_before[p]) begin
+                    fail($sformatf("no head left on an adaptive VC of tx%0d after the refused writes", p));
+                end
+                config_check(ADDR_CREDIT + 8'(p), 8'(DEPTH));
+            end
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // Output 3 has VC 1 at 2 of 5 credits when the write is refused. The
+        // enable bit is cleared and the limit written again before the port
+        // has drained, which is taken. The returning credits take the
+        // counters back to 5, so PORT_IDLE[3] stays 0 until the enable bit is
+        // set and reloads them to 4. A remap procedure that waited for
+        // PORT_IDLE here would wait for ever.
+        task automatic test_limit_drain();
+            banff_packet draining;
+            logic [6:0]  node;
+
+            node = model_regs.node;
+
+            // output 3 draining
+            credit_hold[3] = 3'b010;
+            draining = make_packet(0, 1, node ^ 7'b0001000, DEPTH - 2);
+            draining.expect_port = 3;
+            draining.expect_vc   = 1;
+            queue_packet(draining);
+            wait_delivered(draining, 40);
+            expect_delivered(draining, "packet that holds tx3 VC 1");
+
+            // refused, then taken with the port closed but not drained
+            limit_write(3, 8'h04, 1);
+            config_write(ADDR_PORT_ENABLE, 8'hF7);
+            limit_write(3, 8'h04, 0);
+            credit_hold[3] = 3'b000;
+            wait_idle(300);
+            repeat (3) begin
+                config_check(ADDR_PORT_IDLE, 8'hF7);
+                wait_cycles(20);
+            end
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+
+            // traffic at the new limit
+            credit_depth_case(3, "at CREDIT_LIMIT 4", 4);
+            route_probe(2, 1, node ^ 7'b0001000, 3, 1, "adaptive head at CREDIT_LIMIT 4");
+            traffic_random(8'hFF, 35);
+            wait_cycles(200);
+            traffic_stop();
+            wait_idle(3000);
+
+            // back to DEPTH
+            config_write(ADDR_PORT_ENABLE, 8'hF7);
+            limit_write(3, 8'(DEPTH), 0);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // CREDIT_LIMIT[7] follows the same rule. The responses use output 7
+        // while it is closed, and with its counters away from a new limit
+        // only VC 0 is allocatable to them, even with fewer credits.
+        task automatic test_limit_local();
+            banff_packet packet;
+            logic [6:0]  node;
+            int          id;
+            logic [7:0]  value;
+
+            node = model_regs.node;
+
+            // Refused with output 7 open. Two flits hold credits of VC 0, so
+            // the response, which picks its VC in the cycles right after the
+            // write, and the head after it must both take VC 1.
+            limit_write(7, 8'h03, 1);
+            config_check(ADDR_CREDIT + 8'd7, 8'(DEPTH));
+            wait_idle(100);
+            credit_hold[7] = 3'b001;
+            packet = make_packet(0, 0, node, 2);
+            packet.expect_port = 7;
+            packet.expect_vc   = 0;
+            queue_packet(packet);
+            wait_delivered(packet, 30);
+            limit_write(7, 8'h03, 1, 1);
+            wait_credits_back(7, 1, 30);
+            packet = make_packet(3, 2, node, 1);
+            packet.expect_port = 7;
+            packet.expect_vc   = 1;
+            queue_packet(packet);
+            wait_delivered(packet, 30);
+            expect_delivered(packet, "local head after a refused CREDIT_LIMIT[7] write");
+            credit_hold[7] = 3'b000;
+            wait_idle(200);
+
+            // taken with output 7 closed, responses on VC 0
+            config_write(ADDR_PORT_ENABLE, 8'h7F);
+            limit_write(7, 8'h03, 0);
+            credit_hold[7] = 3'b001;
+            for (int i = 0; i < 2; i++) begin
+                id = config_post(ADDR_CREDIT + 8'd7, 0, 8'h00);
+                config_accesses[id].expect_vc = 0;
+                config_wait(id, value);
+            end
+            credit_hold[7] = 3'b000;
+            wait_idle(200);
+            config_check(ADDR_PORT_IDLE, 8'h7F);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+            wait_idle(100);
+
+            // traffic at the new limit
+            credit_depth_case(7, "at CREDIT_LIMIT[7] 3", 3);
+
+            // back to DEPTH
+            config_write(ADDR_PORT_ENABLE, 8'h7F);
+            limit_write(7, 8'(DEPTH), 0);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
+        // Ports 1 and 2 swap in mid-traffic, and after the swap the far ends
+        // hold 3 and 4 flits a VC. A first try at the new limits comes while
+        // both ports are open and is refused, so adaptive traffic goes on
+        // and the ports still drain. The limits are then written after the
+        // wait for PORT_IDLE, beside DIM_MAP.
+        task automatic test_limit_remap();
+            int heads_before [3];
+
+            // dimensions 0 to 5 in use, port 6 spare
+            traffic_dims = 7'h3F;
+            config_write(ADDR_PORT_ENABLE, 8'hBF);
+            traffic_random(8'hBF, 35);
+            credit_delays(1, 0, 2, 0, 1, 0, 0, 1);
+            wait_cycles(200);
+
+            // too early
+            limit_write(1, 8'h03, 1);
+            limit_write(2, 8'h04, 1);
+            heads_before[1] = adaptive_heads(1);
+            heads_before[2] = adaptive_heads(2);
+            wait_cycles(150);
+            for (int p = 1; p <= 2; p++) begin
+                if (adaptive_heads(p) == heads_before[p]) begin
+                    fail($sformatf("no head left on an adaptive VC of tx%0d after the refused write", p));
+                end
+            end
+
+            // swap
+            traffic_mode[1] = TRAFFIC_OFF;
+            traffic_mode[2] = TRAFFIC_OFF;
+            sender_hold[1]  = 1;
+            sender_hold[2]  = 1;
+            config_write(ADDR_PORT_ENABLE, 8'hB9);
+            wait_port_idle(8'h06);
+            link_dimension[1] = 2;
+            link_dimension[2] = 1;
+            config_write(ADDR_DIM_MAP + 8'd1, 8'h02);
+            config_write(ADDR_DIM_MAP + 8'd2, 8'h01);
+            limit_write(1, 8'h03, 0);
+            limit_write(2, 8'h04, 0);
+            config_write(ADDR_PORT_ENABLE, 8'hBF);
+            sender_hold[1] = 0;
+            sender_hold[2] = 0;
+            traffic_random(8'h06, 35);
+            wait_cycles(300);
+            traffic_stop();
+            wait_idle(3000);
+            credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
+            credit_depth_case(1, "at CREDIT_LIMIT 3 after the swap", 3);
+            credit_depth_case(2, "at CREDIT_LIMIT 4 after the swap", 4);
+
+            // swapped back with the limits at DEPTH
+            config_write(ADDR_PORT_ENABLE, 8'hB9);
+            wait_port_idle(8'h06);
+            link_dimension[1] = 1;
+            link_dimension[2] = 2;
+            config_write(ADDR_DIM_MAP + 8'd1, 8'h01);
+            config_write(ADDR_DIM_MAP + 8'd2, 8'h02);
+            limit_write(1, 8'(DEPTH), 0);
+            limit_write(2, 8'(DEPTH), 0);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+            traffic_dims = 7'h7F;
+            config_check(ADDR_PORT_IDLE, 8'hFF);
+        endtask
+
         // =====================================================================
         // Run
         // =====================================================================
@@ -2818,17 +3142,23 @@ package banff_tb_pkg;
             end
 
             case (test_name)
-                "smoke":       test_smoke();
-                "latency":     test_latency();
-                "uniform":     test_uniform();
-                "power_virus": test_power_virus();
-                "config":      test_config();
-                "remap":       test_remap();
-                "reset":       test_reset();
-                "routing":     test_routing();
-                "starvation":  test_starvation();
-                "enable":      test_enable();
-                default:       fail($sformatf("unknown test %s", test_name));
+                "smoke":         test_smoke();
+                "latency":       test_latency();
+                "uniform":       test_uniform();
+                "power_virus":   test_power_virus();
+                "config":        test_config();
+                "remap":         test_remap();
+                "reset":         test_reset();
+                "routing":       test_routing();
+                "starvation":    test_starvation();
+                "enable":        test_enable();
+                "limit":         test_limit();
+                "limit_reset":   test_limit_reset();
+                "limit_refused": test_limit_refused();
+                "limit_drain":   test_limit_drain();
+                "limit_local":   test_limit_local();
+                "limit_remap":   test_limit_remap();
+                default:         fail($sformatf("unknown test %s", test_name));
             endcase
             finish_checks();
             finish_run();
