@@ -132,6 +132,7 @@ clean-tile:
 # ============================================================================
 
 include flow/banff_rtr/rules.mk
+include flow/banff_rtr/timing_eco.mk
 
 FORCE:
 include scripts/checks.mk

@@ -186,6 +186,13 @@ def check_components(base, routed, cells):
     theirs = routed["COMPONENTS"].entries
     added = [name for name, change in cells.items() if change == "added"]
     removed = [name for name, change in cells.items() if change == "removed"]
+    resized = [name for name, change in cells.items() if change == "resized"]
+    unknown = [change for change in cells.values() if change not in ("added", "removed", "resized")]
+    if unknown:
+        raise SpliceError(f"unknown component change {unknown[0]!r}")
+    for name in resized:
+        if name not in ours or name not in theirs:
+            raise SpliceError(f"resized component {name} is missing in the base or the routed DEF")
     for name in added:
         if name in ours or name not in theirs:
             raise SpliceError(f"added component {name} is in the base or missing in the routed DEF")
@@ -202,7 +209,7 @@ def check_components(base, routed, cells):
     for name in theirs:
         if name not in ours and name not in cells:
             raise SpliceError(f"component {name} is new in the routed DEF and not listed")
-    return added, removed
+    return added, removed, resized
 
 
 def check_nets(base, routed, listed):
@@ -234,7 +241,8 @@ def count_line(line, count):
     return line[:len(line) - len(line.lstrip())] + f"{words[0]} {count} ;\n"
 
 
-def splice(base_lines, base, routed, listed, vias, cells_added=(), cells_removed=()):
+def splice(base_lines, base, routed, listed, vias, cells_added=(), cells_removed=(),
+           cells_resized=()):
     nets = base["NETS"]
     routed_nets = routed["NETS"]
     added = [name for name in routed_nets.names if name in listed and name not in nets.entries]
@@ -251,6 +259,10 @@ def splice(base_lines, base, routed, listed, vias, cells_added=(), cells_removed
         for name in cells_removed:
             changes.append((components.first_line[name], len(components.entries[name]), [],
                             f"component {name} removed"))
+    for name in cells_resized:
+        changes.append((components.first_line[name], len(components.entries[name]),
+                        routed["COMPONENTS"].entries[name], f"component {name} resized"))
+    if cells_added or cells_removed:
         changes.append((components.end, 0,
                         [line for name in cells_added for line in routed["COMPONENTS"].entries[name]],
                         f"{len(cells_added)} components added"))
@@ -339,7 +351,7 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--out", required=True, help="spliced DEF")
     parser.add_argument("--report", required=True, help="lines that differ from the base")
-    parser.add_argument("--cells", help="components added or removed, one a line with its change")
+    parser.add_argument("--cells", help="components added, removed or resized, one a line with its change")
     parser.add_argument("--keep", action="append", default=[],
                         help="pattern of nets that must stay as in the base")
     args = parser.parse_args()
@@ -363,10 +375,10 @@ def main():
                         cells[name] = change
         held = check_special(base, routed, listed, bool(cells))
         check_nets(base, routed, listed)
-        cells_added, cells_removed = check_components(base, routed, cells)
+        cells_added, cells_removed, cells_resized = check_components(base, routed, cells)
 
         result, changes, added, removed = splice(base_lines, base, routed, listed, vias,
-                                                 cells_added, cells_removed)
+                                                 cells_added, cells_removed, cells_resized)
         with open(args.out + ".next", "w", encoding="ascii", newline="") as stream:
             stream.writelines(result)
         compared = check_kept(base, args.out + ".next", args.keep, listed) if args.keep else 0

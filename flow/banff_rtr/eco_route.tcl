@@ -34,8 +34,10 @@ foreach net [$block getNets] {
     dict set before [$net getName] [terminals $net]
 }
 set base_cells [dict create]
+set base_masters [dict create]
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [$inst getPlacementStatus]
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # The patch runs in a scope of its own, so that it cannot overwrite the
@@ -60,6 +62,28 @@ foreach net [$block getNets] {
     }
     dict set changed $name 1
 }
+# A resized cell's pins move with its new master, so its nets are routed
+# again, and a removed cell's nets lost a terminal above.
+set resized {}
+set cells_removed {}
+dict for {name master} $base_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend cells_removed $name
+        continue
+    }
+    if {[[$inst getMaster] getName] eq $master} {
+        continue
+    }
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+
 set removed {}
 foreach name [dict keys $before] {
     if {![dict exists $present $name]} {
@@ -113,6 +137,10 @@ foreach inst [$block getInsts] {
         lappend added $inst
     }
 }
+# Resized cells are legalized with the added ones, since a wider master
+# can overlap its neighbours.
+set cells_added $added
+set added [concat $added $resized]
 set fill_removed {}
 set fill_added {}
 set fill_kept [dict create]
@@ -163,7 +191,8 @@ if {[llength $added] > 0} {
         clear_fill $block $inst $margin base_cells fill_removed
     }
     foreach inst [$block getInsts] {
-        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [lsearch -exact $resized $inst] < 0} {
             $inst setPlacementStatus FIRM
         }
     }
@@ -523,7 +552,8 @@ foreach inst [$block getInsts] {
 }
 set fill_removed [lsort -unique $fill_removed]
 if {[llength $added] > 0} {
-    puts "eco_route: [llength $added] cells added, $pin_moves moves, $reroutes reroutes,\
+    puts "eco_route: [llength $cells_added] cells added, [llength $resized] resized,\
+          $pin_moves moves, $reroutes reroutes,\
           [llength $fill_removed] fill cells taken out and [llength $fill_added] put in"
 }
 
@@ -648,7 +678,9 @@ set figures [list \
     "rule spacing misses"     [llength $crowded] \
     "reading and holding (s)" [format %.1f [expr {($held_at - $start) / 1000.0}]] \
     "routing (s)"             [format %.1f [expr {($routed_at - $held_at) / 1000.0}]] \
-    "added cells"             [llength $added] \
+    "added cells"             [llength $cells_added] \
+    "resized cells"           [llength $resized] \
+    "removed cells"           [llength $cells_removed] \
     "added cells moved"       $pin_moves \
     "reroutes"                $reroutes]
 set report [open $results/eco_route.rpt w]
@@ -681,13 +713,16 @@ close $listing
 
 # Components that the splice takes from this session or drops
 set listing [open $results/eco_cells.txt w]
-foreach inst $added {
+foreach inst $cells_added {
     puts $listing "added [$inst getName]"
+}
+foreach inst $resized {
+    puts $listing "resized [$inst getName]"
 }
 foreach name $fill_added {
     puts $listing "added $name"
 }
-foreach name $fill_removed {
+foreach name [concat $fill_removed $cells_removed] {
     puts $listing "removed $name"
 }
 close $listing
