@@ -278,21 +278,21 @@ Address Register          Width Reset      Function
 ======= ================= ===== ========== =====================================
 
 A write that sets a PORT_ENABLE bit from 0 to 1 reloads the three credit
-counters of that output from CREDIT_LIMIT[p]. A write of CREDIT_LIMIT alone
-changes no counter. A counter left at the old limit never equals the new
-one, so the output's adaptive VCs would not be allocatable and PORT_IDLE[p]
-would stay 0 until the port was disabled and enabled again. A write to
-CREDIT_LIMIT[p] while PORT_ENABLE[p] is 1 is therefore refused. It changes
+counters of that output from CREDIT_LIMIT[p]. A write of CREDIT_LIMIT changes
+no counter, and it is accepted only while PORT_ENABLE[p] is 0, so that the
+limit of an enabled output is the one that its counters were loaded from. A
+write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is 1 is refused. It changes
 nothing, and its response has bit 5 of byte 1 set and the unchanged value in
-byte 2. This holds for output 7 too, and from the first cycle after a reset,
-because PORT_ENABLE resets to 0xFF. No other access is refused.
+byte 2. This holds for output 7 as well, and from the first access after a
+reset, because PORT_ENABLE resets to 0xFF. No other access is refused.
 
-A write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is 0 is accepted, and until
-the bit is set again PORT_IDLE[p] compares the counters with the new limit.
-A limit written before the port has drained keeps PORT_IDLE[p] at 0 until
-the enable bit is set, because the returning credits take the counters back
-to the old limit. DIM_MAP must map the dimensions in use onto distinct ports
-from 0 to 6. The router does not check this.
+While PORT_ENABLE[p] is 0, PORT_IDLE[p] compares the counters with
+CREDIT_LIMIT[p] as it stands, including a limit written since the bit was
+cleared. Credits that return to a port that has not drained take its
+counters to the limit loaded at the last enable, so another limit written
+before the port has drained keeps PORT_IDLE[p] at 0 until the enable bit is
+set. DIM_MAP must map the dimensions in use onto distinct ports from 0 to 6.
+The router does not check this.
 
 5.3 Order of accesses
 ---------------------

@@ -294,18 +294,18 @@ VC 0 of input 7 is reserved for configuration so that an access cannot wait
 behind a data head that waits for a disabled port, which would block the
 remap procedure of banff-rtr interface, section 6.
 
-A write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is 1 is refused (banff-rtr
-interface, section 5.2). ``banff_config`` gates the write enable of
-``limit_q[p]`` with the enable bit, and with it ``credit_limit_next``, which
-the output's full test reads in the cycle of the write. Byte 2 of the
-response then takes the register's value, and bit 5 of byte 1 is set and
-reaches ``tx7_flit`` through tile 1. That bit already has its own register,
-held at 0 before, so the refusal needs gates only.
+``banff_config`` refuses a write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is
+1 (banff-rtr interface, section 5.2). The enable bit gates the write enable
+of ``limit_q[p]`` and the written value's path into ``credit_limit_next``,
+which the output's full test reads in the cycle of the write. The response
+of a refused write takes the register's value into byte 2 and sets bit 5 of
+byte 1, which leaves on ``tx7_flit`` through tile 1 with the rest of that
+byte.
 
-A write while PORT_ENABLE[p] is 0 is accepted even before the port has
-drained. Refusing it would change the reload of an output to CREDIT_LIMIT 0
-while a packet still owns its VC 0, which ``+test=enable`` runs. The remap
-procedure therefore writes CREDIT_LIMIT after its wait for PORT_IDLE.
+A write while PORT_ENABLE[p] is 0 is accepted whether or not the port has
+drained, so that an output can be reloaded to CREDIT_LIMIT 0 while a packet
+still owns its VC 0 (``+test=enable``). The remap procedure writes
+CREDIT_LIMIT after its wait for PORT_IDLE (banff-rtr interface, section 6).
 
 5. Reset
 ========
