@@ -13,6 +13,11 @@ module banff_tile_tb;
     localparam int WATCHDOG_CYCLES = 4000;
     localparam int RANDOM_CYCLES   = 400;
 
+    // Chains of the stitched tile, each non-inverting from scan_in to scan_out
+    localparam int CHAINS      = 4;
+    localparam int CHAIN_FLOPS = 2464;
+    localparam int SHIFT_BITS  = 64;
+
     // The router's power-virus window, in which every input of every tile is
     // written and every output loaded in each cycle
     localparam int    VIRUS_WINDOW_CYCLES = 2000;
@@ -38,6 +43,7 @@ module banff_tile_tb;
     int checked_bytes  = 0;
     int zero_reads     = 0;
     int high_sources   = 0;
+    bit pins_judged    = 1;
 
     // =========================================================================
     // Clock and tile
@@ -81,6 +87,7 @@ module banff_tile_tb;
     logic [3:0] output_source[8];
     logic [7:0] response;
     bit         scan_open;
+    logic [3:0] scan_bits;
     bit         repeat_rx;
 
     // Replayed rx slices
@@ -115,6 +122,7 @@ module banff_tile_tb;
         end
         response   = 8'(random32());
         scan_open  = 0;
+        scan_bits  = '0;
         repeat_rx  = 0;
         planned_rx = 0;
     endfunction
@@ -137,6 +145,7 @@ module banff_tile_tb;
     bit          expect_cfg_known[4];
     logic [63:0] selected_data [8];
     bit          selected_known[8];
+    logic [3:0]  scan_seen;
 
     function automatic void fail(string text);
         errors++;
@@ -174,6 +183,10 @@ module banff_tile_tb;
     function automatic void check_pins(int now);
         int slot = now % 4;
 
+        if (!pins_judged) begin
+            return;
+        end
+
         for (int q = 0; q < 8; q++) begin
             if (expect_known[slot][q]) begin
                 checked_slices++;
@@ -209,9 +222,10 @@ module banff_tile_tb;
         logic [63:0] slice;
 
         @(negedge clk);
-        now    = cycle;
-        target = (now + 2) % 4;
-        prior  = (now + 1) % 4;
+        now       = cycle;
+        target    = (now + 2) % 4;
+        prior     = (now + 1) % 4;
+        scan_seen = scan_out;
         check_pins(now);
 
         for (int p = 0; p < 8; p++) begin
@@ -303,6 +317,7 @@ module banff_tile_tb;
         end
         cfg_rsp = response;
         scan_en = scan_open;
+        scan_in = scan_bits;
     endtask
 
     // =========================================================================
@@ -410,13 +425,22 @@ module banff_tile_tb;
     endtask
 
     // One cycle of scan_en with no write and no valid output, after the
-    // same flits have filled the input stages, then every entry read back
+    // same flits have filled the input stages, then every entry read back.
+    // The outputs are cleared first and then select an entry of their own
+    // input, so that each output gate must open for its slice to change.
     task automatic open_gates();
         clear_plan();
+        for (int p = 0; p < 8; p++) begin
+            output_valid[p]  = 1;
+            output_source[p] = 4'd15;
+        end
         step();
         for (int i = 0; i < 4; i++) begin
             clear_plan();
             repeat_rx = 1;
+            for (int p = 0; p < 8; p++) begin
+                output_source[p] = 4'(p);
+            end
             step();
         end
         clear_plan();
@@ -467,6 +491,67 @@ module banff_tile_tb;
                 output_source[p] = 4'(random_below(16));
             end
             step();
+        end
+    endtask
+
+    // =========================================================================
+    // Scan shift
+    // =========================================================================
+
+    bit chains_stitched;
+
+    // Each chain takes a pattern of its own with scan_en held high. A
+    // stitched tile returns every pattern on scan_out after CHAIN_FLOPS
+    // cycles, and the RTL, whose chains are stitched only after placement,
+    // holds scan_out at 0 throughout. No other pin is judged meanwhile.
+    task automatic shift_chains();
+        logic [SHIFT_BITS-1:0] pattern [CHAINS];
+        bit                    returned[CHAINS];
+        bit                    quiet = 1;
+        int                    index;
+
+        for (int c = 0; c < CHAINS; c++) begin
+            pattern[c]    = random_slice();
+            pattern[c][0] = 1'b1;
+            returned[c]   = 1;
+        end
+
+        pins_judged = 0;
+        for (int i = 0; i < CHAIN_FLOPS + SHIFT_BITS; i++) begin
+            clear_plan();
+            scan_open = 1;
+            for (int c = 0; c < CHAINS; c++) begin
+                scan_bits[c] = (i < SHIFT_BITS) ? pattern[c][i] : 1'b0;
+            end
+            step();
+
+            quiet = quiet && (scan_seen == '0);
+            index = i - CHAIN_FLOPS;
+            for (int c = 0; c < CHAINS; c++) begin
+                if (index >= 0 && scan_seen[c] !== pattern[c][index]) begin
+                    returned[c] = 0;
+                end
+            end
+        end
+        pins_judged = 1;
+
+        chains_stitched = 1;
+        for (int c = 0; c < CHAINS; c++) begin
+            chains_stitched = chains_stitched && returned[c];
+        end
+
+        if (chains_stitched) begin
+            $display("scan_enable: %0d bits returned on every chain after %0d flops",
+                     SHIFT_BITS, CHAIN_FLOPS);
+        end else if (quiet) begin
+            $display("scan_enable: scan_out held at 0, so every clock gate must open instead");
+        end else begin
+            for (int c = 0; c < CHAINS; c++) begin
+                if (!returned[c]) begin
+                    fail($sformatf("chain %0d returned neither its pattern after %0d flops nor 0",
+                                   c, CHAIN_FLOPS));
+                end
+            end
         end
     endtask
 
@@ -575,12 +660,20 @@ module banff_tile_tb;
         end
     endtask
 
-    // Once the chains are stitched, a high scan_en makes every flop take its
-    // scan input instead, so this run holds for the RTL alone.
+    // A stitched tile shifts while scan_en is high, so its entries are read
+    // back after the shift. Before stitching every clock gate opens instead,
+    // and every entry and output is checked for the flit that it took.
     task automatic scan_enable();
         idle(4);
+        shift_chains();
+        reset_scoreboard();
+        idle(4);
         fill_entries();
-        open_gates();
+        if (chains_stitched) begin
+            read_back();
+        end else begin
+            open_gates();
+        end
         idle(3);
     endtask
 
