@@ -29,7 +29,8 @@
       "+test=directed +seed=1",
       "+test=directed +seed=2",
       "+test=directed +seed=3",
-      "+test=power_virus"
+      "+test=power_virus",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/specification.rst",

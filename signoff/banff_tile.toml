@@ -92,19 +92,6 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=power_virus"
 
 # ============================================================================
-# Scan enable run
-# ============================================================================
-
-# With scan_en high every clock gate of the RTL opens and each entry takes
-# input stage 3. In the stitched netlist scan_en shifts the chains instead,
-# so this run checks the RTL alone, as an extra bench, and gate-level runs
-# hold scan_en at 0 as [[inserted]] says.
-[[extra_bench]]
-top      = "banff_tile_tb"
-files    = ["tb/banff_tile_tb.sv"]
-plusargs = ["+test=scan_enable"]
-
-# ============================================================================
 # Router bench
 # ============================================================================
 
