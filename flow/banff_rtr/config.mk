@@ -62,6 +62,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTR_ROOT)/flow/banff_rtr/scan_stitch.tc
 export POST_GLOBAL_PLACE_TCL         = $(RTR_ROOT)/flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tcl
 
+# The cluster of spare groups over the configuration unit and the
+# allocators, and the kind and cell of each of its gates
+export SPARE_CLUSTER_UNITS = u_ctrl.u_config u_ctrl.u_vc_alloc u_ctrl.u_sw_alloc
+export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75t_L \
+                             and3   AND3x2_ASAP7_75t_L     or3    OR3x2_ASAP7_75t_L \
+                             and4   AND4x2_ASAP7_75t_L     or4    OR4x2_ASAP7_75t_L \
+                             and5   AND5x2_ASAP7_75t_L \
+                             ao22   AO22x2_ASAP7_75t_L     oa22   OA22x2_ASAP7_75t_L \
+                             ao222  AO222x2_ASAP7_75t_L    oa222  OA222x2_ASAP7_75t_L \
+                             nand2  NAND2x2_ASAP7_75t_L    nor2   NOR2x2_ASAP7_75t_L \
+                             nand3  NAND3xp33_ASAP7_75t_L  nor3   NOR3xp33_ASAP7_75t_L \
+                             nand4  NAND4xp25_ASAP7_75t_L  nor4   NOR4xp25_ASAP7_75t_L \
+                             aoi22  AOI22xp33_ASAP7_75t_L  oai22  OAI22xp33_ASAP7_75t_L \
+                             aoi222 AOI222xp33_ASAP7_75t_L oai222 OAI222xp33_ASAP7_75t_L \
+                             buf    BUFx4f_ASAP7_75t_L
+
+# Every spare group's area over the top's cell area at placement, in %,
+# from the group contents and counts of the placed top
+export SPARE_SHARE = 2.885
+
 # ============================================================================
 # Clock tree
 # ============================================================================

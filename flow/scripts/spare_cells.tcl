@@ -30,6 +30,13 @@ set spare_gates {
     oai   OAI21x1_ASAP7_75t_L 1
     xor   XOR2x1_ASAP7_75t_L  1
 }
+
+# Band groups also hold a strong buffer for wires the length of a band,
+# centred in the row below the gates, so that the group's centre stays put.
+set spare_band_gates {
+    strong BUFx6f_ASAP7_75t_L 1
+}
+
 set spare_flop spare_flop
 set spare_flop_master SDFHx1_ASAP7_75t_R
 set spare_flops_per_group 2
@@ -172,7 +179,8 @@ foreach site $sites {
     set group [format "spare_g%03d" $groups]
     incr groups
 
-    # Gates in one row left to right, flops in the row below
+    # Gates in one row left to right, flops or a band's strong buffer in
+    # the row below
     set width 0.0
     foreach {kind master_name count} $spare_gates {
         set width [expr {$width + $count * [um [[$db findMaster $master_name] getWidth]]}]
@@ -191,6 +199,20 @@ foreach site $sites {
         }
     }
 
+    if {[string match band* $region]} {
+        foreach {kind master_name count} $spare_band_gates {
+            set master_width [um [[$db findMaster $master_name] getWidth]]
+            set cursor [expr {$x - $count * $master_width / 2}]
+            for {set k 0} {$k < $count} {incr k} {
+                set inst [spare_inst $master_name ${group}_${kind}_$k $cursor [expr {$y - $row_height}]]
+                tie_inputs $inst $low
+                $inst setDoNotTouch 1
+                set cursor [expr {$cursor + $master_width}]
+                incr gate_count
+            }
+        }
+    }
+
     if {$with_flops} {
         set flop_y [expr {$y - $row_height}]
         set cursor [expr {$x - $width / 2}]
@@ -206,11 +228,198 @@ foreach site $sites {
     }
 }
 
+# ============================================================================
+# Cluster
+# ============================================================================
+
+# At a level with partitions, SPARE_CLUSTER_UNITS names the units whose
+# logic gets a dense cluster of groups of its own, each holding one of every
+# kind in SPARE_CLUSTER_CELLS. The logic is the units' registers, found by
+# their instance names, and every cell whose loads all lie in it.
+set cluster_groups 0
+set cluster_box {}
+if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
+    set prefixes [lmap unit $::env(SPARE_CLUSTER_UNITS) {string cat $unit .}]
+    set logic [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        foreach prefix $prefixes {
+            if {[string first $prefix [$inst getName]] == 0} {
+                dict set logic [$inst getName] 1
+                lappend queue $inst
+                break
+            }
+        }
+    }
+    if {[dict size $logic] == 0} {
+        error "spare_cells: no register of $::env(SPARE_CLUSTER_UNITS)"
+    }
+
+    set register_pattern {^(SDF|DFF|DHL|DLL|ICG)}
+    for {set at 0} {$at < [llength $queue]} {incr at} {
+        foreach iterm [[lindex $queue $at] getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"
+                    || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [dict exists $logic [$driver getName]]
+                    || [[$driver getMaster] isBlock]
+                    || [regexp $register_pattern [[$driver getMaster] getName]]} {
+                continue
+            }
+            set own 1
+            foreach output [$driver getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]] > 0} {
+                    set own 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $logic [[$load getInst] getName]]} {
+                        set own 0
+                    }
+                }
+            }
+            if {$own} {
+                dict set logic [$driver getName] 1
+                lappend queue $driver
+            }
+        }
+    }
+
+    # The box holds the middle three quarters of the logic's cells on each
+    # axis, so that the few registers drawn out to the bands do not stretch
+    # it along a tile. It stays inside the strip.
+    set spare_cluster_trim 0.125
+    set xs {}
+    set ys {}
+    foreach inst $queue {
+        set box [$inst getBBox]
+        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set low  [expr {int($spare_cluster_trim * ([llength $xs] - 1))}]
+    set high [expr {int((1 - $spare_cluster_trim) * ([llength $xs] - 1))}]
+    lassign [lindex $regions 0 1] strip_west strip_south strip_east strip_north
+    set west  [expr {max($strip_west, [lindex $xs $low])}]
+    set east  [expr {min($strip_east, [lindex $xs $high])}]
+    set south [expr {max($strip_south, [lindex $ys $low])}]
+    set north [expr {min($strip_north, [lindex $ys $high])}]
+    set cluster_box [list $west $south $east $north]
+
+    # Groups stand in rows that alternate between n+1 and n groups, the
+    # outer rows and columns on the box's edges. A row spacing h and a
+    # spacing s along the rows keep every point within s/4 + h/2 (x plus
+    # y) of a group, which must stay within the lattice reach. The reach
+    # is kept 2 um inside the 10 um rule for the spread of a group's cells
+    # and their legalization. Both directions of the rows are tried, and
+    # the one with fewer groups is kept.
+    set spare_cluster_radius 8.0
+    set best {}
+    foreach {along_x across along} [list 1 [expr {$north - $south}] [expr {$east - $west}] \
+                                         0 [expr {$east - $west}] [expr {$north - $south}]] {
+        for {set rows 2} {$rows <= 2 + int(ceil($across / ($spare_cluster_radius / 2)))} {incr rows} {
+            set spacing [expr {$across / ($rows - 1)}]
+            set room [expr {4 * $spare_cluster_radius - 2 * $spacing}]
+            if {$room <= 0} {
+                continue
+            }
+            set per_row [expr {max(1, int(ceil($along / $room - 1e-9)))}]
+            set count [expr {($rows + 1) / 2 * ($per_row + 1) + $rows / 2 * $per_row}]
+            if {$best eq "" || $count < [lindex $best 0]} {
+                set best [list $count $rows $per_row $along_x]
+            }
+        }
+    }
+    lassign $best count rows per_row rows_along_x
+
+    set places {}
+    for {set row 0} {$row < $rows} {incr row} {
+        set offset [expr {$row % 2}]
+        for {set k 0} {$k < $per_row + 1 - $offset} {incr k} {
+            set along [expr {($k + 0.5 * $offset) / $per_row}]
+            set across [expr {double($row) / ($rows - 1)}]
+            if {$rows_along_x} {
+                lappend places [list [expr {$west + $along * ($east - $west)}] \
+                                     [expr {$south + $across * ($north - $south)}]]
+            } else {
+                lappend places [list [expr {$west + $across * ($east - $west)}] \
+                                     [expr {$south + $along * ($north - $south)}]]
+            }
+        }
+    }
+
+    # A group's cells stand in four short rows centred on its place, the
+    # widest cells dealt out first to the emptiest row, so that every kind
+    # lies within about 1.5 um of the place.
+    set spare_cluster_rows 4
+    set cells [list tie $spare_tie_master]
+    foreach {kind master_name} $::env(SPARE_CLUSTER_CELLS) {
+        lappend cells $kind $master_name
+    }
+    set sized {}
+    foreach {kind master_name} $cells {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spare_cells: no master $master_name"
+        }
+        lappend sized [list $kind $master_name [um [$master getWidth]]]
+    }
+    set lines [lrepeat $spare_cluster_rows {}]
+    set widths [lrepeat $spare_cluster_rows 0.0]
+    foreach cell [lsort -real -decreasing -index 2 $sized] {
+        set line [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+        lset lines $line [linsert [lindex $lines $line] end $cell]
+        lset widths $line [expr {[lindex $widths $line] + [lindex $cell 2]}]
+    }
+
+    foreach place $places {
+        lassign $place x y
+        set group [format "spare_c%03d" $cluster_groups]
+        incr cluster_groups
+        set low [odb::dbNet_create $block ${group}_low]
+        for {set line 0} {$line < $spare_cluster_rows} {incr line} {
+            set cursor [expr {$x - [lindex $widths $line] / 2}]
+            set line_y [expr {$y + ($line - ($spare_cluster_rows - 1) / 2.0) * $row_height}]
+            foreach cell [lindex $lines $line] {
+                lassign $cell kind master_name width
+                if {$kind eq "tie"} {
+                    set inst [spare_inst $master_name ${group}_tie $cursor $line_y]
+                    foreach iterm [$inst getITerms] {
+                        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                            $iterm connect $low
+                        }
+                    }
+                    incr tie_count
+                } else {
+                    set inst [spare_inst $master_name ${group}_${kind}_0 $cursor $line_y]
+                    tie_inputs $inst $low
+                    incr gate_count
+                }
+                $inst setDoNotTouch 1
+                set cursor [expr {$cursor + $width}]
+            }
+        }
+    }
+    puts [format "spare_cells: cluster of %d groups over %d cells of %s, box (%.2f %.2f) (%.2f %.2f), %d rows of groups" \
+              $cluster_groups [dict size $logic] $::env(SPARE_CLUSTER_UNITS) {*}$cluster_box $rows]
+}
+
 foreach inst [$block getInsts] {
-    if {[string match spare_g* [$inst getName]]} {
+    if {[string match spare_\[gc\]* [$inst getName]]} {
         set master [$inst getMaster]
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-puts [format "spare_cells: %d groups, %d gates, %d flops, %d tie cells, %.2f um2" \
-          $groups $gate_count $flop_count $tie_count $area]
+puts [format "spare_cells: %d groups, %d in the cluster, %d gates, %d flops, %d tie cells, %.2f um2" \
+          [expr {$groups + $cluster_groups}] $cluster_groups $gate_count $flop_count $tie_count $area]
