@@ -34,16 +34,27 @@ LAYER_ORDER = [f"M{n}" for n in range(1, 10)]
 # Spare cell groups
 SPARE_REACH = 15.0
 SPARE_BAND_PITCH = 30.0
-SPARE_SHARE = (1.0, 2.0)
+SPARE_SHARE = {"tile": (1.0, 2.0), "top": (1.0, 3.0)}
 SPARE_SPREAD = 6.0
 SPARE_FLOPS = 2
 SPARE_MASTERS = {
     "inv": "INV", "buf": "BUF", "nand": "NAND2", "nor": "NOR2",
-    "aoi": "AOI", "oai": "OAI", "xor": "XOR2",
+    "aoi": "AOI", "oai": "OAI", "xor": "XOR2", "strong": "BUFx6f",
     "flop": "SDF", "tie": "TIELO", "flop_tie": "TIELO",
 }
 SPARE_GATES = ["inv", "buf", "nand", "nor", "aoi", "oai", "xor"]
-SPARE_NAME = re.compile(r"^(spare_g\d+)_(?:(inv|buf|nand|nor|aoi|oai|xor)_\d+|(spare_flop)_\d+|(flop_tie|tie))$")
+SPARE_BAND_GATES = ["strong"]
+SPARE_NAME = re.compile(r"^(spare_g\d+)_(?:(inv|buf|nand|nor|aoi|oai|xor|strong)_\d+|(spare_flop)_\d+|(flop_tie|tie))$")
+
+# The top's cluster of spare groups over the units that SPARE_CLUSTER_UNITS
+# names. Its box holds the middle three quarters of the units' cells on
+# each axis, and each row site in it lies within the reach (x plus y) of a
+# cell of every kind.
+CLUSTER_NAME = re.compile(r"^(spare_c\d+)_(?:([a-z]+\d*)_0|(tie))$")
+CLUSTER_TRIM = 0.125
+CLUSTER_REACH = 10.0
+SHARE_MAX = 3.0
+REGISTERS = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 
 # Placement orientations: where a shape's centre offset (x, y) goes
 TURN = {
@@ -209,7 +220,8 @@ def read_def(path):
 
 def read_config(path):
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
+    text = pathlib.Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
         found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)
@@ -503,10 +515,18 @@ def on_wire(wire, x, y):
 def spare_role(name):
     """Group and role of a spare cell, from its instance name."""
     found = SPARE_NAME.match(name)
-    if not found:
-        return None
-    group, gate, flop, tie = found.groups()
-    return group, gate or ("flop" if flop else tie)
+    if found:
+        group, gate, flop, tie = found.groups()
+        return group, gate or ("flop" if flop else tie)
+    found = CLUSTER_NAME.match(name)
+    if found:
+        group, kind, tie = found.groups()
+        return group, kind or tie
+    return None
+
+
+def is_cluster(group):
+    return group.startswith("spare_c")
 
 
 def box_of(component, macro):
@@ -629,7 +649,7 @@ def site_area(layout, sites, partitions):
     return area
 
 
-def check_spares(level, final, start, sites, lef_macros):
+def check_spares(level, final, start, sites, lef_macros, config):
     regions, channels, partitions = level_regions(final, sites, lef_macros)
     masters = dict(final["unplaced"])
     masters.update((name, component[0]) for name, component in final["components"].items())
@@ -660,22 +680,25 @@ def check_spares(level, final, start, sites, lef_macros):
         else:
             group_region[group] = "nowhere"
 
-    # Contents
+    # Contents. A band's groups hold a strong buffer besides.
+    region_groups = {group: members for group, members in groups.items() if not is_cluster(group)}
     incomplete = []
-    for group, members in sorted(groups.items()):
+    for group, members in sorted(region_groups.items()):
         roles = collections.Counter(members.values())
         with_flops = regions.get(group_region[group], (None, False))[1]
         flops = (SPARE_FLOPS, 1) if with_flops else (0, 0)
+        gates = SPARE_GATES + (SPARE_BAND_GATES if "band" in group_region[group] else [])
         wrong_master = [name for name, role in members.items()
-                        if not masters[name].startswith(SPARE_MASTERS[role])]
-        if any(roles[gate] < 1 for gate in SPARE_GATES) or roles["tie"] != 1 \
-                or (roles["flop"], roles["flop_tie"]) != flops or wrong_master:
+                        if role not in SPARE_MASTERS or not masters[name].startswith(SPARE_MASTERS[role])]
+        if any(roles[gate] < 1 for gate in gates) or roles["tie"] != 1 \
+                or (roles["flop"], roles["flop_tie"]) != flops or wrong_master \
+                or any(roles[gate] for gate in SPARE_BAND_GATES if gate not in gates):
             incomplete.append(group)
-    per_region = collections.Counter(group_region.values())
+    per_region = collections.Counter(group_region[group] for group in region_groups)
     empty = [name for name in regions if not per_region[name]]
     flop_groups = sum("flop" in members.values() for members in groups.values())
-    report(bool(groups) and not incomplete and not empty, f"{level} spare groups",
-           f"{len(groups)} groups, " + ", ".join(f"{per_region[name]} in the {name}" for name in regions)
+    report(bool(region_groups) and not incomplete and not empty, f"{level} spare groups",
+           f"{len(region_groups)} groups, " + ", ".join(f"{per_region[name]} in the {name}" for name in regions)
            + f"; {flop_groups} with {SPARE_FLOPS} scan flops; {len(incomplete)} incomplete"
            + (f" ({incomplete[0]})" if incomplete else "") + (f", none in the {empty[0]}" if empty else ""))
 
@@ -716,7 +739,7 @@ def check_spares(level, final, start, sites, lef_macros):
         if not with_flops:
             continue
         points = [centres[cell] for cell, (group, _) in spares.items()
-                  if cell in centres and group_region[group] == name]
+                  if cell in centres and group_region[group] == name and not is_cluster(group)]
         distance, site = farthest_site(final["rows"], sites, box, points)
         report(site is not None and distance <= SPARE_REACH, f"{level} spare reach",
                (f"farthest row site of the {name} {distance:.2f} um (x plus y) from a group, "
@@ -728,7 +751,7 @@ def check_spares(level, final, start, sites, lef_macros):
     for name, (box, with_flops) in regions.items():
         if with_flops:
             continue
-        xs = sorted(group_centre[group][0] for group in groups if group_region[group] == name)
+        xs = sorted(group_centre[group][0] for group in region_groups if group_region[group] == name)
         gaps = [b - a for a, b in zip(xs, xs[1:])]
         ends = [xs[0] - box[0], box[2] - xs[-1]] if xs else []
         report(bool(xs) and max(gaps, default=0.0) <= SPARE_BAND_PITCH and max(ends) <= SPARE_BAND_PITCH / 2,
@@ -780,7 +803,7 @@ def check_spares(level, final, start, sites, lef_macros):
     share = 100 * spare_area / total if total else 0.0
     roles = collections.Counter(role for _, role in spares.values())
     ties = roles["tie"] + roles["flop_tie"]
-    low, high = SPARE_SHARE
+    low, high = SPARE_SHARE[level]
     report(bool(spares) and not unknown and len(counted) == len(spares) and low <= share <= high,
            f"{level} spare area",
            f"{len(spares)} spares ({len(spares) - roles['flop'] - ties} gates, {roles['flop']} flops, "
@@ -800,6 +823,134 @@ def check_spares(level, final, start, sites, lef_macros):
            f"{level} start utilization",
            f"{without:.1f} % without spares, {with_spares:.1f} % with the {len(first)} spares "
            f"of the first placement")
+
+    if "SPARE_CLUSTER_CELLS" in config:
+        check_cluster(level, final, sites, lef_macros, config, regions, groups, centres, masters)
+        check_share(level, start, lef_macros, config)
+
+
+def unit_logic(layout, lef_macros, units):
+    """The units' registers, by instance name, and every cell whose loads all lie among them."""
+    components = layout["components"]
+    prefixes = tuple(unit + "." for unit in units)
+    logic = {name for name in components if name.startswith(prefixes)}
+    driver, loads, inputs = {}, collections.defaultdict(list), collections.defaultdict(list)
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            macro = lef_macros.get(components.get(inst, ("",))[0])
+            if macro is None:
+                loads[net].append("PIN")
+                continue
+            direction = macro["directions"].get(pin)
+            if direction == "OUTPUT":
+                driver[net] = inst
+            elif direction == "INPUT":
+                loads[net].append(inst)
+                if macro["uses"].get(pin) != "CLOCK":
+                    inputs[inst].append(net)
+    outputs = collections.defaultdict(list)
+    for net, inst in driver.items():
+        outputs[inst].append(net)
+
+    queue = list(logic)
+    while queue:
+        for net in inputs[queue.pop()]:
+            cell = driver.get(net)
+            if cell is None or cell in logic:
+                continue
+            master = components[cell][0]
+            if REGISTERS.match(master) or lef_macros[master]["class"].startswith("BLOCK"):
+                continue
+            if all(load in logic for out in outputs[cell] for load in loads[out]):
+                logic.add(cell)
+                queue.append(cell)
+    return logic
+
+
+def check_cluster(level, layout, sites, lef_macros, config, regions, groups, centres, masters):
+    kinds = dict(zip(config["SPARE_CLUSTER_CELLS"].split()[::2], config["SPARE_CLUSTER_CELLS"].split()[1::2]))
+    units = config.get("SPARE_CLUSTER_UNITS", "").split()
+    cluster = {group: members for group, members in groups.items() if is_cluster(group)}
+
+    # Contents: exactly one of every kind and one tie cell, in the strip
+    wrong = []
+    for group, members in sorted(cluster.items()):
+        roles = collections.Counter(members.values())
+        if roles != collections.Counter(list(kinds) + ["tie"]) or any(
+                masters[name] != kinds[role] if role in kinds else not masters[name].startswith(SPARE_MASTERS[role])
+                for name, role in members.items()):
+            wrong.append(group)
+    strip = regions.get("strip", (None,))[0]
+    outside = [name for members in cluster.values() for name in members
+               if name not in centres or strip is None
+               or not (strip[0] <= centres[name][0] <= strip[2] and strip[1] <= centres[name][1] <= strip[3])]
+    report(bool(cluster) and not wrong and not outside, f"{level} cluster groups",
+           f"{len(cluster)} groups of {len(kinds)} kinds and a tie cell; {len(wrong)} with another mix, "
+           f"{len(outside)} cells outside the strip" + (f" ({(wrong + outside)[0]})" if wrong or outside else ""))
+
+    # The box of the units' logic
+    logic = unit_logic(layout, lef_macros, units)
+    points = [centre_of(layout["components"][name], lef_macros[layout["components"][name][0]]) for name in logic]
+    if not points or strip is None:
+        report(False, f"{level} cluster box", f"no cell of {' '.join(units) or 'SPARE_CLUSTER_UNITS'} placed")
+        return
+    xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+    low, high = int(CLUSTER_TRIM * (len(xs) - 1)), int((1 - CLUSTER_TRIM) * (len(xs) - 1))
+    box = (max(strip[0], xs[low]), max(strip[1], ys[low]), min(strip[2], xs[high]), min(strip[3], ys[high]))
+    inside = sum(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in points)
+    report(box[0] < box[2] and box[1] < box[3], f"{level} cluster box",
+           f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}), {box[2] - box[0]:.2f} x "
+           f"{box[3] - box[1]:.2f} um, holding {inside} of the {len(points)} cells of {' '.join(units)}")
+
+    # Reach of each kind over the box, and how many of the logic's cells lie
+    # within the reach of every kind
+    nearest = {}
+    for kind in kinds:
+        cells = [centres[name] for members in cluster.values() for name, role in members.items()
+                 if role == kind and name in centres]
+        distance, site = farthest_site(layout["rows"], sites, box, cells)
+        report(site is not None and distance <= CLUSTER_REACH, f"{level} cluster reach {kind}",
+               (f"farthest row site {distance:.2f} um (x plus y) from a {kinds[kind]}, at "
+                f"({site[0]:.2f}, {site[1]:.2f})" if site else "no row sites in the box")
+               + f"; {len(cells)} cells (at most {CLUSTER_REACH:.0f})")
+        nearest[kind] = cells
+    covered = sum(all(cells and min(abs(x - cx) + abs(y - cy) for cx, cy in cells) <= CLUSTER_REACH
+                      for cells in nearest.values()) for x, y in points)
+    print(f"      {level} cluster: {covered} of the {len(points)} cells of the units lie within "
+          f"{CLUSTER_REACH:.0f} um of every kind")
+
+
+def check_share(level, layout, lef_macros, config):
+    # The share of the placed groups against the stated one. A group is of
+    # the cluster by its name, of the strip if it holds flops, else of a band.
+    cells, unknown = standard_cells(layout, lef_macros)
+    members = collections.defaultdict(dict)
+    for name, area in cells.items():
+        role = spare_role(name)
+        if role:
+            members[role[0]][role[1]] = members[role[0]].get(role[1], 0.0) + area
+    classes = collections.defaultdict(list)
+    for group, roles in members.items():
+        kind = "cluster" if is_cluster(group) else "strip" if "flop" in roles else "band"
+        classes[kind].append(sum(roles.values()))
+    total = sum(cells.values())
+    spare_area = sum(sum(areas) for areas in classes.values())
+    share = 100 * spare_area / total if total else 0.0
+    stated = config.get("SPARE_SHARE")
+    try:
+        stated_share = float(stated)
+    except (TypeError, ValueError):
+        stated_share = None
+    parts = []
+    for kind in ("strip", "band", "cluster"):
+        areas = sorted(classes.get(kind, []))
+        if areas:
+            each = f"{areas[0]:.4f}" if areas[-1] - areas[0] < 1e-6 else f"{areas[0]:.4f} to {areas[-1]:.4f}"
+            parts.append(f"{len(areas)} {kind} groups of {each} um2")
+    report(not unknown and stated_share is not None and abs(share - stated_share) < 0.005 and share <= SHARE_MAX,
+           f"{level} spare share",
+           f"{spare_area:.2f} um2 ({', '.join(parts)}), {share:.3f} % of {total:.1f} um2 of cells at placement; "
+           f"stated {stated or 'nothing'} (SPARE_SHARE), at most {SHARE_MAX:.0f}")
 
 
 # ============================================================================
@@ -853,8 +1004,8 @@ def main():
     check_top(top, macros["banff_tile"], macros, read_config(args.top_config), sources)
     check_slvt("tile", tile, macros)
     check_slvt("top", top_final, macros)
-    check_spares("tile", tile, tile_start, sites, macros)
-    check_spares("top", top_final, top, sites, macros)
+    check_spares("tile", tile, tile_start, sites, macros, read_config(args.tile_config))
+    check_spares("top", top_final, top, sites, macros, read_config(args.top_config))
 
     print(f"{failures} of the checks failed" if failures else "all checks passed")
     sys.exit(1 if failures else 0)

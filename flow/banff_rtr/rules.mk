@@ -307,45 +307,68 @@ spare-pictures:
 	$(PYTHON_EXE) scripts/spare_map.py --def $(TILE_RESULTS_DIR)/6_final.def \
 	    $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_PICTURES)/banff_tile_spares.png --width 400
 
-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py \
-	    --top-def $(RTR_RESULTS)/3_place.def \
-	    --top-final-def $(RTR_RESULTS)/6_final.def \
-	    --tile-def $(RTR_VIEWS_DIR)/banff_tile.def \
-	    --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
-	    --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
-	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
-	    --top-config flow/banff_rtr/config.mk \
-	    --tile-config flow/banff_tile/config.mk \
-	    --sources $(RTR_PLAN_DIR)/power_sources.toml
+# The spare items read the routed top, or the placed one until it is routed.
+RTR_FINAL_DEF ?= $(firstword $(wildcard $(RTR_RESULTS)/6_final.def) $(RTR_RESULTS)/3_place.def)
 
-# A deliberate fault: the tile's southwest spare group moved 27 um east and
-# 47.25 um north, which leaves the row sites in that corner out of reach.
-# The target passes only when the check fails, and fails on that item.
+# $(call check_floorplan,TOP_DEF,TOP_FINAL_DEF,TILE_DEF)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py \
+                  --top-def $(1) --top-final-def $(2) --tile-def $(3) \
+                  --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
+                  --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
+                  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
+                  --top-config flow/banff_rtr/config.mk \
+                  --tile-config flow/banff_tile/config.mk \
+                  --sources $(RTR_PLAN_DIR)/power_sources.toml
+
+check-floorplan:
+	$(call check_floorplan,$(RTR_RESULTS)/3_place.def,$(RTR_FINAL_DEF),$(RTR_VIEWS_DIR)/banff_tile.def)
+
+# Deliberate faults, each passing only when the check fails, and fails on
+# its own item:
+#   check-floorplan-fault          the tile's southwest spare group moved 27 um
+#                                  east and 47.25 um north, which leaves the
+#                                  row sites in that corner out of reach
+#   check-floorplan-cluster-fault  the AND5 of the top's cluster group 6
+#                                  moved 20 um east, which leaves its place in
+#                                  the cluster without one
+#   check-floorplan-share-fault    the top's cluster group 0 placed twice, the
+#                                  copy under the name of group 900, which
+#                                  takes the share off the stated one
 FLOORPLAN_FAULT_DIR ?= $(RTR_BUILD_DIR)/floorplan_fault
 
-.PHONY: check-floorplan-fault
+# $(call expect_failure,DIR,ITEM)
+expect_failure = echo $$? > $(1)/status; \
+                 grep "^FAIL  $(2)" $(1)/check.txt \
+                 && grep -q "of the checks failed$$" $(1)/check.txt && grep -qx 1 $(1)/status \
+                 || { echo "$@: the check did not fail on $(2)" >&2; exit 1; }
+
+.PHONY: check-floorplan-fault check-floorplan-cluster-fault check-floorplan-share-fault
 
 check-floorplan-fault:
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
 	awk '$$1 == "-" && $$2 ~ /^spare_g000_/ && $$5 == "PLACED" { $$7 += 27000; $$8 += 47250; moved++ } \
 	     { print } END { exit moved == 0 }' \
 	    $(RTR_VIEWS_DIR)/banff_tile.def > $(FLOORPLAN_FAULT_DIR)/banff_tile.def
-	$(PYTHON) scripts/check_floorplan.py \
-	    --top-def $(RTR_RESULTS)/3_place.def \
-	    --top-final-def $(RTR_RESULTS)/6_final.def \
-	    --tile-def $(FLOORPLAN_FAULT_DIR)/banff_tile.def \
-	    --tile-start-def $(TILE_RESULTS_DIR)/3_3_place_gp.def \
-	    --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
-	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
-	    --top-config flow/banff_rtr/config.mk \
-	    --tile-config flow/banff_tile/config.mk \
-	    --sources $(RTR_PLAN_DIR)/power_sources.toml > $(FLOORPLAN_FAULT_DIR)/check.txt; \
-	    echo $$? > $(FLOORPLAN_FAULT_DIR)/status
-	@grep "^FAIL  tile spare reach" $(FLOORPLAN_FAULT_DIR)/check.txt \
-	    && grep -q "of the checks failed$$" $(FLOORPLAN_FAULT_DIR)/check.txt \
-	    && grep -qx 1 $(FLOORPLAN_FAULT_DIR)/status \
-	    || { echo "check-floorplan-fault: the check did not fail on tile spare reach" >&2; exit 1; }
+	$(call check_floorplan,$(RTR_RESULTS)/3_place.def,$(RTR_FINAL_DEF),$(FLOORPLAN_FAULT_DIR)/banff_tile.def) \
+	    > $(FLOORPLAN_FAULT_DIR)/check.txt; $(call expect_failure,$(FLOORPLAN_FAULT_DIR),tile spare reach)
+
+check-floorplan-cluster-fault: FLOORPLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault_cluster
+check-floorplan-cluster-fault:
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	awk '$$1 == "-" && $$2 == "spare_c006_and5_0" && $$5 == "PLACED" { $$7 += 20000; moved++ } \
+	     { print } END { exit moved == 0 }' \
+	    $(RTR_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_DIR)/banff_rtr.def
+	$(call check_floorplan,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(RTR_VIEWS_DIR)/banff_tile.def) \
+	    > $(FLOORPLAN_FAULT_DIR)/check.txt; $(call expect_failure,$(FLOORPLAN_FAULT_DIR),top cluster reach and5)
+
+check-floorplan-share-fault: FLOORPLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault_share
+check-floorplan-share-fault:
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	awk '{ print } $$1 == "-" && $$2 ~ /^spare_c000_/ && $$5 == "PLACED" { sub(/spare_c000_/, "spare_c900_"); print; copied++ } \
+	     END { exit copied == 0 }' \
+	    $(RTR_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_DIR)/banff_rtr.def
+	$(call check_floorplan,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(RTR_VIEWS_DIR)/banff_tile.def) \
+	    > $(FLOORPLAN_FAULT_DIR)/check.txt; $(call expect_failure,$(FLOORPLAN_FAULT_DIR),top spare share)
 
 # ============================================================================
 # Top views
