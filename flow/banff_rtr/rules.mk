@@ -370,6 +370,17 @@ check-floorplan-share-fault:
 	$(call check_floorplan,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(RTR_VIEWS_DIR)/banff_tile.def) \
 	    > $(FLOORPLAN_FAULT_DIR)/check.txt; $(call expect_failure,$(FLOORPLAN_FAULT_DIR),top spare share)
 
+# Stage delay of each kind of the spare cluster at the slow corner: the
+# kind drives 10 um of wire on the flow's signal estimate into the design's
+# most common gate, behind a buffer as far ahead
+.PHONY: spare-delay
+
+spare-delay:
+	$(RTR_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/spare_delay.tcl) RUN_LOG_NAME_STEM=spare_delay \
+	    SPARE_DELAY_WIRE=10 SPARE_DELAY_DRIVER=BUFx2_ASAP7_75t_L SPARE_DELAY_LOAD=AO32x1_ASAP7_75t_R \
+	    > /dev/null || (tail -20 $(RTR_LOGS)/spare_delay.log; exit 1)
+	@cat $(RTR_REPORTS)/spare_delay.rpt
+
 # ============================================================================
 # Top views
 # ============================================================================
