@@ -11,8 +11,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-OUTLINE, BLOCK, CELL, SPARE, FLOP = (1, 0), (2, 0), (3, 0), (4, 0), (5, 0)
-COLOURS = {OUTLINE: 0x808080, BLOCK: 0x4060a0, CELL: 0x303030, SPARE: 0xffa000, FLOP: 0xff3030}
+OUTLINE, BLOCK, CELL, SPARE, FLOP, CLUSTER = (1, 0), (2, 0), (3, 0), (4, 0), (5, 0), (6, 0)
+COLOURS = {OUTLINE: 0x808080, BLOCK: 0x4060a0, CELL: 0x404040, SPARE: 0xffa000, FLOP: 0xff3030,
+           CLUSTER: 0x30e0ff}
+MARGIN = 10.0
 
 
 def read_def(path, sizes):
@@ -54,12 +56,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--cluster", action="store_true",
+                        help="only the cluster's groups and MARGIN um around them, the design's cells drawn too")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     units, die, parts = read_def(args.def_path, sizes)
-    if not any(name.startswith("spare_g") for name, *rest in parts):
-        sys.exit(f"spare_map: {args.def_path} holds no spare cell")
+    prefix = "spare_c" if args.cluster else "spare_g"
+    if not any(name.startswith(prefix) for name, *rest in parts):
+        sys.exit(f"spare_map: {args.def_path} holds no {'cluster ' if args.cluster else ''}spare cell")
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -71,11 +76,22 @@ def main():
         box = db.Box(x, y, x + width, y + height)
         if name in blocks:
             key = BLOCK
+        elif name.startswith("spare_c"):
+            key = CLUSTER
         elif name.startswith("spare_g"):
             key = FLOP if "spare_flop" in name else SPARE
+        elif args.cluster:
+            key = CELL
         else:
             continue
         top.shapes(layers[key]).insert(box)
+
+    window = db.Box(die[0], die[1], die[2], die[3])
+    if args.cluster:
+        margin = int(MARGIN * units)
+        cluster = [(x, y, width, height) for name, master, x, y, width, height in parts if name.startswith("spare_c")]
+        window = db.Box(min(c[0] for c in cluster) - margin, min(c[1] for c in cluster) - margin,
+                        max(c[0] + c[2] for c in cluster) + margin, max(c[1] + c[3] for c in cluster) + margin)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -88,8 +104,9 @@ def main():
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0])) + 1
+    view.zoom_box(db.DBox(window.left * layout.dbu, window.bottom * layout.dbu,
+                          window.right * layout.dbu, window.top * layout.dbu))
+    height = int(args.width * window.height() / window.width()) + 1
     view.save_image(args.out, args.width, height)
     print(f"spare_map: {args.out}")
 

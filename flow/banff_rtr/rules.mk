@@ -307,6 +307,15 @@ spare-pictures:
 	$(PYTHON_EXE) scripts/spare_map.py --def $(TILE_RESULTS_DIR)/6_final.def \
 	    $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_PICTURES)/banff_tile_spares.png --width 400
 
+# The top's spare cluster over the design's cells, from the placed top
+.PHONY: spare-cluster-picture
+
+spare-cluster-picture:
+	@mkdir -p $(SPARE_PICTURES)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(RTR_RESULTS)/3_place.def --cluster \
+	    $(addprefix --lef ,$(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef) \
+	    --out $(SPARE_PICTURES)/banff_rtr_spare_cluster.png --width 1000
+
 # The spare items read the routed top, or the placed one until it is routed.
 RTR_FINAL_DEF ?= $(firstword $(wildcard $(RTR_RESULTS)/6_final.def) $(RTR_RESULTS)/3_place.def)
 
