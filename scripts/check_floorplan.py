@@ -872,7 +872,7 @@ def check_cluster(level, layout, sites, lef_macros, config, regions, groups, cen
     units = config.get("SPARE_CLUSTER_UNITS", "").split()
     cluster = {group: members for group, members in groups.items() if is_cluster(group)}
 
-    # Contents: exactly one of every kind and one tie cell, in the strip
+    # Contents and place
     wrong = []
     for group, members in sorted(cluster.items()):
         roles = collections.Counter(members.values())
@@ -902,8 +902,7 @@ def check_cluster(level, layout, sites, lef_macros, config, regions, groups, cen
            f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}), {box[2] - box[0]:.2f} x "
            f"{box[3] - box[1]:.2f} um, holding {inside} of the {len(points)} cells of {' '.join(units)}")
 
-    # Reach of each kind over the box, and how many of the logic's cells lie
-    # within the reach of every kind
+    # Reach of each kind
     nearest = {}
     for kind in kinds:
         cells = [centres[name] for members in cluster.values() for name, role in members.items()

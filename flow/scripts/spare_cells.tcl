@@ -239,6 +239,7 @@ foreach site $sites {
 set cluster_groups 0
 set cluster_box {}
 if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
+    # Registers of the units
     set prefixes [lmap unit $::env(SPARE_CLUSTER_UNITS) {string cat $unit .}]
     set logic [dict create]
     set queue {}
@@ -255,6 +256,7 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
         error "spare_cells: no register of $::env(SPARE_CLUSTER_UNITS)"
     }
 
+    # Cells whose loads all lie in the logic
     set register_pattern {^(SDF|DFF|DHL|DLL|ICG)}
     for {set at 0} {$at < [llength $queue]} {incr at} {
         foreach iterm [[lindex $queue $at] getITerms] {
@@ -360,8 +362,8 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
     }
 
     # A group's cells stand in four short rows centred on its place, the
-    # widest cells dealt out first to the emptiest row, so that every kind
-    # lies within about 1.5 um of the place.
+    # widest dealt out first to the emptiest row, which keeps every kind
+    # within about 1.5 um of the place.
     set spare_cluster_rows 4
     set cells [list tie $spare_tie_master]
     foreach {kind master_name} $::env(SPARE_CLUSTER_CELLS) {
