@@ -215,9 +215,11 @@ xprop-fault: xprop-clock-mux
 # Flat timing
 # ============================================================================
 
-FLAT_DIR := $(BUILD_DIR)/flat_timing
+FLAT_DIR     := $(BUILD_DIR)/flat_timing
+FLAT_CORES   ?= 4
+FLAT_SIGNOFF ?= $(BUILD_DIR)/signoff/banff_rtr/timing
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-classes flat-classes-fault
 
 # Each corner and mode in its own session, the top's routed netlist with the
 # tile's own netlist and extraction under every tile instance
@@ -232,13 +234,34 @@ flat-timing:
 	    FLAT_TECH_LEF=$(TECH_LEF) FLAT_CELL_LEFS="$(CELL_LEFS)" \
 	    FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 	    FLAT_TOP_NETLIST=$(RTR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(RTR_RESULTS)/6_final.spef \
-	    FLAT_REPORT=$(FLAT_DIR)/$(subst :,_,$(run)).txt NUM_CORES=4 \
+	    FLAT_REPORT=$(FLAT_DIR)/$(subst :,_,$(run)).txt NUM_CORES=$(FLAT_CORES) \
 	    $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(subst :,_,$(run)).log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$(subst :,_,$(run)).log; exit 1; };)
+	@grep -h "^flat_timing:" $(FLAT_DIR)/*.log
+	$(MAKE) --no-print-directory flat-classes
 	python3 scripts/check_slack.py --level banff_rtr --stage flat \
 	    $(FLAT_DIR)/slow_func.txt $(FLAT_DIR)/fast_func.txt
 	python3 scripts/check_slack.py --level banff_rtr --stage flat_shift \
 	    $(FLAT_DIR)/slow_shift.txt $(FLAT_DIR)/fast_shift.txt
+
+# Setup at SS and hold at FF by class of end, beside sign-off's where its
+# timing reports of the same layout are in the build
+flat_signoff_run = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/SS/sta.tsv), \
+                     --run signoff $(FLAT_SIGNOFF)/$(1)/SS/sta.tsv $(FLAT_SIGNOFF)/$(1)/FF/sta.tsv)
+
+flat-classes:
+	$(foreach mode,func shift, \
+	    python3 scripts/end_classes.py --title "$(mode) mode, worst slack (ps)" \
+	        --run flat $(FLAT_DIR)/slow_$(mode).ends $(FLAT_DIR)/fast_$(mode).ends \
+	        $(call flat_signoff_run,$(mode)) --out $(FLAT_DIR)/classes_$(mode).txt &&) true
+
+# A deliberate fault, which the split must fail on: an end on a reset pin
+flat-classes-fault:
+	@mkdir -p $(FLAT_DIR)
+	printf 'max\t12.0\tu_ctrl.reset_sync_q$$_DFF_P_/RESETN\trst_n\n' > $(FLAT_DIR)/fault.ends
+	! python3 scripts/end_classes.py --run fault $(FLAT_DIR)/fault.ends $(FLAT_DIR)/fault.ends \
+	    2> $(FLAT_DIR)/fault.log
+	grep -q "cannot classify the end u_ctrl.reset_sync_q" $(FLAT_DIR)/fault.log
 
 # ============================================================================
 # Each tile's worst IR drop
