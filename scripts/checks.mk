@@ -250,6 +250,8 @@ flat_signoff_run = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/SS/sta.tsv), \
                      --run signoff $(FLAT_SIGNOFF)/$(1)/SS/sta.tsv $(FLAT_SIGNOFF)/$(1)/FF/sta.tsv)
 
 flat-classes:
+	@test -s $(FLAT_SIGNOFF)/func/SS/sta.tsv \
+	    || echo "note: no sign-off timing in $(FLAT_SIGNOFF), so the flat figures stand alone"
 	$(foreach mode,func shift, \
 	    python3 scripts/end_classes.py --title "$(mode) mode, worst slack (ps)" \
 	        --run flat $(FLAT_DIR)/slow_$(mode).ends $(FLAT_DIR)/fast_$(mode).ends \
@@ -262,6 +264,75 @@ flat-classes-fault:
 	! python3 scripts/end_classes.py --run fault $(FLAT_DIR)/fault.ends $(FLAT_DIR)/fault.ends \
 	    2> $(FLAT_DIR)/fault.log
 	grep -q "cannot classify the end u_ctrl.reset_sync_q" $(FLAT_DIR)/fault.log
+
+# ============================================================================
+# Extractions compared
+# ============================================================================
+
+COMPARE_DIR     := $(BUILD_DIR)/extraction_compare
+COMPARE_CORES   ?= 4
+COMPARE_SIGNOFF ?= $(FLAT_SIGNOFF)
+
+.PHONY: extraction-compare
+
+# The routed top extracted as the flow does after detailed routing and as
+# the hand-off does, each timed at SS and FF as in the final report. The
+# hand-off's script runs in the router too (kit), so that the rules and
+# the extractor can be told apart. The hand-off's extraction is timed by
+# OpenROAD as well, since the router's timer counts an output budget from
+# the reference register's early clock arrival with common-path credit,
+# where OpenROAD and sign-off take its late arrival.
+compare_libs = $(if $(filter slow,$(1)),$(TILE_SLOW_LIBS) $(RTR_VIEWS_DIR)/banff_tile_ss.lib,\
+                                        $(TILE_FAST_LIBS) $(RTR_VIEWS_DIR)/banff_tile_ff.lib)
+
+extraction-compare:
+	@mkdir -p $(COMPARE_DIR)
+	@for file in $(RTR_RESULTS)/6_final.odb $(RTR_RESULTS)/6_final.def $(RTR_VIEWS_DIR)/banff_tile.lef \
+	             $(RTR_VIEWS_DIR)/banff_tile_ss.lib $(RTR_VIEWS_DIR)/banff_tile_ff.lib \
+	             $(COMPARE_SIGNOFF)/func/SS/sta.tsv $(COMPARE_SIGNOFF)/func/FF/sta.tsv; do \
+	    test -s $$file || { echo "extraction-compare: $$file is missing" >&2; exit 1; }; done
+	sha256sum $(RTR_RESULTS)/6_final.def > $(COMPARE_DIR)/layout.txt
+	NUM_CORES=$(COMPARE_CORES) EXTRACT_DB=$(RTR_RESULTS)/6_final.odb \
+	EXTRACT_SPEF=$(COMPARE_DIR)/flow.spef RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	    $(OPENROAD_EXE) -exit scripts/routed_extract.tcl > $(COMPARE_DIR)/flow_extract.log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/flow_extract.log; exit 1; }
+	NUM_CORES=$(COMPARE_CORES) PLATFORM_DIR=$(ASAP7_DIR) \
+	EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef" \
+	EXTRACT_DEF=$(RTR_RESULTS)/6_final.def EXTRACT_SPEF=$(COMPARE_DIR)/handoff.spef \
+	    openroad -no_splash -no_init -exit scripts/handoff_extract.tcl \
+	    > $(COMPARE_DIR)/handoff_extract.log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/handoff_extract.log; exit 1; }
+	NUM_CORES=$(COMPARE_CORES) PLATFORM_DIR=$(ASAP7_DIR) \
+	EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef" \
+	EXTRACT_DEF=$(RTR_RESULTS)/6_final.def EXTRACT_SPEF=$(COMPARE_DIR)/kit.spef \
+	    $(OPENROAD_EXE) -exit scripts/handoff_extract.tcl > $(COMPARE_DIR)/kit_extract.log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/kit_extract.log; exit 1; }
+	$(foreach run,flow:slow flow:fast kit:slow kit:fast handoff:slow handoff:fast, \
+	    NUM_CORES=$(COMPARE_CORES) TIMING_LIBS="$(call compare_libs,$(word 2,$(subst :, ,$(run))))" \
+	    TIMING_DB=$(RTR_RESULTS)/6_final.odb TIMING_SPEF=$(COMPARE_DIR)/$(word 1,$(subst :, ,$(run))).spef \
+	    TIMING_CORNER=$(word 2,$(subst :, ,$(run))) TIMING_EXTRACTION=$(word 1,$(subst :, ,$(run))) \
+	    TIMING_REPORT=$(COMPARE_DIR)/$(subst :,_,$(run)).txt \
+	    $(OPENROAD_EXE) -exit scripts/extraction_timing.tcl > $(COMPARE_DIR)/$(subst :,_,$(run)).log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/$(subst :,_,$(run)).log; exit 1; };)
+	$(foreach corner,slow fast, \
+	    NUM_CORES=$(COMPARE_CORES) TIMING_LIBS="$(call compare_libs,$(corner))" \
+	    TIMING_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef" \
+	    TIMING_DEF=$(RTR_RESULTS)/6_final.def TIMING_SPEF=$(COMPARE_DIR)/handoff.spef \
+	    TIMING_CORNER=$(corner) TIMING_EXTRACTION=handoff TIMING_REPORT=$(COMPARE_DIR)/openroad_$(corner).txt \
+	    openroad -no_splash -no_init -exit scripts/extraction_timing.tcl \
+	    > $(COMPARE_DIR)/openroad_$(corner).log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/openroad_$(corner).log; exit 1; };)
+	@paste $(COMPARE_DIR)/flow_slow.txt $(COMPARE_DIR)/flow_fast.txt
+	@paste $(COMPARE_DIR)/kit_slow.txt $(COMPARE_DIR)/kit_fast.txt
+	@paste $(COMPARE_DIR)/handoff_slow.txt $(COMPARE_DIR)/handoff_fast.txt
+	@paste $(COMPARE_DIR)/openroad_slow.txt $(COMPARE_DIR)/openroad_fast.txt
+	python3 scripts/end_classes.py --title "func mode, worst slack (ps)" \
+	    --run flow $(COMPARE_DIR)/flow_slow.ends $(COMPARE_DIR)/flow_fast.ends \
+	    --run kit $(COMPARE_DIR)/kit_slow.ends $(COMPARE_DIR)/kit_fast.ends \
+	    --run handoff $(COMPARE_DIR)/handoff_slow.ends $(COMPARE_DIR)/handoff_fast.ends \
+	    --run openroad $(COMPARE_DIR)/openroad_slow.ends $(COMPARE_DIR)/openroad_fast.ends \
+	    --run signoff $(COMPARE_SIGNOFF)/func/SS/sta.tsv $(COMPARE_SIGNOFF)/func/FF/sta.tsv \
+	    --out $(COMPARE_DIR)/classes.txt
 
 # ============================================================================
 # Each tile's worst IR drop

@@ -5,7 +5,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import itertools
 import re
 import sys
 from pathlib import Path
@@ -83,30 +82,29 @@ def main():
         print(f"end_classes: {error}", file=sys.stderr)
         return 1
 
-    # Each run's worst slack, then each earlier run less each later one
-    header = ["Class of end"]
-    rows = [[name] for name in CLASSES]
+    # Each run's worst slack, each run less the next, and the first less the
+    # last where there are more than two
+    pairs = list(zip(runs, runs[1:]))
+    if len(runs) > 2:
+        pairs.append((runs[0], runs[-1]))
+    text = [args.title] if args.title else []
     for check, index in (("setup", 1), ("hold", 2)):
-        for run in runs:
-            header.append(f"{run[0]} {check}")
-            for row, name in zip(rows, CLASSES):
-                row.append(figure(run[index].get(name)))
-        for first, second in itertools.combinations(runs, 2):
-            header.append(f"{first[0]}-{second[0]} {check}")
-            for row, name in zip(rows, CLASSES):
+        header = [f"{check.capitalize()} by class of end"]
+        header += [run[0] for run in runs] + [f"{first[0]}-{second[0]}" for first, second in pairs]
+        rows = []
+        for name in CLASSES:
+            row = [name] + [figure(run[index].get(name)) for run in runs]
+            for first, second in pairs:
                 a, b = first[index].get(name), second[index].get(name)
                 row.append(figure(None if a is None or b is None else a - b))
-
-    widths = [max(len(line[column]) for line in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    text = [args.title] if args.title else []
-    text.append(rule)
-    text.append("  ".join(cell.ljust(width) for cell, width in zip(header, widths)))
-    text.append(rule)
-    for row in rows:
-        text.append("  ".join([row[0].ljust(widths[0])] +
-                              [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]))
-    text.append(rule)
+            rows.append(row)
+        widths = [max(len(line[column]) for line in [header] + rows) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        text += ["", rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+        for row in rows:
+            text.append("  ".join([row[0].ljust(widths[0])] +
+                                  [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]))
+        text.append(rule)
     print("\n".join(text))
     if args.out:
         Path(args.out).write_text("\n".join(text) + "\n")
