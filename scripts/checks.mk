@@ -218,24 +218,42 @@ xprop-fault: xprop-clock-mux
 FLAT_DIR     := $(BUILD_DIR)/flat_timing
 FLAT_CORES   ?= 4
 FLAT_SIGNOFF ?= $(BUILD_DIR)/signoff/banff_rtr/timing
+FLAT_INPUTS  := $(RTR_RESULTS)/6_final.v $(RTR_RESULTS)/6_final.def $(RTR_VIEWS_DIR)/banff_tile.lef \
+                $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.def
 
-.PHONY: flat-timing flat-classes flat-classes-fault
+.PHONY: flat-timing flat-extract flat-classes flat-classes-fault flat-inputs-fault
 
-# Each corner and mode in its own session, the top's routed netlist with the
-# tile's own netlist and extraction under every tile instance
-flat-timing:
+# Each level extracted from its final DEF by the hand-off's script in
+# OpenROAD, which gives sign-off's SPEF, the top's with the tiles as boxes
+flat_extract_lefs_banff_tile := $(TECH_LEF) $(CELL_LEFS)
+flat_extract_lefs_banff_rtr  := $(TECH_LEF) $(CELL_LEFS) $(RTR_VIEWS_DIR)/banff_tile.lef
+flat_extract_def_banff_tile  := $(TILE_RESULTS)/6_final.def
+flat_extract_def_banff_rtr   := $(RTR_RESULTS)/6_final.def
+
+flat-extract:
 	@mkdir -p $(FLAT_DIR)
-	@for file in $(RTR_RESULTS)/6_final.v $(RTR_RESULTS)/6_final.spef \
-	             $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef; do \
+	@for file in $(FLAT_INPUTS); do \
 	    test -s $$file || { echo "flat-timing: $$file is missing" >&2; exit 1; }; done
+	$(foreach level,banff_tile banff_rtr, \
+	    NUM_CORES=$(FLAT_CORES) PLATFORM_DIR=$(ASAP7_DIR) EXTRACT_LEFS="$(flat_extract_lefs_$(level))" \
+	    EXTRACT_DEF=$(flat_extract_def_$(level)) EXTRACT_SPEF=$(FLAT_DIR)/$(level).spef \
+	    openroad -no_splash -no_init -threads $(FLAT_CORES) -exit scripts/handoff_extract.tcl \
+	    > $(FLAT_DIR)/$(level)_extract.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/$(level)_extract.log; exit 1; };)
+
+# Each corner and mode in its own OpenROAD session, the top's final netlist
+# with the tile's own netlist and SPEF under every tile instance. A session
+# at SS or FF takes about ten minutes on three threads.
+flat-timing: flat-extract
 	$(foreach run,slow:func fast:func slow:shift fast:shift, \
 	    FLAT_CORNER=$(word 1,$(subst :, ,$(run))) FLAT_MODE=$(word 2,$(subst :, ,$(run))) \
 	    FLAT_LIBS="$(if $(filter slow,$(word 1,$(subst :, ,$(run)))),$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS))" \
 	    FLAT_TECH_LEF=$(TECH_LEF) FLAT_CELL_LEFS="$(CELL_LEFS)" \
-	    FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    FLAT_TOP_NETLIST=$(RTR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(RTR_RESULTS)/6_final.spef \
+	    FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(FLAT_DIR)/banff_tile.spef \
+	    FLAT_TOP_NETLIST=$(RTR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_DIR)/banff_rtr.spef \
 	    FLAT_REPORT=$(FLAT_DIR)/$(subst :,_,$(run)).txt NUM_CORES=$(FLAT_CORES) \
-	    $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(subst :,_,$(run)).log 2>&1 \
+	    openroad -no_splash -no_init -threads $(FLAT_CORES) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$(subst :,_,$(run)).log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$(subst :,_,$(run)).log; exit 1; };)
 	@grep -h "^flat_timing:" $(FLAT_DIR)/*.log
 	$(MAKE) --no-print-directory flat-classes
@@ -264,6 +282,13 @@ flat-classes-fault:
 	! python3 scripts/end_classes.py --run fault $(FLAT_DIR)/fault.ends $(FLAT_DIR)/fault.ends \
 	    2> $(FLAT_DIR)/fault.log
 	grep -q "cannot classify the end u_ctrl.reset_sync_q" $(FLAT_DIR)/fault.log
+
+# A deliberate fault, which the extraction must fail on: no tile layout
+flat-inputs-fault:
+	@mkdir -p $(FLAT_DIR)
+	! $(MAKE) --no-print-directory flat-extract TILE_RESULTS=$(FLAT_DIR)/absent \
+	    2> $(FLAT_DIR)/inputs_fault.log
+	grep -q "flat-timing: $(FLAT_DIR)/absent/6_final.v is missing" $(FLAT_DIR)/inputs_fault.log
 
 # ============================================================================
 # Extractions compared

@@ -3,6 +3,7 @@
 # Timing of the top with the tiles' own netlists
 # ----------------------------------------------------------------------------
 
+set started [clock seconds]
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
@@ -31,6 +32,8 @@ link_design -hier banff_rtr
 # Parasitics
 # ============================================================================
 
+# Each level's SPEF as sign-off extracts it, the top's with the tiles as
+# boxes, and the tile's once for every copy
 read_spef $::env(FLAT_TOP_SPEF)
 for {set tile 0} {$tile < 8} {incr tile} {
     read_spef -path u_tile$tile $::env(FLAT_TILE_SPEF)
@@ -133,3 +136,6 @@ foreach side {max min} {
     }
 }
 close $ends
+
+puts [format "flat_timing: %s %s timed in %d s on %d threads" $corner $mode \
+          [expr {[clock seconds] - $started}] $::env(NUM_CORES)]
