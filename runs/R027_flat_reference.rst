@@ -227,7 +227,139 @@ timer's is +2.3, +2.3, -0.5 and -22.8 ps of setup and +0.3, +0.3, +0.1 and
 -13.1 ps of hold, in the table's order. In shift mode the hold gaps are
 those of func mode to 0.1 ps.
 
-5. Not run
+5. Flat timing on sign-off's extraction
+=======================================
+
+``make flat-timing`` now extracts each level from its final DEF with the
+hand-off's script in OpenROAD (the tile's DEF with the kit's LEFs, the
+top's with the tile's LEF as well) and times the flat design in OpenROAD,
+one corner and mode a session, with the same SDC, the same strip reference
+and the same split by class. Both SPEFs equal sign-off's SS extractions of
+R026 apart from the date line. The sessions read the kit's LEFs and both
+levels' final netlists, link the top with ``-hier`` and read the tile's
+SPEF once for every tile instance with ``read_spef -path``. The reference
+registers are those that sign-off picks:
+
+::
+
+   flat_timing: clk mean arrival 539.0 ps over 6481 strip registers, reference
+       u_ctrl.g_input[3].u_input.send_sideband_q[4]$_DFFE_PP_/CLK (0.00 ps off)
+   flat_timing: clk mean arrival 327.4 ps over 6481 strip registers, reference
+       u_ctrl.g_input[1].u_input.entry_head_q[1][4]$_DFFE_PP_/CLK (0.00 ps off)
+
+The extraction takes 13 s for the tile and 33 s for the top on three
+threads. A timing session takes far longer than in the router, as listed
+in the following table, and its peak memory is 5.3 GB.
+
+============ ======== ============
+Session      Threads  Wall (s)
+============ ======== ============
+SS, func     3        578
+FF, func     1        801
+SS, shift    1        680
+FF, shift    1        682
+============ ======== ============
+
+The three sessions on one thread ran side by side, so the target's four
+sessions in a row take about 40 minutes on three threads. The gaps, flat
+less sign-off, are listed in the following tables beside those of
+section 2, which timed the router's extraction in the router.
+
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+Class of end, func         Setup    Setup    Gap       Gap       Hold     Hold     Gap       Gap
+                           flat     sign-off           section 2 flat     sign-off           section 2
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+input ports into the strip +20.0    +20.0    -0.0      +1.6      +0.5     +0.5     +0.0      +1.4
+tile pins                  -0.6     +20.8    -21.4     -9.7      +3.1     +0.8     +2.2      +2.3
+strip registers            +13.9    +14.0    -0.0      -9.7      +7.7     +7.7     +0.0      +1.2
+output ports               +63.9    +63.9    +0.0      -30.9     +56.9    +57.5    -0.5      -15.9
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+Class of end, shift        Setup    Setup    Gap       Gap       Hold     Hold     Gap       Gap
+                           flat     sign-off           section 2 flat     sign-off           section 2
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+input ports into the strip +2193.0  +2193.0  +0.0      +1.2      +0.6     +0.6     +0.0      +1.4
+tile pins                  +1621.3  +4220.9  -2599.6   -2645.3   +8.6     +0.9     +7.6      +2.2
+strip registers            +4213.9  +4213.9  +0.0      -9.7      +7.7     +7.7     +0.0      +1.2
+output ports               +1698.8  +1664.5  +34.3     -65.6     +57.5    +57.5    +0.0      -15.9
+========================== ======== ======== ========= ========= ======== ======== ========= =========
+
+The input ports, the strip registers and the output ports now read
+sign-off's slack to 0.1 ps, so the gaps of section 2 in these classes were
+the router's extractor and timer. The func hold of the output ports is
+``scan_out[15]`` from the last register of a chain inside ``u_tile3``
+(+56.9 ps), which the tile's view times from its pin, and the shift
+figures of the tile pins and the output ports are of the method, as in
+section 2.
+
+The tile pins still differ. The worst setup is the input path of
+``rx1_flit[63]`` into ``u_tile0/gen_input[1].u_input.stage1[63]`` at -0.6
+ps, where sign-off gives +25.8 ps at the tile's pin ``rx_flit[127]`` on the
+same path. The hold of the paths from outside the tiles is +14.7 ps
+(``rx1_flit[346]`` into ``u_tile5/gen_input[1].u_input.stage1[26]``),
+against sign-off's +0.8 ps at ``u_tile5/rx_flit[90]`` from the same port,
+a gap of +13.9 ps. The worst tile hold (+3.1 ps) is the scan path inside
+a tile of section 2.
+
+The router, timing the same two SPEFs with the same script, gives +23.1
+ps on that setup path. Its data arrival (1199.9 ps) equals OpenROAD's
+(1199.6 ps), and the difference is the capture clock at the tile's
+register, 502.2 ps in the router and 478.3 ps in OpenROAD:
+
+::
+
+   the router
+     19.90   30.38   26.44 1089.22 ^ clock_branch_01/Y (BUFx12f_ASAP7_75t_L)
+             49.75   12.31 1101.53 ^ u_tile0/clkbuf_0_clk/A (BUFx12f_ASAP7_75t_L)
+             35.88    0.64 1302.22 ^ u_tile0/gen_input[1].u_input.stage1[63]$_DFF_P_/CLK
+   OpenROAD
+      3.45   11.13   22.83 1085.51 ^ clock_branch_01/Y (BUFx12f_ASAP7_75t_L)
+             11.13    0.00 1085.51 ^ u_tile0/clkbuf_0_clk/A (BUFx12f_ASAP7_75t_L)
+             35.89    0.64 1278.32 ^ u_tile0/gen_input[1].u_input.stage1[63]$_DFF_P_/CLK
+
+OpenROAD loads the top's branch buffer with 3.45 fF where the router
+loads it with 19.90 fF, and gives the branch wire into the tile no delay,
+so the tile's root buffer sees an 11 ps slew instead of 50 ps. The data
+path shows the same at the tile's pin (``hold26268/Y`` drives 0.31 fF in
+OpenROAD and 0.46 fF in the router). ``report_parasitic_annotation`` in
+OpenROAD's session finds 5,100 partially unannotated drivers, where the
+router finds none, so OpenROAD's hierarchical link does not join the top's
+part of a net that crosses into a tile with the tile's part, and drops the
+top's wire on it. Its log warns that the hierarchical flow is still in
+development.
+
+The router on sign-off's SPEFs is listed beside the other runs in the
+following table (func mode, setup at SS and hold at FF).
+
+========================== ========= ========= ======== ======== =========
+Class of end               Router,   Router,   OpenROAD Sign-off Router less
+                           own SPEF  sign-off's                  OpenROAD
+                                     SPEF                        on one SPEF
+========================== ========= ========= ======== ======== =========
+setup, input ports         +21.7     +22.3     +20.0    +20.0    +2.3
+setup, tile pins           +11.1     +23.1     -0.6     +20.8    +23.6
+setup, strip registers     +4.2      +13.5     +13.9    +14.0    -0.5
+setup, output ports        +33.0     +41.1     +63.9    +63.9    -22.8
+hold, input ports          +1.9      +0.8      +0.5     +0.5     +0.3
+hold, tile pins            +3.1      -2.6      +3.1     +0.8     -5.7
+hold, strip registers      +8.9      +7.8      +7.7     +7.7     +0.1
+hold, output ports         +41.5     +44.3     +56.9    +57.5    -12.6
+========================== ========= ========= ======== ======== =========
+
+The router's setup on sign-off's SPEF equals that of its final report's
+session on the hand-off's extraction (section 3) in every class, and its
+flat setup at the tile pins (+23.1 ps) is within 2.3 ps of sign-off's view
+(+20.8 ps). Its flat hold at the tile pins is -2.6 ps, on the path from
+``rx1_flit[346]`` into ``u_tile5/gen_input[1].u_input.stage1[26]`` where
+sign-off's view gives +0.8 ps and OpenROAD +14.7 ps. The gap that is left at the tile pins is therefore OpenROAD's
+own reading of the clock across the tile's boundary, not the tile's
+netlist against its view. With the flat run as it stands, the flat setup
+at SS is -0.6 ps, so ``make flat-timing`` fails at ``check_slack.py``
+(``FAIL banff_rtr:flow:flat_setup_slow -0.6 ps``), and the tile-pin
+offset for release 1.4 is not settled by it.
+
+6. Not run
 ==========
 
 - Sign-off itself, and the changed top of the ECO. TT was not timed.
@@ -236,3 +368,12 @@ those of func mode to 0.1 ps.
 - The path report of section 3 came from a copy of the timing script with
   that report added, run once in each timer, and is not part of a target.
 - The cause of the extractors' difference inside the two tools.
+- The flat run on sign-off's extraction in a timer that joins the nets
+  across the tile's boundary, so the tile pins' flat gap on it is not
+  measured. The router's figures on sign-off's SPEF (section 5) came from
+  two runs of ``scripts/flat_timing.tcl`` in the router outside a target.
+- The four OpenROAD sessions ran by hand with the target's variables, the
+  first on three threads and the other three side by side on one thread
+  each, so the whole ``make flat-timing`` in a row was not timed.
+- The path reports of section 5 came from a copy of the flat script that
+  reports that one path, run once in each timer.
