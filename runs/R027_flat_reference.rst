@@ -332,20 +332,20 @@ development.
 The router on sign-off's SPEFs is listed beside the other runs in the
 following table (func mode, setup at SS and hold at FF).
 
-========================== ========= ========= ======== ======== =========
-Class of end               Router,   Router,   OpenROAD Sign-off Router less
-                           own SPEF  sign-off's                  OpenROAD
-                                     SPEF                        on one SPEF
-========================== ========= ========= ======== ======== =========
-setup, input ports         +21.7     +22.3     +20.0    +20.0    +2.3
-setup, tile pins           +11.1     +23.1     -0.6     +20.8    +23.6
-setup, strip registers     +4.2      +13.5     +13.9    +14.0    -0.5
-setup, output ports        +33.0     +41.1     +63.9    +63.9    -22.8
-hold, input ports          +1.9      +0.8      +0.5     +0.5     +0.3
-hold, tile pins            +3.1      -2.6      +3.1     +0.8     -5.7
-hold, strip registers      +8.9      +7.8      +7.7     +7.7     +0.1
-hold, output ports         +41.5     +44.3     +56.9    +57.5    -12.6
-========================== ========= ========= ======== ======== =========
+========================== ========== ========== ======== ======== ===========
+Class of end               Router,    Router,    OpenROAD Sign-off Router less
+                           own SPEF   sign-off's                   OpenROAD
+                                      SPEF                         on one SPEF
+========================== ========== ========== ======== ======== ===========
+setup, input ports         +21.7      +22.3      +20.0    +20.0    +2.3
+setup, tile pins           +11.1      +23.1      -0.6     +20.8    +23.6
+setup, strip registers     +4.2       +13.5      +13.9    +14.0    -0.5
+setup, output ports        +33.0      +41.1      +63.9    +63.9    -22.8
+hold, input ports          +1.9       +0.8       +0.5     +0.5     +0.3
+hold, tile pins            +3.1       -2.6       +3.1     +0.8     -5.7
+hold, strip registers      +8.9       +7.8       +7.7     +7.7     +0.1
+hold, output ports         +41.5      +44.3      +56.9    +57.5    -12.6
+========================== ========== ========== ======== ======== ===========
 
 The router's setup on sign-off's SPEF equals that of its final report's
 session on the hand-off's extraction (section 3) in every class, and its
