@@ -241,9 +241,11 @@ flat-extract:
 	    > $(FLAT_DIR)/$(level)_extract.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$(level)_extract.log; exit 1; };)
 
-# Each corner and mode in its own OpenROAD session, the top's final netlist
-# with the tile's own netlist and SPEF under every tile instance. A session
-# at SS or FF takes about ten minutes on three threads.
+# Each corner and mode in a session of its own, the top's final netlist with
+# the tile's own netlist and SPEF under every tile instance. The sessions
+# run in the layout tool, because OpenROAD's hierarchical link drops the
+# top's part of each net that crosses into a tile (5,100 drivers left
+# partly unannotated, 21.4 ps of setup at the tile pins; runs/R027).
 flat-timing: flat-extract
 	$(foreach run,slow:func fast:func slow:shift fast:shift, \
 	    FLAT_CORNER=$(word 1,$(subst :, ,$(run))) FLAT_MODE=$(word 2,$(subst :, ,$(run))) \
@@ -252,7 +254,7 @@ flat-timing: flat-extract
 	    FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(FLAT_DIR)/banff_tile.spef \
 	    FLAT_TOP_NETLIST=$(RTR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_DIR)/banff_rtr.spef \
 	    FLAT_REPORT=$(FLAT_DIR)/$(subst :,_,$(run)).txt NUM_CORES=$(FLAT_CORES) \
-	    openroad -no_splash -no_init -threads $(FLAT_CORES) -exit scripts/flat_timing.tcl \
+	    $(OPENROAD_EXE) -no_init -threads $(FLAT_CORES) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$(subst :,_,$(run)).log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$(subst :,_,$(run)).log; exit 1; };)
 	@grep -h "^flat_timing:" $(FLAT_DIR)/*.log

@@ -121,7 +121,11 @@ export RTR_SDC_FILE           = $(SDC_FILE)
 export POST_CTS_TCL           = $(RTR_ROOT)/flow/banff_rtr/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-export SETUP_SLACK_MARGIN = 5
+# The estimated wires after the tree read the strip's setup about 25 ps
+# better than the routed ones, most of it in the configuration and
+# allocation logic under the spare cluster (runs/R028), so setup is
+# repaired to a wider margin than hold.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 5
 
 # ============================================================================

@@ -263,7 +263,7 @@ route-top: $(RTR_RESULTS)/1_2_yosys.v $(RTR_TILE_GDS)
 # a session as at sign-off, the clock on the routed top, and a picture
 RTR_PICTURE := $(RTR_BUILD_DIR)/banff_rtr.png
 
-report-top: route-top
+report-top: route-top timing-eco-top
 	rm -f $(RTR_REPORTS)/final_*.txt $(RTR_REPORTS)/clock_report_final_*.txt
 	$(foreach corner,slow fast,$(RTR_FLOW) run \
 	    RUN_SCRIPT=$(abspath flow/banff_rtr/report_final.tcl) \

@@ -12,13 +12,19 @@
 # Targets in ps by class of end (class, hold at FF, setup at SS), on the
 # extraction that sign-off runs. Each stands 0.5 ps above the release bars
 # of +2 ps hold and +10 ps setup in sign-off's slack, or above +2 ps in the
-# flat run where that reads the class lower than sign-off does (runs/R027:
-# setup 9.7 ps lower at the tile pins and strip registers, 30.9 ps at the
-# output ports, and hold 15.9 ps lower at the output ports).
-TIMING_ECO_TARGETS ?= input 2.5 10.5 tile 2.5 12.5 strip 2.5 12.5 output 18.5 33.5
+# flat run where that reads the class lower than sign-off does. On sign-off's
+# extraction the flat run reads hold 3.4 ps lower at the tile pins, and
+# setup 22.8 ps and hold 13.1 ps lower at the output ports (runs/R027).
+TIMING_ECO_TARGETS ?= input 2.5 10.5 tile 6.0 10.5 strip 2.5 10.5 output 15.6 25.3
 # Modes of the passes in turn. The loop ends once both modes have a pass
 # with nothing to mend.
 TIMING_ECO_MODES   ?= func shift func shift func shift
+
+# Setup ends on logic paths get the repair's sizing and buffering (1), or
+# are only reported (0). The repair takes over 20 minutes a pass here, so
+# the flow's own repair after the tree keeps the margin for them instead
+# (SETUP_SLACK_MARGIN).
+TIMING_ECO_REPAIR_SETUP ?= 0
 
 TIMING_ECO_DIR   := $(RTR_BUILD_DIR)/timing_eco
 TIMING_ECO_STAMP := $(TIMING_ECO_DIR)/done.stamp
@@ -44,7 +50,8 @@ timing_eco_time = NUM_CORES=$(RTR_CORES) ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_
                   ECO_FAST_LIBS="$(TILE_FAST_LIBS) $(RTR_VIEWS_DIR)/banff_tile_ff.lib" \
                   ECO_SPEF=$(2) ECO_SDC=$(abspath constraints/banff_rtr.$(3).sdc) ECO_MODE=$(3) \
                   ECO_CORNERS="$(4)" ECO_PASS=$(5) ECO_TARGETS="$(TIMING_ECO_TARGETS)" \
-                  ECO_PATCH=$(6)/patch.tcl ECO_SUMMARY=$(6)/summary.txt \
+                  ECO_PATCH=$(6)/patch.tcl ECO_SUMMARY=$(6)/summary.txt PLATFORM_DIR=$(ASAP7_DIR) \
+                  ECO_REPAIR_SETUP=$(TIMING_ECO_REPAIR_SETUP) ECO_SIGNAL_LAYERS=M2-M7 \
                   openroad -no_splash -no_init -exit flow/banff_rtr/timing_eco.tcl
 
 # ============================================================================
@@ -72,7 +79,7 @@ $(TIMING_ECO_STAMP): $(RTR_RESULTS)/6_1_fill.odb $(TIMING_ECO_SCRIPTS) \
 	    $(call timing_eco_time,$(@D)/current.def,$$dir/extracted.spef,$$mode,slow fast,$$pass,$$dir) \
 	        > $$dir/logs/timing.log 2>&1 || { tail -20 $$dir/logs/timing.log; exit 1; }; \
 	    grep "^timing_eco:" $$dir/logs/timing.log; \
-	    if ! grep -q "Inst_create\|swapMaster" $$dir/patch.tcl; then \
+	    if ! grep -q "^\[eco_pin\|^set inst\|swapMaster\|^odb::" $$dir/patch.tcl; then \
 	        clean=$$((clean + 1)); if [ $$clean -ge 2 ]; then break; fi; continue; fi; \
 	    clean=0; \
 	    ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_DEF=$(@D)/current.def ECO_PATCH=$$dir/patch.tcl \

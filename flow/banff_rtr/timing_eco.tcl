@@ -314,10 +314,27 @@ proc short_ends {} {
 # Pass
 # ============================================================================
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# The netlist before the mends, which the patch is the difference from
+proc netlist_state {block} {
+    set masters [dict create]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set masters $name [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set pins [list $name [[$iterm getMTerm] getName]] [$net getName]
+            }
+        }
+    }
+    set ports [dict create]
+    foreach bterm [$block getBTerms] {
+        dict set ports [$bterm getName] [[$bterm getNet] getName]
+    }
+    list $masters $pins $ports
 }
+lassign [netlist_state $block] masters base_pins base_ports
 
 class_table "before, sign-off's extraction"
 if {[info exists ::env(ECO_REPORT)]} {
@@ -354,16 +371,55 @@ dict for {name hold_short} $ends {
 }
 puts "timing_eco: pass $pass, $changes changes, [llength $unmended] ends left short\
       on estimated wires: [lrange $unmended 0 9]"
+# Setup ends that no chain cell mends are logic paths, which the repair
+# takes on by sizing, Vt and buffering. The spares and the clock network
+# must stay as they are, and the DEF carries no dont-touch, so both are
+# set here. The repair estimates the wires that it changes from the
+# platform's wire values.
+set setup_short 0
+foreach name $unmended {
+    if {[pin_score [get_pins $name]] < 0} {
+        incr setup_short
+    }
+}
+if {$setup_short > 0 && $::env(ECO_REPAIR_SETUP)} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_touch [get_cells -quiet spare_*]
+    set_dont_touch [get_cells -quiet clock*]
+    set_dont_touch [get_nets -quiet clk*]
+    set_dont_touch [get_nets -quiet clock*]
+    # The repair's connection changes mark nets for the global router, which
+    # must have routed the design once in this session.
+    set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
+    global_route -start_incremental
+    set margin [tcl::mathfunc::max {*}[lmap {class pair} $targets {lindex $pair 1}]]
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+        -max_passes 10 -max_utilization 90
+    set still {}
+    foreach name $unmended {
+        if {[pin_score [get_pins $name]] < 0} {
+            lappend still $name
+        }
+    }
+    puts "timing_eco: pass $pass, setup repair on $setup_short ends, [llength $still] left short\
+          on estimated wires"
+    set unmended $still
+}
 class_table "after, new wires unextracted"
 
 # ============================================================================
 # Patch
 # ============================================================================
 
-# A new cell stands at the pin that it feeds, and the router's session
-# legalizes it there.
+# The patch is the netlist's difference: cells created where the repair
+# placed them (the router's session legalizes them), cells removed or given
+# another master, and each pin moved to its new net.
+lassign [netlist_state $block] after_masters after_pins after_ports
+if {$after_ports ne $base_ports} {
+    error "timing_eco: the mends changed a port's net, which the patch cannot carry"
+}
 set patch [open $::env(ECO_PATCH) w]
-puts $patch "# Written by flow/banff_rtr/timing_eco.tcl, pass $pass, from [file tail $::env(ECO_BASE_DEF)]."
+puts $patch "# Written by flow/banff_rtr/timing_eco.tcl, pass $pass ($mode), from [file tail $::env(ECO_BASE_DEF)]."
 puts $patch ""
 puts $patch {set block [ord::get_db_block]}
 puts $patch {set db    [ord::get_db]}
@@ -375,41 +431,67 @@ proc eco_pin {block inst_name pin} {
     if {$iterm eq "NULL"} { error "timing patch: no pin $inst_name/$pin" }
     return $iterm
 }
+
+proc eco_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
 }
 
+set created 0
 set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        puts $patch "\[$block findInst {$name}\] swapMaster \[\$db findMaster [[$inst getMaster] getName]\]"
+set removed_cells 0
+dict for {name master} $after_masters {
+    if {![dict exists $masters $name]} {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        puts $patch "set inst \[odb::dbInst_create \$block \[\$db findMaster $master\] {$name}\]"
+        puts $patch "\$inst setLocation $x $y"
+        puts $patch "\$inst setPlacementStatus PLACED"
+        incr created
+    } elseif {[dict get $masters $name] ne $master} {
+        puts $patch "\[\$block findInst {$name}\] swapMaster \[\$db findMaster $master\]"
         incr resized
     }
 }
-foreach {item} $inserted {
-    lassign $item name load
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+dict for {name master} $masters {
+    if {![dict exists $after_masters $name]} {
+        puts $patch "odb::dbInst_destroy \[\$block findInst {$name}\]"
+        incr removed_cells
+    }
+}
+set moved 0
+dict for {key net} $base_pins {
+    if {![dict exists $after_pins $key] && [dict exists $after_masters [lindex $key 0]]} {
+        puts $patch "\[eco_pin \$block {[lindex $key 0]} [lindex $key 1]\] disconnect"
+        incr moved
+    }
+}
+dict for {key net} $after_pins {
+    if {[dict exists $base_pins $key] && [dict get $base_pins $key] eq $net} {
         continue
     }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set cut [string last / $load]
-    set load_inst [string range $load 0 [expr {$cut - 1}]]
-    set load_pin [string range $load [expr {$cut + 1}] end]
-    set box [[[$block findInst $load_inst] findITerm $load_pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    puts $patch ""
-    puts $patch "set inst \[odb::dbInst_create \$block \[\$db findMaster [[$inst getMaster] getName]\] $name\]"
-    puts $patch "\$inst setLocation $x $y"
-    puts $patch "\$inst setPlacementStatus PLACED"
-    puts $patch "set net \[odb::dbNet_create \$block [$output getName]\]"
-    puts $patch "\[eco_pin \$block {$load_inst} $load_pin\] disconnect"
-    puts $patch "\[eco_pin \$block {$load_inst} $load_pin\] connect \$net"
-    puts $patch "\[\$inst findITerm A\] connect \[\$block findNet {[$input getName]}\]"
-    puts $patch "\[\$inst findITerm Y\] connect \$net"
+    lassign $key inst_name pin
+    if {[dict exists $base_pins $key]} {
+        puts $patch "\[eco_pin \$block {$inst_name} $pin\] disconnect"
+    }
+    puts $patch "\[eco_pin \$block {$inst_name} $pin\] connect \[eco_net \$block {$net}\]"
+    incr moved
+}
+# Nets left without a terminal
+set nets_removed 0
+foreach net [$block getNets] {
+    dict set after_nets [$net getName] 1
+}
+foreach net [lsort -unique [dict values $base_pins]] {
+    if {![dict exists $after_nets $net]} {
+        puts $patch "odb::dbNet_destroy \[\$block findNet {$net}\]"
+        incr nets_removed
+    }
 }
 close $patch
+set inserted [lrepeat $created {}]
 
 set summary [open $::env(ECO_SUMMARY) w]
 puts $summary [format "%-20s %d" "ends short" [dict size $ends]]
@@ -417,4 +499,5 @@ puts $summary [format "%-20s %d" "cells resized" $resized]
 puts $summary [format "%-20s %d" "cells inserted" [llength $inserted]]
 puts $summary [format "%-20s %d" "ends left short" [llength $unmended]]
 close $summary
-puts "timing_eco: pass $pass, patch with $resized resized and [llength $inserted] inserted cells"
+puts "timing_eco: pass $pass, patch with $created cells created, $resized resized,\
+      $removed_cells removed and $moved pins moved"
