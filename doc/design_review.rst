@@ -488,3 +488,108 @@ flop, so D7 has had no run.
      - The design's own cell count leaves the spares out, and the documents
        state which figures include them.
      - The specification's section 13 and release 1.2's record (R023)
+
+6. Review of the base revision for release 1.4
+==============================================
+
+Release 1.3's change could not be made in metal only, so release 1.4 puts
+it into the RTL, revises the top's spare mix and closes the top with margin
+on the figures that hand-off reads (banff-rtr specification, section 13).
+That plan was reviewed against the run records R014 to R026. Findings E1 to
+E7 follow, each with the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Denser groups everywhere cannot fit the spare cap. Release 1.2's 48
+       strip groups (1.837 um2) and 44 band groups (1.064 um2) hold 135.0
+       um2. Giving every strip group the new kinds and every band group a
+       strong buffer comes to 198.1 um2, 2.66% of the top's cell area,
+       before a single dense group is added, and each such group adds about
+       3 um2.
+     - serious
+     - Strip and band groups keep release 1.2's kinds, and each band group
+       gains one BUFx6f. The new kinds stand only in a cluster over the
+       configuration and allocation logic. The share is computed from the
+       groups' contents and counts, stated in the flow settings
+       (SPARE_SHARE) and held to 3%.
+     - The floorplan check's share item on the 1.4 layout, and
+       ``make check-floorplan-share-fault`` with one extra group
+   * - E2
+     - A mix sized by stage count does not close the change it was sized
+       for. Three or four two-input stages at 50 to 60 ps, with the page and
+       write gating, come to 250 to 360 ps against the 172.7 ps at byte 2's
+       select (R024). AO22x1 takes 40 to 44 ps at SS, and R024's added
+       AO22x2 trees missed by 29 to 43 ps. R025 closed only on byte 2's data
+       path, with OA222x2, OR3x2, AND3x2, AND4x2 and AND5x2.
+     - serious
+     - The cluster holds every kind that R025's closed patch used, at x2,
+       with their inverting forms and x2 two-input gates, and each kind's
+       stage delay at SS with 10 um of wire is stated (``make
+       spare-delay``). Before release the refusal and byte 2's correction
+       are built again from spares alone on the routed candidate and
+       judged by sign-off's setup at SS, the frozen check and equivalence.
+     - The spare-mix trial's record (R028)
+   * - E3
+     - The CI test of the ECO stage could pass without changing anything.
+       An empty patch splices a DEF equal to the base and passes frozen and
+       equivalence. A patch on a scan link is invisible to equivalence with
+       scan_en held at 0. The old rule-spacing fault (1,000,000 DBU on every
+       clock net) stops in global routing (GRT-0116) before its check.
+     - serious
+     - The CI test is the spare-mix trial on functional nets. It asserts the
+       patch's exact effect (the named spares connected and off their tie
+       nets, the base loads moved, the nets rerouted equal to the patch's
+       count) and runs the scan shift simulation on the patched netlist. Its
+       fault cases are an empty patch, a patch that changes function, and
+       the clock net nearest the patch widened by a few tracks so that
+       routing ends and the spacing check fires.
+     - CI's ECO test and its three fault targets
+   * - E4
+     - A +10 ps setup floor in sign-off's slack can sit inside the gap to
+       flat timing. Flat setup read 9.8 to 17.8 ps below sign-off's in R014
+       to R023, and the flat run took the mean clock arrival over the
+       tiles' registers, where the interface takes the top's own.
+     - serious
+     - The flat run counts from the strip registers' mean arrival and times
+       on sign-off's extraction, and the gap is measured by class of end.
+       The flow's targets by class include the flat gap, so that flat setup
+       and hold stay at +2 ps or more.
+     - ``make flat-timing`` on R026's layout (R027) and the 1.4 closure
+       record
+   * - E5
+     - A 10 um reach to the nearest spare of any kind does not bound the
+       distance to each kind. The gate row of a group grows from 3.94 to
+       8.32 um when kinds are added left to right, so a site 10 um from the
+       group can lie about 18 um from one kind.
+     - minor
+     - Reach in the cluster is measured kind by kind, and each kind stands
+       at the middle of its group's row.
+     - The floorplan check's per-kind reach item, and
+       ``make check-floorplan-cluster-fault``
+   * - E6
+     - The fallback on the router's extraction raised the hold target but
+       not the setup floor. A 12 ps hold target reached 9.3 ps in the
+       router's reading and +0.8 ps in sign-off's (R022), and each ps of
+       hold at FF costs about 2.2 ps of setup at SS.
+     - minor
+     - The last repair times on sign-off's extraction, in the timer that
+       sign-off uses, so no offset is needed there. The extractions and
+       timers are compared by class of end in one run, and both the hold
+       target and the setup floor carry the flat gap where it applies.
+     - ``make extraction-compare`` (R027) and the 1.4 closure record
+   * - E7
+     - The five tests of the change lose their failing-first evidence when
+       the patch leaves eco/, since nothing then shows again that the
+       merged cases fail on release 1.2's RTL.
+     - minor
+     - A make target takes release 1.2's RTL from its commit and expects
+       each of the five cases to run to its end and fail.
+     - ``make limit-tests-on-1.2`` and its fault target
