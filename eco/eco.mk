@@ -13,11 +13,13 @@ ECO_ON_BASE := $(ECO_DIR)/tests_on_base
 ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_LOGS    := $(abspath $(ECO_DIR))/logs
 ECO_COPIED  := rtl tb model doc tests design.json signoff constraints
-ECO_TESTS   := eco/credit_limit/tests.patch
-ECO_RTL     := eco/credit_limit/rtl.patch
 
-# Runs that the change adds to the bench. Each must fail on the base RTL.
-ECO_NEW_TESTS := limit_reset limit_refused limit_drain limit_local limit_remap
+# A change of function brings its RTL patch, its test patch and the runs
+# that the test patch adds to the bench, each of which must fail on the
+# base RTL. The spare-mix trial keeps the function and has none of them.
+ECO_TESTS     ?=
+ECO_RTL       ?=
+ECO_NEW_TESTS ?=
 
 .PHONY: eco-source eco-source-fault eco-tests-on-base eco-tests-on-base-fault \
         eco-bench eco-bench-fault
@@ -28,6 +30,8 @@ ECO_NEW_TESTS := limit_reset limit_refused limit_drain limit_local limit_remap
 
 # $(call eco_copy,DIR): the checkout's tracked files
 define eco_copy
+@test -n "$(strip $(ECO_TESTS) $(ECO_RTL))" \
+    || { echo "eco: the change has no RTL or test patch (ECO_RTL, ECO_TESTS)" >&2; exit 1; }
 rm -rf $(1) $(ECO_LOGS)/$(notdir $(1))
 mkdir -p $(1) $(ECO_LOGS)/$(notdir $(1))
 git ls-files -z $(ECO_COPIED) | xargs -0 cp --parents -t $(1)
@@ -97,6 +101,7 @@ endef
 
 # Only the test patch is applied, so every new run meets the base RTL
 eco-tests-on-base:
+	@test -n "$(ECO_NEW_TESTS)" || { echo "eco: the change adds no bench run (ECO_NEW_TESTS)" >&2; exit 1; }
 	$(call eco_new_runs_fail,$(ECO_ON_BASE),$(ECO_TESTS))
 
 # A deliberate fault, which this target must fail on: the RTL patch is

@@ -25,16 +25,19 @@ ECO_TILE_GDS ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile.gds
 
 # The release run's record, which gives the base DEF's sha256 as sha256sum
 # prints it, and the patch, an odb script that connects and disconnects
-# spare cells' terminals
-ECO_BASE_SUMS ?= runs/R023_release_1_2.rst
-ECO_PATCH     ?= eco/credit_limit/gates.tcl
+# spare cells' terminals, with its generator. The defaults are the spare-mix
+# trial, which rebuilds logic of the base from spares with the same
+# function.
+ECO_BASE_SUMS ?= runs/R028_spare_trial.rst
+ECO_PATCH     ?= tests/cases/spare_trial/gates.tcl
+ECO_GENERATOR ?= tests/cases/spare_trial/gate_patch.py
 
 ECO_LAYOUT_DIR ?= $(BUILD_DIR)/eco
 ECO_BASE_DIR   := $(ECO_LAYOUT_DIR)/base
 ECO_FLOW_DIR   := $(ECO_LAYOUT_DIR)/flow
 ECO_FAULT_DIR  := $(ECO_LAYOUT_DIR)/fault
 
-ECO_CORES  := 4
+ECO_CORES  ?= 4
 ECO_LAYERS := M2-M5
 ECO_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(ECO_BASE_DIR)/banff_tile.lef
 
@@ -164,7 +167,8 @@ ECO_BASE_NETLIST ?= $(BUILD_DIR)/banff_rtr/flow/results/asap7/banff_rtr/base/6_f
 
 eco-gates: $(ECO_BASE_DIR)/6_final.def
 	@mkdir -p $(ECO_LAYOUT_DIR)
-	$(PYTHON) eco/credit_limit/gate_patch.py --netlist $(ECO_BASE_NETLIST) --def $< \
+	$(call eco_need,ECO_GENERATOR)
+	$(PYTHON) $(ECO_GENERATOR) --netlist $(ECO_BASE_NETLIST) --def $< \
 	    --out $(ECO_LAYOUT_DIR)/gates.tcl > $(ECO_LAYOUT_DIR)/gates.txt
 	@tail -1 $(ECO_LAYOUT_DIR)/gates.txt
 	cmp $(ECO_LAYOUT_DIR)/gates.tcl $(ECO_PATCH)
@@ -173,9 +177,11 @@ eco-gates: $(ECO_BASE_DIR)/6_final.def
 # Patched RTL, synthesized
 # ============================================================================
 
-# Sign-off's equivalence check proves the routed patch against the patched
-# RTL, synthesized as the base was, with the tile's view as a black box.
-# eco-source (eco/eco.mk) writes the patched copy.
+# A change of function is proved by sign-off against its patched RTL,
+# synthesized as the base was, with the tile's view as a black box.
+# eco-source (eco/eco.mk) writes the patched copy. A patch that keeps the
+# function, such as the spare-mix trial, is proved against the checkout's
+# own netlist and needs no such synthesis.
 ECO_SOURCE_DIR ?= $(ECO_LAYOUT_DIR)/source
 ECO_SYNTH_DIR  := $(ECO_LAYOUT_DIR)/synth
 ECO_TILE_LIB   ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile_ss.lib
@@ -188,7 +194,7 @@ eco-synth: $(ECO_SYNTH_DIR)/banff_rtr.v
 $(ECO_SYNTH_DIR)/banff_rtr.v: SLOW_LIBS += $(ECO_TILE_LIB)
 $(ECO_SYNTH_DIR)/banff_rtr.v: CELL_LEFS += $(ECO_TILE_LEF)
 $(ECO_SYNTH_DIR)/banff_rtr.v: NUM_CORES := $(ECO_CORES)
-$(ECO_SYNTH_DIR)/banff_rtr.v: $(ECO_SOURCE_DIR)/rtl/banff_config.sv
+$(ECO_SYNTH_DIR)/banff_rtr.v: $(ECO_LAYOUT_DIR)/design.json
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call synthesize,banff_rtr,$(DEPTH),$(ECO_SOURCE_DIR)/constraints/banff_rtr.func.sdc,$(@D),\
@@ -202,17 +208,18 @@ $(ECO_SYNTH_DIR)/banff_rtr.v: $(ECO_SOURCE_DIR)/rtl/banff_config.sv
 
 # The change keeps the pins, their order and the outline (sign-off's frozen
 # check), so the top's LEF is the base's. Its netlist, parasitics and GDS are
-# new. Every cell that the change added must stand in the netlist.
+# new. Every cell that the change added and every net that its route lists
+# must stand in the netlist.
 ECO_HANDOFF_DIR  := $(ECO_LAYOUT_DIR)/handoff
 ECO_HANDOFF_LEF  ?= $(BUILD_DIR)/banff_rtr/views/banff_rtr.lef
 
-# $(call eco_added_in,NETLIST): each cell listed as added, but fill, is an
-# instance of NETLIST
-eco_added_in = awk '$$1 == "added" && $$2 !~ /^ECO_FILL_/ { print $$2 }' $(ECO_FLOW_DIR)/eco_cells.txt \
-               > $(ECO_HANDOFF_DIR).cells; test -s $(ECO_HANDOFF_DIR).cells && \
-               missing=$$(grep -c -v -F -f <(grep -o '^ *[A-Za-z0-9_]* [A-Za-z0-9_]* (' $(1) \
-                   | awk '{ print $$2 }') $(ECO_HANDOFF_DIR).cells); \
-               test "$$missing" = 0 || { echo "eco-handoff: $$missing added cells are not in $(1)" >&2; false; }
+# $(call eco_added_in,NETLIST): each cell listed as added, but fill, and
+# each net of the route is a name of NETLIST
+eco_added_in = { awk '$$1 == "added" && $$2 !~ /^ECO_FILL_/ { print $$2 }' $(ECO_FLOW_DIR)/eco_cells.txt; \
+                 cat $(ECO_FLOW_DIR)/eco_nets.txt; } > $(ECO_HANDOFF_DIR).names; \
+               test -s $(ECO_HANDOFF_DIR).names && \
+               missing=$$(grep -c -v -x -F -f <(tr -s ' \t,;()\\' '\n' < $(1)) $(ECO_HANDOFF_DIR).names); \
+               test "$$missing" = 0 || { echo "eco-handoff: $$missing added cells or nets are not in $(1)" >&2; false; }
 
 eco-handoff: SHELL := /bin/bash
 eco-handoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final_slow.spef
@@ -229,7 +236,7 @@ eco-handoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final_slow.spef
 	cd $(ECO_HANDOFF_DIR) && sha256sum banff_rtr* > manifest.txt
 	@echo "eco-handoff: $$(wc -l < $(ECO_HANDOFF_DIR)/manifest.txt) files in $(ECO_HANDOFF_DIR)"
 
-# The base's netlist holds none of the added cells
+# The base's netlist holds none of the added cells and nets
 eco-handoff-fault: SHELL := /bin/bash
 eco-handoff-fault: $(ECO_FLOW_DIR)/6_final.def
 	@mkdir -p $(ECO_FAULT_DIR)
@@ -253,19 +260,95 @@ eco-tile-ir:
 # Pictures
 # ============================================================================
 
-# The change's cells and wires over the base: the band from bit 5 of byte 1
-# to the configuration registers, and the registers' corner of the strip.
-# Added cells red, spare gates taken orange, other spares brown, wires blue.
+# The change's cells and wires over the base, in a window in um given as
+# x0,y0,x1,y1 (the strip by default). Added cells red, spare gates taken
+# orange, other spares brown, wires blue.
 .PHONY: eco-pictures
 ECO_PICTURES := $(ECO_LAYOUT_DIR)/pictures
+ECO_WINDOW   ?= 272,0,362,120
 eco_map = $(PYTHON_EXE) scripts/eco_map.py --def $(ECO_FLOW_DIR)/6_final.def \
               $(addprefix --lef ,$(CELL_LEFS)) --nets $(ECO_FLOW_DIR)/eco_nets.txt \
               --cells $(ECO_FLOW_DIR)/eco_cells.txt
 
 eco-pictures: $(ECO_FLOW_DIR)/6_final.def
 	@mkdir -p $(ECO_PICTURES)
-	$(eco_map) --window 125,0,345,32 --out $(ECO_PICTURES)/banff_rtr_eco_band.png --width 1800
-	$(eco_map) --window 272,0,336,30 --out $(ECO_PICTURES)/banff_rtr_eco_config.png --width 1200
+	$(eco_map) --window $(ECO_WINDOW) --out $(ECO_PICTURES)/banff_rtr_eco.png --width 1800
+
+# ============================================================================
+# Check of the stage in CI
+# ============================================================================
+
+# The patch written again, its nets routed alone and spliced, then its exact
+# effect on the DEF, the patched netlist proved against the checkout's RTL
+# as equiv-top-layout proves the base's, and its scan shift simulated as in
+# scan-sim-top
+.PHONY: eco-trial-check eco-patch-check eco-equiv eco-scan-sim eco-trial-fault
+
+ECO_CHECK_DIR := $(ECO_LAYOUT_DIR)/check
+ECO_NETLIST   := $(ECO_FLOW_DIR)/eco_netlist.v
+
+eco-trial-check: eco-gates eco-patch-check eco-equiv eco-scan-sim
+
+# $(call eco_patch_check,FLOW_DIR,PATCH)
+eco_patch_check = $(PYTHON) scripts/check_eco_patch.py --patch $(2) --base $(ECO_BASE_DIR)/6_final.def \
+                      --result $(1)/6_final.def --routed-nets $(1)/eco_nets.txt --report $(1)/patch.rpt
+
+eco-patch-check: $(ECO_FLOW_DIR)/6_final.def
+	$(call eco_patch_check,$(ECO_FLOW_DIR),$(ECO_PATCH))
+
+# $(call eco_netlist,DEF,NETLIST)
+eco_netlist = NETLIST_DEF=$(1) NETLIST_LEFS="$(ECO_LEFS)" NETLIST_OUT=$(2) \
+              $(OPENROAD_EXE) -no_init -threads $(ECO_CORES) -exit scripts/write_netlist.tcl \
+              > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
+$(ECO_NETLIST): $(ECO_FLOW_DIR)/6_final.def scripts/write_netlist.tcl
+	$(call eco_netlist,$<,$@)
+
+# $(call eco_equiv,WORK_DIR,NETLIST)
+eco_equiv = $(call prove_equal,--work $(1) --netlist $(2) $(TOP_EQUIV_OPTIONS) \
+                --hold scan_en=0 --remove-port scan_out)
+
+eco-equiv: equiv-top-hints $(ECO_NETLIST)
+	$(call eco_equiv,$(ECO_CHECK_DIR)/equiv,$(ECO_NETLIST))
+
+eco-scan-sim: scan-tile-netlist $(ECO_NETLIST)
+	$(call need,$(CHECK_TOP_CHAINS),make place-top)
+	@mkdir -p $(ECO_CHECK_DIR)/scan
+	$(PYTHON) scripts/sim_netlist.py --netlist $(ECO_NETLIST) --out $(ECO_CHECK_DIR)/scan/banff_rtr.v
+	$(call simulate_cells,banff_rtr_scan_tb,$(ECO_CHECK_DIR)/scan/scan.log,\
+	    tests/scan/banff_rtr_scan_tb.sv $(SCAN_CHECKER) $(ECO_CHECK_DIR)/scan/banff_rtr.v \
+	    $(TILE_SCAN_DIR)/banff_tile.v,$(top_lengths))
+	@grep -E "^chain 3[23]:|^SCAN" $(ECO_CHECK_DIR)/scan/scan.log
+
+# $(call eco_splice,DIR): the route in DIR spliced into the base there
+eco_splice = $(PYTHON) scripts/splice_def.py --base $(ECO_BASE_DIR)/6_final.def --routed $(1)/eco_route.def \
+                 --nets $(1)/eco_nets.txt --cells $(1)/eco_cells.txt --out $(1)/6_final.def \
+                 --report $(1)/splice.rpt --keep 'clk*' --keep 'clock*' > $(1)/splice.log
+
+# Deliberate faults, which the check must fail on: a patch that wires
+# nothing, which the route refuses, the patch with its first spare input
+# moved to its group's tie net, whose proof against the RTL then fails,
+# and the rule spacing case of eco-route-fault
+ECO_TRIAL_FAULT := $(ECO_FAULT_DIR)/trial
+
+eco-trial-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) equiv-top-hints
+	$(call eco_need,ECO_PATCH)
+	@mkdir -p $(ECO_TRIAL_FAULT)/empty/logs $(ECO_TRIAL_FAULT)/function/logs
+	grep -v '^ *wire ' $(ECO_PATCH) > $(ECO_TRIAL_FAULT)/empty/patch.tcl
+	$(call eco_must_fail,eco-trial-fault,$(call eco_route,$(ECO_TRIAL_FAULT)/empty,$(ECO_LAYERS),$(ECO_TRIAL_FAULT)/empty/patch.tcl),the patch changes no net)
+	awk '!moved && $$1 == "wire" && $$3 ~ /^\{?spare_/ && $$4 != "Y" { \
+	         group = $$3; gsub(/[{}]/, "", group); sub(/_[a-z]+[0-9]*_[0-9]+$$/, "", group); \
+	         $$5 = "{" group "_low}"; moved = 1 } 1' $(ECO_PATCH) > $(ECO_TRIAL_FAULT)/function/patch.tcl
+	@test "$$(diff $(ECO_PATCH) $(ECO_TRIAL_FAULT)/function/patch.tcl | grep -c '^>')" = 1
+	$(call eco_route,$(ECO_TRIAL_FAULT)/function,$(ECO_LAYERS),$(ECO_TRIAL_FAULT)/function/patch.tcl) \
+	    > $(ECO_TRIAL_FAULT)/function/logs/eco_route.log 2>&1
+	$(call eco_splice,$(ECO_TRIAL_FAULT)/function)
+	$(call eco_netlist,$(ECO_TRIAL_FAULT)/function/6_final.def,$(ECO_TRIAL_FAULT)/function/eco_netlist.v)
+	$(call eco_must_fail,eco-trial-fault,$(call eco_equiv,$(ECO_TRIAL_FAULT)/function/equiv,$(ECO_TRIAL_FAULT)/function/eco_netlist.v),Verdict: NOT)
+	@mkdir -p $(ECO_TRIAL_FAULT)/spacing
+	@printf '%s\n' 'source $(abspath $(ECO_PATCH))' 'source $(abspath eco/faults/clock_spacing.tcl)' \
+	    > $(ECO_TRIAL_FAULT)/spacing/patch.tcl
+	$(call eco_must_fail,eco-trial-fault,$(call eco_route,$(ECO_TRIAL_FAULT)/spacing,$(ECO_LAYERS),$(ECO_TRIAL_FAULT)/spacing/patch.tcl),rule spacing misses  *[1-9])
 
 eco-layout: eco-base eco-route eco-gds eco-spef
 	@cat $(ECO_FLOW_DIR)/eco_route.rpt
@@ -300,10 +383,12 @@ base-def-fault: $(ECO_BASE_DIR)/6_final.def
 
 # Three bad routes: the patch with M3 as the lowest layer, which leaves the
 # pins' M2 access shapes outside the routing layers, a patch that takes the
-# first connected input it finds off its net, and the spare-gate patch of
-# R024 with every clock net given a rule spacing wider than the die (with
-# added cells, legalizing among the fences of every clock wire runs out of
-# memory)
+# first connected input it finds off its net, and the patch with the
+# spacing rule of the clock net nearest its spares widened by 15 tracks.
+# The route fences a ruled net's held wires, and up to 12 tracks the
+# router keeps clear of the fence, so the spacing check has nothing to
+# find. At 15 it routes with a few markers beside the fence, and at 20
+# global routing stops on congestion before any check.
 eco-route-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH)
 	$(call eco_need,ECO_PATCH)
 	@mkdir -p $(ECO_FAULT_DIR)/route $(ECO_FAULT_DIR)/spacing $(ECO_FAULT_DIR)/floating
@@ -318,22 +403,9 @@ eco-route-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH)
 	    '    }' \
 	    '}' > $(ECO_FAULT_DIR)/floating/patch.tcl
 	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/floating,$(ECO_LAYERS),$(ECO_FAULT_DIR)/floating/patch.tcl),on no net)
-	$(PYTHON) eco/credit_limit/gate_patch.py --spares-only --netlist $(ECO_BASE_NETLIST) \
-	    --def $(ECO_BASE_DIR)/6_final.def --out $(ECO_FAULT_DIR)/spacing/spares.tcl \
-	    > $(ECO_FAULT_DIR)/spacing/spares.txt
-	@printf '%s\n' 'source $(abspath $(ECO_FAULT_DIR))/spacing/spares.tcl' \
-	    'set block [ord::get_db_block]' \
-	    'set rule [odb::dbTechNonDefaultRule_create $$block eco_fault_rule]' \
-	    'foreach layer {M2 M3 M4 M5} {' \
-	    '    set layer_rule [odb::dbTechLayerRule_create $$rule [[ord::get_db_tech] findLayer $$layer]]' \
-	    '    $$layer_rule setSpacing 1000000' \
-	    '}' \
-	    'foreach net [$$block getNets] {' \
-	    '    if {[string match clk* [$$net getName]]} {' \
-	    '        $$net setNonDefaultRule $$rule' \
-	    '    }' \
-	    '}' > $(ECO_FAULT_DIR)/spacing/patch.tcl
-	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/spacing,$(ECO_LAYERS),$(ECO_FAULT_DIR)/spacing/patch.tcl),misses of a held)
+	@printf '%s\n' 'source $(abspath $(ECO_PATCH))' 'source $(abspath eco/faults/clock_spacing.tcl)' \
+	    > $(ECO_FAULT_DIR)/spacing/patch.tcl
+	$(call eco_must_fail,eco-route-fault,$(call eco_route,$(ECO_FAULT_DIR)/spacing,$(ECO_LAYERS),$(ECO_FAULT_DIR)/spacing/patch.tcl),rule spacing misses  *[1-9])
 
 # A scratch DEF in which the patch also moved a cell
 splice-def-fault: $(ECO_FLOW_DIR)/eco_route.def

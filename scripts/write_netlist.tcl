@@ -3,7 +3,15 @@
 # Verilog netlist of a layout database
 # ----------------------------------------------------------------------------
 
-read_db $::env(NETLIST_DB)
+# A spliced DEF has no database, so it is read with its LEFs
+if {[info exists ::env(NETLIST_DEF)]} {
+    foreach lef $::env(NETLIST_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(NETLIST_DEF)
+} else {
+    read_db $::env(NETLIST_DB)
+}
 
 # Taps, fillers and decaps have only supply pins
 set physical {}
