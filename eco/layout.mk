@@ -32,6 +32,9 @@ ECO_BASE_SUMS ?= runs/R028_spare_trial.rst
 ECO_PATCH     ?= tests/cases/spare_trial/gates.tcl
 ECO_GENERATOR ?= tests/cases/spare_trial/gate_patch.py
 
+# The trial's committed patch leaves spare cluster c009 out
+ECO_GENERATOR_OPTIONS ?= --avoid spare_c009
+
 ECO_LAYOUT_DIR ?= $(BUILD_DIR)/eco
 ECO_BASE_DIR   := $(ECO_LAYOUT_DIR)/base
 ECO_FLOW_DIR   := $(ECO_LAYOUT_DIR)/flow
@@ -168,7 +171,7 @@ ECO_BASE_NETLIST ?= $(BUILD_DIR)/banff_rtr/flow/results/asap7/banff_rtr/base/6_f
 eco-gates: $(ECO_BASE_DIR)/6_final.def
 	@mkdir -p $(ECO_LAYOUT_DIR)
 	$(call eco_need,ECO_GENERATOR)
-	$(PYTHON) $(ECO_GENERATOR) --netlist $(ECO_BASE_NETLIST) --def $< \
+	$(PYTHON) $(ECO_GENERATOR) $(ECO_GENERATOR_OPTIONS) --netlist $(ECO_BASE_NETLIST) --def $< \
 	    --out $(ECO_LAYOUT_DIR)/gates.tcl > $(ECO_LAYOUT_DIR)/gates.txt
 	@tail -1 $(ECO_LAYOUT_DIR)/gates.txt
 	cmp $(ECO_LAYOUT_DIR)/gates.tcl $(ECO_PATCH)
