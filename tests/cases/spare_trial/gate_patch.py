@@ -91,12 +91,14 @@ class Netlist:
         return values
 
     def copy_of(self, net, polarity):
-        """A local net with net's value (0) or complement (1), the least
-        loaded first, or None"""
-        found = [(len(self.loads(candidate)), candidate)
+        """A local net with net's value (0) or complement (1), or None: a
+        buffer's or inverter's output before the register's own, and the
+        least loaded first"""
+        found = [(REGISTER.match(self.cells[self.driver(candidate)][0]) is not None,
+                  len(self.loads(candidate)), candidate)
                  for candidate, value in self.copies(net).items()
                  if value == polarity and self.local(candidate)]
-        return min(found)[1] if found else None
+        return min(found)[2] if found else None
 
     def reach(self, net):
         """Registers (and ports) that a net reaches through logic"""
@@ -246,12 +248,23 @@ def build(netlist, places, avoid):
     page_terms = {pin: literal[bit, (LIMIT_PAGE >> (bit - 4)) & 1 if bit >= 4 else 0]
                   for pin, bit in zip("ABCDE", (7, 6, 5, 4, 3))}
     page = gate("and5", page_terms, "trial_limit_page", "CREDIT_LIMIT page, entries 0 to 7")
-    write = value(register("write_q"), 1)
+    # Each literal of the port decode drives four spares across the cluster,
+    # which loaded the address registers' own nets by 30 fF and cost them
+    # 250 ps, so a spare BUFx4f beside the tap carries them
+    buffered = {}
+
+    def fanned(net, label):
+        if net not in buffered:
+            buffered[net] = gate("buf", {"A": net}, f"trial_{label}", f"{label}, buffered")
+        return buffered[net]
+
+    write = fanned(value(register("write_q"), 1), "write")
     select = []
     for port in range(8):
         terms = {"A": page, "E": write}
         for pin, bit in zip("BCD", range(3)):
-            terms[pin] = literal[bit, (port >> bit) & 1]
+            level = (port >> bit) & 1
+            terms[pin] = fanned(literal[bit, level], f"address_{bit}_{level}")
         select.append(gate("and5", terms, f"trial_limit_write_{port}",
                            f"write to CREDIT_LIMIT[{port}]", near=[enables[port]]))
 
@@ -313,7 +326,8 @@ def build(netlist, places, avoid):
         key = "direct" if direct else "running"
         if key not in selects:
             if direct:
-                accepted = either("nor3", refused_terms, "trial_accepted", "no refused write")
+                accepted = gate("nand2", {"A": refused, "B": refused}, "trial_accepted",
+                                "no refused write")
                 selects[key] = (refused, accepted)
             else:
                 chosen = gate("and2", {"A": refused, "B": running}, "trial_refused_running",
@@ -467,6 +481,13 @@ def data_entry(netlist, bit, target):
         cell, pin = following[0]
     if net in copies:
         return cell, pin, net, copies[net], True
+    # An inverter right behind the entry is passed, so that the limit is
+    # taken true rather than from a weak NOR3
+    output = netlist.output(cell)
+    if cells[cell][0].startswith("INV") and len(netlist.loads(output)) == 1 \
+            and netlist.local(output):
+        net = output
+        cell, pin = netlist.loads(output)[0]
 
     # The level of a gate's output follows data_q through its one input on
     # data_q's path
