@@ -88,11 +88,8 @@ sha256 edaf4e20d1157334e51175c1538cd2e58df2dc22b920e6ff47de00532e2ec80f.
 
 ``make equiv-top-layout`` with CHECK_TOP_RESULTS on the ECO's folder and the
 candidate's tile views proves the patched netlist equal to the unchanged
-RTL (scan_en held at 0, scan outputs removed, the tiles boxed):
-
-::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+RTL (scan_en held at 0, scan outputs removed, the tiles boxed), in 30 s
+with 3 threads.
 
 The same proof on a copy of that netlist with bit 5's input put back on a
 tie ended without an answer (budget exhausted, exit 2), not with a
