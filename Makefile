@@ -193,14 +193,13 @@ ci-early: $(if $(CI_FLOW_DONE),,ci-flow)
 	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
 
-# The ECO as far as it goes without sign-off: its patches apply to a copy,
-# the rebuilt base equals the release's by its checksum, the gate-level
-# patch is what its generator writes from that base, and its nets route
-# alone and splice into the base DEF. Its equivalence and its sign-off are
-# left to the ECO's own sign-off configuration.
+# The ECO stage's test: the spare-mix trial's gate patch written again from
+# the base, its nets routed alone and spliced, its exact effect asserted,
+# equivalence against the unchanged RTL, and the scan shift simulation of
+# the patched netlist. Its sign-off is left to make signoff.
 ci-checks: $(if $(CI_FLOW_DONE),,ci-flow)
 	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing \
-	    eco-source eco-base eco-gates eco-route
+	    eco-trial-check
 include model/model.mk
 
 # ============================================================================
@@ -210,11 +209,11 @@ include model/model.mk
 .PHONY: signoff
 
 # Every level from a clean build, then the sign-off command at each level,
-# the tile with its release bars, and the project's own checks. Release 1.3
-# also applies the ECO to the rebuilt base (its source, the base's checksum,
+# the tile with its release bars, and the project's own checks. The spare-mix
+# trial is applied to the rebuilt top by the ECO stage (the base's checksum,
 # the gate-level patch written again and compared, its route, GDS and
-# extraction) and signs the changed top off with its own configuration,
-# beside the base's. It runs outside CI. A release run compares its figures
+# extraction) and signed off with its own configuration, beside the base's.
+# It runs outside CI. A release run compares its figures
 # with the committed record and cannot write it, so the tile's record is
 # renewed by a run of its own with --record. The tile's sign-off runs beside
 # the top's layout, and the own checks beside both tops' sign-off, but for
@@ -226,8 +225,8 @@ SIGNOFF_RECORD ?= --record
 OWN_CHECKS_LATE := clock-figures tile-ir eco-clock-figures eco-tile-ir
 OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
                    xprop flat-timing throughput views-top handoff tile-virus-check tile-power \
-                   eco-handoff $(OWN_CHECKS_LATE)
-ECO_STEPS       := eco-source eco-synth eco-base eco-gates eco-route eco-gds eco-spef
+                   limit-tests-on-1.2 tile-scan-gate eco-trial-check eco-handoff $(OWN_CHECKS_LATE)
+ECO_STEPS       := eco-base eco-gates eco-route eco-gds eco-spef
 SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status
 
 .PHONY: signoff-tile-run signoff-top-layout signoff-top-run signoff-eco-run signoff-own-early \

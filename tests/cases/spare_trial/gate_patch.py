@@ -26,8 +26,8 @@ import pathlib
 import re
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "eco" / "credit_limit"))
-from gate_patch import OUTPUTS, read_layers, read_netlist, read_places  # noqa: E402
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "eco"))
+from gate_netlist import OUTPUTS, read_layers, read_netlist, read_places  # noqa: E402
 
 CONFIG = "u_ctrl.u_config"
 LIMIT_PAGE = 0x2
