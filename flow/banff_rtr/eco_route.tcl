@@ -11,6 +11,10 @@ foreach lef $::env(ECO_LEFS) {
 read_def $::env(ECO_BASE_DEF)
 
 set block   [ord::get_db_block]
+
+# Fill that this session places takes a prefix of its own, so that a later
+# patch on the result can tell it from the base's
+set ::fill_prefix [expr {[info exists ::env(ECO_FILL_PREFIX)] ? $::env(ECO_FILL_PREFIX) : "ECO_FILL_"}]
 set results $::env(ECO_RESULTS)
 file mkdir $results
 
@@ -342,7 +346,7 @@ proc settle_added {block moved} {
     for {set round 0} {1} {incr round} {
         if {$round > 0 || $moved} {
             foreach inst [$block getInsts] {
-                if {[string match ECO_FILL_* [$inst getName]]} {
+                if {[string match ${::fill_prefix}* [$inst getName]]} {
                     odb::dbInst_destroy $inst
                 }
             }
@@ -352,7 +356,7 @@ proc settle_added {block moved} {
         }
         # Access is judged with the fill in place, as the router sees it
         restore_fill $block
-        filler_placement -prefix ECO_FILL_ $fills
+        filler_placement -prefix $::fill_prefix $fills
         catch {pin_access}
         set blocked {}
         foreach inst $added {
@@ -489,7 +493,7 @@ while {1} {
         incr reroutes
         puts "eco_route: reroute $reroutes, moving [llength $shut] added cells without pin access"
         foreach inst [$block getInsts] {
-            if {[string match ECO_FILL_* [$inst getName]]} {
+            if {[string match ${::fill_prefix}* [$inst getName]]} {
                 odb::dbInst_destroy $inst
             }
         }
@@ -528,7 +532,7 @@ while {1} {
     incr reroutes
     puts "eco_route: reroute $reroutes, moving [llength $near] added cells beside markers"
     foreach inst [$block getInsts] {
-        if {[string match ECO_FILL_* [$inst getName]]} {
+        if {[string match ${::fill_prefix}* [$inst getName]]} {
             odb::dbInst_destroy $inst
         }
     }
@@ -546,7 +550,7 @@ while {1} {
 set routed_at [clock milliseconds]
 set fill_added {}
 foreach inst [$block getInsts] {
-    if {[string match ECO_FILL_* [$inst getName]]} {
+    if {[string match ${::fill_prefix}* [$inst getName]]} {
         lappend fill_added [$inst getName]
     }
 }

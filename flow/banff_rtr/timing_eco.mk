@@ -83,7 +83,7 @@ $(TIMING_ECO_STAMP): $(RTR_RESULTS)/6_1_fill.odb $(TIMING_ECO_SCRIPTS) \
 	        clean=$$((clean + 1)); if [ $$clean -ge 2 ]; then break; fi; continue; fi; \
 	    clean=0; \
 	    ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_DEF=$(@D)/current.def ECO_PATCH=$$dir/patch.tcl \
-	    ECO_RESULTS=$$dir ECO_LAYERS=M2-M5 ECO_LOG=$$dir/logs/eco_route.log \
+	    ECO_RESULTS=$$dir ECO_LAYERS=M2-M5 ECO_LOG=$$dir/logs/eco_route.log ECO_FILL_PREFIX=TIMING_FILL_$${pass}_ \
 	        $(OPENROAD_EXE) -no_init -threads $(RTR_CORES) -exit flow/banff_rtr/eco_route.tcl \
 	        > $$dir/logs/eco_route.log 2>&1 || { tail -20 $$dir/logs/eco_route.log; exit 1; }; \
 	    grep -h "^router markers\|^nets changed\|^added cells\|^resized cells" $$dir/eco_route.rpt; \
