@@ -6,20 +6,19 @@
 
 # The base (release 1.4) already refuses a CREDIT_LIMIT write to an enabled
 # port. This patch builds that refusal again from the cluster's spare gates
-# and cuts the base's own refusal out of the registers that read it, so that
+# and cuts the base's own refusal out of the response registers, so that
 # equivalence with the unchanged RTL shows that the spares carry it.
 #
-# Base logic bypassed: the net that ORs each port's CREDIT_LIMIT hit with
-# its PORT_ENABLE bit (the refusal without write_q), with everything that
-# the base decodes for it, loses every load. Bit 5 of byte 1 takes the
-# spares' refusal in its place, byte 2's value logic takes a constant 0
-# there (no refusal) and a corrected data_q, and each port's write select of
-# CREDIT_LIMIT takes a spare gate's own refusal of that port.
+# Bit 5 of byte 1 takes the spares' refusal in place of the base's. Byte 2's
+# value logic takes a constant there (no refusal), and the last gate before
+# each of byte 2's bits 0 to 3 takes an AO22 that shows the addressed
+# CREDIT_LIMIT on a refused write and the base's value otherwise. The write
+# selects of CREDIT_LIMIT keep the base's refusal, because they lie on the
+# credit counters' critical path through credit_limit_next.
 #
-# Base nets still read: the QN outputs of address_q, write_q, data_q[3:0],
-# limit_q and port_enable_q and the base's own inverted copies of them, and
-# in each port's write select the base's decode of the write access and of
-# the port's hit.
+# Every literal comes from a register's own output net or from a buffer or
+# inverter copy that no hold cell drives, and no spare net drives more than
+# five loads.
 
 import argparse
 import pathlib
@@ -49,8 +48,8 @@ def register(name):
 # ============================================================================
 
 class Netlist:
-    def __init__(self, cells, nets, layers):
-        self.cells, self.nets, self.layers = cells, nets, layers
+    def __init__(self, cells, nets, layers, places):
+        self.cells, self.nets, self.layers, self.places = cells, nets, layers, places
         self.reach_cache = {}
 
     def driver(self, net):
@@ -90,14 +89,44 @@ class Netlist:
                     pending.append(output)
         return values
 
-    def copy_of(self, net, polarity):
+    def copy_of(self, net, polarity, near=None, buffered=False, inverted=False):
         """A local net with net's value (0) or complement (1), or None: a
-        buffer's or inverter's output before the register's own, and the
-        least loaded first"""
-        found = [(REGISTER.match(self.cells[self.driver(candidate)][0]) is not None,
-                  len(self.loads(candidate)), candidate)
-                 for candidate, value in self.copies(net).items()
-                 if value == polarity and self.local(candidate)]
+        buffer's or inverter's copy before the register's own net, the
+        least loaded first, or with near (x, y) the copy placed nearest.
+        Hold cells and every copy behind one are passed over, since a hold
+        cell's delay lies on every path through it. The register's own QN
+        is weak and its wire to a spare slowed the base's paths from it by
+        up to 200 ps."""
+        depth = {net: (0, 0)}
+        pending = [net]
+        while pending:
+            current = pending.pop(0)
+            for cell, pin in self.loads(current):
+                master = self.cells[cell][0]
+                if master.startswith("BUF"):
+                    value = depth[current][1]
+                elif master.startswith("INV"):
+                    value = 1 - depth[current][1]
+                else:
+                    continue
+                output = self.output(cell)
+                if output and output not in depth:
+                    depth[output] = (depth[current][0] + 1, value)
+                    pending.append(output)
+        found = []
+        for candidate, (steps, value) in depth.items():
+            if value != polarity or not self.local(candidate):
+                continue
+            master = self.cells[self.driver(candidate)][0]
+            if (buffered and not master.startswith("BUF")) or \
+                    (inverted and not master.startswith("INV")):
+                continue
+            if near is not None:
+                x, y = self.places[self.driver(candidate)]
+                steps = abs(x - near[0]) + abs(y - near[1])
+            else:
+                steps = 1 if steps == 0 else 0
+            found.append((steps, len(self.loads(candidate)), candidate))
         return min(found)[2] if found else None
 
     def reach(self, net):
@@ -181,6 +210,9 @@ def centre(points):
 # Patch
 # ============================================================================
 
+FANOUT = 4
+
+
 def build(netlist, places, avoid):
     cells = netlist.cells
     spares = Spares(cells, places, avoid)
@@ -204,21 +236,49 @@ def build(netlist, places, avoid):
 
     inverted = {}
 
-    def value(name, polarity):
-        """A local copy of a register's value (polarity 1) or complement (0)"""
+    def label_of(name):
+        return re.sub(r"\W+", "_", name.split(".")[-1].split("$")[0]).strip("_")
+
+    def value(name, polarity, driven=False):
+        """A local copy of a register's value (polarity 1) or complement (0).
+        With driven, a buffer's copy of either level comes first, inverted
+        by a spare NAND2 where it has the other level."""
+        if driven:
+            for level in (polarity, 1 - polarity):
+                net = netlist.copy_of(cells[name][1]["QN"], level, buffered=True)
+                if net is not None and level == polarity:
+                    return net
+                if net is not None:
+                    return invert(name, net, polarity)
+            for level in (polarity, 1 - polarity):
+                net = netlist.copy_of(cells[name][1]["QN"], level, inverted=True)
+                if net is not None and level == polarity:
+                    return net
+                if net is not None:
+                    return invert(name, net, polarity)
         net = netlist.copy_of(cells[name][1]["QN"], polarity)
         if net is not None:
             return net
-        # Every copy of this level runs on M6 or above, so a spare NAND2
+        # No local copy of this level without a hold cell, so a spare NAND2
         # with both inputs on the other level inverts it
         other = netlist.copy_of(cells[name][1]["QN"], 1 - polarity)
         if other is None:
             fail(f"{name} has no local copy")
+        return invert(name, other, polarity)
+
+    def invert(name, other, polarity):
         if other not in inverted:
-            label = re.sub(r"\W+", "_", name.split(".")[-1].split("$")[0]).strip("_")
-            inverted[other] = gate("nand2", {"A": other, "B": other}, f"trial_{label}_{polarity}",
-                                   f"{label}, inverted")
+            inverted[other] = gate("nand2", {"A": other, "B": other},
+                                   f"trial_{label_of(name)}_{polarity}",
+                                   f"{label_of(name)}, inverted")
         return inverted[other]
+
+    def spread(net, label, loads, near=()):
+        """Copies of net through spare BUFx4f, one for every FANOUT loads"""
+        count = -(-loads // FANOUT)
+        return [gate("buf", {"A": net}, f"trial_{label}_{index}" if count > 1 else f"trial_{label}",
+                     f"{label}, buffered", near=near[index:index + 1])
+                for index in range(count)]
 
     # ------------------------------------------------------------------------
     # Base refusal: the input of bit 5's next-value gate behind PORT_ENABLE
@@ -244,29 +304,45 @@ def build(netlist, places, avoid):
     # ------------------------------------------------------------------------
 
     address = [register(f"address_q[{bit}]") for bit in range(8)]
-    literal = {(bit, level): value(address[bit], level) for bit in range(8) for level in (0, 1)}
-    page_terms = {pin: literal[bit, (LIMIT_PAGE >> (bit - 4)) & 1 if bit >= 4 else 0]
+    # The address registers lie 60 to 100 um from the cluster, and their own
+    # QN and its inverters are weak and carry the base's slowest paths, so
+    # their literals come from buffers' copies where there are any
+    page_terms = {pin: value(address[bit], (LIMIT_PAGE >> (bit - 4)) & 1 if bit >= 4 else 0, True)
                   for pin, bit in zip("ABCDE", (7, 6, 5, 4, 3))}
     page = gate("and5", page_terms, "trial_limit_page", "CREDIT_LIMIT page, entries 0 to 7")
-    # Each literal of the port decode drives four spares across the cluster,
-    # which loaded the address registers' own nets by 30 fF and cost them
-    # 250 ps, so a spare BUFx4f beside the tap carries them
-    buffered = {}
+    halves = [enables[0:4], enables[4:8]]
+    pages = spread(page, "limit_page", 8, near=[enables[1], enables[5]])
 
-    def fanned(net, label):
-        if net not in buffered:
-            buffered[net] = gate("buf", {"A": net}, f"trial_{label}", f"{label}, buffered")
-        return buffered[net]
-
-    write = fanned(value(register("write_q"), 1), "write")
+    # Byte 2's last gates load their value in reset as well, so the write
+    # term of the decode is taken out of reset: a NOR2 of write_q's QN and
+    # the reset copy nearest to it
+    write_q = register("write_q")
+    running = running_term(netlist, next_gate, refusal_pin)
+    resets = [name for name in netlist.fan_in(running)]
+    if len(resets) != 1:
+        fail(f"{running} lies behind {len(resets)} reset registers, not one")
+    reset_qn = cells[resets[0]][1]["QN"]
+    asserted = netlist.copy_of(reset_qn, 1 - reset_level(netlist, reset_qn, running),
+                               near=places[write_q])
+    if asserted is None:
+        fail(f"{resets[0]} has no local copy of the asserted reset")
+    written = gate("nor2", {"A": value(write_q, 0), "B": asserted}, "trial_write_running",
+                   "write out of reset")
+    writes = spread(written, "write", 8, near=[enables[1], enables[5]])
+    literal = {}
+    for bit in range(3):
+        for level in (0, 1):
+            net = value(address[bit], level, True)
+            # A spare NAND2's copy drives the four selects itself
+            literal[bit, level] = net if net in made_by else \
+                spread(net, f"address_{bit}_{level}", 4)[0]
     select = []
     for port in range(8):
-        terms = {"A": page, "E": write}
+        terms = {"A": pages[port // 4], "E": writes[port // 4]}
         for pin, bit in zip("BCD", range(3)):
-            level = (port >> bit) & 1
-            terms[pin] = fanned(literal[bit, level], f"address_{bit}_{level}")
+            terms[pin] = literal[bit, (port >> bit) & 1]
         select.append(gate("and5", terms, f"trial_limit_write_{port}",
-                           f"write to CREDIT_LIMIT[{port}]", near=[enables[port]]))
+                           f"write to CREDIT_LIMIT[{port}]", near=halves[port // 4]))
 
     # ------------------------------------------------------------------------
     # Multiplexers over the ports: AO222, AO222 and AO22, then their OR
@@ -286,72 +362,54 @@ def build(netlist, places, avoid):
                              f"{comment}, ports {group[0]} to {group[-1]}"))
         return made
 
-    def either(kind, terms, output, comment):
-        return gate(kind, dict(zip("ABC", terms)), output, comment)
+    def either(kind, terms, output, comment, near=()):
+        return gate(kind, dict(zip("ABC", terms)), output, comment, near=near)
 
     enabled = [value(name, 1) for name in enables]
     refused_terms = products("refused", enabled, "refused write")
-    refused = either("or3", refused_terms, "trial_refused", "refused CREDIT_LIMIT write")
+
+    # ------------------------------------------------------------------------
+    # Byte 2's entries: the input of each bit's last gate that carries data_q
+    # ------------------------------------------------------------------------
+
+    bytes2 = [register(f"response_byte_q[2][{bit}]") for bit in range(8)]
+    entries = [last_entry(netlist, bit, bytes2[bit]) for bit in range(4)]
+
+    # Two ORs of the same products keep each refusal net to four loads
+    refused = [either("or3", refused_terms, "trial_refused", "refused CREDIT_LIMIT write",
+                      near=[next_gate, entries[0][0], entries[1][0]]),
+               either("or3", refused_terms, "trial_refused_high",
+                      "refused CREDIT_LIMIT write, bits 2 and 3",
+                      near=[entries[2][0], entries[3][0]])]
+    accepted = gate("nand2", {"A": refused[0], "B": refused[0]}, "trial_accepted",
+                    "no refused write", near=[entry[0] for entry in entries])
 
     # ------------------------------------------------------------------------
     # Bit 5 of byte 1
     # ------------------------------------------------------------------------
 
-    moves.append((next_gate, refusal_pin, base_refusal, refused))
+    moves.append((next_gate, refusal_pin, base_refusal, refused[0]))
 
     # ------------------------------------------------------------------------
-    # Byte 2, bits 0 to 3: data_q, or the addressed port's CREDIT_LIMIT
+    # Byte 2, bits 0 to 3: the addressed port's CREDIT_LIMIT, else the base
     # ------------------------------------------------------------------------
 
-    # The correction enters each bit where data_q's path first reaches that
-    # bit alone. Where that path has passed a gate with the reset, the reset
-    # no longer masks the correction, so the refusal selects it only out of
-    # reset.
-    running = running_term(netlist, next_gate, refusal_pin)
-    while re.match(r"^(BUF|HB)", cells[netlist.driver(running)][0]):
-        running = cells[netlist.driver(running)][1]["A"]
-    levels = netlist.copies(running)
-    same = [net for net, level in levels.items() if level == 0 and netlist.local(net)]
-    other = [net for net, level in levels.items() if level == 1 and netlist.local(net)]
-    if same:
-        running = min(same, key=lambda net: len(netlist.loads(net)))
-    elif other:
-        running = gate("nand2", {"A": other[0], "B": other[0]}, "trial_running",
-                       "out of reset")
-    else:
-        fail(f"the reset's complement {running} runs on M6 or above")
-    selects = {}
-
-    def selects_for(direct):
-        key = "direct" if direct else "running"
-        if key not in selects:
-            if direct:
-                accepted = gate("nand2", {"A": refused, "B": refused}, "trial_accepted",
-                                "no refused write")
-                selects[key] = (refused, accepted)
-            else:
-                chosen = gate("and2", {"A": refused, "B": running}, "trial_refused_running",
-                              "refused write out of reset")
-                kept = gate("nand2", {"A": refused, "B": running}, "trial_accepted_running",
-                            "no refused write out of reset")
-                selects[key] = (chosen, kept)
-        return selects[key]
-
-    bytes2 = [register(f"response_byte_q[2][{bit}]") for bit in range(8)]
-    for bit in range(4):
-        cell, pin, data_net, level, direct = data_entry(netlist, bit, bytes2[bit])
-        limits = [value(register(f"limit_q[{port}][{bit}]"), 1) for port in range(8)]
+    # The limits are taken at the registers' own level, from the QN copies,
+    # and their products' OR inverted. Only the written port's select is ever set, so the NOR
+    # gives that port's limit whenever the refusal selects it.
+    for bit, (cell, pin, net) in enumerate(entries):
+        limits = [netlist.copy_of(cells[register(f"limit_q[{port}][{bit}]")][1]["QN"], 0)
+                  for port in range(8)]
+        if None in limits:
+            fail(f"CREDIT_LIMIT bit {bit}: a register's QN runs on M6 or above")
         terms = products(f"limit_{bit}", limits, f"CREDIT_LIMIT bit {bit} of the written port")
-        # A complement of data_q takes the limit's complement
-        shown = either("or3" if level else "nor3", terms, f"trial_limit_{bit}",
-                       f"CREDIT_LIMIT bit {bit} of the written port" +
-                       ("" if level else ", complement"))
-        chosen, kept = selects_for(direct)
-        corrected = gate("ao22", {"A1": chosen, "A2": shown, "B1": kept, "B2": data_net},
+        shown = either("nor3", terms, f"trial_limit_{bit}",
+                       f"CREDIT_LIMIT bit {bit} of the written port", near=[cell])
+        corrected = gate("ao22", {"A1": refused[bit // 2], "A2": shown, "B1": accepted, "B2": net},
                          f"trial_byte2_data_{bit}",
-                         f"byte 2 bit {bit}: CREDIT_LIMIT on a refused write, else data_q",
+                         f"byte 2 bit {bit}: CREDIT_LIMIT on a refused write, else the base's",
                          near=[cell])
-        moves.append((cell, pin, data_net, corrected))
+        moves.append((cell, pin, net, corrected))
 
     # ------------------------------------------------------------------------
     # The base refusal's other loads
@@ -392,7 +450,7 @@ def build(netlist, places, avoid):
         for net, level in netlist.copies(root).items():
             readers[net] = level ^ offset
 
-    write_selects = {}
+    kept = set()
     for net, level in readers.items():
         for cell, pin in netlist.loads(net):
             master = cells[cell][0]
@@ -406,23 +464,11 @@ def build(netlist, places, avoid):
             if reached and reached <= set(bytes2):
                 moves.append((cell, pin, net, constant(level, cell)))
             elif len(ports) == 1 and level == 1:
-                if ports.copy().pop() in write_selects:
-                    fail(f"port {ports.pop()}: two write selects read the base refusal")
-                write_selects[ports.pop()] = (cell, pin, net)
+                kept |= ports
             else:
                 fail(f"{cell}/{pin} reads the base refusal and reaches {len(reached)} registers")
-
-    # ------------------------------------------------------------------------
-    # Each port's CREDIT_LIMIT write select
-    # ------------------------------------------------------------------------
-
-    if sorted(write_selects) != list(range(8)):
-        fail(f"the base refusal reaches the write selects of ports {sorted(write_selects)} only")
-    for port, (cell, pin, net) in sorted(write_selects.items()):
-        kept = gate("nand2", {"A": select[port], "B": enabled[port]},
-                    f"trial_limit_kept_{port}", f"CREDIT_LIMIT[{port}] write not refused",
-                    near=[cell])
-        moves.append((cell, pin, net, kept))
+    if sorted(kept) != list(range(8)):
+        fail(f"the base refusal reaches the write selects of ports {sorted(kept)} only")
 
     touched = {old for cell, pin, old, new in moves}
     touched |= {net for spare, kind, inputs, output, comment in gates
@@ -431,81 +477,6 @@ def build(netlist, places, avoid):
         if not netlist.local(net):
             fail(f"the patch touches {net}, which runs on M6 or above")
     return gates, moves, source
-
-
-INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI)")
-MONOTONE = re.compile(r"^(BUF|HB|AND|OR|AO|OA)")
-
-
-def data_entry(netlist, bit, target):
-    """The pin where data_q[bit]'s path first reaches the bit alone: its
-    cell, pin and net, the net's level against data_q (1 true, 0
-    complement) and whether the net is a plain copy of data_q"""
-    cells = netlist.cells
-    data = register(f"data_q[{bit}]")
-    copies = netlist.copies(cells[data][1]["QN"])
-    cone = set()
-    pending = [cells[target][1]["D"]]
-    while pending:
-        net = pending.pop()
-        if net in cone:
-            continue
-        cone.add(net)
-        cell = netlist.driver(net)
-        if cell is None or REGISTER.match(cells[cell][0]):
-            continue
-        pending += [n for pin, n in cells[cell][1].items() if pin not in OUTPUTS]
-    carrying = {net for net in cone if data in netlist.fan_in(net)}
-    found = []
-    for net in carrying:
-        if net not in copies and netlist.reach(net) == {target}:
-            continue
-        for cell, pin in netlist.loads(net):
-            output = netlist.output(cell)
-            if output in cone and not re.match(r"^(BUF|HB|INV)", cells[cell][0]) \
-                    and netlist.reach(output) == {target}:
-                found.append((cell, pin, net))
-            elif output in cone and net not in copies and netlist.reach(output) == {target}:
-                found.append((cell, pin, net))
-    if len(found) != 1:
-        fail(f"byte 2 bit {bit}: data_q[{bit}] reaches the bit alone at {len(found)} pins")
-    cell, pin, net = found[0]
-    # A copy that runs on M6 or above must keep its wiring, so the gate's
-    # output, which then carries the other terms of the bit as well, is
-    # taken instead
-    while not netlist.local(net):
-        net = netlist.output(cell)
-        following = netlist.loads(net)
-        if len(following) != 1:
-            fail(f"byte 2 bit {bit}: {net} has {len(following)} loads")
-        cell, pin = following[0]
-    if net in copies:
-        return cell, pin, net, copies[net], True
-    # An inverter right behind the entry is passed, so that the limit is
-    # taken true rather than from a weak NOR3
-    output = netlist.output(cell)
-    if cells[cell][0].startswith("INV") and len(netlist.loads(output)) == 1 \
-            and netlist.local(output):
-        net = output
-        cell, pin = netlist.loads(output)[0]
-
-    # The level of a gate's output follows data_q through its one input on
-    # data_q's path
-    level_of = {n: v for n, v in copies.items()}
-
-    def level(current):
-        if current in level_of:
-            return level_of[current]
-        gate = netlist.driver(current)
-        master, pins = cells[gate]
-        on_path = [n for p, n in pins.items() if p not in OUTPUTS and data in netlist.fan_in(n)]
-        if len(on_path) != 1 or not (INVERTING.match(master) or MONOTONE.match(master)):
-            fail(f"byte 2 bit {bit}: {gate} ({master}) does not pass data_q[{bit}] at one level")
-        result = level(on_path[0]) ^ (1 if INVERTING.match(master) else 0)
-        level_of[current] = result
-        return result
-
-    return cell, pin, net, level(net), False
 
 
 def running_term(netlist, gate, refusal_pin):
@@ -520,6 +491,35 @@ def running_term(netlist, gate, refusal_pin):
     if len(terms) != 1:
         fail(f"{gate}: no single reset term beside {refusal_pin}")
     return terms[0]
+
+
+def reset_level(netlist, root, net):
+    """The level of net against root through buffers and inverters"""
+    for copy, level in netlist.copies(root).items():
+        if copy == net:
+            return level
+    fail(f"{net} is no copy of {root}")
+
+
+def last_entry(netlist, bit, target):
+    """The input of the gate before the register (past any buffers) that
+    carries data_q[bit]: its cell, pin and net"""
+    cells = netlist.cells
+    data = register(f"data_q[{bit}]")
+    cell = netlist.driver(cells[target][1]["D"])
+    while re.match(r"^(BUF|HB)", cells[cell][0]):
+        cell = netlist.driver(cells[cell][1]["A"])
+    master, pins = cells[cell]
+    if not re.match(r"^(AO|OR|AND)", master):
+        fail(f"byte 2 bit {bit}: {cell} ({master}) does not pass its inputs at their level")
+    carrying = [(pin, net) for pin, net in pins.items()
+                if pin not in OUTPUTS and data in netlist.fan_in(net)]
+    if len(carrying) != 1:
+        fail(f"byte 2 bit {bit}: data_q[{bit}] reaches {cell} at {len(carrying)} pins")
+    pin, net = carrying[0]
+    if not netlist.local(net):
+        fail(f"byte 2 bit {bit}: {net} runs on M6 or above")
+    return cell, pin, net
 
 
 # ============================================================================
@@ -603,7 +603,7 @@ def main():
     args = parser.parse_args()
     cells, nets = read_netlist(args.netlist)
     places = read_places(args.def_path)
-    netlist = Netlist(cells, nets, read_layers(args.def_path))
+    netlist = Netlist(cells, nets, read_layers(args.def_path), places)
     gates, moves, source = build(netlist, places, set(args.avoid))
     gates = fill_inputs(gates)
     write_tcl(gates, moves, args.out)
