@@ -86,9 +86,12 @@ then checks its exact effect with ``scripts/check_eco_patch.py``:
 The patched netlist is then proved against the unchanged RTL as
 ``equiv-top-layout`` proves the base's, and its scan chains are shifted as
 in ``scan-sim-top``. ``make eco-trial-fault`` must fail three times: on a
-patch that wires nothing, on the patch with its first spare input moved to
-its group's tie net (the proof against the RTL fails), and on the patch
-with the spacing rule of the clock net nearest its spares widened by 15
-tracks (the route's rule spacing check). The route fences a ruled net's
-held wires, and with 12 tracks or fewer the router keeps clear of the fence,
-so the spacing check only catches a fence that the router had to cross.
+patch that wires nothing, on the patch with the two select inputs of the
+AO22 at its first moved byte-2 entry swapped (the proof against the RTL
+fails), and on the patch with the spacing rule of the clock net nearest its
+spares widened by 15 tracks (the route's rule spacing check). A spare input
+put on its tie changes the function only on a refused write, and its proof
+ran out of time, so the function fault swaps selects, which differ in
+reset. The route fences a ruled net's held wires, and with 12 tracks or
+fewer the router keeps clear of the fence, so the spacing check only
+catches a fence that the router had to cross.

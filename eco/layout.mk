@@ -329,13 +329,12 @@ eco_splice = $(PYTHON) scripts/splice_def.py --base $(ECO_BASE_DIR)/6_final.def 
                  --report $(1)/splice.rpt --keep 'clk*' --keep 'clock*' > $(1)/splice.log
 
 # Deliberate faults, which the check must fail on: a patch that wires
-# nothing, which the route refuses, the patch with the last input of the
-# spare that drives its first moved base load put on its group's tie net,
-# whose proof against the RTL then fails, and the rule spacing case of
-# eco-route-fault. On the trial's patch the function fault's proof ends
-# without an answer when its 600 s are up, with this input (the refusal of
-# ports 6 and 7) as with the first spare input (the page decode), so that
-# fault stands as a miss there: it is caught only as a failed proof.
+# nothing, which the route refuses, the patch with the select inputs of the
+# AO22 that drives its first moved byte-2 entry swapped, whose proof against
+# the RTL then fails, and the rule spacing case of eco-route-fault. A spare
+# input put on its group's tie changes the function only on a refused
+# write, and its proof ended without an answer at 600 s; the swapped
+# selects differ in reset and on most accesses.
 ECO_TRIAL_FAULT := $(ECO_FAULT_DIR)/trial
 
 eco-trial-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) equiv-top-hints
@@ -343,16 +342,8 @@ eco-trial-fault: $(ECO_BASE_DIR)/6_final.def $(ECO_PATCH) equiv-top-hints
 	@mkdir -p $(ECO_TRIAL_FAULT)/empty/logs $(ECO_TRIAL_FAULT)/function/logs
 	grep -v '^ *wire ' $(ECO_PATCH) > $(ECO_TRIAL_FAULT)/empty/patch.tcl
 	$(call eco_must_fail,eco-trial-fault,$(call eco_route,$(ECO_TRIAL_FAULT)/empty,$(ECO_LAYERS),$(ECO_TRIAL_FAULT)/empty/patch.tcl),the patch changes no net)
-	awk 'NR == FNR { if ($$1 == "wire" && $$3 !~ /^\{?spare_/ && !load) load = $$5; \
-	                 if ($$1 == "wire" && $$4 == "Y") driver["{" $$5 "}"] = $$3; next } \
-	     FNR == 1 { spare = driver[load] } \
-	     $$1 == "wire" && $$3 == spare && $$4 != "Y" { last = FNR } \
-	     { line[FNR] = $$0 } \
-	     END { for (n = 1; n <= FNR; n++) { if (n == last) { split(line[n], word, " "); \
-	               group = spare; sub(/_[a-z]+[0-9]*_[0-9]+$$/, "", group); \
-	               line[n] = word[1] " " word[2] " " word[3] " " word[4] " {" group "_low}" } \
-	           print line[n] } }' $(ECO_PATCH) $(ECO_PATCH) > $(ECO_TRIAL_FAULT)/function/patch.tcl
-	@test "$$(diff $(ECO_PATCH) $(ECO_TRIAL_FAULT)/function/patch.tcl | grep -c '^>')" = 1
+	$(PYTHON) eco/faults/ao22_selects.py --patch $(ECO_PATCH) --out $(ECO_TRIAL_FAULT)/function/patch.tcl
+	@test "$$(diff $(ECO_PATCH) $(ECO_TRIAL_FAULT)/function/patch.tcl | grep -c '^>')" = 2
 	$(call eco_route,$(ECO_TRIAL_FAULT)/function,$(ECO_LAYERS),$(ECO_TRIAL_FAULT)/function/patch.tcl) \
 	    > $(ECO_TRIAL_FAULT)/function/logs/eco_route.log 2>&1
 	$(call eco_splice,$(ECO_TRIAL_FAULT)/function)
