@@ -14,14 +14,16 @@ by building the change's refusal and byte 2's correction again from cluster
 spares alone, as a gate-level patch that drives the same registers with the
 same function. The patch routes clean on M2 to M5 with no cell added,
 removed or moved, and the patched top is equivalent to the unchanged RTL.
-It misses setup at SS by 331.0 ps on byte 2 of the response and by about
-308 ps on the credit counters behind the per-port write select, so the mix
-does not carry this change at these cut points. The candidate itself was
-given with a strip setup miss of 7.7 ps at SS (its own note) before the
-timing ECO's repair.
+Three attempts missed setup at SS, the third by 186.9 ps on byte 2 of the
+response (section 6), so the mix does not carry this change at these cut
+points. The candidate itself was given with a strip setup miss of 7.7 ps
+at SS (its own note) before the timing ECO's repair.
 
 1. Patch
 ========
+
+Sections 1 to 4 describe the second attempt. The generator now writes the
+third (section 5), on candidate 1.4b.
 
 tests/cases/spare_trial/gate_patch.py writes tests/cases/spare_trial/gates.tcl
 from the candidate's 6_final.v and 6_final.def (``--avoid spare_c009``, see
@@ -143,11 +145,90 @@ A third attempt was not run: one AND5 for each half of the ports on a
 copy that is not a delay cell would save an estimated 250 ps, which still
 leaves byte 2 short.
 
-5. Not run
+5. Third attempt
+================
+
+The third attempt keeps the refusal's decode and multiplexers and changes
+where they tap the base and where they enter it:
+
+- no literal is taken behind a hold cell, and the address literals come
+  from buffers' copies where the base has them, a spare NAND2 inverting
+  one of the other level (bits 5 and 2),
+- the page decode and the write term reach the eight port decodes through
+  two BUFx4f each, so no spare net drives more than five loads,
+- each of byte 2's bits 0 to 3 takes an AO22 at the input of its last
+  gate (AO32 or AO332) that carries data_q, which shows the addressed
+  CREDIT_LIMIT on a refused write and the base's value otherwise,
+- the write term is a NOR2 of write_q's QN and the asserted reset, because
+  those last gates also load the value in reset,
+- the limits are taken at the registers' QN and their products' OR
+  inverted by a NOR3,
+- the write selects of CREDIT_LIMIT keep the base's refusal, since they
+  lie on the credit counters' path through credit_limit_next.
+
+The patch uses 48 spares (9 AND5, 10 AO222, 9 AO22, 9 BUFx4f, 4 NAND2,
+4 NOR3, 2 OR3, 1 NOR2) and moves 6 base inputs. It routes on M2 to M5 with
+0 markers (117 nets, 4,031.62 um, 13.4 s), the splice holds exactly the
+patch, and the patched netlist is equivalent to the unchanged RTL in 35 s.
+
+Setup at SS misses by 186.9 ps, with 197 endpoints missing. Every worst end
+is byte 2's base value path, which now runs through the spares' AO22:
+
+::
+
+   0.8383 ^ address_q[7]$_DFFE_PP_/QN (SDFHx1)    27.5 fF, 256.7 ps
+   0.9063 ^ _39102_/Y (AND2x2)                    68.0 ps
+   0.9552 ^ rebuffer19818/Y (BUFx4f)              48.9 ps
+   ...      eight more base gates                 313.9 ps
+   1.4332 ^ _45140_/Y (OR5x1)                     38.0 ps
+   1.4692 ^ spare_c000_ao22_0/Y (AO22x2)          36.0 ps
+   1.5000 ^ _45141_/Y (AO32x1)                    30.8 ps, required 1.3132
+
+Bits 7 and 6 of the address have no copy but their own QN and a hold
+buffer, and their registers lie about 100 um west of the nearest spare
+group. The page decode's tap loads address_q[7]'s QN to 27.5 fF, which
+slows the base's own value path by about 160 ps, and the AO22 adds 36 ps
+to a path that had little slack. A first run of this attempt took bit 2's
+complement from its register's QN and missed by 338.8 ps on the credit
+counters (full_q of output 7) through the base's decode, for the same
+reason.
+
+6. Summary
+==========
+
+========= ============ ============ ============ ================================
+Attempt   Setup SS     Ends missing Hold FF      Worst end
+========= ============ ============ ============ ================================
+1         -546.1 ps    324          +3.4 ps      byte 2 bit 3, through the spares
+2         -331.0 ps    100          +3.4 ps      byte 2 bit 3, through the spares
+3         -186.9 ps    197          +3.5 ps      byte 2 bit 2, base path through
+                                                 the spares' AO22
+========= ============ ============ ============ ================================
+
+Setup at TT and FF pass in the third attempt (+111.1 ps and +160.7 ps) and
+shift mode passes at every corner (setup +1671.1 ps at SS, hold +3.6 ps at
+FF). The worst hold ends are the credit counters' own. At FF the ends of
+byte 2's bits 0 to 3 and of bit 5 hold with +14.9 ps or more, read in the
+layout tool on sign-off's FF extraction. The trial is limited by the distance from the address
+registers to the cluster, since bits 7 and 6 can be tapped only at their
+registers' weak QN or behind a hold buffer, and by byte 2's base value
+path, which has too little slack for a gate in front of its last one.
+
+On candidate 1.4c the generator writes a patch of 46 spares and 6 moved
+inputs, whose route ends with 3 corner spacing markers on held nets beside
+the spares, so it was not checked further.
+
+7. Not run
 ==========
 
 Sign-off's frozen check and every other check of the changed top, the
 clock figures and IR drop, and the bench on the changed netlist were not
-run. The bit-5 end's own slack was not read out. Sign-off's slack of the
-unpatched candidate was not run in this session. The repaired candidate
-1.4c was not tried.
+run. Sign-off's slack of the unpatched candidates was not run in this
+session. On candidate 1.4c the patch was not routed clean, proved or timed.
+
+``make eco-trial-fault`` on the third attempt's patch fails its empty patch
+and its function fault as it must (the proof against the RTL finds the
+difference, the three cases took 2 min 4 s together), but its spacing case
+stops at global routing on congestion, both at 15 and at 13 tracks,
+because the patch's spares now lie beside a clock leaf net. That case
+stands as a miss.
