@@ -575,19 +575,24 @@ and the scan order view is written again. After such a change the netlist,
 the SPEF and the GDS of the changed level are delivered again, with
 unchanged pins, outline and clock figures.
 
-The credit-limit protection planned as release 1.3 is such a change, and
-it could not be made in metal only (R024, R025). Its per-port write gating
-uses 16 spare gates; byte 2 of the response and bit 5 of byte 1 take 46
-added cells and 2 spare gates, because a correction built of the groups'
-two-input gates misses setup at SS by 301.7 to 590.2 ps. The added cells
-are legalized beside their inputs with every base cell fixed, and only the
-fill under them changes; the clock trunk, the tiles' pins and M6 to M9 keep
-their base wiring. After it, integration takes the top's new netlist, SPEF
-and GDS (``make eco-handoff``); the top's LEF, pins, pin order, outline,
-port budgets and clock figures are release 1.2's, and software reads bit 5
-of byte 1 of a configuration response as the refusal of a CREDIT_LIMIT
-write to an enabled output (banff-rtr interface of the patched copy,
-section 5.2).
+The credit-limit protection of release 1.3 could not be made in metal only
+(R024, R025), and from release 1.4 it stands in the RTL. Release 1.4 adds a
+cluster of 20 groups to the top over the configuration and allocation
+logic (``spare_cNNN_<kind>_0``, tie cell ``spare_cNNN_tie``), each holding
+one of each of 22 kinds: AND2, OR2, NAND2, NOR2, AND3, AND4, AND5, OR3,
+OR4, AO22, OA22, AO222 and OA222 at x2, NAND3, NOR3, NAND4, NOR4, AOI22,
+OAI22, AOI222 and OAI222 at their smallest drive, and BUFx4f, all LVT.
+Every row site of that logic lies within 10 um of a cell of each kind, and
+each band group gains a BUFx6f. The top's spares take 2.885% of its cell
+area. A trial that rebuilt release 1.3's change from these spares alone
+missed setup at SS (R028), so a change of that depth still needs more than
+the spares give.
+
+After release 1.4 integration takes the top's new netlist, SPEF, GDS, LEF
+and Liberty views, and the clock balance figures at the strip registers
+(``make clock-figures``: insertion 604.4 ps, skew 110.3 ps, port register
+offset at most 24.7 ps on candidate 1.4c, R029). The pins, pin order and
+outline are unchanged, and the tile is release 1.2's.
 
 11. Open items
 ==============

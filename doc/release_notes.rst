@@ -1,12 +1,64 @@
 .. ===========================================================================
-.. release_notes.rst   banff-rtr releases 1.3, 1.2, 1.1 and 1.0
+.. release_notes.rst   banff-rtr releases 1.4 to 1.0
 .. ===========================================================================
 
 ==============================
 banff-rtr release notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4 (under way)
+==========================
+
+Release 1.4 is the next base after release 1.3. It changes no function
+beyond release 1.3's, and it is not released yet: no clean-clone ``make
+signoff`` has been run for it, and the figures below are the working
+tree's (R027 to R029).
+
+The credit-limit refusal moves into the RTL. Release 1.3's change could not
+be made in metal only: three attempts on spare gates alone missed setup at
+SS by 301.7 to 590.2 ps (R024), and the change that closed took 46 added
+cells and 253 base-layer changes (R025), so release 1.3's masks were a new
+set anyway. In release 1.4 the refusal stands in ``banff_config``, the
+interface and specification describe it as the design's own behaviour, and
+the bench's five limit runs join the design's bench, coverage and mutants
+(30 of 30 and 20 of 20 at the top). ``make limit-tests-on-1.2`` runs the
+five cases on release 1.2's RTL, taken from its commit, and each fails.
+Release 1.3's commit d862713 still rebuilds release 1.2's base and applies
+the credit-limit patch, which has left eco/; the ECO stage stays as a
+general stage (eco/README.rst).
+
+The tile is untouched: its RTL, netlist and final DEF are release 1.2's,
+the DEF equal to R023's by checksum. Its own bench gains the scan_enable
+run, which catches the two scan-enable clock-gate mutants, so the tile's
+mutant figure is 30 of 30 by its own bench, and the extra bench is gone.
+``signoff run signoff/banff_tile.toml --release`` gives SIGNOFF PASS (28
+passed).
+
+The top's spare mix is revised. Strip and band groups keep release 1.2's
+kinds, and each band group gains a BUFx6f. A cluster of 20 groups, each
+with 22 kinds at x2 or their inverting forms (R028), stands over the
+configuration and allocation logic, found from the placed netlist, with
+each kind within 10 um of every site there. The share is 2.885% of the
+top's cell area at placement. The cluster cost the strip about 25 ps of
+routed setup, which the repair after the tree now covers with a margin of
+30 ps.
+
+The top's last timing repair is a scripted ECO on the routed database
+(``make timing-eco-top``). It extracts and times as sign-off does, mends
+each end short of its class's target by chain cells, routes the changed
+nets alone with every other net held, and judges the result one corner a
+session. On candidate 1.4c it gave 222 chain cells, then 5 more, another size in two
+passes, with 0 router markers, and its worst ends agree with sign-off's
+within 0.05 ps. The flat run now counts from the strip registers' mean
+arrival, as the interface defines the reference, and times on sign-off's
+extraction (R027).
+
+Open for the release: setup at SS is +9.6 ps in sign-off's slack, 0.4 ps
+short of the +10 ps margin; the spare-mix trial misses setup at SS by
+186.9 ps at best (R028), and the ECO stage's CI test runs a patch written
+for candidate 1.4b; the four audit checks time out at the top.
+
+2. Release 1.3
 ==============
 
 Release 1.3 adds the credit-limit protection: a write to CREDIT_LIMIT[p]
@@ -34,7 +86,7 @@ layers change under 46 cells and the fill around them; pins, pin order,
 outline, port budgets and clock figures do not change; the tile does not
 change.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds spare cell groups to the base layers of both levels, with
@@ -103,7 +155,7 @@ sign-off, the IR drop from the bumps 1.477% on VDD and 1.675% on VSS against 1.9
 CREDIT_LIMIT write to an enabled output, stands on this base in eco/ but
 misses setup by 310.8 ps in metal only (R024); section 1 gives its state.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 changes the clock trunk, the clock budgets, the share of the
@@ -219,7 +271,7 @@ corrected in commit 1c58860). The top's hold is +0.6 ps at FF and its setup
 +19.6 ps at SS under sign-off, the IR drop from the bumps 1.474% on VDD and
 1.670% on VSS against 1.9%, and the power 186.60 mW.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the first delivery of banff-rtr to chip integration: the

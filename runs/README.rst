@@ -49,6 +49,10 @@ R024  banff_rtr  5       ECO (--only)      -310.8 n/a   +0.4  n/a      n/a   n/a
 R025  banff_rtr  5       ECO (--only)      +13.8  0     +0.3  n/a      0     7,403     60,494
 R026  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R026  banff_rtr  5       ECO (whole)       +13.8  0     +0.3  n/a      0     7,403     60,494
+R027  banff_rtr  5       flat timing       n/a    n/a   n/a   n/a      n/a   7,397     60,448
+R028  banff_rtr  5       ECO (--only)      -186.9 n/a   +3.5  n/a      0     n/a       n/a
+R029  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R029  banff_rtr  5       sign-off (--only) +9.6   0     +2.7  n/a      0     7,588     62,423
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -60,7 +64,12 @@ changed top, judged with ``--only``; its TNS was not recorded. R025's are
 sign-off's on the top changed with 46 added cells, judged with ``--only``
 without the four audit checks; its cells count the added ones. R001 gives the DEPTH 4 figures in the table and the others in its
 record. The overflow of R005, R008, R015, R016 and R018 to R020 counts gcell edges over the derated capacity
-that still have free physical tracks; detailed routing is clean on both.
+that still have free physical tracks; detailed routing is clean on both. R027 compares flat timing,
+extractions and timers by class of end on R026's layout, so its figures
+are tables in the record. R028's figures are sign-off's on the trial patch
+of candidate 1.4b, judged with ``--only slack``. R029's top figures are
+sign-off's on candidate 1.4c without the four audit checks, in the working
+tree; its tile row is the tile's ``--release`` run on the same tree.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -100,3 +109,6 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R024_eco_credit_limit
    R025_eco_credit_limit_closed
    R026_release_1_3
+   R027_flat_reference
+   R028_spare_trial
+   R029_release_1_4_candidate
