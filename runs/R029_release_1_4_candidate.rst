@@ -41,6 +41,14 @@ estimate after the tree (+7.6 ps there against -18.7 ps routed, worst end
 the tree now works to a setup margin of 30 ps (SETUP_SLACK_MARGIN), which
 left +28.2 ps on estimated wires and +13.1 ps routed.
 
+The final DEFs of candidate 1.4c, as sha256sum prints them, are listed
+below; the tile's is R023's.
+
+::
+
+   d5effd0686be84ff547381715394d4a62bb32099e4500569905283fae1014040  6_final.def
+   e821fec9c5c3e79db0541c89927db65ef7c2b36b346e7ed1a1f8243f3593dd15  banff_tile_final.def
+
 2. Timing ECO on sign-off's extraction
 ======================================
 
