@@ -164,10 +164,21 @@ $(RTR_PLAN_DIR)/floorplan.mk: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banf
 	    --out $(@D)/next | tee $(@D)/next/outline.txt
 	$(call keep_changed,$(@D)/next,$(@D))
 
-# The flow starts from the synthesized netlist. A new netlist or outline
-# starts the layout afresh, and -o keeps the flow from synthesizing again.
+# The flow starts from the synthesized netlist. A new netlist or outline,
+# or a change to the layout's settings or to a script that the flow sources
+# on the way to the routed top, starts the layout afresh, and -o keeps the
+# flow from synthesizing again. The reports, the views and the timing ECO
+# stage (timing_eco.mk) are left out, since they change no layout of the flow.
+RTR_LAYOUT_SCRIPTS := flow/banff_rtr/config.mk \
+                      $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_links.tcl spare_cells.tcl) \
+                      $(filter-out $(addprefix flow/banff_rtr/,abstract.tcl clock_report.tcl eco_route.tcl \
+                                       global_route.tcl ir_estimate.tcl picture.tcl report_cts.tcl \
+                                       report_final.tcl report_place.tcl strip_use.tcl timing_eco.tcl \
+                                       write_odb.tcl),$(sort $(wildcard flow/banff_rtr/*.tcl)))
+
 $(RTR_RESULTS)/1_2_yosys.v: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_PLAN_DIR)/floorplan.mk \
-                            $(call content_of,top_sdc,$(RTR_SDC))
+                            $(call content_of,top_sdc,$(RTR_SDC)) \
+                            $(call content_of,top_layout,$(RTR_LAYOUT_SCRIPTS))
 	rm -rf $(RTR_FLOW_DIR)
 	mkdir -p $(@D)
 	cp $(RTR_SYNTH_DIR)/banff_rtr.v $@
@@ -364,7 +375,7 @@ check-floorplan-fault:
 check-floorplan-cluster-fault: FLOORPLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault_cluster
 check-floorplan-cluster-fault:
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
-	awk '$$1 == "-" && $$2 == "spare_c006_and5_0" && $$5 == "PLACED" { $$7 += 20000; moved++ } \
+	awk '$$1 == "-" && $$2 == "spare_c006_and5_0" && ($$5 == "PLACED" || $$5 == "FIXED") { $$7 += 20000; moved++ } \
 	     { print } END { exit moved == 0 }' \
 	    $(RTR_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_DIR)/banff_rtr.def
 	$(call check_floorplan,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(RTR_VIEWS_DIR)/banff_tile.def) \
@@ -373,7 +384,7 @@ check-floorplan-cluster-fault:
 check-floorplan-share-fault: FLOORPLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault_share
 check-floorplan-share-fault:
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
-	awk '{ print } $$1 == "-" && $$2 ~ /^spare_c000_/ && $$5 == "PLACED" { sub(/spare_c000_/, "spare_c900_"); print; copied++ } \
+	awk '{ print } $$1 == "-" && $$2 ~ /^spare_c000_/ && ($$5 == "PLACED" || $$5 == "FIXED") { sub(/spare_c000_/, "spare_c900_"); print; copied++ } \
 	     END { exit copied == 0 }' \
 	    $(RTR_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_DIR)/banff_rtr.def
 	$(call check_floorplan,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(FLOORPLAN_FAULT_DIR)/banff_rtr.def,$(RTR_VIEWS_DIR)/banff_tile.def) \
