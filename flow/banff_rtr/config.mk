@@ -65,6 +65,9 @@ export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tc
 # The cluster of spare groups over the configuration unit and the
 # allocators, and the kind and cell of each of its gates
 export SPARE_CLUSTER_UNITS = u_ctrl.u_config u_ctrl.u_vc_alloc u_ctrl.u_sw_alloc
+# The groups cover the units' box widened by this much (um) on each side,
+# for the cells that the tree and the repairs add after placement
+export SPARE_CLUSTER_MARGIN = 2.0
 export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75t_L \
                              and3   AND3x2_ASAP7_75t_L     or3    OR3x2_ASAP7_75t_L \
                              and4   AND4x2_ASAP7_75t_L     or4    OR4x2_ASAP7_75t_L \
@@ -80,7 +83,7 @@ export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75
 
 # Every spare group's area over the top's cell area at placement, in %,
 # from the group contents and counts of the placed top
-export SPARE_SHARE = 2.885
+export SPARE_SHARE = 2.924
 
 # ============================================================================
 # Clock tree

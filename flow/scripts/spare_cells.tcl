@@ -313,20 +313,28 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
     set low  [expr {int($spare_cluster_trim * ([llength $xs] - 1))}]
     set high [expr {int((1 - $spare_cluster_trim) * ([llength $xs] - 1))}]
     lassign [lindex $regions 0 1] strip_west strip_south strip_east strip_north
-    set west  [expr {max($strip_west, [lindex $xs $low])}]
-    set east  [expr {min($strip_east, [lindex $xs $high])}]
-    set south [expr {max($strip_south, [lindex $ys $low])}]
-    set north [expr {min($strip_north, [lindex $ys $high])}]
-    set cluster_box [list $west $south $east $north]
+    set cluster_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+
+    # The groups cover the box widened by SPARE_CLUSTER_MARGIN on each side,
+    # since the buffers and resized cells that the tree and the repairs add
+    # to the logic after this placement stretch its box: on the layout of
+    # runs/R029 its east edge moved 1.7 um from here to the routed top.
+    set spare_cluster_margin [expr {[info exists ::env(SPARE_CLUSTER_MARGIN)] ? $::env(SPARE_CLUSTER_MARGIN) : 0.0}]
+    set west  [expr {max($strip_west, [lindex $xs $low] - $spare_cluster_margin)}]
+    set east  [expr {min($strip_east, [lindex $xs $high] + $spare_cluster_margin)}]
+    set south [expr {max($strip_south, [lindex $ys $low] - $spare_cluster_margin)}]
+    set north [expr {min($strip_north, [lindex $ys $high] + $spare_cluster_margin)}]
 
     # Groups stand in rows that alternate between n+1 and n groups, the
     # outer rows and columns on the box's edges. A row spacing h and a
     # spacing s along the rows keep every point within s/4 + h/2 (x plus
     # y) of a group, which must stay within the lattice reach. The reach
-    # is kept 2 um inside the 10 um rule for the spread of a group's cells
-    # and their legalization. Both directions of the rows are tried, and
-    # the one with fewer groups is kept.
-    set spare_cluster_radius 8.0
+    # is kept 1.5 um inside the 10 um rule for the spread of a group's
+    # cells, which stand fixed up to 1.6 um (x plus y) from its place; a
+    # kind's offset seldom adds in full at the lattice's farthest points.
+    # Both directions of the rows are tried, and the one with fewer groups
+    # is kept.
+    set spare_cluster_radius 8.5
     set best {}
     foreach {along_x across along} [list 1 [expr {$north - $south}] [expr {$east - $west}] \
                                          0 [expr {$east - $west}] [expr {$north - $south}]] {
@@ -385,18 +393,73 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
         lset widths $line [expr {[lindex $widths $line] + [lindex $cell 2]}]
     }
 
+    # Each line stands on a row of its own, on the row's sites and in its
+    # orientation, clear of the fixed cells already there (the taps) and of
+    # placement blockages, and
+    # is fixed there (FIRM), so that no legalization of the flow moves a
+    # kind away from its group's place. Left to the legalizer, the kinds
+    # spread up to 3.3 um from their group's centre (runs/R029's layout).
+    set dbu [$block getDbUnitsPerMicron]
+    set row_at [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        dict set row_at $row_y [list $row_x [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient]]
+    }
+    set fixed_at [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            set bbox [$inst getBBox]
+            dict lappend fixed_at [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+        }
+    }
+    set row_pitch [expr {round($row_height * $dbu)}]
+    foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        dict for {row_y row} $row_at {
+            if {$row_y + $row_pitch > [$bbox yMin] && $row_y < [$bbox yMax]} {
+                dict lappend fixed_at $row_y [list [$bbox xMin] [$bbox xMax]]
+            }
+        }
+    }
+
     foreach place $places {
         lassign $place x y
         set group [format "spare_c%03d" $cluster_groups]
         incr cluster_groups
         set low [odb::dbNet_create $block ${group}_low]
+        # The lines' centres stand one row apart around the place
+        set first_y [expr {round(($y - $spare_cluster_rows / 2.0 * $row_height) * $dbu / $row_pitch) * $row_pitch}]
         for {set line 0} {$line < $spare_cluster_rows} {incr line} {
-            set cursor [expr {$x - [lindex $widths $line] / 2}]
-            set line_y [expr {$y + ($line - ($spare_cluster_rows - 1) / 2.0) * $row_height}]
+            set line_y [expr {$first_y + $line * $row_pitch}]
+            if {![dict exists $row_at $line_y]} {
+                error "spare_cells: no row at [um $line_y] um for $group"
+            }
+            lassign [dict get $row_at $line_y] row_x site_width site_count orient
+            set line_width [expr {round([lindex $widths $line] * $dbu)}]
+            set cursor [expr {$row_x + round(($x * $dbu - $line_width / 2.0 - $row_x) / $site_width) * $site_width}]
+            # Step east past any fixed cell that the line would overlap
+            set moved 1
+            while {$moved} {
+                set moved 0
+                set spans {}
+                if {[dict exists $fixed_at $line_y]} {
+                    set spans [dict get $fixed_at $line_y]
+                }
+                foreach span $spans {
+                    lassign $span low_x high_x
+                    if {$cursor < $high_x && $cursor + $line_width > $low_x} {
+                        set cursor [expr {$row_x + int(ceil(double($high_x - $row_x) / $site_width)) * $site_width}]
+                        set moved 1
+                    }
+                }
+            }
+            if {$cursor + $line_width > $row_x + $site_count * $site_width} {
+                error "spare_cells: $group's line $line leaves its row"
+            }
             foreach cell [lindex $lines $line] {
                 lassign $cell kind master_name width
                 if {$kind eq "tie"} {
-                    set inst [spare_inst $master_name ${group}_tie $cursor $line_y]
+                    set inst [spare_inst $master_name ${group}_tie [um $cursor] [um $line_y]]
                     foreach iterm [$inst getITerms] {
                         if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
                             $iterm connect $low
@@ -404,17 +467,22 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
                     }
                     incr tie_count
                 } else {
-                    set inst [spare_inst $master_name ${group}_${kind}_0 $cursor $line_y]
+                    set inst [spare_inst $master_name ${group}_${kind}_0 [um $cursor] [um $line_y]]
                     tie_inputs $inst $low
                     incr gate_count
                 }
+                $inst setOrient $orient
+                $inst setLocation $cursor $line_y
+                $inst setPlacementStatus FIRM
                 $inst setDoNotTouch 1
-                set cursor [expr {$cursor + $width}]
+                set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
             }
+            dict lappend fixed_at $line_y [list [expr {$cursor - $line_width}] $cursor]
         }
     }
-    puts [format "spare_cells: cluster of %d groups over %d cells of %s, box (%.2f %.2f) (%.2f %.2f), %d rows of groups" \
-              $cluster_groups [dict size $logic] $::env(SPARE_CLUSTER_UNITS) {*}$cluster_box $rows]
+    puts [format "spare_cells: cluster of %d groups over %d cells of %s, box (%.2f %.2f) (%.2f %.2f), groups over (%.2f %.2f) (%.2f %.2f), %d rows of groups" \
+              $cluster_groups [dict size $logic] $::env(SPARE_CLUSTER_UNITS) {*}$cluster_box \
+              $west $south $east $north $rows]
 }
 
 foreach inst [$block getInsts] {
