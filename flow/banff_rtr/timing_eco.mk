@@ -16,6 +16,13 @@
 # extraction the flat run reads hold 3.4 ps lower at the tile pins, and
 # setup 22.8 ps and hold 13.1 ps lower at the output ports (runs/R027).
 TIMING_ECO_TARGETS ?= input 2.5 10.5 tile 6.0 10.5 strip 2.5 10.5 output 15.6 25.3
+# Ends that the flat run reads lower than sign-off, end by end, from the
+# comparison run of runs/R030 (scripts/end_gaps.py): each has a target of
+# at least the flat bar of +2 ps, half a ps above it, plus its gap. There,
+# four strip registers fed by the credit inputs of ports 0 and 5 read hold
+# 7.6 to 8.0 ps lower in the flat run, beyond the input class's gap.
+TIMING_ECO_END_GAPS  ?= flow/banff_rtr/end_gaps.txt
+TIMING_ECO_FLAT_FLOOR ?= 2.5
 # Modes of the passes in turn. The loop ends once both modes have a pass
 # with nothing to mend.
 TIMING_ECO_MODES   ?= func shift func shift func shift
@@ -35,7 +42,7 @@ TIMING_ECO_KIT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 TIMING_ECO_SCRIPTS := $(call content_of,timing_eco,flow/banff_rtr/timing_eco.tcl \
                         flow/banff_rtr/eco_route.tcl scripts/splice_def.py \
                         scripts/handoff_extract.tcl flow/banff_rtr/write_odb.tcl \
-                        flow/banff_rtr/timing_eco.mk)
+                        flow/banff_rtr/timing_eco.mk $(TIMING_ECO_END_GAPS))
 
 # Extraction and timing run in openroad, as at sign-off, so that the SPEF
 # is sign-off's and the slack agrees with sign-off's (runs/R027).
@@ -51,6 +58,7 @@ timing_eco_time = NUM_CORES=$(RTR_CORES) ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_
                   ECO_SPEF=$(2) ECO_SDC=$(abspath constraints/banff_rtr.$(3).sdc) ECO_MODE=$(3) \
                   ECO_CORNERS="$(4)" ECO_PASS=$(5) ECO_TARGETS="$(TIMING_ECO_TARGETS)" \
                   ECO_PATCH=$(6)/patch.tcl ECO_SUMMARY=$(6)/summary.txt PLATFORM_DIR=$(ASAP7_DIR) \
+                  ECO_END_GAPS=$(TIMING_ECO_END_GAPS) ECO_FLAT_FLOOR=$(TIMING_ECO_FLAT_FLOOR) \
                   ECO_REPAIR_SETUP=$(TIMING_ECO_REPAIR_SETUP) ECO_SIGNAL_LAYERS=M2-M7 \
                   openroad -no_splash -no_init -exit flow/banff_rtr/timing_eco.tcl
 

@@ -140,6 +140,39 @@ foreach class {input tile strip output} {
     }
 }
 
+# Ends that the flat run read lower than sign-off in a comparison run
+# (ECO_END_GAPS, written by scripts/end_gaps.py), each with its hold and
+# setup gap in ps. Such an end's target is at least the flat run's bar
+# (ECO_FLAT_FLOOR, its +2 ps and half a ps) plus its gap.
+set end_gaps [dict create]
+if {[info exists ::env(ECO_END_GAPS)] && $::env(ECO_END_GAPS) ne ""} {
+    set stream [open $::env(ECO_END_GAPS)]
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]
+                || ![string is double -strict [lindex $line 2]]} {
+            error "timing_eco: unparsed line of $::env(ECO_END_GAPS): $line"
+        }
+        dict set end_gaps [lindex $line 0] [lrange $line 1 2]
+    }
+    close $stream
+    puts "timing_eco: [dict size $end_gaps] ends with a flat gap from $::env(ECO_END_GAPS)"
+}
+
+# The target of a path end, hold (index 0) or setup (1)
+proc end_target {path_end index} {
+    upvar #0 targets targets end_gaps end_gaps
+    set target [lindex [dict get $targets [end_class $path_end]] $index]
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $end_gaps $name]} {
+        set floor [expr {$::env(ECO_FLAT_FLOOR) + [lindex [dict get $end_gaps $name] $index]}]
+        set target [expr {max($target, $floor)}]
+    }
+    return $target
+}
+
 # An end at an output port, at a tile's pin, at a strip register from an
 # input port, or at a strip register from a register
 proc end_class {path_end} {
@@ -203,7 +236,7 @@ proc pin_score {pin} {
     foreach side {min max} index {0 1} {
         foreach path_end [find_timing_paths -path_delay $side -to $pin \
                               -endpoint_path_count 1 -group_path_count 1] {
-            set target [lindex [dict get $targets [end_class $path_end]] $index]
+            set target [end_target $path_end $index]
             set score [expr {min($score, [get_property $path_end slack] - $target)}]
         }
     }
@@ -299,7 +332,7 @@ proc short_ends {} {
     foreach side {min max} index {0 1} {
         foreach path_end [find_timing_paths -path_delay $side -slack_max 40 \
                               -group_path_count 100000 -endpoint_path_count 1] {
-            set target [lindex [dict get $targets [end_class $path_end]] $index]
+            set target [end_target $path_end $index]
             if {[get_property $path_end slack] < $target} {
                 set pin [get_property $path_end endpoint]
                 set name [get_full_name $pin]
