@@ -44,6 +44,102 @@ def register(name):
 
 
 # ============================================================================
+# Functions of a few nets
+# ============================================================================
+
+SIMPLE = re.compile(r"^(AND|OR|NAND|NOR)(\d)x")
+COMPLEX = re.compile(r"^(AOI|OAI|AO|OA)(\d+)x")
+
+
+def cell_value(master, values):
+    """Output of a combinational cell for its input values (pin: 0 or 1),
+    or None for a cell that is not a plain AND, OR, AND-OR or OR-AND form"""
+    if re.match(r"^(BUF|HB)", master):
+        return values["A"]
+    if master.startswith("INV"):
+        return 1 - values["A"]
+    match = SIMPLE.match(master)
+    if match:
+        kind, count = match.group(1), int(match.group(2))
+        terms = [values[pin] for pin in "ABCDE"[:count]]
+        value = int(all(terms)) if kind in ("AND", "NAND") else int(any(terms))
+        return 1 - value if kind.startswith("N") else value
+    match = COMPLEX.match(master)
+    if match:
+        kind, sizes = match.group(1), [int(digit) for digit in match.group(2)]
+        groups = []
+        for letter, size in zip("ABCDE", sizes):
+            pins = [letter] if size == 1 else [f"{letter}{k}" for k in range(1, size + 1)]
+            terms = [values[pin] for pin in pins]
+            groups.append(int(all(terms)) if kind.startswith("AO") else int(any(terms)))
+        value = int(any(groups)) if kind.startswith("AO") else int(all(groups))
+        return 1 - value if kind.endswith("I") else value
+    return None
+
+
+def functions_of(netlist, variables, wanted, depth=3):
+    """Nets within depth cells after the variables (or their buffer and
+    inverter copies) whose function of the variables alone is one of
+    wanted: a truth table (bit k is the value where variable i is bit i of
+    k) to the level given"""
+    variables = sorted(variables)
+    # Each variable stands for its root, the net before any buffer or
+    # inverter, and every copy of that root
+    known = {}
+    for index, variable in enumerate(variables):
+        root, invert = variable, 0
+        while True:
+            driver = netlist.driver(root)
+            master = netlist.cells[driver][0] if driver in netlist.cells else ""
+            if not re.match(r"^(BUF|HB|INV)", master):
+                break
+            invert ^= master.startswith("INV")
+            root = netlist.cells[driver][1]["A"]
+        for net, level in netlist.copies(root).items():
+            known[net] = (index, level ^ invert)
+    tables = {}
+
+    def table(net, left):
+        if net in known:
+            index, level = known[net]
+            return sum(((k >> index) & 1 ^ level) << k for k in range(1 << len(variables)))
+        if net in tables:
+            return tables[net]
+        driver = netlist.driver(net)
+        if left == 0 or driver not in netlist.cells:
+            return None
+        master, pins = netlist.cells[driver]
+        inputs = {pin: other for pin, other in pins.items() if pin not in OUTPUTS}
+        input_tables = {pin: table(other, left - 1) for pin, other in inputs.items()}
+        if None in input_tables.values():
+            return None
+        result = 0
+        for k in range(1 << len(variables)):
+            value = cell_value(master, {pin: (t >> k) & 1 for pin, t in input_tables.items()})
+            if value is None:
+                return None
+            result |= value << k
+        tables[net] = result
+        return result
+
+    found = {}
+    frontier = set(known)
+    for _ in range(depth):
+        outputs = set()
+        for net in frontier:
+            for cell, pin in netlist.loads(net):
+                output = netlist.output(cell)
+                if output and output not in known:
+                    outputs.add(output)
+        for net in outputs:
+            value = table(net, depth)
+            if value in wanted:
+                found[net] = wanted[value]
+        frontier = outputs
+    return found
+
+
+# ============================================================================
 # Netlist
 # ============================================================================
 
@@ -433,18 +529,14 @@ def build(netlist, places, avoid):
             constants[1] = "trial_no_refusal_n"
         return constants[level]
 
-    # The layout may have merged the refusal's OR with a later inverter: a
-    # NOR of the same products is the refusal's complement
+    # The layout may have built the refusal's complement of its own, as a
+    # NOR of the same products or, after the repair's restructuring, from
+    # partial terms of them. Every net near the products whose function of
+    # the three products is their OR (0) or NOR (1) reads the refusal.
     products_in = {n for p, n in cells[netlist.driver(source)][1].items() if p not in OUTPUTS}
-    sources = {source: 0}
-    for product in products_in:
-        for cell, pin in netlist.loads(product):
-            master, pins = cells[cell]
-            if {n for p, n in pins.items() if p not in OUTPUTS} == products_in:
-                if master.startswith("NOR"):
-                    sources[netlist.output(cell)] = 1
-                elif master.startswith("OR"):
-                    sources[netlist.output(cell)] = 0
+    sources = functions_of(netlist, products_in, {0b11111110: 0, 0b00000001: 1})
+    if sources.get(source) != 0:
+        fail(f"{source} is not the OR of its driver's inputs")
     readers = {}
     for root, offset in sources.items():
         for net, level in netlist.copies(root).items():
@@ -467,6 +559,12 @@ def build(netlist, places, avoid):
                 kept |= ports
             else:
                 fail(f"{cell}/{pin} reads the base refusal and reaches {len(reached)} registers")
+    # A port whose write select the layout built from the products
+    # themselves, with the refusal folded in, keeps the base's refusal too
+    for port in sorted(set(range(8)) - kept):
+        targets = {register(f"limit_q[{port}][{bit}]") for bit in range(4)}
+        if any(targets & netlist.reach(net) for net in products_in):
+            kept.add(port)
     if sorted(kept) != list(range(8)):
         fail(f"the base refusal reaches the write selects of ports {sorted(kept)} only")
 
