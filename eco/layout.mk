@@ -28,12 +28,14 @@ ECO_TILE_GDS ?= $(BUILD_DIR)/banff_rtr/abstract/banff_tile.gds
 # spare cells' terminals, with its generator. The defaults are the spare-mix
 # trial, which rebuilds logic of the base from spares with the same
 # function.
-ECO_BASE_SUMS ?= runs/R028_spare_trial.rst
+ECO_BASE_SUMS ?= runs/R030_release_1_4_candidate_d.rst
 ECO_PATCH     ?= tests/cases/spare_trial/gates.tcl
 ECO_GENERATOR ?= tests/cases/spare_trial/gate_patch.py
 
-# The trial's committed patch leaves spare cluster c009 out
-ECO_GENERATOR_OPTIONS ?= --avoid spare_c009
+# The trial's committed patch leaves cluster group c018 out: with it, the
+# route left 8 markers at its AO222's inputs, on M2 beside held base wiring
+# (runs/R030)
+ECO_GENERATOR_OPTIONS ?= --avoid spare_c018
 
 ECO_LAYOUT_DIR ?= $(BUILD_DIR)/eco
 ECO_BASE_DIR   := $(ECO_LAYOUT_DIR)/base

@@ -53,6 +53,7 @@ R027  banff_rtr  5       flat timing       n/a    n/a   n/a   n/a      n/a   7,3
 R028  banff_rtr  5       ECO (--only)      -186.9 n/a   +3.5  n/a      0     n/a       n/a
 R029  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R029  banff_rtr  5       sign-off (--only) +9.6   0     +2.7  n/a      0     7,588     62,423
+R030  banff_rtr  5       slack (sign-off)  +11.4  0     +3.0  n/a      0     7,773     64,386
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -70,6 +71,8 @@ are tables in the record. R028's figures are sign-off's on the trial patch
 of candidate 1.4b, judged with ``--only slack``. R029's top figures are
 sign-off's on candidate 1.4c without the four audit checks, in the working
 tree; its tile row is the tile's ``--release`` run on the same tree.
+R030's top figures are sign-off's slack on candidate 1.4d (``--only
+slack,electrical``), built from an empty build folder in the working tree.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -112,3 +115,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R027_flat_reference
    R028_spare_trial
    R029_release_1_4_candidate
+   R030_release_1_4_candidate_d
