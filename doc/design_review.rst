@@ -561,17 +561,22 @@ E7 follow, each with the check or run that covers it.
      - The flat run counts from the strip registers' mean arrival and times
        on sign-off's extraction, and the gap is measured by class of end.
        The flow's targets by class include the flat gap, so that flat setup
-       and hold stay at +2 ps or more.
-     - ``make flat-timing`` on R026's layout (R027) and the 1.4 closure
-       record
+       and hold stay at +2 ps or more. Where the ends of a class differ, each
+       end that the flat run reads lower than sign-off carries its own gap
+       from one comparison run (``scripts/end_gaps.py``).
+     - ``make flat-timing`` on R026's layout (R027), candidate 1.4d (R030)
+       and the 1.4 release record
    * - E5
      - A 10 um reach to the nearest spare of any kind does not bound the
        distance to each kind. The gate row of a group grows from 3.94 to
        8.32 um when kinds are added left to right, so a site 10 um from the
        group can lie about 18 um from one kind.
      - minor
-     - Reach in the cluster is measured kind by kind, and each kind stands
-       at the middle of its group's row.
+     - Reach in the cluster is measured kind by kind on the routed top, and
+       each kind stands at the middle of its group's row. The groups' cells
+       stand fixed on row sites, and the groups cover the logic's box
+       widened by 2 um for the cells that the tree and the repairs add after
+       placement (R030).
      - The floorplan check's per-kind reach item, and
        ``make check-floorplan-cluster-fault``
    * - E6
