@@ -235,7 +235,7 @@ SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) place-tile report-tile
+	$(MAKE) -j 1 place-tile report-tile
 	-$(MAKE) -j 2 signoff-tile-run signoff-top-layout
 	-$(MAKE) -j 1 signoff-eco-layout
 	-$(MAKE) -j 3 signoff-top-run signoff-eco-run signoff-own-early
@@ -254,8 +254,10 @@ signoff-tile-run:
 	signoff run signoff/banff_tile.toml -j $(SIGNOFF_CORES) --release \
 	    --out $(SIGNOFF_OUT)/banff_tile || echo "banff_tile sign-off" > $(SIGNOFF_STATUS)/tile
 
+# Each layout make runs its steps one after another (-j 1): report-top's
+# timing ECO stage reads the routed database that route-top writes.
 signoff-top-layout:
-	($(MAKE) abstract-tile place-top cts-top && $(MAKE) report-top) \
+	($(MAKE) -j 1 abstract-tile place-top cts-top && $(MAKE) -j 1 report-top) \
 	    || echo "banff_rtr layout" > $(SIGNOFF_STATUS)/layout
 
 signoff-top-run:
