@@ -222,9 +222,9 @@ include model/model.mk
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_CORES  ?= 6
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS_LATE := clock-figures tile-ir eco-clock-figures eco-tile-ir
+OWN_CHECKS_LATE := clock-figures tile-ir flat-timing eco-clock-figures eco-tile-ir
 OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
-                   xprop flat-timing throughput views-top handoff tile-virus-check tile-power \
+                   xprop throughput views-top handoff tile-virus-check tile-power \
                    limit-tests-on-1.2 tile-scan-gate eco-trial-check eco-handoff $(OWN_CHECKS_LATE)
 ECO_STEPS       := eco-base eco-gates eco-route eco-gds eco-spef
 SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status

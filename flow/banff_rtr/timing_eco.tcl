@@ -299,7 +299,7 @@ proc mend_end {pin hold_short} {
     if {$best_score < 0 && $hold_short} {
         set name eco_timing_${pass}_${mode}_[incr serial]
         set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
-                       -buffer_name $name -net_name $name]
+                       -buffer_name $name -net_name ${name}_net]
         set delay_cell ""
         foreach cell $delay_cells {
             replace_cell $delay $cell
