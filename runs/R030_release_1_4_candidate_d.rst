@@ -9,7 +9,8 @@ R030 Release 1.4 candidate 1.4d: the cluster held fixed
 Candidate 1.4d was built from an empty build folder on 2026-12-24, first
 by the flow of commit 7d34184 (tile, top and the timing ECO stage), then
 with the timing ECO stage of commit f4d69ee, which reads the flat gaps that
-the first build showed. It differs from 1.4c (R029) in the spare cluster
+the first build showed, and last with that of commit a3243dc, which names
+an inserted delay cell's net apart from the cell (section 3). It differs from 1.4c (R029) in the spare cluster
 and in those per-end targets. The tile's final DEF equals R023's.
 
 1. Why
@@ -65,15 +66,25 @@ the splice. Its judging sessions, one corner a session, read:
 Class         Setup SS Hold FF  Shift    Shift
                                 hold FF  hold SS
 ============= ======== ======== ======== ========
-input ports   +34.45   +2.97    +3.06    +13.80
+input ports   +33.33   +2.97    +3.06    +13.80
 tile pins     +11.41   +5.93    +6.02    +43.73
-strip         +17.12   +3.72    +3.72    +23.71
+strip         +16.38   +3.72    +3.72    +23.71
 output ports  +73.24   +51.43   +51.43   +119.15
 ============= ======== ======== ======== ========
 
 Sign-off (``--only slack,electrical``, build/signoff/c14e_slack): slack 36
 of 36 and electrical 13 of 13 passed; setup +0.011408 ns, hold +0.002973
-ns, the flow's judging within 0.01 ps. The flat run by class, setup and
+ns, the flow's judging within 0.01 ps.
+
+A first clean-clone ``make signoff`` at commit eb7b469 (02:37 UTC, stopped
+at 03:21) then failed power, IR and parasitics at both tops: the two delay
+cells that the stage had inserted carried the names of their own nets
+(eco_timing_1_func_11 and _33), which sign-off's netlist reading refused.
+The stage now names the net apart (commit a3243dc). Built again, the
+judging table is the one above but for input setup +33.33 ps and strip
+setup +16.38 ps, and sign-off (``--only
+parasitics,power,ir,slack,electrical``, build/signoff/c14f) passed
+parasitics, power (187.44 mW), IR, slack and electrical. The flat run by class, setup and
 hold (ps): input +33.3 / +3.1, tile pins +12.0 / +2.3, strip +16.2 / +3.8,
 output +50.3 / +38.0 in func; shift hold +3.1, +2.4, +3.8 and +38.0.
 
@@ -110,5 +121,5 @@ below; the tile's is R023's.
 
 ::
 
-   50017b9fcd3c15942d00ccf751fd9f41df66ee527d9a8d49fc8f3884c53255d8  6_final.def
+   1431d0e1e0ba18b5ed882a789f72a99d8b3d4dfe93b6905e989384d4630bd706  6_final.def
    e821fec9c5c3e79db0541c89927db65ef7c2b36b346e7ed1a1f8243f3593dd15  banff_tile_final.def
