@@ -577,49 +577,60 @@ unchanged pins, outline and clock figures.
 
 The credit-limit protection of release 1.3 could not be made in metal only
 (R024, R025), and from release 1.4 it stands in the RTL. Release 1.4 adds a
-cluster of 20 groups to the top over the configuration and allocation
+cluster of 21 groups to the top over the configuration and allocation
 logic (``spare_cNNN_<kind>_0``, tie cell ``spare_cNNN_tie``), each holding
 one of each of 22 kinds: AND2, OR2, NAND2, NOR2, AND3, AND4, AND5, OR3,
 OR4, AO22, OA22, AO222 and OA222 at x2, NAND3, NOR3, NAND4, NOR4, AOI22,
 OAI22, AOI222 and OAI222 at their smallest drive, and BUFx4f, all LVT.
-Every row site of that logic lies within 10 um of a cell of each kind, and
-each band group gains a BUFx6f. The top's spares take 2.885% of its cell
-area. A trial that rebuilt release 1.3's change from these spares alone
-missed setup at SS (R028), so a change of that depth still needs more than
-the spares give.
+Each group's cells stand fixed (FIXED in the DEF) on row sites in four
+short lines around the group's place, and every row site of that logic
+lies within 10 um of a cell of each kind (9.42 um at most on the routed
+top). Each band group gains a BUFx6f. The top's spares take 2.924% of its
+cell area at placement (199.91 um2). A trial that rebuilt release 1.3's
+change from these spares alone routes clean and is equivalent to the RTL
+but misses setup at SS (R028, R031), so a change of that depth still needs
+more than the spares give.
 
 After release 1.4 integration takes the top's new netlist, SPEF, GDS, LEF
-and Liberty views, and the clock balance figures at the strip registers
-(``make clock-figures``: insertion 604.4 ps, skew 110.3 ps, port register
-offset at most 24.7 ps on candidate 1.4c, R029). The pins, pin order and
-outline are unchanged, and the tile is release 1.2's.
+and Liberty views (``make handoff``), and the clock balance figures at the
+strip registers (``make clock-figures`` on sign-off's extraction; on
+candidate 1.4d, R030: insertion 601.4 ps at SS, skew 119.7 ps, port
+register offset 22.7, 27.9 and 30.2 ps at SS, TT and FF, the last over its
+limit of 30, TT clock-pin slew 48.8 ps). The pins, pin order and outline are
+unchanged, and the tile is release 1.2's.
 
 11. Open items
 ==============
 
 The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS
-(27 passed, R023). The top is not. Its whole run in R023 passes every check
-but the four audit checks, which time out, and so stands SIGNOFF OPEN. The
-items that remain open are listed in the following table with their
-figures, and the rows of release 1.0 that release 1.1 closed follow it.
+(28 passed, working tree of commit 137e7a3, R032). The top is not: release 1.4 has no ended release run (R031). The items that remain open
+are listed in the following table with their figures, and the rows of
+release 1.0 that release 1.1 closed follow it.
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
 ===========================  ====  ============  ================================================
-sign-off's timing audit      R023  2 h time-out  not finished, about 17 hours a mode (sdc,
+sign-off's timing audit      R026  2 h time-out  not finished, about 17 hours a mode (sdc,
                                                  constrained, exceptions and clocks checks)
+spare-mix trial, setup SS    R031  0             -160.4 ps on candidate 1.4d (three attempts
+                                                 on 1.4b: -546.1 to -186.9 ps, R028)
+spare-mix trial, slew SS     R031  320 ps        487.5 ps at group c000's AND5, 11 pins
 extractions at tile pins     R023  1 ps          sign-off's 10.0 to 14.7 ps later than the
-                                                 router's, met on sign-off's own slack
-derate part of the skew      R023  40 ps share   43.2 ps, total skew 110.8 ps of 120
-tile's own clock spread      R023  60 ps share   63.1 ps in sign-off's extraction
-credit-limit change as ECO   R025  metal only    46 added cells and 253 base-layer changes
-                                                 (frozen check); setup +13.8 ps, hold +0.3 ps;
-                                                 release 1.3 made from a clean clone (R026)
-tile mutants, own bench      R021  0 survivors   2 of 30 (scan_en at two clock gates), caught
-                                                 by the tile's scan_enable run
+                                                 router's; the last repair uses sign-off's
+port register offset, FF     R030  30 ps         30.2 ps on candidate 1.4d (27.4 ps with the
+                                                 strip 10 ps later, which broke the tile
+                                                 pins' window, R032)
+derate part of the skew      R030  40 ps share   43.1 ps, total skew 119.7 ps of 120
+tile's own clock spread      R030  60 ps share   63.2 ps in sign-off's extraction
+strip against the tiles      R030  10 ps share   11.5 ps in sign-off's extraction
 scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified
                                                  by sign-off
 ===========================  ====  ============  ================================================
+
+Closed on the 1.4 candidates, not yet released: the top's hold at FF (+0.3
+ps in R026, +3.0 ps on candidate 1.4d, R030), setup at SS with the +10
+ps margin (+11.4 ps), the flat run at +2 ps in every class (+2.3 ps at
+least), and the tile's mutants by its own bench (30 of 30).
 
 Closed in release 1.1: hold at FF in sign-off (-26.9 ps in R017, +0.6 ps in
 R021), sign-off's skew (122.3 ps, now 103.2 ps) and port offset (35.4 ps,

@@ -10,53 +10,67 @@ banff-rtr release notes
 ==========================
 
 Release 1.4 is the next base after release 1.3. It changes no function
-beyond release 1.3's, and it is not released yet: no clean-clone ``make
-signoff`` has been run for it, and the figures below are the working
-tree's (R027 to R029).
+beyond release 1.3's, and it is not released yet: three clean-clone runs of
+``make signoff`` were stopped on faults that are now mended (R031), and the
+figures below are the working tree's, from candidates 1.4a to 1.4d (R029,
+R030, R032).
 
 The credit-limit refusal moves into the RTL. Release 1.3's change could not
 be made in metal only: three attempts on spare gates alone missed setup at
 SS by 301.7 to 590.2 ps (R024), and the change that closed took 46 added
 cells and 253 base-layer changes (R025), so release 1.3's masks were a new
-set anyway. In release 1.4 the refusal stands in ``banff_config``, the
-interface and specification describe it as the design's own behaviour, and
-the bench's five limit runs join the design's bench, coverage and mutants
-(30 of 30 and 20 of 20 at the top). ``make limit-tests-on-1.2`` runs the
-five cases on release 1.2's RTL, taken from its commit, and each fails.
-Release 1.3's commit d862713 still rebuilds release 1.2's base and applies
-the credit-limit patch, which has left eco/; the ECO stage stays as a
-general stage (eco/README.rst).
+set anyway; this is the reason for an RTL change after freeze. In release
+1.4 the refusal stands in ``banff_config``, the interface and specification
+describe it as the design's own behaviour, and the bench's five limit runs
+join the design's bench, coverage and mutants. ``make limit-tests-on-1.2``
+runs the five cases on release 1.2's RTL, taken from its commit, and each
+fails. Release 1.3's commit d862713 still rebuilds release 1.2's base and
+applies the credit-limit patch, which has left eco/; the ECO stage stays as
+a general stage (eco/README.rst).
 
 The tile is untouched: its RTL, netlist and final DEF are release 1.2's,
-the DEF equal to R023's by checksum. Its own bench gains the scan_enable
-run, which catches the two scan-enable clock-gate mutants, so the tile's
-mutant figure is 30 of 30 by its own bench, and the extra bench is gone.
-``signoff run signoff/banff_tile.toml --release`` gives SIGNOFF PASS (28
-passed).
+the DEF equal to R023's by checksum (e821fec9…dd15). Its own bench gains
+the scan_enable run, which catches the two scan-enable clock-gate mutants,
+so the tile's mutant figure is 30 of 30 by its own bench, and the extra
+bench is gone.
 
 The top's spare mix is revised. Strip and band groups keep release 1.2's
-kinds, and each band group gains a BUFx6f. A cluster of 20 groups, each
-with 22 kinds at x2 or their inverting forms (R028), stands over the
-configuration and allocation logic, found from the placed netlist, with
-each kind within 10 um of every site there. The share is 2.885% of the
-top's cell area at placement. The cluster cost the strip about 25 ps of
-routed setup, which the repair after the tree now covers with a margin of
-30 ps.
+kinds, and each band group gains a BUFx6f. A cluster of 21 groups, each
+with 22 kinds at x2 or their inverting forms and a BUFx4f, stands over the
+configuration and allocation logic, found from the placed netlist. Each
+group's cells stand fixed on row sites, and the groups cover the logic's
+box widened by 2 um, so that every kind lies within 10 um of every site of
+that logic on the routed top (8.42 to 9.42 um). The share is 2.924% of the
+top's cell area at placement (199.91 um2). A trial that rebuilds the
+refusal and byte 2's correction from these spares alone routes clean,
+keeps every cell in place and is equivalent to the RTL, but misses setup
+at SS (-160.4 ps on candidate 1.4d, R031) and the slew limit at one
+group's AND5; it is the ECO stage's test in CI.
 
 The top's last timing repair is a scripted ECO on the routed database
 (``make timing-eco-top``). It extracts and times as sign-off does, mends
-each end short of its class's target by chain cells, routes the changed
-nets alone with every other net held, and judges the result one corner a
-session. On candidate 1.4c it gave 222 chain cells, then 5 more, another size in two
-passes, with 0 router markers, and its worst ends agree with sign-off's
-within 0.05 ps. The flat run now counts from the strip registers' mean
-arrival, as the interface defines the reference, and times on sign-off's
-extraction (R027).
+each end short of its target by chain cells, routes the changed nets alone
+with every other net held, and judges the result one corner a session; its
+worst ends agree with sign-off's within 0.01 ps. Targets are set by class
+of end, with the flat run's gap added, and end by end where the flat run
+reads an end lower than its class (four credit_ready_q registers of ports
+0 and 5, R030). The flat run counts from the strip registers' mean arrival,
+as the interface defines the reference, and times on sign-off's extraction
+(R027).
 
-Open for the release: setup at SS is +9.6 ps in sign-off's slack, 0.4 ps
-short of the +10 ps margin; the spare-mix trial misses setup at SS by
-186.9 ps at best (R028), and the ECO stage's CI test runs a patch written
-for candidate 1.4b; the four audit checks time out at the top.
+On candidate 1.4d (R030, the working tree's build of commit a3243dc's
+flow) the top meets setup +11.4 ps at SS and hold +3.0 ps at FF in
+sign-off's slack, both modes, with every flat class at +2.3 ps or more;
+parasitics, power (187.44 mW), IR, electrical, the floorplan check and the
+ECO stage's CI test pass. The tile gives SIGNOFF PASS with ``--release``
+(28 passed, R032).
+
+Open for the release: the port register offset at FF, 30.2 ps against 30
+on sign-off's extraction, which a later strip mends only at the cost of
+the tile pins' timing window (R032); the spare-mix trial's setup and slew
+at SS; the four audit checks, which time out at the top; and a
+clean-clone ``make signoff`` that ends, which R031's three attempts did
+not.
 
 2. Release 1.3
 ==============

@@ -731,6 +731,42 @@ starting utilization without spares    70.7%                 34.1%
 starting utilization with spares       71.8%                 34.8%
 ====================================== ===================== =====================
 
+From release 1.4 the top also holds a cluster of 21 groups over the
+configuration unit and the two allocators (``spare_cNNN_<kind>_0``, tie
+cell ``spare_cNNN_tie``), and each band group gains one BUFx6f. The strip's
+and bands' groups keep the kinds above, and the tile's mix does not change.
+Each cluster group holds one cell of each kind in the following table, all
+LVT, in four short lines of cells centred on the group's place and fixed on
+row sites, so that each kind lies within 1.6 um (x plus y) of it. The
+groups stand on a staggered lattice over the box of that logic (the middle
+three quarters of its cells on each axis, at global placement) widened by
+2 um on each side (SPARE_CLUSTER_MARGIN), with every point of the box within
+8.5 um of a group's place, so that every row site of the logic lies within
+10 um of a cell of each kind on the routed top. The stage of each kind at SS,
+with 10 um of wire to an AO32x1 load, driven by a BUFx2 (``make
+spare-delay``), is listed beside it.
+
+========= ====================== ========== ========= ====================== ==========
+Kind      Cell                   Stage ps   Kind      Cell                   Stage ps
+========= ====================== ========== ========= ====================== ==========
+and2      AND2x2                 29.5       nand2     NAND2x2                22.0
+or2       OR2x2                  34.7       nor2      NOR2x2                 20.0
+and3      AND3x2                 42.7       nand3     NAND3xp33              37.3
+or3       OR3x2                  50.2       nor3      NOR3xp33               50.3
+and4      AND4x2                 51.9       nand4     NAND4xp25              48.3
+or4       OR4x2                  64.3       nor4      NOR4xp25               69.2
+and5      AND5x2                 60.3       aoi22     AOI22xp33              51.1
+ao22      AO22x2                 43.3       oai22     OAI22xp33              51.6
+oa22      OA22x2                 43.5       aoi222    AOI222xp33             62.7
+ao222     AO222x2                71.1       oai222    OAI222xp33             52.5
+oa222     OA222x2                59.5       buf       BUFx4f                 23.6
+========= ====================== ========== ========= ====================== ==========
+
+The top's spares then come to 113 groups and 199.91 um2: 48 strip groups
+of 1.8371 um2, 44 band groups of 1.2101 um2 and 21 cluster groups of 2.7848
+um2, 2.924% of the top's cell area at placement against a limit of 3%
+(SPARE_SHARE, held by the floorplan check; run R030).
+
 The top's utilization counts the rows of the strip, the bands and the
 channels. The design's own cell count, which the size target compares,
 leaves the spares out. Sign-off's figures of cell area, power and the record

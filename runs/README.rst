@@ -54,6 +54,9 @@ R028  banff_rtr  5       ECO (--only)      -186.9 n/a   +3.5  n/a      0     n/a
 R029  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R029  banff_rtr  5       sign-off (--only) +9.6   0     +2.7  n/a      0     7,588     62,423
 R030  banff_rtr  5       slack (sign-off)  +11.4  0     +3.0  n/a      0     7,773     64,386
+R031  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R031  banff_rtr  5       release (stopped) n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R032  banff_rtr  5       clock (sign-off)  n/a    n/a   n/a   n/a      n/a   n/a       n/a
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -73,6 +76,11 @@ sign-off's on candidate 1.4c without the four audit checks, in the working
 tree; its tile row is the tile's ``--release`` run on the same tree.
 R030's top figures are sign-off's slack on candidate 1.4d (``--only
 slack,electrical``), built from an empty build folder in the working tree.
+R031's tile row is its second run's ``--release`` sign-off in a clean
+clone; its top row stands for three clean-clone runs of ``make signoff``
+that were stopped on faults, with no top verdict. R032 compares the clock
+figures of candidate 1.4d with the strip made 10 ps later, on sign-off's
+extraction, and gives no slack of its own.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -116,3 +124,5 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R028_spare_trial
    R029_release_1_4_candidate
    R030_release_1_4_candidate_d
+   R031_release_1_4_attempts
+   R032_strip_lag

@@ -102,7 +102,10 @@ export CLOCK_STRIP_STAGES = 1
 export CLOCK_STRIP_BIAS   = 0
 export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
 # Lag of the strip's registers, set after detailed routing, in ps at the
-# slow corner (after_detail_route.tcl)
+# slow corner (after_detail_route.tcl). With a lag of 10 ps (R032) the
+# timing ECO left tile pins' ends such as rx_flit[87] at hold +4.6 ps at FF
+# and setup +10.7 ps at SS, short of its targets of 6.0 and 10.5, as the
+# lag's delay is larger at SS than at FF; so it stays at 4.
 export CLOCK_STRIP_LAG    = 4
 
 # Clock nets that reach no register or tile, the trunk's among them, route on
