@@ -617,9 +617,9 @@ spare-mix trial, setup SS    R031  0             -160.4 ps on candidate 1.4d (th
 spare-mix trial, slew SS     R031  320 ps        487.5 ps at group c000's AND5, 11 pins
 extractions at tile pins     R023  1 ps          sign-off's 10.0 to 14.7 ps later than the
                                                  router's; the last repair uses sign-off's
-port register offset, FF     R030  30 ps         30.2 ps on candidate 1.4d (27.4 ps with the
-                                                 strip 10 ps later, which broke the tile
-                                                 pins' window, R032)
+port register offset, FF     R030  30 ps         30.2 ps on candidate 1.4d (27.4 and 29.5 ps
+                                                 with the strip 10 and 6 ps later, which
+                                                 left tile-pin hold short, R032)
 derate part of the skew      R030  40 ps share   43.1 ps, total skew 119.7 ps of 120
 tile's own clock spread      R030  60 ps share   63.2 ps in sign-off's extraction
 strip against the tiles      R030  10 ps share   11.5 ps in sign-off's extraction

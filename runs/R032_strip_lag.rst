@@ -50,12 +50,28 @@ into a tile pin (its hold at FF and setup at SS together) shrinks by about
 6.0 with setup +10.7 ps against 10.5 (func, both corners loaded), and the
 run was stopped. The lag went back to 4 ps.
 
-3. What limits it
+3. The strip 6 ps later, with the setup targets at 10.2 ps
+==========================================================
+
+The second attempt took the lag to 6 ps (reached 6.1 ps: strip tap BUFx10,
+last stage BUFx4f) and the timing ECO's setup targets from 10.5 to 10.2 ps,
+since the stage's worst ends agree with sign-off's within 0.01 ps (R030);
+the hold targets stayed, because the flat run reads the tile pins' hold
+3.6 ps below sign-off's on 1.4d. On the flow's routed top sign-off's
+extraction gave insertion 601.4 ps, skew 118.0 ps, port register offset
+21.0, 26.7 and 29.5 ps at SS, TT and FF, and TT clock-pin slew 48.8 ps: the
+clock figures were met. The timing ECO, after three passes, left u_tile1's
+rx_flit[308] at hold +3.93 ps at FF against its target of 6.0, with setup
++10.24 ps at the tile pins, which the flat run would read below +2 ps, and
+the run was stopped. The lag and the targets went back to 4 ps and 10.5
+ps.
+
+4. What limits it
 =================
 
-The port register offset needs about 0.7 ps more at FF, which a later
-strip gives only at about 1.05 ps of the tile pins' window, whose worst end
-on 1.4d has about 0.8 ps to spare over the targets. The strip's earliest
+The port register offset needs about 0.7 ps more at FF, and a later strip
+gives it only by narrowing the tile pins' windows: two attempts, at 10 and
+6 ps of lag, met the clock figures and left tile-pin ends short of hold. The strip's earliest
 leaves hold input 3's registers, while the worst port register is input
 5's rx_fields_q[7], so lifting only those leaves would mend the skew's
 margin but not the offset. The miss stays open, listed in the README and the
