@@ -11,8 +11,8 @@ banff-rtr release notes
 
 Release 1.4 is the next base after release 1.3. It changes no function
 beyond release 1.3's, and it is not released yet: three clean-clone runs of
-``make signoff`` were stopped on faults that are now mended (R031), and the
-figures below are the working tree's, from candidates 1.4a to 1.4d (R029,
+``make signoff`` were stopped on faults (R031), two of them mended and the
+clock figures' port register offset still open (R032), and the figures below are the working tree's, from candidates 1.4a to 1.4d (R029,
 R030, R032).
 
 The credit-limit refusal moves into the RTL. Release 1.3's change could not
