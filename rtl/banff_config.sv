@@ -23,7 +23,6 @@ module banff_config #(
   output logic [6:0]     node_id,
   output logic [7*8-1:0] dim_port,
   output logic [8*4-1:0] credit_limit,
-  output logic [8*4-1:0] credit_limit_next,
   output logic [7:0]     port_enable,
   output logic [7:0]     reload,
 
@@ -182,10 +181,32 @@ module banff_config #(
     end
     for (int p = 0; p < 8; p++) begin
       credit_limit[4*p +: 4] = limit_q[p];
-      credit_limit_next[4*p +: 4] = (write_access & hit_limit[p] & ~limit_refused) ? data_q[3:0] : limit_q[p];
     end
     port_enable = port_enable_q;
   end
+
+  // ---------------------------------------------------------------------------
+  // Port idle report
+  // ---------------------------------------------------------------------------
+
+  // A link port reads idle only if it stayed idle in every cycle since the
+  // last access to PORT_IDLE. A flit that crosses the router between two
+  // reads is then seen, which a snapshot can miss. Port 7 is read as it
+  // stands, because every access is itself answered there.
+  logic [6:0] busy_q;
+  logic [7:0] idle_report;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_q <= '0;
+    end else if (access_q & hit_port_idle) begin
+      busy_q <= '0;
+    end else begin
+      busy_q <= busy_q | ~port_idle[6:0];
+    end
+  end
+
+  assign idle_report = {port_idle[7], port_idle[6:0] & ~busy_q};
 
   // ---------------------------------------------------------------------------
   // Response word
@@ -219,7 +240,7 @@ module banff_config #(
       mask = 8'hff;
     end
     if (hit_port_idle) begin
-      current = port_idle;
+      current = idle_report;
     end
     value = (write_q & ~hit_port_idle & ~limit_refused) ? (data_q & mask) : current;
   end

@@ -55,7 +55,6 @@ module banff_ctrl #(
   logic [6:0]     node_id;
   logic [7*8-1:0] dim_port;
   logic [8*4-1:0] credit_limit;
-  logic [8*4-1:0] credit_limit_next;
   logic [7:0]     port_enable;
   logic [7:0]     reload;
   logic           outstanding;
@@ -64,6 +63,7 @@ module banff_ctrl #(
   // Inputs
   logic [23:0]     head_valid;
   logic [24*7-1:0] head_dest;
+  logic [24*8-1:0] head_release;
   logic [23:0]     route_valid;
   logic [24*8-1:0] route_port;
   logic [24*3-1:0] route_vc;
@@ -175,6 +175,7 @@ module banff_ctrl #(
       .rd_ctrl         (rd_copies),
       .head_valid      (head_valid[3*p +: 3]),
       .head_dest       (head_dest[21*p +: 21]),
+      .head_release    (head_release[24*p +: 24]),
       .route_valid     (route_valid[3*p +: 3]),
       .route_port      (route_port[24*p +: 24]),
       .route_vc        (route_vc[9*p +: 9]),
@@ -206,6 +207,7 @@ module banff_ctrl #(
       .reset         (reset),
       .head_valid    (head_valid[3*p +: 3]),
       .head_dest     (head_dest[21*p +: 21]),
+      .head_release  (head_release[24*p +: 24]),
       .node_id       (node_id),
       .port_enable   (port_enable),
       .dim_port      (dim_port),
@@ -276,7 +278,8 @@ module banff_ctrl #(
     logic [8*5-1:0] xbar_copies;
 
     banff_output_ctrl #(
-      .DEPTH (DEPTH)
+      .DEPTH (DEPTH),
+      .LOCAL (q == 7)
     ) u_output (
       .clk               (clk),
       .reset             (reset),
@@ -284,7 +287,6 @@ module banff_ctrl #(
       .tx_credit         (tx_credit[3*q +: 3]),
       .tx_sb             (tx_sb[24*q +: 24]),
       .credit_limit      (credit_limit[4*q +: 4]),
-      .credit_limit_next (credit_limit_next[4*q +: 4]),
       .reload            (reload[q]),
       .vc_taken          (vc_taken[3*q +: 3]),
       .allocatable       (allocatable[3*q +: 3]),
@@ -330,7 +332,6 @@ module banff_ctrl #(
     .node_id           (node_id),
     .dim_port          (dim_port),
     .credit_limit      (credit_limit),
-    .credit_limit_next (credit_limit_next),
     .port_enable       (port_enable),
     .reload            (reload),
     .best_vc           (best_vc[21 +: 3]),

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module banff_output_ctrl #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 5,
+  parameter bit LOCAL = 1'b0
 ) (
   input  logic            clk,
   input  logic            reset,
@@ -15,7 +16,6 @@ module banff_output_ctrl #(
 
   // Configuration
   input  logic [3:0]      credit_limit,
-  input  logic [3:0]      credit_limit_next,
   input  logic            reload,
 
   // VC allocation
@@ -75,59 +75,70 @@ module banff_output_ctrl #(
   // own, formed with the counter from the credit on the pins, since the
   // captured credit counts in the next cycle anyway. They come in two
   // copies, for inputs 0 to 3 and 4 to 7, to halve the fan-out. Whether a
-  // counter equals CREDIT_LIMIT and the credit sum are kept in flops for the
-  // same reason, the compare taken against the limit as it will stand after
-  // a configuration write.
-  logic [3:0] count_q [3];
-  logic [2:0] credit_ready_q [2];
-  logic [2:0] full_q;
-  logic [2:0] credit_next;
-  logic [5:0] sum_q;
-  logic [3:0] count_base [3];
-  logic [3:0] count_next [3];
-  logic [1:0] credit_count;
-  logic [5:0] sum_base;
+  // counter is back at its loaded limit and the credit sum are kept in flops
+  // for the same reason.
+  //
+  // A reload moves the counters by the new limit less the loaded one, so
+  // flits still out stay counted. A counter can then drop below 0, hence the
+  // sign bit, and the sum handed to the dimension ranking stops at 0.
+  logic signed [4:0] count_q [3];
+  logic signed [4:0] count_base [3];
+  logic signed [4:0] count_next [3];
+  logic signed [4:0] unmoved [3];
+  logic signed [4:0] move;
+  logic signed [6:0] sum_q;
+  logic signed [6:0] sum_base;
+  logic signed [6:0] sum_move;
+  logic [3:0]        loaded_q;
+  logic [2:0]        credit_ready_q [2];
+  // verilator lint_off UNUSEDSIGNAL
+  // Output 7 reads the adaptive VCs' flags only
+  logic [2:0]        full_q;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0]        full_next;
+  logic [2:0]        credit_next;
+  logic [1:0]        credit_count;
 
   always_comb begin
+    move = reload ? (5'(credit_limit) - 5'(loaded_q)) : 5'sd0;
     for (int w = 0; w < 3; w++) begin
-      count_base[w] = count_q[w] + 4'(credit_q[w]);
-      count_next[w] = sent[w] ? count_base[w] - 4'd1 : count_base[w];
-      credit_next[w] = tx_credit[w] | (count_base[w] > 4'd1) | ((count_base[w] == 4'd1) & ~sent[w]);
+      unmoved[w] = count_q[w] + 5'(credit_q[w]);
+      count_base[w] = unmoved[w] + move;
+      count_next[w] = sent[w] ? count_base[w] - 5'sd1 : count_base[w];
+      full_next[w] = sent[w] ? (unmoved[w] - 5'sd1 == 5'(loaded_q)) : (unmoved[w] == 5'(loaded_q));
+      credit_next[w] = (tx_credit[w] & ~count_base[w][4]) | (~count_base[w][4] & |count_base[w][3:1])
+                     | ((count_base[w] == 5'sd1) & ~sent[w]);
     end
     credit_count = 2'(credit_q[0]) + 2'(credit_q[1]) + 2'(credit_q[2]);
-    sum_base = sum_q + 6'(credit_count);
-    credit_sum = sum_q;
+    sum_move = {{2{move[4]}}, move};
+    sum_base = sum_q + 7'(credit_count) + sum_move + sum_move + sum_move;
+    credit_sum = sum_q[6] ? 6'd0 : sum_q[5:0];
     credit_ready = {credit_ready_q[1], credit_ready_q[0]};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int w = 0; w < 3; w++) begin
-        count_q[w] <= RESET_LIMIT;
+        count_q[w] <= 5'(RESET_LIMIT);
       end
       for (int c = 0; c < 2; c++) begin
         credit_ready_q[c] <= '1;
       end
       full_q <= '1;
-      sum_q <= 6'(3 * DEPTH);
-    end else if (reload) begin
-      for (int w = 0; w < 3; w++) begin
-        count_q[w] <= credit_limit;
-      end
-      for (int c = 0; c < 2; c++) begin
-        credit_ready_q[c] <= {3{credit_limit != 4'd0}} | tx_credit;
-      end
-      full_q <= '1;
-      sum_q <= {credit_limit, 1'b0} + 6'(credit_limit);
+      sum_q <= 7'(3 * DEPTH);
+      loaded_q <= RESET_LIMIT;
     end else begin
       for (int w = 0; w < 3; w++) begin
         count_q[w] <= count_next[w];
-        full_q[w] <= sent[w] ? (count_base[w] - 4'd1 == credit_limit_next) : (count_base[w] == credit_limit_next);
       end
       for (int c = 0; c < 2; c++) begin
         credit_ready_q[c] <= credit_next;
       end
-      sum_q <= granted ? sum_base - 6'd1 : sum_base;
+      full_q <= full_next;
+      sum_q <= granted ? sum_base - 7'sd1 : sum_base;
+      if (reload) begin
+        loaded_q <= credit_limit;
+      end
     end
   end
 
@@ -174,7 +185,40 @@ module banff_output_ctrl #(
     best_vc[2] = allocatable[2] & (~allocatable[0] | ~more_0_2) & (~allocatable[1] | ~more_1_2);
   end
 
-  assign idle = ~|owned & (&full_q) & ~|credit_q;
+  // Output 7 carries the configuration responses, whose credits a poll of
+  // PORT_IDLE must not wait for, since every read is answered there. Each
+  // VC counts the credits still to come up to the last packet flit sent,
+  // as credits return in the order of their flits.
+  if (LOCAL) begin : g_local_idle
+    logic [2:0] packet_sent;
+    logic [3:0] awaited_q [3];
+    logic [3:0] awaited_base [3];
+    logic [3:0] out_base [3];
+
+    always_comb begin
+      packet_sent = sent & ~({3{grant[8]}} & send_vc[3*8 +: 3]);
+      for (int w = 0; w < 3; w++) begin
+        awaited_base[w] = awaited_q[w] - 4'((awaited_q[w] != 4'd0) & credit_q[w]);
+        out_base[w] = 4'(5'(loaded_q) - unmoved[w]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        for (int w = 0; w < 3; w++) begin
+          awaited_q[w] <= '0;
+        end
+      end else begin
+        for (int w = 0; w < 3; w++) begin
+          awaited_q[w] <= packet_sent[w] ? out_base[w] + 4'd1 : awaited_base[w];
+        end
+      end
+    end
+
+    assign idle = ~|owned & (awaited_base[0] == 4'd0) & (awaited_base[1] == 4'd0) & (awaited_base[2] == 4'd0);
+  end else begin : g_link_idle
+    assign idle = ~|owned & (&full_q) & ~|credit_q;
+  end
 
   // ---------------------------------------------------------------------------
   // Crossbar select, one register copy per tile

@@ -11,6 +11,7 @@ module banff_route #(
   // Heads, one for each VC
   input  logic [2:0]     head_valid,
   input  logic [3*7-1:0] head_dest,
+  input  logic [3*8-1:0] head_release,
 
   // Configuration
   input  logic [6:0]     node_id,
@@ -45,7 +46,6 @@ module banff_route #(
   // port state is mapped to dimensions here, ahead of the heads.
   logic [7:0] open_port;
   logic [6:0] dim_usable;
-  logic [6:0] dim_escape;
   logic [6:0] dim_vc1;
 
   always_comb begin
@@ -56,7 +56,6 @@ module banff_route #(
     open_port[7] = port_enable[7];
     for (int d = 0; d < 7; d++) begin
       dim_usable[d] = |(dim_port[8*d +: 8] & open_port & adaptive_free);
-      dim_escape[d] = |(dim_port[8*d +: 8] & open_port & vc0_free);
       dim_vc1[d] = |(dim_port[8*d +: 8] & vc1_free);
     end
   end
@@ -77,20 +76,25 @@ module banff_route #(
   logic [2:0] adaptive_vc1;
   logic [2:0] valid;
   logic [2:0] vc [3];
+  logic [7:0] escape_port [3];
+  logic [2:0] local_choice [3];
 
   always_comb begin
     for (int v = 0; v < 3; v++) begin
       profitable[v] = head_dest[7*v +: 7] ^ node_id;
       to_local[v] = ~|profitable[v];
 
-      // E-cube dimension, lowest profitable one
+      // E-cube dimension, lowest profitable one. VC 0 that the tail ahead
+      // of this head leaves counts as free: VC allocation in the next cycle
+      // finds it released.
+      escape_port[v] = open_port & (vc0_free | head_release[8*v +: 8]);
       escape_ok[v] = 1'b0;
       for (int d = 0; d < 7; d++) begin
         ecube_dim[v][d] = profitable[v][d];
         for (int e = 0; e < d; e++) begin
           ecube_dim[v][d] = ecube_dim[v][d] & ~profitable[v][e];
         end
-        escape_ok[v] = escape_ok[v] | (ecube_dim[v][d] & dim_escape[d]);
+        escape_ok[v] = escape_ok[v] | (ecube_dim[v][d] & |(dim_port[8*d +: 8] & escape_port[v]));
       end
 
       // Adaptive dimension, most credits, lowest dimension on a tie
@@ -111,9 +115,13 @@ module banff_route #(
       // dimension.
       use_escape[v] = (v == 0) | ~adaptive_any[v];
       chosen_dim[v] = use_escape[v] ? ecube_dim[v] : winner[v];
+      local_choice[v] = local_vc;
+      if (~|local_vc & head_release[8*v + 7]) begin
+        local_choice[v] = VC0;
+      end
       if (to_local[v]) begin
-        valid[v] = port_enable[7] & |local_vc;
-        vc[v] = local_vc;
+        valid[v] = port_enable[7] & |local_choice[v];
+        vc[v] = local_choice[v];
       end else if (use_escape[v]) begin
         valid[v] = escape_ok[v];
         vc[v] = VC0;
