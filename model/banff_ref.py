@@ -3,7 +3,7 @@
 # Packet-level reference model of the router
 # ----------------------------------------------------------------------------
 
-from collections import namedtuple
+from collections import deque, namedtuple
 
 DEPTH        = 5
 PORTS        = 8
@@ -121,6 +121,10 @@ class Router:
 
         self.owner = [[None] * VCS for _ in range(PORTS)]
         self.credits = [[self.depth] * VCS for _ in range(PORTS)]
+        self.loaded_limit = [self.depth] * PORTS
+        self.sent_kinds = [[deque(maxlen=16) for _ in range(VCS)]
+                           for _ in range(PORTS)]
+        self.busy = [False] * PORTS
 
         self.held = [[0] * VCS for _ in range(PORTS)]
         self.open_packet = [[False] * VCS for _ in range(PORTS)]
@@ -131,37 +135,76 @@ class Router:
     def enabled(self, port):
         return bool(self.port_enable >> port & 1)
 
+    def outstanding(self, port, vc):
+        return self.loaded_limit[port] - self.credits[port][vc]
+
+    def packet_outstanding(self, port, vc):
+        # Credits return in the order of their flits, so the last flits sent
+        # are the ones still out. Flits not in the history count as packets.
+        count = self.outstanding(port, vc)
+        if count <= 0:
+            return False
+        kinds = list(self.sent_kinds[port][vc])
+        return count > len(kinds) or any(
+            kind != RESPONSE_OWNER for kind in kinds[-count:])
+
     def port_is_idle(self, port):
+        held = sum(self.held[port]) > 0 or any(self.open_packet[port])
+        if port == LOCAL_PORT:
+            unowned = all(owner in (None, RESPONSE_OWNER)
+                          for owner in self.owner[port])
+            quiet = not any(self.packet_outstanding(port, vc)
+                            for vc in range(VCS))
+            return unowned and quiet and not held
         unowned = all(owner is None for owner in self.owner[port])
-        full = all(count == self.credit_limit[port]
-                   for count in self.credits[port])
-        return unowned and full and sum(self.held[port]) == 0
+        full = all(self.outstanding(port, vc) == 0 for vc in range(VCS))
+        return unowned and full and not held
+
+    def observe(self):
+        # A dimension port that is busy after any change reads busy at the
+        # next access to PORT_IDLE
+        for port in range(PORTS):
+            if port != LOCAL_PORT and not self.port_is_idle(port):
+                self.busy[port] = True
 
     @property
     def port_idle(self):
-        return sum(1 << port for port in range(PORTS) if self.port_is_idle(port))
+        return sum(1 << port for port in range(PORTS)
+                   if self.port_is_idle(port) and not self.busy[port])
+
+    def read_port_idle(self):
+        value = self.port_idle
+        for port in range(PORTS):
+            self.busy[port] = port != LOCAL_PORT and not self.port_is_idle(port)
+        return value
 
     # ---- output VCs --------------------------------------------------------
 
     def allocatable(self, output, vc):
         if self.owner[output][vc] is not None:
             return False
-        return vc == ESCAPE_VC or self.credits[output][vc] == self.credit_limit[output]
+        return vc == ESCAPE_VC or self.outstanding(output, vc) == 0
 
     def grant(self, output, vc, owner):
         if not self.allocatable(output, vc):
             raise ValueError(f"output {output} VC {vc} is not allocatable")
         self.owner[output][vc] = owner
+        self.observe()
 
     def send(self, output, vc, tail):
-        if self.credits[output][vc] == 0:
+        if self.credits[output][vc] <= 0:
             raise ValueError(f"output {output} VC {vc} has no credit")
         self.credits[output][vc] -= 1
+        kind = self.owner[output][vc] or "packet"
+        self.sent_kinds[output][vc].append(
+            RESPONSE_OWNER if kind == RESPONSE_OWNER else "packet")
+        self.observe()
         if tail:
             self.owner[output][vc] = None
 
     def credit_in(self, output, vc):
         self.credits[output][vc] += 1
+        self.observe()
 
     # ---- inputs ------------------------------------------------------------
 
@@ -190,6 +233,7 @@ class Router:
         if self.dropping[port][vc]:
             return DROP
         self.held[port][vc] += 1
+        self.observe()
         if port == LOCAL_PORT and vc == ESCAPE_VC:
             return CONFIG
         return ROUTE
@@ -198,6 +242,7 @@ class Router:
         if self.held[port][vc] == 0:
             raise ValueError(f"input {port} VC {vc} holds no flit")
         self.held[port][vc] -= 1
+        self.observe()
 
     # ---- configuration -----------------------------------------------------
 
@@ -216,7 +261,7 @@ class Router:
         if address == ADDR_PORT_ENABLE:
             return self.port_enable
         if address == ADDR_PORT_IDLE:
-            return self.port_idle
+            return self.read_port_idle()
         return 0
 
     def refuses_write(self, address):
@@ -239,9 +284,13 @@ class Router:
             value = data & mask(WIDTH_PORT_ENABLE)
             rising = value & ~self.port_enable
             self.port_enable = value
+            # Flits still out stay counted across the reload
             for port in range(PORTS):
                 if rising >> port & 1:
-                    self.credits[port] = [self.credit_limit[port]] * VCS
+                    move = self.credit_limit[port] - self.loaded_limit[port]
+                    self.credits[port] = [count + move
+                                          for count in self.credits[port]]
+                    self.loaded_limit[port] = self.credit_limit[port]
 
     def config_access(self, word):
         address = word & 0xFF
@@ -313,7 +362,7 @@ class Router:
             free = [vc for vc in ADAPTIVE_VCS if self.allocatable(port, vc)]
             if not free:
                 continue
-            total = sum(self.credits[port])
+            total = max(0, sum(self.credits[port]))
             if best is None or total > best[0]:
                 best = (total, port, free[0])
         return None if best is None else best[1:]

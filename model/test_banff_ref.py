@@ -112,34 +112,81 @@ def test_port_idle_is_read_only(router):
 def test_port_idle_follows_owners_credits_and_inputs(router):
     router.owner[2][1] = ("input", 0, 1)
     router.credits[5][0] = DEPTH - 1
-    assert router.receive(6, 2, True, False, dest=1) == ROUTE
+    assert router.receive(6, 2, True, True, dest=1) == ROUTE
     assert read(router, 0x31).data == 0xFF & ~(1 << 2 | 1 << 5 | 1 << 6)
 
+    # busy after the first read, so idle only at the third
     router.owner[2][1] = None
     router.credit_in(5, 0)
     router.depart(6, 2)
+    assert read(router, 0x31).data == 0xFF & ~(1 << 2 | 1 << 5 | 1 << 6)
     assert read(router, 0x31).data == 0xFF
 
 
 # banff-rtr interface, section 5.2
-def test_port_idle_compares_counters_with_credit_limit(router):
+def test_port_idle_waits_for_an_open_packet(router):
+    assert router.receive(3, 1, True, False, dest=1) == ROUTE
+    router.depart(3, 1)
+    read(router, 0x31)
+    assert read(router, 0x31).data == 0xF7
+    assert router.receive(3, 1, False, True) == ROUTE
+    router.depart(3, 1)
+    read(router, 0x31)
+    assert read(router, 0x31).data == 0xFF
+
+
+# banff-rtr interface, sections 5.2 and 6
+def test_port_idle_sees_a_flit_that_crossed_between_reads(router):
+    write(router, 0x30, 0xF9)
+    assert read(router, 0x31).data == 0xFF
+    assert router.receive(1, 0, True, True, dest=0b0000100) == ROUTE
+    router.grant(2, 0, ("input", 1, 0))
+    router.depart(1, 0)
+    router.send(2, 0, tail=True)
+    router.credit_in(2, 0)
+    assert router.port_is_idle(1) and router.port_is_idle(2)
+    assert read(router, 0x31).data == 0xF9
+    assert read(router, 0x31).data == 0xFF
+
+
+# banff-rtr interface, section 5.2
+def test_port_idle_7_waits_for_packets_not_responses(router):
+    write(router, 0x30, 0x7F)
+    router.credits[7][0] -= 1
+    router.sent_kinds[7][0].append("config")
+    assert read(router, 0x31).data == 0xFF
+    router.grant(7, 1, ("input", 0, 1))
+    router.send(7, 1, tail=True)
+    assert read(router, 0x31).data == 0x7F
+    router.credit_in(7, 1)
+    assert read(router, 0x31).data == 0xFF
+
+
+# banff-rtr interface, sections 5.2 and 6
+def test_port_idle_keeps_to_the_loaded_limit(router):
     write(router, 0x30, 0xFB)
     write(router, 0x22, 3)
-    assert read(router, 0x31).data == 0xFB
+    assert read(router, 0x31).data == 0xFF
     write(router, 0x30, 0xFF)
     assert router.credits[2] == [3, 3, 3]
     assert read(router, 0x31).data == 0xFF
 
 
 # banff-rtr interface, section 5.2
-def test_enable_rising_edge_reloads_counters(router):
+def test_enable_rising_edge_moves_counters_by_the_new_limit(router):
     router.credits[3] = [1, 0, 2]
     write(router, 0x30, 0xF7)
     assert router.credits[3] == [1, 0, 2]
     write(router, 0x23, 2)
     assert router.credits[3] == [1, 0, 2]
     write(router, 0x30, 0xFF)
-    assert router.credits[3] == [2, 2, 2]
+    assert router.credits[3] == [-2, -3, -1]
+    assert router.request(0, 0, 0b0001000) == (3, 0)
+    with pytest.raises(ValueError):
+        router.send(3, 0, tail=False)
+    for _ in range(3):
+        router.credit_in(3, 0)
+    router.send(3, 0, tail=False)
 
     router.credits[3] = [0, 0, 0]
     write(router, 0x30, 0xFF)
@@ -159,6 +206,7 @@ def test_credit_limit_write_refused_while_enabled(router):
     for _ in range(DEPTH - 2):
         router.credit_in(4, 1)
     assert router.request(0, 1, 0b0010000) == (4, 1)
+    assert read(router, 0x31).data == 0xEF
     assert read(router, 0x31).data == 0xFF
 
 
@@ -200,17 +248,19 @@ def test_refusal_follows_the_enable_bit_of_the_port_alone(router):
 
 
 # banff-rtr interface, sections 5.2 and 6
-def test_limit_written_before_drain_keeps_port_busy(router):
+def test_limit_written_before_drain_takes_effect_at_enable(router):
     router.credits[3] = [DEPTH, 2, DEPTH]
     write(router, 0x30, 0xF7)
     response = write(router, 0x23, 4)
     assert (response.refused, response.data) == (False, 4)
+    assert not router.allocatable(3, 1)
 
     for _ in range(DEPTH - 2):
         router.credit_in(3, 1)
     assert router.credits[3] == [DEPTH] * 3
     assert read(router, 0x31).data == 0xF7
-    assert not router.allocatable(3, 1)
+    assert read(router, 0x31).data == 0xFF
+    assert router.allocatable(3, 1)
 
     write(router, 0x30, 0xFF)
     assert router.credits[3] == [4, 4, 4]
@@ -225,6 +275,7 @@ def test_remap_with_new_limit_after_idle(router):
     assert write(router, 0x23, 3).refused
     write(router, 0x30, 0xB7)
     router.credit_in(3, 1)
+    read(router, 0x31)
     assert read(router, 0x31).data & 0x08
 
     assert not write(router, 0x13, 6).refused
@@ -251,7 +302,7 @@ def test_credit_limit_of_output_7(router):
     write(router, 0x30, 0x7F)
     assert not write(router, 0x27, 3).refused
     assert router.local_vc_choice() == 0
-    assert read(router, 0x31).data == 0x7F
+    assert read(router, 0x31).data == 0xFF
 
     write(router, 0x30, 0xFF)
     assert router.credits[7] == [3, 3, 3]
@@ -399,7 +450,11 @@ def test_unowned_adaptive_vc_with_missing_credits_is_not_allocatable(router):
     write(router, 0x30, 0xBF)
     write(router, 0x26, 3)
     router.credits[6][1] = 3
+    assert not router.allocatable(6, 1)
+    router.credits[6][1] = DEPTH
     assert router.allocatable(6, 1)
+    write(router, 0x30, 0xFF)
+    assert router.credits[6][1] == 3 and router.allocatable(6, 1)
 
 
 # banff-rtr interface, section 4.2
@@ -414,6 +469,7 @@ def test_adaptive_choice_skips_closed_ports(router):
 def test_output7_vc_by_most_credits_then_lowest_vc(router):
     router.credits[7] = [2, 3, 3]
     router.credit_limit[7] = 3
+    router.loaded_limit[7] = 3
     assert router.request(0, 0, 0) == (7, 1)
     own(router, 7, [1])
     assert router.request(0, 0, 0) == (7, 2)
