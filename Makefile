@@ -141,6 +141,7 @@ include scripts/throughput.mk
 include scripts/handoff.mk
 include scripts/tile_power.mk
 include scripts/limit_tests.mk
+include scripts/repair_tests.mk
 include scripts/tile_bench.mk
 include eco/eco.mk
 include eco/layout.mk

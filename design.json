@@ -39,7 +39,11 @@
       "+test=routing +cases=1",
       "+test=starvation",
       "+test=enable",
-      "+test=limit"
+      "+test=limit",
+      "+test=reload_outstanding",
+      "+test=remap_late",
+      "+test=idle_local",
+      "+test=head_behind_tail"
     ]
   },
   "spec": "doc/specification.rst",

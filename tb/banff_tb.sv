@@ -190,6 +190,7 @@ package banff_tb_pkg;
         int           credit_due    [8][4][$];
         logic [2:0]   credit_hold   [8];
         int           credit_delay  [8];
+        int           credit_lag    [8];
         int           receive_limit [8];
         int           open_tag      [8][3];
         credit_item_t stale_credits [$];
@@ -215,6 +216,7 @@ package banff_tb_pkg;
         int             response_order [$];
         int             access_count   = 0;
         bit             idle_responses = 0;
+        logic [7:0]     quiet_links    = '0;
 
         // Traffic
         int           traffic_mode   [8];
@@ -646,9 +648,21 @@ package banff_tb_pkg;
             end
         endtask
 
+        // PORT_IDLE after traffic. A read closes the interval in which the
+        // traffic passed, and the read after it must show the expected value.
+        task automatic idle_check(logic [7:0] expected);
+            int         id;
+            logic [7:0] value;
+            id = config_post(ADDR_PORT_IDLE, 0, 8'h00);
+            config_expect(id, expected, 8'h80);
+            config_wait(id, value);
+            config_check(ADDR_PORT_IDLE, expected);
+        endtask
+
         // Sequential accesses in an idle router, so every response must
-        // take VC 0 of output 7, the lowest of three VCs that tie on credits
-        task automatic check_reset_values();
+        // take VC 0 of output 7, the lowest of three VCs that tie on credits.
+        // With traffic since the reset PORT_IDLE is read twice.
+        task automatic check_reset_values(bit traffic = 0);
             idle_responses = 1;
             config_check(ADDR_NODE_ID, 8'h00);
             for (int d = 0; d < 7; d++) begin
@@ -658,7 +672,11 @@ package banff_tb_pkg;
                 config_check(ADDR_CREDIT + 8'(p), 8'(DEPTH));
             end
             config_check(ADDR_PORT_ENABLE, 8'hFF);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            if (traffic) begin
+                idle_check(8'hFF);
+            end else begin
+                config_check(ADDR_PORT_IDLE, 8'hFF);
+            end
             idle_responses = 0;
         endtask
 
@@ -690,6 +708,67 @@ package banff_tb_pkg;
                 wait_cycles(4);
             end
             fail($sformatf("PORT_IDLE never showed %02h (last %02h)", mask, value));
+        endtask
+
+        // An access driven a given number of cycles after the response to
+        // the access before it, with no other access in flight. With exact
+        // set the drive must fall in that very cycle.
+        task automatic config_post_after(int lag, bit exact, logic [7:0] address, bit write,
+                                         logic [7:0] data, output int id);
+            int         previous;
+            int         due;
+            int         sent_cycle;
+            logic [7:0] value;
+            if (response_order.size() != 0) begin
+                fail($sformatf("access to %02h posted with %0d accesses in flight", address,
+                               response_order.size()));
+                config_wait_all();
+            end
+            previous = access_count - 1;
+            due      = cycle + 1;
+            if (config_accesses.exists(previous)) begin
+                config_wait(previous, value);
+                due = config_accesses[previous].response_cycle + lag;
+            end
+            while (cycle < due - 1) begin
+                @(tick);
+            end
+            id = config_post(address, write, data);
+            config_wait_sent(id, sent_cycle);
+            if (exact && sent_cycle != due) begin
+                fail($sformatf("bench drove access %0d in cycle %0d, planned %0d", id, sent_cycle, due));
+            end
+        endtask
+
+        task automatic idle_read(int lag, bit exact, output logic [7:0] value, output int id);
+            config_post_after(lag, exact, ADDR_PORT_IDLE, 0, 8'h00, id);
+            config_wait(id, value);
+        endtask
+
+        // Steps 2 and 3 of the remap procedure at this end. The far ends are
+        // the partners, which have ended step 2 once they send nothing more
+        // on the links, so the confirming reads of step 3 follow at once and
+        // repeat until one shows every bit of the mask.
+        task automatic remap_wait_idle(logic [7:0] mask, output int confirm);
+            logic [7:0] value;
+            int         id;
+            int         ended;
+            ended   = 0;
+            confirm = -1;
+            for (int reads = 1; reads <= 40; reads++) begin
+                idle_read(4, 0, value, id);
+                if ((value & mask) === mask) begin
+                    if (ended > 0) begin
+                        confirm = id;
+                        $display("remap: PORT_IDLE showed %02h at read %0d, confirmed at read %0d",
+                                 mask, ended, reads);
+                        return;
+                    end
+                    ended = reads;
+                end
+            end
+            fail($sformatf("PORT_IDLE did not show %02h in steps 2 and 3 (last %02h)",
+                           mask, value));
         endtask
 
         // =====================================================================
@@ -756,6 +835,10 @@ package banff_tb_pkg;
                 if (closed && (pins.tx_sb[p] !== '0 || pins.rx_credit[p] !== '0)) begin
                     fail($sformatf("port %0d not quiet in reset (A=%0d): tx_sb %h rx_credit %b",
                                    p, reset_assert_cycle, pins.tx_sb[p], pins.rx_credit[p]));
+                end
+                if (quiet_links[p] && (pins.tx_sb[p][0] !== 1'b0 || pins.rx_credit[p] !== '0)) begin
+                    fail($sformatf("link %0d not quiet between the confirming PORT_IDLE round and the PORT_ENABLE write: tx%0d_sb %h rx%0d_credit %b",
+                                   p, p, pins.tx_sb[p], p, pins.rx_credit[p]));
                 end
             end
 
@@ -824,7 +907,11 @@ package banff_tb_pkg;
                                port, vc, held, receive_limit[port]));
             end
             occupancy[port][vc]++;
-            due = cycle + 1 + ((credit_delay[port] > 0) ? random_below(credit_delay[port] + 1) : 0);
+            if (credit_lag[port] > 0) begin
+                due = cycle + credit_lag[port];
+            end else begin
+                due = cycle + 1 + ((credit_delay[port] > 0) ? random_below(credit_delay[port] + 1) : 0);
+            end
             if (credit_due[port][vc].size() != 0 && credit_due[port][vc][$] > due) begin
                 due = credit_due[port][vc][$];
             end
@@ -1686,7 +1773,7 @@ package banff_tb_pkg;
             traffic_stop();
             wait_idle(2000);
             credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // ---------------------------------------------------------------------
@@ -2134,7 +2221,7 @@ package banff_tb_pkg;
             traffic_stop();
             wait_idle(3000);
             credit_delays(0, 0, 0, 0, 0, 0, 0, 0);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // ---------------------------------------------------------------------
@@ -2159,14 +2246,14 @@ package banff_tb_pkg;
 
             // shortest pulse
             reset_router(1, 1);
-            check_reset_values();
+            check_reset_values(1);
             traffic_random(8'hBF, 50);
             wait_cycles(200);
 
             // long pulse, traffic on again afterwards
             config_write(ADDR_NODE_ID, 8'h22);
             reset_router(6, 1);
-            check_reset_values();
+            check_reset_values(1);
             traffic_random(8'hBF, 40);
             wait_cycles(200);
             traffic_stop();
@@ -2524,7 +2611,7 @@ package banff_tb_pkg;
             wait_cycles(200);
             traffic_stop();
             wait_idle(3000);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // ---------------------------------------------------------------------
@@ -2620,12 +2707,13 @@ package banff_tb_pkg;
             wait_idle(300);
 
             // CREDIT_LIMIT written on a closed port changes no counter, and
-            // PORT_IDLE compares the counters with the new limit. Input 5 is
-            // closed as well, so it may still use output 6.
+            // PORT_IDLE and the adaptive VCs keep to the loaded limit until
+            // the enable. Input 5 is closed as well, so it may still use
+            // output 6.
             config_write(ADDR_PORT_ENABLE, 8'h9F);
             config_write(ADDR_CREDIT + 8'd6, 8'h02);
-            config_check(ADDR_PORT_IDLE, 8'hBF);
-            route_probe(5, 1, node ^ 7'b1000000, 6, 0, "adaptive head while counter and limit differ");
+            idle_check(8'hFF);
+            route_probe(5, 1, node ^ 7'b1000000, 6, 1, "adaptive head while the written limit waits for the enable");
             credit_hold[6] = 3'b111;
             packet = make_packet(5, 0, node ^ 7'b1000000, DEPTH + 2);
             queue_packet(packet);
@@ -2638,7 +2726,7 @@ package banff_tb_pkg;
 
             // enable 0 to 1 reloads the counters from CREDIT_LIMIT
             config_write(ADDR_PORT_ENABLE, 8'hDF);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             credit_hold[6] = 3'b111;
             packet = make_packet(0, 0, node ^ 7'b1000000, DEPTH + 2);
@@ -2664,7 +2752,7 @@ package banff_tb_pkg;
             end
             credit_hold[6] = 3'b000;
             wait_idle(300);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
             config_check(ADDR_PORT_ENABLE, 8'hFF);
 
             // credits of VC 0 of each dimension port, used by its own input
@@ -2776,7 +2864,7 @@ package banff_tb_pkg;
             if (early == 0 || late == 0) begin
                 fail("body flit offsets do not step across the reload");
             end
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // ---------------------------------------------------------------------
@@ -2893,7 +2981,7 @@ package banff_tb_pkg;
             expect_delivered(packet, "adaptive head beside a refused CREDIT_LIMIT write");
             credit_hold[4] = 3'b000;
             wait_idle(300);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
             route_probe(2, 1, node ^ 7'b0010000, 4, 1, "adaptive head after a refused CREDIT_LIMIT write");
 
             // every output in mid-traffic, one write with the value it holds
@@ -2916,15 +3004,15 @@ package banff_tb_pkg;
                 end
                 config_check(ADDR_CREDIT + 8'(p), 8'(DEPTH));
             end
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // Output 3 has VC 1 at 2 of 5 credits when the write is refused. The
         // enable bit is cleared and the limit written again before the port
         // has drained, which is taken. The returning credits take the
-        // counters back to 5, so PORT_IDLE[3] stays 0 until the enable bit is
-        // set and reloads them to 4. A remap procedure that waited for
-        // PORT_IDLE here would wait for ever.
+        // counters back to the loaded limit of 5, so PORT_IDLE[3] reads 1
+        // once the port has drained, and the new limit of 4 takes effect at
+        // the enable.
         task automatic test_limit_drain();
             banff_packet draining;
             logic [6:0]  node;
@@ -2946,9 +3034,10 @@ package banff_tb_pkg;
             limit_write(3, 8'h04, 0);
             credit_hold[3] = 3'b000;
             wait_idle(300);
-            repeat (3) begin
-                config_check(ADDR_PORT_IDLE, 8'hF7);
+            idle_check(8'hFF);
+            repeat (2) begin
                 wait_cycles(20);
+                config_check(ADDR_PORT_IDLE, 8'hFF);
             end
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             config_check(ADDR_PORT_IDLE, 8'hFF);
@@ -2965,12 +3054,13 @@ package banff_tb_pkg;
             config_write(ADDR_PORT_ENABLE, 8'hF7);
             limit_write(3, 8'(DEPTH), 0);
             config_write(ADDR_PORT_ENABLE, 8'hFF);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // CREDIT_LIMIT[7] follows the same rule. The responses use output 7
-        // while it is closed, and with its counters away from a new limit
-        // only VC 0 is allocatable to them, even with fewer credits.
+        // while it is closed, and its adaptive VCs keep to the loaded limit
+        // until the enable, so a response takes VC 1 while VC 0 has a credit
+        // held.
         task automatic test_limit_local();
             banff_packet packet;
             logic [6:0]  node;
@@ -3002,18 +3092,18 @@ package banff_tb_pkg;
             credit_hold[7] = 3'b000;
             wait_idle(200);
 
-            // taken with output 7 closed, responses on VC 0
+            // taken with output 7 closed, responses on VC 1
             config_write(ADDR_PORT_ENABLE, 8'h7F);
             limit_write(7, 8'h03, 0);
             credit_hold[7] = 3'b001;
             for (int i = 0; i < 2; i++) begin
                 id = config_post(ADDR_CREDIT + 8'd7, 0, 8'h00);
-                config_accesses[id].expect_vc = 0;
+                config_accesses[id].expect_vc = 1;
                 config_wait(id, value);
             end
             credit_hold[7] = 3'b000;
             wait_idle(200);
-            config_check(ADDR_PORT_IDLE, 8'h7F);
+            idle_check(8'hFF);
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             config_check(ADDR_PORT_IDLE, 8'hFF);
             wait_idle(100);
@@ -3025,7 +3115,7 @@ package banff_tb_pkg;
             config_write(ADDR_PORT_ENABLE, 8'h7F);
             limit_write(7, 8'(DEPTH), 0);
             config_write(ADDR_PORT_ENABLE, 8'hFF);
-            config_check(ADDR_PORT_IDLE, 8'hFF);
+            idle_check(8'hFF);
         endtask
 
         // Ports 1 and 2 swap in mid-traffic, and after the swap the far ends
@@ -3093,6 +3183,409 @@ package banff_tb_pkg;
             config_check(ADDR_PORT_IDLE, 8'hFF);
         endtask
 
+        // ---------------------------------------------------------------------
+        // reload_outstanding
+        // ---------------------------------------------------------------------
+
+        // The fabric returns each credit of output 7 exactly 30 cycles after
+        // its flit. With output 7 closed, PORT_IDLE is read 40 cycles after
+        // each response until bit 7 reads 1, and the enable write follows in
+        // the cycle after that response, so the reload lands while the
+        // response still holds a credit. The same runs with CREDIT_LIMIT[7]
+        // raised to 15 between the read and the enable. Afterwards the
+        // fabric holds every credit, and a 15-flit packet must put exactly
+        // CREDIT_LIMIT[7] flits on VC 0, which the partner checks against
+        // its buffer as well. A reset between the two cases keeps a fault in
+        // the first from hiding the second.
+        task automatic test_reload_outstanding();
+            reload_case(DEPTH);
+            reset_router(3, 0);
+            reload_case(15);
+        endtask
+
+        task automatic reload_case(int limit);
+            banff_packet packet;
+            banff_packet blockers [3];
+            int          id;
+            int          stop;
+            int          read_id;
+            int          reads;
+            logic [7:0]  value;
+
+            // steps 1 and 2 against the slow fabric
+            credit_lag[7] = 30;
+            config_write(ADDR_PORT_ENABLE, 8'h7F);
+            reads = 0;
+            do begin
+                idle_read(40, 1, value, read_id);
+                reads++;
+            end while (value[7] !== 1'b1 && reads < 10);
+            if (value[7] !== 1'b1) begin
+                fail($sformatf("PORT_IDLE bit 7 still 0 after %0d reads 40 cycles apart (last %02h)", reads, value));
+            end
+
+            // steps 5 and 6 right behind the read that showed bit 7
+            if (limit != DEPTH) begin
+                config_post_after(1, 1, ADDR_CREDIT + 8'd7, 1, 8'(limit), id);
+                config_wait(id, value);
+            end
+            config_post_after(1, 1, ADDR_PORT_ENABLE, 1, 8'hFF, id);
+            config_wait(id, value);
+            if (config_accesses[id].response_cycle >= config_accesses[read_id].response_cycle + 30) begin
+                fail("bench: the PORT_ENABLE write was answered after the fabric returned the read's credit");
+            end
+            $display("reload_outstanding: read %0d answered in cycle %0d, its credit due in cycle %0d, enable write driven in cycle %0d",
+                     reads, config_accesses[read_id].response_cycle, config_accesses[read_id].response_cycle + 30,
+                     config_accesses[id].send_cycle);
+            wait_idle(400);
+
+            // Fabric holding every credit. VC 1 and VC 2 go to one-flit
+            // packets behind the head, so the body must use VC 0 whatever
+            // its counter holds.
+            credit_hold[7] = 3'b111;
+            packet = make_packet(0, 0, model_regs.node, 15);
+            packet.expect_port = 7;
+            packet.expect_vc   = 0;
+            queue_flits(packet, 0, 0);
+            stop = cycle + 40;
+            while (packet.received == 0 && cycle < stop) begin
+                @(tick);
+            end
+            for (int w = 1; w < 3; w++) begin
+                blockers[w] = make_packet(3, 1, model_regs.node, 1);
+                blockers[w].expect_port = 7;
+                blockers[w].expect_vc   = w;
+                queue_packet(blockers[w]);
+                wait_delivered(blockers[w], 40);
+            end
+            queue_flits(packet, 1, 14);
+            wait_cycles(80);
+            $display("reload_outstanding: CREDIT_LIMIT[7] %0d, tx7 VC 0 took %0d flits with every credit held, the 15-flit packet %0d on VC %0d",
+                     limit, occupancy[7][0], packet.received, packet.out_vc);
+            if (occupancy[7][0] != limit) begin
+                fail($sformatf("tx7 VC 0 took %0d flits with every credit held, expected CREDIT_LIMIT[7] = %0d",
+                               occupancy[7][0], limit));
+            end
+            if (packet.received != limit) begin
+                fail($sformatf("the 15-flit packet had %0d flits out with every credit held, expected %0d",
+                               packet.received, limit));
+            end
+            credit_hold[7] = 3'b000;
+            credit_lag[7]  = 0;
+            wait_idle(400);
+            expect_delivered(packet, "packet after a reload with a credit outstanding");
+            for (int w = 1; w < 3; w++) begin
+                expect_delivered(blockers[w], $sformatf("local packet for tx7 VC %0d after the reload", w));
+            end
+
+            // limit back to DEPTH
+            if (limit != DEPTH) begin
+                config_write(ADDR_PORT_ENABLE, 8'h7F);
+                wait_port_idle(8'h80);
+                limit_write(7, 8'(DEPTH), 0);
+                config_write(ADDR_PORT_ENABLE, 8'hFF);
+                wait_idle(200);
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // remap_late
+        // ---------------------------------------------------------------------
+
+        // Ports 1 and 2 swap in an idle router. In the cycle after a read of
+        // PORT_IDLE that shows both ports idle, the far end of link 1 drives
+        // one more packet, which leaves through the disabled output 2. The
+        // next read must show both ports busy, although the packet has gone
+        // and its credits are back by then. In a second swap a late packet
+        // crosses input 1 to the enabled port 0, and the next read must show
+        // ports 0 and 1 busy. Each swap ends with the confirming round.
+        task automatic test_remap_late();
+            banff_packet late;
+            int          id;
+            int          reads;
+            logic [7:0]  value;
+
+            // first swap, late packet for the other port of the pair
+            config_write(ADDR_PORT_ENABLE, 8'hF9);
+            idle_read(1, 0, value, id);
+            if (value !== 8'hFF) begin
+                fail($sformatf("PORT_IDLE reads %02h in an idle router after step 1, expected FF", value));
+            end
+            late = make_packet(1, 0, dest_for_output(2), 1);
+            late.expect_port = 2;
+            late.expect_vc   = 0;
+            late_packet_read(late, value);
+            if (value !== 8'hF9) begin
+                fail($sformatf("PORT_IDLE read after a late packet from rx1 to tx2 reads %02h, expected F9 (bits 1 and 2 at 0)",
+                               value));
+            end
+            swap_finish(1, 2);
+            traffic_random(8'hFF, 30);
+            wait_cycles(200);
+            traffic_stop();
+            wait_idle(3000);
+
+            // second swap, late packet to an enabled port
+            config_write(ADDR_PORT_ENABLE, 8'hF9);
+            reads = 0;
+            do begin
+                idle_read(4, 0, value, id);
+                reads++;
+            end while (value !== 8'hFF && reads < 10);
+            if (value !== 8'hFF) begin
+                fail($sformatf("PORT_IDLE reads %02h in a drained router after step 1, expected FF", value));
+            end
+            late = make_packet(1, 0, dest_for_output(0), 1);
+            late.expect_port = 0;
+            late.expect_vc   = 0;
+            late_packet_read(late, value);
+            if (value !== 8'hFC) begin
+                fail($sformatf("PORT_IDLE read after a late packet from rx1 to tx0 reads %02h, expected FC (bits 0 and 1 at 0)",
+                               value));
+            end
+            swap_finish(1, 2);
+            traffic_random(8'hFF, 30);
+            wait_cycles(200);
+            traffic_stop();
+            wait_idle(3000);
+        endtask
+
+        // A late packet driven in the cycle after the response to the last
+        // access, which must be a PORT_IDLE read. Once the packet has left and
+        // its credits are back on both sides, the next read follows.
+        task automatic late_packet_read(banff_packet packet, output logic [7:0] value);
+            int read_response;
+            int id;
+            read_response = config_accesses[access_count - 1].response_cycle;
+            queue_packet(packet);
+            wait_delivered(packet, 60);
+            expect_delivered(packet, "late packet");
+            if (packet.send_cycle != read_response + 1) begin
+                fail($sformatf("bench drove the late packet in cycle %0d, planned %0d", packet.send_cycle,
+                               read_response + 1));
+            end
+            wait_input_empty(8'(1 << packet.in_port), 60);
+            if (packet.out_port >= 0) begin
+                wait_credits_back(packet.out_port, packet.out_vc, 60);
+            end
+            idle_read(1, 0, value, id);
+            $display("remap_late: packet driven on rx%0d in cycle %0d, on tx%0d in cycle %0d, next PORT_IDLE read driven in cycle %0d reads %02h",
+                     packet.in_port, packet.send_cycle, packet.out_port, packet.out_cycle,
+                     config_accesses[id].send_cycle, value);
+        endtask
+
+        // Steps 2 to 6 of a swap of two ports whose enable bits are clear.
+        // From the response to the confirming read until the enable write is
+        // driven, neither link may carry a flit or a credit from the router.
+        task automatic swap_finish(int port_a, int port_b);
+            int         confirm;
+            int         id;
+            int         sent_cycle;
+            int         dimension_a;
+            int         dimension_b;
+            logic [7:0] mask;
+            logic [7:0] value;
+
+            mask = 8'(1 << port_a) | 8'(1 << port_b);
+            remap_wait_idle(mask, confirm);
+            quiet_links = mask;
+
+            dimension_a = dimension_of_port(model_regs, port_a);
+            dimension_b = dimension_of_port(model_regs, port_b);
+            link_dimension[port_a] = dimension_b;
+            link_dimension[port_b] = dimension_a;
+            config_write(ADDR_DIM_MAP + 8'(dimension_a), 8'(port_b));
+            config_write(ADDR_DIM_MAP + 8'(dimension_b), 8'(port_a));
+
+            id = config_post(ADDR_PORT_ENABLE, 1, 8'hFF);
+            config_wait_sent(id, sent_cycle);
+            quiet_links = '0;
+            config_wait(id, value);
+            $display("remap: links %0d and %0d quiet from cycle %0d to the enable write in cycle %0d",
+                     port_a, port_b, config_accesses[confirm].response_cycle, sent_cycle);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // idle_local
+        // ---------------------------------------------------------------------
+
+        // The fabric returns each credit of output 7 exactly 30 cycles after
+        // its flit. In an idle router with output 7 closed, 40 reads of
+        // PORT_IDLE follow each other, each driven in the cycle after the
+        // response to the one before. The responses' own credits are not
+        // waited for, so every read shows every port idle. With output 7
+        // open again, a packet to this node must keep bit 7 at 0 while its
+        // credits are out and no longer once they are back.
+        task automatic test_idle_local();
+            banff_packet packet;
+            int          id;
+            int          first;
+            int          ones;
+            int          wrong;
+            int          busy;
+            int          credited;
+            logic [7:0]  value;
+            logic [7:0]  wrong_value;
+
+            // idle router
+            credit_lag[7] = 30;
+            config_write(ADDR_PORT_ENABLE, 8'h7F);
+            first = -1;
+            ones  = 0;
+            wrong = 0;
+            for (int read = 1; read <= 40; read++) begin
+                idle_read(1, 1, value, id);
+                if (value[7] === 1'b1) begin
+                    ones++;
+                    if (first < 0) begin
+                        first = read;
+                    end
+                end
+                if (value !== 8'hFF) begin
+                    wrong++;
+                    wrong_value = value;
+                end
+            end
+            $display("idle_local: bit 7 read 1 in %0d of 40 reads, first at read %0d", ones, first);
+            if (wrong != 0) begin
+                fail($sformatf("%0d of 40 PORT_IDLE reads in an idle router with output 7 closed differ from FF, the last reads %02h",
+                               wrong, wrong_value));
+            end
+            wait_idle(400);
+            config_write(ADDR_PORT_ENABLE, 8'hFF);
+
+            // a packet to this node, reads right behind each other
+            packet = make_packet(0, 1, model_regs.node, 3);
+            packet.expect_port = 7;
+            queue_packet(packet);
+            wait_delivered(packet, 40);
+            busy     = 0;
+            credited = -1;
+            for (int read = 1; read <= 40 && credited < 0; read++) begin
+                idle_read(1, read > 1, value, id);
+                if (config_accesses[id].response_cycle <= packet.tail_cycle + 30) begin
+                    if (value[7] === 1'b0) begin
+                        busy++;
+                    end
+                end else if (config_accesses[id].send_cycle > packet.tail_cycle + 30) begin
+                    credited = read;
+                    if (value[7] !== 1'b1) begin
+                        fail($sformatf("PORT_IDLE read driven in cycle %0d, after the packet's last credit in cycle %0d, reads %02h with bit 7 at 0",
+                                       config_accesses[id].send_cycle, packet.tail_cycle + 30, value));
+                    end
+                end
+            end
+            $display("idle_local: packet to this node, bit 7 read 0 in %0d reads answered before its last credit, read %0d after it reads %02h",
+                     busy, credited, value);
+            if (busy == 0) begin
+                fail("PORT_IDLE bit 7 read 1 in every read answered while the packet's credits were out");
+            end
+            if (credited < 0) begin
+                fail("no PORT_IDLE read was driven after the packet's last credit");
+            end
+            credit_lag[7] = 0;
+            wait_idle(400);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // head_behind_tail
+        // ---------------------------------------------------------------------
+
+        // A head right behind a tail on VC 0 of input 0 asks for the output
+        // VC that the tail leaves: VC 0 of output 2, and VC 0 of output 7
+        // while VC 1 and VC 2 of output 7 each have a credit held by the
+        // fabric and are not allocatable. Without other contention the head
+        // is on tx six cycles after it was driven or two cycles after the
+        // tail, whichever is later. Behind a four-flit packet the output VC
+        // has a credit left for the head only at DEPTH 4 or more, so at a
+        // lower DEPTH only the one-flit packets run.
+        task automatic test_head_behind_tail();
+            int lengths [$];
+            int worst;
+
+            lengths.push_back(1);
+            if (DEPTH >= 4) begin
+                lengths.push_back(4);
+            end
+            worst = 0;
+            foreach (lengths[i]) begin
+                head_behind_tail_case(2, lengths[i], worst);
+                head_behind_tail_case(7, lengths[i], worst);
+            end
+            $display("head_behind_tail: worst head latency %0d cycles", worst);
+            if (worst > 7) begin
+                fail($sformatf("head latency %0d cycles exceeds 7", worst));
+            end
+        endtask
+
+        task automatic head_behind_tail_case(int out, int length, inout int worst);
+            banff_packet first;
+            banff_packet second;
+            banff_packet blocker;
+            int          expected;
+            logic [6:0]  dest;
+
+            dest = dest_for_output(out);
+
+            // VC 1 and VC 2 of output 7 each with a credit held downstream
+            if (out == 7) begin
+                credit_hold[7] = 3'b111;
+                for (int w = 0; w < 3; w++) begin
+                    blocker = make_packet(3, 1, dest, 1);
+                    blocker.expect_port = 7;
+                    blocker.expect_vc   = w;
+                    queue_packet(blocker);
+                    wait_delivered(blocker, 40);
+                    expect_delivered(blocker, $sformatf("flit that holds tx7 VC %0d", w));
+                end
+                credit_hold[7] = 3'b110;
+                wait_credits_back(7, 0, 40);
+            end
+
+            // two packets back to back on rx0 VC 0
+            first  = make_packet(0, 0, dest, length);
+            second = make_packet(0, 0, dest, 1);
+            first.expect_port  = out;
+            first.expect_vc    = 0;
+            second.expect_port = out;
+            second.expect_vc   = 0;
+            queue_packet(first);
+            queue_packet(second);
+            wait_delivered(second, 80);
+            expect_delivered(first, "packet ahead of the head");
+            expect_delivered(second, "head behind the tail");
+            if (length == 1 && second.send_cycle != first.send_cycle + 1) begin
+                fail($sformatf("bench drove the second packet in cycle %0d, planned %0d", second.send_cycle,
+                               first.send_cycle + 1));
+            end
+
+            expected = first.tail_cycle + 2;
+            if (second.send_cycle + 6 > expected) begin
+                expected = second.send_cycle + 6;
+            end
+            $display("head_behind_tail: tx%0d VC 0, %0d-flit packet driven in cycle %0d with its tail on tx in cycle %0d, head driven in cycle %0d on tx in cycle %0d (latency %0d, %0d after the tail)",
+                     out, length, first.send_cycle, first.tail_cycle, second.send_cycle, second.out_cycle,
+                     second.out_cycle - second.send_cycle, second.out_cycle - first.tail_cycle);
+            if (first.out_cycle - first.send_cycle != 6) begin
+                fail($sformatf("head into an idle tx%0d VC 0 took %0d cycles, expected 6", out,
+                               first.out_cycle - first.send_cycle));
+            end
+            if (second.out_cycle != expected) begin
+                fail($sformatf("head behind a tail that leaves tx%0d VC 0 on tx in cycle %0d, %0d after the tail and %0d after it was driven, expected cycle %0d",
+                               out, second.out_cycle, second.out_cycle - first.tail_cycle,
+                               second.out_cycle - second.send_cycle, expected));
+            end
+            if (first.out_cycle - first.send_cycle > worst) begin
+                worst = first.out_cycle - first.send_cycle;
+            end
+            if (second.out_cycle - second.send_cycle > worst) begin
+                worst = second.out_cycle - second.send_cycle;
+            end
+
+            credit_hold[7] = 3'b000;
+            wait_idle(300);
+        endtask
+
         // =====================================================================
         // Run
         // =====================================================================
@@ -3113,6 +3606,7 @@ package banff_tb_pkg;
                 link_dimension[p] = (p == 7) ? -1 : p;
                 credit_hold[p]    = '0;
                 credit_delay[p]   = 0;
+                credit_lag[p]     = 0;
                 sender_hold[p]    = 0;
                 virus_output[p]   = 0;
                 virus_base[p]     = '0;
@@ -3142,23 +3636,27 @@ package banff_tb_pkg;
             end
 
             case (test_name)
-                "smoke":         test_smoke();
-                "latency":       test_latency();
-                "uniform":       test_uniform();
-                "power_virus":   test_power_virus();
-                "config":        test_config();
-                "remap":         test_remap();
-                "reset":         test_reset();
-                "routing":       test_routing();
-                "starvation":    test_starvation();
-                "enable":        test_enable();
-                "limit":         test_limit();
-                "limit_reset":   test_limit_reset();
-                "limit_refused": test_limit_refused();
-                "limit_drain":   test_limit_drain();
-                "limit_local":   test_limit_local();
-                "limit_remap":   test_limit_remap();
-                default:         fail($sformatf("unknown test %s", test_name));
+                "smoke":              test_smoke();
+                "latency":            test_latency();
+                "uniform":            test_uniform();
+                "power_virus":        test_power_virus();
+                "config":             test_config();
+                "remap":              test_remap();
+                "reset":              test_reset();
+                "routing":            test_routing();
+                "starvation":         test_starvation();
+                "enable":             test_enable();
+                "limit":              test_limit();
+                "limit_reset":        test_limit_reset();
+                "limit_refused":      test_limit_refused();
+                "limit_drain":        test_limit_drain();
+                "limit_local":        test_limit_local();
+                "limit_remap":        test_limit_remap();
+                "reload_outstanding": test_reload_outstanding();
+                "remap_late":         test_remap_late();
+                "idle_local":         test_idle_local();
+                "head_behind_tail":   test_head_behind_tail();
+                default:              fail($sformatf("unknown test %s", test_name));
             endcase
             finish_checks();
             finish_run();
