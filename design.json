@@ -40,10 +40,7 @@
       "+test=starvation",
       "+test=enable",
       "+test=limit",
-      "+test=reload_outstanding",
-      "+test=remap_late",
-      "+test=idle_local",
-      "+test=head_behind_tail"
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

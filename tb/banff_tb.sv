@@ -3586,16 +3586,40 @@ package banff_tb_pkg;
             wait_idle(300);
         endtask
 
+        // ---------------------------------------------------------------------
+        // repairs
+        // ---------------------------------------------------------------------
+
+        // reload_outstanding, remap_late, idle_local and head_behind_tail
+        // in one simulation. Each after the first starts behind a reset as
+        // long as the power-on one, with the partners' settings, the random
+        // state and the packet and access numbers of a run of its own, so
+        // it drives the same flits in the same cycles after the release.
+        task automatic test_repairs();
+            string names [4];
+            int    errors_before;
+
+            names = '{"reload_outstanding", "remap_late", "idle_local", "head_behind_tail"};
+            foreach (names[i]) begin
+                if (i > 0) begin
+                    reset_settings();
+                    reset_router(RESET_RELEASE_CYCLE, 0);
+                end
+                seed_run(names[i]);
+                errors_before = errors;
+                $display("repairs: %s starts in cycle %0d", names[i], cycle);
+                run_test(names[i]);
+                $display("repairs: %s finished in cycle %0d with %0d errors", names[i], cycle,
+                         errors - errors_before);
+            end
+        endtask
+
         // =====================================================================
         // Run
         // =====================================================================
 
-        task automatic run();
-            real period_ns;
-
-            if (!$value$plusargs("period_ns=%f", period_ns)) begin
-                period_ns = 0.8;
-            end
+        // Partner settings and traffic as at time zero
+        function automatic void reset_settings();
             for (int p = 0; p < 8; p++) begin
                 pins.rx_flit[p]   = '0;
                 pins.rx_sb[p]     = '0;
@@ -3611,31 +3635,33 @@ package banff_tb_pkg;
                 virus_output[p]   = 0;
                 virus_base[p]     = '0;
                 virus_phase[p]    = 0;
+                for (int v = 0; v < 4; v++) begin
+                    head_cycles[p][v].delete();
+                end
             end
-            void'($value$plusargs("test=%s", test_name));
-            void'($value$plusargs("seed=%d", seed));
-            cases_required = $test$plusargs("cases=1");
-            trace          = $test$plusargs("trace");
-            random_state   = random_state ^ 32'(seed * 32'h9E37_79B9);
-            for (int i = 0; i < test_name.len(); i++) begin
-                random_state = random_state * 33 + 32'(test_name[i]);
+            length_min     = 1;
+            length_max     = 6;
+            traffic_dims   = 7'h7F;
+            quiet_links    = '0;
+            idle_responses = 0;
+        endfunction
+
+        // Random state, packet and access numbers of a run with this name
+        function automatic void seed_run(string name);
+            random_state = 32'h2545_F491 ^ 32'(seed * 32'h9E37_79B9);
+            for (int i = 0; i < name.len(); i++) begin
+                random_state = random_state * 33 + 32'(name[i]);
             end
             if (random_state == 0) begin
                 random_state = 32'h1;
             end
-            reset_partners();
-            $display("banff_tb: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+            packet_count = 0;
+            tag_next     = 0;
+            access_count = 0;
+        endfunction
 
-            // power-on reset
-            while (cycle < RESET_RELEASE_CYCLE - 1) begin
-                @(tick);
-            end
-            rst_drive = 1'b1;
-            while (cycle < RESET_RELEASE_CYCLE + 2) begin
-                @(tick);
-            end
-
-            case (test_name)
+        task automatic run_test(string name);
+            case (name)
                 "smoke":              test_smoke();
                 "latency":            test_latency();
                 "uniform":            test_uniform();
@@ -3656,9 +3682,40 @@ package banff_tb_pkg;
                 "remap_late":         test_remap_late();
                 "idle_local":         test_idle_local();
                 "head_behind_tail":   test_head_behind_tail();
-                default:              fail($sformatf("unknown test %s", test_name));
+                default:              fail($sformatf("unknown test %s", name));
             endcase
             finish_checks();
+        endtask
+
+        task automatic run();
+            real period_ns;
+
+            if (!$value$plusargs("period_ns=%f", period_ns)) begin
+                period_ns = 0.8;
+            end
+            reset_settings();
+            void'($value$plusargs("test=%s", test_name));
+            void'($value$plusargs("seed=%d", seed));
+            cases_required = $test$plusargs("cases=1");
+            trace          = $test$plusargs("trace");
+            seed_run(test_name);
+            reset_partners();
+            $display("banff_tb: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+            // power-on reset
+            while (cycle < RESET_RELEASE_CYCLE - 1) begin
+                @(tick);
+            end
+            rst_drive = 1'b1;
+            while (cycle < RESET_RELEASE_CYCLE + 2) begin
+                @(tick);
+            end
+
+            if (test_name == "repairs") begin
+                test_repairs();
+            end else begin
+                run_test(test_name);
+            end
             finish_run();
         endtask
     endclass
