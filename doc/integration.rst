@@ -191,14 +191,30 @@ VC carries DEPTH/5 = 1.0 flit per cycle. A partner that takes m cycles to
 return a credit lowers this to DEPTH/(4+m). ``tx{p}_flit`` is defined only
 in cycles in which ``tx{p}_sb`` valid is 1.
 
-The SDCs source ``/opt/signoff/sdc.tcl`` from the sign-off installation and
-set every outside delay with ``set outside [at_mean_arrival clk]``
-(``scan_clk`` in shift mode). After the clock tree this gives ``-clock clk``
-with a reference pin at the register nearest the mean at each corner. An
-integrator's timer has no such procedure, so the ``source`` line must be
-removed and ``{*}$outside`` replaced by ``-clock clk`` (or ``-clock
-scan_clk``), with every maximum and minimum delay raised by the mean
-arrival of section 2 at that corner.
+The delivered SDCs are read as they are. They source no file and use
+standard SDC commands only, so a timer that reads SDC as Tcl takes them
+unchanged. Every input and output delay is set with ``-clock clk``
+(``-clock scan_clk`` in shift mode) and ``-reference_pin`` at the clock pin
+of one register of the level, and the clocks are propagated, so each delay
+counts from the clock's arrival at that pin. The reference register is the
+one whose arrival lies nearest the mean clock arrival at SS, TT and FF
+together, in the level's own final layout with the SPEF of the same
+hand-off. At the top this is the mean of section 2, over the top's own
+registers. At the tile it is the mean over the tile's registers, taken in
+the same way. The pin lies inside the block, so the SDCs are read with the
+level's netlist and SPEF, not with its Liberty view.
+
+``make handoff`` writes the SDCs from the committed constraints with
+``scripts/handoff_constraints.tcl``. In OpenROAD it reads the level's final
+DEF, the Liberty of the three corners and the hand-off's SPEF, reads the
+committed SDC behind the built clock tree as sign-off does, and takes the
+register that sign-off's ``at_mean_arrival`` picks there. A file is kept only
+when OpenROAD reads it back to the same constraints as the committed file.
+The header of each file names the script and the SHA-256 of the final DEF,
+and lists the mean arrival and the reference register's arrival at each
+corner in ps. The hand-off check fails a file that sources a file outside
+the hand-off, calls any command that is not SDC, or sets a port delay
+without a clock.
 
 4. Reset
 ========
@@ -393,8 +409,9 @@ File                        Level  Corner or mode  Made by                      
                                                    ``6_final.v`` with scan
 ``L_ss.spef``,              both   SS, TT, FF      ``make handoff``,                  SPEF,
 ``_tt.spef``, ``_ff.spef``                         ``scripts/handoff_extract.tcl``    ``make handoff-spef-signoff``
-``L.func.sdc``,             both   func, shift     copied from ``constraints/``       SDC
-``L.shift.sdc``
+``L.func.sdc``,             both   func, shift     ``make handoff``, written by       SDC,
+``L.shift.sdc``                                    ``handoff_constraints.tcl``        ``make handoff-sdc-fault``
+                                                   in ``scripts/``
 ``scan/L.scan``             both   --              ``make scan-order``,               scan cross-check,
                                                    ``scripts/scan_order.py``          ``make scan-sim-tile``,
                                                                                       ``scan-sim-top``

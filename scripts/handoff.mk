@@ -9,7 +9,8 @@ endif
 
 BUILD_DIR ?= $(abspath build)
 
-.PHONY: handoff handoff-spef handoff-spef-signoff scan-order handoff-inputs
+.PHONY: handoff handoff-spef handoff-spef-signoff scan-order handoff-inputs handoff-sdc \
+        handoff-sdc-fault
 
 # The hand-off only reads what the flow and the view targets have left, and
 # never starts them: other runs may be using the same databases.
@@ -136,6 +137,73 @@ handoff-spef-signoff:
 	    else echo "handoff: $$level SPEF differs from $$theirs" >&2; exit 1; fi; done
 
 # ============================================================================
+# Constraints
+# ============================================================================
+
+# The committed SDCs take the reference of their port delays from sign-off's
+# helper, which measures the tree when they are read. The delivered ones
+# carry the reference register that the helper picks in the final layout,
+# with this hand-off's SPEF at every corner, and each must read back in
+# OpenROAD exactly as the committed one reads at sign-off.
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_CORNERS    := ss tt ff
+HANDOFF_MODES      := func shift
+
+handoff_corner_libs = $(foreach vt,R L,$(sort $(wildcard \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(call handoff_upper,$(1))_nldm_2[0-2]*.lib*)))
+handoff_sdc_libs_banff_tile = $(call handoff_corner_libs,$(1))
+handoff_sdc_libs_banff_rtr  = $(call handoff_corner_libs,$(1)) $(HANDOFF_TILE_VIEWS)/banff_tile_$(1).lib
+
+handoff_sdc_inputs = $(handoff_results_$(1))/6_final.def $(handoff_lefs_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_libs_$(1),$(corner))) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+
+handoff_sdc_env = NUM_CORES=$(HANDOFF_THREADS) CONSTRAINTS_CORNERS="$(HANDOFF_CORNERS)" \
+    CONSTRAINTS_LEFS="$(handoff_lefs_$(1))" CONSTRAINTS_DEF=$(handoff_results_$(1))/6_final.def \
+    CONSTRAINTS_HELPER=$(HANDOFF_SDC_HELPER) \
+    $(foreach corner,$(HANDOFF_CORNERS),CONSTRAINTS_LIBS_$(corner)="$(call handoff_sdc_libs_$(1),$(corner))" \
+        CONSTRAINTS_SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
+
+handoff_sdc_run = $(call handoff_sdc_env,$(1)) openroad -no_splash -no_init -threads $(HANDOFF_THREADS) \
+    -exit scripts/handoff_constraints.tcl
+
+# $(call handoff_sdc,LEVEL): each mode written again only where an input is
+# newer than it, and kept only once it reads back as the committed file
+define handoff_sdc
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	@for mode in $(HANDOFF_MODES); do \
+	    sdc=$(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; log=$(HANDOFF_DIR)/logs/$(1)_$$mode; \
+	    for input in $(call handoff_sdc_inputs,$(1)) $(HANDOFF_DIR)/$(1)/$(1)_ss.spef \
+	                 scripts/handoff_constraints.tcl $(HANDOFF_SDC_HELPER); do \
+	        test $$sdc -nt $$input || { rm -f $$sdc; break; }; done; \
+	    test -s $$sdc && continue; \
+	    echo "handoff: constraints of $(1), $$mode mode"; \
+	    CONSTRAINTS_STEP=write CONSTRAINTS_SDC=constraints/$(1).$$mode.sdc CONSTRAINTS_OUT=$$sdc.next \
+	    CONSTRAINTS_READ=$$log.signoff.sdc $(call handoff_sdc_run,$(1)) > $$log.log 2>&1 \
+	        || { tail -20 $$log.log; exit 1; }; \
+	    CONSTRAINTS_STEP=read CONSTRAINTS_SDC=$$sdc.next CONSTRAINTS_READ=$$log.delivered.sdc \
+	        $(call handoff_sdc_run,$(1)) > $$log.read.log 2>&1 \
+	        || { tail -20 $$log.read.log; exit 1; }; \
+	    cmp -s $$log.signoff.sdc $$log.delivered.sdc || { \
+	        echo "handoff: $$sdc.next reads unlike constraints/$(1).$$mode.sdc at sign-off:" \
+	             "compare $$log.signoff.sdc with $$log.delivered.sdc" >&2; exit 1; }; \
+	    mv $$sdc.next $$sdc; done
+	@grep -h "^handoff_constraints:" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/logs/$(1)_$(mode).log)
+endef
+
+# The constraints alone, of the levels in HANDOFF_SDC_LEVELS, from whatever
+# final layout and views are there, with the level's SPEF extracted first
+.PHONY: $(addprefix handoff-sdc-,$(HANDOFF_LEVELS))
+
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_SDC_LEVELS))
+
+$(addprefix handoff-sdc-,$(HANDOFF_LEVELS)): handoff-sdc-%:
+	$(call handoff_need,$(call handoff_sdc_inputs,$*))
+	$(call handoff_extract,$*)
+	$(call handoff_sdc,$*)
+
+# ============================================================================
 # Views and their checks
 # ============================================================================
 
@@ -148,7 +216,6 @@ define handoff_collect
 	cp $(handoff_results_$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(handoff_results_$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(addprefix $(handoff_views_$(1))/$(1),.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF_DIR)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
 endef
 
 # $(call handoff_check,LEVEL,EXTRA_OPTIONS)
@@ -164,6 +231,8 @@ handoff_check = $(PYTHON) scripts/handoff_check.py --level $(1) \
 handoff: handoff-inputs handoff-spef scan-order
 	$(call handoff_collect,banff_tile)
 	$(call handoff_collect,banff_rtr)
+	$(call handoff_sdc,banff_tile)
+	$(call handoff_sdc,banff_rtr)
 	$(call handoff_check,banff_tile)
 	$(call handoff_check,banff_rtr,--block-lef $(HANDOFF_DIR)/banff_tile/banff_tile.lef \
 	    --block-gds banff_tile=$(HANDOFF_DIR)/banff_tile/banff_tile.gds)
@@ -172,6 +241,55 @@ handoff: handoff-inputs handoff-spef scan-order
 
 # A tile run that started meanwhile would have mixed two layouts.
 	$(handoff_tile_current)
+
+# ============================================================================
+# Constraints check, seen to fail
+# ============================================================================
+
+# Three bad copies of a delivered SDC, which the check must fail on, each
+# with its own message: one sources a file that is not there, one calls
+# at_mean_arrival under another name, and one sets a port delay without
+# its clock. The delivered file itself must pass first.
+HANDOFF_FAULT_LEVEL ?= banff_tile
+HANDOFF_FAULT_DIR   ?= $(HANDOFF_DIR)_fault
+
+handoff_comma     := ,
+handoff_fault_sdc = $(HANDOFF_DIR)/$(HANDOFF_FAULT_LEVEL)/$(HANDOFF_FAULT_LEVEL).func.sdc
+
+# $(call handoff_fault_check,COPY)
+handoff_fault_check = $(PYTHON) scripts/handoff_check.py --level $(HANDOFF_FAULT_LEVEL) --only sdc \
+    --netlist $(handoff_results_$(HANDOFF_FAULT_LEVEL))/6_final.v \
+    --sdc $(1)=$(HANDOFF_FAULT_DIR)/$(1)/$(HANDOFF_FAULT_LEVEL).func.sdc \
+    --report $(HANDOFF_FAULT_DIR)/$(1)/checks > $(HANDOFF_FAULT_DIR)/$(1)/check.log 2>&1; \
+    echo $$? > $(HANDOFF_FAULT_DIR)/$(1)/status; cat $(HANDOFF_FAULT_DIR)/$(1)/check.log
+
+# $(call handoff_fault_expect,COPY,MESSAGE)
+handoff_fault_expect = grep -qx 1 $(HANDOFF_FAULT_DIR)/$(1)/status \
+    && grep -qF -- '$(2)' $(HANDOFF_FAULT_DIR)/$(1)/check.log \
+    || { echo "$@: the check did not fail on the $(1) copy with '$(2)'" >&2; exit 1; }
+
+handoff-sdc-fault:
+	@test -s $(handoff_fault_sdc) || { echo "$@: $(handoff_fault_sdc) is missing: run make handoff" \
+	    "or make handoff-sdc first" >&2; exit 1; }
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	@mkdir -p $(addprefix $(HANDOFF_FAULT_DIR)/,delivered missing unknown unclocked)
+	cp $(handoff_fault_sdc) $(HANDOFF_FAULT_DIR)/delivered/
+	@$(call handoff_fault_check,delivered)
+	@grep -qx 0 $(HANDOFF_FAULT_DIR)/delivered/status \
+	    || { echo "$@: the delivered file itself fails the check" >&2; exit 1; }
+	awk '/^create_clock/ && !done { print "source $(HANDOFF_FAULT_DIR)/missing/sdc.tcl"; done = 1 } \
+	     { print } END { exit !done }' $(handoff_fault_sdc) > $(HANDOFF_FAULT_DIR)/missing/$(notdir $(handoff_fault_sdc))
+	@$(call handoff_fault_check,missing)
+	@$(call handoff_fault_expect,missing,sources $(HANDOFF_FAULT_DIR)/missing/sdc.tcl$(handoff_comma) which does not exist)
+	awk '/^set [a-z_]+_reference \[get_pins / && !done { sub(/\[get_pins .*\]$$/, "[at_mean_arrival_pin clk]"); done = 1 } \
+	     { print } END { exit !done }' $(handoff_fault_sdc) > $(HANDOFF_FAULT_DIR)/unknown/$(notdir $(handoff_fault_sdc))
+	@$(call handoff_fault_check,unknown)
+	@$(call handoff_fault_expect,unknown,unknown command at_mean_arrival_pin)
+	awk '/^set_input_delay/ && !done && sub(/-clock [^ ]+ /, "") { done = 1 } \
+	     { print } END { exit !done }' $(handoff_fault_sdc) > $(HANDOFF_FAULT_DIR)/unclocked/$(notdir $(handoff_fault_sdc))
+	@$(call handoff_fault_check,unclocked)
+	@$(call handoff_fault_expect,unclocked,set_input_delay without -clock on)
+	@echo "$@: the check failed on each bad copy"
 
 # ============================================================================
 # Scan order

@@ -404,20 +404,31 @@ def check_spef(checker, paths, module, layout):
 
 
 def check_sdc(checker, paths, module, script):
+    if not paths:
+        raise CheckError("no SDC given")
     names = sorted({bit for bit, _ in module.port_bits()} | set(module.ports))
-    listing = tempfile.NamedTemporaryFile("w", suffix=".ports", delete=False)
-    with listing:
-        listing.write("\n".join(names) + "\n")
-    for mode, path in sorted(paths.items()):
-        run = subprocess.run(["tclsh", script, listing.name, path], capture_output=True,
-                             text=True, timeout=120)
-        output = run.stdout.strip().splitlines()
-        misses = [line for line in output if line.startswith("unmatched") or line.startswith("error")]
-        if run.returncode != 0 and not misses:
-            misses.append(run.stderr.strip() or f"tclsh exit {run.returncode}")
-        summary = next((line for line in output if line.startswith("matched")), "no summary")
-        checker.result(f"SDC {mode}", misses, summary)
-    os.unlink(listing.name)
+    pins = sorted(f"{instance}/{pin}" for instance, (_, connections) in module.instances.items()
+                  for pin in connections)
+    listings = []
+    for items, suffix in ((names, ".ports"), (pins, ".pins")):
+        listing = tempfile.NamedTemporaryFile("w", suffix=suffix, delete=False)
+        with listing:
+            listing.write("\n".join(items) + "\n")
+        listings.append(listing.name)
+    try:
+        for mode, path in sorted(paths.items()):
+            run = subprocess.run(["tclsh", script, *listings, path], capture_output=True,
+                                 text=True, timeout=300)
+            output = run.stdout.strip().splitlines()
+            misses = [line for line in output
+                      if line.startswith("unmatched") or line.startswith("error")]
+            if run.returncode != 0 and not misses:
+                misses.append(run.stderr.strip() or f"tclsh exit {run.returncode}")
+            summary = next((line for line in output if line.startswith("matched")), "no summary")
+            checker.result(f"SDC {mode}", misses, summary)
+    finally:
+        for name in listings:
+            os.unlink(name)
 
 
 # ============================================================================
@@ -437,9 +448,9 @@ def pairs(items, option):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--gds", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--gds")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--kit-liberty", action="append", default=[], metavar="CORNER=FILE")
@@ -449,18 +460,26 @@ def main():
     parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--block-gds", action="append", default=[], metavar="CELL=FILE",
                         help="a block's own GDS, which the level's GDS must hold")
+    parser.add_argument("--only", choices=["sdc"], help="run this check alone")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if not args.only:
+        absent = [option for option in ("lef", "def_file", "gds") if getattr(args, option) is None]
+        if absent:
+            parser.error("--lef, --def and --gds are needed unless --only is given")
 
     checker = Checker(args.level)
     here = os.path.dirname(os.path.abspath(__file__))
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     try:
-        macro = read_lef(args.lef).get(args.level)
-        if macro is None:
-            raise CheckError(f"{args.lef} has no macro {args.level}")
-        layout = def_sections(args.def_file)
         module = read_module(args.netlist, args.level)
+        if args.only:
+            macro = layout = None
+        else:
+            macro = read_lef(args.lef).get(args.level)
+            if macro is None:
+                raise CheckError(f"{args.lef} has no macro {args.level}")
+            layout = def_sections(args.def_file)
         cell_macros = {}
         for path in args.cell_lef:
             cell_macros.update(read_lef(path))
@@ -470,14 +489,15 @@ def main():
     except (CheckError, NetlistError, OSError) as error:
         sys.exit(f"handoff_check: {args.level}: {error}")
 
-    checker.run("LEF against DEF", check_lef_def, checker, macro, layout)
-    checker.run("GDS against LEF and DEF", check_gds, checker, args.gds, macro, layout, blocks,
-                pairs(args.block_gds, "--block-gds"))
-    checker.run("rows filled", check_rows, checker, layout, cell_macros)
-    checker.run("netlist against LEF", check_netlist, checker, module, macro)
-    checker.run("Liberty", check_liberty, checker, pairs(args.liberty, "--liberty"),
-                pairs(args.kit_liberty, "--kit-liberty"), module)
-    checker.run("SPEF", check_spef, checker, pairs(args.spef, "--spef"), module, layout)
+    if not args.only:
+        checker.run("LEF against DEF", check_lef_def, checker, macro, layout)
+        checker.run("GDS against LEF and DEF", check_gds, checker, args.gds, macro, layout, blocks,
+                    pairs(args.block_gds, "--block-gds"))
+        checker.run("rows filled", check_rows, checker, layout, cell_macros)
+        checker.run("netlist against LEF", check_netlist, checker, module, macro)
+        checker.run("Liberty", check_liberty, checker, pairs(args.liberty, "--liberty"),
+                    pairs(args.kit_liberty, "--kit-liberty"), module)
+        checker.run("SPEF", check_spef, checker, pairs(args.spef, "--spef"), module, layout)
     checker.run("SDC", check_sdc, checker, pairs(args.sdc, "--sdc"), module,
                 os.path.join(here, "handoff_sdc.tcl"))
 
