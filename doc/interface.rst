@@ -77,8 +77,13 @@ cycles in which ``tx{p}_sb`` valid is 1. In other cycles every bit of
 
 Each output holds one credit counter for each VC. The counter starts at
 CREDIT_LIMIT[p], is decremented for each flit sent on that VC and incremented
-for each cycle in which ``tx{p}_credit[v]`` is 1. The router never sends a
-flit on a VC whose counter is 0. Each input returns one credit on
+for each cycle in which ``tx{p}_credit[v]`` is 1. The router sends a flit on a
+VC only while its counter is above 0. A write that sets PORT_ENABLE[p] moves
+each counter of output p by CREDIT_LIMIT[p] less the limit that the counters
+were last loaded from (DEPTH after a reset), so flits that are still out stay
+counted, and a counter can fall below 0. No more flits are outstanding on a
+VC than the limit that its counters were last loaded from, whenever the
+credits return. Each input returns one credit on
 ``rx{p}_credit[v]`` for each flit that leaves its VC v buffer, and for each
 flit that it drops (section 3.3). A credit is a one-cycle pulse, and at most
 one credit is returned for one VC in one cycle.
@@ -153,7 +158,11 @@ second rule lets packets already in the router drain out of links that are
 being remapped (section 6).
 
 Each head makes one request in each cycle, chosen by the first row of the
-following table that matches.
+following table that matches. A request in cycle g is chosen from the owners
+and credit counters of cycle g-1, in which a credit driven on
+``tx{p}_credit`` in cycle x counts from cycle x+2. VC allocation grants it
+only if its VC is allocatable in cycle g. An output VC is owned from the
+cycle after its grant through the cycle of its tail's switch allocation.
 
 =============================== ================================================
 Head                            Request
@@ -163,8 +172,9 @@ destination is this node        output 7: the allocatable VC with the most
 on VC 0 of inputs 0 to 6        VC 0 of the e-cube port
 on VC 1 or VC 2                 among the profitable ports that are open and
                                 have an allocatable adaptive VC, the port with
-                                the most credits summed over its three VCs,
-                                the lowest dimension on a tie; VC 1 before VC 2
+                                the most credits summed over its three VCs
+                                (a sum below 0 counts as 0), the lowest
+                                dimension on a tie; VC 1 before VC 2
 on VC 1 or VC 2, with no such   VC 0 of the e-cube port
 port
 =============================== ================================================
@@ -172,7 +182,10 @@ port
 A packet that once takes VC 0 stays on VC 0 in every later router, because
 it arrives there on VC 0. A head requests nothing while its chosen output is
 not open or its chosen VC is not allocatable, and chooses again in the next
-cycle. The second open rule does not apply to output 7. While PORT_ENABLE[7]
+cycle. A head behind the tail of a packet on the same input VC counts VC 0
+of the output that this tail leaves as allocatable, both for the e-cube port
+and at output 7 when no other VC there is allocatable. It can therefore be
+granted that VC in the cycle after the tail's switch allocation. The second open rule does not apply to output 7. While PORT_ENABLE[7]
 is 0 no head is granted output 7, and only configuration responses use it.
 
 4.3 Allocation
@@ -253,8 +266,9 @@ response word, whose bytes are listed in the following table.
 Byte   Field
 ====== ================================================================
 0      register address, as in the request
-1      bit 0: write, as in the request; bit 5: 1 if the write was refused
-       (section 5.2); bit 6: 1 if the address names no register; bit 7: 1
+1      bit 0: write, as in the request; bits 1 to 4: 0; bit 5: 1 if the
+       write was refused (section 5.2); bit 6: 1 if the address names no
+       register; bit 7: 1
 2      the register's value after the access (0 for an unknown address)
 3 to 7 0
 ====== ================================================================
@@ -273,25 +287,34 @@ Address Register          Width Reset      Function
 0x10+d  DIM_MAP[d], d<7   3     d          physical port of logical dimension d
 0x20+p  CREDIT_LIMIT[p]   4     DEPTH      downstream depth of each VC of output p
 0x30    PORT_ENABLE       8     0xFF       output p takes new packets
-0x31    PORT_IDLE         8     read only  output p owns no VC and holds all its
-                                           credits, and input p holds no flit
+0x31    PORT_IDLE         8     read only  port p is idle (see below)
 ======= ================= ===== ========== =====================================
 
 A write that sets a PORT_ENABLE bit from 0 to 1 reloads the three credit
-counters of that output from CREDIT_LIMIT[p]. A write of CREDIT_LIMIT changes
-no counter, and it is accepted only while PORT_ENABLE[p] is 0, so that the
-limit of an enabled output is the one that its counters were loaded from. A
+counters of that output with CREDIT_LIMIT[p], keeping the flits that are
+still out counted (section 3.1). A write of CREDIT_LIMIT changes no counter,
+and it is accepted only while PORT_ENABLE[p] is 0, so that the limit of an
+enabled output is the one that its counters were loaded from. A
 write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is 1 is refused. It changes
 nothing, and its response has bit 5 of byte 1 set and the unchanged value in
 byte 2. This holds for output 7 as well, and from the first access after a
 reset, because PORT_ENABLE resets to 0xFF. No other access is refused.
 
-While PORT_ENABLE[p] is 0, PORT_IDLE[p] compares the counters with
-CREDIT_LIMIT[p] as it stands, including a limit written since the bit was
-cleared. Credits that return to a port that has not drained take its
-counters to the limit loaded at the last enable, so another limit written
-before the port has drained keeps PORT_IDLE[p] at 0 until the enable bit is
-set. DIM_MAP must map the dimensions in use onto distinct ports from 0 to 6.
+A limit written while PORT_ENABLE[p] is 0 takes effect at the write that
+sets the bit again. Until then output p's counters, its adaptive VCs and
+PORT_IDLE[p] keep to the limit that the counters were loaded from.
+
+A dimension port p (0 to 6) is idle in a cycle in which output p owns no VC
+and has no flit outstanding, and input p holds no flit and has no packet
+open. PORT_IDLE[p] reads 1 if port p was idle in every cycle since the
+previous access to PORT_IDLE (since the reset for the first), so a flit that
+crosses the port between two reads is seen. PORT_IDLE[7] is taken in the
+cycle of the access. It reads 1 when output 7 owns no VC for a packet, every
+flit of a packet sent on output 7 has its credit back, and input 7 holds no
+flit and has no packet open. Credits of configuration responses are not
+waited for, since every access is answered on output 7.
+
+DIM_MAP must map the dimensions in use onto distinct ports from 0 to 6.
 The router does not check this.
 
 5.3 Order of accesses
@@ -329,24 +352,39 @@ enters a VC that a packet owns and no packet is split.
 6. Link remapping
 =================
 
-A link is remapped by the following procedure, written as configuration
-accesses on input 7.
+A link is remapped by the following procedure. It runs at both ends of
+every link that is remapped at the same time, as configuration accesses on
+input 7 of each router. At one router the ports that are remapped together
+are handled by one procedure, every disabled dimension port is one of them,
+and no other access to PORT_IDLE is made meanwhile.
 
-1. Clear the port's PORT_ENABLE bit. No new packet is granted the output,
-   except packets from other inputs whose own enable bit is clear.
-2. Read PORT_IDLE until the port's bit is 1, sending each read after the
+1. Clear the ports' PORT_ENABLE bits. No new packet is granted such an
+   output, except packets from other inputs whose own enable bit is clear.
+2. Read PORT_IDLE until the ports' bits are 1, sending each read after the
    response to the one before has arrived. Back-to-back accesses would keep
-   heads from being granted (section 5.3), and the port would never drain.
-   At the other end of the link the same procedure runs.
-3. Remap the optical switch.
-4. Write DIM_MAP, and CREDIT_LIMIT[p] if the buffers at the new far end
+   heads from being granted (section 5.3), and the ports would never drain.
+3. Once every end has ended step 2, read PORT_IDLE once more at every end.
+   If the ports' bits read 1 at every end, the links are quiet. Otherwise
+   repeat this step, again after every end has read.
+4. Remap the optical switch.
+5. Write DIM_MAP, and CREDIT_LIMIT[p] if the buffers at the new far end
    hold another number of flits.
-5. Set the PORT_ENABLE bit, which reloads the output's credit counters.
+6. Set the PORT_ENABLE bits, which reload the outputs' credit counters.
 
-CREDIT_LIMIT is written only after step 2. A limit written while the port
-is still enabled is refused, and one written after step 1 but before the
-port has drained keeps PORT_IDLE[p] at 0 (section 5.2), so step 2 would
-never end.
+From the reads of step 3 that all return 1 until step 6, no flit and no
+credit crosses the links. A disabled output still takes heads from disabled
+dimension inputs (section 4.2), so a flit can reach a link after one end has
+read it idle, from the far end or through another link under remap. Such a
+flit keeps some port of these links busy at every moment until it has left
+them, because it is held by an input or counted at an output until its
+credit returns. Each read of step 3 covers the cycles since that end's last
+read, and all these intervals hold the moment at which the last end ended
+step 2. When every bit reads 1, no flit was in or on the links at that
+moment, and none can enter them later, because only their own inputs feed
+their outputs.
+
+A limit written while the port is still enabled is refused. One written
+after step 1 takes effect at step 6 (section 5.2).
 
 Heads that wait for a disabled output keep waiting, and are routed again by
 the new map once it is written (section 4.1). For a swap of two ports, both
@@ -369,7 +407,8 @@ idle.
   by no packet and every credit counter equals DEPTH.
 - The partners reset on the same ``rst_n``. They restart with their counters
   at DEPTH and their buffers empty, drop every credit they hold, and drive no
-  flit and no credit before cycle R+2. A credit driven on ``tx{p}_credit``
+  flit and no credit from cycle A+2 through R+1. Flits driven in cycles A and
+  A+1 are lost and return no credit. A credit driven on ``tx{p}_credit``
   before cycle R+2 is not counted after the reset.
 
 The tiles hold data only and have no reset. Their control registers are
@@ -379,9 +418,11 @@ flit leaves and no entry is written while the strip is in reset.
 8. Throughput
 =============
 
-Peak throughput is one flit per port in every cycle. Under the power-virus
-workload every input streams back-to-back 16-flit packets to a distinct
-output, with at least two VCs interleaved on every link, and every output is
-granted in every cycle. Under uniform random traffic at saturation, with each
-of the eight outputs equally likely, the router delivers at least 0.6 flit
-per port per cycle.
+Peak throughput is one flit per port in every cycle at DEPTH 3 or more.
+Under the power-virus workload every input streams back-to-back 16-flit
+packets to a distinct output, with at least two VCs interleaved on every
+link, and every output is granted in every cycle. At DEPTH 2 one VC carries
+0.4 flit per cycle, and the same workload gives about 0.93 flit per port per
+cycle (specification, section 2.2). Under uniform random traffic at
+saturation with 4-flit packets, with each of the eight outputs equally
+likely, the router delivers at least 0.6 flit per port per cycle.

@@ -141,7 +141,11 @@ cycle carries only the wire, up to about 300 um, and its repeaters.
 The route of a head is first computed in cycle 1. It is computed again in
 every later cycle from the current NODE_ID, DIM_MAP and credit counters until
 the head is granted an output VC, and a head that is not granted in cycle 2
-requests again in each following cycle.
+requests again in each following cycle. The head behind a tail on the same
+VC is routed in the tail's switch-allocation cycle. It counts VC 0 of the
+output that this tail leaves as free, because the owner is cleared by the
+next cycle, when VC allocation checks it, so that head can be granted in the
+cycle after the tail's switch allocation.
 
 A body flit is ready for switch allocation in cycle 2, because its entry is
 written in cycle 3 and read in cycle 4. It is still allocated no earlier than
@@ -171,8 +175,13 @@ c+5    credit used again in switch allocation
 The loop is four cycles in this router plus the partner's one cycle from a
 flit on the pins to its credit on the pins. One VC therefore carries at most
 DEPTH/5 flits per cycle, which is 1.0 at DEPTH = 5. Full rate on a link needs
-flits of two VCs in flight at DEPTH 3 or 4, three VCs at DEPTH 2 and one at
-DEPTH 5.
+flits of two VCs in flight at DEPTH 3 or 4 and one at DEPTH 5, so the peak of
+one flit per port per cycle holds from DEPTH 3. At DEPTH 2 one VC carries
+0.4 flit per cycle. An adaptive VC that waits after a tail for all its
+credits then leaves the other two VCs of the link at 0.8, and input 7 has
+only two data VCs. In the power-virus run at DEPTH 2 (run R033) the outputs
+carry 0.93 flit per cycle on average, 0.95 at outputs 1 to 7 and 0.80 at
+output 0, which input 7 feeds, and all eight are busy in 74% of cycles.
 
 An adaptive VC is handed to a new packet only when all its credits are back,
 so an adaptive VC stays idle for several cycles after each tail. The
@@ -190,7 +199,8 @@ to the bounds shown.
 ========================= ======================= ============
 Figure                    Run                     Bound
 ========================= ======================= ============
-uniform_throughput_pct    ``+test=uniform``       at least 60
+uniform_throughput_pct    ``+test=uniform``,      at least 60
+                          4-flit packets
 head_latency_cycles       zero-load latency run   at most 7
 peak_throughput_pct       ``+test=power_virus``   at least 100
 ========================= ======================= ============
@@ -236,7 +246,8 @@ banff_input_ctrl  strip, x8    sideband register, head, tail and               9
                                pointers, credit return
 banff_route       strip, x8    map lookup, e-cube port, profitable             1,200
                                dimension mask, adaptive choice by credits
-banff_output_ctrl strip, x8    output VC owner, credit counter and limit,      1,500
+banff_output_ctrl strip, x8    output VC owner, credit counter and loaded      1,500
+                               limit,
                                tx sideband pipeline
 banff_config      strip        configuration registers, access decode,           700
                                response
@@ -296,16 +307,29 @@ remap procedure of banff-rtr interface, section 6.
 
 ``banff_config`` refuses a write to CREDIT_LIMIT[p] while PORT_ENABLE[p] is
 1 (banff-rtr interface, section 5.2). The enable bit gates the write enable
-of ``limit_q[p]`` and the written value's path into ``credit_limit_next``,
-which the output's full test reads in the cycle of the write. The response
-of a refused write takes the register's value into byte 2 and sets bit 5 of
-byte 1, which leaves on ``tx7_flit`` through tile 1 with the rest of that
-byte.
+of ``limit_q[p]``. The response of a refused write takes the register's
+value into byte 2 and sets bit 5 of byte 1, which leaves on ``tx7_flit``
+through tile 1 with the rest of that byte.
 
-A write while PORT_ENABLE[p] is 0 is accepted whether or not the port has
-drained, so that an output can be reloaded to CREDIT_LIMIT 0 while a packet
-still owns its VC 0 (``+test=enable``). The remap procedure writes
-CREDIT_LIMIT after its wait for PORT_IDLE (banff-rtr interface, section 6).
+Each output keeps the limit that its counters were loaded from
+(``loaded_q``). The write that sets PORT_ENABLE[p] moves the three counters
+by CREDIT_LIMIT[p] less that limit, with the credit captured in that cycle
+counted, and loads the new limit. The counters are five bits with a sign,
+because a lower limit can leave a counter below 0 while flits are still out,
+and a VC sends only while its counter is above 0. Whether a counter is back
+at its loaded limit, which the adaptive VCs and PORT_IDLE read, does not
+depend on a newly written limit. The credit sum that the dimension ranking
+reads stops at 0. A write while PORT_ENABLE[p] is 0 is accepted whether or
+not the port has drained, so an output can be reloaded to CREDIT_LIMIT 0
+while a packet still owns its VC 0 (``+test=enable``).
+
+``banff_config`` keeps a busy flag for each dimension port. It is set in
+every cycle in which the port is not idle and cleared by an access to
+PORT_IDLE, and the read returns the port's idle state gated by the flag.
+Output 7 keeps, for each VC, the number of credits still due up to its last
+packet flit, since credits return in the order of their flits. PORT_IDLE[7]
+is taken from those counts, the owners and input 7 in the cycle of the
+access, so the credits of configuration responses are not waited for.
 
 5. Reset
 ========

@@ -57,6 +57,7 @@ R030  banff_rtr  5       slack (sign-off)  +11.4  0     +3.0  n/a      0     7,7
 R031  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R031  banff_rtr  5       release (stopped) n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R032  banff_rtr  5       clock (sign-off)  n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R033  banff_rtr  2 to 5  bench (RTL)       n/a    n/a   n/a   n/a      n/a   n/a       n/a
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -80,7 +81,8 @@ R031's tile row is its second run's ``--release`` sign-off in a clean
 clone; its top row stands for three clean-clone runs of ``make signoff``
 that were stopped on faults, with no top verdict. R032 compares the clock
 figures of candidate 1.4d with the strip made 10 ps later, on sign-off's
-extraction, and gives no slack of its own.
+extraction, and gives no slack of its own. R033 gives the top testbench's
+figures at DEPTH 5, 4 and 2 before and after the four strip repairs.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -126,3 +128,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R030_release_1_4_candidate_d
    R031_release_1_4_attempts
    R032_strip_lag
+   R033_strip_repairs_rtl
