@@ -194,13 +194,11 @@ ci-early: $(if $(CI_FLOW_DONE),,ci-flow)
 	$(CI_SIGNOFF) signoff/banff_rtr.toml --early $(RTR_RESULTS)/6_final.def \
 	    --out $(SIGNOFF_OUT)/ci_banff_rtr_early
 
-# The ECO stage's test: the spare-mix trial's gate patch written again from
-# the base, its nets routed alone and spliced, its exact effect asserted,
-# equivalence against the unchanged RTL, and the scan shift simulation of
-# the patched netlist. Its sign-off is left to make signoff.
+# The spare-mix trial of the ECO stage (eco-trial-check) stands on the
+# layout of commit e1569b9, whose DEF checksum it checks, so it runs at that
+# commit and not on this layout.
 ci-checks: $(if $(CI_FLOW_DONE),,ci-flow)
-	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing \
-	    eco-trial-check
+	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
 include model/model.mk
 
 # ============================================================================
@@ -210,23 +208,23 @@ include model/model.mk
 .PHONY: signoff
 
 # Every level from a clean build, then the sign-off command at each level,
-# the tile with its release bars, and the project's own checks. The spare-mix
-# trial is applied to the rebuilt top by the ECO stage (the base's checksum,
-# the gate-level patch written again and compared, its route, GDS and
-# extraction) and signed off with its own configuration, beside the base's.
-# It runs outside CI. A release run compares its figures
+# the tile with its release bars, and the project's own checks. The ECO
+# stage's spare-mix trial and its sign-off (signoff/banff_rtr_eco.toml) run
+# at commit e1569b9, on the layout they were written for. A release run
+# compares its figures
 # with the committed record and cannot write it, so the tile's record is
 # renewed by a run of its own with --record. The tile's sign-off runs beside
-# the top's layout, and the own checks beside both tops' sign-off, but for
+# the top's layout, and the own checks beside the top's sign-off, but for
 # those that read sign-off results, which follow them. The own checks run
 # one at a time, since some of them need the views that another makes.
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_CORES  ?= 6
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS_LATE := clock-figures tile-ir flat-timing eco-clock-figures eco-tile-ir
+OWN_CHECKS_LATE := clock-figures tile-ir flat-timing
 OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
-                   xprop throughput views-top handoff tile-virus-check tile-power \
-                   limit-tests-on-1.2 tile-scan-gate eco-trial-check eco-handoff $(OWN_CHECKS_LATE)
+                   xprop throughput views-top handoff handoff-sdc-fault tile-virus-check \
+                   tile-power limit-tests-on-1.2 repair-tests-on-1.4 tile-scan-gate \
+                   $(OWN_CHECKS_LATE)
 ECO_STEPS       := eco-base eco-gates eco-route eco-gds eco-spef
 SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status
 
@@ -238,8 +236,7 @@ signoff:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j 1 place-tile report-tile
 	-$(MAKE) -j 2 signoff-tile-run signoff-top-layout
-	-$(MAKE) -j 1 signoff-eco-layout
-	-$(MAKE) -j 3 signoff-top-run signoff-eco-run signoff-own-early
+	-$(MAKE) -j 2 signoff-top-run signoff-own-early
 	$(MAKE) -j 1 -k $(OWN_CHECKS_LATE) || echo "own checks after sign-off" > $(SIGNOFF_STATUS)/late
 	@if ls $(SIGNOFF_STATUS)/* > /dev/null 2>&1; then \
 	    echo "make signoff: failed:"; cat $(SIGNOFF_STATUS)/*; exit 1; fi
