@@ -3587,19 +3587,104 @@ package banff_tb_pkg;
         endtask
 
         // ---------------------------------------------------------------------
+        // head_behind_two_tails
+        // ---------------------------------------------------------------------
+
+        // A one-flit packet to tx3 and a one-flit head to tx2 go back to back
+        // on one VC of an input, and input 4 sends a one-flit packet on VC 0
+        // to tx2 in the same cycle as the first, so both tails are switch
+        // allocated in one cycle. The adaptive VCs of tx2 each have a credit
+        // held downstream, which leaves the head tx2 VC 0. In the cycle after
+        // the tails its request is chosen from owners that still hold input
+        // 4's packet, so it asks one cycle later than a head behind a tail
+        // alone and is on tx three cycles after the two tails.
+        task automatic test_head_behind_two_tails();
+            int inputs [2];
+
+            inputs = '{1, 6};
+            foreach (inputs[i]) begin
+                for (int v = 0; v < 3; v++) begin
+                    two_tails_case(inputs[i], v);
+                end
+            end
+        endtask
+
+        task automatic two_tails_case(int port, int vc);
+            banff_packet blocker;
+            banff_packet first;
+            banff_packet head;
+            banff_packet owner;
+            int          expected;
+
+            // VC 1 and VC 2 of tx2 each with a credit held downstream
+            credit_hold[2] = 3'b110;
+            for (int w = 1; w < 3; w++) begin
+                blocker = make_packet(5, 1, dest_for_output(2), 1);
+                blocker.expect_port = 2;
+                blocker.expect_vc   = w;
+                queue_packet(blocker);
+                wait_delivered(blocker, 40);
+                expect_delivered(blocker, $sformatf("flit that holds tx2 VC %0d", w));
+            end
+            wait_credits_back(2, 0, 40);
+
+            first = make_packet(port, vc, dest_for_output(3), 1);
+            head  = make_packet(port, vc, dest_for_output(2), 1);
+            owner = make_packet(4, 0, dest_for_output(2), 1);
+            first.expect_port = 3;
+            head.expect_port  = 2;
+            head.expect_vc    = 0;
+            owner.expect_port = 2;
+            owner.expect_vc   = 0;
+            queue_packet(first);
+            queue_packet(head);
+            queue_packet(owner);
+            wait_delivered(head, 80);
+            expect_delivered(first, "packet ahead of the head");
+            expect_delivered(owner, "packet that owns tx2 VC 0");
+            expect_delivered(head, "head behind the two tails");
+            if (owner.send_cycle != first.send_cycle || head.send_cycle != first.send_cycle + 1) begin
+                fail($sformatf("bench drove rx%0d in cycles %0d and %0d and rx4 in cycle %0d, planned %0d, %0d and %0d",
+                               port, first.send_cycle, head.send_cycle, owner.send_cycle, first.send_cycle,
+                               first.send_cycle + 1, first.send_cycle));
+            end
+            if (first.tail_cycle != owner.tail_cycle) begin
+                fail($sformatf("tails on tx3 in cycle %0d and tx2 in cycle %0d, planned in one cycle",
+                               first.tail_cycle, owner.tail_cycle));
+            end
+
+            expected = first.tail_cycle + 3;
+            $display("head_behind_two_tails: rx%0d VC %0d, tails on tx3 and tx2 in cycle %0d, head driven in cycle %0d on tx2 in cycle %0d (%0d after the tails)",
+                     port, vc, first.tail_cycle, head.send_cycle, head.out_cycle,
+                     head.out_cycle - first.tail_cycle);
+            if (head.out_cycle != expected) begin
+                fail($sformatf("head on rx%0d VC %0d behind a tail, waiting for tx2 VC 0 of another tail in the same cycle, on tx2 in cycle %0d, expected cycle %0d",
+                               port, vc, head.out_cycle, expected));
+            end
+
+            credit_hold[2] = 3'b000;
+            wait_idle(300);
+        endtask
+
+        // ---------------------------------------------------------------------
         // repairs
         // ---------------------------------------------------------------------
 
-        // reload_outstanding, remap_late, idle_local and head_behind_tail
-        // in one simulation. Each after the first starts behind a reset as
-        // long as the power-on one, with the partners' settings, the random
-        // state and the packet and access numbers of a run of its own, so
-        // it drives the same flits in the same cycles after the release.
+        // reload_outstanding, remap_late, idle_local, head_behind_tail and
+        // head_behind_two_tails in one simulation. Each after the first
+        // starts behind a reset as long as the power-on one, with the
+        // partners' settings, the random state and the packet and access
+        // numbers of a run of its own, so it drives the same flits in the
+        // same cycles after the release.
         task automatic test_repairs();
-            string names [4];
+            // A queue, because with a fixed array of five names the release
+            // of Verilator in use aborts on a double free after the first
+            // part
+            string names [$];
             int    errors_before;
 
-            names = '{"reload_outstanding", "remap_late", "idle_local", "head_behind_tail"};
+            names = '{"reload_outstanding", "remap_late", "idle_local", "head_behind_tail",
+                      "head_behind_two_tails"};
             foreach (names[i]) begin
                 if (i > 0) begin
                     reset_settings();
@@ -3662,27 +3747,28 @@ package banff_tb_pkg;
 
         task automatic run_test(string name);
             case (name)
-                "smoke":              test_smoke();
-                "latency":            test_latency();
-                "uniform":            test_uniform();
-                "power_virus":        test_power_virus();
-                "config":             test_config();
-                "remap":              test_remap();
-                "reset":              test_reset();
-                "routing":            test_routing();
-                "starvation":         test_starvation();
-                "enable":             test_enable();
-                "limit":              test_limit();
-                "limit_reset":        test_limit_reset();
-                "limit_refused":      test_limit_refused();
-                "limit_drain":        test_limit_drain();
-                "limit_local":        test_limit_local();
-                "limit_remap":        test_limit_remap();
-                "reload_outstanding": test_reload_outstanding();
-                "remap_late":         test_remap_late();
-                "idle_local":         test_idle_local();
-                "head_behind_tail":   test_head_behind_tail();
-                default:              fail($sformatf("unknown test %s", name));
+                "smoke":                 test_smoke();
+                "latency":               test_latency();
+                "uniform":               test_uniform();
+                "power_virus":           test_power_virus();
+                "config":                test_config();
+                "remap":                 test_remap();
+                "reset":                 test_reset();
+                "routing":               test_routing();
+                "starvation":            test_starvation();
+                "enable":                test_enable();
+                "limit":                 test_limit();
+                "limit_reset":           test_limit_reset();
+                "limit_refused":         test_limit_refused();
+                "limit_drain":           test_limit_drain();
+                "limit_local":           test_limit_local();
+                "limit_remap":           test_limit_remap();
+                "reload_outstanding":    test_reload_outstanding();
+                "remap_late":            test_remap_late();
+                "idle_local":            test_idle_local();
+                "head_behind_tail":      test_head_behind_tail();
+                "head_behind_two_tails": test_head_behind_two_tails();
+                default:                 fail($sformatf("unknown test %s", name));
             endcase
             finish_checks();
         endtask
