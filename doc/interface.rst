@@ -158,11 +158,7 @@ second rule lets packets already in the router drain out of links that are
 being remapped (section 6).
 
 Each head makes one request in each cycle, chosen by the first row of the
-following table that matches. A request in cycle g is chosen from the owners
-and credit counters of cycle g-1, in which a credit driven on
-``tx{p}_credit`` in cycle x counts from cycle x+2. VC allocation grants it
-only if its VC is allocatable in cycle g. An output VC is owned from the
-cycle after its grant through the cycle of its tail's switch allocation.
+following table that matches.
 
 =============================== ================================================
 Head                            Request
@@ -179,14 +175,22 @@ on VC 1 or VC 2, with no such   VC 0 of the e-cube port
 port
 =============================== ================================================
 
+A request in cycle g is chosen from the owners and credit counters of
+cycle g-1, in which a credit driven on ``tx{p}_credit`` in cycle x counts
+from cycle x+2. VC allocation grants it only if its VC is allocatable in
+cycle g. An output VC is owned from the cycle after its grant through the
+cycle of its tail's switch allocation.
+
 A packet that once takes VC 0 stays on VC 0 in every later router, because
 it arrives there on VC 0. A head requests nothing while its chosen output is
 not open or its chosen VC is not allocatable, and chooses again in the next
 cycle. A head behind the tail of a packet on the same input VC counts VC 0
 of the output that this tail leaves as allocatable, both for the e-cube port
 and at output 7 when no other VC there is allocatable. It can therefore be
-granted that VC in the cycle after the tail's switch allocation. The second open rule does not apply to output 7. While PORT_ENABLE[7]
-is 0 no head is granted output 7, and only configuration responses use it.
+granted that VC in the cycle after the tail's switch allocation.
+
+The second open rule does not apply to output 7. While PORT_ENABLE[7] is 0
+no head is granted output 7, and only configuration responses use it.
 
 4.3 Allocation
 --------------

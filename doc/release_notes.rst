@@ -9,11 +9,38 @@ banff-rtr release notes
 1. Release 1.4 (under way)
 ==========================
 
-Release 1.4 is the next base after release 1.3. It changes no function
-beyond release 1.3's, and it is not released yet: three clean-clone runs of
-``make signoff`` were stopped on faults (R031), two of them mended and the
-clock figures' port register offset still open (R032), and the figures below are the working tree's, from candidates 1.4a to 1.4d (R029,
-R030, R032).
+Release 1.4 is the next base after release 1.3, and it is not released
+yet. Beyond release 1.3's function it repairs four defects of the strip
+that were found by driving the top at its pins (R033), and its hand-off
+SDCs are now read as delivered. The figures below are the working tree's.
+
+The four repairs are listed in the following table. Each has a run of the
+top testbench that fails on the RTL of commit e1569b9 (``make
+repair-tests-on-1.4``).
+
+=============================== ==============================================
+Defect                          Behaviour in release 1.4
+=============================== ==============================================
+a reload with a credit still    the counters move by the new limit less the
+out overran the downstream      loaded one, so flits still out stay counted
+buffer, or wrapped a counter    (interface, sections 3.1 and 5.2)
+at a limit of 15
+a late packet could cross a     PORT_IDLE of a link port counts since the
+link under remap after both     previous access, and the procedure confirms
+ends had read it idle           at every end that the links are quiet
+                                (interface, sections 5.2 and 6)
+the step 2 poll of port 7 never PORT_IDLE[7] waits for packet credits alone
+ended with a slow fabric        (interface, section 5.2)
+a head behind a tail that left  that head counts the VC 0 its tail leaves as
+VC 0 of its output went a cycle free, and leaves two cycles after the tail
+late                            (interface, sections 4.2 and 4.4)
+=============================== ==============================================
+
+``make handoff`` writes each level's SDCs with the clock's reference register
+of the layout that ships with them, where it used to copy SDCs that source
+the sign-off installation's helper, and its check now fails on a missing
+sourced file, an unknown command or a port delay without a clock (``make
+handoff-sdc-fault``).
 
 The credit-limit refusal moves into the RTL. Release 1.3's change could not
 be made in metal only: three attempts on spare gates alone missed setup at
