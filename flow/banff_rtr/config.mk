@@ -68,6 +68,9 @@ export SPARE_CLUSTER_UNITS = u_ctrl.u_config u_ctrl.u_vc_alloc u_ctrl.u_sw_alloc
 # The groups cover the units' box widened by this much (um) on each side,
 # for the cells that the tree and the repairs add after placement
 export SPARE_CLUSTER_MARGIN = 2.0
+# The east edge moved 4.2 um from placement to the routed top of the strip
+# repairs' RTL (runs/R034), so that side gets more
+export SPARE_CLUSTER_MARGIN_EAST = 5.0
 export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75t_L \
                              and3   AND3x2_ASAP7_75t_L     or3    OR3x2_ASAP7_75t_L \
                              and4   AND4x2_ASAP7_75t_L     or4    OR4x2_ASAP7_75t_L \
@@ -83,7 +86,7 @@ export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75
 
 # Every spare group's area over the top's cell area at placement, in %,
 # from the group contents and counts of the placed top
-export SPARE_SHARE = 2.924
+export SPARE_SHARE = 2.894
 
 # ============================================================================
 # Clock tree

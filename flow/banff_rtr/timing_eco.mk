@@ -24,8 +24,12 @@ TIMING_ECO_TARGETS ?= input 2.5 10.5 tile 6.0 10.5 strip 2.5 10.5 output 15.6 25
 TIMING_ECO_END_GAPS  ?= flow/banff_rtr/end_gaps.txt
 TIMING_ECO_FLAT_FLOOR ?= 2.5
 # Modes of the passes in turn. The loop ends once both modes have a pass
-# with nothing to mend.
-TIMING_ECO_MODES   ?= func shift func shift func shift
+# with nothing to mend. Where the passes run out first, the last DEF still
+# goes to the judge, whose slack the flow's slack check holds to 0, and
+# short_ends.txt says so: the hold mends of shift mode at the tile pins can
+# cost func mode's setup there, and each mode's pass undoes part of the
+# other's (runs/R034).
+TIMING_ECO_MODES   ?= func shift func shift func shift func shift
 
 # Setup ends on logic paths get the repair's sizing and buffering (1), or
 # are only reported (0). The repair takes over 20 minutes a pass here, so
@@ -99,7 +103,9 @@ $(TIMING_ECO_STAMP): $(RTR_RESULTS)/6_1_fill.odb $(TIMING_ECO_SCRIPTS) \
 	        --nets $$dir/eco_nets.txt --cells $$dir/eco_cells.txt --out $$dir/6_final.def \
 	        --report $$dir/splice.rpt --keep 'clk*' --keep 'clock*' > $$dir/logs/splice.log; \
 	    cp $$dir/6_final.def $(@D)/current.def; \
-	done; test $$clean -ge 2 || { echo "timing-eco-top: short ends remain after $$pass passes" >&2; exit 1; }
+	done; rm -f $(@D)/short_ends.txt; test $$clean -ge 2 || { \
+	    echo "timing-eco-top: short ends remain after $$pass passes, the judge's slack decides" \
+	        | tee $(@D)/short_ends.txt >&2; }
 	mkdir -p $(@D)/judge/logs
 	$(call timing_eco_extract,$(@D)/current.def,$(@D)/judge/extracted.spef) \
 	    > $(@D)/judge/logs/extract.log 2>&1 || { tail -20 $(@D)/judge/logs/extract.log; exit 1; }

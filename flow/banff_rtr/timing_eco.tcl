@@ -438,6 +438,47 @@ if {$setup_short > 0 && $::env(ECO_REPAIR_SETUP)} {
           on estimated wires"
     set unmended $still
 }
+# Setup ends still short on logic paths get the LVT cell of the same
+# footprint for every RVT gate on their worst path. The pins stay where they
+# are, so no wire changes. Registers keep their cell, since the LVT scan
+# register could not be legalized under the straps where the RVT one stood.
+# Hold through the swapped gates is judged again in the next pass.
+set vt_swapped 0
+foreach name $unmended {
+    set pin [get_pins $name]
+    if {[pin_score $pin] >= 0} {
+        continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -to $pin \
+                          -endpoint_path_count 1 -group_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cell] != 1 || [string match spare_* [get_full_name $cell]]
+                || [string match clock* [get_full_name $cell]]} {
+                continue
+            }
+            set master [master_of $cell]
+            if {[regexp {^(S?DF|ICG|DHL|DLL)} $master]} {
+                continue
+            }
+            if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]
+                && [[ord::get_db] findMaster $faster] ne "NULL"} {
+                replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+                incr vt_swapped
+            }
+        }
+    }
+}
+if {$vt_swapped > 0} {
+    set still {}
+    foreach name $unmended {
+        if {[pin_score [get_pins $name]] < 0} {
+            lappend still $name
+        }
+    }
+    puts "timing_eco: pass $pass, $vt_swapped cells to LVT on setup paths, [llength $still] ends left short"
+    set unmended $still
+}
 class_table "after, new wires unextracted"
 
 # ============================================================================

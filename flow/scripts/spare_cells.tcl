@@ -320,8 +320,9 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
     # to the logic after this placement stretch its box: on the layout of
     # runs/R029 its east edge moved 1.7 um from here to the routed top.
     set spare_cluster_margin [expr {[info exists ::env(SPARE_CLUSTER_MARGIN)] ? $::env(SPARE_CLUSTER_MARGIN) : 0.0}]
+    set spare_cluster_east [expr {[info exists ::env(SPARE_CLUSTER_MARGIN_EAST)] ? $::env(SPARE_CLUSTER_MARGIN_EAST) : $spare_cluster_margin}]
     set west  [expr {max($strip_west, [lindex $xs $low] - $spare_cluster_margin)}]
-    set east  [expr {min($strip_east, [lindex $xs $high] + $spare_cluster_margin)}]
+    set east  [expr {min($strip_east, [lindex $xs $high] + $spare_cluster_east)}]
     set south [expr {max($strip_south, [lindex $ys $low] - $spare_cluster_margin)}]
     set north [expr {min($strip_north, [lindex $ys $high] + $spare_cluster_margin)}]
 
