@@ -62,17 +62,17 @@ so the tile's mutant figure is 30 of 30 by its own bench, and the extra
 bench is gone.
 
 The top's spare mix is revised. Strip and band groups keep release 1.2's
-kinds, and each band group gains a BUFx6f. A cluster of 21 groups, each
+kinds, and each band group gains a BUFx6f. A cluster of 23 groups, each
 with 22 kinds at x2 or their inverting forms and a BUFx4f, stands over the
 configuration and allocation logic, found from the placed netlist. Each
 group's cells stand fixed on row sites, and the groups cover the logic's
-box widened by 2 um, so that every kind lies within 10 um of every site of
-that logic on the routed top (8.42 to 9.42 um). The share is 2.924% of the
-top's cell area at placement (199.91 um2). A trial that rebuilds the
-refusal and byte 2's correction from these spares alone routes clean,
-keeps every cell in place and is equivalent to the RTL, but misses setup
-at SS (-160.4 ps on candidate 1.4d, R031) and the slew limit at one
-group's AND5; it is the ECO stage's test in CI.
+box widened by 5 um east and 2 um on the other sides, so that every kind
+lies within 10 um of every site of that logic on the routed top. The share
+is 2.894% of the top's cell area at placement (205.48 um2). A trial that
+rebuilds the refusal and byte 2's correction from these spares alone
+routes clean on the layout of commit e1569b9, keeps every cell in place
+and is equivalent to the RTL, but misses setup at SS (-160.4 ps, R031) and
+the slew limit at one group's AND5. It runs at that commit.
 
 The top's last timing repair is a scripted ECO on the routed database
 (``make timing-eco-top``). It extracts and times as sign-off does, mends
@@ -83,21 +83,22 @@ of end, with the flat run's gap added, and end by end where the flat run
 reads an end lower than its class (four credit_ready_q registers of ports
 0 and 5, R030). The flat run counts from the strip registers' mean arrival,
 as the interface defines the reference, and times on sign-off's extraction
-(R027).
+(R027). An end whose worst path the chain cells and sizing leave short
+gets the LVT cell of the same footprint for each RVT gate on that path.
+The stage runs up to eight passes, func and shift mode in turn (R034).
 
-On candidate 1.4d (R030, the working tree's build of commit a3243dc's
-flow) the top meets setup +11.4 ps at SS and hold +3.0 ps at FF in
-sign-off's slack, both modes, with every flat class at +2.3 ps or more;
-parasitics, power (187.44 mW), IR, electrical, the floorplan check and the
-ECO stage's CI test pass. The tile gives SIGNOFF PASS with ``--release``
-(28 passed, R032).
+On the top laid out again on the repaired strip (R034, the flow of commit
+f462021), sign-off passes 22 checks. It misses setup at SS by 22.9 ps on
+six tile-pin ends, where the timing ECO's passes of the two modes undo each
+other's mends, and its hold is +2.5 ps at FF. Power is 184.84 mW, IR drop
+1.47% VDD and 1.67% VSS at the top and at most 1.910% at a tile, and the
+clock figures pass on sign-off's extraction (insertion 603.0 ps, skew
+115.4 ps, port register offset 29.7 ps at FF). The tile gives SIGNOFF PASS
+with ``--release`` (28 passed, R034).
 
-Open for the release: the port register offset at FF, 30.2 ps against 30
-on sign-off's extraction, which a later strip mends only at the cost of
-the tile pins' timing window (R032); the spare-mix trial's setup and slew
-at SS; the four audit checks, which time out at the top; and a
-clean-clone ``make signoff`` that ends, which R031's three attempts did
-not.
+Open for the release: the top's setup at SS; DRC and the four audit
+checks, which were not run on this layout (the audits time out at the
+top); and a clean-clone ``make signoff`` that ends.
 
 2. Release 1.3
 ==============

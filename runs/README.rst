@@ -58,6 +58,8 @@ R031  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,0
 R031  banff_rtr  5       release (stopped) n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R032  banff_rtr  5       clock (sign-off)  n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R033  banff_rtr  2 to 5  bench (RTL)       n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R034  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R034  banff_rtr  5       sign-off (--only) -22.9  -129  +2.5  n/a      n/a   7,758     64,512
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -83,6 +85,9 @@ that were stopped on faults, with no top verdict. R032 compares the clock
 figures of candidate 1.4d with the strip made 10 ps later, on sign-off's
 extraction, and gives no slack of its own. R033 gives the top testbench's
 figures at DEPTH 5, 4 and 2 before and after the four strip repairs.
+R034's top row is sign-off's with ``--only``, without DRC, mutants and the
+four audit checks, on the working tree's layout of commit f462021; its
+tile row is the tile's ``--release`` run in the same tree.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -129,3 +134,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R031_release_1_4_attempts
    R032_strip_lag
    R033_strip_repairs_rtl
+   R034_strip_repairs_layout
