@@ -113,6 +113,20 @@ at FF is 30.4 ps. The floorplan check passes every item (cluster kinds
 within 8.32 um, share 2.894%), equivalence of the final netlist to the RTL
 is proven, and the scan shift simulation of the top passes.
 
+``make handoff`` on this layout passed every item of its check (26 files).
+The delivered SDCs read:
+
+.. code-block:: text
+
+   handoff_check: banff_rtr PASS SDC func: matched 119 port, pin and clock
+   patterns, clocks clk, 14 port delay commands on clk from
+   u_ctrl.g_input[6].u_input.entry_endpoint_q[1][4][0]$_DFFE_PP_/CLK
+   handoff_check: banff_rtr PASS SDC shift: matched 117 port, pin and clock
+   patterns, clocks scan_clk, 14 port delay commands on scan_clk
+
+``make handoff-sdc-fault`` failed the check on each of its three bad copies,
+as it must.
+
 3. Not run or not met
 =====================
 
