@@ -221,7 +221,7 @@ include model/model.mk
 SIGNOFF_CORES  ?= 6
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS_LATE := clock-figures tile-ir flat-timing
-OWN_CHECKS      := check-floorplan equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
+OWN_CHECKS      := check-floorplan floorplan-fault equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
                    xprop throughput views-top handoff handoff-sdc-fault tile-virus-check \
                    tile-power limit-tests-on-1.2 repair-tests-on-1.4 tile-scan-gate \
                    $(OWN_CHECKS_LATE)

@@ -30,6 +30,9 @@ TRACK_SPAN = 0.144
 BAND = 5.0
 CHANNEL = 6.0
 STRIP_UTILIZATION = 0.60
+# Highest starting utilization of the strip at its frozen width: that of a
+# tile (specification, section 12)
+STRIP_START_LIMIT = 0.68
 EDGE_PIN_PITCH = 3 * M5_PITCH
 
 BUMP_PITCH = 50.0
@@ -180,8 +183,10 @@ def strip_pins():
 CORNER_PINS = ["clk", "scan_clk", "test_mode", "scan_en", "rst_n"]
 
 # The outline was frozen with the RTL. The strip keeps the width that it had
-# then, so that the die, the bumps and the pins stay where integration has
-# them, and a later synthesis of the strip only has to fit in it.
+# then, sized for 60%, so that the die, the bumps and the pins stay where
+# integration has them. A later synthesis of the strip only has to fit in it:
+# its pins on the edges, and its cells, scan flops counted, at a starting
+# utilization of at most STRIP_START_LIMIT.
 STRIP_AT_FREEZE = 80.946
 
 
@@ -196,10 +201,14 @@ def outline(tile, area):
     north, south = strip_pins()
     by_area = area / (STRIP_UTILIZATION * tile_h)
     by_pins = EDGE_PIN_PITCH * max(len(north), len(south))
-    strip = up(max(by_area, by_pins), SITE)
-    if strip > STRIP_AT_FREEZE:
-        sys.exit(f"floorplan: the strip needs {strip:.3f} um, more than the "
+    start = area / (STRIP_AT_FREEZE * tile_h)
+    if by_pins > STRIP_AT_FREEZE:
+        sys.exit(f"floorplan: the strip's pins need {by_pins:.3f} um, more than the "
                  f"{STRIP_AT_FREEZE:.3f} um of the outline frozen at RTL freeze")
+    if start > STRIP_START_LIMIT:
+        sys.exit(f"floorplan: the strip's cells fill {100 * start:.1f}% of the "
+                 f"{STRIP_AT_FREEZE:.3f} um frozen at RTL freeze, more than "
+                 f"{100 * STRIP_START_LIMIT:.0f}%")
     strip = STRIP_AT_FREEZE
 
     # Each tile moves east by less than 0.144 um to put its pins on the
@@ -223,6 +232,7 @@ def outline(tile, area):
         "channel": channel,
         "strip": strip,
         "strip_by_area": by_area,
+        "strip_start": start,
         "strip_by_pins": by_pins,
         "width": round(up(x, SITE), 3),
         "height": round(up(max(c[3] for c in columns if c[3] is not None) + tile_h + band, ROW), 3),
@@ -481,8 +491,9 @@ def main():
     bound = "the outline at RTL freeze"
     print(f"tile        {tile['width']:8.3f} x {tile['height']:8.3f} um")
     print(f"strip area  {synthesized:8.1f} um2, {area:.1f} with scan flops")
-    print(f"strip       {plan['strip']:8.3f} um  (by area {plan['strip_by_area']:.1f}, "
-          f"by pins {plan['strip_by_pins']:.1f}; {bound} binds)")
+    print(f"strip       {plan['strip']:8.3f} um  (by area at {100 * STRIP_UTILIZATION:.0f}% "
+          f"{plan['strip_by_area']:.1f}, by pins {plan['strip_by_pins']:.1f}; {bound} binds, "
+          f"starting utilization {100 * plan['strip_start']:.1f}%)")
     print(f"channels    {plan['channel']:8.3f} um")
     print(f"bands       {plan['band'] - ROW:8.3f} um of rows")
     print(f"die         {width:8.3f} x {height:8.3f} um, aspect {width / height:.2f}")

@@ -26,7 +26,7 @@ RTR_LOGS      := $(RTR_FLOW_DIR)/logs/asap7/banff_rtr/base
 RTR_RTL := $(sort $(wildcard rtl/*.sv))
 RTR_SDC ?= constraints/banff_rtr.func.sdc
 
-.PHONY: abstract-tile synth-top floorplan-top place-top groute-top cts-top clock-report-top \
+.PHONY: abstract-tile synth-top floorplan-top floorplan-fault place-top groute-top cts-top clock-report-top \
         route-top report-top views-top picture-top check-floorplan
 
 # ============================================================================
@@ -161,8 +161,26 @@ $(RTR_PLAN_DIR)/floorplan.mk: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banf
 	@mkdir -p $(@D)/next
 	$(PYTHON) flow/banff_rtr/floorplan.py --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
 	    --synth-cells $(RTR_SYNTH_DIR)/banff_rtr.cells.rpt $(addprefix --lef ,$(CELL_LEFS)) \
-	    --out $(@D)/next | tee $(@D)/next/outline.txt
+	    --out $(@D)/next > $(@D)/next/outline.txt
+	cat $(@D)/next/outline.txt
 	$(call keep_changed,$(@D)/next,$(@D))
+
+# The outline's fit check, seen to fail on a strip with a tenth more cells
+# than the synthesized one: each count and area of the cell report is
+# multiplied by 1.1.
+RTR_PLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault
+
+floorplan-fault: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banff_tile.lef
+	rm -rf $(RTR_PLAN_FAULT_DIR)
+	mkdir -p $(RTR_PLAN_FAULT_DIR)
+	awk 'NF == 3 && $$3 ~ /_ASAP7_75t_(R|L|SL)$$/ { printf "%d %.4f %s\n", $$1 * 1.1 + 0.5, $$2 * 1.1, $$3; next } \
+	     { print }' $(RTR_SYNTH_DIR)/banff_rtr.cells.rpt > $(RTR_PLAN_FAULT_DIR)/cells.rpt
+	! $(PYTHON) flow/banff_rtr/floorplan.py --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
+	    --synth-cells $(RTR_PLAN_FAULT_DIR)/cells.rpt $(addprefix --lef ,$(CELL_LEFS)) \
+	    --out $(RTR_PLAN_FAULT_DIR)/plan > $(RTR_PLAN_FAULT_DIR)/outline.txt 2> $(RTR_PLAN_FAULT_DIR)/error.txt
+	cat $(RTR_PLAN_FAULT_DIR)/error.txt
+	grep -q "more than 68%" $(RTR_PLAN_FAULT_DIR)/error.txt
+	@echo "$@: the fit check failed on the larger strip"
 
 # The flow starts from the synthesized netlist. A new netlist or outline,
 # or a change to the layout's settings or to a script that the flow sources
