@@ -198,7 +198,7 @@ ci-early: $(if $(CI_FLOW_DONE),,ci-flow)
 # layout of commit e1569b9, whose DEF checksum it checks, so it runs at that
 # commit and not on this layout.
 ci-checks: $(if $(CI_FLOW_DONE),,ci-flow)
-	$(MAKE) -j 1 check-floorplan equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
+	$(MAKE) -j 1 check-floorplan floorplan-fault equiv-tile equiv-top scan-sim-tile scan-sim-top xprop flat-timing
 include model/model.mk
 
 # ============================================================================
