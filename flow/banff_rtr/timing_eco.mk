@@ -28,8 +28,11 @@ TIMING_ECO_FLAT_FLOOR ?= 2.5
 # goes to the judge, whose slack the flow's slack check holds to 0, and
 # short_ends.txt says so: the hold mends of shift mode at the tile pins can
 # cost func mode's setup there, and each mode's pass undoes part of the
-# other's (runs/R034).
-TIMING_ECO_MODES   ?= func shift func shift func shift func shift
+# other's (runs/R034). The passes therefore end on func mode, whose setup
+# mends at the tile pins keep shift mode's hold there above its target:
+# after R034's seventh pass, a func pass, setup at SS read +8.3 ps, func
+# hold +2.5 ps and shift hold +2.6 ps.
+TIMING_ECO_MODES   ?= func shift func shift func shift func
 
 # Setup ends on logic paths get the repair's sizing and buffering (1), or
 # are only reported (0). The repair takes over 20 minutes a pass here, so
