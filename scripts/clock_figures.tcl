@@ -163,6 +163,24 @@ if {[dict size $port_pins] == 0} {
     error "clock_figures: no register on a port path"
 }
 
+# The same offsets from the mean over the strip's registers alone, which is
+# the mean of the integration notes (section 2) and the only one that the
+# sign-off command sees, since it times the tiles through their Liberty
+# views. They are printed, not judged.
+set strip_mean [mean $middle(strip)]
+foreach group {strip tile} {
+    set strip_offset($group) 0.0
+    set strip_offset_pin($group) ""
+}
+dict for {name -} $port_pins {
+    set group [expr {[group_of $name] eq "strip" ? "strip" : "tile"}]
+    set offset [expr {abs([dict get $mid $name] - $strip_mean)}]
+    if {$offset > $strip_offset($group)} {
+        set strip_offset($group) $offset
+        set strip_offset_pin($group) $name
+    }
+}
+
 # ============================================================================
 # Report
 # ============================================================================
@@ -219,6 +237,10 @@ puts $out [format "%-22s %9d" "port registers" [dict size $port_pins]]
 puts $out [format "%-22s %9d" "  from inputs" [dict size $input_pins]]
 puts $out [format "%-22s %9d" "  to outputs" [dict size $output_pins]]
 puts $out [format "%-22s %9.1f  %s" "port offset" $worst_offset $worst_offset_pin]
+foreach group {strip tile} {
+    puts $out [format "%-22s %9.1f  %s" "strip-mean offset, $group" $strip_offset($group) \
+        $strip_offset_pin($group)]
+}
 puts $out [format "%-22s %9.1f  %s" "clock pin slew" $worst_slew $worst_slew_pin]
 puts $out [format "%-22s %9.1f" "session time (s)" [expr {([clock milliseconds] - $started) / 1000.0}]]
 puts $out "end"
