@@ -113,10 +113,13 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 workload = "test=power_virus"
 
-# Each tile's power is the higher of the tile's power under its own power
-# virus (sign-off's power check of the tile, 19.483 mW) and under the
+# Each tile's power is at least the higher of the tile's power under its
+# own power virus (sign-off's power check of the tile) and under the
 # activity of u_tile0 in this level's power virus, on the tile's netlist
-# with sign-off's parasitics (make tile-power, 19.492 mW), rounded up.
+# with sign-off's parasitics (make tile-power), rounded up. 19.50 mW was set
+# from 19.483 and 19.492 mW before the strip repairs; on the repaired strip
+# the two read 18.706 and 18.715 mW (runs/R035), and the value stays, so
+# that the top's power and IR drop remain an upper estimate.
 macro_mw.banff_tile = 19.50
 
 [[rebuilt]]
