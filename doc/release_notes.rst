@@ -85,20 +85,32 @@ reads an end lower than its class (four credit_ready_q registers of ports
 as the interface defines the reference, and times on sign-off's extraction
 (R027). An end whose worst path the chain cells and sizing leave short
 gets the LVT cell of the same footprint for each RVT gate on that path.
-The stage runs up to eight passes, func and shift mode in turn (R034).
+The stage runs seven passes, func and shift mode in turn, ending on func
+mode, whose setup mends a last shift pass had undone (R034, R035).
 
-On the top laid out again on the repaired strip (R034, the flow of commit
-f462021), sign-off passes 22 checks. It misses setup at SS by 22.9 ps on
-six tile-pin ends, where the timing ECO's passes of the two modes undo each
-other's mends, and its hold is +2.5 ps at FF. Power is 184.84 mW, IR drop
-1.47% VDD and 1.67% VSS at the top and at most 1.910% at a tile, and the
-clock figures pass on sign-off's extraction (insertion 603.0 ps, skew
-115.4 ps, port register offset 29.7 ps at FF). The tile gives SIGNOFF PASS
-with ``--release`` (28 passed, R034).
+The outline stays as frozen; the repaired strip fills 62.5% of its frozen
+width, where the floorplan now allows a tile's 68% (specification, section
+12). The tile's bench replays the power virus of the repaired top at the
+tile's pins, under which the tile draws 18.706 mW (was 19.483); the top
+keeps 19.50 mW a tile.
 
-Open for the release: the top's setup at SS; DRC and the four audit
-checks, which were not run on this layout (the audits time out at the
-top); and a clean-clone ``make signoff`` that ends.
+A clean clone laid out both levels with ``make signoff`` (R035). The top's
+sign-off gives SIGNOFF OPEN, open only on the four audit checks, which
+time out at this size: setup +8.3 ps at SS, hold +2.5 ps at FF, DRC and
+LVS clean, power 184.84 mW, IR drop 1.47% VDD and 1.67% VSS at the top and
+at most 1.910% at a tile, and the clock figures pass on sign-off's
+extraction (insertion 603.0 ps, skew 115.4 ps, port register offset 29.7
+ps at FF). The tile gives SIGNOFF PASS with ``--release`` (28 passed,
+R035).
+
+Open for the release: the four audit checks of the top, so the top's
+``--release`` run is not made; and a whole clean-clone ``make signoff`` at
+the final commit, since R035's stopped its own checks on the tile's stale
+power-virus trace.
+
+What integration must redo for 1.4: the top's netlist, SPEF, GDS, views
+and SDCs are new (``make handoff``); the tile's are release 1.2's; pins,
+pin order, outline and port budgets do not change.
 
 2. Release 1.3
 ==============

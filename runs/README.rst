@@ -60,6 +60,8 @@ R032  banff_rtr  5       clock (sign-off)  n/a    n/a   n/a   n/a      n/a   n/a
 R033  banff_rtr  2 to 5  bench (RTL)       n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R034  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R034  banff_rtr  5       sign-off (--only) -22.9  -129  +2.5  n/a      n/a   7,758     64,512
+R035  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R035  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,757     64,512
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -88,6 +90,9 @@ figures at DEPTH 5, 4 and 2 before and after the four strip repairs.
 R034's top row is sign-off's with ``--only``, without DRC, mutants and the
 four audit checks, on the working tree's layout of commit f462021; its
 tile row is the tile's ``--release`` run in the same tree.
+R035's top row is sign-off's in the clean clone's ``make signoff`` (open
+only on the four audit checks); its tile row is the tile's ``--release``
+run in the working tree with the power-virus trace recorded again.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -135,3 +140,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R032_strip_lag
    R033_strip_repairs_rtl
    R034_strip_repairs_layout
+   R035_setup_closed
