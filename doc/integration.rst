@@ -105,43 +105,49 @@ registers. ``make clock-figures`` gives the figures under the router's
 extraction and under sign-off's, and the limits are judged on sign-off's.
 It also gives the difference between the two extractions at each tile
 clock pin, which is expected within 1 ps. The figures and their limits are
-listed in the following table, at SS unless a corner is named (R023).
+listed in the following table, at SS unless a corner is named (release
+1.4's layout, R035).
 
 ======================================  ========  =========  ============
 Figure                                  Router    Sign-off   Limit (ps)
 ======================================  ========  =========  ============
-insertion delay                         593.2     604.6      650
-skew across all registers               108.0     110.8      120
-skew between tile clock pins            2.3       3.5        10, budget
-derate on the top's insertion           41.9      43.2       40, budget
-port registers, offset from the mean    18.2      24.1       30
-clock-pin slew at TT                    50.9      50.0       60
-tile clock pins, sign-off less router   n/a       +10.0 to   1, expected
-                                                  +14.7
+insertion delay                         605.8     603.0      650
+skew across all registers               118.2     115.4      120
+skew between tile clock pins            2.1       2.1        10, budget
+derate on the top's insertion           43.3      43.3       40, budget
+port registers, offset from the mean    19.8      18.0       30
+port registers, offset at FF            30.4      29.7       30
+clock-pin slew at TT                    48.9      48.9       60
+tile clock pins, sign-off less router   n/a       -0.03 to   1, expected
+                                                  -0.02
 ======================================  ========  =========  ============
 
-The two extractions read the trunk's resistance alike, but sign-off's puts
-the tile clock pins 10 to 15 ps later than the router's, and the strip's
-registers 3 to 5 ps later. The strip's clock is set 4 ps later after
-routing, and the ends at the tiles' pins are mended to 12 ps of hold on the
-router's extraction, so that the rx paths into the tiles hold under
-sign-off's reading (the top's hold +0.5 ps at FF, setup +14.0 ps at SS,
-R023).
+The offsets in this table are taken from the mean over every register,
+the tiles' included. Against the mean that this section defines below,
+over the top's own registers, the tiles' port registers stand up to 31.2
+ps away at FF on sign-off's extraction, and the strip's within 14.6 ps
+(R035). Since release 1.4 the top's SPEF that the flow writes is the
+timing ECO's extraction, made as sign-off makes it, so the two columns
+agree at the tile clock pins within 0.03 ps and differ only inside the
+tiles, whose SPEF is the router's. The router's own extraction of the
+trunk put the tile clock pins 10 to 15 ps earlier than sign-off's on
+release 1.2's layout (R023).
 
 The default-width trunk changes the insertion delay and the arrival at
 every register against release 1.0, whose wide trunk gave a mean arrival at
 the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
 sign-off's at SS (R017). The mean arrival at the strip's registers of
-release 1.2 is listed in the following table (R023), and the clock balance
-of the link controllers must be taken from it (release 1.1 gave 541.9,
-406.4 and 329.3 ps in sign-off's extraction).
+release 1.4's layout is listed in the following table (R035), and the
+clock balance of the link controllers must be taken from it (release 1.2
+gave 539.0, 403.9 and 327.4 ps in sign-off's extraction, R023; release
+1.1 541.9, 406.4 and 329.3 ps).
 
 ======  ========  =========
 Corner  Router    Sign-off
 ======  ========  =========
-SS      535.4     539.0
-TT      399.6     403.9
-FF      323.0     327.4
+SS      534.1     534.1
+TT      399.2     399.2
+FF      323.3     323.3
 ======  ========  =========
 
 The link controllers and the local fabric must balance their clocks to the
