@@ -173,7 +173,14 @@ not changed.
 The audits in a run of their own (``--only
 sdc,constrained,exceptions,clocks``, working tree, 23:36) had searched
 1,484 port bits in func mode after 53 minutes, about 2.1 s a search, when
-it was stopped for a run with a longer time-out (section 5).
+it was stopped for a run with a longer time-out. That run (00:36 to 02:54)
+read a copy of the top's configuration with patience 6, a 6-hour
+time-out, which was not committed. The audit searches from each port bit
+in two passes. The func session's first pass had reached 4,149 of 8,697
+port bits after 127 minutes (about 1.8 s each); the shift session ended
+its first pass of 8,693 after about two hours (0.9 s) and began its second
+at 180 port bits in 300 s (1.7 s). Func mode would take about nine hours
+and shift about six, beyond even that time-out, and the run was stopped.
 
 5. Not run or not met
 =====================
