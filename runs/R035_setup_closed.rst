@@ -123,7 +123,8 @@ again) gave SIGNOFF PASS, 27 passed, lock not applicable outside the
 folder that holds the locked limits. In the working tree after the new
 trace, ``--record`` and then ``--release`` gave SIGNOFF PASS, 28 passed
 (setup +16.8 ps, hold +2.1 ps, 18.706 mW, IR 0.260% VDD and 0.228% VSS).
-In the clone at commit 75bee76, ``make tile-virus-check`` passes.
+In the clone at commit 75bee76, ``make tile-virus-check`` passes, and the
+tile's ``--release`` sign-off gives SIGNOFF PASS, 27 passed (18.706 mW).
 
 The project's own checks in the clone passed but for
 ``tile-virus-check`` (section 3): floorplan check and its fault case,
