@@ -689,12 +689,13 @@ strip centre to the farthest tile edge       317 um
 A pin pitch of 0.121 um is about three M3 tracks. Every flit pin is on M3,
 so the pins of a mirrored tile fall on the top's M3 tracks as well.
 
-The outline stays as frozen, and the strip keeps its width of 80.946 um
-that the synthesis at RTL freeze needed at 60% (run R016). A later synthesis of the strip only has to fit in it: its cells, with the flops
-counted at the size of their scan twins, may fill at most 68% of the strip,
-the starting utilization of a tile, and flow/banff_rtr/floorplan.py stops the
-flow above that (``make floorplan-fault`` shows it stopping on a strip with a
-tenth more cells). The strip with the repairs of run R033 has 5,009 um2 of
+The outline stays as frozen, and the strip keeps its width of 80.946 um that
+the synthesis at RTL freeze needed at 60% (run R016). A later synthesis of
+the strip only has to fit in it: its cells, with the flops counted at the
+size of their scan twins, may fill at most 68% of the strip, the starting
+utilization of a tile, and flow/banff_rtr/floorplan.py stops the flow above
+that (``make floorplan-fault`` shows it stopping on a strip with a tenth
+more cells). The strip with the repairs of run R033 has 5,009 um2 of
 synthesized cells, 5,488 um2 with scan flops, and fills 62.5% of the strip;
 at 60% it would need 84.3 um.
 
