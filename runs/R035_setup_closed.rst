@@ -183,6 +183,10 @@ its first pass of 8,693 after about two hours (0.9 s) and began its second
 at 180 port bits in 300 s (1.7 s). Func mode would take about nine hours
 and shift about six, beyond even that time-out, and the run was stopped.
 
+The CI entry point, ``.ci/run`` with an empty HOME in a fresh clone of
+commit 155aa1e, ran from 02:56 to 03:58 UTC and ended with status 0; its
+top DEF has the same checksum, and its flow and flat slack read as above.
+
 5. Not run or not met
 =====================
 
