@@ -436,13 +436,16 @@ flop, so D7 has had no run.
        bench already uses.
      - serious
      - The remap procedure writes CREDIT_LIMIT after its wait for
-       PORT_IDLE, beside the DIM_MAP write. The interface states that a
-       write while the port is disabled but not yet drained keeps PORT_IDLE
-       at 0 until the enable bit is set.
+       PORT_IDLE, beside the DIM_MAP write. Until the enable bit is set,
+       the counters, the adaptive VCs and PORT_IDLE[p] keep to the limit
+       that the counters were loaded from, so a limit written before the
+       port has drained does not hold PORT_IDLE[p] at 0 (banff-rtr
+       interface, section 5.2).
      - The patched bench's ``+test=limit``: a refused write while enabled,
        the remap procedure with a limit change in mid-traffic, and a limit
        write while disabled but not drained, each seen to fail on the 1.2
-       RTL (``make eco-tests-on-base``)
+       RTL (``make eco-tests-on-base``). On the current RTL the last case
+       expects PORT_IDLE[3] to read 1 once the port has drained.
    * - D5
      - The frozen check cannot start from the router's database, because
        OpenROAD does not read its format.
