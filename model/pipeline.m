@@ -5,9 +5,17 @@
 
 const
   DEPTH           : 2;
+  LIMIT_LOW       : 1;
+  LIMIT_HIGH      : 3;
   DATA_PACKETS    : 2;
-  ACCESSES        : 2;
-  SCRIPTS         : 156;
+  ACCESSES        : 3;
+  DATA_SCRIPTS    : 156;
+  SCRIPTS         : 216;
+
+  -- scripts run by this copy of the model
+  FIRST_SCRIPT    : 0;
+  LAST_SCRIPT     : 155;
+
   SIDEBAND_BYPASS : false;
 
   -- With SIDEBAND_BYPASS true an access in the sideband register may be
@@ -28,15 +36,22 @@ type
   slot_t      : 0..DEPTH-1;
   entry_t     : 0..2*DEPTH-1;      -- VC x DEPTH + slot
   count_t     : 0..DEPTH;
+  limit_t     : LIMIT_LOW..LIMIT_HIGH;
+  held_t      : 0..LIMIT_HIGH;
+  counter_t   : LIMIT_LOW-LIMIT_HIGH..LIMIT_HIGH;
   data_t      : 0..DATA_PACKETS-1;
   id_t        : 0..DATA_PACKETS+ACCESSES-1;
   accesses_t  : 0..ACCESSES;
   length_t    : 1..2;
   seq_t       : 0..1;
+  head_t      : 0..2;
   requester_t : 0..3;
   owner_t     : 0..4;
   source_t    : 0..2;
   stage_t     : 0..5;
+
+  kind_t : enum { ROUTE_WRITE, ENABLE_CLEAR, LIMIT_WRITE, ENABLE_SET,
+                  IDLE_READ };
 
   flit_t : record
     id   : id_t;
@@ -68,6 +83,14 @@ type
     length : length_t;
   end;
 
+  -- ENABLE_CLEAR clears the PORT_ENABLE bit of its port, ENABLE_SET sets
+  -- every bit
+  request_t : record
+    kind  : kind_t;
+    port  : port_t;
+    value : limit_t;
+  end;
+
   -- access stages: 0 none outstanding, 1 sink grant broadcast, 2 tile
   -- read, 3 access made, 4 response in VC allocation, 5 response owns
   -- its VC and waits for switch allocation
@@ -88,6 +111,8 @@ var
   -- script
   packet            : array [data_t] of packet_t;
   access_limit      : accesses_t;
+  plan              : array [0..ACCESSES-1] of request_t;
+  watch             : boolean;
 
   -- partner choices open in the next cycle
   offers            : array [port_t] of 0..3;
@@ -110,6 +135,10 @@ var
   write_entry       : array [port_t] of entry_t;
   sa_input_pointer  : array [port_t] of vc_t;
 
+  -- strip, route registers
+  route_request     : array [head_t] of output_vc_t;
+  response_vc       : 0..2;
+
   -- tile, input side
   stage             : array [port_t] of array [1..3] of flit_t;
   wr_ctrl           : array [port_t] of entry_t;
@@ -118,7 +147,9 @@ var
 
   -- strip, output side
   owner             : array [port_t] of array [vc_t] of owner_t;
-  credit            : array [port_t] of array [vc_t] of count_t;
+  credit            : array [port_t] of array [vc_t] of counter_t;
+  credit_pulse      : array [port_t] of array [vc_t] of boolean;
+  awaited           : array [vc_t] of held_t;
   va_pointer        : array [port_t] of array [vc_t] of requester_t;
   sa_output_pointer : array [port_t] of source_t;
   grant             : array [port_t] of send_t;
@@ -136,12 +167,23 @@ var
   queued            : accesses_t;
   applied           : accesses_t;
   routed            : accesses_t;
+  enabled           : array [port_t] of boolean;
+  limit             : array [port_t] of limit_t;
+  loaded            : array [port_t] of limit_t;
+  busy              : boolean;
 
   -- downstream partners
-  held              : array [port_t] of array [vc_t] of count_t;
+  held              : array [port_t] of array [vc_t] of held_t;
+  held_packets      : array [vc_t] of held_t;
   down_open         : array [port_t] of array [vc_t] of flit_t;
   delivered         : array [data_t] of boolean;
   responses         : accesses_t;
+
+  -- history for the checks
+  was_vacant        : array [port_t] of array [vc_t] of boolean;
+  released          : array [port_t] of array [vc_t] of owner_t;
+  due               : array [head_t] of boolean;
+  disturbed         : boolean;
 
 -- ===========================================================================
 -- Common functions
@@ -183,9 +225,17 @@ begin
   return (port = 0 ? 2 : 3);
 end;
 
+-- Input 0 is a dimension port, so output 0 stays open to it while its own
+-- PORT_ENABLE bit is clear.
+function IsOpen(input : port_t; port : port_t) : boolean;
+begin
+  return enabled[port] | (port = 0 & input = 0);
+end;
+
 function Allocatable(port : port_t; vc : vc_t) : boolean;
 begin
-  return owner[port][vc] = NONE & (vc = 0 | credit[port][vc] = DEPTH);
+  return owner[port][vc] = NONE
+         & (vc = 0 | credit[port][vc] = loaded[port]);
 end;
 
 -- Output 1 stands for output 7, so a packet to this node takes the
@@ -220,6 +270,41 @@ begin
   return stored[input][Entry(vc, queue_read[input][vc])];
 end;
 
+function Second(input : port_t; vc : vc_t) : flit_t;
+begin
+  return stored[input][Entry(vc, (queue_read[input][vc] + 1) % DEPTH)];
+end;
+
+function Arriving(input : port_t; vc : vc_t) : boolean;
+begin
+  return !isundefined(sideband[input].vc) & sideband[input].vc = vc;
+end;
+
+-- An input VC routes its front head while it owns no output VC, and the
+-- head behind its tail while the tail is at the front. A queue that ends
+-- there shows the flit in the sideband register.
+procedure NextHead(input : port_t; vc : vc_t; var head : flit_t);
+var ahead   : 0..1;
+    front   : flit_t;
+    routing : boolean;
+begin
+  undefine head;
+  ahead := 0;
+  routing := isundefined(route[input][vc].port);
+  if !routing & queue_count[input][vc] > 0 then
+    front := Front(input, vc);
+    routing := front.tail;
+    ahead := 1;
+  endif;
+  if routing then
+    if queue_count[input][vc] > ahead then
+      head := (ahead = 0 ? Front(input, vc) : Second(input, vc));
+    elsif Arriving(input, vc) then
+      head := sideband[input].flit;
+    endif;
+  endif;
+end;
+
 procedure Pop(input : port_t; vc : vc_t);
 var slot : slot_t;
 begin
@@ -228,6 +313,86 @@ begin
   queue_read[input][vc] := (slot + 1) % DEPTH;
   queue_count[input][vc] := queue_count[input][vc] - 1;
   rx_credit[input][vc] := true;
+end;
+
+function AccessRequest(id : id_t) : request_t;
+begin
+  return plan[id - DATA_PACKETS];
+end;
+
+-- ===========================================================================
+-- Outstanding flits and port idle
+-- ===========================================================================
+
+function OnVc(send : send_t; vc : vc_t) : 0..1;
+begin
+  return (!isundefined(send.vc) & send.vc = vc ? 1 : 0);
+end;
+
+function Outstanding(port : port_t; vc : vc_t) : held_t;
+begin
+  return OnVc(grant[port], vc) + OnVc(tx_stage[port], vc)
+         + OnVc(tx_sb[port], vc) + held[port][vc];
+end;
+
+function PacketOnVc(send : send_t; vc : vc_t) : boolean;
+begin
+  return OnVc(send, vc) = 1 & !IsAccess(send.flit);
+end;
+
+function InputIdle(input : port_t) : boolean;
+begin
+  return isundefined(sideband[input].vc)
+         & forall vc : vc_t do
+             queue_count[input][vc] = 0 & !open[input][vc]
+           endforall;
+end;
+
+-- Credits of output 7 still due up to its last packet flit, less the
+-- credit captured in this cycle
+function Awaited(vc : vc_t) : held_t;
+begin
+  return (awaited[vc] != 0 & credit_pulse[1][vc]
+          ? awaited[vc] - 1 : awaited[vc]);
+end;
+
+-- What the strip reads: the owners and counters at output 0, and at
+-- output 7 the credits still due up to its last packet flit.
+function StripIdle(port : port_t) : boolean;
+begin
+  if port = 0 then
+    return InputIdle(0)
+           & forall vc : vc_t do
+               owner[0][vc] = NONE & credit[0][vc] = loaded[0]
+               & !credit_pulse[0][vc]
+             endforall;
+  else
+    return InputIdle(1)
+           & forall vc : vc_t do
+               owner[1][vc] = NONE & Awaited(vc) = 0
+             endforall;
+  endif;
+end;
+
+-- What the interface states, from the flits themselves. A credit of
+-- output 0 counts as back from the second cycle after it is driven, as in
+-- VC allocation, and one of output 7 from the next cycle.
+function Quiet(port : port_t) : boolean;
+begin
+  if port = 0 then
+    return InputIdle(0)
+           & forall vc : vc_t do
+               owner[0][vc] = NONE & Outstanding(0, vc) = 0
+               & !credit_pulse[0][vc]
+             endforall;
+  else
+    return InputIdle(1)
+           & forall vc : vc_t do
+               (owner[1][vc] = NONE | owner[1][vc] = RESPONSE)
+               & !PacketOnVc(grant[1], vc) & !PacketOnVc(tx_stage[1], vc)
+               & !PacketOnVc(tx_sb[1], vc) & held_packets[vc] = 0
+             endforall;
+  endif;
 end;
 
 -- ===========================================================================
@@ -268,10 +433,13 @@ end;
 procedure Capture(port : port_t; vc : vc_t; flit : flit_t);
 var last : flit_t;
 begin
-  if held[port][vc] = DEPTH then
+  if held[port][vc] = LIMIT_HIGH then
     error "downstream buffer overrun";
   endif;
   held[port][vc] := held[port][vc] + 1;
+  if watch & port = 1 & !IsAccess(flit) then
+    held_packets[vc] := held[port][vc];
+  endif;
 
   last := down_open[port][vc];
   if flit.seq = 0 then
@@ -336,7 +504,17 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
   var frozen     : boolean;
       local      : 0..2;
       free       : array [port_t] of array [vc_t] of boolean;
+      out        : array [port_t] of array [vc_t] of held_t;
+      vacant     : array [port_t] of array [vc_t] of boolean;
       next       : array [port_t] of array [vc_t] of 0..DATA_PACKETS;
+      routing    : array [head_t] of output_vc_t;
+      expect     : array [head_t] of boolean;
+      overdue    : array [head_t] of boolean;
+      reload     : array [port_t] of boolean;
+      reading    : boolean;
+      idle       : array [port_t] of boolean;
+      quiet      : array [port_t] of boolean;
+      value      : boolean;
       request    : array [requester_t] of output_vc_t;
       va_winner  : array [port_t] of array [vc_t] of owner_t;
       candidate  : array [port_t] of array [vc_t] of boolean;
@@ -345,11 +523,16 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
       sa_winner  : array [port_t] of 0..3;
       sink       : boolean;
       was_stage  : stage_t;
+      made       : request_t;
       read       : array [port_t] of flit_t;
       taken      : array [port_t] of array [vc_t] of 0..1;
+      unmoved    : -8..8;
       arrival    : arrival_t;
       front      : flit_t;
+      head       : flit_t;
+      hold       : output_vc_t;
       path       : output_vc_t;
+      leaving    : boolean;
       offer      : 0..2;
       winner     : owner_t;
       source     : source_t;
@@ -365,43 +548,100 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
     for o : port_t do
       for v : vc_t do
         free[o][v] := Allocatable(o, v);
+        out[o][v] := Outstanding(o, v);
+        vacant[o][v] := owner[o][v] = NONE
+                        & (v = 0 | (out[o][v] = 0 & !credit_pulse[o][v]));
         next[o][v] := NextPacket(o, v);
       endfor;
     endfor;
-
-    -- VC allocation requests
-    undefine request;
-    if !frozen then
-      for i : port_t do
-        for v : vc_t do
-          if !(i = 1 & v = 0) & queue_count[i][v] > 0
-             & isundefined(route[i][v].port) then
-            front := Front(i, v);
-            if front.seq != 0 then
-              error "front flit without a route is not a head";
-            endif;
-            if packet[front.id].port = 1 then
-              if local != 2 then
-                request[Requester(i, v)].port := 1;
-                request[Requester(i, v)].vc := local;
-              endif;
-            elsif v = 1 & free[0][1] then
-              request[Requester(i, v)].port := 0;
-              request[Requester(i, v)].vc := 1;
-            elsif free[0][0] then
-              request[Requester(i, v)].port := 0;
-              request[Requester(i, v)].vc := 0;
-            endif;
-          endif;
-        endfor;
+    for r : head_t do
+      overdue[r] := due[r];
+    endfor;
+    undefine made;
+    reading := false;
+    for o : port_t do
+      reload[o] := false;
+    endfor;
+    if was_stage = 3 then
+      made := AccessRequest(cfg_word.id);
+      reading := made.kind = IDLE_READ;
+      for o : port_t do
+        reload[o] := made.kind = ENABLE_SET & !enabled[o];
       endfor;
     endif;
-    if access.stage = 4 & local != 2 then
+    for o : port_t do
+      idle[o] := true;
+      quiet[o] := true;
+      if watch & (o = 0 | reading) then
+        idle[o] := StripIdle(o);
+        quiet[o] := Quiet(o);
+      endif;
+    endfor;
+
+    -- routes for VC allocation in the next cycle
+    for r : head_t do
+      input := RequesterInput(r);
+      vc := RequesterVc(r);
+      hold := route[input][vc];
+      NextHead(input, vc, head);
+      undefine routing[r];
+      expect[r] := false;
+      if !isundefined(head.id) then
+        if head.seq != 0 then
+          error "front flit without a route is not a head";
+        endif;
+
+        -- VC 0 that the tail ahead leaves in this cycle counts as free
+        leaving := !isundefined(hold.port) & hold.vc = 0;
+        if packet[head.id].port = 1 then
+          if enabled[1] then
+            if local != 2 then
+              routing[r].port := 1;
+              routing[r].vc := local;
+            elsif leaving & hold.port = 1 then
+              routing[r].port := 1;
+              routing[r].vc := 0;
+            endif;
+          endif;
+        elsif IsOpen(input, 0) then
+          if vc = 1 & free[0][1] then
+            routing[r].port := 0;
+            routing[r].vc := 1;
+          elsif free[0][0] | (leaving & hold.port = 0) then
+            routing[r].port := 0;
+            routing[r].vc := 0;
+          endif;
+        endif;
+
+        -- A head behind a tail that leaves VC 0 must be granted that VC
+        -- in the next cycle when it would request it, unless a freeze
+        -- holds it.
+        if leaving & packet[head.id].port = hold.port then
+          if hold.port = 1 then
+            expect[r] := enabled[1] & local = 2;
+          else
+            expect[r] := IsOpen(input, 0) & !(vc = 1 & free[0][1]);
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    -- VC allocation requests, routed in the cycle before
+    undefine request;
+    if !frozen then
+      for r : head_t do
+        if isundefined(route[RequesterInput(r)][RequesterVc(r)].port)
+           & !isundefined(route_request[r].port) then
+          request[r] := route_request[r];
+        endif;
+      endfor;
+    endif;
+    if access.stage = 4 & response_vc != 2 then
       request[RESPONSE].port := 1;
-      request[RESPONSE].vc := local;
+      request[RESPONSE].vc := response_vc;
     endif;
 
-    -- VC allocation grants
+    -- VC allocation grants, each only to a VC allocatable in this cycle
     for o : port_t do
       for v : vc_t do
         va_winner[o][v] := NONE;
@@ -411,20 +651,41 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
              & !isundefined(request[winner].port)
              & request[winner].port = o & request[winner].vc = v then
             va_winner[o][v] := winner;
-            if !free[o][v] then
-              error "output VC granted while not allocatable";
-            endif;
-            if winner != RESPONSE then
-              if frozen then
-                error "head granted an output VC while an access is pending";
-              endif;
-              if routed != queued then
-                error "head granted with a route older than an access";
-              endif;
-            endif;
           endif;
         endfor;
+        if !free[o][v] then
+          va_winner[o][v] := NONE;
+        endif;
+
+        winner := va_winner[o][v];
+        if winner != NONE then
+          if !vacant[o][v] then
+            error "output VC granted while not allocatable";
+          endif;
+          if !was_vacant[o][v] & !(v = 0 & released[o][v] = winner) then
+            error "output VC granted that was not allocatable in the cycle before";
+          endif;
+          if winner != RESPONSE then
+            if frozen then
+              error "head granted an output VC while an access is pending";
+            endif;
+            if routed != queued then
+              error "head granted with a route older than an access";
+            endif;
+            if !enabled[o] & (o = 1 | RequesterInput(winner) = 1) then
+              error "head granted an output that is not open to it";
+            endif;
+          endif;
+        endif;
       endfor;
+    endfor;
+    for r : head_t do
+      if overdue[r] & !frozen
+         & !exists o : port_t do
+              va_winner[o][0] = r & released[o][0] = r
+            endexists then
+        error "head behind a tail not granted the VC 0 that the tail left";
+      endif;
     endfor;
 
     -- switch allocation, input stage
@@ -437,7 +698,10 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
           if IsAccess(Front(i, v)) then
             candidate[i][v] := access.stage = 0;
           elsif !isundefined(route[i][v].port) then
-            candidate[i][v] := credit[route[i][v].port][route[i][v].vc] > 0;
+            path := route[i][v];
+            candidate[i][v] := credit[path.port][path.vc]
+                               + (credit_pulse[path.port][path.vc] ? 1 : 0)
+                               > 0;
           endif;
         elsif SIDEBAND_BYPASS & i = 1 & v = 0
               & !isundefined(sideband[1].vc) & sideband[1].vc = 0 then
@@ -461,7 +725,9 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
         source := (sa_output_pointer[o] + step) % Sources(o);
         if sa_winner[o] = 3 & step < Sources(o) then
           if source = CONFIG then
-            if access.stage = 5 & credit[1][access.vc] > 0 then
+            if access.stage = 5
+               & credit[1][access.vc]
+                 + (credit_pulse[1][access.vc] ? 1 : 0) > 0 then
               sa_winner[o] := CONFIG;
             endif;
           elsif !isundefined(pick[source]) & target[source] = o then
@@ -650,9 +916,13 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
     endif;
 
     -- switch allocation update
+    for r : head_t do
+      due[r] := false;
+    endfor;
     for o : port_t do
       for v : vc_t do
         taken[o][v] := 0;
+        released[o][v] := NONE;
       endfor;
       if sa_winner[o] = CONFIG then
         vc := access.vc;
@@ -682,6 +952,8 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
         Pop(input, vc);
         if front.tail then
           owner[o][path.vc] := NONE;
+          released[o][path.vc] := Requester(input, vc);
+          due[Requester(input, vc)] := expect[Requester(input, vc)];
           undefine route[input][vc];
         endif;
       endif;
@@ -690,21 +962,39 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
       endif;
     endfor;
 
-    -- output credits
+    -- output credits and reload
     for o : port_t do
       for v : vc_t do
-        if taken[o][v] = 1 & credit[o][v] = 0 then
+        if taken[o][v] = 1 & out[o][v] >= loaded[o] then
           error "flit sent without a credit";
         endif;
-        credit[o][v] := credit[o][v] - taken[o][v];
-        if (returns & (1 << (2 * o + v))) != 0 then
-          held[o][v] := held[o][v] - 1;
-          if credit[o][v] = DEPTH then
-            error "output credit counter above DEPTH";
+        unmoved := credit[o][v] + (credit_pulse[o][v] ? 1 : 0);
+        if unmoved > loaded[o] then
+          error "output credit counter above its limit";
+        endif;
+
+        -- output 7 counts the credits due up to its last packet flit
+        if watch & o = 1 then
+          if taken[1][v] = 1 & sa_winner[1] != CONFIG then
+            awaited[v] := loaded[1] - unmoved + 1;
+          else
+            awaited[v] := Awaited(v);
           endif;
-          credit[o][v] := credit[o][v] + 1;
+        endif;
+
+        credit[o][v] := unmoved - taken[o][v]
+                        + (reload[o] ? limit[o] - loaded[o] : 0);
+        credit_pulse[o][v] := (returns & (1 << (2 * o + v))) != 0;
+        if credit_pulse[o][v] then
+          held[o][v] := held[o][v] - 1;
+          if watch & o = 1 & held_packets[v] > 0 then
+            held_packets[v] := held_packets[v] - 1;
+          endif;
         endif;
       endfor;
+      if reload[o] then
+        loaded[o] := limit[o];
+      endif;
     endfor;
 
     -- configuration access
@@ -726,7 +1016,56 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
       undefine cfg_word;
       applied := applied + 1;
       access.stage := 4;
+
+      switch made.kind
+      case ENABLE_CLEAR:
+        enabled[made.port] := false;
+      case LIMIT_WRITE:
+        if !enabled[made.port] then
+          limit[made.port] := made.value;
+        endif;
+      case ENABLE_SET:
+        for o : port_t do
+          enabled[o] := true;
+        endfor;
+      case IDLE_READ:
+        value := idle[0] & !busy;
+        if value & (!quiet[0] | disturbed) then
+          error "PORT_IDLE[0] reads 1 after a busy cycle";
+        endif;
+        if !value & quiet[0] & !disturbed then
+          error "PORT_IDLE[0] reads 0 after idle cycles only";
+        endif;
+        if idle[1] & !quiet[1] then
+          error "PORT_IDLE[7] reads 1 with a packet credit out";
+        endif;
+        if !idle[1] & quiet[1] then
+          error "PORT_IDLE[7] reads 0 for an idle port";
+        endif;
+      endswitch;
     endswitch;
+
+    -- port 0 since the previous read of PORT_IDLE
+    if watch then
+      if reading then
+        busy := false;
+        disturbed := false;
+      else
+        busy := busy | !idle[0];
+        disturbed := disturbed | !quiet[0];
+      endif;
+    endif;
+
+    -- registers seen by VC allocation in the next cycle
+    for r : head_t do
+      route_request[r] := routing[r];
+    endfor;
+    response_vc := (access.stage = 4 ? local : 2);
+    for o : port_t do
+      for v : vc_t do
+        was_vacant[o][v] := vacant[o][v];
+      endfor;
+    endfor;
 
     Refresh();
   end;
@@ -751,15 +1090,42 @@ begin
   return packet[p].input + packet[p].vc;
 end;
 
--- A script holds two data packets and one access, or one data packet and
--- two accesses. Each data packet is one of twelve (input VC, destination
--- output, length). Two packets are sorted by input VC, so scripts that
--- differ only in numbering start alike. Two data packets with two accesses
--- exceed the run time and are left out.
-ruleset script : 0..SCRIPTS-1 do
+procedure Plan(number : 0..ACCESSES-1; kind : kind_t; port : port_t;
+               value : limit_t);
+begin
+  plan[number].kind := kind;
+  plan[number].port := port;
+  plan[number].value := value;
+end;
+
+-- A data script holds two data packets and one access, or one data packet
+-- and two accesses, all of them writes of NODE_ID or DIM_MAP. Each data
+-- packet is one of twelve (input VC, destination output, length). Two
+-- packets are sorted by input VC, so scripts that differ only in numbering
+-- start alike. Two data packets with two accesses exceed the run time and
+-- are left out.
+--
+-- A register script holds one data packet and three accesses to port 0 or
+-- port 7 (p below), with a limit L of LIMIT_LOW or LIMIT_HIGH.
+--
+--   Scripts    Accesses                                 Data packet
+--   156..179   clear PORT_ENABLE[p], CREDIT_LIMIT[p] =   to output p
+--              L, set PORT_ENABLE
+--   180..203   clear PORT_ENABLE[p], CREDIT_LIMIT[p] =   one that can leave
+--              L, read PORT_IDLE                         with p disabled
+--   204..215   CREDIT_LIMIT[p] = LIMIT_LOW, refused,     any, to output p
+--              then two reads of PORT_IDLE
+ruleset script : FIRST_SCRIPT..LAST_SCRIPT do
   startstate "reset"
-  var swap : packet_t;
+  var swap   : packet_t;
+      number : 0..SCRIPTS-DATA_SCRIPTS-1;
+      choice : 0..5;
+      port   : port_t;
+      value  : limit_t;
   begin
+    for a : 0..ACCESSES-1 do
+      Plan(a, ROUTE_WRITE, 0, DEPTH);
+    endfor;
     if script < 144 then
       Choose(0, script % 12);
       Choose(1, script / 12);
@@ -769,16 +1135,44 @@ ruleset script : 0..SCRIPTS-1 do
         packet[1] := swap;
       endif;
       access_limit := 1;
-    else
+    elsif script < DATA_SCRIPTS then
       Choose(0, script - 144);
       Choose(1, 0);
       access_limit := 2;
+    else
+      number := script - DATA_SCRIPTS;
+      Choose(1, 0);
+      access_limit := 3;
+      if number < 48 then
+        choice := number % 6;
+        port := (number / 6) % 2;
+        value := ((number / 12) % 2 = 0 ? LIMIT_LOW : LIMIT_HIGH);
+        Plan(0, ENABLE_CLEAR, port, DEPTH);
+        Plan(1, LIMIT_WRITE, port, value);
+        if number < 24 then
+          Choose(0, choice / 2 * 4 + port * 2 + choice % 2);
+          Plan(2, ENABLE_SET, port, DEPTH);
+        else
+          Choose(0, (port = 0 ? choice : choice / 2 * 4 + choice % 2));
+          Plan(2, IDLE_READ, port, DEPTH);
+        endif;
+      else
+        Choose(0, number - 48);
+        port := packet[0].port;
+        Plan(0, LIMIT_WRITE, port, LIMIT_LOW);
+        Plan(1, IDLE_READ, port, DEPTH);
+        Plan(2, IDLE_READ, port, DEPTH);
+      endif;
     endif;
+    watch := exists a : 0..ACCESSES-1 do
+               a < access_limit & plan[a].kind = IDLE_READ
+             endexists;
 
     undefine sideband;
     undefine stored;
     undefine route;
     undefine write_entry;
+    undefine route_request;
     undefine stage;
     undefine wr_ctrl;
     undefine rd_ctrl;
@@ -802,26 +1196,42 @@ ruleset script : 0..SCRIPTS-1 do
         rx_credit[i][v] := false;
         owner[i][v] := NONE;
         credit[i][v] := DEPTH;
+        credit_pulse[i][v] := false;
         va_pointer[i][v] := 0;
         held[i][v] := 0;
+        was_vacant[i][v] := true;
+        released[i][v] := NONE;
       endfor;
       sa_input_pointer[i] := 0;
       sa_output_pointer[i] := 0;
+      enabled[i] := true;
+      limit[i] := DEPTH;
+      loaded[i] := DEPTH;
+    endfor;
+    for v : vc_t do
+      awaited[v] := 0;
+      held_packets[v] := 0;
+    endfor;
+    for r : head_t do
+      due[r] := false;
     endfor;
     for p : data_t do
       up_sent[p] := 0;
       delivered[p] := false;
     endfor;
-    if access_limit = 2 then
+    if access_limit > 1 then
       up_sent[1] := packet[1].length;
       delivered[1] := true;
     endif;
+    response_vc := 2;
     up_accesses := 0;
     access.stage := 0;
     queued := 0;
     applied := 0;
     routed := 0;
     responses := 0;
+    busy := false;
+    disturbed := false;
     Refresh();
   end;
 end;
@@ -829,11 +1239,6 @@ end;
 -- ===========================================================================
 -- Properties
 -- ===========================================================================
-
-function OnVc(send : send_t; vc : vc_t) : 0..1;
-begin
-  return (!isundefined(send.vc) & send.vc = vc ? 1 : 0);
-end;
 
 invariant "credits conserved at every input VC"
   forall i : port_t do
@@ -848,10 +1253,14 @@ invariant "credits conserved at every input VC"
 invariant "credits conserved at every output VC"
   forall o : port_t do
     forall v : vc_t do
-      credit[o][v] + OnVc(grant[o], v) + OnVc(tx_stage[o], v)
-      + OnVc(tx_sb[o], v) + held[o][v]
-      = DEPTH
+      credit[o][v] + (credit_pulse[o][v] ? 1 : 0) + Outstanding(o, v)
+      = loaded[o]
     endforall
+  endforall;
+
+invariant "an enabled output keeps the limit its counters were loaded from"
+  forall o : port_t do
+    enabled[o] -> limit[o] = loaded[o]
   endforall;
 
 invariant "an owned output VC names its owner"
