@@ -164,6 +164,7 @@ ci:
 
 ci-model:
 	python3 -m pytest -q model
+	$(MAKE) -j 1 model
 
 # RTL, testbench, coverage and mutants, at the top and for the tile, which
 # its own bench tests at its pins and the top's bench where it stands.
