@@ -62,6 +62,8 @@ R034  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,0
 R034  banff_rtr  5       sign-off (--only) -22.9  -129  +2.5  n/a      n/a   7,758     64,512
 R035  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R035  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,757     64,512
+R036  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R036  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,757     64,512
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -93,6 +95,9 @@ tile row is the tile's ``--release`` run in the same tree.
 R035's top row is sign-off's in the clean clone's ``make signoff`` (open
 only on the four audit checks); its tile row is the tile's ``--release``
 run in the working tree with the power-virus trace recorded again.
+R036's rows are the sign-off of both levels in a whole clean-clone ``make
+signoff`` of commit 7f57ffa that ended with status 0, on the same DEFs as
+R035.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -141,3 +146,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R033_strip_repairs_rtl
    R034_strip_repairs_layout
    R035_setup_closed
+   R036_clean_clone_signoff
