@@ -174,8 +174,8 @@ The findings are listed in the following table.
        behind another packet, which defeats the escape VC.
      - serious
      - VC 1 and VC 2 are allocatable only when no packet owns them and all
-       their credits are back. The power-virus run interleaves three VCs on
-       the dimension links to keep every output busy.
+       their credits are back. The power-virus run interleaves VC 1 and VC 2
+       on every link to keep every output busy.
      - ``+test=routing``, ``+test=power_virus`` and the link model
    * - S3
      - Clearing PORT_ENABLE[7] locked up configuration, because the response

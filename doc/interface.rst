@@ -164,7 +164,8 @@ following table that matches.
 Head                            Request
 =============================== ================================================
 destination is this node        output 7: the allocatable VC with the most
-                                credits, the lowest VC on a tie
+                                credits, the lowest VC on a tie, or VC 0 when
+                                no VC of output 7 is allocatable
 on VC 0 of inputs 0 to 6        VC 0 of the e-cube port
 on VC 1 or VC 2                 among the profitable ports that are open and
                                 have an allocatable adaptive VC, the port with
@@ -177,17 +178,16 @@ port
 
 A request in cycle g is chosen from the owners and credit counters of
 cycle g-1, in which a credit driven on ``tx{p}_credit`` in cycle x counts
-from cycle x+2. VC allocation grants it only if its VC is allocatable in
-cycle g. An output VC is owned from the cycle after its grant through the
-cycle of its tail's switch allocation.
+from cycle x+2. A request for VC 0 is made whether or not that VC is owned.
+VC allocation grants a request only if its VC is allocatable in cycle g. An
+output VC is owned from the cycle after its grant through the cycle of its
+tail's switch allocation, so every head that asks for the VC 0 that a tail
+leaves, the head behind that tail on the same input VC among them, can be
+granted it in the cycle after the tail's switch allocation.
 
 A packet that once takes VC 0 stays on VC 0 in every later router, because
 it arrives there on VC 0. A head requests nothing while its chosen output is
-not open or its chosen VC is not allocatable, and chooses again in the next
-cycle. A head behind the tail of a packet on the same input VC counts VC 0
-of the output that this tail leaves as allocatable, both for the e-cube port
-and at output 7 when no other VC there is allocatable. It can therefore be
-granted that VC in the cycle after the tail's switch allocation.
+not open, and chooses again in every cycle until it is granted.
 
 The second open rule does not apply to output 7. While PORT_ENABLE[7] is 0
 no head is granted output 7, and only configuration responses use it.
@@ -424,9 +424,9 @@ flit leaves and no entry is written while the strip is in reset.
 
 Peak throughput is one flit per port in every cycle at DEPTH 3 or more.
 Under the power-virus workload every input streams back-to-back 16-flit
-packets to a distinct output, with at least two VCs interleaved on every
-link, and every output is granted in every cycle. At DEPTH 2 one VC carries
-0.4 flit per cycle, and the same workload gives about 0.93 flit per port per
-cycle (specification, section 2.2). Under uniform random traffic at
-saturation with 4-flit packets, with each of the eight outputs equally
-likely, the router delivers at least 0.6 flit per port per cycle.
+packets on VC 1 and VC 2 to a distinct output, and every output is granted
+in every cycle. At DEPTH 2 one VC carries 0.4 flit per cycle, and the same
+workload gives 0.8 flit per port per cycle (specification, section 2.2).
+Under uniform random traffic at saturation with 4-flit packets, with each
+of the eight outputs equally likely, the router delivers at least 0.6 flit
+per port per cycle.

@@ -142,10 +142,12 @@ The route of a head is first computed in cycle 1. It is computed again in
 every later cycle from the current NODE_ID, DIM_MAP and credit counters until
 the head is granted an output VC, and a head that is not granted in cycle 2
 requests again in each following cycle. The head behind a tail on the same
-VC is routed in the tail's switch-allocation cycle. It counts VC 0 of the
-output that this tail leaves as free, because the owner is cleared by the
-next cycle, when VC allocation checks it, so that head can be granted in the
-cycle after the tail's switch allocation.
+VC is routed in the tail's switch-allocation cycle. The route asks for VC 0,
+of the e-cube port or of output 7, whether or not it is owned, and VC
+allocation grants it only while it is allocatable. A tail's owner is cleared
+by the cycle after its switch allocation, so every head that asks for the VC
+0 that the tail leaves, the head behind it among them, can be granted it in
+that cycle, and the round-robin arbiter of the VC chooses among them.
 
 A body flit is ready for switch allocation in cycle 2, because its entry is
 written in cycle 3 and read in cycle 4. It is still allocated no earlier than
@@ -177,17 +179,19 @@ flit on the pins to its credit on the pins. One VC therefore carries at most
 DEPTH/5 flits per cycle, which is 1.0 at DEPTH = 5. Full rate on a link needs
 flits of two VCs in flight at DEPTH 3 or 4 and one at DEPTH 5, so the peak of
 one flit per port per cycle holds from DEPTH 3. At DEPTH 2 one VC carries
-0.4 flit per cycle. An adaptive VC that waits after a tail for all its
-credits then leaves the other two VCs of the link at 0.8, and input 7 has
-only two data VCs. In the power-virus run at DEPTH 2 (run R033) the outputs
-carry 0.93 flit per cycle on average, 0.95 at outputs 1 to 7 and 0.80 at
-output 0, which input 7 feeds, and all eight are busy in 74% of cycles.
+0.4 flit per cycle, so two VCs carry 0.8. In the power-virus run at DEPTH 2
+(run R037) every output carries 0.80 flit per cycle and all eight are busy
+in 60% of cycles.
 
 An adaptive VC is handed to a new packet only when all its credits are back,
-so an adaptive VC stays idle for several cycles after each tail. The
-power-virus run therefore interleaves packets on all three VCs of each
-dimension link, and on VC 1 and VC 2 of the local port, whose VC 0 carries
-configuration only.
+so an adaptive VC stays idle for several cycles after each tail, and the
+next head on that input VC takes VC 0 if it is free. The power-virus run
+therefore interleaves packets on VC 1 and VC 2 of every link, the two data
+VCs that input 7 has. With packets on VC 0 of the dimension links as well,
+such a head wins VC 0 from the stream on VC 0 in its turn of the round
+robin, that stream's next head then waits for the whole packet, and at
+DEPTH 4 and 5 every output idles in one cycle of the 2,000 of the run's
+window (run R037).
 
 2.3 Performance figures
 -----------------------

@@ -63,7 +63,6 @@ module banff_ctrl #(
   // Inputs
   logic [23:0]     head_valid;
   logic [24*7-1:0] head_dest;
-  logic [24*8-1:0] head_release;
   logic [23:0]     route_valid;
   logic [24*8-1:0] route_port;
   logic [24*3-1:0] route_vc;
@@ -127,7 +126,6 @@ module banff_ctrl #(
   // credits, lowest dimension on a tie).
   logic [5:0]     dim_sum [7];
   logic [7*7-1:0] dim_beats;
-  logic [7:0]     vc0_free;
   logic [7:0]     vc1_free;
   logic [7:0]     adaptive_free;
 
@@ -148,7 +146,6 @@ module banff_ctrl #(
       end
     end
     for (int q = 0; q < 8; q++) begin
-      vc0_free[q] = allocatable[3*q];
       vc1_free[q] = allocatable[3*q + 1];
       adaptive_free[q] = allocatable[3*q + 1] | allocatable[3*q + 2];
     end
@@ -175,7 +172,6 @@ module banff_ctrl #(
       .rd_ctrl         (rd_copies),
       .head_valid      (head_valid[3*p +: 3]),
       .head_dest       (head_dest[21*p +: 21]),
-      .head_release    (head_release[24*p +: 24]),
       .route_valid     (route_valid[3*p +: 3]),
       .route_port      (route_port[24*p +: 24]),
       .route_vc        (route_vc[9*p +: 9]),
@@ -207,12 +203,10 @@ module banff_ctrl #(
       .reset         (reset),
       .head_valid    (head_valid[3*p +: 3]),
       .head_dest     (head_dest[21*p +: 21]),
-      .head_release  (head_release[24*p +: 24]),
       .node_id       (node_id),
       .port_enable   (port_enable),
       .dim_port      (dim_port),
       .dim_beats     (dim_beats),
-      .vc0_free      (vc0_free),
       .vc1_free      (vc1_free),
       .adaptive_free (adaptive_free),
       .local_vc      (best_vc[21 +: 3]),

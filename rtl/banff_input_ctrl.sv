@@ -21,7 +21,6 @@ module banff_input_ctrl #(
   // Heads for route computation
   output logic [2:0]     head_valid,
   output logic [3*7-1:0] head_dest,
-  output logic [3*8-1:0] head_release,
 
   // VC allocation
   input  logic [2:0]     route_valid,
@@ -297,14 +296,6 @@ module banff_input_ctrl #(
   logic [2:0] held_vc_q [3];
 
   assign active = active_q & ~(removed_q & removed_tail_q & ~removed_drop_q);
-
-  // A head behind a tail may take VC 0 of the output that the tail leaves,
-  // which the owners show as free only from the cycle after
-  always_comb begin
-    for (int v = 0; v < 3; v++) begin
-      head_release[8*v +: 8] = held_port_q[v] & {8{active[v] & held_vc_q[v][0]}};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

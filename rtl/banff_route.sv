@@ -11,7 +11,6 @@ module banff_route #(
   // Heads, one for each VC
   input  logic [2:0]     head_valid,
   input  logic [3*7-1:0] head_dest,
-  input  logic [3*8-1:0] head_release,
 
   // Configuration
   input  logic [6:0]     node_id,
@@ -22,7 +21,6 @@ module banff_route #(
   input  logic [7*7-1:0] dim_beats,
 
   // Output VC state
-  input  logic [7:0]     vc0_free,
   input  logic [7:0]     vc1_free,
   input  logic [7:0]     adaptive_free,
   input  logic [2:0]     local_vc,
@@ -76,7 +74,6 @@ module banff_route #(
   logic [2:0] adaptive_vc1;
   logic [2:0] valid;
   logic [2:0] vc [3];
-  logic [7:0] escape_port [3];
   logic [2:0] local_choice [3];
 
   always_comb begin
@@ -84,17 +81,16 @@ module banff_route #(
       profitable[v] = head_dest[7*v +: 7] ^ node_id;
       to_local[v] = ~|profitable[v];
 
-      // E-cube dimension, lowest profitable one. VC 0 that the tail ahead
-      // of this head leaves counts as free: VC allocation in the next cycle
-      // finds it released.
-      escape_port[v] = open_port & (vc0_free | head_release[8*v +: 8]);
+      // E-cube dimension, lowest profitable one. Its VC 0 is asked for
+      // whether or not it is owned: VC allocation grants it only while it is
+      // allocatable, so every head sees a release in the same cycle.
       escape_ok[v] = 1'b0;
       for (int d = 0; d < 7; d++) begin
         ecube_dim[v][d] = profitable[v][d];
         for (int e = 0; e < d; e++) begin
           ecube_dim[v][d] = ecube_dim[v][d] & ~profitable[v][e];
         end
-        escape_ok[v] = escape_ok[v] | (ecube_dim[v][d] & |(dim_port[8*d +: 8] & escape_port[v]));
+        escape_ok[v] = escape_ok[v] | (ecube_dim[v][d] & |(dim_port[8*d +: 8] & open_port));
       end
 
       // Adaptive dimension, most credits, lowest dimension on a tie
@@ -115,12 +111,11 @@ module banff_route #(
       // dimension.
       use_escape[v] = (v == 0) | ~adaptive_any[v];
       chosen_dim[v] = use_escape[v] ? ecube_dim[v] : winner[v];
-      local_choice[v] = local_vc;
-      if (~|local_vc & head_release[8*v + 7]) begin
-        local_choice[v] = VC0;
-      end
+      // At output 7 the allocatable VC with the most credits, and VC 0
+      // when none is, for the same reason as the escape VC
+      local_choice[v] = (|local_vc) ? local_vc : VC0;
       if (to_local[v]) begin
-        valid[v] = port_enable[7] & |local_choice[v];
+        valid[v] = port_enable[7];
         vc[v] = local_choice[v];
       end else if (use_escape[v]) begin
         valid[v] = escape_ok[v];

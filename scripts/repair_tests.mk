@@ -19,7 +19,12 @@ REPAIR_TESTS_DEPTH  := $(abspath scripts/bench_at_depth.py)
 # request were mended
 REPAIR_TESTS_BASE := e1569b9faa080659b7d9eb39f26ccba11a5b3de3
 
-.PHONY: repair-tests-on-1.4 repair-tests-on-1.4-fault repair-tests-depths
+# The RTL on which the head behind a tail took the VC 0 that its tail left
+# ahead of every other head that asked for it
+FAIRNESS_TESTS      := vc0_fairness
+FAIRNESS_TESTS_BASE := ee1004c50cec97a6d16dd7e2f16a890b7d01fb01
+
+.PHONY: repair-tests-on-1.4 repair-tests-on-1.4-fault repair-tests-depths fairness-tests-before
 
 # ============================================================================
 # Copies
@@ -51,13 +56,13 @@ endef
 # Runs
 # ============================================================================
 
-# $(call repair_tests_fail,DIR): each run in the copy, at each depth, must
-# reach its end and fail. One that passes, stops early or is unknown to the
-# bench fails the target.
+# $(call repair_tests_fail,DIR,TESTS): each run in the copy, at each depth,
+# must reach its end and fail. One that passes, stops early or is unknown to
+# the bench fails the target.
 define repair_tests_fail
 cd $(1) && $(call repair_tests_bench,tb) && rc=0 && \
 for depth in $(REPAIR_TESTS_DEPTHS); do \
-    for test in $(REPAIR_TESTS); do \
+    for test in $(2); do \
         log=$(REPAIR_TESTS_LOGS)/$(notdir $(1))/$${test}_depth$$depth.log; \
         files="tb/cells/*.sv $(REPAIR_TESTS_RTL) tb/banff_tb_depth$$depth.sv"; \
         $(call eco_simulate,$$log,$$files,+test=$$test $(REPAIR_TESTS_PERIOD)); status=$$?; \
@@ -86,14 +91,21 @@ repair-tests-on-1.4:
 	$(call repair_tests_copy,$(REPAIR_TESTS_DIR)/on_1.4)
 	for file in $$(git ls-tree --name-only $(REPAIR_TESTS_BASE) rtl/); do \
 	    git show $(REPAIR_TESTS_BASE):$$file > $(REPAIR_TESTS_DIR)/on_1.4/$$file || exit 1; done
-	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/on_1.4)
+	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/on_1.4,$(REPAIR_TESTS))
 
 # A deliberate fault, which this target must fail on: the checkout's own RTL,
 # on which every run passes
 repair-tests-on-1.4-fault:
 	$(call repair_tests_copy,$(REPAIR_TESTS_DIR)/on_checkout)
 	git ls-files -z rtl | xargs -0 cp --parents -t $(REPAIR_TESTS_DIR)/on_checkout
-	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/on_checkout)
+	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/on_checkout,$(REPAIR_TESTS))
+
+# The fairness run on the RTL before its mend, as its commit holds it
+fairness-tests-before:
+	$(call repair_tests_copy,$(REPAIR_TESTS_DIR)/before_fairness)
+	for file in $$(git ls-tree --name-only $(FAIRNESS_TESTS_BASE) rtl/); do \
+	    git show $(FAIRNESS_TESTS_BASE):$$file > $(REPAIR_TESTS_DIR)/before_fairness/$$file || exit 1; done
+	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/before_fairness,$(FAIRNESS_TESTS))
 
 # The same runs on the checkout, each of which must pass. Sign-off runs the
 # bench at DEPTH 5 only.
@@ -103,7 +115,7 @@ repair-tests-depths:
 	$(call repair_tests_bench,$(REPAIR_TESTS_DIR)/depths)
 	rc=0; \
 	for depth in $(REPAIR_TESTS_DEPTHS); do \
-	    for test in $(REPAIR_TESTS); do \
+	    for test in $(REPAIR_TESTS) $(FAIRNESS_TESTS); do \
 	        log=$(REPAIR_TESTS_LOGS)/depths/$${test}_depth$$depth.log; \
 	        files="tb/cells/*.sv $(REPAIR_TESTS_RTL) $(REPAIR_TESTS_DIR)/depths/banff_tb_depth$$depth.sv"; \
 	        $(call eco_simulate,$$log,$$files,+test=$$test $(REPAIR_TESTS_PERIOD)); status=$$?; \

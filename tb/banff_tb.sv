@@ -1866,12 +1866,17 @@ package banff_tb_pkg;
         // power_virus
         // ---------------------------------------------------------------------
 
+        // Every input streams 16-flit packets on VC 1 and VC 2, the two data
+        // VCs that input 7 has. With VC 0 in the mix as well, an adaptive head
+        // whose own VC still waits for its credits can win VC 0 from the
+        // stream there, and the output then idles for a cycle now and then.
         task automatic test_power_virus();
             int   percent;
             real  start_ns;
             real  end_ns;
             for (int p = 0; p < 8; p++) begin
                 traffic_mode[p] = TRAFFIC_VIRUS;
+                traffic_vcs[p]  = 3'b110;
                 virus_output[p] = (p + 1) % 8;
                 virus_base[p]   = random_flit();
             end
@@ -3594,10 +3599,10 @@ package banff_tb_pkg;
         // on one VC of an input, and input 4 sends a one-flit packet on VC 0
         // to tx2 in the same cycle as the first, so both tails are switch
         // allocated in one cycle. The adaptive VCs of tx2 each have a credit
-        // held downstream, which leaves the head tx2 VC 0. In the cycle after
-        // the tails its request is chosen from owners that still hold input
-        // 4's packet, so it asks one cycle later than a head behind a tail
-        // alone and is on tx three cycles after the two tails.
+        // held downstream, which leaves the head tx2 VC 0. It asks for that
+        // VC in the cycle after the tails, in which VC allocation finds it
+        // released, so it is on tx two cycles after the two tails, as a head
+        // behind a tail alone.
         task automatic test_head_behind_two_tails();
             int inputs [2];
 
@@ -3653,7 +3658,7 @@ package banff_tb_pkg;
                                first.tail_cycle, owner.tail_cycle));
             end
 
-            expected = first.tail_cycle + 3;
+            expected = first.tail_cycle + 2;
             $display("head_behind_two_tails: rx%0d VC %0d, tails on tx3 and tx2 in cycle %0d, head driven in cycle %0d on tx2 in cycle %0d (%0d after the tails)",
                      port, vc, first.tail_cycle, head.send_cycle, head.out_cycle,
                      head.out_cycle - first.tail_cycle);
@@ -3667,11 +3672,104 @@ package banff_tb_pkg;
         endtask
 
         // ---------------------------------------------------------------------
+        // vc0_fairness
+        // ---------------------------------------------------------------------
+
+        // Input 4 streams packets on VC 0 back to back into VC 0 of one
+        // output, and 40 cycles later input 6 drives a one-flit head on VC 0
+        // for the same output VC. Each head of input 4 stands right behind
+        // the tail that leaves that VC. At output 7 the adaptive VCs each
+        // keep a credit held downstream, so VC 0 is the only VC there. The
+        // head of input 6 must be granted within 25 grants of the output VC
+        // (interface, section 4.3). Then every input VC asks for VC 0 of
+        // each output at once, a few of them with streams.
+        task automatic test_vc0_fairness();
+            int lengths [2];
+
+            lengths = '{4, 1};
+            foreach (lengths[i]) begin
+                vc0_stream_case(3, lengths[i]);
+                vc0_stream_case(7, lengths[i]);
+            end
+            for (int out = 0; out < 8; out++) begin
+                allocation_case(out, 0, 10, "escape fairness");
+            end
+        endtask
+
+        task automatic vc0_stream_case(int out, int length);
+            banff_packet blocker;
+            banff_packet stream [$];
+            banff_packet late;
+            logic [6:0]  dest;
+            int          start;
+            int          ahead;
+            int          stop;
+
+            dest = dest_for_output(out);
+
+            // VC 1 and VC 2 of output 7 each with a credit held downstream
+            if (out == 7) begin
+                credit_hold[7] = 3'b111;
+                for (int w = 0; w < 3; w++) begin
+                    blocker = make_packet(3, 1, dest, 1);
+                    blocker.expect_port = 7;
+                    blocker.expect_vc   = w;
+                    queue_packet(blocker);
+                    wait_delivered(blocker, 40);
+                    expect_delivered(blocker, $sformatf("vc0_fairness: flit that holds tx7 VC %0d", w));
+                end
+                credit_hold[7] = 3'b110;
+                wait_credits_back(7, 0, 40);
+            end
+
+            start = cycle;
+            for (int k = 0; k < 80; k++) begin
+                stream.push_back(make_packet(4, 0, dest, length));
+                stream[k].expect_port = out;
+                stream[k].expect_vc   = 0;
+                queue_packet(stream[k]);
+            end
+            while (cycle < start + 40) begin
+                @(tick);
+            end
+            late = make_packet(6, 0, dest, 1);
+            late.expect_port = out;
+            late.expect_vc   = 0;
+            queue_packet(late);
+
+            stop = cycle + 80 * length * 12 + 200;
+            while (!(all_delivered(stream) && late.received == late.length) && cycle < stop) begin
+                @(tick);
+            end
+            foreach (stream[k]) begin
+                expect_delivered(stream[k], $sformatf("vc0_fairness: packet %0d of the stream to tx%0d", k, out));
+            end
+            expect_delivered(late, $sformatf("vc0_fairness: head of input 6 to tx%0d", out));
+
+            ahead = 0;
+            foreach (stream[k]) begin
+                if (stream[k].out_cycle > late.send_cycle && late.out_cycle >= 0
+                    && stream[k].out_cycle < late.out_cycle) begin
+                    ahead++;
+                end
+            end
+            $display("vc0_fairness: tx%0d VC 0, %0d-flit stream from cycle %0d, head of input 6 driven in cycle %0d on tx in cycle %0d, %0d grants of the stream while it waited",
+                     out, length, start, late.send_cycle, late.out_cycle, ahead);
+            if (ahead > 25) begin
+                fail($sformatf("vc0_fairness: head of input 6 waited %0d grants of tx%0d VC 0 behind a %0d-flit stream of input 4",
+                               ahead, out, length));
+            end
+
+            credit_hold[7] = 3'b000;
+            wait_idle(400);
+        endtask
+
+        // ---------------------------------------------------------------------
         // repairs
         // ---------------------------------------------------------------------
 
-        // reload_outstanding, remap_late, idle_local, head_behind_tail and
-        // head_behind_two_tails in one simulation. Each after the first
+        // reload_outstanding, remap_late, idle_local, head_behind_tail,
+        // head_behind_two_tails and vc0_fairness in one simulation. Each after the first
         // starts behind a reset as long as the power-on one, with the
         // partners' settings, the random state and the packet and access
         // numbers of a run of its own, so it drives the same flits in the
@@ -3684,7 +3782,7 @@ package banff_tb_pkg;
             int    errors_before;
 
             names = '{"reload_outstanding", "remap_late", "idle_local", "head_behind_tail",
-                      "head_behind_two_tails"};
+                      "head_behind_two_tails", "vc0_fairness"};
             foreach (names[i]) begin
                 if (i > 0) begin
                     reset_settings();
@@ -3768,6 +3866,7 @@ package banff_tb_pkg;
                 "idle_local":            test_idle_local();
                 "head_behind_tail":      test_head_behind_tail();
                 "head_behind_two_tails": test_head_behind_two_tails();
+                "vc0_fairness":          test_vc0_fairness();
                 default:                 fail($sformatf("unknown test %s", name));
             endcase
             finish_checks();
