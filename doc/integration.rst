@@ -432,9 +432,8 @@ layout of their level, each corner in its own session, and from an SDC
 without its driving cells, so that the driver's delay is not counted into
 every arc. The top's Liberty views time every path that passes a tile by
 the tile's Liberty view of that corner, so their figures are estimates of
-that kind. Every SDC sets its port delays with ``at_mean_arrival`` of the
-sign-off installation, which the timer that reads it must replace as
-section 3 describes.
+that kind. Every delivered SDC sets its port delays on the reference
+register of section 3.
 
 The checks are made by ``scripts/handoff_check.py`` on every ``make
 handoff``, which writes their results to ``L/L.checks``. They are listed

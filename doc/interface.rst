@@ -81,9 +81,9 @@ for each cycle in which ``tx{p}_credit[v]`` is 1. The router sends a flit on a
 VC only while its counter is above 0. A write that sets PORT_ENABLE[p] moves
 each counter of output p by CREDIT_LIMIT[p] less the limit that the counters
 were last loaded from (DEPTH after a reset), so flits that are still out stay
-counted, and a counter can fall below 0. No more flits are outstanding on a
-VC than the limit that its counters were last loaded from, whenever the
-credits return. Each input returns one credit on
+counted, and a counter can fall below 0. A flit is sent on a VC only while
+fewer flits are outstanding on it than the limit that its counters were last
+loaded from. Each input returns one credit on
 ``rx{p}_credit[v]`` for each flit that leaves its VC v buffer, and for each
 flit that it drops (section 3.3). A credit is a one-cycle pulse, and at most
 one credit is returned for one VC in one cycle.
@@ -383,9 +383,9 @@ flit keeps some port of these links busy at every moment until it has left
 them, because it is held by an input or counted at an output until its
 credit returns. Each read of step 3 covers the cycles since that end's last
 read, and all these intervals hold the moment at which the last end ended
-step 2. When every bit reads 1, no flit was in or on the links at that
-moment, and none can enter them later, because only their own inputs feed
-their outputs.
+step 2, or, in a repeated round, made its read of the round before. When
+every bit reads 1, no flit was in or on the links at that moment, and none
+can enter them later, because only their own inputs feed their outputs.
 
 A limit written while the port is still enabled is refused. One written
 after step 1 takes effect at step 6 (section 5.2).
