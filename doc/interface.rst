@@ -327,9 +327,10 @@ The router does not check this.
 Only one access is outstanding, from its grant of the sink until its
 response is granted output 7. A configuration packet is granted the
 configuration sink in switch allocation, its access is made, and its response
-becomes a requester in VC allocation for an allocatable VC of output 7
-(chosen as for a head to this node), and then in switch allocation for output
-7 like any head. The response may use output 7 whatever PORT_ENABLE[7] holds.
+becomes a requester in VC allocation for the allocatable VC of output 7
+with the most credits (the lowest VC on a tie), and then in switch
+allocation for output 7 like any head. While no VC of output 7 is
+allocatable it requests none. The response may use output 7 whatever PORT_ENABLE[7] holds.
 Input 7's request for the sink is masked from the grant of one access
 through the cycle in which its response is granted output 7, so that accesses are made and
 answered in the order in which they arrived. The other VCs of input 7 keep

@@ -287,8 +287,9 @@ sends it to the strip on ``cfg_req``. The strip thus receives byte k of the
 configuration word from tile k.
 
 ``banff_config`` makes the access and builds the response. The response is
-the 25th requester in VC allocation, for an allocatable VC of output 7 chosen
-as for a head to this node. It then requests output 7 in switch allocation
+the 25th requester in VC allocation, for the allocatable VC of output 7 with
+the most credits, chosen one cycle ahead from the owners and counters of the
+cycle before. It then requests output 7 in switch allocation
 and takes its credit like any head. Its word goes to the tiles on
 ``cfg_rsp``, where the crossbar selects it as source 8. The response uses
 output 7 whatever PORT_ENABLE[7] holds, so that clearing that bit cannot lock

@@ -305,7 +305,7 @@ class Router:
                              refused)
 
     def response_vc(self):
-        return self.local_vc_choice()
+        return self.most_credits_vc()
 
     def configure(self, address, write=False, data=0):
         # Whole access in an otherwise idle router: the request is taken from
@@ -348,11 +348,17 @@ class Router:
 
     # ---- output VC choice --------------------------------------------------
 
-    def local_vc_choice(self):
+    def most_credits_vc(self):
         free = [vc for vc in range(VCS) if self.allocatable(LOCAL_PORT, vc)]
         if not free:
             return None
         return max(free, key=lambda vc: (self.credits[LOCAL_PORT][vc], -vc))
+
+    def local_vc_choice(self):
+        # VC 0 while no VC is allocatable, so that the head competes for it
+        # in the cycle in which it is released
+        vc = self.most_credits_vc()
+        return ESCAPE_VC if vc is None else vc
 
     def adaptive_choice(self, input_port, dest):
         best = None
@@ -374,16 +380,17 @@ class Router:
         if dest == self.node_id:
             if not self.is_open(LOCAL_PORT, input_port):
                 return None
-            vc = self.local_vc_choice()
-            return None if vc is None else (LOCAL_PORT, vc)
+            return (LOCAL_PORT, self.local_vc_choice())
 
         if input_vc in ADAPTIVE_VCS:
             choice = self.adaptive_choice(input_port, dest)
             if choice is not None:
                 return choice
 
+        # The escape VC is asked for even while owned, because VC allocation
+        # grants it only in a cycle in which it is allocatable
         port = self.ecube_port(dest)
-        if self.is_open(port, input_port) and self.allocatable(port, ESCAPE_VC):
+        if self.is_open(port, input_port):
             return (port, ESCAPE_VC)
         return None
 

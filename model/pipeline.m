@@ -182,6 +182,7 @@ var
   -- history for the checks
   was_vacant        : array [port_t] of array [vc_t] of boolean;
   released          : array [port_t] of array [vc_t] of owner_t;
+  wanted            : array [head_t] of output_vc_t;
   due               : array [head_t] of boolean;
   disturbed         : boolean;
 
@@ -280,27 +281,30 @@ begin
   return !isundefined(sideband[input].vc) & sideband[input].vc = vc;
 end;
 
+-- Flit at a place in an input VC, with the sideband register taken as
+-- the end of its queue
+procedure Queued(input : port_t; vc : vc_t; place : 0..1; var flit : flit_t);
+begin
+  undefine flit;
+  if queue_count[input][vc] > place then
+    flit := (place = 0 ? Front(input, vc) : Second(input, vc));
+  elsif queue_count[input][vc] = place & Arriving(input, vc) then
+    flit := sideband[input].flit;
+  endif;
+end;
+
 -- An input VC routes its front head while it owns no output VC, and the
--- head behind its tail while the tail is at the front. A queue that ends
--- there shows the flit in the sideband register.
+-- head behind its tail while the tail is at the front.
 procedure NextHead(input : port_t; vc : vc_t; var head : flit_t);
-var ahead   : 0..1;
-    front   : flit_t;
-    routing : boolean;
+var front : flit_t;
 begin
   undefine head;
-  ahead := 0;
-  routing := isundefined(route[input][vc].port);
-  if !routing & queue_count[input][vc] > 0 then
+  if isundefined(route[input][vc].port) then
+    Queued(input, vc, 0, head);
+  elsif queue_count[input][vc] > 0 then
     front := Front(input, vc);
-    routing := front.tail;
-    ahead := 1;
-  endif;
-  if routing then
-    if queue_count[input][vc] > ahead then
-      head := (ahead = 0 ? Front(input, vc) : Second(input, vc));
-    elsif Arriving(input, vc) then
-      head := sideband[input].flit;
+    if front.tail then
+      Queued(input, vc, 1, head);
     endif;
   endif;
 end;
@@ -393,6 +397,36 @@ begin
                & !PacketOnVc(tx_sb[1], vc) & held_packets[vc] = 0
              endforall;
   endif;
+end;
+
+-- ===========================================================================
+-- Output VC choice for the checks
+-- ===========================================================================
+
+-- The output VC that section 4.2 of the interface gives a head, from the
+-- owners and counters at the start of the cycle
+procedure Choice(input : port_t; vc : vc_t; port : port_t;
+                 var choice : output_vc_t);
+var local : 0..2;
+begin
+  undefine choice;
+  if port = 1 then
+    if enabled[1] then
+      local := LocalVc();
+      choice.port := 1;
+      choice.vc := (local = 2 ? 0 : local);
+    endif;
+  elsif IsOpen(input, 0) then
+    choice.port := 0;
+    choice.vc := (vc = 1 & Allocatable(0, 1) ? 1 : 0);
+  endif;
+end;
+
+-- Place of a requester in the round-robin order of an output VC
+function Turn(port : port_t; vc : vc_t; requester : requester_t) : 0..3;
+begin
+  return (requester + Requesters(port) - va_pointer[port][vc])
+         % Requesters(port);
 end;
 
 -- ===========================================================================
@@ -508,6 +542,7 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
       vacant     : array [port_t] of array [vc_t] of boolean;
       next       : array [port_t] of array [vc_t] of 0..DATA_PACKETS;
       routing    : array [head_t] of output_vc_t;
+      want       : array [head_t] of output_vc_t;
       expect     : array [head_t] of boolean;
       overdue    : array [head_t] of boolean;
       reload     : array [port_t] of boolean;
@@ -532,7 +567,7 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
       head       : flit_t;
       hold       : output_vc_t;
       path       : output_vc_t;
-      leaving    : boolean;
+      choice     : output_vc_t;
       offer      : 0..2;
       winner     : owner_t;
       source     : source_t;
@@ -582,46 +617,40 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
     for r : head_t do
       input := RequesterInput(r);
       vc := RequesterVc(r);
-      hold := route[input][vc];
       NextHead(input, vc, head);
       undefine routing[r];
-      expect[r] := false;
+      undefine want[r];
       if !isundefined(head.id) then
         if head.seq != 0 then
           error "front flit without a route is not a head";
         endif;
 
-        -- VC 0 that the tail ahead leaves in this cycle counts as free
-        leaving := !isundefined(hold.port) & hold.vc = 0;
+        -- The escape VC, and VC 0 of output 7 when no VC there is
+        -- allocatable, are asked for even while owned. VC allocation grants
+        -- them only once released, so every head sees a release at once.
         if packet[head.id].port = 1 then
           if enabled[1] then
-            if local != 2 then
-              routing[r].port := 1;
-              routing[r].vc := local;
-            elsif leaving & hold.port = 1 then
-              routing[r].port := 1;
-              routing[r].vc := 0;
-            endif;
+            routing[r].port := 1;
+            routing[r].vc := (local = 2 ? 0 : local);
           endif;
         elsif IsOpen(input, 0) then
-          if vc = 1 & free[0][1] then
-            routing[r].port := 0;
-            routing[r].vc := 1;
-          elsif free[0][0] | (leaving & hold.port = 0) then
-            routing[r].port := 0;
-            routing[r].vc := 0;
-          endif;
+          routing[r].port := 0;
+          routing[r].vc := (vc = 1 & free[0][1] ? 1 : 0);
         endif;
+        Choice(input, vc, packet[head.id].port, want[r]);
+      endif;
 
-        -- A head behind a tail that leaves VC 0 must be granted that VC
-        -- in the next cycle when it would request it, unless a freeze
-        -- holds it.
-        if leaving & packet[head.id].port = hold.port then
-          if hold.port = 1 then
-            expect[r] := enabled[1] & local = 2;
-          else
-            expect[r] := IsOpen(input, 0) & !(vc = 1 & free[0][1]);
-          endif;
+      -- A head behind a tail that leaves VC 0 and asks for that VC must be
+      -- granted it in the next cycle when no other requester asks for it.
+      expect[r] := false;
+      hold := route[input][vc];
+      if !isundefined(hold.port) & hold.vc = 0 & queue_count[input][vc] > 0 then
+        front := Front(input, vc);
+        Queued(input, vc, 1, head);
+        if front.tail & !isundefined(head.id) then
+          Choice(input, vc, packet[head.id].port, choice);
+          expect[r] := !isundefined(choice.port)
+                       & choice.port = hold.port & choice.vc = 0;
         endif;
       endif;
     endfor;
@@ -662,7 +691,7 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
           if !vacant[o][v] then
             error "output VC granted while not allocatable";
           endif;
-          if !was_vacant[o][v] & !(v = 0 & released[o][v] = winner) then
+          if !was_vacant[o][v] & !(v = 0 & released[o][v] != NONE) then
             error "output VC granted that was not allocatable in the cycle before";
           endif;
           if winner != RESPONSE then
@@ -679,14 +708,38 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
         endif;
       endfor;
     endfor;
-    for r : head_t do
-      if overdue[r] & !frozen
-         & !exists o : port_t do
-              va_winner[o][0] = r & released[o][0] = r
-            endexists then
-        error "head behind a tail not granted the VC 0 that the tail left";
-      endif;
-    endfor;
+
+    if !frozen then
+      -- head behind a tail
+      for r : head_t do
+        for o : port_t do
+          if overdue[r] & released[o][0] = r & va_winner[o][0] != r
+             & !exists x : requester_t do
+                  x != r & !isundefined(request[x].port)
+                  & request[x].port = o & request[x].vc = 0
+                endexists then
+            error "head behind a tail not granted the VC 0 that the tail left";
+          endif;
+        endfor;
+      endfor;
+
+      -- A head that waited for an output VC in the cycle before is passed
+      -- over only by a requester ahead of it in round-robin order, so it
+      -- waits for fewer than Requesters(o) grants of that VC.
+      for r : head_t do
+        path := wanted[r];
+        if !isundefined(path.port)
+           & isundefined(route[RequesterInput(r)][RequesterVc(r)].port)
+           & free[path.port][path.vc] then
+          winner := va_winner[path.port][path.vc];
+          if winner = NONE then
+            error "waiting head not granted an allocatable output VC";
+          elsif Turn(path.port, path.vc, winner) > Turn(path.port, path.vc, r) then
+            error "waiting head passed over in round-robin order";
+          endif;
+        endif;
+      endfor;
+    endif;
 
     -- switch allocation, input stage
     for i : port_t do
@@ -932,6 +985,7 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
         grant[o].flit.seq := 0;
         grant[o].flit.tail := true;
         owner[o][vc] := NONE;
+        released[o][vc] := RESPONSE;
         undefine access;
         access.stage := 0;
         taken[o][vc] := 1;
@@ -1059,6 +1113,7 @@ ruleset offer0 : 0..2; offer1 : 0..2; returns : 0..15 do
     -- registers seen by VC allocation in the next cycle
     for r : head_t do
       route_request[r] := routing[r];
+      wanted[r] := want[r];
     endfor;
     response_vc := (access.stage = 4 ? local : 2);
     for o : port_t do
@@ -1173,6 +1228,7 @@ ruleset script : FIRST_SCRIPT..LAST_SCRIPT do
     undefine route;
     undefine write_entry;
     undefine route_request;
+    undefine wanted;
     undefine stage;
     undefine wr_ctrl;
     undefine rd_ctrl;

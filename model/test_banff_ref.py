@@ -395,7 +395,22 @@ def test_escape_head_keeps_ecube_port(router):
     router.credits[0] = [1, DEPTH, DEPTH]
     assert router.request(2, 0, 0b0000101) == (0, 0)
     own(router, 0, [0])
-    assert router.request(2, 0, 0b0000101) is None
+    assert router.request(2, 0, 0b0000101) == (0, 0)
+
+
+# banff-rtr interface, sections 4.2 and 4.3
+def test_escape_head_asks_for_an_owned_vc0_but_is_not_granted_it(router):
+    own(router, 5, [0])
+    assert not router.allocatable(5, 0)
+    assert router.request(1, 0, 0b0100000) == (5, 0)
+    assert router.request(3, 0, 0b0100000) == (5, 0)
+    with pytest.raises(ValueError):
+        router.grant(5, 0, ("input", 1, 0))
+
+    router.send(5, 0, tail=True)
+    router.grant(5, 0, ("input", 3, 0))
+    assert router.owner[5][0] == ("input", 3, 0)
+    assert router.request(1, 0, 0b0100000) == (5, 0)
 
 
 # banff-rtr interface, section 4.2
@@ -431,7 +446,9 @@ def test_blocked_adaptive_head_falls_back_to_ecube_vc0(router):
     own(router, 4, [2])
     assert router.request(0, 1, dest) == (1, 0)
     own(router, 1, [0])
-    assert router.request(0, 1, dest) is None
+    assert router.request(0, 1, dest) == (1, 0)
+    write(router, 0x30, 0xFD)
+    assert router.request(7, 1, dest) is None
 
 
 # banff-rtr interface, section 4.2
@@ -476,7 +493,26 @@ def test_output7_vc_by_most_credits_then_lowest_vc(router):
     own(router, 7, [2])
     assert router.request(0, 0, 0) == (7, 0)
     own(router, 7, [0])
-    assert router.request(0, 0, 0) is None
+    assert router.request(0, 0, 0) == (7, 0)
+
+
+# banff-rtr interface, sections 4.2, 4.3 and 5.3
+def test_local_head_asks_for_vc0_when_no_vc_of_output7_is_allocatable(router):
+    own(router, 7, [0, 1])
+    router.credits[7][2] = DEPTH - 1
+    assert router.local_vc_choice() == 0
+    assert router.response_vc() is None
+    for port, vc in [(0, 0), (3, 2), (7, 1)]:
+        assert router.request(port, vc, 0) == (7, 0)
+    with pytest.raises(ValueError):
+        router.grant(7, 0, ("input", 3, 2))
+
+    router.credit_in(7, 2)
+    assert router.request(3, 2, 0) == (7, 2)
+    assert router.response_vc() == 2
+
+    write(router, 0x30, 0x7F)
+    assert router.request(3, 2, 0) is None
 
 
 # banff-rtr interface, sections 4.2 and 5.3

@@ -267,8 +267,8 @@ module banff_config #(
   // Response requester
   // ---------------------------------------------------------------------------
 
-  // The response is routed like a head to this node, one cycle ahead of VC
-  // allocation, but output 7 is open to it whatever PORT_ENABLE[7] holds.
+  // The response asks for the allocatable VC of output 7 with the most
+  // credits, one cycle ahead of VC allocation, whatever PORT_ENABLE[7] holds.
   logic       outstanding_q;
   logic       wait_vc_q;
   logic       has_vc_q;
