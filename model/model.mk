@@ -5,7 +5,7 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/h_murphi
-MODELS        := link pipeline registers
+MODELS        := link pipeline registers arbiter
 
 RUMUR         ?= rumur
 RUMUR_FLAGS   := --threads 2 --deadlock-detection stuck --colour off
@@ -24,17 +24,24 @@ $(MODEL_BUILD):
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | $(MODEL_BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-# The register-access scripts run in a second copy of the pipeline model,
-# since all scripts in one run exceed the time limit. The copy differs only
-# in its script range, and it fails if that range is not found.
-$(MODEL_BUILD)/registers.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
-	sed -e 's/^  FIRST_SCRIPT    : 0;$$/  FIRST_SCRIPT    : 156;/' \
-	    -e 's/^  LAST_SCRIPT     : 155;$$/  LAST_SCRIPT     : 215;/' $< > $@.next
-	grep -q '^  FIRST_SCRIPT    : 156;$$' $@.next
-	grep -q '^  LAST_SCRIPT     : 215;$$' $@.next
+# The register-access and arbiter scripts run in copies of the pipeline
+# model, since all scripts in one run exceed the time limit. A copy differs
+# only in its script range, and it fails if that range is not found.
+define script_range
+	sed -e 's/^  FIRST_SCRIPT    : 0;$$/  FIRST_SCRIPT    : $1;/' \
+	    -e 's/^  LAST_SCRIPT     : 155;$$/  LAST_SCRIPT     : $2;/' $< > $@.next
+	grep -q '^  FIRST_SCRIPT    : $1;$$' $@.next
+	grep -q '^  LAST_SCRIPT     : $2;$$' $@.next
 	mv $@.next $@
+endef
 
-$(MODEL_BUILD)/registers.c: $(MODEL_BUILD)/registers.m
+$(MODEL_BUILD)/registers.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
+	$(call script_range,156,215)
+
+$(MODEL_BUILD)/arbiter.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
+	$(call script_range,216,219)
+
+$(MODEL_BUILD)/registers.c $(MODEL_BUILD)/arbiter.c: %.c: %.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c

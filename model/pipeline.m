@@ -7,10 +7,11 @@ const
   DEPTH           : 2;
   LIMIT_LOW       : 1;
   LIMIT_HIGH      : 3;
-  DATA_PACKETS    : 2;
+  DATA_PACKETS    : 3;
   ACCESSES        : 3;
   DATA_SCRIPTS    : 156;
-  SCRIPTS         : 216;
+  ARBITER_FIRST   : 216;
+  SCRIPTS         : 220;
 
   -- scripts run by this copy of the model
   FIRST_SCRIPT    : 0;
@@ -1170,17 +1171,29 @@ end;
 --              L, read PORT_IDLE                         with p disabled
 --   204..215   CREDIT_LIMIT[p] = LIMIT_LOW, refused,     any, to output p
 --              then two reads of PORT_IDLE
+--
+-- An arbiter script holds three data packets to output 7 and one access.
+-- The first two wait on input 0 VC 0, the first of two flits, so that the
+-- head behind its tail and the third packet can both wait for the VC 0 it
+-- leaves after the first grant has moved that VC's pointer.
+--
+--   Scripts    Second packet   Third packet
+--   216, 217   1 or 2 flits    input 0 VC 1, 1 flit
+--   218, 219   1 or 2 flits    input 1 VC 1, 1 flit
 ruleset script : FIRST_SCRIPT..LAST_SCRIPT do
   startstate "reset"
-  var swap   : packet_t;
-      number : 0..SCRIPTS-DATA_SCRIPTS-1;
-      choice : 0..5;
-      port   : port_t;
-      value  : limit_t;
+  var swap    : packet_t;
+      packets : 1..DATA_PACKETS;
+      number  : 0..SCRIPTS-DATA_SCRIPTS-1;
+      choice  : 0..5;
+      port    : port_t;
+      value   : limit_t;
   begin
     for a : 0..ACCESSES-1 do
       Plan(a, ROUTE_WRITE, 0, DEPTH);
     endfor;
+    Choose(2, 0);
+    packets := 2;
     if script < 144 then
       Choose(0, script % 12);
       Choose(1, script / 12);
@@ -1193,10 +1206,19 @@ ruleset script : FIRST_SCRIPT..LAST_SCRIPT do
     elsif script < DATA_SCRIPTS then
       Choose(0, script - 144);
       Choose(1, 0);
+      packets := 1;
       access_limit := 2;
+    elsif script >= ARBITER_FIRST then
+      number := script - ARBITER_FIRST;
+      Choose(0, 3);
+      Choose(1, 2 + number % 2);
+      Choose(2, 6 + number / 2 * 4);
+      packets := 3;
+      access_limit := 1;
     else
       number := script - DATA_SCRIPTS;
       Choose(1, 0);
+      packets := 1;
       access_limit := 3;
       if number < 48 then
         choice := number % 6;
@@ -1271,14 +1293,17 @@ ruleset script : FIRST_SCRIPT..LAST_SCRIPT do
     for r : head_t do
       due[r] := false;
     endfor;
+
+    -- packets the script leaves out count as delivered
     for p : data_t do
       up_sent[p] := 0;
       delivered[p] := false;
+      if p >= packets then
+        up_sent[p] := packet[p].length;
+        delivered[p] := true;
+      endif;
     endfor;
-    if access_limit > 1 then
-      up_sent[1] := packet[1].length;
-      delivered[1] := true;
-    endif;
+
     response_vc := 2;
     up_accesses := 0;
     access.stage := 0;
