@@ -57,9 +57,13 @@ export MAX_ROUTING_LAYER = M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTR_ROOT)/flow/banff_rtr/scan_stitch.tcl
 
-# Spare cell groups join after global placement, once the chains are
-# stitched, so that they stay out of the chains and the clock tree.
-export POST_GLOBAL_PLACE_TCL         = $(RTR_ROOT)/flow/scripts/spare_cells.tcl
+# Global placement keeps the configuration and allocation logic inside a
+# fence in the middle of the strip. The fence is dropped after it, and the
+# spare cell groups join then, once the chains are stitched, so that they
+# stay out of the chains and the clock tree.
+export PRE_GLOBAL_PLACE_TCL          = $(RTR_ROOT)/flow/banff_rtr/cluster_fence.tcl
+export CLUSTER_FENCE                 = 301.0 18.0 333.0 62.0
+export POST_GLOBAL_PLACE_TCL         = $(RTR_ROOT)/flow/banff_rtr/after_global_place.tcl
 export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tcl
 
 # The cluster of spare groups over the configuration unit and the
@@ -86,7 +90,7 @@ export SPARE_CLUSTER_CELLS = and2   AND2x2_ASAP7_75t_L     or2    OR2x2_ASAP7_75
 
 # Every spare group's area over the top's cell area at placement, in %,
 # from the group contents and counts of the placed top
-export SPARE_SHARE = 2.894
+export SPARE_SHARE = 2.570
 
 # ============================================================================
 # Clock tree

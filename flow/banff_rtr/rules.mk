@@ -165,15 +165,15 @@ $(RTR_PLAN_DIR)/floorplan.mk: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banf
 	cat $(@D)/next/outline.txt
 	$(call keep_changed,$(@D)/next,$(@D))
 
-# The outline's fit check, seen to fail on a strip with a tenth more cells
-# than the synthesized one: each count and area of the cell report is
-# multiplied by 1.1.
+# The outline's fit check, seen to fail on a strip with 15% more cells than
+# the synthesized one: each count and area of the cell report is multiplied
+# by 1.15. The strip starts at 60.7%, so a tenth more still fits under 68%.
 RTR_PLAN_FAULT_DIR := $(RTR_BUILD_DIR)/floorplan_fault
 
 floorplan-fault: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banff_tile.lef
 	rm -rf $(RTR_PLAN_FAULT_DIR)
 	mkdir -p $(RTR_PLAN_FAULT_DIR)
-	awk 'NF == 3 && $$3 ~ /_ASAP7_75t_(R|L|SL)$$/ { printf "%d %.4f %s\n", $$1 * 1.1 + 0.5, $$2 * 1.1, $$3; next } \
+	awk 'NF == 3 && $$3 ~ /_ASAP7_75t_(R|L|SL)$$/ { printf "%d %.4f %s\n", $$1 * 1.15 + 0.5, $$2 * 1.15, $$3; next } \
 	     { print }' $(RTR_SYNTH_DIR)/banff_rtr.cells.rpt > $(RTR_PLAN_FAULT_DIR)/cells.rpt
 	! $(PYTHON) flow/banff_rtr/floorplan.py --tile-lef $(RTR_VIEWS_DIR)/banff_tile.lef \
 	    --synth-cells $(RTR_PLAN_FAULT_DIR)/cells.rpt $(addprefix --lef ,$(CELL_LEFS)) \
@@ -188,7 +188,8 @@ floorplan-fault: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_VIEWS_DIR)/banff_tile.lef
 # flow from synthesizing again. The reports, the views and the timing ECO
 # stage (timing_eco.mk) are left out, since they change no layout of the flow.
 RTR_LAYOUT_SCRIPTS := flow/banff_rtr/config.mk \
-                      $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_links.tcl spare_cells.tcl) \
+                      $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_links.tcl spare_cells.tcl \
+                                               cluster_logic.tcl) \
                       $(filter-out $(addprefix flow/banff_rtr/,abstract.tcl clock_report.tcl eco_route.tcl \
                                        global_route.tcl ir_estimate.tcl picture.tcl report_cts.tcl \
                                        report_final.tcl report_place.tcl strip_use.tcl timing_eco.tcl \

@@ -239,63 +239,9 @@ foreach site $sites {
 set cluster_groups 0
 set cluster_box {}
 if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
-    # Registers of the units
-    set prefixes [lmap unit $::env(SPARE_CLUSTER_UNITS) {string cat $unit .}]
-    set logic [dict create]
-    set queue {}
-    foreach inst [$block getInsts] {
-        foreach prefix $prefixes {
-            if {[string first $prefix [$inst getName]] == 0} {
-                dict set logic [$inst getName] 1
-                lappend queue $inst
-                break
-            }
-        }
-    }
-    if {[dict size $logic] == 0} {
-        error "spare_cells: no register of $::env(SPARE_CLUSTER_UNITS)"
-    }
-
-    # Cells whose loads all lie in the logic
-    set register_pattern {^(SDF|DFF|DHL|DLL|ICG)}
-    for {set at 0} {$at < [llength $queue]} {incr at} {
-        foreach iterm [[lindex $queue $at] getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL"
-                    || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                continue
-            }
-            set driver ""
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
-            if {$driver eq "" || [dict exists $logic [$driver getName]]
-                    || [[$driver getMaster] isBlock]
-                    || [regexp $register_pattern [[$driver getMaster] getName]]} {
-                continue
-            }
-            set own 1
-            foreach output [$driver getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                    continue
-                }
-                if {[llength [[$output getNet] getBTerms]] > 0} {
-                    set own 0
-                }
-                foreach load [[$output getNet] getITerms] {
-                    if {[$load isInputSignal] && ![dict exists $logic [[$load getInst] getName]]} {
-                        set own 0
-                    }
-                }
-            }
-            if {$own} {
-                dict set logic [$driver getName] 1
-                lappend queue $driver
-            }
-        }
-    }
+    source [file join [file dirname [info script]] cluster_logic.tcl]
+    set logic [cluster_logic $block $::env(SPARE_CLUSTER_UNITS)]
+    set queue [lmap name [dict keys $logic] {$block findInst $name}]
 
     # The box holds the middle three quarters of the logic's cells on each
     # axis, so that the few registers drawn out to the bands do not stretch
@@ -456,6 +402,9 @@ if {[llength $partitions] > 0 && [info exists ::env(SPARE_CLUSTER_UNITS)]} {
             }
             if {$cursor + $line_width > $row_x + $site_count * $site_width} {
                 error "spare_cells: $group's line $line leaves its row"
+            }
+            if {$cursor < round($strip_west * $dbu) || $cursor + $line_width > round($strip_east * $dbu)} {
+                error "spare_cells: $group's line $line leaves the strip"
             }
             foreach cell [lindex $lines $line] {
                 lassign $cell kind master_name width
