@@ -66,9 +66,26 @@ foreach net [$block getNets] {
     }
     dict set changed $name 1
 }
+# Pin shapes of a master by terminal and layer
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
 # A resized cell's pins move with its new master, so its nets are routed
-# again, and a removed cell's nets lost a terminal above.
+# again, and a removed cell's nets lost a terminal above. A change of
+# threshold voltage keeps the outline and every pin shape, so that cell
+# keeps its place and its wiring.
 set resized {}
+set swapped {}
 set cells_removed {}
 dict for {name master} $base_masters {
     set inst [$block findInst $name]
@@ -77,6 +94,14 @@ dict for {name master} $base_masters {
         continue
     }
     if {[[$inst getMaster] getName] eq $master} {
+        continue
+    }
+    set old_master [[ord::get_db] findMaster $master]
+    set new_master [$inst getMaster]
+    if {[$old_master getWidth] == [$new_master getWidth]
+        && [$old_master getHeight] == [$new_master getHeight]
+        && [pin_shapes $old_master] eq [pin_shapes $new_master]} {
+        lappend swapped $inst
         continue
     }
     lappend resized $inst
@@ -463,7 +488,8 @@ while {1} {
     # The router judges pin access for each placed instance on its own, and
     # can find none for an added cell that the pin access check passed. It
     # then stops at once, naming the cell in its log (ECO_LOG), and that cell
-    # moves on to its next place; without the log, every added cell does.
+    # moves on to its next place. The log can lag the router's output, so a
+    # failure that names no added cell there stops the session.
     if {[catch {detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
                     -output_drc $markers_file -droute_end_iter 64 -verbose 1} failure]} {
         if {![string match *DRT-0073* $failure] || [llength $added] == 0 || $reroutes >= 8} {
@@ -487,7 +513,7 @@ while {1} {
             }
         }
         if {[llength $shut] == 0} {
-            set shut $added
+            error "eco_route: no added cell named in the router's failure: $failure"
         }
         set shut [lsort -unique $shut]
         incr reroutes
@@ -495,6 +521,15 @@ while {1} {
         foreach inst [$block getInsts] {
             if {[string match ${::fill_prefix}* [$inst getName]]} {
                 odb::dbInst_destroy $inst
+            }
+        }
+        # A resized cell was seen shut in at every place tried, and at its
+        # base place in its base master too, once its nets were routed again.
+        # The session stops instead, and the stage drops that change from
+        # the patch (timing_eco.mk), so that its nets keep their base wiring.
+        foreach inst $shut {
+            if {[lsearch -exact $resized $inst] >= 0} {
+                error "eco_route: resized cell [$inst getName] is shut in: $failure"
             }
         }
         foreach inst $shut {
@@ -684,6 +719,7 @@ set figures [list \
     "routing (s)"             [format %.1f [expr {($routed_at - $held_at) / 1000.0}]] \
     "added cells"             [llength $cells_added] \
     "resized cells"           [llength $resized] \
+    "swapped cells"           [llength $swapped] \
     "removed cells"           [llength $cells_removed] \
     "added cells moved"       $pin_moves \
     "reroutes"                $reroutes]
@@ -720,7 +756,8 @@ set listing [open $results/eco_cells.txt w]
 foreach inst $cells_added {
     puts $listing "added [$inst getName]"
 }
-foreach inst $resized {
+# A swapped cell is taken with its new master and its base wiring
+foreach inst [concat $swapped $resized] {
     puts $listing "resized [$inst getName]"
 }
 foreach name $fill_added {

@@ -47,7 +47,7 @@ TIMING_ECO_KIT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                       $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 TIMING_ECO_SCRIPTS := $(call content_of,timing_eco,flow/banff_rtr/timing_eco.tcl \
-                        flow/banff_rtr/eco_route.tcl scripts/splice_def.py \
+                        flow/banff_rtr/eco_route.tcl scripts/splice_def.py scripts/patch_drop.py \
                         scripts/handoff_extract.tcl flow/banff_rtr/write_odb.tcl \
                         flow/banff_rtr/timing_eco.mk $(TIMING_ECO_END_GAPS))
 
@@ -97,10 +97,16 @@ $(TIMING_ECO_STAMP): $(RTR_RESULTS)/6_1_fill.odb $(TIMING_ECO_SCRIPTS) \
 	    if ! grep -q "^\[eco_pin\|^set inst\|swapMaster\|^odb::" $$dir/patch.tcl; then \
 	        clean=$$((clean + 1)); if [ $$clean -ge 2 ]; then break; fi; continue; fi; \
 	    clean=0; \
-	    ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_DEF=$(@D)/current.def ECO_PATCH=$$dir/patch.tcl \
+	    tries=0; until ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_DEF=$(@D)/current.def ECO_PATCH=$$dir/patch.tcl \
 	    ECO_RESULTS=$$dir ECO_LAYERS=M2-M5 ECO_LOG=$$dir/logs/eco_route.log ECO_FILL_PREFIX=TIMING_FILL_$${pass}_ \
 	        $(OPENROAD_EXE) -no_init -threads $(RTR_CORES) -exit flow/banff_rtr/eco_route.tcl \
-	        > $$dir/logs/eco_route.log 2>&1 || { tail -20 $$dir/logs/eco_route.log; exit 1; }; \
+	        > $$dir/logs/eco_route.log 2>&1; do \
+	        tries=$$((tries + 1)); \
+	        if [ $$tries -gt 4 ] || ! $(PYTHON) scripts/patch_drop.py --log $$dir/logs/eco_route.log \
+	               --patch $$dir/patch.tcl --dropped $$dir/dropped.txt; then \
+	            tail -20 $$dir/logs/eco_route.log; exit 1; fi; \
+	        mv $$dir/logs/eco_route.log $$dir/logs/eco_route_$$tries.log; \
+	    done; \
 	    grep -h "^router markers\|^nets changed\|^added cells\|^resized cells" $$dir/eco_route.rpt; \
 	    $(PYTHON) scripts/splice_def.py --base $(@D)/current.def --routed $$dir/eco_route.def \
 	        --nets $$dir/eco_nets.txt --cells $$dir/eco_cells.txt --out $$dir/6_final.def \

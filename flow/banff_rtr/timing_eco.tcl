@@ -439,11 +439,15 @@ if {$setup_short > 0 && $::env(ECO_REPAIR_SETUP)} {
     set unmended $still
 }
 # Setup ends still short on logic paths get the LVT cell of the same
-# footprint for every RVT gate on their worst path. The pins stay where they
-# are, so no wire changes. Registers keep their cell, since the LVT scan
-# register could not be legalized under the straps where the RVT one stood.
-# Hold through the swapped gates is judged again in the next pass.
+# footprint for every RVT gate and register on their worst path. The pins
+# stay where they are, so no wire changes, and the patch's route keeps such
+# a swap in place without legalizing it (eco_route.tcl). Clock gates and
+# latches keep their cell. Hold through the swapped cells is judged again in
+# the next pass.
+# The cells are gathered from every end's path first and swapped together,
+# since each swap of a register sets the clock's timing to be found again.
 set vt_swapped 0
+set faster_cell [dict create]
 foreach name $unmended {
     set pin [get_pins $name]
     if {[pin_score $pin] >= 0} {
@@ -458,16 +462,20 @@ foreach name $unmended {
                 continue
             }
             set master [master_of $cell]
-            if {[regexp {^(S?DF|ICG|DHL|DLL)} $master]} {
+            if {[regexp {^(ICG|DHL|DLL)} $master]} {
                 continue
             }
             if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]
                 && [[ord::get_db] findMaster $faster] ne "NULL"} {
-                replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-                incr vt_swapped
+                dict set faster_cell [get_full_name $cell] [list $cell $faster]
             }
         }
     }
+}
+dict for {name swap} $faster_cell {
+    lassign $swap cell faster
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    incr vt_swapped
 }
 if {$vt_swapped > 0} {
     set still {}
