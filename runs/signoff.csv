@@ -34,7 +34,7 @@ banff_tile,excepted_endpoints,8
 banff_tile,exceptions,4
 banff_tile,hold_slack_ns,0.002111
 banff_tile,period_ns,0.8
-banff_tile,power_mw,18.7064
+banff_tile,power_mw,20.989
 banff_tile,setup_slack_ns,0.016783
 banff_tile,synth_cells,18228
 banff_tile,timed_endpoints,40720

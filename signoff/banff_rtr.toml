@@ -116,11 +116,9 @@ workload = "test=power_virus"
 # Each tile's power is at least the higher of the tile's power under its
 # own power virus (sign-off's power check of the tile) and under the
 # activity of u_tile0 in this level's power virus, on the tile's netlist
-# with sign-off's parasitics (make tile-power), rounded up. 19.50 mW was set
-# from 19.483 and 19.492 mW before the strip repairs; on the repaired strip
-# the two read 18.706 and 18.715 mW (runs/R035), and the value stays, so
-# that the top's power and IR drop remain an upper estimate.
-macro_mw.banff_tile = 19.50
+# with sign-off's parasitics (make tile-power), rounded up: 20.989 and
+# 20.993 mW with the virus on VC 1 and VC 2 of every link (runs/R037).
+macro_mw.banff_tile = 21.00
 
 [[rebuilt]]
 committed = "signoff/banff_rtr.power.toml"
