@@ -2696,6 +2696,43 @@ package banff_tb_pkg;
             config_write(ADDR_PORT_ENABLE, 8'hFF);
             wait_idle(300);
 
+            // every open dimension input holds an escape head for a closed
+            // port until the port opens again
+            for (int out = 0; out < 7; out++) begin
+                banff_packet held [$];
+                config_write(ADDR_PORT_ENABLE, 8'hFF & ~(8'h01 << out));
+                for (int in = 0; in < 7; in++) begin
+                    if (in == out) begin
+                        continue;
+                    end
+                    packet = make_packet(in, 0, dest_for_output(out), 1);
+                    packet.expect_port = out;
+                    packet.expect_vc   = 0;
+                    queue_packet(packet);
+                    held.push_back(packet);
+                end
+                wait_cycles(40);
+                foreach (held[i]) begin
+                    expect_waiting(held[i], $sformatf("escape head from open input %0d to closed port %0d",
+                                                      held[i].in_port, out));
+                end
+                config_write(ADDR_PORT_ENABLE, 8'hFF);
+                wait_idle(300);
+            end
+
+            // an adaptive head of input 7 leaves through the open one of
+            // its two profitable ports, the closed one ranking first
+            for (int out = 0; out < 6; out++) begin
+                config_write(ADDR_PORT_ENABLE, 8'hFF & ~(8'h01 << out));
+                packet = make_packet(7, 1, dest_for_output(out) ^ dest_for_output(out + 1) ^ node, 1);
+                packet.expect_port = out + 1;
+                queue_packet(packet);
+                wait_idle(300);
+                expect_delivered(packet, $sformatf("adaptive head from input 7 beside closed port %0d", out));
+                config_write(ADDR_PORT_ENABLE, 8'hFF);
+                wait_idle(300);
+            end
+
             // stuck local heads on VC 1 and VC 2 leave VC 0 free
             config_write(ADDR_PORT_ENABLE, 8'hEF);
             first  = make_packet(7, 1, node ^ 7'b0010000, 3);
