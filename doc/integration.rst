@@ -599,7 +599,7 @@ unchanged pins, outline and clock figures.
 
 The credit-limit protection of release 1.3 could not be made in metal only
 (R024, R025), and from release 1.4 it stands in the RTL. Release 1.4 adds a
-cluster of 21 groups to the top over the configuration and allocation
+cluster of 15 groups to the top over the configuration and allocation
 logic (``spare_cNNN_<kind>_0``, tie cell ``spare_cNNN_tie``), each holding
 one of each of 22 kinds: AND2, OR2, NAND2, NOR2, AND3, AND4, AND5, OR3,
 OR4, AO22, OA22, AO222 and OA222 at x2, NAND3, NOR3, NAND4, NOR4, AOI22,

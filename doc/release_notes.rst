@@ -10,13 +10,15 @@ banff-rtr release notes
 ==========================
 
 Release 1.4 is the next base after release 1.3, and it is not released
-yet. Beyond release 1.3's function it repairs four defects of the strip
-that were found by driving the top at its pins (R033), and its hand-off
-SDCs are now read as delivered. The figures below are the working tree's.
+yet. Beyond release 1.3's function it repairs five defects of the strip
+that were found by driving the top at its pins (R033, R037), and its
+hand-off SDCs are now read as delivered. The figures below are the working
+tree's.
 
-The four repairs are listed in the following table. Each has a run of the
-top testbench that fails on the RTL of commit e1569b9 (``make
-repair-tests-on-1.4``).
+The repairs are listed in the following table. Each of the first four has
+a run of the top testbench that fails on the RTL of commit e1569b9 (``make
+repair-tests-on-1.4``), and the fifth one that fails on the RTL of commit
+ee1004c (``make fairness-tests-before``).
 
 =============================== ==============================================
 Defect                          Behaviour in release 1.4
@@ -31,9 +33,15 @@ ends had read it idle           at every end that the links are quiet
                                 (interface, sections 5.2 and 6)
 the step 2 poll of port 7 never PORT_IDLE[7] waits for packet credits alone
 ended with a slow fabric        (interface, section 5.2)
-a head behind a tail that left  that head counts the VC 0 its tail leaves as
-VC 0 of its output went a cycle free, and leaves two cycles after the tail
-late                            (interface, sections 4.2 and 4.4)
+a head behind a tail that left  every head asks for VC 0 whether or not it
+VC 0 of its output went a cycle is owned, so the head behind the tail leaves
+late                            two cycles after it (interface, sections 4.2
+                                and 4.4)
+the head behind its own tail    VC allocation grants a released VC 0 by its
+took the released VC 0 at every round-robin arbiter among every head that
+release, and another input's    asks, the head behind the tail among them
+VC 0 head waited for the whole  (interface, sections 4.2 and 4.3)
+stream
 =============================== ==============================================
 
 ``make handoff`` writes each level's SDCs with the clock's reference register
@@ -62,15 +70,18 @@ so the tile's mutant figure is 30 of 30 by its own bench, and the extra
 bench is gone.
 
 The top's spare mix is revised. Strip and band groups keep release 1.2's
-kinds, and each band group gains a BUFx6f. A cluster of 23 groups, each
+kinds, and each band group gains a BUFx6f. A cluster of 15 groups, each
 with 22 kinds at x2 or their inverting forms and a BUFx4f, stands over the
 configuration and allocation logic, found from the placed netlist. Each
 group's cells stand fixed on row sites, and the groups cover the logic's
 box widened by 5 um east and 2 um on the other sides, so that every kind
-lies within 10 um of every site of that logic on the routed top. The share
-is 2.894% of the top's cell area at placement (205.48 um2). A trial that
-rebuilds the refusal and byte 2's correction from these spares alone
-routes clean on the layout of commit e1569b9, keeps every cell in place
+lies within 10 um of every site of that logic on the routed top. Global
+placement keeps that logic inside a fence in the strip's middle, so that
+the cluster's size does not follow where the placer takes the allocators.
+The share is 2.570% of the top's cell area at placement (183.20 um2).
+The cluster of the layout of commit e1569b9 held 23 groups. A trial that
+rebuilds the refusal and byte 2's correction from those spares alone
+routes clean on that layout, keeps every cell in place
 and is equivalent to the RTL, but misses setup at SS (-160.4 ps, R031) and
 the slew limit at one group's AND5. It runs at that commit.
 
@@ -84,29 +95,32 @@ reads an end lower than its class (four credit_ready_q registers of ports
 0 and 5, R030). The flat run counts from the strip registers' mean arrival,
 as the interface defines the reference, and times on sign-off's extraction
 (R027). An end whose worst path the chain cells and sizing leave short
-gets the LVT cell of the same footprint for each RVT gate on that path.
-The stage runs seven passes, func and shift mode in turn, ending on func
+gets the LVT cell of the same footprint for each RVT gate and register on
+that path, which the patch's route keeps in place with its wiring. A
+resized cell that the router finds shut in under the held wiring is
+dropped from the patch and the route runs again. The stage runs seven
+passes, func and shift mode in turn, ending on func
 mode, whose setup mends a last shift pass had undone (R034, R035).
 
-The outline stays as frozen; the repaired strip fills 62.5% of its frozen
+The outline stays as frozen; the repaired strip fills 60.7% of its frozen
 width, where the floorplan now allows a tile's 68% (specification, section
-12). The tile's bench replays the power virus of the repaired top at the
-tile's pins, under which the tile draws 18.706 mW (was 19.483); the top
-keeps 19.50 mW a tile.
+12). The tile's bench replays the top's power virus at the tile's pins,
+which now streams on VC 1 and VC 2 of every link, and the tile draws
+20.989 mW under it; the top counts 21.00 mW a tile.
 
-A clean clone laid out both levels with ``make signoff`` (R035). The top's
-sign-off gives SIGNOFF OPEN, open only on the four audit checks, which
-time out at this size: setup +8.3 ps at SS, hold +2.5 ps at FF, DRC and
-LVS clean, power 184.84 mW, IR drop 1.47% VDD and 1.67% VSS at the top and
-at most 1.910% at a tile, and the clock figures pass on sign-off's
-extraction (insertion 603.0 ps, skew 115.4 ps, port register offset 29.7
-ps at FF). The tile gives SIGNOFF PASS with ``--release`` (28 passed,
-R035).
+The top was laid out again for the VC 0 repair (R037). Its sign-off gives
+SIGNOFF FAIL on slack, with the four audit checks open. Setup at SS misses
+by 6.29 ps at 11 strip ends, hold is +2.98 ps at FF, DRC and LVS are clean,
+power 203.63 mW, IR drop 1.59% VDD and 1.81% VSS at the top and at most
+2.096% at a tile. On sign-off's
+extraction the insertion is 616.9 ps and the skew 118.8 ps, and the port
+register offset at FF is 31.5 ps, over its 30 ps. The tile gives SIGNOFF
+PASS with ``--release`` (28 passed, R037).
 
-Open for the release: the four audit checks of the top, so the top's
-``--release`` run is not made; and a whole clean-clone ``make signoff`` at
-the final commit, since R035's stopped its own checks on the tile's stale
-power-virus trace.
+Open for the release: the top's setup at SS at the strip, the port
+register offset at FF, the four audit checks of the top, so the top's
+``--release`` run is not made, and a whole clean-clone ``make signoff`` on
+the layout of the VC 0 repair.
 
 What integration must redo for 1.4: the top's netlist, SPEF, GDS, views
 and SDCs are new (``make handoff``); the tile's are release 1.2's; pins,

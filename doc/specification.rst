@@ -770,16 +770,23 @@ starting utilization without spares    70.7%                 34.1%
 starting utilization with spares       71.8%                 34.8%
 ====================================== ===================== =====================
 
-From release 1.4 the top also holds a cluster of 21 groups over the
+From release 1.4 the top also holds a cluster of 15 groups over the
 configuration unit and the two allocators (``spare_cNNN_<kind>_0``, tie
-cell ``spare_cNNN_tie``), and each band group gains one BUFx6f. The strip's
+cell ``spare_cNNN_tie``), and each band group gains one BUFx6f. Global
+placement keeps that logic inside a fence of 32 by 44 um in the middle of
+the strip (CLUSTER_FENCE, x 301 to 333 um, y 18 to 62 um), which is dropped
+again before legalization. Left free, the VC allocator stood at the strip's
+west edge on one netlist and at its east edge on the next, and the cluster
+over the spread logic would have taken 3.6% of the top's cell area against
+the limit of 3%. The strip's
 and bands' groups keep the kinds above, and the tile's mix does not change.
 Each cluster group holds one cell of each kind in the following table, all
 LVT, in four short lines of cells centred on the group's place and fixed on
 row sites, so that each kind lies within 1.6 um (x plus y) of it. The
 groups stand on a staggered lattice over the box of that logic (the middle
 three quarters of its cells on each axis, at global placement) widened by
-2 um on each side (SPARE_CLUSTER_MARGIN), with every point of the box within
+2 um on each side and 5 um on the east (SPARE_CLUSTER_MARGIN and
+SPARE_CLUSTER_MARGIN_EAST), with every point of the box within
 8.5 um of a group's place, so that every row site of the logic lies within
 10 um of a cell of each kind on the routed top. The stage of each kind at SS,
 with 10 um of wire to an AO32x1 load, driven by a BUFx2 (``make

@@ -64,6 +64,9 @@ R035  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,0
 R035  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,757     64,512
 R036  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R036  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,757     64,512
+R037  banff_rtr  5       bench (RTL)       n/a    n/a   n/a   n/a      n/a   n/a       n/a
+R037  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R037  banff_rtr  5       sign-off (whole)  -6.3   -32.5 +3.0  n/a      0     7,991     65,995
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -98,6 +101,11 @@ run in the working tree with the power-virus trace recorded again.
 R036's rows are the sign-off of both levels in a whole clean-clone ``make
 signoff`` of commit 7f57ffa that ended with status 0, on the same DEFs as
 R035.
+R037's bench row is the simulator's at DEPTH 5, 4 and 2 on the VC 0
+repair; its tile row is the tile's ``--release`` run on its unchanged DEF,
+and its top row the whole sign-off run in the working tree on the top laid
+out again, which fails on slack (the TNS is sign-off's sum over the 11
+ends that miss).
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -147,3 +155,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R034_strip_repairs_layout
    R035_setup_closed
    R036_clean_clone_signoff
+   R037_vc0_fairness

@@ -1,18 +1,18 @@
 name,figure,value
 banff_rtr,bench_head_latency_cycles,6
 banff_rtr,bench_peak_throughput_pct,100
-banff_rtr,bench_uniform_throughput_pct,63
+banff_rtr,bench_uniform_throughput_pct,64
 banff_rtr,bench_virus_window_end_ns,1846
 banff_rtr,bench_virus_window_start_ns,246
-banff_rtr,cell_area_um2,7757.43
+banff_rtr,cell_area_um2,7990.58
 banff_rtr,core_area_um2,75479.2
 banff_rtr,die_area_um2,75821.5
-banff_rtr,hold_slack_ns,0.002501
+banff_rtr,hold_slack_ns,0.002982
 banff_rtr,period_ns,0.8
-banff_rtr,power_mw,184.841
-banff_rtr,setup_slack_ns,0.008286
-banff_rtr,synth_cells,37416
-banff_rtr,wire_length_um,464036
+banff_rtr,power_mw,203.634
+banff_rtr,setup_slack_ns,-0.006298
+banff_rtr,synth_cells,34971
+banff_rtr,wire_length_um,593861
 banff_rtr_eco,bench_head_latency_cycles,6
 banff_rtr_eco,bench_peak_throughput_pct,100
 banff_rtr_eco,bench_uniform_throughput_pct,64
