@@ -143,6 +143,14 @@ before the slack row was added, so slack counts as failed:
    figures: ... power_mw=203.63 period_ns=0.8 setup_slack_ns=-0.006298 hold_slack_ns=0.002982
    SIGNOFF FAIL banff_rtr (not signed off): 25 passed; failed: slack; open: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, faults, record
 
+With the slack row in ``signoff/pending``, ``signoff run --only slack`` on
+the same DEF reads the same figure as open:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+   SIGNOFF PARTIAL banff_rtr (not signed off): 0 passed; open: slack; not run: ...
+
 The figures against the specification's limits are listed below.
 
 ============================== ============ =========================
