@@ -186,8 +186,9 @@ an empty HOME in a fresh clone of commit 83befa3 ended with status 0
 (14:06 to 14:56 UTC) on the same top DEF.
 
 The two survivors have a case in the enable run since (commit bfa47dc),
-which fails on a copy with each fault; sign-off's bench and mutants were
-not run again.
+which fails on a copy with each fault. Sign-off's bench check passes with
+it (``--only bench``, 1 passed, figures unchanged); coverage and mutants
+were not run again.
 
 4. Unchecked
 ============
