@@ -17,6 +17,7 @@
 # tiles about 11 ps shorter of setup than the tile's view does, so setup is
 # mended up to a wider margin than hold.
 source [file join [file dirname [info script]] clock_common.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 set ::hold_target  2.0
 set ::setup_target 15.0
@@ -266,6 +267,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$pass == 1} {
         balance_spines
         lag_strip $::env(CLOCK_STRIP_LAG)
+        delay_port_clocks
         set ends [short_ends]
     }
     set changes 0

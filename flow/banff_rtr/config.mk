@@ -114,6 +114,23 @@ export TILE_SLOW_REPORT   = $(TILE_VIEWS)/tile/final_slow.txt
 # and setup +10.7 ps at SS, short of its targets of 6.0 and 10.5, as the
 # lag's delay is larger at SS than at FF; so it stays at 4.
 export CLOCK_STRIP_LAG    = 4
+# A leaf of the strip's tree whose port registers lie more than
+# CLOCK_PORT_OFFSET ps ahead of the tiles' mean clock arrival at FF takes
+# another of CLOCK_PORT_LEAVES, with its registers' clock slew at SS up to
+# CLOCK_LEAF_SLEW (port_clocks.tcl, after detailed routing). On the router's
+# extraction, where that step stands, the strip's earliest port registers
+# read 3.4 ps nearer the tiles' mean than on sign-off's extraction of the
+# same DEF (33.4 against 30.0 ps, run R038), and the estimate reads about
+# 1.5 ps more than the clock figures' offset from the mean of all
+# registers (R037), whose limit is 30 ps. 26 ps here stands for about
+# 28 ps in the clock figures.
+export TILE_FAST_REPORT   = $(TILE_VIEWS)/tile/final_fast.txt
+export CLOCK_PORT_OFFSET  = 26.0
+export CLOCK_LEAF_SLEW    = 72
+export CLOCK_PORT_LEAVES  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                            BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                            BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                            BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 # Clock nets that reach no register or tile, the trunk's among them, route on
 # M6 and M7. The tree's steps read both ranges under names of their own,

@@ -32,13 +32,22 @@ TIMING_ECO_FLAT_FLOOR ?= 2.5
 # mends at the tile pins keep shift mode's hold there above its target:
 # after R034's seventh pass, a func pass, setup at SS read +8.3 ps, func
 # hold +2.5 ps and shift hold +2.6 ps.
-TIMING_ECO_MODES   ?= func shift func shift func shift func
+# A setup pass times func mode at SS alone and mends setup alone, with the
+# repair below; the func and shift passes after it mend hold at FF again.
+TIMING_ECO_MODES   ?= setup func shift setup func shift func
 
-# Setup ends on logic paths get the repair's sizing and buffering (1), or
-# are only reported (0). The repair takes over 20 minutes a pass here, so
-# the flow's own repair after the tree keeps the margin for them instead
-# (SETUP_SLACK_MARGIN).
-TIMING_ECO_REPAIR_SETUP ?= 0
+# Setup ends on logic paths get the repair's sizing and buffering in each
+# setup pass (1), or are only reported (0), up to TIMING_ECO_REPAIR_MARGIN
+# ps of setup. Aimed at the class targets, the repair took on the port
+# paths into the tiles too, which no sizing mends, and its first pass had
+# not ended after 2.5 hours (R037). Aimed at 3 ps, it takes the strip's
+# short logic paths alone: on R037's final layout it raised setup at SS
+# from -6.3 to +1.9 ps with 13 larger gates and 2 pin swaps, in about 4
+# minutes at the slow corner alone, where with both corners loaded it had
+# made 2 of those steps in 5 minutes (R038). The Vt swaps after it take
+# these ends further toward their target.
+TIMING_ECO_REPAIR_SETUP  ?= 1
+TIMING_ECO_REPAIR_MARGIN ?= 3.0
 
 TIMING_ECO_DIR   := $(RTR_BUILD_DIR)/timing_eco
 TIMING_ECO_STAMP := $(TIMING_ECO_DIR)/done.stamp
@@ -58,15 +67,17 @@ timing_eco_extract = NUM_CORES=$(RTR_CORES) PLATFORM_DIR=$(ASAP7_DIR) \
                      EXTRACT_LEFS="$(TIMING_ECO_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
                      openroad -no_splash -no_init -exit scripts/handoff_extract.tcl
 
-# $(call timing_eco_time,DEF,SPEF,MODE,CORNERS,PASS,DIR)
+# $(call timing_eco_time,DEF,SPEF,MODE,CORNERS,PASS,DIR[,SETUP_PASS])
 timing_eco_time = NUM_CORES=$(RTR_CORES) ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_DEF=$(1) \
+                  ECO_SETUP_PASS=$(if $(7),$(7),0) \
                   ECO_SLOW_LIBS="$(TILE_SLOW_LIBS) $(RTR_VIEWS_DIR)/banff_tile_ss.lib" \
                   ECO_FAST_LIBS="$(TILE_FAST_LIBS) $(RTR_VIEWS_DIR)/banff_tile_ff.lib" \
                   ECO_SPEF=$(2) ECO_SDC=$(abspath constraints/banff_rtr.$(3).sdc) ECO_MODE=$(3) \
                   ECO_CORNERS="$(4)" ECO_PASS=$(5) ECO_TARGETS="$(TIMING_ECO_TARGETS)" \
                   ECO_PATCH=$(6)/patch.tcl ECO_SUMMARY=$(6)/summary.txt PLATFORM_DIR=$(ASAP7_DIR) \
                   ECO_END_GAPS=$(TIMING_ECO_END_GAPS) ECO_FLAT_FLOOR=$(TIMING_ECO_FLAT_FLOOR) \
-                  ECO_REPAIR_SETUP=$(TIMING_ECO_REPAIR_SETUP) ECO_SIGNAL_LAYERS=M2-M7 \
+                  ECO_REPAIR_SETUP=$(TIMING_ECO_REPAIR_SETUP) ECO_REPAIR_MARGIN=$(TIMING_ECO_REPAIR_MARGIN) \
+                  ECO_SIGNAL_LAYERS=M2-M7 \
                   openroad -no_splash -no_init -exit flow/banff_rtr/timing_eco.tcl
 
 # ============================================================================
@@ -91,7 +102,9 @@ $(TIMING_ECO_STAMP): $(RTR_RESULTS)/6_1_fill.odb $(TIMING_ECO_SCRIPTS) \
 	    pass=$$((pass + 1)); dir=$(@D)/pass_$$pass; mkdir -p $$dir/logs; \
 	    $(call timing_eco_extract,$(@D)/current.def,$$dir/extracted.spef) \
 	        > $$dir/logs/extract.log 2>&1 || { tail -20 $$dir/logs/extract.log; exit 1; }; \
-	    $(call timing_eco_time,$(@D)/current.def,$$dir/extracted.spef,$$mode,slow fast,$$pass,$$dir) \
+	    case $$mode in setup) sdc_mode=func; corners=slow; setup_pass=1;; \
+	                   *) sdc_mode=$$mode; corners="slow fast"; setup_pass=0;; esac; \
+	    $(call timing_eco_time,$(@D)/current.def,$$dir/extracted.spef,$$sdc_mode,$$corners,$$pass,$$dir,$$setup_pass) \
 	        > $$dir/logs/timing.log 2>&1 || { tail -20 $$dir/logs/timing.log; exit 1; }; \
 	    grep "^timing_eco:" $$dir/logs/timing.log; \
 	    if ! grep -q "^\[eco_pin\|^set inst\|swapMaster\|^odb::" $$dir/patch.tcl; then \

@@ -230,10 +230,15 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 set chain_cells [concat $delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
 
 # Worst hold and setup ends of a pin, each with its class
+# A setup pass (ECO_SETUP_PASS) times the slow corner alone and mends setup
+# alone; the other passes mend hold and setup at both corners.
+set setup_pass [expr {[info exists ::env(ECO_SETUP_PASS)] && $::env(ECO_SETUP_PASS) eq "1"}]
+set score_sides [expr {$setup_pass ? {max 1} : {min 0 max 1}}]
+
 proc pin_score {pin} {
-    upvar #0 targets targets
+    upvar #0 targets targets score_sides score_sides
     set score 1e9
-    foreach side {min max} index {0 1} {
+    foreach {side index} $score_sides {
         foreach path_end [find_timing_paths -path_delay $side -to $pin \
                               -endpoint_path_count 1 -group_path_count 1] {
             set target [end_target $path_end $index]
@@ -327,9 +332,9 @@ proc mend_end {pin hold_short} {
 }
 
 proc short_ends {} {
-    upvar #0 targets targets
+    upvar #0 targets targets score_sides score_sides
     set ends [dict create]
-    foreach side {min max} index {0 1} {
+    foreach {side index} $score_sides {
         foreach path_end [find_timing_paths -path_delay $side -slack_max 40 \
                               -group_path_count 100000 -endpoint_path_count 1] {
             set target [end_target $path_end $index]
@@ -375,7 +380,7 @@ if {[info exists ::env(ECO_REPORT)]} {
 }
 
 # A judging pass writes its table and stops
-if {[llength $corners] == 1} {
+if {[llength $corners] == 1 && !$setup_pass} {
     set summary [open $::env(ECO_SUMMARY) w]
     class_table "judged" $summary
     close $summary
@@ -388,7 +393,9 @@ set changes 0
 set unmended {}
 dict for {name hold_short} $ends {
     set pin [get_pins $name]
-    if {[get_property $pin is_port]} {
+    # A setup pass leaves the chain mends, which weigh hold too, to the
+    # passes at both corners.
+    if {[get_property $pin is_port] || $setup_pass} {
         lappend unmended $name
         continue
     }
@@ -415,17 +422,22 @@ foreach name $unmended {
         incr setup_short
     }
 }
-if {$setup_short > 0 && $::env(ECO_REPAIR_SETUP)} {
+# The repair runs in setup passes alone: with both corners loaded it took
+# over ten times as long a step (R038).
+if {$setup_short > 0 && $setup_pass && $::env(ECO_REPAIR_SETUP)} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_touch [get_cells -quiet spare_*]
     set_dont_touch [get_cells -quiet clock*]
+    set_dont_touch [get_cells -quiet clkbuf_*]
     set_dont_touch [get_nets -quiet clk*]
     set_dont_touch [get_nets -quiet clock*]
     # The repair's connection changes mark nets for the global router, which
     # must have routed the design once in this session.
     set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
     global_route -start_incremental
-    set margin [tcl::mathfunc::max {*}[lmap {class pair} $targets {lindex $pair 1}]]
+    # The repair aims at ECO_REPAIR_MARGIN, below the class targets, so that
+    # it takes on the ends that sizing can mend (timing_eco.mk).
+    set margin $::env(ECO_REPAIR_MARGIN)
     repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
         -max_passes 10 -max_utilization 90
     set still {}
