@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 
 """Reads the log of a failed patch route, takes every cell that the router
-found without pin access, and drops that cell's master swap from the patch.
-Fails when the log names no such cell or none of them is a swap."""
+found without pin access, or that detailed placement could not place, and
+drops that cell's master swap from the patch. Fails when the log names no
+such cell or none of them is a swap."""
 
 import argparse
 import re
@@ -20,11 +21,16 @@ parser.add_argument("--dropped", required=True, type=Path, help="list of dropped
 args = parser.parse_args()
 
 log = args.log.read_text(errors="replace")
-if "DRT-0073" not in log:
-    sys.exit("patch_drop: the route did not stop on a cell without pin access")
-names = sorted(set(name.replace("\\", "") for name in re.findall(r"No access point for (\S+)/", log)))
+if "DRT-0073" in log:
+    names = re.findall(r"No access point for (\S+)/", log)
+elif "DPL-0036" in log:
+    names = re.findall(r"DPL-0035\]\s+(\S+)", log)
+else:
+    sys.exit("patch_drop: the route stopped neither on a cell without pin access nor on one"
+             " that detailed placement could not place")
+names = sorted(set(name.replace("\\", "") for name in names))
 if not names:
-    sys.exit("patch_drop: the log names no cell without pin access")
+    sys.exit("patch_drop: the log names no cell without pin access or place")
 
 kept = []
 dropped = set()

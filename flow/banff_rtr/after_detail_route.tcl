@@ -267,7 +267,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$pass == 1} {
         balance_spines
         lag_strip $::env(CLOCK_STRIP_LAG)
-        delay_port_clocks
+        if {[info exists ::env(CLOCK_PORT_OFFSET)] && $::env(CLOCK_PORT_OFFSET) ne ""} {
+            delay_port_clocks
+        }
         set ends [short_ends]
     }
     set changes 0

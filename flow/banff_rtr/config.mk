@@ -117,15 +117,19 @@ export CLOCK_STRIP_LAG    = 4
 # A leaf of the strip's tree whose port registers lie more than
 # CLOCK_PORT_OFFSET ps ahead of the tiles' mean clock arrival at FF takes
 # another of CLOCK_PORT_LEAVES, with its registers' clock slew at SS up to
-# CLOCK_LEAF_SLEW (port_clocks.tcl, after detailed routing). On the router's
-# extraction, where that step stands, the strip's earliest port registers
-# read 3.4 ps nearer the tiles' mean than on sign-off's extraction of the
-# same DEF (33.4 against 30.0 ps, run R038), and the estimate reads about
-# 1.5 ps more than the clock figures' offset from the mean of all
-# registers (R037), whose limit is 30 ps. 26 ps here stands for about
-# 28 ps in the clock figures.
+# CLOCK_LEAF_SLEW (port_clocks.tcl, after detailed routing); an empty
+# CLOCK_PORT_OFFSET leaves the leaves as the tree built them. On the
+# router's extraction, where that step stands, the strip's earliest port
+# registers read 3.4 ps nearer the tiles' mean than on sign-off's
+# extraction of the same DEF (30.0 against 33.4 ps, R038), and the
+# estimate reads about 1.5 ps more than the clock figures' offset from the
+# mean of all registers (R037), whose limit is 30 ps; 26 ps there stands
+# for about 28 ps in the clock figures. The step is off: with it, R038's
+# routed top read -12.5 ps of setup at SS at the crossbar ends that a later
+# credit register of output 7 starts, and its timing ECO stopped in its
+# second pass on a placement check (DPL-0033, runs/R038).
 export TILE_FAST_REPORT   = $(TILE_VIEWS)/tile/final_fast.txt
-export CLOCK_PORT_OFFSET  = 26.0
+export CLOCK_PORT_OFFSET  =
 export CLOCK_LEAF_SLEW    = 72
 export CLOCK_PORT_LEAVES  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                             BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \

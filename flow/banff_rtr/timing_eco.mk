@@ -32,22 +32,27 @@ TIMING_ECO_FLAT_FLOOR ?= 2.5
 # mends at the tile pins keep shift mode's hold there above its target:
 # after R034's seventh pass, a func pass, setup at SS read +8.3 ps, func
 # hold +2.5 ps and shift hold +2.6 ps.
-# A setup pass times func mode at SS alone and mends setup alone, with the
-# repair below; the func and shift passes after it mend hold at FF again.
-TIMING_ECO_MODES   ?= setup func shift setup func shift func
+# A setup pass ("setup") times func mode at SS alone and mends setup alone,
+# with the repair below; func and shift passes after it mend hold at FF
+# again. R038 tried setup passes and kept none (runs/R038).
+TIMING_ECO_MODES   ?= func shift func shift func shift func
 
 # Setup ends on logic paths get the repair's sizing and buffering in each
 # setup pass (1), or are only reported (0), up to TIMING_ECO_REPAIR_MARGIN
-# ps of setup. Aimed at the class targets, the repair took on the port
-# paths into the tiles too, which no sizing mends, and its first pass had
-# not ended after 2.5 hours (R037). Aimed at 3 ps, it takes the strip's
-# short logic paths alone: on R037's final layout it raised setup at SS
+# ps of setup; TIMING_ECO_REPAIR_KEEP_REGISTERS holds registers at their
+# size and TIMING_ECO_REPAIR_ARGS adds options. Aimed at the class targets
+# with both corners loaded, the repair took on the port paths into the
+# tiles too, which no sizing mends, and its first pass had not ended after
+# 2.5 hours (R037). Aimed at 3 ps at the slow corner alone it takes the
+# strip's short logic paths: on R037's final DEF it raised setup at SS
 # from -6.3 to +1.9 ps with 13 larger gates and 2 pin swaps, in about 4
-# minutes at the slow corner alone, where with both corners loaded it had
-# made 2 of those steps in 5 minutes (R038). The Vt swaps after it take
-# these ends further toward their target.
-TIMING_ECO_REPAIR_SETUP  ?= 1
+# minutes. On R038's routed DEF its larger registers found no place among
+# their held neighbours, and without them the patch left the strip at
+# -28.9 ps, so it is off (runs/R038).
+TIMING_ECO_REPAIR_SETUP  ?= 0
 TIMING_ECO_REPAIR_MARGIN ?= 3.0
+TIMING_ECO_REPAIR_KEEP_REGISTERS ?= 0
+TIMING_ECO_REPAIR_ARGS   ?=
 
 TIMING_ECO_DIR   := $(RTR_BUILD_DIR)/timing_eco
 TIMING_ECO_STAMP := $(TIMING_ECO_DIR)/done.stamp
@@ -77,6 +82,8 @@ timing_eco_time = NUM_CORES=$(RTR_CORES) ECO_LEFS="$(TIMING_ECO_LEFS)" ECO_BASE_
                   ECO_PATCH=$(6)/patch.tcl ECO_SUMMARY=$(6)/summary.txt PLATFORM_DIR=$(ASAP7_DIR) \
                   ECO_END_GAPS=$(TIMING_ECO_END_GAPS) ECO_FLAT_FLOOR=$(TIMING_ECO_FLAT_FLOOR) \
                   ECO_REPAIR_SETUP=$(TIMING_ECO_REPAIR_SETUP) ECO_REPAIR_MARGIN=$(TIMING_ECO_REPAIR_MARGIN) \
+                  ECO_REPAIR_KEEP_REGISTERS=$(TIMING_ECO_REPAIR_KEEP_REGISTERS) \
+                  ECO_REPAIR_ARGS="$(TIMING_ECO_REPAIR_ARGS)" \
                   ECO_SIGNAL_LAYERS=M2-M7 \
                   openroad -no_splash -no_init -exit flow/banff_rtr/timing_eco.tcl
 

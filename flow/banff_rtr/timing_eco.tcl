@@ -429,6 +429,11 @@ if {$setup_short > 0 && $setup_pass && $::env(ECO_REPAIR_SETUP)} {
     set_dont_touch [get_cells -quiet spare_*]
     set_dont_touch [get_cells -quiet clock*]
     set_dont_touch [get_cells -quiet clkbuf_*]
+    # A larger register can find no place among its held neighbours in the
+    # patch's legalization (R038); ECO_REPAIR_KEEP_REGISTERS keeps their size.
+    if {$::env(ECO_REPAIR_KEEP_REGISTERS)} {
+        set_dont_touch [all_registers]
+    }
     set_dont_touch [get_nets -quiet clk*]
     set_dont_touch [get_nets -quiet clock*]
     # The repair's connection changes mark nets for the global router, which
@@ -438,8 +443,15 @@ if {$setup_short > 0 && $setup_pass && $::env(ECO_REPAIR_SETUP)} {
     # The repair aims at ECO_REPAIR_MARGIN, below the class targets, so that
     # it takes on the ends that sizing can mend (timing_eco.mk).
     set margin $::env(ECO_REPAIR_MARGIN)
-    repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
-        -max_passes 10 -max_utilization 90
+    # ECO_REPAIR_ARGS adds options, such as -skip_buffering. A step that
+    # stops the repair keeps the changes made before it: a buffering step
+    # stopped it on R038's routed DEF (RSZ-0074, a tree from the global
+    # routes that reached 1 of 5 pins).
+    if {[catch {repair_timing -setup -setup_margin $margin -skip_buffer_removal \
+                    -skip_vt_swap -skip_crit_vt_swap -max_passes 10 -max_utilization 90 \
+                    {*}$::env(ECO_REPAIR_ARGS)} message]} {
+        puts "timing_eco: pass $pass, the repair stopped: $message"
+    }
     set still {}
     foreach name $unmended {
         if {[pin_score [get_pins $name]] < 0} {
