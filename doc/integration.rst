@@ -105,28 +105,35 @@ registers. ``make clock-figures`` gives the figures under the router's
 extraction and under sign-off's, and the limits are judged on sign-off's.
 It also gives the difference between the two extractions at each tile
 clock pin, which is expected within 1 ps. The figures and their limits are
-listed in the following table, at SS unless a corner is named (release
-1.4's layout, R035).
+listed in the following table, at SS unless a corner is named (the layout
+of the VC 0 repair, R037, which is release 1.4's layout so far).
 
 ======================================  ========  =========  ============
 Figure                                  Router    Sign-off   Limit (ps)
 ======================================  ========  =========  ============
-insertion delay                         605.8     603.0      650
-skew across all registers               118.2     115.4      120
-skew between tile clock pins            2.1       2.1        10, budget
-derate on the top's insertion           43.3      43.3       40, budget
-port registers, offset from the mean    19.8      18.0       30
-port registers, offset at FF            30.4      29.7       30
-clock-pin slew at TT                    48.9      48.9       60
+insertion delay                         619.7     616.9      650
+skew across all registers               121.6     118.8      120
+skew between tile clock pins            5.7       5.7        10, budget
+derate on the top's insertion           44.7      44.7       40, budget
+port registers, offset from the mean    22.7      20.8       30
+port registers, offset at TT            28.6      27.5       30
+port registers, offset at FF            32.2      31.5       30
+clock-pin slew at TT                    51.8      51.8       60
 tile clock pins, sign-off less router   n/a       -0.03 to   1, expected
                                                   -0.02
 ======================================  ========  =========  ============
 
+The port register offset at FF is over its limit on this layout, at
+``g_input[5].u_input.rx_credit_q[0]``: the strip's registers sit 19.8 ps
+ahead of the mean over all registers at FF, against 12.6 ps at SS, and the
+credit registers of the inputs and outputs below three leaves of the
+strip's tree stand 12 ps ahead of the strip's own mean (section 11).
+
 The offsets in this table are taken from the mean over every register,
 the tiles' included. Against the mean that this section defines below,
-over the top's own registers, the tiles' port registers stand up to 31.2
-ps away at FF on sign-off's extraction, and the strip's within 14.6 ps
-(R035). Since release 1.4 the top's SPEF that the flow writes is the
+over the top's own registers, the tiles' port registers stand up to 30.8
+ps away at FF on sign-off's extraction, and the strip's within 12.4 ps
+(R037). Since release 1.4 the top's SPEF that the flow writes is the
 timing ECO's extraction, made as sign-off makes it, so the two columns
 agree at the tile clock pins within 0.03 ps and differ only inside the
 tiles, whose SPEF is the router's. The router's own extraction of the
@@ -136,8 +143,8 @@ release 1.2's layout (R023).
 The default-width trunk changes the insertion delay and the arrival at
 every register against release 1.0, whose wide trunk gave a mean arrival at
 the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
-sign-off's at SS (R017). The mean arrival at the strip's registers of
-release 1.4's layout is listed in the following table (R035), and the
+sign-off's at SS (R017). The mean arrival at the strip's registers of the
+layout of the VC 0 repair is listed in the following table (R037), and the
 clock balance of the link controllers must be taken from it (release 1.2
 gave 539.0, 403.9 and 327.4 ps in sign-off's extraction, R023; release
 1.1 541.9, 406.4 and 329.3 ps).
@@ -145,9 +152,9 @@ gave 539.0, 403.9 and 327.4 ps in sign-off's extraction, R023; release
 ======  ========  =========
 Corner  Router    Sign-off
 ======  ========  =========
-SS      534.1     534.1
-TT      399.2     399.2
-FF      323.3     323.3
+SS      545.6     545.6
+TT      409.3     409.3
+FF      332.8     332.8
 ======  ========  =========
 
 The link controllers and the local fabric must balance their clocks to the
@@ -342,32 +349,34 @@ activity of the top's power-virus run, measured by the project's own script
 on the tile's netlist. The repeaters of the default-width clock trunk are
 counted in the top's own power.
 
-The two tile powers of release 1.2 are 19.483 mW under the tile's own
-power virus (sign-off) and 19.492 mW under the top's (``make tile-power``,
-on sign-off's extraction), so each tile counts at 19.50 mW, the spares'
-leakage included. The power at SS with the power-virus activity is 186.84
-mW, of which 156.00 mW in the tiles (sign-off's power check, R023; 186.60
-mW in release 1.1). The top's drop from the bumps is 1.477% on VDD and
-1.675% on VSS against 1.9%, and the tile's own 0.261% and 0.243% against
-0.5%. The worst drop of each tile is listed in the following table.
+The two tile powers of the layout of the VC 0 repair are 20.989 mW under
+the tile's own power virus (sign-off) and 20.993 mW under the top's
+(``make tile-power``, on sign-off's extraction), so each tile counts at
+21.00 mW, the spares' leakage included. The power at SS with the
+power-virus activity is 203.63 mW, of which 168.00 mW in the tiles
+(sign-off's power check, R037; 186.84 mW in release 1.2, R023). The top's
+drop from the bumps is 1.595% on VDD and 1.815% on VSS against 1.9%, and
+the tile's own 0.263% and 0.281% against 0.5%. The worst drop of each tile
+is listed in the following table.
 
 In the table, top is the top's drop at the tile's supply pins, own is the
 tile's own worst drop with its pins held at the supply, and worst is their
 sum as a share of 630 mV, against 2.4%. The figures come from ``make
-tile-ir`` on the sign-off runs of R023, with the power-virus workload of the
-testbench (``test=power_virus``).
+tile-ir`` on the sign-off runs of both levels of R037, with the
+power-virus workload of the testbench (``test=power_virus``, on VC 1 and
+VC 2 of every link).
 
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 Tile      VDD top     VDD own     VDD worst   VSS top     VSS own     VSS worst
 ========  ==========  ==========  ==========  ==========  ==========  ==========
-u_tile0   9.16 mV     1.65 mV     1.715%      10.55 mV    1.53 mV     1.918%
-u_tile1   8.82 mV     1.65 mV     1.661%      9.71 mV     1.53 mV     1.784%
-u_tile2   8.77 mV     1.65 mV     1.653%      9.36 mV     1.53 mV     1.730%
-u_tile3   8.21 mV     1.65 mV     1.565%      9.09 mV     1.53 mV     1.686%
-u_tile4   8.25 mV     1.65 mV     1.570%      9.04 mV     1.53 mV     1.678%
-u_tile5   8.79 mV     1.65 mV     1.657%      9.36 mV     1.53 mV     1.729%
-u_tile6   8.80 mV     1.65 mV     1.658%      9.71 mV     1.53 mV     1.784%
-u_tile7   9.31 mV     1.65 mV     1.738%      10.26 mV    1.53 mV     1.872%
+u_tile0   9.89 mV     1.65 mV     1.832%      11.44 mV    1.77 mV     2.096%
+u_tile1   9.55 mV     1.65 mV     1.778%      10.52 mV    1.77 mV     1.952%
+u_tile2   9.52 mV     1.65 mV     1.774%      10.18 mV    1.77 mV     1.897%
+u_tile3   8.87 mV     1.65 mV     1.671%      9.84 mV     1.77 mV     1.843%
+u_tile4   8.91 mV     1.65 mV     1.677%      9.79 mV     1.77 mV     1.835%
+u_tile5   9.54 mV     1.65 mV     1.777%      10.17 mV    1.77 mV     1.896%
+u_tile6   9.53 mV     1.65 mV     1.775%      10.53 mV    1.77 mV     1.953%
+u_tile7   10.05 mV    1.65 mV     1.858%      11.12 mV    1.77 mV     2.047%
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The top's analysis draws each tile's current at one node of each tile
@@ -615,44 +624,59 @@ more than the spares give.
 
 After release 1.4 integration takes the top's new netlist, SPEF, GDS, LEF
 and Liberty views (``make handoff``), and the clock balance figures at the
-strip registers (``make clock-figures`` on sign-off's extraction; on
-candidate 1.4d, R030: insertion 601.4 ps at SS, skew 119.7 ps, port
-register offset 22.7, 27.9 and 30.2 ps at SS, TT and FF, the last over its
-limit of 30, TT clock-pin slew 48.8 ps). The pins, pin order and outline are
-unchanged, and the tile is release 1.2's.
+strip registers (``make clock-figures`` on sign-off's extraction; on the
+layout of the VC 0 repair, R037: insertion 616.9 ps at SS, skew 118.8 ps,
+port register offset 20.8, 27.5 and 31.5 ps at SS, TT and FF, the last
+over its limit of 30, TT clock-pin slew 51.8 ps). The pins, pin order and
+outline are unchanged, and the tile is release 1.2's.
 
 11. Open items
 ==============
 
 The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS
-(28 passed, working tree of commit 137e7a3, R032). The top is not: release 1.4 has no ended release run (R031). The items that remain open
-are listed in the following table with their figures, and the rows of
-release 1.0 that release 1.1 closed follow it.
+(28 passed, R037, and again on the same layout in R038). The top is not:
+its sign-off on the layout of the VC 0 repair gives SIGNOFF FAIL on setup
+at SS, with the four audit checks open, and release 1.4 has no release run
+(R037). The items that remain open are listed in the following table with
+their figures, and the rows of release 1.0 that release 1.1 closed follow
+it.
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
 ===========================  ====  ============  ================================================
-sign-off's timing audit      R026  2 h time-out  not finished, about 17 hours a mode (sdc,
-                                                 constrained, exceptions and clocks checks)
-spare-mix trial, setup SS    R031  0             -160.4 ps on candidate 1.4d (three attempts
-                                                 on 1.4b: -546.1 to -186.9 ps, R028)
+top setup at SS              R037  0             -6.29 ps at 11 strip ends, from
+                                                 ``u_config.dim_port_q`` through the VC
+                                                 allocator to the inputs' VC state; the
+                                                 flat run reads -6.3 ps; attempts in R037
+                                                 and R038
+port register offset, FF     R037  30 ps         31.5 ps at ``g_input[5].rx_credit_q[0]``
+                                                 (20.8 and 27.5 ps at SS and TT); leaf sizes
+                                                 after routing brought the estimate to 29.5
+                                                 ps on R038's routed top, whose timing ECO
+                                                 did not end
+sign-off's timing audit      R037  2 h time-out  not finished, about nine hours for func mode
+                                                 (sdc, constrained, exceptions and clocks)
+spare-mix trial, setup SS    R031  0             -160.4 ps on candidate 1.4d, at commit
+                                                 e1569b9 (three attempts on 1.4b: -546.1 to
+                                                 -186.9 ps, R028)
 spare-mix trial, slew SS     R031  320 ps        487.5 ps at group c000's AND5, 11 pins
-extractions at tile pins     R023  1 ps          sign-off's 10.0 to 14.7 ps later than the
-                                                 router's; the last repair uses sign-off's
-port register offset, FF     R030  30 ps         30.2 ps on candidate 1.4d (27.4 and 29.5 ps
-                                                 with the strip 10 and 6 ps later, which
-                                                 left tile-pin hold short, R032)
-derate part of the skew      R030  40 ps share   43.1 ps, total skew 119.7 ps of 120
-tile's own clock spread      R030  60 ps share   63.2 ps in sign-off's extraction
-strip against the tiles      R030  10 ps share   11.5 ps in sign-off's extraction
+derate part of the skew      R037  40 ps share   44.7 ps, total skew 118.8 ps of 120
+tile's own clock spread      R037  60 ps share   63.1 ps in sign-off's extraction
+flat hold at FF              R037  +2 ps aim     +1.4 ps (+1.5 ps at the tile pins)
+extractions at tile pins     R023  1 ps          the router's own puts the tile pins 10.0 to
+                                                 14.7 ps earlier than sign-off's; the last
+                                                 repair and the SPEF use sign-off's
 scan inputs into the tiles   R021  verified      32 crossings listed as static, not verified
                                                  by sign-off
 ===========================  ====  ============  ================================================
 
-Closed on the 1.4 candidates, not yet released: the top's hold at FF (+0.3
-ps in R026, +3.0 ps on candidate 1.4d, R030), setup at SS with the +10
-ps margin (+11.4 ps), the flat run at +2 ps in every class (+2.3 ps at
-least), and the tile's mutants by its own bench (30 of 30).
+Met on earlier 1.4 layouts and open again on the layout of the VC 0
+repair: setup at SS (+11.4 ps with the +10 ps margin on candidate 1.4d,
+R030; +8.3 ps on R035), the flat run's setup, and the port register offset
+at FF (29.7 ps on R035). Closed on the 1.4 layouts, not yet released: the
+top's hold at FF (+0.3 ps in R026, +2.98 ps on R037), the skew between
+the strip and the tiles (5.7 ps of its 10 ps share, R037), and the tile's
+mutants by its own bench (30 of 30).
 
 Closed in release 1.1: hold at FF in sign-off (-26.9 ps in R017, +0.6 ps in
 R021), sign-off's skew (122.3 ps, now 103.2 ps) and port offset (35.4 ps,

@@ -120,7 +120,10 @@ PASS with ``--release`` (28 passed, R037).
 Open for the release: the top's setup at SS at the strip, the port
 register offset at FF, the four audit checks of the top, so the top's
 ``--release`` run is not made, and a whole clean-clone ``make signoff`` on
-the layout of the VC 0 repair.
+the layout of the VC 0 repair. Two layout steps aimed at the first two,
+leaf sizes of the strip's tree after routing and a setup repair in the
+timing ECO, gave no final database (R038) and are off; the tile's sign-off
+gives SIGNOFF PASS again on its unchanged layout (R038).
 
 What integration must redo for 1.4: the top's netlist, SPEF, GDS, views
 and SDCs are new (``make handoff``); the tile's are release 1.2's; pins,

@@ -67,6 +67,8 @@ R036  banff_rtr  5       sign-off (whole)  +8.3   0     +2.5  n/a      0     7,7
 R037  banff_rtr  5       bench (RTL)       n/a    n/a   n/a   n/a      n/a   n/a       n/a
 R037  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R037  banff_rtr  5       sign-off (whole)  -6.3   -32.5 +3.0  n/a      0     7,991     65,995
+R038  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R038  banff_rtr  5       detailed route    -12.5  -138  +0.4  0        n/a   n/a       n/a
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -106,6 +108,11 @@ repair; its tile row is the tile's ``--release`` run on its unchanged DEF,
 and its top row the whole sign-off run in the working tree on the top laid
 out again, which fails on slack (the TNS is sign-off's sum over the 11
 ends that miss).
+R038's tile row is the tile's ``--release`` run on its unchanged DEF; its
+top row is the routed top with the port-register leaf step, timed on
+sign-off's extraction by the timing ECO's first pass before its mends
+(the TNS over the 72 ends under 3 ps); no timing ECO of it ended, and the
+top's layout stays R037's.
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -156,3 +163,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R035_setup_closed
    R036_clean_clone_signoff
    R037_vc0_fairness
+   R038_port_leaves_setup_repair
