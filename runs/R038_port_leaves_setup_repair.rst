@@ -139,6 +139,19 @@ ps and 20.989 mW, as in R037. No top sign-off was run: no layout of this
 run met the two limits on sign-off's extraction before it, and the top
 stays R037's.
 
+The configuration registers (``dim_port_q``, 56) and the outputs' credit
+registers (``credit_ready_q``, 48) launch the short paths. On R037's
+final DEF and its extraction, with the wires as they stand, SDFHx4 cells
+for them raise setup at SS from -6.30 to -2.59 ps (SDFHx2 -5.84, SDFHx3
+-17.0 for the configuration registers), and the repair aimed at 3 ps with
+registers held and sizes alone then gives +5.54 ps at the strip, the
+worst end left being the tile pins' +3.45 ps, in 45 s
+(``runs/R038_scripts/regsz2.tcl``). The ECO's held rows have no room for
+the larger registers, so they would have to be sized before routing. This
+was not laid out.
+
+The scripts of these measurements are kept in ``runs/R038_scripts/``.
+
 5. Unchecked
 ============
 
