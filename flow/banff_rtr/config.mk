@@ -61,8 +61,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RTR_ROOT)/flow/banff_rtr/scan_stitch.tc
 # fence in the middle of the strip. The fence is dropped after it, and the
 # spare cell groups join then, once the chains are stitched, so that they
 # stay out of the chains and the clock tree.
-export PRE_GLOBAL_PLACE_TCL          = $(RTR_ROOT)/flow/banff_rtr/cluster_fence.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(RTR_ROOT)/flow/banff_rtr/launch_registers.tcl
 export CLUSTER_FENCE                 = 301.0 18.0 333.0 62.0
+# Registers that take LAUNCH_REGISTER_CELL before global placement
+# (launch_registers.tcl); empty, none does.
+export LAUNCH_REGISTERS              =
+export LAUNCH_REGISTER_CELL          = SDFHx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL         = $(RTR_ROOT)/flow/banff_rtr/after_global_place.tcl
 export POST_RESIZE_TCL               = $(RTR_ROOT)/flow/banff_rtr/scan_enable.tcl
 
