@@ -147,8 +147,18 @@ for them raise setup at SS from -6.30 to -2.59 ps (SDFHx2 -5.84, SDFHx3
 registers held and sizes alone then gives +5.54 ps at the strip, the
 worst end left being the tile pins' +3.45 ps, in 45 s
 (``runs/R038_scripts/regsz2.tcl``). The ECO's held rows have no room for
-the larger registers, so they would have to be sized before routing. This
-was not laid out.
+the larger registers, so they would have to be sized before routing.
+
+That was tried once (commit 1001343, with LAUNCH_REGISTERS set to those
+registers, the leaf step at 26 ps and the ECO's setup passes with
+registers held and sizes alone, in a build folder of its own). Global
+placement took the 104 registers at SDFHx4, and the tree then came out
+differently: the strip's balance took 7 stages where it had taken 6,
+and stood 7.4 ps before the tiles' mean where it had stood 0.1 ps after.
+After routing 452 of the 505 strip port registers lay over the leaf
+step's bound and it changed 54 leaves, and setup read -47.4 ps on the
+router's extraction (-18.5 ps on R037's routed top). The run was stopped
+before its timing ECO; LAUNCH_REGISTERS stays empty.
 
 The scripts of these measurements are kept in ``runs/R038_scripts/``.
 
