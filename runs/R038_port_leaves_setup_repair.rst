@@ -128,6 +128,8 @@ The flow of commit a4b0b62, with both steps off, laid the top out again
 from synthesis in the working tree: its timing ECO made R037's passes
 (351, 13, 53 and 13 changes in the first four) and its final DEF equals
 R037's by checksum (f7b441c3…f0df), so R037's sign-off stands for it.
+``.ci/run`` with an empty HOME in a fresh clone of commit 529ff83 ended
+with status 0 (21:14 to 22:06 UTC) and gave the same top DEF.
 
 4. Sign-off
 ===========
