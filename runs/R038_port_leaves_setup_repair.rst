@@ -97,7 +97,7 @@ timing ECO, the strip read -12.53 ps at ``g_output[3].xbar_ctrl[10]``,
 which a credit register of output 7 below the later ``clkbuf_leaf_116``
 starts, and hold +0.36 ps at the input class.
 
-The timing ECO on that DEF was tried five ways; none gave a final
+The timing ECO on that DEF was tried six ways; none gave a final
 database:
 
 ============================== ==========================================
