@@ -224,7 +224,8 @@ SIGNOFF_RECORD ?= --record
 OWN_CHECKS_LATE := clock-figures tile-ir flat-timing
 OWN_CHECKS      := check-floorplan floorplan-fault equiv-tile equiv-top scan-order scan-sim-tile scan-sim-top \
                    xprop throughput views-top handoff handoff-sdc-fault tile-virus-check \
-                   tile-power limit-tests-on-1.2 repair-tests-on-1.4 fairness-tests-before tile-scan-gate \
+                   tile-power limit-tests-on-1.2 repair-tests-on-1.4 fairness-tests-before dim-map-assert-fault \
+                   tile-scan-gate \
                    $(OWN_CHECKS_LATE)
 ECO_STEPS       := eco-base eco-gates eco-route eco-gds eco-spef
 SIGNOFF_STATUS  := $(SIGNOFF_OUT)/status

@@ -72,6 +72,36 @@ set_input_delay  {*}$outside -max 440 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # ============================================================================
+# Configuration registers
+# ============================================================================
+
+set dim_map [get_cells u_ctrl.u_config.dim_port_q*]
+set dim_map_ends [get_cells {
+    u_ctrl.g_input*.u_route.route_valid*
+    u_ctrl.g_input*.u_route.route_dim_q*
+    u_ctrl.g_input*.u_route.route_vc*
+    u_ctrl.g_input*.u_input.active_q*
+    u_ctrl.g_input*.u_input.held_port_q*
+    u_ctrl.g_input*.u_input.held_vc_q*
+    u_ctrl.u_vc_alloc.g_output_vc*.u_arbiter.priority_mask_q*
+    u_ctrl.g_output*.u_output.owned_q*
+    u_ctrl.u_config.wait_vc_q*
+    u_ctrl.u_config.has_vc_q*
+    u_ctrl.u_config.response_vc_q*
+    u_ctrl.u_config.response_byte_q*
+}]
+
+# DIM_MAP changes only at the write of an outstanding access, and no input
+# asks for an output VC in the two cycles after the change (the strip's
+# assertion dim_map_settled). VC allocation, and with it the configuration
+# response's VC, then grants no head, the input VC state holds, the route
+# registers are loaded again in the second cycle, and the response word is
+# taken at an access only. Paths from the map to these registers take two
+# cycles, with hold on the launch edge. The map's own hold loop is left out.
+set_multicycle_path -setup 2 -from $dim_map -to $dim_map_ends
+set_multicycle_path -hold  1 -from $dim_map -to $dim_map_ends
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -238,6 +238,14 @@ module banff_ctrl #(
     .vc_taken         (vc_taken)
   );
 
+  // Paths from the DIM_MAP registers are timed over two cycles. A map is
+  // written only while its access is outstanding, so no input asks for an
+  // output VC in the two cycles after it changes, and the route registers
+  // are loaded again in the second one.
+  dim_map_settled : assert property (@(posedge clk) disable iff (reset)
+      (dim_port != $past(dim_port) || $past(dim_port) != $past(dim_port, 2)) |-> vc_request == '0)
+    else $error("VC request within two cycles of a DIM_MAP change");
+
   banff_sw_alloc u_sw_alloc (
     .clk              (clk),
     .reset            (reset),

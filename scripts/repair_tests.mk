@@ -24,7 +24,8 @@ REPAIR_TESTS_BASE := e1569b9faa080659b7d9eb39f26ccba11a5b3de3
 FAIRNESS_TESTS      := vc0_fairness
 FAIRNESS_TESTS_BASE := ee1004c50cec97a6d16dd7e2f16a890b7d01fb01
 
-.PHONY: repair-tests-on-1.4 repair-tests-on-1.4-fault repair-tests-depths fairness-tests-before
+.PHONY: repair-tests-on-1.4 repair-tests-on-1.4-fault repair-tests-depths fairness-tests-before \
+        dim-map-assert-fault
 
 # ============================================================================
 # Copies
@@ -106,6 +107,27 @@ fairness-tests-before:
 	for file in $$(git ls-tree --name-only $(FAIRNESS_TESTS_BASE) rtl/); do \
 	    git show $(FAIRNESS_TESTS_BASE):$$file > $(REPAIR_TESTS_DIR)/before_fairness/$$file || exit 1; done
 	$(call repair_tests_fail,$(REPAIR_TESTS_DIR)/before_fairness,$(FAIRNESS_TESTS))
+
+# The DIM_MAP assertion on a copy of the checkout's RTL in which the inputs
+# keep asking for output VCs while an access is outstanding. The remap run
+# writes the map under traffic, so it must stop on the assertion.
+DIM_MAP_FAULT_DIR     := $(REPAIR_TESTS_DIR)/dim_map_fault
+DIM_MAP_FAULT_MESSAGE := VC request within two cycles of a DIM_MAP change
+
+dim-map-assert-fault:
+	$(call repair_tests_copy,$(DIM_MAP_FAULT_DIR))
+	git ls-files -z rtl | xargs -0 cp --parents -t $(DIM_MAP_FAULT_DIR)
+	sed -i 's/^\( *assign hold_heads = .*\) | pause_state_q;$$/\1;/' $(DIM_MAP_FAULT_DIR)/rtl/banff_input_ctrl.sv
+	@grep -q "^ *assign hold_heads = (pause_sideband_q == 3'b001);$$" $(DIM_MAP_FAULT_DIR)/rtl/banff_input_ctrl.sv \
+	    || { echo "dim-map-assert-fault: the pause could not be taken out of the copy"; exit 1; }
+	cd $(DIM_MAP_FAULT_DIR) && log=$(REPAIR_TESTS_LOGS)/dim_map_fault/remap.log; \
+	files="tb/cells/*.sv $(REPAIR_TESTS_RTL) tb/banff_tb.sv"; \
+	$(call eco_simulate,$$log,$$files,+test=remap $(REPAIR_TESTS_PERIOD)); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(DIM_MAP_FAULT_MESSAGE)" $$log; then \
+	    echo "remap stops on the assertion:"; grep -m 1 -A 1 "$(DIM_MAP_FAULT_MESSAGE)" $$log; \
+	else \
+	    echo "remap did not stop on the assertion (exit status $$status)"; tail -n 5 $$log; exit 1; \
+	fi
 
 # The same runs on the checkout, each of which must pass. Sign-off runs the
 # bench at DEPTH 5 only.
