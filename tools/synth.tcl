@@ -38,6 +38,8 @@ set_design_rules -same_polarity
 # ============================================================================
 
 read_rtl -top $top -parameter DEPTH=$depth {*}$sources
+# The DIM_MAP paths are synthesized for one cycle (banff_rtr.func.sdc)
+set ::dim_map_cycles 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock at the registers, so the tree's
