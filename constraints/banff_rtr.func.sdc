@@ -91,6 +91,12 @@ set dim_map_ends [get_cells {
     u_ctrl.u_config.response_byte_q*
 }]
 
+# Synthesis, placement and the tree time these paths in one cycle, as they
+# did before the exception, and set dim_map_cycles to 1 for that.
+if {![info exists ::dim_map_cycles]} {
+    set ::dim_map_cycles 2
+}
+
 # DIM_MAP changes only at the write of an outstanding access, and no input
 # asks for an output VC in the two cycles after the change (the strip's
 # assertion dim_map_settled). VC allocation, and with it the configuration
@@ -98,8 +104,10 @@ set dim_map_ends [get_cells {
 # registers are loaded again in the second cycle, and the response word is
 # taken at an access only. Paths from the map to these registers take two
 # cycles, with hold on the launch edge. The map's own hold loop is left out.
-set_multicycle_path -setup 2 -from $dim_map -to $dim_map_ends
-set_multicycle_path -hold  1 -from $dim_map -to $dim_map_ends
+if {$::dim_map_cycles == 2} {
+    set_multicycle_path -setup 2 -from $dim_map -to $dim_map_ends
+    set_multicycle_path -hold  1 -from $dim_map -to $dim_map_ends
+}
 
 # ============================================================================
 # Scan

@@ -5,8 +5,9 @@
 
 source [file join [file dirname [info script]] strip_balance.tcl]
 
-# Port budgets
+# Port budgets, with the DIM_MAP paths at one cycle as in synthesis
 set ::clock_tree_built 1
+set ::dim_map_cycles 1
 read_sdc $::env(RTR_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

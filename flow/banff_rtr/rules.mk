@@ -195,13 +195,15 @@ RTR_LAYOUT_SCRIPTS := flow/banff_rtr/config.mk \
                                        report_final.tcl report_place.tcl strip_use.tcl timing_eco.tcl \
                                        write_odb.tcl),$(sort $(wildcard flow/banff_rtr/*.tcl)))
 
+# The flow's copy of the constraints keeps the DIM_MAP paths at one cycle
+# up to the tree, as synthesis does (banff_rtr.func.sdc).
 $(RTR_RESULTS)/1_2_yosys.v: $(RTR_SYNTH_DIR)/banff_rtr.v $(RTR_PLAN_DIR)/floorplan.mk \
                             $(call content_of,top_sdc,$(RTR_SDC)) \
                             $(call content_of,top_layout,$(RTR_LAYOUT_SCRIPTS))
 	rm -rf $(RTR_FLOW_DIR)
 	mkdir -p $(@D)
 	cp $(RTR_SYNTH_DIR)/banff_rtr.v $@
-	cp $(RTR_SDC) $(@D)/1_2_yosys.sdc
+	(echo 'set ::dim_map_cycles 1'; cat $(RTR_SDC)) > $(@D)/1_2_yosys.sdc
 
 RTR_FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/banff_rtr/config.mk) \
