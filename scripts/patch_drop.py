@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 
 """Reads the log of a failed patch route, takes every cell that the router
-found without pin access, or that detailed placement could not place, and
-drops that cell's master swap from the patch. Fails when the log names no
-such cell or none of them is a swap."""
+found without pin access, or that detailed placement could not place or
+left overlapping another, and drops that cell's master swap from the
+patch. Fails when the log names no such cell or none of them is a swap."""
 
 import argparse
 import re
@@ -25,9 +25,11 @@ if "DRT-0073" in log:
     names = re.findall(r"No access point for (\S+)/", log)
 elif "DPL-0036" in log:
     names = re.findall(r"DPL-0035\]\s+(\S+)", log)
+elif "DPL-0033" in log:
+    names = re.findall(r"^eco_route: overlap at (\S+)", log, re.MULTILINE)
 else:
     sys.exit("patch_drop: the route stopped neither on a cell without pin access nor on one"
-             " that detailed placement could not place")
+             " that detailed placement could not place or left overlapping")
 names = sorted(set(name.replace("\\", "") for name in names))
 if not names:
     sys.exit("patch_drop: the log names no cell without pin access or place")

@@ -172,6 +172,27 @@ set cells_added $added
 set added [concat $added $resized]
 set fill_removed {}
 set fill_added {}
+
+# The check names no cell, so each added or resized cell that overlaps
+# another is printed for scripts/patch_drop.py to drop its swap
+proc report_overlaps {block added} {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    foreach inst $added {
+        set box [$inst getBBox]
+        foreach other [dict get $rows [$box yMin]] {
+            set obox [$other getBBox]
+            if {$other ne $inst && [$obox xMax] > [$box xMin] && [$obox xMin] < [$box xMax]} {
+                puts "eco_route: overlap at [$inst getName] with [$other getName]"
+            }
+        }
+    }
+}
 set fill_kept [dict create]
 set pin_moves 0
 
@@ -226,10 +247,21 @@ if {[llength $added] > 0} {
         }
     }
     # Two free sites on each side leave the router room to reach the pins of
-    # added cells that stand side by side
-    set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
-    detailed_placement
-    check_placement
+    # added cells that stand side by side. Where the rows around them are too
+    # full for that (DPL-0011 and DPL-0033), one site and then none are tried.
+    foreach padding {2 1 0} {
+        set_placement_padding -instances [lmap inst $added {$inst getName}] \
+            -left $padding -right $padding
+        detailed_placement
+        if {![catch {check_placement} message]} {
+            break
+        }
+        if {$padding == 0} {
+            report_overlaps $block $added
+            error $message
+        }
+        puts "eco_route: the placement check failed with a padding of $padding sites"
+    }
 }
 
 # ============================================================================
