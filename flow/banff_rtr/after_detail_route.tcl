@@ -270,6 +270,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {[info exists ::env(CLOCK_PORT_OFFSET)] && $::env(CLOCK_PORT_OFFSET) ne ""} {
             delay_port_clocks
         }
+        set late_ends [expr {[info exists ::env(CLOCK_LATE_ENDS)] && $::env(CLOCK_LATE_ENDS) ne ""}]
+        set port_delay [expr {[info exists ::env(CLOCK_PORT_DELAY)] && $::env(CLOCK_PORT_DELAY) ne ""}]
+        if {$late_ends || $port_delay} {
+            set ::latest_arrival [latest_register_arrival]
+        }
+        if {$late_ends} {
+            delay_late_ends
+        }
+        if {$port_delay} {
+            delay_port_registers
+        }
         set ends [short_ends]
     }
     set changes 0

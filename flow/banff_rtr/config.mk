@@ -139,6 +139,39 @@ export CLOCK_PORT_LEAVES  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
                             BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                             BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
                             BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# A strip register can take a clock buffer of its own (CLOCK_DELAY_CELL),
+# where the paths that it ends keep CLOCK_DELAY_HOLD ps of hold and its
+# late arrival at SS, CLOCK_DELAY_ARRIVAL ps later, stays CLOCK_DELAY_MARGIN
+# ps before the tiles' latest registers (port_clocks.tcl). That is offered
+# to the capture register of a setup end under CLOCK_LATE_ENDS ps on the
+# router's extraction, where the worse of its two sides rises once both
+# move by CLOCK_DELAY_SHIFT ps, and to a port register more than
+# CLOCK_PORT_DELAY ps ahead on the estimate above, where the paths that it
+# starts keep CLOCK_DELAY_SETUP ps. Either may move instead to a later leaf
+# within CLOCK_LEAF_REACH um: a setup end's register where that raises its
+# worse side, a port register where that brings it within CLOCK_LEAF_OFFSET
+# ps for at most CLOCK_LEAF_SHIFT ps at SS. An empty bound turns its part
+# off. The buffer moves a register about 13 ps at FF and 27 ps at SS, and
+# its setup on either side by about 17 ps at SS (R038, R039).
+# Both parts are off. With the buffers alone (R039), setup at SS closed at
+# +4.11 ps, but buffered registers on late leaves reached 624.3 ps at SS
+# and the skew over all registers 126.2 ps, and two credit registers of
+# output 7 stayed 30.6 and 30.1 ps ahead at FF. With the bound on the late
+# arrival and the leaf moves, one of those credit registers came 8.1 ps
+# later at SS where the leaves' outputs differ by 1.8 ps, over 21 um of new
+# clock wire, and the crossbar ends that it starts read -7.4 ps before the
+# timing ECO (R039).
+export CLOCK_PORT_DELAY    =
+export CLOCK_LATE_ENDS     =
+export CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_SETUP   = 50
+export CLOCK_DELAY_SHIFT   = 17
+export CLOCK_DELAY_HOLD    = 17
+export CLOCK_DELAY_MARGIN  = 2
+export CLOCK_DELAY_ARRIVAL = 27
+export CLOCK_LEAF_OFFSET   = 27.5
+export CLOCK_LEAF_REACH    = 25
+export CLOCK_LEAF_SHIFT    = 5
 
 # Clock nets that reach no register or tile, the trunk's among them, route on
 # M6 and M7. The tree's steps read both ranges under names of their own,
