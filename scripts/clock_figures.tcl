@@ -149,11 +149,13 @@ set port_pins [dict merge $input_pins $output_pins]
 set all_mean [mean $middle(all)]
 set worst_offset 0.0
 set worst_offset_pin ""
+set port_offsets {}
 dict for {name -} $port_pins {
     if {![dict exists $mid $name]} {
         error "clock_figures: $name starts or ends a port path but is no register on clk"
     }
     set offset [expr {abs([dict get $mid $name] - $all_mean)}]
+    lappend port_offsets [list $name $offset]
     if {$offset > $worst_offset} {
         set worst_offset $offset
         set worst_offset_pin $name
@@ -237,6 +239,9 @@ puts $out [format "%-22s %9d" "port registers" [dict size $port_pins]]
 puts $out [format "%-22s %9d" "  from inputs" [dict size $input_pins]]
 puts $out [format "%-22s %9d" "  to outputs" [dict size $output_pins]]
 puts $out [format "%-22s %9.1f  %s" "port offset" $worst_offset $worst_offset_pin]
+foreach item [lrange [lsort -real -decreasing -index 1 $port_offsets] 1 19] {
+    puts $out [format "%-22s %9.1f  %s" "" [lindex $item 1] [lindex $item 0]]
+}
 foreach group {strip tile} {
     puts $out [format "%-22s %9.1f  %s" "strip-mean offset, $group" $strip_offset($group) \
         $strip_offset_pin($group)]
