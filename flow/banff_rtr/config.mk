@@ -153,23 +153,23 @@ export CLOCK_PORT_LEAVES  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # ps for at most CLOCK_LEAF_SHIFT ps at SS. An empty bound turns its part
 # off. The buffer moves a register about 13 ps at FF and 27 ps at SS, and
 # its setup on either side by about 17 ps at SS (R038, R039).
-# Both parts are off. With the buffers alone (R039), setup at SS closed at
-# +4.11 ps, but buffered registers on late leaves reached 624.3 ps at SS
-# and the skew over all registers 126.2 ps, and two credit registers of
-# output 7 stayed 30.6 and 30.1 ps ahead at FF. With the bound on the late
-# arrival and the leaf moves, one of those credit registers came 8.1 ps
-# later at SS where the leaves' outputs differ by 1.8 ps, over 21 um of new
-# clock wire, and the crossbar ends that it starts read -7.4 ps before the
-# timing ECO (R039).
-export CLOCK_PORT_DELAY    =
-export CLOCK_LATE_ENDS     =
+# Both parts are on, and a port register's leaf move is off. Without the
+# bound on the late arrival (R039), buffered registers on late leaves
+# reached 624.3 ps at SS and the skew over all registers 126.2 ps. With
+# leaf moves of port registers, one credit register of output 7 came 8.1
+# ps later at SS where the leaves' outputs differ by 1.8 ps, over 21 um of
+# new clock wire, and the crossbar ends that it starts read -7.4 ps before
+# the timing ECO (R039). Those two credit registers of output 7 take no
+# buffer, since the paths that they start have 2.9 and 9.8 ps of setup.
+export CLOCK_PORT_DELAY    = 26
+export CLOCK_LATE_ENDS     = -5
 export CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_SETUP   = 50
 export CLOCK_DELAY_SHIFT   = 17
 export CLOCK_DELAY_HOLD    = 17
 export CLOCK_DELAY_MARGIN  = 2
 export CLOCK_DELAY_ARRIVAL = 27
-export CLOCK_LEAF_OFFSET   = 27.5
+export CLOCK_LEAF_OFFSET   =
 export CLOCK_LEAF_REACH    = 25
 export CLOCK_LEAF_SHIFT    = 5
 

@@ -336,7 +336,7 @@ proc delay_port_registers {} {
             incr over
             if {[delay_register [get_pins $pin] [format "port register %.1f ps ahead" $offset]]} {
                 incr moved
-            } elseif {$offset > $::env(CLOCK_LEAF_OFFSET)} {
+            } elseif {$::env(CLOCK_LEAF_OFFSET) ne "" && $offset > $::env(CLOCK_LEAF_OFFSET)} {
                 set move [later_leaf $pin $offset]
                 if {$move ne ""} {
                     lassign $move leaf fast slow
