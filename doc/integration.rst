@@ -105,35 +105,37 @@ registers. ``make clock-figures`` gives the figures under the router's
 extraction and under sign-off's, and the limits are judged on sign-off's.
 It also gives the difference between the two extractions at each tile
 clock pin, which is expected within 1 ps. The figures and their limits are
-listed in the following table, at SS unless a corner is named (the layout
-of the VC 0 repair, R037, which is release 1.4's layout so far).
+listed in the following table, at SS unless a corner is named (R039's
+layout, which is release 1.4's layout so far).
 
 ======================================  ========  =========  ============
 Figure                                  Router    Sign-off   Limit (ps)
 ======================================  ========  =========  ============
 insertion delay                         619.7     616.9      650
 skew across all registers               121.6     118.8      120
-skew between tile clock pins            5.7       5.7        10, budget
+skew between tile clock pins            5.8       5.8        10, budget
 derate on the top's insertion           44.7      44.7       40, budget
-port registers, offset from the mean    22.7      20.8       30
-port registers, offset at TT            28.6      27.5       30
-port registers, offset at FF            32.2      31.5       30
+port registers, offset from the mean    22.6      20.7       30
+port registers, offset at TT            28.1      27.0       30
+port registers, offset at FF            31.3      30.6       30
 clock-pin slew at TT                    51.8      51.8       60
 tile clock pins, sign-off less router   n/a       -0.03 to   1, expected
                                                   -0.02
 ======================================  ========  =========  ============
 
 The port register offset at FF is over its limit on this layout, at
-``g_input[5].u_input.rx_credit_q[0]``: the strip's registers sit 19.8 ps
-ahead of the mean over all registers at FF, against 12.6 ps at SS, and the
-credit registers of the inputs and outputs below three leaves of the
-strip's tree stand 12 ps ahead of the strip's own mean (section 11).
+``g_output[7].u_output.credit_ready_q[0][2]``: the strip's registers sit
+about 20 ps ahead of the mean over all registers at FF, against 12.6 ps at
+SS. The inputs' credit registers, which stood furthest, have a clock
+buffer of their own; the two credit registers of output 7 that read 30.6
+and 30.1 ps have none, because the paths that they start into switch
+allocation cannot give up the later clock (section 11).
 
 The offsets in this table are taken from the mean over every register,
 the tiles' included. Against the mean that this section defines below,
-over the top's own registers, the tiles' port registers stand up to 30.8
-ps away at FF on sign-off's extraction, and the strip's within 12.4 ps
-(R037). Since release 1.4 the top's SPEF that the flow writes is the
+over the top's own registers, the tiles' port registers stand up to 30.6
+ps away at FF on sign-off's extraction, and the strip's within 11.6 ps
+(R039). Since release 1.4 the top's SPEF that the flow writes is the
 timing ECO's extraction, made as sign-off makes it, so the two columns
 agree at the tile clock pins within 0.03 ps and differ only inside the
 tiles, whose SPEF is the router's. The router's own extraction of the
@@ -143,18 +145,19 @@ release 1.2's layout (R023).
 The default-width trunk changes the insertion delay and the arrival at
 every register against release 1.0, whose wide trunk gave a mean arrival at
 the strip registers of 482.8 ps in the router's extraction and 508.2 ps in
-sign-off's at SS (R017). The mean arrival at the strip's registers of the
-layout of the VC 0 repair is listed in the following table (R037), and the
+sign-off's at SS (R017). The mean arrival at the strip's registers of
+R039's layout is listed in the following table, and the
 clock balance of the link controllers must be taken from it (release 1.2
-gave 539.0, 403.9 and 327.4 ps in sign-off's extraction, R023; release
-1.1 541.9, 406.4 and 329.3 ps).
+gave 539.0, 403.9 and 327.4 ps in sign-off's extraction, R023; the
+layout of R037 545.6, 409.3 and 332.8 ps; release 1.1 541.9, 406.4 and
+329.3 ps).
 
 ======  ========  =========
 Corner  Router    Sign-off
 ======  ========  =========
-SS      545.6     545.6
-TT      409.3     409.3
-FF      332.8     332.8
+SS      545.8     545.8
+TT      409.5     409.5
+FF      332.9     332.9
 ======  ========  =========
 
 The link controllers and the local fabric must balance their clocks to the
@@ -277,6 +280,14 @@ must send each access after the response to the one before has arrived,
 because a waiting access pauses head allocation at every input and can keep
 a port from draining.
 
+Heads get no output VC while an access is outstanding, nor in the cycle
+after, so a DIM_MAP write changes no route that VC allocation grants. The
+top's constraints therefore time the paths from the DIM_MAP registers to
+the inputs' route and VC state, VC allocation and the response over two
+cycles, and the strip's assertion ``dim_map_settled`` checks in every
+simulation that no input asks for an output VC in the two cycles after the
+map changes. A tool that times the top again must keep that exception.
+
 The registers are NODE_ID, DIM_MAP, CREDIT_LIMIT, PORT_ENABLE and
 PORT_IDLE. The request and response words are given in banff-rtr interface,
 section 5.1 (Configuration packets), the registers in section 5.2
@@ -353,8 +364,8 @@ The two tile powers of the layout of the VC 0 repair are 20.989 mW under
 the tile's own power virus (sign-off) and 20.993 mW under the top's
 (``make tile-power``, on sign-off's extraction), so each tile counts at
 21.00 mW, the spares' leakage included. The power at SS with the
-power-virus activity is 203.63 mW, of which 168.00 mW in the tiles
-(sign-off's power check, R037; 186.84 mW in release 1.2, R023). The top's
+power-virus activity is 203.67 mW, of which 168.00 mW in the tiles
+(sign-off's power check, R039; 186.84 mW in release 1.2, R023). The top's
 drop from the bumps is 1.595% on VDD and 1.815% on VSS against 1.9%, and
 the tile's own 0.263% and 0.281% against 0.5%. The worst drop of each tile
 is listed in the following table.
@@ -362,7 +373,7 @@ is listed in the following table.
 In the table, top is the top's drop at the tile's supply pins, own is the
 tile's own worst drop with its pins held at the supply, and worst is their
 sum as a share of 630 mV, against 2.4%. The figures come from ``make
-tile-ir`` on the sign-off runs of both levels of R037, with the
+tile-ir`` on the sign-off runs of both levels of R039, with the
 power-virus workload of the testbench (``test=power_virus``, on VC 1 and
 VC 2 of every link).
 
@@ -624,45 +635,40 @@ more than the spares give.
 
 After release 1.4 integration takes the top's new netlist, SPEF, GDS, LEF
 and Liberty views (``make handoff``), and the clock balance figures at the
-strip registers (``make clock-figures`` on sign-off's extraction; on the
-layout of the VC 0 repair, R037: insertion 616.9 ps at SS, skew 118.8 ps,
-port register offset 20.8, 27.5 and 31.5 ps at SS, TT and FF, the last
-over its limit of 30, TT clock-pin slew 51.8 ps). The pins, pin order and
+strip registers (``make clock-figures`` on sign-off's extraction; on
+R039's layout: insertion 616.9 ps at SS, skew 118.8 ps, port register
+offset 20.7, 27.0 and 30.6 ps at SS, TT and FF, the last over its limit of
+30, TT clock-pin slew 51.8 ps). The pins, pin order and
 outline are unchanged, and the tile is release 1.2's.
 
 11. Open items
 ==============
 
 The tile is signed off: its whole run with ``--release`` gives SIGNOFF PASS
-(28 passed, R037, and again on the same layout in R038). The top is not:
-its sign-off on the layout of the VC 0 repair gives SIGNOFF FAIL on setup
-at SS, with the four audit checks open, and release 1.4 has no release run
-(R037). The items that remain open are listed in the following table with
+(28 passed, R037, and again on the same layout in R038 and R039). The top
+is not: on R039's layout every limit of its sign-off's layout and timing
+checks is met, and the port register offset at FF is over its limit in
+the project's clock figures; the four audit checks stay open, no whole
+sign-off run has been made on this layout, and release 1.4 has no release
+run. The items that remain open are listed in the following table with
 their figures, and the rows of release 1.0 that release 1.1 closed follow
 it.
 
 ===========================  ====  ============  ================================================
 Item                         Run   Limit         Figure
 ===========================  ====  ============  ================================================
-top setup at SS              R037  0             -6.29 ps at 11 strip ends, from
-                                                 ``u_config.dim_port_q`` through the VC
-                                                 allocator to the inputs' VC state; the
-                                                 flat run reads -6.3 ps; attempts in R037
-                                                 and R038
-port register offset, FF     R037  30 ps         31.5 ps at ``g_input[5].rx_credit_q[0]``
-                                                 (20.8 and 27.5 ps at SS and TT); leaf sizes
-                                                 after routing brought the estimate to 29.5
-                                                 ps on R038's routed top, whose timing ECO
-                                                 did not end
-sign-off's timing audit      R037  2 h time-out  not finished, about nine hours for func mode
+port register offset, FF     R039  30 ps         30.6 ps at ``g_output[7].credit_ready_q[0][2]``
+                                                 (20.7 and 27.0 ps at SS and TT), whose paths
+                                                 into switch allocation have 9.8 ps of setup
+sign-off's timing audit      R039  2 h time-out  not finished, about nine hours for func mode
                                                  (sdc, constrained, exceptions and clocks)
 spare-mix trial, setup SS    R031  0             -160.4 ps on candidate 1.4d, at commit
                                                  e1569b9 (three attempts on 1.4b: -546.1 to
                                                  -186.9 ps, R028)
 spare-mix trial, slew SS     R031  320 ps        487.5 ps at group c000's AND5, 11 pins
-derate part of the skew      R037  40 ps share   44.7 ps, total skew 118.8 ps of 120
-tile's own clock spread      R037  60 ps share   63.1 ps in sign-off's extraction
-flat hold at FF              R037  +2 ps aim     +1.4 ps (+1.5 ps at the tile pins)
+derate part of the skew      R039  40 ps share   44.7 ps, total skew 118.8 ps of 120
+tile's own clock spread      R039  60 ps share   63.1 ps in sign-off's extraction
+flat hold at FF              R039  +2 ps aim     +1.4 ps
 extractions at tile pins     R023  1 ps          the router's own puts the tile pins 10.0 to
                                                  14.7 ps earlier than sign-off's; the last
                                                  repair and the SPEF use sign-off's
@@ -670,13 +676,13 @@ scan inputs into the tiles   R021  verified      32 crossings listed as static, 
                                                  by sign-off
 ===========================  ====  ============  ================================================
 
-Met on earlier 1.4 layouts and open again on the layout of the VC 0
-repair: setup at SS (+11.4 ps with the +10 ps margin on candidate 1.4d,
-R030; +8.3 ps on R035), the flat run's setup, and the port register offset
-at FF (29.7 ps on R035). Closed on the 1.4 layouts, not yet released: the
-top's hold at FF (+0.3 ps in R026, +2.98 ps on R037), the skew between
-the strip and the tiles (5.7 ps of its 10 ps share, R037), and the tile's
-mutants by its own bench (30 of 30).
+Met on earlier 1.4 layouts and open again on the layouts of the VC 0
+repair: the port register offset at FF (29.7 ps on R035). Closed again on
+R039's layout: setup at SS (+3.6 ps; -6.29 ps on R037) and the flat run's
+setup (+2.0 ps). Closed on the 1.4 layouts, not yet released: the top's
+hold at FF (+0.3 ps in R026, +3.0 ps on R039), the skew between the strip
+and the tiles (5.6 ps of its 10 ps share, R039), and the tile's mutants by its own bench
+(30 of 30).
 
 Closed in release 1.1: hold at FF in sign-off (-26.9 ps in R017, +0.6 ps in
 R021), sign-off's skew (122.3 ps, now 103.2 ps) and port offset (35.4 ps,

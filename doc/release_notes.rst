@@ -108,22 +108,23 @@ width, where the floorplan now allows a tile's 68% (specification, section
 which now streams on VC 1 and VC 2 of every link, and the tile draws
 20.989 mW under it; the top counts 21.00 mW a tile.
 
-The top was laid out again for the VC 0 repair (R037). Its sign-off gives
-SIGNOFF FAIL on slack, with the four audit checks open. Setup at SS misses
-by 6.29 ps at 11 strip ends, hold is +2.98 ps at FF, DRC and LVS are clean,
-power 203.63 mW, IR drop 1.59% VDD and 1.81% VSS at the top and at most
-2.096% at a tile. On sign-off's
-extraction the insertion is 616.9 ps and the skew 118.8 ps, and the port
-register offset at FF is 31.5 ps, over its 30 ps. The tile gives SIGNOFF
-PASS with ``--release`` (28 passed, R037).
+The paths from the DIM_MAP registers are timed over two cycles, since no
+input asks for an output VC in the two cycles after the map changes, and
+the strip asserts that in every simulation. After routing, the capture
+registers of the strip's shortest setup ends and the inputs' credit
+registers take a clock buffer of their own, bounded by the tiles' latest
+clock arrival. On that layout (R039) the top's setup at SS is +3.6 ps,
+hold at FF +3.0 ps, DRC and LVS are clean, power 203.67 mW, IR drop
+1.595% VDD and 1.815% VSS at the top and at most 2.096% at a tile. On
+sign-off's extraction the insertion is 616.9 ps and the skew 118.8 ps,
+and the port register offset at FF is 30.6 ps, over its 30 ps, at a credit
+register of output 7. The tile gives SIGNOFF PASS with ``--release`` (28
+passed, R039).
 
-Open for the release: the top's setup at SS at the strip, the port
-register offset at FF, the four audit checks of the top, so the top's
-``--release`` run is not made, and a whole clean-clone ``make signoff`` on
-the layout of the VC 0 repair. Two layout steps aimed at the first two,
-leaf sizes of the strip's tree after routing and a setup repair in the
-timing ECO, gave no final database (R038) and are off; the tile's sign-off
-gives SIGNOFF PASS again on its unchanged layout (R038).
+Open for the release: the port register offset at FF, the four audit
+checks of the top, so the top's ``--release`` run is not made, a whole
+sign-off run of the top on R039's layout, and a whole clean-clone ``make
+signoff`` on it.
 
 What integration must redo for 1.4: the top's netlist, SPEF, GDS, views
 and SDCs are new (``make handoff``); the tile's are release 1.2's; pins,

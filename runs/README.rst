@@ -69,6 +69,9 @@ R037  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,0
 R037  banff_rtr  5       sign-off (whole)  -6.3   -32.5 +3.0  n/a      0     7,991     65,995
 R038  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
 R038  banff_rtr  5       detailed route    -12.5  -138  +0.4  0        n/a   n/a       n/a
+R039  banff_tile 5       sign-off (whole)  +16.8  0     +2.1  n/a      0     5,087     24,349
+R039  banff_rtr  5       sign-off (whole)  -5.2   -5.2  +3.0  n/a      0     7,990     65,993
+R039  banff_rtr  5       sign-off (--only) +3.6   0     +3.0  n/a      0     7,992     66,023
 ===== ========== ======= ================= ====== ===== ===== ======== ===== ========= =======
 
 R012 was a trial of a thinner clock trunk and was not kept. R014's hold is
@@ -113,6 +116,12 @@ top row is the routed top with the port-register leaf step, timed on
 sign-off's extraction by the timing ECO's first pass before its mends
 (the TNS over the 72 ends under 3 ps); no timing ECO of it ended, and the
 top's layout stays R037's.
+R039's tile row is the tile's ``--release`` run on its unchanged DEF. Its
+first top row is the whole sign-off run in the working tree on the top
+with the DIM_MAP exception and without the single-register clock step
+(layout E of the record), which misses setup at one strip end; its second
+is sign-off's layout and timing checks with ``--only``, without the RTL
+checks and the four audit checks, on the layout that ships (K).
 
 RTL freeze is declared at commit ae2d93c, after R013 and R014 judged that
 RTL at both levels. The outline at freeze is
@@ -164,3 +173,4 @@ RTL; the ECO's RTL change stands as a patch in eco/ (R024).
    R036_clean_clone_signoff
    R037_vc0_fairness
    R038_port_leaves_setup_repair
+   R039_dim_map_exception

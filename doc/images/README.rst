@@ -34,8 +34,10 @@ banff_rtr_eco_band.png    ``make               the credit-limit ECO along the so
                                                other spares brown, patch wires blue (R025)
 banff_rtr_eco_config.png  ``make               the same, at the configuration registers
                           eco-pictures``       (R025)
-banff_rtr_route_1_4.png   ``make report-top``  the routed top of the VC 0 repair (R037),
-                                               after the timing ECO
+banff_rtr_route_1_4.png   ``make report-top``  the routed top of the VC 0 repair with the
+                                               DIM_MAP exception and the strip's clock
+                                               buffers (R039, layout K), after the timing
+                                               ECO
 banff_rtr_spare_cluster   ``make               the top's spare cluster over the placed
 .png                      spare-cluster-       configuration and allocation cells
                           picture``            (cluster groups cyan; R037)
